@@ -1,0 +1,389 @@
+Waitsburg-RQS interface
+=======================
+
+Waitsburg-RQS takes BVH node requests from four traversal units, one ray at a
+time, and gathers the rays that want the same node into buckets. For each
+bucket it sends one node fetch to the node cache and then the bucket's ray list
+to the intersection units. This note gives everything that can be seen at the
+ports and the APB registers. The testbench and the reference model are written
+from it.
+
+Clocks and resets
+-----------------
+
+``clk`` is the core clock (1.25 ns). ``pclk`` is the APB clock (10 ns) and is
+asynchronous to ``clk``. In scan shift ``clk`` runs at 10 ns.
+
+Every core output and every core input is sampled or changes at the rising
+edge of ``clk``. Every APB signal is sampled or changes at the rising edge of
+``pclk``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - core reset, active low
+   * - ``reqN_valid`` (N = 0 to 3)
+     - in
+     - 1
+     - clk
+     - request on port N
+   * - ``reqN_data``
+     - in
+     - 64
+     - clk
+     - ray ID in 14:0, node index in 48:15, bits 63:49 reserved and not read
+   * - ``reqN_ready``
+     - out
+     - 1
+     - clk
+     - port N takes a request at this edge
+   * - ``fetch_valid``
+     - out
+     - 1
+     - clk
+     - a node fetch is offered
+   * - ``fetch_node``
+     - out
+     - 34
+     - clk
+     - node index of the fetch
+   * - ``fetch_ready``
+     - in
+     - 1
+     - clk
+     - the node cache takes the fetch
+   * - ``dispatch_valid``
+     - out
+     - 1
+     - clk
+     - a dispatch word is offered
+   * - ``dispatch_last``
+     - out
+     - 1
+     - clk
+     - the word is the last of its list
+   * - ``dispatch_data``
+     - out
+     - 128
+     - clk
+     - eight slots; slot s is bits 16s+15:16s, valid bit in 16s+15, ray ID in 16s+14:16s
+   * - ``dispatch_ready``
+     - in
+     - 1
+     - clk
+     - the intersection units take the word
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock
+   * - ``presetn``
+     - in
+     - 1
+     - asynchronous
+     - APB reset, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - pclk
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - pclk
+     - byte address
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - pclk
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - pclk
+     - read data
+   * - ``apb_pready``
+     - out
+     - 1
+     - pclk
+     - end of the access phase
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - pclk
+     - the access failed and changed nothing
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - scan shift enable; 0 in functional operation
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - test mode; 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 9 each
+     - clk (chains 0 to 7), pclk (chain 8)
+     - scan chains, used only with ``scan_en`` high
+
+All handshakes are valid/ready: a transfer happens at a rising edge at which
+both are high. A valid output, once high, stays high with its data unchanged
+until the transfer happens, except when the core reset is asserted. Request
+ports accept ``reqN_valid`` high while ``reqN_ready`` is low; nothing happens
+until both are high.
+
+Requests
+--------
+
+A request is taken on port N at an edge where ``reqN_valid`` and ``reqN_ready``
+are both high. ``reqN_ready`` comes from a register and does not depend on
+``reqN_valid`` in the same cycle. Each port holds up to two requests, so with
+``reqN_valid`` held high a port whose requests move on takes one every cycle.
+
+Each request is sent to a bank and a set by a seeded hash of its node index
+(``seed`` is the hash seed register, ``^`` is exclusive or)::
+
+    x        = node ^ {seed[1:0], seed[31:0]}                        (34 bits)
+    h        = x[6:0] ^ x[13:7] ^ x[20:14] ^ x[27:21] ^ {1'b0, x[33:28]}
+    bank     = h[1:0]
+    set      = h[6:2] mod (BUCKETS_PER_BANK / 4)
+
+``BUCKETS_PER_BANK`` is 128, so there are 32 sets in each of the 4 banks. Each
+bank takes at most one request a cycle. When requests on several ports go to
+one bank in the same cycle, the bank takes them in a round-robin order among
+the ports. The order in which requests for one node from different ports are
+inserted is therefore free, and a checker must accept any order. Requests from
+one port to one bank keep their order.
+
+Buckets
+-------
+
+Each bank holds ``BUCKETS_PER_BANK / 4`` sets of four buckets. A bucket is
+free, open or issuing. An open bucket belongs to one node and holds up to 16
+ray IDs.
+
+When a request reaches its bank:
+
+- If an open bucket of its set belongs to its node, the ray is added to it.
+- Otherwise, if the set has a free bucket, that bucket is opened for the node
+  with the ray as its first.
+- Otherwise, if the set has an open bucket, the one opened earliest is
+  displaced: it starts issuing with the rays that it holds, and its place is
+  opened for the new node with the ray as its first.
+- Otherwise all four buckets of the set are issuing. The request waits in the
+  bank until one of them is free. Later requests to that bank wait behind it.
+
+A bucket starts issuing when its count of rays reaches the fill threshold or
+16 (full), when its age reaches the age limit (aged out), or when it is
+displaced. An issuing bucket takes no more rays. A later request for its node
+opens another bucket. A bucket is free again once its list has left the bank.
+
+Repeated requests to one node are inserted every cycle. The request that
+brings a bucket's count to the threshold makes the bucket issue, and the next
+request for that node, even in the next cycle, opens a new bucket.
+
+A bank advances the age of every open bucket by one at every 16th core cycle,
+from one counter, and stops it at 63. A bucket's age starts at 0 when it opens,
+so a bucket of age ``a`` has been open for more than ``16(a - 1)`` and less
+than ``16(a + 1)`` cycles. A bucket ages out once its age is at least the age limit, and also
+issues when the threshold is lowered to or below its count. Such a bucket
+starts issuing within 64 core cycles of the moment that its age or the new
+threshold made it eligible, provided the bank has room in its issue queue.
+
+Every ray that is taken at a request port leaves exactly once in a dispatch
+list, unless a core reset intervenes. The ray IDs of a list are all from
+requests for the list's node, and all went to the same bank and set.
+
+Issue order
+-----------
+
+A bank keeps the lists that are ready to leave in two queues: displaced
+buckets (at most two, held with their rays) and filled or aged-out buckets
+(at most 16). Displaced buckets go first. Within each queue, lists leave in
+the order in which their buckets stopped taking rays, except that an aged-out
+bucket is queued in the order in which the bank's age scan finds it. When
+either queue is full, the request that would add to it waits in the bank.
+
+The four banks' lists meet at the east end. Lists are appended to one queue in
+a round-robin order among the banks, and every list leaves in the order of
+that queue: first its fetch, then its dispatch words. The relative order of
+lists from different banks is free. Lists from one bank keep their bank's
+order.
+
+Node fetch and dispatch
+-----------------------
+
+For each list the sorter offers one fetch with the list's node, and after the
+fetch's transfer it sends the list as ``ceil(c / 8)`` dispatch words, where
+``c`` (1 to 16) is the list's count. Slot s of word w holds the list's ray
+``8w + s``. Slots beyond the count have their valid bit and ray ID at zero.
+``dispatch_last`` is high on the last word of each list. The words of a list
+follow one another, and words of different lists never mix.
+
+The first dispatch word of a list is never offered before the edge at which
+the list's fetch transfers. The sorter offers a fetch only when at most three
+dispatch words of earlier lists are still to be sent, so that with
+``dispatch_ready`` high the first word's transfer follows the fetch transfer by
+1 to 4 cycles.
+
+Latency
+-------
+
+Without contention (empty queues, ``fetch_ready`` and ``dispatch_ready`` high,
+no other request to the same bank in flight), a request that fills its bucket
+reaches the fetch register 11 cycles after it was taken at its request port,
+and 12 cycles when the bank's ray store was read for a displacement in the
+cycle in which the list would have been read. Seen at the ports, ``fetch_valid``
+for the list is first sampled high at edge ``A + L + 1``, where ``A`` is the
+edge at which the filling request was taken and ``L`` (11 or 12) is the latency
+above. The limit on ``L`` is 12 cycles.
+
+The first dispatch word's transfer follows the fetch transfer by at most 4
+cycles while ``dispatch_ready`` is high.
+
+The testbench reports these as:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+     - Limit
+   * - ``fill_to_fetch_cycles``
+     - worst ``S - A - 1`` over lists, with ``S`` the first edge at which
+       ``fetch_valid`` is sampled high for the list
+     - 12
+   * - ``fetch_to_dispatch_cycles``
+     - worst ``D - F`` over lists, with ``F`` the fetch transfer edge and ``D``
+       the first word's transfer edge
+     - 4
+   * - ``requests_per_cycle``
+     - requests taken over cycles, in the steady state of the sustained
+       workload
+     - at least 3.99
+
+Throughput
+----------
+
+The sorter sustains four requests a cycle when every cycle each port carries a
+request, the four requests go to four different banks under the hash, every
+node receives exactly the fill threshold of requests, no more than 16 nodes of
+one bank have open buckets at one time, no set of a bank has more than two of
+them, and ``fetch_ready`` and ``dispatch_ready`` stay high. The nodes of one
+bank may be interleaved in any order within those limits. With the threshold at
+8 or more, the fetch and dispatch ports then have spare capacity.
+
+APB registers
+-------------
+
+Accesses take two ``pclk`` cycles (setup and access phase, no wait states)
+while the APB logic is out of reset. ``apb_pready`` is low while it is in
+reset. A read of a register returns its value, zero extended. A write to a
+register with a value in its range changes it. A write of a value out of
+range, and any access to another address, ends with ``apb_pslverr`` high and
+changes nothing; a failed read returns zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Range
+     - Reset value
+     - Meaning
+   * - ``0x000``
+     - ``THRESHOLD``
+     - 1 to 16
+     - 16
+     - fill threshold in rays
+   * - ``0x004``
+     - ``AGE_LIMIT``
+     - 0 to 63
+     - 63
+     - age limit in units of 16 core cycles
+   * - ``0x008``
+     - ``HASH_SEED``
+     - any 32-bit value
+     - 0
+     - seed of the bank and set hash
+
+The core keeps its own copy of the three values. A register write is sent to
+the core through a handshake between the clocks, and takes effect in every
+bank within 12 ``pclk`` cycles of the end of its access phase, both clocks
+running. A write during a transfer is sent after it, and the last value
+written is always the one that the core ends with. A change of the threshold
+or the age limit applies to open buckets as described under Buckets. A change
+of the seed applies to requests taken after it, so requests for one node taken
+before and after the change may form separate lists.
+
+Resets
+------
+
+Both resets are asserted low, and each is synchronized to its own clock for
+assertion and release, so that every output changes only at an edge of its own
+clock and within its output budget. A core transfer is taken at an edge only
+if the core logic behind the port was out of reset in the whole cycle before
+that edge.
+
+Core reset (``rst_n``):
+
+- Minimum length: 4 ``clk`` cycles low. A shorter pulse may be missed.
+- Within 4 ``clk`` edges of ``rst_n`` falling, ``reqN_ready``, ``fetch_valid``
+  and ``dispatch_valid`` are low, and they stay low while the reset lasts.
+  Transfers taken before that are lost with the rest of the core's contents,
+  since the reset empties every bucket, queue, stream and the staging.
+- After ``rst_n`` rises, the core asks the APB side for the configuration.
+  ``reqN_ready`` stays low until the configuration has been applied in every
+  bank. With ``pclk`` running and ``presetn`` high, ``reqN_ready`` rises within
+  200 ``clk`` cycles of ``rst_n`` rising.
+- The APB registers keep their values. A first request taken after the reset
+  sees the configuration that the registers held.
+
+APB reset (``presetn``):
+
+- Minimum length: 4 ``pclk`` cycles low.
+- ``apb_pready`` is low from the third ``pclk`` edge after ``presetn`` falls,
+  at the latest, until the third edge after it rises, at the latest.
+- The registers return to their reset values, and those values are sent to the
+  core as by a write. The core is not reset. Requests keep flowing, and the
+  restored threshold, age limit and seed take effect as a write's would.
+- A configuration transfer cut by the reset is sent again, so the core always
+  ends with the registers' values.
+
+Both resets together: the core ends with the reset values once both are
+released, and ``reqN_ready`` rises only after the APB reset has ended and the
+defaults have reached every bank.
+
+Reset values of the outputs are ``reqN_ready`` 0, ``fetch_valid`` 0,
+``dispatch_valid`` 0, ``apb_pready`` 0 (while in reset), ``apb_pslverr`` 0 and
+``scan_out`` undefined. The data outputs are undefined while their valid is
+low.
+
+Test mode
+---------
+
+With ``scan_mode`` high the resets' synchronizers are bypassed, so that the
+reset pins act on the flops directly at the next edge. With ``scan_en`` high
+every flop loads its scan input and the clock gates pass every edge. Chains 0
+to 7 are clocked by ``clk`` and chain 8 by ``pclk``. Each scan flop has an
+inverting output, so a chain shifts its input out inverted or not according to
+the number of flops on it; the chain lengths are given with the netlist.

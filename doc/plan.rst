@@ -1,0 +1,452 @@
+Waitsburg-RQS implementation plan
+=================================
+
+Waitsburg-RQS is the ray request sorter of a GPU ray-tracing unit. It sits
+between four traversal units on the west and the node cache and intersection
+units on the east. Requests for BVH nodes arrive one ray at a time. We gather
+the rays that want the same node into a bucket, send one node fetch per bucket
+and then the bucket's ray list. What is seen at the ports is specified in the
+Waitsburg-RQS interface note. This plan gives the structure behind it.
+
+The block is four copies of one hardened partition, the bucket bank
+``rqs_bank``, under the top ``rqs_sorter``, whose own logic sits at both ends
+of the row. It is built in ASAP7 at 800 MHz (1.25 ns) and signed off at SS
+(0.63 V, 100 C) with 5% OCV, with hold also at FF.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (estimate)
+     - Macros
+   * - partition
+     - ``rqs_bank``
+     - ``u_bank0`` (west) to ``u_bank3`` (east)
+     - 24,000 each
+     - 4 ``fakeregfile_32x46``, 4 ``fakeregfile_128x64``
+   * - top
+     - ``rqs_sorter``
+     -
+     - 13,000 own
+     - 2 ``fakeram_256x128``
+
+Clocks are ``clk`` (core) and ``pclk`` (APB). Modes are ``func`` and
+``shift``. Every SRAM, clock gate and synchronizer is instantiated through a
+wrapper (``rqs_ram_tag``, ``rqs_ram_ray``, ``rqs_ram_stage``,
+``rqs_clock_gate``, ``rqs_sync``).
+
+``BUCKETS_PER_BANK`` in ``rqs_pkg`` sizes the banks. It is 128 and may be any
+multiple of 4 from 64 to 128. It sets the number of sets
+(``BUCKETS_PER_BANK / 4``), and the hash reduces the set index modulo that
+number. An elaboration assertion holds the range. The macros keep their full
+size whatever the setting.
+
+Pipeline
+--------
+
+Cycle 0 is the edge at which a request is taken into its west port register.
+A stage named at cycle ``n`` is a register loaded at edge ``n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Where
+     - Register
+   * - 0
+     - top, west end
+     - port register (two-entry skid buffer, registered ready)
+   * - 1
+     - top, west end
+     - bank stream register, after the seeded hash and the 4x4 crossbar grant
+   * - 2 + k
+     - bank k
+     - entry queue; its head drives the tag read address
+   * - 3 + k
+     - bank k
+     - compare stage: tag data out, four-way compare, forwarding, insert,
+       open or displacement decision, fill decision, victim read address
+   * - 4 + k
+     - bank k
+     - count, state and order flops written; write stage drives the tag and
+       ray writes; a fill enters the node queue and may be granted at once
+   * - 5 + k
+     - bank k
+     - ray store read of the granted bucket (all four macros, one row)
+   * - 6 + k
+     - bank k
+     - issue register holds beat 0 (node, count, slots 0 to 7)
+   * - 9
+     - bank 3 or its station
+     - beat 0 leaves the row (one station per partition passed)
+   * - 10
+     - top, east end
+     - landing queue
+   * - 11
+     - top, east end
+     - fetch register (bypass of the staging when the fetch path is idle)
+   * - 12
+     - top, east end
+     - fetch transfer with ``fetch_ready`` high; first dispatch word register
+
+Every stream takes one cycle for each partition that it passes, in either
+direction, so the latency is the same for all four banks. From the port
+register to the fetch register a filling request takes 11 cycles, against the
+limit of 12. The spare cycle is spent when a displacement's victim read holds
+the ray store read port in the cycle of a fill's issue read. No stage may be
+added to this path without removing another.
+
+The first dispatch word is loaded into the dispatch register at the edge of
+the fetch transfer at the earliest, never before, and leaves within 4 cycles of
+it because a fetch is offered only with at most three words ahead of it.
+
+Bank
+----
+
+A bank takes its own request stream, holds its buckets and issues their lists
+on its own issue stream. It sees no instance number.
+
+Storage
+~~~~~~~
+
+Bucket ``b`` of set ``s`` and way ``w`` has index ``b = 4s + w``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - What
+     - Where
+     - Size
+   * - tag (node index of the bucket)
+     - ``rqs_ram_tag`` of way ``w``, row ``s``, bits 33:0
+     - 4 x 32 x 46
+   * - rays
+     - slot ``j`` of bucket ``b`` in ``rqs_ram_ray`` ``j mod 4``, row ``b``,
+       lane ``j / 4`` (bits ``16(j/4)+15 : 16(j/4)``)
+     - 4 x 128 x 64
+   * - state (free, open, issuing)
+     - flops
+     - 2 bits a bucket
+   * - count (0 to 16)
+     - flops
+     - 5 bits a bucket
+   * - age (0 to 63)
+     - flops
+     - 6 bits a bucket
+   * - opening order of the ways of a set
+     - flops, one bit for each pair of ways
+     - 6 bits a set
+
+An insert is one masked write of one 16-bit lane (valid bit and ray ID) into
+one ray macro. An issue reads the bucket's row of all four ray macros, so the
+whole bucket is read in one cycle. The slot valid bits of a list come from the
+count, never from the macro, so rows need no clearing.
+
+Entry queue and credits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank's request arrives on ``req_in[0]`` and enters a 12-entry entry queue.
+The west end holds 12 request credits for each bank and spends one for each
+request that it sends. The bank returns one on ``req_credit_out[0]`` for each
+request that leaves the queue for the compare stage. Twelve credits cover the
+round trip to the east-most bank (10 cycles), so one request a cycle reaches
+each bank with no credit stall.
+
+Tag read port
+~~~~~~~~~~~~~
+
+The four tag macros are read with one set address, once a cycle, for one of:
+
+1. a node lookup for an aged-out bucket (first priority),
+2. a replay of the request held in the compare stage,
+3. the head of the entry queue.
+
+A lookup takes a cycle from the request stream. A request held in the compare
+stage never takes the port from a lookup, so a lookup that would free a bucket
+can always run.
+
+Compare stage
+~~~~~~~~~~~~~
+
+The compare stage holds one request and the four tags of its set, read in the
+previous cycle. It corrects the tags by forwarding: the tag write in the write
+stage and the one in the stage after it are both newer than the read (the
+macro returns the old word when a row is read and written at one edge), and
+replace the way that they write when the set matches. State, count and order
+are flops, read directly, and already hold every older request's update.
+
+The stage then decides one of:
+
+- hit: an open bucket of the set has the node. The ray goes to slot
+  ``count``, the count rises by one, and the bucket starts issuing (fill) if
+  the new count is at least the threshold or 16.
+- open: the set has a free bucket (lowest way first). The bucket opens with
+  count 1 and age 0, its tag is written, and it becomes the youngest of its
+  set. It fills at once with a threshold of 1.
+- displace: no free bucket, but an open one. The open bucket opened earliest
+  is the victim. Its rays are read in this cycle from the ray store and go to
+  the victim buffer with its node and count. Its place then opens as above.
+- wait: all four buckets issue, or a displacement finds the victim buffer
+  full, or a fill finds the node queue full. The request stays in the stage
+  and replays its tag read when the port is free, until it can proceed. The
+  entry queue does not advance meanwhile.
+
+The fill decision and count update close in this one cycle, so the next
+request, in the next cycle, already sees the bucket as issuing.
+
+The write stage drives the tag write (opens) and the ray write (every
+request). A ray write is forwarded into any read of its row at the same edge,
+so that a victim read or an issue read of that row returns the new ray.
+
+Issue
+~~~~~
+
+Buckets that stop taking rays go to one of two queues:
+
+- the victim buffer (2 entries) holds a displaced bucket's node, count and 16
+  slots in flops;
+- the node queue (16 entries) holds the bucket index and node of a filled
+  bucket, pushed by the compare stage, or of an aged-out bucket, pushed after
+  its node lookup. The node of a filled bucket comes from the pipeline, so a
+  fill needs no lookup.
+
+The issue arbiter grants the victim buffer's head first, else the node queue's
+head, when the issue stream is free and its credits cover the list's beats
+(one beat for up to 8 rays, two for more). A node queue grant reads the
+bucket's row from the ray store; a victim read of the compare stage takes the
+read port first and the grant waits one cycle. The bucket is free once its row
+has been read. The list leaves as one or two beats on consecutive cycles.
+
+Ages and age-out scan
+~~~~~~~~~~~~~~~~~~~~~
+
+One counter ticks every 16 cycles, and every open bucket's age advances at the
+tick, stopping at 63. A scan visits one set a cycle in turn. It marks the
+lowest open way whose age is at least the age limit, or whose count is at
+least the threshold, as issuing, and takes a node lookup of that set; the
+bucket enters the node queue the cycle after, with the node read. It only acts
+when the node queue has room for the entry and the compare stage is not
+writing that bucket in the same cycle. Each set is visited every
+``BUCKETS_PER_BANK / 4`` cycles, so no bucket waits on a tie or a priority, and
+every eligible bucket is found within 32 cycles.
+
+Streams between the ends and the banks
+--------------------------------------
+
+The partitions are identical, so each stream group shifts by one position at
+every partition, and position 0 on a partition's west side is always its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Direction
+     - Per stream
+     - West side
+     - East side
+   * - ``req_*``
+     - west to east
+     - valid, ray 15, node 34, set 5 (55 bits)
+     - in, 4 streams
+     - out, 3 streams
+   * - ``req_credit_*``
+     - east to west
+     - 1 bit
+     - out, 4
+     - in, 3
+   * - ``issue_*``
+     - west to east
+     - valid, last, node 34, count 5, 8 slots of 16 bits (169 bits)
+     - in, 3
+     - out, 4
+   * - ``issue_credit_*``
+     - east to west
+     - 1 bit
+     - out, 3
+     - in, 4
+   * - ``cfg_*``
+     - west to east
+     - fill threshold 5, age limit 6
+     - in
+     - out
+   * - ``scan_in`` / ``scan_out``
+     - west to east
+     - 8 chains
+     - in
+     - out
+
+A partition takes ``req_in[0]``, passes ``req_in[j]`` to ``req_out[j-1]``, and
+puts its own issue stream on ``issue_out[0]`` with ``issue_in[j]`` on
+``issue_out[j+1]``. Credits shift the other way: its own request credit leaves
+on ``req_credit_out[0]`` with ``req_credit_in[j]`` on ``req_credit_out[j+1]``,
+and it takes ``issue_credit_in[0]`` and passes ``issue_credit_in[j]`` to
+``issue_credit_out[j-1]``. Each passing stream has one register (a station) in
+each partition, and the configuration has one too. Unused inputs at the row's
+ends are tied inactive by the top.
+
+West end
+--------
+
+Each request port has a two-entry skid buffer with a registered ready. The
+head of each skid buffer is hashed (the hash of the interface note) and
+presented to the crossbar, which grants each bank one port a cycle in
+round-robin order, among the ports whose head goes to that bank, while the
+bank has a request credit. The granted request is loaded into the bank's
+stream register with its set.
+
+The core side of the configuration handshake is here too. It applies a
+configuration at one edge, to the hash seed at once and to the ``cfg_*``
+stream, which reaches each bank through the stations.
+
+East end
+--------
+
+Each issue lane lands in a landing queue of 4 beats, which is also its credit
+count. The lanes' lists are taken in round-robin order, one whole list at a
+time. While the staging is empty and the fetch register is free, a list goes
+straight to the fetch register (bypass). Otherwise it is appended to the
+staging.
+
+The staging is a queue of 128 list slots in the two ``fakeram_256x128``. Slot
+``i`` holds word 0 in row ``2i`` of the first macro, word 1 in row ``2i`` of the
+second, and the node and count in row ``2i + 1`` of the second. The front end
+reads the head slot's node, count and word 0 in one cycle and word 1 in the
+next, and offers the fetch once at most three dispatch words are still to be
+sent. After the fetch transfer the list's words enter the dispatch queue,
+whose head is the dispatch register. Reads take the single port of a macro
+before writes; the landing queues absorb the writes that wait.
+
+APB and configuration
+---------------------
+
+The APB side keeps the three registers and a snapshot of them for the
+transfer. A transfer is a four-phase handshake: the APB side loads the
+snapshot and raises its request, the core captures the snapshot when it sees
+the synchronized request and raises its acknowledge, the APB side drops the
+request when it sees the synchronized acknowledge, and the core then drops the
+acknowledge. The snapshot is held steady from before the request rises until
+the acknowledge is seen, so the core samples settled data. A new transfer
+starts whenever the registers differ from what was last sent, or when the
+core's synchronized ``need`` flag is up. The core raises ``need`` from its
+reset and drops it when it captures a configuration.
+
+The crossing signals are the request (into ``clk``), the acknowledge and
+``need`` (into ``pclk``), each through ``rqs_sync``, and the snapshot, which is
+held data qualified by the synchronized request.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` runs at 1.25 ns in ``func`` and 10 ns in ``shift``. ``pclk`` runs at
+10 ns in both and is asynchronous to ``clk``. Uncertainty is 35 ps for setup
+and 8 ps for hold on every clock. No multicycle path is planned.
+
+Each reset pin is synchronized to its own clock by ``rqs_sync`` for both
+assertion and release. Core flops use the synchronized reset synchronously,
+because no ASAP7 scan flop has an asynchronous reset. The same clocked reset
+signal resets the port logic and gates ``reqN_ready``, ``fetch_valid`` and
+``dispatch_valid`` low in the same cycle, so that the outputs change only at a
+clock edge and within their output budgets. The core reset reaches the
+partitions through a pipeline in the south channel, with the same depth to
+the partitions and to both ends, so the whole core leaves reset at one edge.
+``reqN_ready`` stays low until the configuration has been applied and has
+passed the last partition's station. With ``scan_mode`` high the reset pins
+bypass the synchronizers.
+
+Scan flops are ``SDFH*`` (inverting output, so chains invert). Chains 0 to 7
+start in the west end, run through ``u_bank0`` to ``u_bank3`` by abutting
+``scan_in`` and ``scan_out`` pins, and finish in the east end. Chain 8 holds
+the ``pclk`` flops. No chain mixes clocks or ends on a synchronizer's first
+stage. Clock gates are ``ICGx*`` with their test enable on ``scan_en``. The
+sign-off SDC holds ``scan_en`` and ``scan_mode`` at 1 in ``shift`` and at 0 in
+``func``. The flow's SDC leaves them free, so that shift paths through clock
+gates get hold repair.
+
+Floorplan
+---------
+
+Utilization is measured as OpenROAD reports it: standard cells with taps plus
+macros, over the core area, on the final layout. A partition is about
+3,400 um2 of cells after scan and repair, 65 um2 of taps and 1,532 um2 of
+macros (4 x 6.08 x 16.8 plus 4 x 8.36 x 33.6). At 54% it needs about
+9,250 um2, so the first outline is 88 um wide by 105 um tall. The row is four
+partitions with 5 um gaps, about 367 um. A 10 um channel along the south edge
+carries the clock spine, the core reset, ``scan_en`` and ``scan_mode``. The
+west end (skid buffers, hash, crossbar, APB and synchronizers) is about 25 um
+wide. The east end (landing, staging in two 16.72 x 84 um SRAMs, fetch and
+dispatch) is about 55 um wide. The die is then about 457 um by 115 um, close to
+4:1. The outline is redone from the first synthesis count and fixed at RTL
+freeze.
+
+In a partition the request and issue streams enter on the west edge and leave
+on the east edge. The four tag SRAMs stand in one column in the west half with
+their pins facing east, and the ray SRAMs stand in two columns of two in the
+east half with their pins facing west, so the bank pipeline runs from west to
+east between them. Both columns are 67.2 um tall. The stations of passing
+streams stand near the middle of the width. Edge pins are on M4 and M6, each
+output opposite the input that it continues. A partition has 753 signal pins
+on its west edge and 867 on its east edge. On 105 um that is one pin every
+0.12 um, against track pitches of 0.048 um (M4) and 0.064 um (M6), so one pin
+on every third M4 track and every third M6 track is enough. The ``clk`` pin is
+at the middle of the south edge. Macros are flush with core edges where they
+meet them, because short rows beside a macro get no taps.
+
+In the east end the two staging SRAMs stand side by side next to ``u_bank3``,
+with their pins facing east to the dispatch logic, and the issue streams cross
+them on M6.
+
+Routing and power
+-----------------
+
+Partitions route M1 to M6, and their supply stops at M6. The top routes M1 to
+M7 and uses only M7 over the partitions. M8 and M9 carry power. The top's grid
+is an M8 and M9 mesh over the whole die, with M7 straps down to the
+partitions' M6 supply pins. Sign-off feeds it at bump points on M9, over each
+pad's footprint, at a pitch that the integration notes state.
+
+The static drop limit of 3% a rail is shared between the levels, because their
+drops add: 0.5% for a partition and 2.5% for the top. The macros alone draw
+4 x (4 x 1.2 + 4 x 2.5) + 2 x 5 = 69.2 mW, and the top's mesh carries all of it.
+
+Port budgets
+------------
+
+The partition's port budgets are one set for all four placements: input and
+output delays of 60% of the period (750 ps) against the mean clock arrival.
+A path from a station register in one partition to the next partition's
+station then has 60% of the period inside the driving partition and 60% inside
+the receiving one, counted from the same edge, which leaves 20% of the period
+(250 ps) for the gap between them and the skew between their trees. The top's
+port budgets are the locked limits: 500 ps input on the requests, 600 ps output
+on ready, 550 ps on the fetch port, 650 ps on the dispatch port and 45% of the
+period on APB, all against the mean clock arrival.
+
+Latency budget
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Cycles
+   * - port register to bank stream register
+     - 1
+   * - stream register to bank k's entry queue
+     - 1 + k
+   * - entry to compare, compare to write stage and node queue
+     - 2
+   * - grant to ray read, ray read to issue register
+     - 2
+   * - issue register to the row's east edge
+     - 3 - k
+   * - landing queue, fetch register
+     - 2
+   * - total to the fetch register
+     - 11
+
+The victim read priority adds one cycle in the worst case, giving 12.
