@@ -1,0 +1,201 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. A second
+set of cases was checked against the plan later, and the plan as changed by
+those cases was reviewed again in the same way. Each row gives the failing
+case, its severity, the fix that the plan took, and the test or run that
+covers it. Test names are the testbench's runs (``+test=NAME``) and cases
+within them.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Threshold 8, one node every cycle. Request 8 is compared in the cycle
+       in which request 7 fills the bucket, still sees it open and writes slot
+       8 into a list issued with 8 rays. At threshold 16, slot 16 wraps onto
+       slot 0.
+     - serious
+     - The fill is decided in the compare stage from the count flops, which
+       every older request has already updated, so the next request sees the
+       bucket issuing.
+     - directed: 20 requests to one node every cycle on one port and on four
+       ports, thresholds 1, 8 and 16
+   * - R2
+     - An insert into the oldest bucket and a displacement of that bucket one
+       cycle later read and write its row at one edge, and the macro returns
+       the old lane. Same for an age-out granted in the cycle of an insert,
+       and a bucket opened and displaced back to back.
+     - serious
+     - The ray write of the write stage is forwarded into any read of its row
+       at the same edge. The victim is the bucket opened earliest, by an
+       opening-order record per set.
+     - directed: each sequence, with the scoreboard checking every ray once
+   * - R3
+     - A fill's issue read and a displacement's victim read need the single
+       ray read port in one cycle.
+     - serious
+     - The victim read goes first and the grant waits one cycle, which gives
+       12 cycles to the fetch register, at the limit.
+     - directed: fill and displacement two cycles apart, both lists and the
+       latency checked; an assertion on the read port in the bank
+   * - R4
+     - An aged-out bucket's node is only in its tag way, whose read port
+       serves a request every cycle.
+     - serious
+     - A node lookup takes one request cycle. Fills and displacements take
+       their node from the pipeline and need none.
+     - directed: age-out of a one-ray bucket under traffic to other sets;
+       workload run reports throughput with age-outs
+   * - R5
+     - Eight 16-ray lists from four banks at once: the later lists' first
+       words follow their fetches by 5 to 7 cycles.
+     - serious
+     - A fetch is offered only with at most three dispatch words ahead.
+     - directed burst; a monitor on every fetch of every run
+   * - R6
+     - Random hashing gives four distinct banks 9% of the time, so random
+       traffic cannot reach four requests a cycle.
+     - serious
+     - The sustained workload is defined as one request per bank per cycle
+       under the hash, each node receiving the threshold of requests.
+     - workload run, ``FIGURE requests_per_cycle``; random traffic reported
+       beside it
+   * - R7
+     - Threshold 1, issue credits exhausted, then five nodes to one set: all
+       four buckets issue and no bucket can be displaced.
+     - serious
+     - The request waits in the compare stage while the arbiter, read port and
+       issue stream run on.
+     - directed case, and random runs with ``fetch_ready`` or
+       ``dispatch_ready`` low for 1,000 cycles at thresholds 1 and 16
+   * - R8
+     - The threshold lowered below a bucket's count never fires an equality
+       test, and the 17th ray wraps. Same for a write of 0 or 17 to 31, and an
+       age limit lowered below a bucket's age.
+     - serious
+     - Full at a count at least the threshold or 16, aged out at an age at
+       least the limit, and the age scan also issues a bucket whose count has
+       reached a lowered threshold. Out-of-range writes fail with
+       ``apb_pslverr``.
+     - directed: threshold 16 to 8 with 18 rays, a write of 20, age limit 50
+       to 30
+   * - R9
+     - A core reset alone returns the core's copy of the configuration to its
+       default while the APB register keeps the written value.
+     - serious
+     - The core raises ``need`` from reset and the APB side sends the
+       registers again; ``reqN_ready`` waits for it.
+     - resets run: write 4, pulse ``rst_n`` alone, one list of 4
+   * - R10
+     - The core reset falls shortly before an edge while a request is offered
+       and ready is high; the core drops a transfer that the sender counts.
+     - serious
+     - Superseded by S3: the reset is synchronized for assertion too, and the
+       same clocked signal resets the port logic and gates ready and valid.
+     - resets run: reset at random points within a cycle, with a monitor that
+       fails any transfer after the reset takes effect
+   * - R11
+     - The macros alone draw 69 mW over 0.05 mm2; a 2% share for the top
+       fails at the kit's drop per bump.
+     - serious
+     - Share 0.5% for a partition and 2.5% for the top; bumps feed over their
+       pad footprint.
+     - sign-off ``ir`` at both levels with the bump map
+   * - R12
+     - The first outline gave 59.5% by OpenROAD's measure, not 54%.
+     - serious
+     - Utilization is OpenROAD's measure on the final layout; first outline
+       88 x 105 um.
+     - floorplan check script in CI; final layout's figure in the run record
+   * - R13
+     - An oldest-first search over 128 ages in one cycle is about 35 logic
+       levels.
+     - minor
+     - No search at all: fills and displacements queue in order, and a scan
+       finds aged-out buckets one set a cycle.
+     - placed timing of the bank at SS
+   * - R14
+     - With ``scan_en`` held at 1 in the flow's SDC, clock gates pass no edge
+       in the timer, so shift paths get no hold repair.
+     - minor
+     - The flow's SDC leaves ``scan_en`` and ``scan_mode`` free.
+     - sign-off hold in ``shift`` at the fast corner
+   * - R15
+     - A bucket reopened in a row that held 16 rays ages out with 3; valid
+       bits from the macro would send 13 old rays.
+     - minor
+     - Slot valid bits come from the count.
+     - directed case
+   * - R16
+     - 100 buckets give 25 sets, and a 5-bit set index reaches sets with no
+       state.
+     - minor
+     - The set index is reduced modulo the set count; an elaboration
+       assertion holds the range.
+     - ``make bench-64``, outside the sign-off bench
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A request stalled at the bank's entry holds the tag read port that the
+       lookups of waiting buckets need, so the bucket and the request wait
+       for each other.
+     - serious
+     - A held request replays its tag read only when no lookup wants the
+       port; lookups have first priority. With fills carrying their node,
+       only age-outs need lookups at all.
+     - directed: one set filled and waiting with issue credit exhausted, then
+       a request to that set, then credit returned
+   * - S2
+     - With ``fetch_ready`` low, a bypassed list's first dispatch word leaves
+       before its fetch transfer.
+     - serious
+     - A list's words enter the dispatch queue only at its fetch transfer,
+       and the limit of 4 cycles is measured from that transfer.
+     - directed case with ``fetch_ready`` low for 20 cycles; a monitor on
+       every list that no word precedes its fetch
+   * - S3
+     - The asynchronously asserted reset pulls ready low inside the
+       neighbours' setup window.
+     - serious
+     - Both resets are synchronized for assertion and release, and the
+       clocked reset gates ready and valid in the same cycle as it resets the
+       port logic.
+     - resets run: mid-traffic core reset with a transfer monitor
+   * - S4
+     - Saturated ages with a fixed index tie-break starve one bucket while
+       lower buckets keep refilling.
+     - serious
+     - No tie-break by index remains: queues are first in, first out, and
+       the age scan visits every set in turn.
+     - directed: a one-ray bucket ages out under refilling traffic with a
+       slow fetch port
+   * - S5
+     - With nodes interleaved, lookups for waiting full buckets cost request
+       cycles and throughput falls to about 3.78.
+     - serious
+     - The node queue holds the nodes of filled buckets, so their issue needs
+       no lookup; the workload interleaves nodes.
+     - workload run with interleaved nodes
