@@ -1,0 +1,25 @@
+# TOOLS
+SYNTH_EXE := gatesyn
+PNR_EXE := /usr/local/bin/laypnr
+THREADS := 8
+
+# SYNTHESIS
+# $(call synthesize,TOP,OUT,SDC,RESETS,FILES)
+synthesize = $(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(3) "$(4)" $(5) > $(2)/synth.log 2>&1
+
+# LAYOUT FLOW
+# The stock flow runs on the layout tool and starts from our netlist. Its own synthesis outputs are named
+# with -o so that make never redoes them, and the dont-use list goes on the command line because the
+# platform overwrites it.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# $(call flow,CONFIG,WORK,DESIGN,TARGETS)
+flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(1)) WORK_HOME=$(abspath $(2)) FLOW_VARIANT=base \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" PNR_SEED=1 \
+  -o $(abspath $(2))/results/asap7/$(3)/base/1_2_yosys.v \
+  -o $(abspath $(2))/results/asap7/$(3)/base/1_2_yosys.sdc \
+  $(4)
+
+# $(call pnr_script,SCRIPT,LOG,ARGS): a script in the layout tool, with ARGS in the environment
+pnr_script = env $(3) $(PNR_EXE) -exit -threads $(THREADS) -no_splash $(1) > $(2) 2>&1
+
