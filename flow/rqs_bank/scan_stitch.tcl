@@ -1,0 +1,96 @@
+# SCAN STITCH
+# The scan flops are cut into horizontal bands of equal count, one a chain, and each band is threaded from
+# west to east, from its scan_in pin on the west edge to its scan_out pin on the east edge.
+set block [ord::get_db_block]
+set chains $::env(SCAN_CHAINS)
+
+proc center_of {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Port buffers from placement stand between a port and the logic, so follow them.
+proc is_buffer {inst} { regexp {^BUF} [[$inst getMaster] getName] }
+proc inner_input_net {term} {
+  set net [$term getNet]
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+    return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  return $net
+}
+proc output_driver_input {term} {
+  set net [$term getNet]
+  while {1} {
+    set driver [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+    if {[llength $driver] != 1} { return [list bterm $term] }
+    set inst [[lindex $driver 0] getInst]
+    if {![is_buffer $inst]} { return [list bterm $term] }
+    set input [$inst findITerm A]
+    set upstream [$input getNet]
+    set sources [lmap iterm [$upstream getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+    if {[llength $sources] == 1 && ![is_buffer [[lindex $sources 0] getInst]]} { return [list iterm $input] }
+    set net $upstream
+  }
+}
+proc output_net {inst} {
+  set qn [$inst findITerm QN]
+  set net [$qn getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_qn"]
+    $qn connect $net
+  }
+  return $net
+}
+
+# SCAN FLOPS BY LOCATION
+set flops {}
+foreach inst [$block getInsts] {
+  if {![regexp {^SDFH} [[$inst getMaster] getName]]} continue
+  lappend flops [list $inst {*}[center_of $inst]]
+}
+set flops [lsort -integer -index 2 $flops]
+set total [llength $flops]
+if {$total < $chains} { error "only $total scan flops for $chains chains" }
+
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set first [expr {$chain * $total / $chains}]
+  set last [expr {($chain + 1) * $total / $chains - 1}]
+  set band [lsort -integer -index 1 [lrange $flops $first $last]]
+  set members [lmap entry $band { lindex $entry 0 }]
+
+  # A chain never ends on a synchronizer's first stage, whose output is not yet settled.
+  set tail [lindex $members end]
+  if {[string match *first_stage* [$tail getName]]} {
+    set swap [lsearch -not -glob [lmap inst $members { $inst getName }] *first_stage*]
+    if {$swap < 0} { error "chain $chain holds only synchronizer first stages" }
+    set members [lreplace $members $swap $swap]
+    lappend members [lindex $band $swap 0]
+  }
+
+  # scan_in to the first flop, QN to SI along the band, the last QN to scan_out
+  set previous [inner_input_net [$block findBTerm "scan_in\[$chain\]"]]
+  foreach inst $members {
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} { $si disconnect }
+    $si connect $previous
+    set previous [output_net $inst]
+  }
+  lassign [output_driver_input [$block findBTerm "scan_out\[$chain\]"]] kind term
+  $term disconnect
+  $term connect $previous
+  puts "scan chain $chain: [llength $members] flops"
+}
+
+# TIE CELLS LEFT IDLE
+foreach inst [$block getInsts] {
+  if {![regexp {^TIE} [[$inst getMaster] getName]]} continue
+  set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+  set net [$output getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+  }
+}
+
+estimate_parasitics -placement
