@@ -1,0 +1,74 @@
+include tools/flow.mk
+
+.DEFAULT_GOAL := all
+.PHONY: all synth floorplan place views early check-floorplan check-floorplan-bad FORCE
+.DELETE_ON_ERROR:
+
+BANK := build/rqs_bank
+BANK_WORK := $(BANK)/flow
+BANK_RESULTS := $(BANK_WORK)/results/asap7/rqs_bank/base
+BANK_CONFIG := flow/rqs_bank/config.mk
+BANK_SDC := constraints/rqs_bank.sdc
+BANK_RTL ?= rtl/rqs_pkg.sv $(sort $(wildcard rtl/rqs_bank*.sv)) rtl/rqs_ram_tag.sv rtl/rqs_ram_ray.sv \
+            rtl/rqs_clock_gate.sv rtl/rqs_sync.sv
+BANK_FLOW_FILES := $(BANK_CONFIG) $(wildcard flow/rqs_bank/*.tcl) tools/flow.mk
+
+all: place views early check-floorplan check-floorplan-bad
+
+# CONTENT STAMPS
+# A stage is redone when the hash of its inputs changes, never for a date alone. The stamp is rewritten
+# only when the hash differs.
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+$(BANK)/synth.stamp: $(BANK_RTL) $(BANK_SDC) tools/synth.tcl FORCE
+	$(call stamp)
+
+$(BANK)/synth/rqs_bank.v: $(BANK)/synth.stamp
+	rm -rf $(BANK)/synth && mkdir -p $(BANK)/synth
+	$(call synthesize,rqs_bank,$(BANK)/synth,$(BANK_SDC),rst,$(BANK_RTL))
+
+synth: $(BANK)/synth/rqs_bank.v
+
+# FLOORPLAN, GRID AND SCAN SWAP
+$(BANK)/floorplan.stamp: $(BANK)/synth/rqs_bank.v $(BANK_SDC) $(BANK_FLOW_FILES) FORCE
+	$(call stamp)
+
+$(BANK)/grid.odb: $(BANK)/floorplan.stamp
+	rm -rf $(BANK_WORK) && mkdir -p $(BANK_RESULTS)
+	cp $(BANK)/synth/rqs_bank.v $(BANK_RESULTS)/1_2_yosys.v
+	cp $(BANK_SDC) $(BANK_RESULTS)/1_2_yosys.sdc
+	$(call flow,$(BANK_CONFIG),$(BANK_WORK),rqs_bank,do-1_synth do-floorplan) > $(BANK)/floorplan.log 2>&1
+	cp $(BANK_RESULTS)/2_1_floorplan.odb $(BANK)/floorplan.odb
+	cp $(BANK_RESULTS)/2_2_floorplan_macro.odb $(BANK)/macros.odb
+	cp $(BANK_RESULTS)/2_3_floorplan_tapcell.odb $(BANK)/taps.odb
+	cp $(BANK_RESULTS)/2_4_floorplan_pdn.odb $@
+
+floorplan: $(BANK)/grid.odb
+
+# PLACEMENT AND SCAN STITCH
+$(BANK)/place.stamp: $(BANK)/grid.odb $(BANK_FLOW_FILES) FORCE
+	$(call stamp)
+
+$(BANK)/placed.odb: $(BANK)/place.stamp
+	rm -f $(BANK_RESULTS)/3_*
+	$(call flow,$(BANK_CONFIG),$(BANK_WORK),rqs_bank,do-place) > $(BANK)/place.log 2>&1
+	cp $(BANK_RESULTS)/3_3_place_gp.odb $(BANK)/global_place.odb
+	cp $(BANK_RESULTS)/3_4_place_resized.odb $(BANK)/resized.odb
+	cp $(BANK_RESULTS)/3_place.sdc $(BANK)/placed.sdc
+	cp $(BANK_RESULTS)/3_5_place_dp.odb $@
+
+place: $(BANK)/placed.odb
+
+# DEF OF EVERY STAGE
+BANK_STAGES := floorplan macros taps grid global_place resized placed
+$(BANK)/floorplan.odb $(BANK)/macros.odb $(BANK)/taps.odb: $(BANK)/grid.odb ;
+$(BANK)/global_place.odb $(BANK)/resized.odb $(BANK)/placed.sdc: $(BANK)/placed.odb ;
+$(BANK)/%.def: $(BANK)/%.odb
+	$(call pnr_script,tools/stage_views.tcl,$(BANK)/$*.def.log,STAGE_DB=$(BANK)/$*.odb STAGE_DEF=$@)
+
+views: $(foreach stage,$(BANK_STAGES),$(BANK)/$(stage).def)
