@@ -1,0 +1,38 @@
+include = "signoff/rqs_bank.limits.toml"
+design = "designs/rqs_bank.json"
+
+[files]
+synth = "build/rqs_bank/synth/rqs_bank.v"
+def = "build/rqs_bank/final.def"
+gds = "build/rqs_bank/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rqs_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rqs_bank.sdc"]
+
+# Port budgets: 60% of the period outside the partition at every port, one set for all four placements.
+[[timing.port]]
+name = "*"
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+against = "mean"
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched after the first global placement"
