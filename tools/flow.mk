@@ -23,3 +23,9 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # $(call pnr_script,SCRIPT,LOG,ARGS): a script in the layout tool, with ARGS in the environment
 pnr_script = env $(3) $(PNR_EXE) -exit -threads $(THREADS) -no_splash $(1) > $(2) 2>&1
 
+
+# $(call flow_script,CONFIG,WORK,SCRIPT,LOG,ARGS): a script in the layout tool with the flow's libraries and corners
+flow_script = env $(5) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(1)) WORK_HOME=$(abspath $(2)) FLOW_VARIANT=base \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" \
+  RUN_SCRIPT=$(abspath $(3)) RUN_LOG_NAME_STEM=$(basename $(notdir $(3))) run > $(4) 2>&1
