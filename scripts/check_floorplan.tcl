@@ -1,0 +1,263 @@
+# Holds a placed bank to its floorplan and scan targets. Usage:
+#   openroad -exit -no_splash scripts/check_floorplan.tcl   with CHECK_DEF and CHECK_CONFIG in the environment
+# Exits 1 on any miss, and also when an input is missing or unreadable.
+set failures 0
+proc fail {message} { global failures; incr failures; puts "FAIL $message" }
+proc pass {message} { puts "ok   $message" }
+proc section {message start} {
+  global failures
+  if {$failures == $start} { pass $message }
+}
+proc um {value} { expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])} }
+
+# TARGETS
+set target_utilization 54.0
+set utilization_tolerance 3.0                ;# points either way, from placement to the final layout
+set chains_expected 8
+set hold_room_least 3.5                      ;# um of soft blockage on each macro column's pin side
+set scan_enable_fanout 64
+set top_layer M6
+set edge_layers {M4 M6}
+set south_layers {M5}
+
+# INPUTS
+foreach name {CHECK_DEF CHECK_CONFIG} {
+  if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+    puts "FAIL input $name is not given or not readable"
+    exit 1
+  }
+}
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef }
+foreach macro {fakeregfile_32x46 fakeregfile_128x64} { read_lef $platform/lef/$macro.lef }
+if {[catch {read_def $::env(CHECK_DEF)} message]} {
+  puts "FAIL the DEF can't be read: $message"
+  exit 1
+}
+set block [ord::get_db_block]
+set config [read [open $::env(CHECK_CONFIG)]]
+proc setting {name} {
+  global config
+  if {![regexp -line "^export $name\\s*\\??=\\s*(.*)$" $config -> value]} {
+    fail "setting $name is missing from the flow configuration"
+    return ""
+  }
+  string trim $value
+}
+
+set die [$block getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+
+# UTILIZATION
+set used 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller]} continue
+  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} { lappend macros $inst }
+}
+set utilization [expr {100 * $used / $core_area}]
+if {abs($utilization - $target_utilization) > $utilization_tolerance} {
+  fail [format "utilization %.1f%% is outside %.0f%% +- %.0f" $utilization $target_utilization $utilization_tolerance]
+} else {
+  pass [format "utilization %.1f%% (cells, taps and macros over the core)" $utilization]
+}
+
+# MACROS AND KEEP-OUTS
+set start $failures
+# Tag SRAMs face east (mirrored), ray SRAMs face west; the east ray column is flush with the core edge.
+set tags [lmap inst $macros { expr {[[$inst getMaster] getName] eq "fakeregfile_32x46" ? $inst : [continue]} }]
+set rays [lmap inst $macros { expr {[[$inst getMaster] getName] eq "fakeregfile_128x64" ? $inst : [continue]} }]
+if {[llength $tags] != 4 || [llength $rays] != 4} { fail "expected 4 tag and 4 ray SRAMs, found [llength $tags] and [llength $rays]" }
+foreach inst $tags {
+  set box [$inst getBBox]
+  if {[$inst getOrient] ne "MY"} { fail "[$inst getName] is [$inst getOrient], not MY (pins east)" }
+  if {[um [$box xMax]] > $die_width / 2} { fail "[$inst getName] is not in the west half" }
+}
+set east_column 0
+foreach inst $rays {
+  set box [$inst getBBox]
+  if {[$inst getOrient] ne "R0"} { fail "[$inst getName] is [$inst getOrient], not R0 (pins west)" }
+  if {[um [$box xMin]] < $die_width / 2} { fail "[$inst getName] is not in the east half" }
+  if {[$box xMax] == [$core xMax]} { incr east_column }
+}
+if {$east_column != 2} { fail "$east_column ray SRAMs are flush with the east core edge, not 2" }
+set xs {}
+foreach inst $tags { lappend xs [[$inst getBBox] xMin] }
+if {[llength [lsort -unique $xs]] != 1} { fail "the tag SRAMs are not in one column" }
+foreach inst $macros {
+  if {![string match *PLACED* [$inst getPlacementStatus]] && [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fail "[$inst getName] is not placed"
+  }
+}
+section "four tag SRAMs in a west column facing east, four ray SRAMs in two east columns facing west" $start
+set start $failures
+
+# soft blockage on each pin side, wide enough for the hold buffers
+proc pin_side_room {inst side} {
+  set box [$inst getBBox]
+  set best 0.0
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {![$blockage isSoft]} continue
+    set area [$blockage getBBox]
+    if {[$area yMin] > [$box yMin] || [$area yMax] < [$box yMax]} continue
+    if {$side eq "east" && [$area xMin] == [$box xMax]} { set best [expr {max($best, [um [$area getDX]])}] }
+    if {$side eq "west" && [$area xMax] == [$box xMin]} { set best [expr {max($best, [um [$area getDX]])}] }
+  }
+  return $best
+}
+foreach inst $tags {
+  if {[pin_side_room $inst east] < $hold_room_least} { fail "no hold-buffer keep-out east of [$inst getName]" }
+}
+foreach inst $rays {
+  if {[pin_side_room $inst west] < $hold_room_least} { fail "no hold-buffer keep-out west of [$inst getName]" }
+}
+
+# rows keep clear of the macros
+foreach inst $macros {
+  set box [$inst getBBox]
+  set under 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] < [$box xMax] && [$row_box xMax] > [$box xMin] &&
+        [$row_box yMin] < [$box yMax] && [$row_box yMax] > [$box yMin]} { incr under }
+  }
+  if {$under} { fail "$under rows run under [$inst getName]" }
+}
+section "hold-buffer keep-outs on every pin side, no rows under macros" $start
+
+# PIN SIDES AND ABUTMENT
+proc pin_of {name} {
+  set term [[ord::get_db_block] findBTerm $name]
+  if {$term eq "NULL"} { return {} }
+  set pins [$term getBPins]
+  if {![llength $pins]} { return {} }
+  set shape [lindex [[lindex $pins 0] getBoxes] 0]
+  list [[$shape getTechLayer] getName] [expr {([$shape xMin] + [$shape xMax]) / 2}] [expr {([$shape yMin] + [$shape yMax]) / 2}]
+}
+set west_pattern {^(req_in_|issue_in_|cfg_in_|scan_in|req_credit_out|issue_credit_out)}
+set east_pattern {^(req_out_|issue_out_|cfg_out_|scan_out|req_credit_in|issue_credit_in)}
+set south_names {clk rst scan_en}
+set pin_misses 0
+foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND}} continue
+  set name [$term getName]
+  set pin [pin_of $name]
+  if {![llength $pin]} { fail "$name has no pin"; incr pin_misses; continue }
+  lassign $pin layer x y
+  if {[regexp $west_pattern $name]} {
+    set side west
+    set ok [expr {$x <= [$die xMin] + 100 && $layer in $edge_layers}]
+  } elseif {[regexp $east_pattern $name]} {
+    set side east
+    set ok [expr {$x >= [$die xMax] - 100 && $layer in $edge_layers}]
+  } elseif {$name in $south_names} {
+    set side south
+    set ok [expr {$y <= [$die yMin] + 100 && $layer in $south_layers}]
+  } else {
+    set side none
+    set ok 0
+  }
+  if {!$ok} { fail "$name is on $layer at ([um $x], [um $y]), not on the $side edge on [expr {$side eq "south" ? $south_layers : $edge_layers}]"; incr pin_misses }
+}
+set clk_pin [pin_of clk]
+if {[llength $clk_pin] && abs([um [lindex $clk_pin 1]] - $die_width / 2) > 3.0} { fail "clk is not at the middle of the south edge" }
+
+# every east pin meets the west pin of the same name on the next copy, same layer and height
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  if {![regexp $east_pattern $name]} continue
+  set partner [string map {_out_ _in_ scan_out scan_in req_credit_in req_credit_out issue_credit_in issue_credit_out} $name]
+  set west [pin_of $partner]
+  if {![llength $west]} continue
+  lassign [pin_of $name] layer x y
+  if {[lindex $west 0] ne $layer || [lindex $west 2] != $y} {
+    fail "$name and $partner do not meet when copies abut"
+    incr pin_misses
+  }
+}
+if {!$pin_misses} { pass "signal pins on their edges, and abutting pins meet" }
+
+# SCAN CHAINS
+proc loads_of {net} { lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} } }
+proc through_buffers {net} {
+  set loads [loads_of $net]
+  while {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    set loads [loads_of $net]
+  }
+  return $net
+}
+set scan_flops [lmap inst [$block getInsts] { expr {[regexp {^SDFH} [[$inst getMaster] getName]] ? $inst : [continue]} }]
+set plain_flops [lmap inst [$block getInsts] { expr {[regexp {^DFF} [[$inst getMaster] getName]] ? $inst : [continue]} }]
+if {[llength $plain_flops]} { fail "[llength $plain_flops] flip-flops are not scan flops" }
+set visited 0
+set chains 0
+set scan_in_count [llength [lmap term [$block getBTerms] { expr {[string match {scan_in*} [$term getName]] ? $term : [continue]} }]]
+for {set chain 0} {$chain < $scan_in_count} {incr chain} {
+  set term [$block findBTerm "scan_in\[$chain\]"]
+  set net [$term getNet]
+  if {$net eq "NULL"} { fail "scan_in\[$chain\] drives nothing"; continue }
+  set length 0
+  set last ""
+  while {1} {
+    set net [through_buffers $net]
+    set next [lmap iterm [loads_of $net] { expr {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI" ? $iterm : [continue]} }]
+    if {[llength $next] != 1} break
+    set last [[lindex $next 0] getInst]
+    incr length
+    set net [[$last findITerm QN] getNet]
+    if {$net eq "NULL"} break
+  }
+  set ends_at_port [expr {$net ne "NULL" && [llength [lmap bterm [$net getBTerms] { expr {[$bterm getName] eq "scan_out\[$chain\]" ? 1 : [continue]} }]]}]
+  if {!$ends_at_port} { fail "chain $chain stops after $length flops short of scan_out\[$chain\]"; continue }
+  if {$last ne "" && [string match *first_stage* [$last getName]]} { fail "chain $chain ends on the synchronizer stage [$last getName]" }
+  incr chains
+  incr visited $length
+}
+if {$chains != $chains_expected} { fail "$chains complete scan chains, not $chains_expected" }
+if {$visited != [llength $scan_flops]} { fail "the chains hold $visited of [llength $scan_flops] scan flops" }
+
+# scan_en reaches the flops through a buffer tree, no net of which drives more than the fanout below
+set widest 0
+set nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  if {$net eq "NULL"} { fail "scan_en drives nothing"; break }
+  set loads [loads_of $net]
+  set widest [expr {max($widest, [llength $loads])}]
+  foreach iterm $loads {
+    if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { lappend nets [[[$iterm getInst] findITerm Y] getNet] }
+  }
+}
+if {$widest > $scan_enable_fanout} {
+  fail "a net of the scan_en tree drives $widest loads, more than $scan_enable_fanout"
+} else {
+  pass "scan_en tree drives at most $widest loads a net"
+}
+if {$chains == $chains_expected && $visited == [llength $scan_flops]} { pass "$chains scan chains hold all $visited scan flops" }
+
+# ROUTING LAYERS
+if {[setting MAX_ROUTING_LAYER] ne $top_layer} { fail "MAX_ROUTING_LAYER is [setting MAX_ROUTING_LAYER], not $top_layer" }
+set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} { fail "supply wire of [$net getName] on [$layer getName]"; break }
+    }
+  }
+}
+pass "routing and supply stop at $top_layer"
+
+if {$failures} {
+  puts "CHECK FAILED: $failures misses"
+  exit 1
+}
+puts "CHECK PASSED"
