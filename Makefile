@@ -1,7 +1,7 @@
 include tools/flow.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place views early check-floorplan check-floorplan-bad FORCE
+.PHONY: all synth floorplan place views report early check-floorplan check-floorplan-bad FORCE
 .DELETE_ON_ERROR:
 
 BANK := build/rqs_bank
@@ -13,7 +13,7 @@ BANK_RTL ?= rtl/rqs_pkg.sv $(sort $(wildcard rtl/rqs_bank*.sv)) rtl/rqs_ram_tag.
             rtl/rqs_clock_gate.sv rtl/rqs_sync.sv
 BANK_FLOW_FILES := $(BANK_CONFIG) $(wildcard flow/rqs_bank/*.tcl) tools/flow.mk
 
-all: place views early check-floorplan check-floorplan-bad
+all: place views report early check-floorplan check-floorplan-bad
 
 # CONTENT STAMPS
 # A stage is redone when the hash of its inputs changes, never for a date alone. The stamp is rewritten
@@ -72,3 +72,38 @@ $(BANK)/%.def: $(BANK)/%.odb
 	$(call pnr_script,tools/stage_views.tcl,$(BANK)/$*.def.log,STAGE_DB=$(BANK)/$*.odb STAGE_DEF=$@)
 
 views: $(foreach stage,$(BANK_STAGES),$(BANK)/$(stage).def)
+
+# PLACED TIMING AND FIGURES
+$(BANK)/placed.figures: $(BANK)/placed.odb
+	$(call flow_script,$(BANK_CONFIG),$(BANK_WORK),tools/report_place.tcl,$(BANK)/placed.report, \
+	  REPORT_DB=3_place.odb REPORT_SDC=3_place.sdc REPORT_FIGURES=$(abspath $@))
+
+report: $(BANK)/placed.figures
+
+# FLOORPLAN AND SCAN CHECK
+check-floorplan: $(BANK)/placed.def
+	CHECK_DEF=$< CHECK_CONFIG=$(BANK_CONFIG) openroad -exit -no_splash scripts/check_floorplan.tcl \
+	  > $(BANK)/check_floorplan.log 2>&1 || { cat $(BANK)/check_floorplan.log; exit 1; }
+	@grep -E '^(ok|FAIL|CHECK)' $(BANK)/check_floorplan.log
+
+# The same check on a deliberately broken copy must fail, and name each fault.
+check-floorplan-bad: $(BANK)/placed.def
+	BREAK_IN=$< BREAK_OUT=$(BANK)/bad_floorplan.def openroad -exit -no_splash tests/cases/floorplan_bad/break.tcl \
+	  > $(BANK)/bad_floorplan.log 2>&1
+	! CHECK_DEF=$(BANK)/bad_floorplan.def CHECK_CONFIG=tests/cases/floorplan_bad/config.mk \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl > $(BANK)/check_floorplan_bad.log 2>&1
+	@while read -r line; do grep -qF -- "$$line" $(BANK)/check_floorplan_bad.log || \
+	  { echo "check_floorplan missed: $$line"; exit 1; }; done < tests/cases/floorplan_bad/expected.txt
+	@echo "check_floorplan fails on the broken copy as expected"
+
+# EARLY SIGN-OFF ON THE PLACED LAYOUT
+$(BANK)/early.stamp: $(BANK)/placed.def $(BANK_SDC) signoff/rqs_bank.toml signoff/rqs_bank.limits.toml designs/rqs_bank.json FORCE
+	$(call stamp)
+
+$(BANK)/early.log: $(BANK)/early.stamp
+	signoff run signoff/rqs_bank.toml --early $(BANK)/placed.def --out build/signoff_early_bank > $@.new 2>&1 \
+	  || { tail -40 $@.new; exit 1; }
+	mv $@.new $@
+
+early: $(BANK)/early.log
+	@tail -2 $<
