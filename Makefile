@@ -107,3 +107,8 @@ $(BANK)/early.log: $(BANK)/early.stamp
 
 early: $(BANK)/early.log
 	@tail -2 $<
+
+# LAYOUT PICTURE
+$(BANK)/placed.png: $(BANK)/placed.def
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$(abspath $@) openroad -exit -no_splash scripts/layout_image.tcl \
+	  > $(BANK)/placed.png.log 2>&1
