@@ -1,0 +1,56 @@
+export DESIGN_NAME = rqs_sorter
+export DESIGN_NICKNAME = rqs_sorter
+export PLATFORM = asap7
+
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+ROOT_DIR := $(abspath $(FLOW_DIR)/../..)
+
+# NETLIST AND CONSTRAINTS
+# The netlist comes from our own synthesis step, with the partitions as black boxes, so the flow starts at
+# the floorplan.
+export SYNTH_NETLIST_FILES ?= $(ROOT_DIR)/build/rqs_sorter/synth/rqs_sorter.v
+export SDC_FILE = $(ROOT_DIR)/constraints/rqs_sorter.sdc
+
+# LIBRARIES AND CORNERS
+# The partition enters as its LEF abstract and one Liberty view a corner.
+VIEW_DIR ?= $(ROOT_DIR)/build/rqs_sorter/views
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(VIEW_DIR)/rqs_bank.lef
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(VIEW_DIR)/rqs_bank_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(VIEW_DIR)/rqs_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(VIEW_DIR)/rqs_bank_fast.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# FLOORPLAN
+# The outline follows from the partition's size (outline.tcl). Die and core are one, as in the partition.
+DIE_SIZE := $(shell tclsh $(FLOW_DIR)/outline.tcl $(VIEW_DIR)/rqs_bank.lef)
+export DIE_AREA = 0 0 $(DIE_SIZE)
+export CORE_AREA = 0 0 $(DIE_SIZE)
+export POST_FLOORPLAN_TCL = $(ROOT_DIR)/flow/rqs_bank/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+# The rows already stop short of the macros, and a placement halo would take most of the south channel.
+export MACRO_PLACE_HALO = 0 0
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# POWER GRID
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# PINS
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl

@@ -1,0 +1,54 @@
+source [file join [file dirname [info script]] plan.tcl]
+
+proc um_to_dbu {value} { expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])} }
+
+# PARTITIONS
+# u_bank0 to u_bank3 from west to east, all in one orientation, so that each one's east edge pins meet the
+# next one's west edge pins at the same heights.
+set banks [instances_of $bank_master]
+if {$banks ne {u_bank0 u_bank1 u_bank2 u_bank3}} {
+  error "expected u_bank0 to u_bank3 of $bank_master, found $banks"
+}
+foreach name $banks x $bank_x {
+  place_macro -macro_name $name -location [list $x $bank_y] -orientation R0 -exact
+}
+
+# STAGING SRAMS
+# Mirrored about the y axis, so that the pins, which the master has on its west edge, face east. The first
+# macro (word 0) stands next to u_bank3, the second (word 1, node and count) next to the fetch logic.
+set srams [instances_of $sram_master]
+if {[llength $srams] != 2} { error "expected two $sram_master, found [llength $srams]" }
+foreach name $srams x $sram_x {
+  place_macro -macro_name $name -location [list $x $sram_y] -orientation MY -exact
+}
+
+foreach name [concat $banks $srams] {
+  set inst [$plan_block findInst $name]
+  $inst setPlacementStatus FIRM
+  puts "macro $name at [$inst getLocation] [$inst getOrient]"
+}
+
+# ROUTING OVER THE PARTITIONS
+# The top routes only M7 over a partition. The blockages stop a little inside its edges, so that the edge
+# pins on M4 and M6 stay reachable from the gaps.
+set pin_reach 0.3
+foreach name $banks x $bank_x {
+  foreach layer_name {M1 M2 M3 M4 M5 M6} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    odb::dbObstruction_create $plan_block $layer \
+      [um_to_dbu [expr {$x + $pin_reach}]] [um_to_dbu [expr {$bank_y + $pin_reach}]] \
+      [um_to_dbu [expr {$x + $bank_width - $pin_reach}]] [um_to_dbu [expr {$bank_y + $bank_height}]]
+  }
+}
+
+# GAPS
+# Nothing is placed between the partitions, nor between u_bank3 and the first SRAM, stretches that carry only
+# edge-to-edge wires. The tap step drops the row pieces there too.
+set gaps {}
+foreach west [lrange $bank_x 0 end-1] east [lrange $bank_x 1 end] {
+  lappend gaps [list [expr {$west + $bank_width}] $bank_y $east $die_height]
+}
+lappend gaps [list $row_east $sram_y [lindex $sram_x 0] $die_height]
+foreach gap $gaps {
+  odb::dbBlockage_create $plan_block {*}[lmap value $gap { um_to_dbu $value }]
+}

@@ -1,0 +1,52 @@
+source [file join [file dirname [info script]] outline.tcl]
+
+set plan_block [ord::get_db_block]
+set plan_dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} { error "no master $name" }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} { lappend found [$inst getName] }
+  }
+  lsort -dictionary $found
+}
+
+# PARTITION ROW
+set bank_master rqs_bank
+lassign [master_size $bank_master] bank_width bank_height
+set plan [outline $bank_width $bank_height]
+dict with plan {}
+
+set die [$plan_block getDieArea]
+if {abs([$die dx] / double($plan_dbu) - $die_width) > 0.001 || abs([$die dy] / double($plan_dbu) - $die_height) > 0.001} {
+  error "die is [expr {[$die dx] / double($plan_dbu)}] by [expr {[$die dy] / double($plan_dbu)}], the outline wants $die_width by $die_height"
+}
+
+# STAGING SRAMS
+# Both stand flush with the north edge, pins east. The one further west keeps a channel on its pin side for
+# its hold buffers, wide enough that the row pieces there keep their taps.
+set sram_master fakeram_256x128
+lassign [master_size $sram_master] sram_width sram_height
+set macro_y_step 2.16
+set row_halo 1.08
+set sram_clearance 2.0
+set sram_channel 7.0
+set sram_y [snap_down [expr {$die_height - $sram_height}] $macro_y_step]
+set sram_x [list [snap_up [expr {$row_east + $sram_clearance}] $x_step]]
+lappend sram_x [snap_up [expr {[lindex $sram_x 0] + $sram_width + $sram_channel}] $x_step]
+set row_min_width [expr {$sram_channel - 2 * $row_halo - 0.5}]
+
+# POWER STRAPS
+# M5 and M6 match the partition's straps. M7 reaches the partitions' M6 pins; M8 and M9 form the mesh.
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 spacing 0.352 pitch 10.8 offset 2.0}
+set m8_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
