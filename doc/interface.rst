@@ -206,8 +206,9 @@ from one counter, and stops it at 63. A bucket's age starts at 0 when it opens,
 so a bucket of age ``a`` has been open for more than ``16(a - 1)`` and less
 than ``16(a + 1)`` cycles. A bucket ages out once its age is at least the age limit, and also
 issues when the threshold is lowered to or below its count. Such a bucket
-starts issuing within 64 core cycles of the moment that its age or the new
-threshold made it eligible, provided the bank has room in its issue queue.
+starts issuing within 160 core cycles of the moment that its age or the new
+threshold made it eligible, provided the bank has room in its issue queue. A
+bucket that opens at the edge of an age tick starts at age 0.
 
 Every ray that is taken at a request port leaves exactly once in a dispatch
 list, unless a core reset intervenes. The ray IDs of a list are all from
@@ -220,7 +221,10 @@ A bank keeps the lists that are ready to leave in two queues: displaced
 buckets (at most two, held with their rays) and filled or aged-out buckets
 (at most 16). Displaced buckets go first. Within each queue, lists leave in
 the order in which their buckets stopped taking rays, except that an aged-out
-bucket is queued in the order in which the bank's age scan finds it. When
+bucket is queued in the order in which the bank's age scan finds it. The
+oldest-first rule of the requirements applies to the choice of the displaced
+bucket (the one opened earliest); lists that are ready to leave go first in,
+first out, so that no list can wait behind a stream of younger ones. When
 either queue is full, the request that would add to it waits in the bank.
 
 The four banks' lists meet at the east end. Lists are appended to one queue in
@@ -248,11 +252,13 @@ dispatch words of earlier lists are still to be sent, so that with
 Latency
 -------
 
-Without contention (empty queues, ``fetch_ready`` and ``dispatch_ready`` high,
-no other request to the same bank in flight), a request that fills its bucket
-reaches the fetch register 11 cycles after it was taken at its request port,
-and 12 cycles when the bank's ray store was read for a displacement in the
-cycle in which the list would have been read. Seen at the ports, ``fetch_valid``
+Without contention, a request that fills its bucket reaches the fetch
+register 11 cycles after it was taken at its request port, and 12 cycles when
+the bank's ray store was read for a displacement in the cycle in which the list
+would have been read. Without contention means that the list is the only one in
+the sorter between its filling request and its fetch transfer, that its bank
+makes no node lookup in that time, and that ``fetch_ready`` and
+``dispatch_ready`` are high. Seen at the ports, ``fetch_valid``
 for the list is first sampled high at edge ``A + L + 1``, where ``A`` is the
 edge at which the filling request was taken and ``L`` (11 or 12) is the latency
 above. The limit on ``L`` is 12 cycles.
@@ -269,12 +275,13 @@ The testbench reports these as:
      - Definition
      - Limit
    * - ``fill_to_fetch_cycles``
-     - worst ``S - A - 1`` over lists, with ``S`` the first edge at which
-       ``fetch_valid`` is sampled high for the list
+     - worst ``S - A - 1`` over lists without contention, with ``S`` the
+       first edge at which ``fetch_valid`` is sampled high for the list
      - 12
    * - ``fetch_to_dispatch_cycles``
-     - worst ``D - F`` over lists, with ``F`` the fetch transfer edge and ``D``
-       the first word's transfer edge
+     - worst ``D - F`` over lists whose ``dispatch_ready`` is high from ``F``
+       on, with ``F`` the fetch transfer edge and ``D`` the first word's
+       transfer edge
      - 4
    * - ``requests_per_cycle``
      - requests taken over cycles, in the steady state of the sustained
@@ -284,8 +291,9 @@ The testbench reports these as:
 Throughput
 ----------
 
-The sorter sustains four requests a cycle when every cycle each port carries a
-request, the four requests go to four different banks under the hash, every
+The sorter sustains four requests a cycle, with the threshold from 8 to 16 and
+an age limit longer than any bucket stays open, when every cycle each port
+carries a request, the four requests go to four different banks under the hash, every
 node receives exactly the fill threshold of requests, no more than 16 nodes of
 one bank have open buckets at one time, no set of a bank has more than two of
 them, and ``fetch_ready`` and ``dispatch_ready`` stay high. The nodes of one
@@ -331,9 +339,12 @@ the core through a handshake between the clocks, and takes effect in every
 bank within 12 ``pclk`` cycles of the end of its access phase, both clocks
 running. A write during a transfer is sent after it, and the last value
 written is always the one that the core ends with. A change of the threshold
-or the age limit applies to open buckets as described under Buckets. A change
-of the seed applies to requests taken after it, so requests for one node taken
-before and after the change may form separate lists.
+or the age limit applies to open buckets as described under Buckets. A request
+is hashed when it leaves its port's skid buffer, with the seed that the core
+holds then. A checker that does not see that instant must accept either seed
+for requests taken from the start of the seed write's access phase until 16
+``clk`` cycles after the change has taken effect. Requests for one node hashed
+with different seeds may form separate lists.
 
 Resets
 ------
@@ -347,8 +358,8 @@ that edge.
 Core reset (``rst_n``):
 
 - Minimum length: 4 ``clk`` cycles low. A shorter pulse may be missed.
-- Within 4 ``clk`` edges of ``rst_n`` falling, ``reqN_ready``, ``fetch_valid``
-  and ``dispatch_valid`` are low, and they stay low while the reset lasts.
+- From the 5th ``clk`` edge after ``rst_n`` falls at the latest, ``reqN_ready``,
+  ``fetch_valid`` and ``dispatch_valid`` are sampled low, and they stay low while the reset lasts.
   Transfers taken before that are lost with the rest of the core's contents,
   since the reset empties every bucket, queue, stream and the staging.
 - After ``rst_n`` rises, the core asks the APB side for the configuration.
@@ -356,13 +367,14 @@ Core reset (``rst_n``):
   bank. With ``pclk`` running and ``presetn`` high, ``reqN_ready`` rises within
   200 ``clk`` cycles of ``rst_n`` rising.
 - The APB registers keep their values. A first request taken after the reset
-  sees the configuration that the registers held.
+  sees the registers' values as they were at some time after the reset
+  began, never an older configuration.
 
 APB reset (``presetn``):
 
 - Minimum length: 4 ``pclk`` cycles low.
-- ``apb_pready`` is low from the third ``pclk`` edge after ``presetn`` falls,
-  at the latest, until the third edge after it rises, at the latest.
+- ``apb_pready`` is sampled low from the third ``pclk`` edge after ``presetn``
+  falls, at the latest, until at most the third edge after it rises.
 - The registers return to their reset values, and those values are sent to the
   core as by a write. The core is not reset. Requests keep flowing, and the
   restored threshold, age limit and seed take effect as a write's would.
@@ -370,8 +382,10 @@ APB reset (``presetn``):
   ends with the registers' values.
 
 Both resets together: the core ends with the reset values once both are
-released, and ``reqN_ready`` rises only after the APB reset has ended and the
-defaults have reached every bank.
+released, within 12 ``pclk`` cycles of the later release. When the core reset
+ends well before the APB reset has taken effect, the core may take requests
+with the configuration that the registers held before the APB reset, until
+the reset values arrive.
 
 Reset values of the outputs are ``reqN_ready`` 0, ``fetch_valid`` 0,
 ``dispatch_valid`` 0, ``apb_pready`` 0 (while in reset), ``apb_pslverr`` 0 and

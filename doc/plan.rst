@@ -180,6 +180,10 @@ macro returns the old word when a row is read and written at one edge), and
 replace the way that they write when the set matches. State, count and order
 are flops, read directly, and already hold every older request's update.
 
+When both forwarding stages write the same way of the set, the write stage,
+which is the newer, wins. The same forwarding corrects the tags of a node
+lookup, so a lookup in the cycle after an open sees the new node.
+
 The stage then decides one of:
 
 - hit: an open bucket of the set has the node. The ray goes to slot
@@ -230,10 +234,18 @@ tick, stopping at 63. A scan visits one set a cycle in turn. It marks the
 lowest open way whose age is at least the age limit, or whose count is at
 least the threshold, as issuing, and takes a node lookup of that set; the
 bucket enters the node queue the cycle after, with the node read. It only acts
-when the node queue has room for the entry and the compare stage is not
-writing that bucket in the same cycle. Each set is visited every
-``BUCKETS_PER_BANK / 4`` cycles, so no bucket waits on a tie or a priority, and
-every eligible bucket is found within 32 cycles.
+when the node queue has room for the entry, counting the entries already
+promised to a lookup in flight and a fill decided in the same cycle, and when
+the compare stage is not writing that bucket in the same cycle. The scan
+starts at set 0 after reset and moves on every cycle whether it acted or not.
+Each set is visited every ``BUCKETS_PER_BANK / 4`` cycles, so no bucket waits
+on a tie or a priority. A visit issues at most one bucket of its set, so a set
+with four eligible buckets is emptied within four visits.
+
+A node lookup and a compare stage push never meet at one edge: the cycle after
+a lookup's read has no request in the compare stage, because the tag port
+served the lookup. A bucket that opens at the edge of an age tick starts at
+age 0.
 
 Streams between the ends and the banks
 --------------------------------------
@@ -312,28 +324,50 @@ time. While the staging is empty and the fetch register is free, a list goes
 straight to the fetch register (bypass). Otherwise it is appended to the
 staging.
 
-The staging is a queue of 128 list slots in the two ``fakeram_256x128``. Slot
-``i`` holds word 0 in row ``2i`` of the first macro, word 1 in row ``2i`` of the
-second, and the node and count in row ``2i + 1`` of the second. The front end
-reads the head slot's node, count and word 0 in one cycle and word 1 in the
-next, and offers the fetch once at most three dispatch words are still to be
-sent. After the fetch transfer the list's words enter the dispatch queue,
-whose head is the dispatch register. Reads take the single port of a macro
-before writes; the landing queues absorb the writes that wait.
+The staging keeps the words of its lists in the two ``fakeram_256x128`` as one
+circular buffer of 512 words, with even word addresses in the first macro and
+odd ones in the second, so that a list's words alternate between the macros
+and each word costs one write and one read of one macro. The node and count of
+each staged list are kept in a 32-entry descriptor queue in flops, which also
+bounds the staging to 32 lists. At threshold 8 or more a staged list needs at
+most one access per macro per cycle on average in each direction, against two
+cycles of dispatch per 16-ray list.
+
+The front end takes the head descriptor, offers its fetch once at most three
+dispatch words are still to be sent, and after the fetch transfer reads the
+list's words into the dispatch queue, whose head is the dispatch register.
+Reads take the single port of a macro before writes; the landing queues
+absorb the writes that wait. A list read from the staging but not yet in the
+fetch register still counts as staged, so a landing list cannot pass it.
+
+The fetch register is free for the next list in a cycle in which it is empty
+or its fetch transfers at the coming edge. A list that finds the staging empty
+and the fetch register busy waits in its landing queue while that queue has
+room behind it, and is appended to the staging otherwise.
 
 APB and configuration
 ---------------------
 
-The APB side keeps the three registers and a snapshot of them for the
-transfer. A transfer is a four-phase handshake: the APB side loads the
+The APB side keeps the three registers, a pending flag and a snapshot of the
+registers for the transfer. The pending flag is set by the APB reset and by
+every register write, and is cleared when a snapshot is loaded. A transfer is
+a four-phase handshake: the APB side loads the
 snapshot and raises its request, the core captures the snapshot when it sees
 the synchronized request and raises its acknowledge, the APB side drops the
 request when it sees the synchronized acknowledge, and the core then drops the
 acknowledge. The snapshot is held steady from before the request rises until
-the acknowledge is seen, so the core samples settled data. A new transfer
-starts whenever the registers differ from what was last sent, or when the
-core's synchronized ``need`` flag is up. The core raises ``need`` from its
-reset and drops it when it captures a configuration.
+the acknowledge is seen, so the core samples settled data, and it has no reset,
+so the APB reset never changes it under the core's sampling. A new transfer
+starts when the handshake is idle and the pending flag or the core's
+synchronized ``need`` flag is up. Both ends detect the request and the
+acknowledge by level, never by edge.
+
+The core raises ``need`` from its reset and drops it when it captures a
+configuration. After its reset the core first waits to see the request low:
+a request that is already high when the core leaves reset may carry a
+snapshot taken before the reset, so the core acknowledges it without
+capturing it. Because ``need`` is still up, the APB side then sends a fresh
+snapshot, which the core captures.
 
 The crossing signals are the request (into ``clk``), the acknowledge and
 ``need`` (into ``pclk``), each through ``rqs_sync``, and the snapshot, which is
@@ -355,7 +389,10 @@ clock edge and within their output budgets. The core reset reaches the
 partitions through a pipeline in the south channel, with the same depth to
 the partitions and to both ends, so the whole core leaves reset at one edge.
 ``reqN_ready`` stays low until the configuration has been applied and has
-passed the last partition's station. With ``scan_mode`` high the reset pins
+passed the last partition's station. The core reset passes two flops of the
+synchronizer (three edges when the first goes metastable), the distribution
+flop and the destination's local flop, so the outputs are gated low within
+five edges of ``rst_n`` falling. With ``scan_mode`` high the reset pins
 bypass the synchronizers.
 
 Scan flops are ``SDFH*`` (inverting output, so chains invert). Chains 0 to 7
@@ -387,7 +424,8 @@ In a partition the request and issue streams enter on the west edge and leave
 on the east edge. The four tag SRAMs stand in one column in the west half with
 their pins facing east, and the ray SRAMs stand in two columns of two in the
 east half with their pins facing west, so the bank pipeline runs from west to
-east between them. Both columns are 67.2 um tall. The stations of passing
+east between them. The east column of ray SRAMs faces the back of the west
+column, so a pin-access channel of at least 5 um stands between them. Both columns are 67.2 um tall. The stations of passing
 streams stand near the middle of the width. Edge pins are on M4 and M6, each
 output opposite the input that it continues. A partition has 753 signal pins
 on its west edge and 867 on its east edge. On 105 um that is one pin every
@@ -397,8 +435,8 @@ at the middle of the south edge. Macros are flush with core edges where they
 meet them, because short rows beside a macro get no taps.
 
 In the east end the two staging SRAMs stand side by side next to ``u_bank3``,
-with their pins facing east to the dispatch logic, and the issue streams cross
-them on M6.
+with their pins facing east to the dispatch logic and a pin-access channel of
+at least 5 um between them, and the issue streams cross them on M6.
 
 Routing and power
 -----------------
@@ -419,9 +457,10 @@ Port budgets
 The partition's port budgets are one set for all four placements: input and
 output delays of 60% of the period (750 ps) against the mean clock arrival.
 A path from a station register in one partition to the next partition's
-station then has 60% of the period inside the driving partition and 60% inside
-the receiving one, counted from the same edge, which leaves 20% of the period
-(250 ps) for the gap between them and the skew between their trees. The top's
+station then has 40% of the period (500 ps) inside the driving partition and
+40% inside the receiving one, which leaves 20% of the period (250 ps) for the
+gap between them and the skew between their trees. The minimum delays are 0,
+so each partition holds its own hold margin at its pins. The top's
 port budgets are the locked limits: 500 ps input on the requests, 600 ps output
 on ready, 550 ps on the fetch port, 650 ps on the dispatch port and 45% of the
 period on APB, all against the mean clock arrival.
