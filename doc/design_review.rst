@@ -199,3 +199,125 @@ Second review
      - The node queue holds the nodes of filled buckets, so their issue needs
        no lookup; the workload interleaves nodes.
      - workload run with interleaved nodes
+
+Review of the changed plan
+--------------------------
+
+The plan as changed by the second review (node queue, victim buffer, age
+scan, staging, synchronized resets) was reviewed again from the requirements
+and the specification alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Age limit 0: the scan marks a bucket in the cycle after it opened and
+       its lookup reads the tag row at the edge of the tag write, so the list
+       leaves with the previous node.
+     - serious
+     - Tag forwarding corrects lookups as it corrects requests.
+     - directed: age limit 0 with opens every cycle, node of every list
+       checked
+   * - T2
+     - With 15 entries, a fill and a scan decision in one cycle both see room
+       and push 17 entries into 16.
+     - serious
+     - The scan counts promised entries and a same-cycle fill.
+     - assertion on the node queue; directed: threshold 1 with age limit 0
+   * - T3
+     - Staging with word 1 and the descriptor in one macro serves a quarter
+       of a list a cycle, below the demand at thresholds 9 to 15.
+     - serious
+     - Words alternate between the macros; descriptors are in a 32-entry
+       flop queue.
+     - workload run at thresholds 8, 12 and 16
+   * - T4
+     - Two lists from two banks in one cycle: the second is staged and misses
+       12 cycles, and the figure as defined takes every list.
+     - serious
+     - Without contention is defined as a list alone in the sorter; a list
+       waits in its landing queue for the fetch register rather than being
+       staged when it can.
+     - latency run, isolated lists only
+   * - T5
+     - Four buckets of one set age out together; the scan issues one a visit,
+       so the last waits over 64 cycles.
+     - minor
+     - The bound is stated as 160 cycles.
+     - directed age-out case
+   * - T6
+     - An APB reset after a write returns the registers to values equal to
+       what was last sent, so nothing is sent and the core keeps the write.
+     - serious
+     - A pending flag set by the APB reset and every write starts the
+       transfer.
+     - resets run: write 4, APB reset alone, one list of 16
+   * - T7
+     - A transfer in flight at a core reset carries a snapshot older than a
+       later write, and the core takes requests with it.
+     - minor
+     - After reset the core acknowledges a request that is already high
+       without capturing it, and captures the next.
+     - resets run: core reset during each phase of a transfer
+   * - T8
+     - Both resets together, with the core reset shorter: the core leaves
+       reset first and takes the old values.
+     - minor
+     - The specification states that outcome and bounds the arrival of the
+       reset values; the snapshot has no reset, so it never changes under
+       the core's sampling.
+     - resets run: both resets at minimum length from a random start
+   * - T9
+     - A request taken before a seed change but hashed after it lands in the
+       other mapping.
+     - minor
+     - The specification names the instant of hashing and the window in
+       which a checker accepts either seed.
+     - random run with seed writes
+   * - T10
+     - The throughput claim cannot hold below threshold 4 (one fetch a
+       cycle) or with buckets held past the age limit.
+     - minor
+     - The claim is stated for thresholds 8 to 16 with no age-outs.
+     - workload run
+   * - T11
+     - The port budget text gave 60% inside each partition.
+     - minor
+     - Corrected to 40% inside each, 20% for the gap and skew.
+     - sign-off slack of the partition and flat timing of the top
+   * - T12
+     - Synchronizer and distribution depths make a bound of 4 edges for the
+       outputs to fall unreachable.
+     - minor
+     - The depths are stated and the bound is 5 edges.
+     - resets run: a monitor on the edge at which outputs fall
+   * - T13
+     - The east ray SRAM column, and the second staging SRAM, face the back
+       of their neighbour with no room for pin access.
+     - minor
+     - A pin-access channel of at least 5 um between them.
+     - floorplan check script
+   * - T14
+     - Both forwarding stages write one way (open, then displace back to
+       back); if the older wins, a ray joins the wrong list.
+     - serious
+     - The newer stage wins.
+     - directed: open, displace and hit of one way on consecutive cycles
+   * - T15
+     - A list read from the staging but not yet in the fetch register is
+       passed by a list that finds the staging "empty".
+     - minor
+     - A list in flight from the staging counts as staged.
+     - random run with fetch and dispatch backpressure
+
+The same review asked how the order of aged-out lists, the age at an open on
+a tick, the sampling of resets and the detection of the handshake should be
+read; the specification now states each. It also asked which reading of
+"oldest first" holds. We read it as the choice of the displaced bucket, and
+issue ready lists first in, first out; the interface note says so.
