@@ -1,0 +1,144 @@
+// Dispatch queue: words wait here until their list's fetch has been taken, then leave through the dispatch register.
+module rqs_east_dispatch
+  import rqs_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 scan_en,
+
+  // WORDS IN LIST ORDER
+  input  logic                 push,
+  input  logic                 push_last,
+  input  logic [BEAT_BITS-1:0] push_word,
+  output logic [3:0]           stored_count,
+
+  // RELEASE BY THE FETCH TRANSFER
+  input  logic                 release_list,
+  input  logic                 release_two,          // the released list has two words
+  input  logic                 fetch_offered,
+  output logic                 backlog_low_next,     // at most three words to send after this edge
+
+  // DISPATCH PORT
+  output logic                 dispatch_valid,
+  output logic                 dispatch_last,
+  output logic [BEAT_BITS-1:0] dispatch_data,
+  input  logic                 dispatch_ready
+);
+
+  localparam int DEPTH = 8;
+  localparam int MOST_AHEAD = 3;            // words still to send when a fetch is offered
+
+  typedef struct packed {
+    logic                 last;
+    logic [BEAT_BITS-1:0] word;
+  } word_t;
+
+  word_t            incoming;
+  word_t            stored [DEPTH];
+  word_t            oldest;
+  logic [DEPTH-1:0] write_select;           // one-hot
+  logic [DEPTH-1:0] read_select;            // one-hot
+  logic [3:0]       released;               // released words in the storage
+  logic [3:0]       released_next;
+  logic [1:0]       release_words;
+  logic             head_valid;
+  logic             head_valid_next;
+  logic             head_free;
+  logic             head_load;
+  logic             dispatch_transfer;
+  logic [3:0]       fetched_lists;          // checks only
+  logic             at_list_start;          // checks only
+
+  assign incoming.last = push_last;
+  assign incoming.word = push_word;
+
+  // STORAGE
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic gated_clk;
+
+    rqs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push & write_select[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    word_t entry_value;
+
+    always_ff @(posedge gated_clk) begin
+      entry_value <= incoming;
+    end
+
+    assign stored[entry] = entry_value;
+  end
+
+  always_comb begin
+    oldest = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      oldest = oldest | (read_select[entry] ? stored[entry] : '0);
+    end
+  end
+
+  // RELEASE AND HEAD LOAD
+  // A list's first word is in the storage before its fetch can be offered,
+  // so a release with nothing released yet can load the head at once.
+  assign dispatch_valid = head_valid & ~reset;
+  assign dispatch_transfer = dispatch_valid & dispatch_ready;
+  assign head_free = ~head_valid | dispatch_transfer;
+  assign release_words = release_list ? (release_two ? 2'd2 : 2'd1) : 2'd0;
+  assign head_load = head_free & ((released != 4'd0) | release_list);
+
+  assign released_next = released + 4'(release_words) - 4'(head_load);
+  assign head_valid_next = head_load | (head_valid & ~dispatch_transfer);
+  assign backlog_low_next = (released_next + 4'(head_valid_next)) <= 4'(MOST_AHEAD);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_select <= DEPTH'(1);
+      read_select <= DEPTH'(1);
+      stored_count <= 4'd0;
+      released <= 4'd0;
+      head_valid <= 1'b0;
+    end else begin
+      if (push) begin
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
+      end
+      if (head_load) begin
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+      end
+      stored_count <= stored_count + 4'(push) - 4'(head_load);
+      released <= released_next;
+      head_valid <= head_valid_next;
+    end
+  end
+
+  // DISPATCH REGISTER
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      dispatch_last <= oldest.last;
+      dispatch_data <= oldest.word;
+    end
+  end
+
+  // CHECKS
+  // Lists whose fetch has been taken but whose first word has not yet
+  // reached the dispatch register; a first word must never overtake its fetch.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fetched_lists <= 4'd0;
+      at_list_start <= 1'b1;
+    end else begin
+      fetched_lists <= fetched_lists + 4'(release_list) - 4'(head_load & at_list_start);
+      if (head_load) begin
+        at_list_start <= oldest.last;
+      end
+    end
+  end
+
+  no_word_before_fetch: assert property (@(posedge clk) disable iff (reset) head_load && at_list_start |-> fetched_lists != 4'd0 || release_list);
+  few_words_ahead_of_fetch: assert property (@(posedge clk) disable iff (reset) fetch_offered |-> released + 4'(head_valid) <= 4'(MOST_AHEAD));
+  no_storage_overflow: assert property (@(posedge clk) disable iff (reset) push |-> (stored_count < 4'(DEPTH)) || head_load);
+  no_word_before_release: assert property (@(posedge clk) disable iff (reset) head_load |-> stored_count != 4'd0);
+  released_words_stored: assert property (@(posedge clk) disable iff (reset) released <= stored_count);
+
+endmodule
