@@ -13,7 +13,7 @@ module rqs_bank_node_queue
   input  logic [COUNT_BITS-1:0]   fill_count,
 
   // AGE-OUT FROM THE SCAN
-  input  logic                    scan_reserve,        // scan marks a bucket; its entry follows a cycle later
+  input  logic                    scan_reserve,        // scan marks a bucket, whose entry follows a cycle later
   input  logic                    lookup_push,
   input  logic [BUCKET_BITS-1:0]  lookup_bucket,
   input  logic [NODE_BITS-1:0]    lookup_node,
