@@ -1,6 +1,11 @@
 # Placed timing and figures of a saved stage, run inside the flow's environment (make run).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPORT_DB) $::env(REPORT_SDC)
+if {[info exists ::env(REPORT_TREE)]} {
+  # Behind a built tree the port delays count from the mean clock arrival, which the written SDC has lost.
+  set ::clock_tree_built 1
+  read_sdc $::env(BANK_CONSTRAINTS)
+}
 estimate_parasitics -placement
 set figures [open $::env(REPORT_FIGURES) w]
 
