@@ -52,3 +52,8 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 8
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export BANK_CONSTRAINTS = $(SDC_FILE)
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
