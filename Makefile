@@ -10,10 +10,10 @@ BANK_RESULTS := $(BANK_WORK)/results/asap7/rqs_bank/base
 BANK_CONFIG := flow/rqs_bank/config.mk
 BANK_SDC := constraints/rqs_bank.sdc
 BANK_RTL ?= rtl/rqs_pkg.sv $(sort $(wildcard rtl/rqs_bank*.sv)) rtl/rqs_ram_tag.sv rtl/rqs_ram_ray.sv \
-            rtl/rqs_clock_gate.sv rtl/rqs_sync.sv
+            rtl/rqs_clock_gate.sv
 BANK_FLOW_FILES := $(BANK_CONFIG) $(wildcard flow/rqs_bank/*.tcl) tools/flow.mk
 
-all: place views report early check-floorplan check-floorplan-bad
+all: place views report early check-floorplan check-floorplan-bad $(BANK)/placed.png
 
 # CONTENT STAMPS
 # A stage is redone when the hash of its inputs changes, never for a date alone. The stamp is rewritten
@@ -112,3 +112,7 @@ early: $(BANK)/early.log
 $(BANK)/placed.png: $(BANK)/placed.def
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$(abspath $@) openroad -exit -no_splash scripts/layout_image.tcl \
 	  > $(BANK)/placed.png.log 2>&1
+
+# OTHER LEVELS AND THE TESTBENCH
+include tools/rqs_sorter/rules.mk
+include tb/tb.mk
