@@ -148,14 +148,15 @@ module rqs_east
 
   assign lane_select = in_list ? list_lane : first_grant;
 
+  // The arbiter grants whenever a lane has a beat, so validity skips the grant.
+  assign selected_valid = in_list ? ((head_valid & list_lane) != '0) : (head_valid != '0);
+
   always_comb begin
-    selected_valid = 1'b0;
     selected_last = 1'b0;
     selected_node = '0;
     selected_count = '0;
     selected_slots = '0;
     for (int lane = 0; lane < BANKS; lane++) begin
-      selected_valid = selected_valid | (lane_select[lane] & head_valid[lane]);
       selected_last = selected_last | (lane_select[lane] & head_last[lane]);
       selected_node = selected_node | (lane_select[lane] ? head_node[lane] : '0);
       selected_count = selected_count | (lane_select[lane] ? head_count[lane] : '0);
@@ -226,14 +227,13 @@ module rqs_east
       second_address = {head_slot, 1'b1};
     end else if (read_word1) begin
       second_address = {read_slot, 1'b0};
-    end else if (append_first) begin
-      second_address = {tail_slot, 1'b1};
     end else begin
-      second_address = {tail_slot, 1'b0};
+      second_address = {tail_slot, ~in_list};
     end
   end
 
-  assign second_write_data = append_first ? BEAT_BITS'({selected_last, selected_count, selected_node}) : masked_slots;
+  // A write to the second SRAM is a first beat's node row unless a list is under way.
+  assign second_write_data = in_list ? masked_slots : BEAT_BITS'({selected_last, selected_count, selected_node});
 
   rqs_ram_stage u_stage_first (
     .clk        (clk),
@@ -262,10 +262,10 @@ module rqs_east
       read_node_pending <= 1'b0;
       read_word1_pending <= 1'b0;
     end else begin
-      tail_slot <= tail_slot + SLOT_BITS_STAGING'(list_staged);
-      head_slot <= head_slot + SLOT_BITS_STAGING'(read_issue);
-      slots_used <= slots_used + 8'(append_first) - 8'(read_issue);
-      committed <= committed + 8'(list_staged) - 8'(read_issue);
+      tail_slot <= list_staged ? tail_slot + SLOT_BITS_STAGING'(1) : tail_slot;
+      head_slot <= read_issue ? head_slot + SLOT_BITS_STAGING'(1) : head_slot;
+      slots_used <= step(slots_used, append_first, read_issue);
+      committed <= step(committed, list_staged, read_issue);
       read_node_pending <= read_issue;
       read_word1_pending <= read_word1;
     end
@@ -276,6 +276,16 @@ module rqs_east
       read_slot <= head_slot;
     end
   end
+
+  // Counts step by one either way; both steps are ready before the late
+  // decisions pick one.
+  function automatic logic [7:0] step(input logic [7:0] count, input logic up, input logic down);
+    logic [7:0] raised;
+    logic [7:0] lowered;
+    raised = count + 8'd1;
+    lowered = count - 8'd1;
+    step = (up == down) ? count : (up ? raised : lowered);
+  endfunction
 
   // FETCH PATH
   // The fetch register has a second register behind it, so that a fetch can
@@ -306,7 +316,8 @@ module rqs_east
       fetch_node <= next_full ? next_node : path_node;
       fetch_two <= next_full ? next_two : path_two;
     end
-    if (!fetch_free && path_push) begin
+    // Loaded on every push, since it only counts while the fetch register is held.
+    if (path_push) begin
       next_node <= path_node;
       next_two <= path_two;
     end

@@ -40,6 +40,9 @@ module rqs_east_dispatch
   logic [DEPTH-1:0] read_select;            // one-hot
   logic [3:0]       released;               // released words in the storage
   logic [3:0]       released_next;
+  logic [3:0]       released_added;
+  logic [3:0]       backlog;                // released words not yet sent, the head's included
+  logic [3:0]       backlog_added;
   logic [1:0]       release_words;
   logic             head_valid;
   logic             head_valid_next;
@@ -88,9 +91,14 @@ module rqs_east_dispatch
   assign release_words = release_list ? (release_two ? 2'd2 : 2'd1) : 2'd0;
   assign head_load = head_free & ((released != 4'd0) | release_list);
 
-  assign released_next = released + 4'(release_words) - 4'(head_load);
+  assign released_added = released + 4'(release_words);
+  assign released_next = head_load ? released_added - 4'd1 : released_added;
   assign head_valid_next = head_load | (head_valid & ~dispatch_transfer);
-  assign backlog_low_next = (released_next + 4'(head_valid_next)) <= 4'(MOST_AHEAD);
+
+  // The backlog only grows by a release and only shrinks by a dispatch
+  // transfer, so the late port inputs choose between precomputed sums.
+  assign backlog_added = backlog + 4'(release_words);
+  assign backlog_low_next = dispatch_transfer ? (backlog_added <= 4'(MOST_AHEAD + 1)) : (backlog_added <= 4'(MOST_AHEAD));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -98,6 +106,7 @@ module rqs_east_dispatch
       read_select <= DEPTH'(1);
       stored_count <= 4'd0;
       released <= 4'd0;
+      backlog <= 4'd0;
       head_valid <= 1'b0;
     end else begin
       if (push) begin
@@ -106,8 +115,9 @@ module rqs_east_dispatch
       if (head_load) begin
         read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
-      stored_count <= stored_count + 4'(push) - 4'(head_load);
+      stored_count <= (push == head_load) ? stored_count : (push ? stored_count + 4'd1 : stored_count - 4'd1);
       released <= released_next;
+      backlog <= backlog_added - 4'(dispatch_transfer);
       head_valid <= head_valid_next;
     end
   end
@@ -137,6 +147,7 @@ module rqs_east_dispatch
 
   no_word_before_fetch: assert property (@(posedge clk) disable iff (reset) head_load && at_list_start |-> fetched_lists != 4'd0 || release_list);
   few_words_ahead_of_fetch: assert property (@(posedge clk) disable iff (reset) fetch_offered |-> released + 4'(head_valid) <= 4'(MOST_AHEAD));
+  backlog_counts_words: assert property (@(posedge clk) disable iff (reset) backlog == released + 4'(head_valid));
   no_storage_overflow: assert property (@(posedge clk) disable iff (reset) push |-> (stored_count < 4'(DEPTH)) || head_load);
   no_word_before_release: assert property (@(posedge clk) disable iff (reset) head_load |-> stored_count != 4'd0);
   released_words_stored: assert property (@(posedge clk) disable iff (reset) released <= stored_count);

@@ -39,6 +39,7 @@ module rqs_west
   logic [PORTS-1:0] pop;
   logic [BANKS-1:0][PORTS-1:0] grant;
   logic [BANKS-1:0][3:0] credit;
+  logic [BANKS-1:0] credit_available;
   logic [BANKS-1:0] send;
 
   logic [6:0] seed_fold;
@@ -76,7 +77,7 @@ module rqs_west
     logic [PORTS-1:0] wanted;
 
     for (genvar port = 0; port < PORTS; port++) begin : g_want
-      assign wanted[port] = head_valid[port] && (head_bank[port] == 2'(bank)) && (credit[bank] != 4'd0);
+      assign wanted[port] = head_valid[port] && (head_bank[port] == 2'(bank)) && credit_available[bank];
     end
 
     rqs_round_robin u_arbiter (
@@ -87,7 +88,8 @@ module rqs_west
       .grant   (grant[bank])
     );
 
-    assign send[bank] = grant[bank] != '0;
+    // Any wanting port is granted, so the credit count need not wait for the arbiter.
+    assign send[bank] = wanted != '0;
 
     // Stream register
     always_ff @(posedge clk) begin
@@ -122,11 +124,17 @@ module rqs_west
     end
 
     // Request credits
+    logic [3:0] credit_next;
+
+    assign credit_next = credit[bank] + 4'(stream_credit[bank]) - 4'(send[bank]);
+
     always_ff @(posedge clk) begin
       if (reset) begin
         credit[bank] <= 4'(REQUEST_CREDITS);
+        credit_available[bank] <= 1'b1;
       end else begin
-        credit[bank] <= credit[bank] + 4'(stream_credit[bank]) - 4'(send[bank]);
+        credit[bank] <= credit_next;
+        credit_available[bank] <= credit_next != 4'd0;
       end
     end
 
