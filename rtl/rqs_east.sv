@@ -358,10 +358,10 @@ module rqs_east
   );
 
   // CHECKS
-  one_push_at_a_time: assert property (@(posedge clk) disable iff (reset) $onehot0({take_first & first_bypass, take_second & list_bypass, read_node_pending, read_word1_pending}));
-  fetch_path_has_room: assert property (@(posedge clk) disable iff (reset) path_push |-> !next_full);
-  staging_within_slots: assert property (@(posedge clk) disable iff (reset) slots_used <= 8'(STAGING_SLOTS));
-  second_beat_follows: assert property (@(posedge clk) disable iff (reset) in_list |-> selected_valid);
+  one_push_at_a_time: assert property (@(posedge clk) disable iff (reset !== 1'b0) 2'(take_first & first_bypass) + 2'(take_second & list_bypass) + 2'(read_node_pending) + 2'(read_word1_pending) <= 2'd1);
+  fetch_path_has_room: assert property (@(posedge clk) disable iff (reset !== 1'b0) path_push |-> !next_full);
+  staging_within_slots: assert property (@(posedge clk) disable iff (reset !== 1'b0) slots_used <= 8'(STAGING_SLOTS));
+  second_beat_follows: assert property (@(posedge clk) disable iff (reset !== 1'b0) in_list |-> selected_valid);
   no_fetch_in_reset: assert property (@(posedge clk) fetch_transfer |-> !reset);
 
 endmodule

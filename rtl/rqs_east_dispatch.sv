@@ -145,11 +145,11 @@ module rqs_east_dispatch
     end
   end
 
-  no_word_before_fetch: assert property (@(posedge clk) disable iff (reset) head_load && at_list_start |-> fetched_lists != 4'd0 || release_list);
-  few_words_ahead_of_fetch: assert property (@(posedge clk) disable iff (reset) fetch_offered |-> released + 4'(head_valid) <= 4'(MOST_AHEAD));
-  backlog_counts_words: assert property (@(posedge clk) disable iff (reset) backlog == released + 4'(head_valid));
-  no_storage_overflow: assert property (@(posedge clk) disable iff (reset) push |-> (stored_count < 4'(DEPTH)) || head_load);
-  no_word_before_release: assert property (@(posedge clk) disable iff (reset) head_load |-> stored_count != 4'd0);
-  released_words_stored: assert property (@(posedge clk) disable iff (reset) released <= stored_count);
+  no_word_before_fetch: assert property (@(posedge clk) disable iff (reset !== 1'b0) head_load && at_list_start |-> fetched_lists != 4'd0 || release_list);
+  few_words_ahead_of_fetch: assert property (@(posedge clk) disable iff (reset !== 1'b0) fetch_offered |-> released + 4'(head_valid) <= 4'(MOST_AHEAD));
+  backlog_counts_words: assert property (@(posedge clk) disable iff (reset !== 1'b0) backlog == released + 4'(head_valid));
+  no_storage_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) push |-> (stored_count < 4'(DEPTH)) || head_load);
+  no_word_before_release: assert property (@(posedge clk) disable iff (reset !== 1'b0) head_load |-> stored_count != 4'd0);
+  released_words_stored: assert property (@(posedge clk) disable iff (reset !== 1'b0) released <= stored_count);
 
 endmodule

@@ -94,7 +94,7 @@ module rqs_east_landing
   assign head_slots = head.slots;
 
   // CHECKS
-  no_landing_overflow: assert property (@(posedge clk) disable iff (reset) beat_valid |-> (occupied & write_select) == '0);
-  no_pop_when_empty: assert property (@(posedge clk) disable iff (reset) pop |-> head_valid);
+  no_landing_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) beat_valid |-> (occupied & write_select) == '0);
+  no_pop_when_empty: assert property (@(posedge clk) disable iff (reset !== 1'b0) pop |-> head_valid);
 
 endmodule

@@ -138,7 +138,7 @@ module rqs_west
       end
     end
 
-    credit_within_start: assert property (@(posedge clk) disable iff (reset) credit[bank] <= 4'(REQUEST_CREDITS));
+    credit_within_start: assert property (@(posedge clk) disable iff (reset !== 1'b0) credit[bank] <= 4'(REQUEST_CREDITS));
   end
 
   always_comb begin

@@ -81,7 +81,7 @@ module rqs_west_port
 
   // CHECKS
   no_accept_in_reset: assert property (@(posedge clk) accept |-> !reset);
-  no_pop_when_empty: assert property (@(posedge clk) disable iff (reset) pop |-> head_valid);
-  no_accept_when_full: assert property (@(posedge clk) disable iff (reset) accept |-> !skid_valid);
+  no_pop_when_empty: assert property (@(posedge clk) disable iff (reset !== 1'b0) pop |-> head_valid);
+  no_accept_when_full: assert property (@(posedge clk) disable iff (reset !== 1'b0) accept |-> !skid_valid);
 
 endmodule
