@@ -6,4 +6,4 @@ foreach flavour {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_2
 foreach macro {fakeregfile_32x46 fakeregfile_128x64} { read_lef $platform/lef/$macro.lef }
 read_def $::env(IMAGE_DEF)
 
-save_image -resolution 0.08 $::env(IMAGE_PNG)
+save_image -resolution 0.08 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_PNG)
