@@ -1,0 +1,93 @@
+First placement of the bucket bank
+==================================
+
+This is the first run of ``rqs_bank`` on its full RTL (bank RTL at commit ``efc1847``) through synthesis,
+floorplan, power grid, scan swap, global placement, scan stitch and detailed placement, at 1.25 ns with
+5% OCV, 35 ps setup uncertainty and the slow (SS) and fast (FF) corners. It was run with::
+
+    make place report early check-floorplan check-floorplan-bad
+
+The whole chain took 1 min 44 s on 8 threads, of which synthesis took 5 s, the floorplan steps 10 s and
+placement 15 s. The rest went to the reports, the early sign-off run (65 s) and the floorplan check.
+Timing below is with ideal clocks and placement parasitics, and the SRAM arcs rest on the kit's
+typical-only view with a 10% derate, so every figure that involves a macro is an estimate.
+
+Synthesis
+---------
+
+======================================  ==========================================
+Figure                                  Value
+======================================  ==========================================
+Cells                                   17,309
+Registers                               5,141 (all DFFHQN, no DFFHQx4)
+Clock gates                             30 (instantiated ICGx1)
+Macros                                  4 fakeregfile_32x46, 4 fakeregfile_128x64
+Area                                    4,089.1 um2, of which 1,430.4 um2 macros
+Timing estimate                         clock met with 3 ps to spare (FLOW-040)
+======================================  ==========================================
+
+The plain timing report of synthesis reads -162.8 ps, because 46 nets that drive 16 or more register
+pins are left unbuffered for the layout. The estimate with buffers meets the clock.
+
+``BUCKETS_PER_BANK`` is already 128, the largest setting the plan allows, so the count of 24,000 cells a
+partition can't be reached by the parameter. We keep 128. The bank comes to 20,266 cells after placement
+and about 21,100 behind a trial clock tree.
+
+Placement
+---------
+
+==============================  ===============  =================================
+Figure                          Value            Note
+==============================  ===============  =================================
+Setup WNS at SS                 +97.1 ps         no endpoint misses, TNS 0
+Hold, worst corner (FF)         -10.8 ps         before the tree, 80 ps TNS
+Utilization                     52.7%            cells, taps and macros over core
+Core                            88.02 x 105.03   9,244.7 um2
+Cells after placement           20,266           taps and macros excluded
+SLVT share                      3.0%             limit 32%
+Global placement overflow       0.099
+Scan                            8 chains         5,141 flops, 640 to 641 a chain
+==============================  ===============  =================================
+
+No path misses, so there is nothing to hand back to the RTL. The worst path (97 ps of slack) runs from
+``u_compare.compare_set_q[2]`` through a high-fanout decode into an adder of full-adder cells and ends at
+``u_node_queue.entries_q[4]``. The next ones end on the age counters of ``u_buckets``. The early sign-off
+run on ``build/rqs_bank/placed.def`` ended in SIGNOFF PARTIAL with lock, placement (taps), exceptions,
+constrained and sdc passing. The floorplan check passed and rejected its broken copy.
+
+Outline
+-------
+
+The first outline was kept. Sizing for 54% on the final layout has to allow for the clock tree and the hold
+buffers, so we took a trial clock tree on a copy of the placed database:
+
+===============================  ==============  ==============
+Figure                           Placed          Trial tree
+===============================  ==============  ==============
+Utilization                      52.7%           53.6%
+Setup WNS at SS                  +97.1 ps        +41.5 ps
+Worst hold                       -10.8 ps        +3.3 ps
+Hold buffers                                     498
+Clock buffers                                    278
+===============================  ==============  ==============
+
+The trial lands within half a point of 54%, so the outline stays at 1630 sites by 389 rows.
+
+The first trial tree used the flow's own repair, which times port delays against the ideal clock edge
+because the written SDC has lost the reference pin. It found 6,032 hold violations and inserted 4,544
+hold buffers, which would have put utilization at 58.1%. The constraints are now read again after the
+tree (``flow/rqs_bank/cts.tcl``), which brought the hold buffers down to 498.
+
+A trial global route on the same copy left an overflow of 90, 76 of it on M6, with 0.8% of the die above
+capacity. The tightest spots are at the south-west corner of the tag column, where the west streams
+climb to M6 to cross it. This is small enough for the router, but it is the first place to look if
+detailed routing leaves violations.
+
+Not run or not checked
+----------------------
+
+- Clock tree, routing and the final sign-off were not run as part of this record. The trial tree and route
+  were run on a copy and are not saved stages.
+- The trial tree used the stock tree builder without the wire and macro-clock settings that the top will
+  need; its hold and skew figures are indicative only.
+- Static IR drop of the M5 and M6 grid was not measured.
