@@ -1,5 +1,3 @@
-source [file join [file dirname [info script]] plan.tcl]
-
 # TRACK SLOTS
 # Every other track of M4 and M6 on the east and west edges, clear of the M6 straps. A slot holds one west
 # pin and one east pin at the same height, so abutting copies meet.
