@@ -243,6 +243,50 @@ if {$widest > $scan_enable_fanout} {
 }
 if {$chains == $chains_expected && $visited == [llength $scan_flops]} { pass "$chains scan chains hold all $visited scan flops" }
 
+# every clock gate takes its test enable from the same tree
+set enable_nets {}
+set nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  if {$net eq "NULL"} break
+  dict set enable_nets [$net getName] 1
+  foreach iterm [loads_of $net] {
+    if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { lappend nets [[[$iterm getInst] findITerm Y] getNet] }
+  }
+}
+foreach inst [$block getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm SE] getNet]
+  if {$net eq "NULL" || ![dict exists $enable_nets [$net getName]]} { fail "clock gate [$inst getName] has SE off the scan_en tree" }
+}
+
+# SUPPLY AND LEGAL MACROS
+set start $failures
+set unpowered 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] ni {VDD VSS}} { incr unpowered }
+  }
+}
+if {$unpowered} { fail "$unpowered supply pins are not on VDD or VSS" }
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    fail "[$inst getName] lies outside the die"
+  }
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set second [$other getBBox]
+    if {[$box xMin] < [$second xMax] && [$box xMax] > [$second xMin] && [$box yMin] < [$second yMax] && [$box yMax] > [$second yMin]} {
+      fail "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+section "every supply pin on VDD or VSS, macros inside the die and apart" $start
+
 # ROUTING LAYERS
 if {[setting MAX_ROUTING_LAYER] ne $top_layer} { fail "MAX_ROUTING_LAYER is [setting MAX_ROUTING_LAYER], not $top_layer" }
 set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
