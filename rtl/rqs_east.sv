@@ -27,8 +27,7 @@ module rqs_east
 );
 
   localparam int STAGING_SLOTS = 128;       // two rows of each SRAM per list
-  localparam int SLOT_BITS_STAGING = 7;
-  localparam int DISPATCH_DEPTH = 8;        // must match the dispatch queue
+  localparam int STAGING_INDEX_BITS = 7;
   localparam int ROW_LAST = NODE_BITS + COUNT_BITS;
 
   logic reset;
@@ -65,9 +64,9 @@ module rqs_east
   logic                    list_staged;
 
   // Staging
-  logic [SLOT_BITS_STAGING-1:0] tail_slot;
-  logic [SLOT_BITS_STAGING-1:0] head_slot;
-  logic [SLOT_BITS_STAGING-1:0] read_slot;
+  logic [STAGING_INDEX_BITS-1:0] tail_slot;
+  logic [STAGING_INDEX_BITS-1:0] head_slot;
+  logic [STAGING_INDEX_BITS-1:0] read_slot;
   logic [7:0]              slots_used;
   logic [7:0]              committed;
   logic                    staging_empty;
@@ -105,7 +104,6 @@ module rqs_east
   logic                    push;
   logic                    push_last;
   logic [BEAT_BITS-1:0]    push_word;
-  logic [3:0]              stored_count;
   logic [3:0]              words_in_flight;
   logic                    storage_room;
   logic                    backlog_low_next;
@@ -177,7 +175,6 @@ module rqs_east
   // so that every lane's lists keep their order.
   assign staging_empty = (slots_used == 8'd0) & ~read_node_pending & ~read_word1_pending;
   assign words_in_flight = (read_node_pending ? 4'd2 : 4'd0) + 4'(read_word1_pending) + 4'(in_list & list_bypass);
-  assign storage_room = (stored_count + words_in_flight) <= 4'(DISPATCH_DEPTH - 2);
   assign bypass_ok = staging_empty & ~next_full & storage_room;
   assign append_ok = (slots_used != 8'(STAGING_SLOTS)) & ~read_issue & ~read_word1;
 
@@ -262,8 +259,8 @@ module rqs_east
       read_node_pending <= 1'b0;
       read_word1_pending <= 1'b0;
     end else begin
-      tail_slot <= list_staged ? tail_slot + SLOT_BITS_STAGING'(1) : tail_slot;
-      head_slot <= read_issue ? head_slot + SLOT_BITS_STAGING'(1) : head_slot;
+      tail_slot <= list_staged ? tail_slot + STAGING_INDEX_BITS'(1) : tail_slot;
+      head_slot <= read_issue ? head_slot + STAGING_INDEX_BITS'(1) : head_slot;
       slots_used <= step(slots_used, append_first, read_issue);
       committed <= step(committed, list_staged, read_issue);
       read_node_pending <= read_issue;
@@ -346,7 +343,8 @@ module rqs_east
     .push             (push),
     .push_last        (push_last),
     .push_word        (push_word),
-    .stored_count     (stored_count),
+    .reserved_words   (words_in_flight),
+    .room_for_list    (storage_room),
     .release_list     (fetch_transfer),
     .release_two      (fetch_two),
     .fetch_offered    (fetch_valid),

@@ -10,7 +10,8 @@ module rqs_east_dispatch
   input  logic                 push,
   input  logic                 push_last,
   input  logic [BEAT_BITS-1:0] push_word,
-  output logic [3:0]           stored_count,
+  input  logic [3:0]           reserved_words,       // promised by lists already on their way
+  output logic                 room_for_list,
 
   // RELEASE BY THE FETCH TRANSFER
   input  logic                 release_list,
@@ -49,6 +50,7 @@ module rqs_east_dispatch
   logic             head_free;
   logic             head_load;
   logic             dispatch_transfer;
+  logic [3:0]       stored_count;
   logic [3:0]       fetched_lists;          // checks only
   logic             at_list_start;          // checks only
 
@@ -81,6 +83,8 @@ module rqs_east_dispatch
       oldest = oldest | (read_select[entry] ? stored[entry] : '0);
     end
   end
+
+  assign room_for_list = (stored_count + reserved_words) <= 4'(DEPTH - 2);
 
   // RELEASE AND HEAD LOAD
   // A list's first word is in the storage before its fetch can be offered,
