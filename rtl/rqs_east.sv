@@ -46,13 +46,15 @@ module rqs_east
   logic                    in_list;                // second beat of a list still to move
   logic [BANKS-1:0]        list_lane;
   logic                    list_bypass;
-  logic [COUNT_BITS-1:0]   list_count;
   logic                    selected_valid;
   logic                    selected_last;
   logic [NODE_BITS-1:0]    selected_node;
   logic [COUNT_BITS-1:0]   selected_count;
   logic [BEAT_BITS-1:0]    selected_slots;
-  logic [COUNT_BITS-1:0]   mask_count;
+  logic [BANKS-1:0][SLOTS_PER_BEAT-1:0] head_first_mask;
+  logic [SLOTS_PER_BEAT-1:0] selected_first_mask;
+  logic [SLOTS_PER_BEAT-1:0] second_mask;         // slots of the list's second word
+  logic [SLOTS_PER_BEAT-1:0] slot_mask;
   logic [BEAT_BITS-1:0]    masked_slots;
   logic                    take_first;
   logic                    take_second;
@@ -139,7 +141,7 @@ module rqs_east
   rqs_round_robin u_lane_arbiter (
     .clk     (clk),
     .reset   (reset),
-    .request (head_valid & {BANKS{~in_list}}),
+    .request (head_valid),
     .advance (take_first),
     .grant   (first_grant)
   );
@@ -149,26 +151,34 @@ module rqs_east
   // The arbiter grants whenever a lane has a beat, so validity skips the grant.
   assign selected_valid = in_list ? ((head_valid & list_lane) != '0) : (head_valid != '0);
 
+  // Slots beyond the list's count leave as zero. Each lane's first-word mask
+  // is formed before the lane is chosen, and the second word's when the
+  // first is taken.
+  for (genvar lane = 0; lane < BANKS; lane++) begin : g_first_mask
+    for (genvar slot = 0; slot < SLOTS_PER_BEAT; slot++) begin : g_slot
+      assign head_first_mask[lane][slot] = COUNT_BITS'(slot) < head_count[lane];
+    end
+  end
+
   always_comb begin
     selected_last = 1'b0;
     selected_node = '0;
     selected_count = '0;
     selected_slots = '0;
+    selected_first_mask = '0;
     for (int lane = 0; lane < BANKS; lane++) begin
       selected_last = selected_last | (lane_select[lane] & head_last[lane]);
       selected_node = selected_node | (lane_select[lane] ? head_node[lane] : '0);
       selected_count = selected_count | (lane_select[lane] ? head_count[lane] : '0);
       selected_slots = selected_slots | (lane_select[lane] ? head_slots[lane] : '0);
+      selected_first_mask = selected_first_mask | (lane_select[lane] ? head_first_mask[lane] : '0);
     end
   end
 
-  // Slots beyond the list's count leave as zero.
-  assign mask_count = in_list ? list_count : selected_count;
+  assign slot_mask = in_list ? second_mask : selected_first_mask;
 
   for (genvar slot = 0; slot < SLOTS_PER_BEAT; slot++) begin : g_mask
-    logic [COUNT_BITS-1:0] position;
-    assign position = in_list ? COUNT_BITS'(SLOTS_PER_BEAT + slot) : COUNT_BITS'(slot);
-    assign masked_slots[slot*SLOT_BITS +: SLOT_BITS] = (position < mask_count) ? selected_slots[slot*SLOT_BITS +: SLOT_BITS] : '0;
+    assign masked_slots[slot*SLOT_BITS +: SLOT_BITS] = slot_mask[slot] ? selected_slots[slot*SLOT_BITS +: SLOT_BITS] : '0;
   end
 
   // A list goes straight to the fetch path only while nothing is staged,
@@ -201,7 +211,9 @@ module rqs_east
     if (take_first) begin
       list_lane <= first_grant;
       list_bypass <= first_bypass;
-      list_count <= selected_count;
+      for (int slot = 0; slot < SLOTS_PER_BEAT; slot++) begin
+        second_mask[slot] <= COUNT_BITS'(SLOTS_PER_BEAT + slot) < selected_count;
+      end
     end
   end
 
