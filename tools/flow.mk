@@ -29,3 +29,7 @@ flow_script = env $(5) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(1)) WORK_HOME=$(abspath $(2)) FLOW_VARIANT=base \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" \
   RUN_SCRIPT=$(abspath $(3)) RUN_LOG_NAME_STEM=$(basename $(notdir $(3))) run > $(4) 2>&1
+
+# EQUIVALENCE
+# $(call equiv,TOP,DATABASE,STAGES,WORK,FILES): a stage's netlist against the RTL, scan_en held at 0
+equiv = tclsh tools/equiv.tcl $(1) $(2) $(3) $(4) $(5)
