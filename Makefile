@@ -1,7 +1,7 @@
 include tools/flow.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place views report early check-floorplan check-floorplan-bad FORCE
+.PHONY: all synth floorplan place views report early equiv check-floorplan check-floorplan-bad FORCE
 .DELETE_ON_ERROR:
 
 BANK := build/rqs_bank
@@ -13,7 +13,7 @@ BANK_RTL ?= rtl/rqs_pkg.sv $(sort $(wildcard rtl/rqs_bank*.sv)) rtl/rqs_ram_tag.
             rtl/rqs_clock_gate.sv
 BANK_FLOW_FILES := $(BANK_CONFIG) $(wildcard flow/rqs_bank/*.tcl) tools/flow.mk
 
-all: place views report early check-floorplan check-floorplan-bad $(BANK)/placed.png
+all: place views report early equiv check-floorplan check-floorplan-bad $(BANK)/placed.png
 
 # CONTENT STAMPS
 # A stage is redone when the hash of its inputs changes, never for a date alone. The stamp is rewritten
@@ -116,3 +116,15 @@ $(BANK)/placed.png: $(BANK)/placed.def
 # OTHER LEVELS AND THE TESTBENCH
 include tools/rqs_sorter/rules.mk
 include tb/tb.mk
+
+# EQUIVALENCE OF THE PLACED NETLIST WITH THE RTL
+$(BANK)/equiv.stamp: $(BANK)/placed.odb $(BANK_RTL) tools/equiv.tcl FORCE
+	$(call stamp)
+
+$(BANK)/equiv.log: $(BANK)/equiv.stamp
+	$(call equiv,rqs_bank,$(BANK)/placed.odb,$(BANK)/synth/stages,$(BANK)/equiv,$(BANK_RTL)) > $@.new 2>&1 \
+	  || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+equiv: $(BANK)/equiv.log
+	@cat $<
