@@ -30,6 +30,10 @@ flow_script = env $(5) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" \
   RUN_SCRIPT=$(abspath $(3)) RUN_LOG_NAME_STEM=$(basename $(notdir $(3))) run > $(4) 2>&1
 
+# SIMULATION
+# $(call simulate,FILE_LIST,TOP,SEED): four-state simulation; exits 1 on $$error or a failed assertion
+simulate = poppy sim -f $(1) --top $(2) --seed $(3)
+
 # EQUIVALENCE
 # $(call equiv,TOP,DATABASE,STAGES,WORK,FILES): a stage's netlist against the RTL, scan_en held at 0
 equiv = tclsh tools/equiv.tcl $(1) $(2) $(3) $(4) $(5)
