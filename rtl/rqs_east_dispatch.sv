@@ -127,9 +127,17 @@ module rqs_east_dispatch
   end
 
   // DISPATCH REGISTER
+  // The last flag is reset as well, so no flag of the port is ever unknown.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dispatch_last <= 1'b0;
+    end else if (head_load) begin
+      dispatch_last <= oldest.last;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (head_load) begin
-      dispatch_last <= oldest.last;
       dispatch_data <= oldest.word;
     end
   end
