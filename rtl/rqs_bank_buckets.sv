@@ -118,10 +118,10 @@ module rqs_bank_buckets
   end
 
   // CHECKS
-  assert_count_limit: assert property (@(posedge clk) disable iff (rst) compare_write |-> compare_new_count <= COUNT_BITS'(SLOTS_PER_BUCKET));
-  assert_insert_open: assert property (@(posedge clk) disable iff (rst) compare_write && !compare_opening |-> |(compare_way & compare_open));
-  assert_set_range: assert property (@(posedge clk) disable iff (rst) compare_write |-> int'(compare_set) < SETS);
-  assert_mark_open: assert property (@(posedge clk) disable iff (rst) scan_mark |-> |(scan_way & scan_open));
-  assert_free_issuing: assert property (@(posedge clk) disable iff (rst) free |-> set_issuing[free_bucket[BUCKET_BITS-1:WAY_BITS]][free_bucket[WAY_BITS-1:0]]);
+  assert_count_limit: assert property (@(posedge clk) disable iff (rst !== 1'b0) compare_write |-> compare_new_count <= COUNT_BITS'(SLOTS_PER_BUCKET));
+  assert_insert_open: assert property (@(posedge clk) disable iff (rst !== 1'b0) compare_write && !compare_opening |-> |(compare_way & compare_open));
+  assert_set_range: assert property (@(posedge clk) disable iff (rst !== 1'b0) compare_write |-> int'(compare_set) < SETS);
+  assert_mark_open: assert property (@(posedge clk) disable iff (rst !== 1'b0) scan_mark |-> |(scan_way & scan_open));
+  assert_free_issuing: assert property (@(posedge clk) disable iff (rst !== 1'b0) free |-> set_issuing[free_bucket[BUCKET_BITS-1:WAY_BITS]][free_bucket[WAY_BITS-1:0]]);
 
 endmodule

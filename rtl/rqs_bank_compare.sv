@@ -331,7 +331,7 @@ module rqs_bank_compare
   assign ray_written_ray = written_ray_q;
 
   // CHECKS
-  assert_one_hit: assert property (@(posedge clk) disable iff (rst) compare_valid_q && compare_fresh_q |-> (hit & (hit - 1'b1)) == '0);
-  assert_set_range: assert property (@(posedge clk) disable iff (rst) compare_valid_q |-> int'(compare_set_q) < SETS);
+  assert_one_hit: assert property (@(posedge clk) disable iff (rst !== 1'b0) compare_valid_q && compare_fresh_q |-> (hit & (hit - 1'b1)) == '0);
+  assert_set_range: assert property (@(posedge clk) disable iff (rst !== 1'b0) compare_valid_q |-> int'(compare_set_q) < SETS);
 
 endmodule

@@ -88,8 +88,8 @@ module rqs_bank_entry_queue
   assign credit = credit_q;
 
   // CHECKS
-  assert_no_overflow: assert property (@(posedge clk) disable iff (rst) push |-> entries_q < FILL_BITS'(REQUEST_CREDITS));
-  assert_pop_valid: assert property (@(posedge clk) disable iff (rst) pop |-> head_valid);
-  assert_set_range: assert property (@(posedge clk) disable iff (rst) push |-> int'(push_set) < SETS);
+  assert_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) push |-> entries_q < FILL_BITS'(REQUEST_CREDITS));
+  assert_pop_valid: assert property (@(posedge clk) disable iff (rst !== 1'b0) pop |-> head_valid);
+  assert_set_range: assert property (@(posedge clk) disable iff (rst !== 1'b0) push |-> int'(push_set) < SETS);
 
 endmodule

@@ -141,8 +141,8 @@ module rqs_bank_issue
   assign issue_slots = issue_slots_q;
 
   // CHECKS
-  assert_read_port_shared: assert property (@(posedge clk) disable iff (rst) victim_read |-> !node_grant);
-  assert_credits_bounded: assert property (@(posedge clk) disable iff (rst) credits_q <= CREDIT_BITS'(ISSUE_CREDITS));
-  assert_beats_apart: assert property (@(posedge clk) disable iff (rst) !(read_valid_q && second_beat_q));
+  assert_read_port_shared: assert property (@(posedge clk) disable iff (rst !== 1'b0) victim_read |-> !node_grant);
+  assert_credits_bounded: assert property (@(posedge clk) disable iff (rst !== 1'b0) credits_q <= CREDIT_BITS'(ISSUE_CREDITS));
+  assert_beats_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read_valid_q && second_beat_q));
 
 endmodule

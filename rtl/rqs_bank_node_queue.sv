@@ -113,9 +113,9 @@ module rqs_bank_node_queue
   assign scan_room = used_q < FILL_BITS'(NODE_QUEUE_DEPTH - 1);
 
   // CHECKS
-  assert_no_overflow: assert property (@(posedge clk) disable iff (rst) used_q <= FILL_BITS'(NODE_QUEUE_DEPTH));
-  assert_push_fits: assert property (@(posedge clk) disable iff (rst) push |-> entries_q < FILL_BITS'(NODE_QUEUE_DEPTH));
-  assert_one_push: assert property (@(posedge clk) disable iff (rst) !(fill_push && lookup_push));
-  assert_pop_valid: assert property (@(posedge clk) disable iff (rst) pop |-> head_valid);
+  assert_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) used_q <= FILL_BITS'(NODE_QUEUE_DEPTH));
+  assert_push_fits: assert property (@(posedge clk) disable iff (rst !== 1'b0) push |-> entries_q < FILL_BITS'(NODE_QUEUE_DEPTH));
+  assert_one_push: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(fill_push && lookup_push));
+  assert_pop_valid: assert property (@(posedge clk) disable iff (rst !== 1'b0) pop |-> head_valid);
 
 endmodule

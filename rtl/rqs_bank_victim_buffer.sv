@@ -113,9 +113,9 @@ module rqs_bank_victim_buffer
   assign granted_slots = entry_slots[granted_index_q];
 
   // CHECKS
-  assert_no_overflow: assert property (@(posedge clk) disable iff (rst) used_q <= USED_BITS'(VICTIM_DEPTH));
-  assert_push_free: assert property (@(posedge clk) disable iff (rst) pending_q |-> !entry_valid_q[tail_q]);
-  assert_displace_room: assert property (@(posedge clk) disable iff (rst) displace |-> room);
-  assert_grant_valid: assert property (@(posedge clk) disable iff (rst) grant |-> head_valid);
+  assert_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) used_q <= USED_BITS'(VICTIM_DEPTH));
+  assert_push_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) pending_q |-> !entry_valid_q[tail_q]);
+  assert_displace_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) displace |-> room);
+  assert_grant_valid: assert property (@(posedge clk) disable iff (rst !== 1'b0) grant |-> head_valid);
 
 endmodule
