@@ -340,10 +340,10 @@ bank within 12 ``pclk`` cycles of the end of its access phase, both clocks
 running. A write during a transfer is sent after it, and the last value
 written is always the one that the core ends with. A change of the threshold
 or the age limit applies to open buckets as described under Buckets. A request
-is hashed when it leaves its port's skid buffer, with the seed that the core
-holds then. A checker that does not see that instant must accept either seed
-for requests taken from the start of the seed write's access phase until 16
-``clk`` cycles after the change has taken effect. Requests for one node hashed
+is hashed at the edge at which it is taken, with the seed that the core holds
+then. A checker that does not see the instant at which the core applies the
+change must accept either seed for requests taken from the start of the seed
+write's access phase until 12 ``pclk`` cycles after its end. Requests for one node hashed
 with different seeds may form separate lists.
 
 Resets
@@ -396,7 +396,7 @@ Test mode
 ---------
 
 With ``scan_mode`` high the resets' synchronizers are bypassed, so that the
-reset pins act on the flops directly at the next edge. With ``scan_en`` high
+reset pins reach the flops through the distribution registers alone. With ``scan_en`` high
 every flop loads its scan input and the clock gates pass every edge. Chains 0
 to 7 are clocked by ``clk`` and chain 8 by ``pclk``. Each scan flop has an
 inverting output, so a chain shifts its input out inverted or not according to

@@ -304,9 +304,10 @@ ends are tied inactive by the top.
 West end
 --------
 
-Each request port has a two-entry skid buffer with a registered ready. The
-head of each skid buffer is hashed (the hash of the interface note) and
-presented to the crossbar, which grants each bank one port a cycle in
+Each request port has a two-entry skid buffer with a registered ready. A
+request is hashed as it enters the skid buffer (the hash of the interface
+note), its bank and set are kept with it, and the head is presented to the
+crossbar, which grants each bank one port a cycle in
 round-robin order, among the ports whose head goes to that bank, while the
 bank has a request credit. The granted request is loaded into the bank's
 stream register with its set.
