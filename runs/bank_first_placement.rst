@@ -5,10 +5,12 @@ This is the first run of ``rqs_bank`` on its full RTL (bank RTL at commit ``efc1
 floorplan, power grid, scan swap, global placement, scan stitch and detailed placement, at 1.25 ns with
 5% OCV, 35 ps setup uncertainty and the slow (SS) and fast (FF) corners. It was run with::
 
-    make place report early check-floorplan check-floorplan-bad
+    make place views report early equiv check-floorplan check-floorplan-bad build/rqs_bank/placed.png
 
-The whole chain took 1 min 44 s on 8 threads, of which synthesis took 5 s, the floorplan steps 10 s and
-placement 15 s. The rest went to the reports, the early sign-off run (65 s) and the floorplan check.
+From an empty build folder the whole chain took 1 min 57 s on 8 threads, of which synthesis took 5 s, the
+floorplan steps 10 s and placement 15 s. The rest went to the DEF of each stage, the reports, the early
+sign-off run (65 s), the equivalence proof (31 s) and the floorplan check. A second run from scratch gave
+the same figures.
 Timing below is with ideal clocks and placement parasitics, and the SRAM arcs rest on the kit's
 typical-only view with a 10% derate, so every figure that involves a macro is an estimate.
 
@@ -53,7 +55,8 @@ No path misses, so there is nothing to hand back to the RTL. The worst path (97 
 ``u_compare.compare_set_q[2]`` through a high-fanout decode into an adder of full-adder cells and ends at
 ``u_node_queue.entries_q[4]``. The next ones end on the age counters of ``u_buckets``. The early sign-off
 run on ``build/rqs_bank/placed.def`` ended in SIGNOFF PARTIAL with lock, placement (taps), exceptions,
-constrained and sdc passing. The floorplan check passed and rejected its broken copy.
+constrained and sdc passing. The floorplan check passed and rejected its broken copy. The placed netlist,
+scan flops included, was proved equal to the RTL with ``scan_en`` held at 0.
 
 Outline
 -------
