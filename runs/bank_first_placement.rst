@@ -56,7 +56,10 @@ No path misses, so there is nothing to hand back to the RTL. The worst path (97 
 ``u_node_queue.entries_q[4]``. The next ones end on the age counters of ``u_buckets``. The early sign-off
 run on ``build/rqs_bank/placed.def`` ended in SIGNOFF PARTIAL with lock, placement (taps), exceptions,
 constrained and sdc passing. The floorplan check passed and rejected its broken copy. The placed netlist,
-scan flops included, was proved equal to the RTL with ``scan_en`` held at 0.
+scan flops included, was proved equal to the RTL with ``scan_en`` held at 0. A sign-off run of only
+placement, grid and macros, from a scratch copy of the configuration whose DEF was the placed one, passed
+all three (legal placement and taps, every supply pin on a fed net, macro LEF, Liberty and model pins in
+agreement).
 
 Outline
 -------
@@ -93,4 +96,6 @@ Not run or not checked
   were run on a copy and are not saved stages.
 - The trial tree used the stock tree builder without the wire and macro-clock settings that the top will
   need; its hold and skew figures are indicative only.
-- Static IR drop of the M5 and M6 grid was not measured.
+- Static IR drop of the M5 and M6 grid was not measured. The partition's share of the limit is 0.5%, and
+  the straps are the platform's pitch of 5.4 um, so this is the first figure to measure once a workload
+  and a routed layout exist.
