@@ -115,8 +115,10 @@ set_input_delay {*}$apb_outside 0 [get_ports presetn]
 
 # rst_n and presetn are asynchronous and land on their own synchronizers (or, with scan_mode high, straight on the
 # reset logic). The bound keeps each within 60% of its clock's period, the share that a port budget leaves inside,
-# and hold is not checked because their edges are not tied to the clocks.
-set_max_delay -ignore_clock_latency [expr {0.6 * $core_period}] -from [get_ports rst_n]
+# and hold is not checked because their edges are not tied to the clocks. The flow, which leaves scan_mode free,
+# also times the bypass to every reset register, which only shift uses, so it takes shift's bound for rst_n.
+set reset_period [expr {$mode eq "flow" ? 10000.0 : $core_period}]
+set_max_delay -ignore_clock_latency [expr {0.6 * $reset_period}] -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency [expr {0.6 * $apb_period}] -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
