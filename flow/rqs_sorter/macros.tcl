@@ -42,13 +42,18 @@ foreach name $banks x $bank_x {
 }
 
 # GAPS
-# Nothing is placed between the partitions, nor between u_bank3 and the first SRAM, stretches that carry only
-# edge-to-edge wires. The tap step drops the row pieces there too.
-set gaps {}
+# Nothing is placed between the partitions, stretches that carry only the edge-to-edge wires. The tap step
+# drops the row pieces there too.
 foreach west [lrange $bank_x 0 end-1] east [lrange $bank_x 1 end] {
-  lappend gaps [list [expr {$west + $bank_width}] $bank_y $east $die_height]
+  odb::dbBlockage_create $plan_block [um_to_dbu [expr {$west + $bank_width}]] [um_to_dbu $bank_y] \
+    [um_to_dbu $east] [um_to_dbu $die_height]
 }
-lappend gaps [list $row_east $sram_y [lindex $sram_x 0] $die_height]
-foreach gap $gaps {
-  odb::dbBlockage_create $plan_block {*}[lmap value $gap { um_to_dbu $value }]
-}
+
+# SOUTH CHANNEL
+# The channel under the partitions is kept for the clock spine, the reset distribution and the scan enable.
+# A soft blockage keeps the global placer's logic out of it, above all the landing logic that the east edge
+# of u_bank3 draws in, which otherwise crowds the horizontal tracks where the channel meets the east end.
+# Buffers from repair and the clock tree may still be legalized into it.
+set channel [odb::dbBlockage_create $plan_block [um_to_dbu [lindex $bank_x 0]] 0 [um_to_dbu $row_east] [um_to_dbu $bank_y]]
+$channel setSoft
+

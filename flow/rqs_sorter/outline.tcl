@@ -11,9 +11,11 @@ set x_step 0.432
 set y_step 8.64
 
 # BUDGETS
-# The south channel is the one step of 8.64 um, inside the 10 um allowed for a plain channel.
-set west_end 25.0
-set east_end 55.0
+# The south channel is the one step of 8.64 um, inside the 10 um allowed for a plain channel. The east end
+# holds the landing queues (about 2,700 flops), the dispatch queue and the two SRAMs, the west end only the
+# ports' skid buffers, the crossbar and APB.
+set west_end 20.0
+set east_end 70.0
 set bank_gap 5.0
 set south_channel 8.64
 

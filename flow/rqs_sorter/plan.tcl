@@ -30,16 +30,18 @@ if {abs([$die dx] / double($plan_dbu) - $die_width) > 0.001 || abs([$die dy] / d
 }
 
 # STAGING SRAMS
-# Both stand flush with the north edge, pins east. The one further west keeps a channel on its pin side for
-# its hold buffers, wide enough that the row pieces there keep their taps.
+# Both stand flush with the north edge, pins east. A column of rows stays between u_bank3 and the first SRAM
+# for the landing queues, which take the issue streams straight from the partition's east edge. The first
+# SRAM keeps a channel on its pin side for its hold buffers, wide enough that the row pieces there keep
+# their taps.
 set sram_master fakeram_256x128
 lassign [master_size $sram_master] sram_width sram_height
 set macro_y_step 2.16
 set row_halo 1.08
-set sram_clearance 2.0
+set landing_column 14.0
 set sram_channel 7.0
 set sram_y [snap_down [expr {$die_height - $sram_height}] $macro_y_step]
-set sram_x [list [snap_up [expr {$row_east + $sram_clearance}] $x_step]]
+set sram_x [list [snap_up [expr {$row_east + $landing_column}] $x_step]]
 lappend sram_x [snap_up [expr {[lindex $sram_x 0] + $sram_width + $sram_channel}] $x_step]
 set row_min_width [expr {$sram_channel - 2 * $row_halo - 0.5}]
 
