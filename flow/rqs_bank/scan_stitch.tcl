@@ -1,7 +1,9 @@
 # SCAN STITCH
-# The scan flops are cut into horizontal bands of equal count, one a chain, and each band is threaded from
-# west to east, from its scan_in pin on the west edge to its scan_out pin on the east edge.
+# The scan flops are cut into horizontal bands of equal count, one a chain. Each band is cut again into an
+# odd number of strips about 2.7 um tall and threaded as a serpentine, so that every chain runs from its
+# scan_in pin on the west edge to its scan_out pin on the east edge without long vertical hops.
 set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set chains $::env(SCAN_CHAINS)
 
 proc center_of {inst} {
@@ -56,7 +58,16 @@ if {$total < $chains} { error "only $total scan flops for $chains chains" }
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $total / $chains}]
   set last [expr {($chain + 1) * $total / $chains - 1}]
-  set band [lsort -integer -index 1 [lrange $flops $first $last]]
+  set band [lrange $flops $first $last]
+  set band_height [expr {([lindex $band end 2] - [lindex $band 0 2]) / double($dbu)}]
+  set strips [expr {2 * int(round(($band_height / 2.7 - 1) / 2)) + 1}]
+  if {$strips < 1} { set strips 1 }
+  set ordered {}
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set piece [lrange $band [expr {$strip * [llength $band] / $strips}] [expr {($strip + 1) * [llength $band] / $strips - 1}]]
+    lappend ordered {*}[lsort -integer [expr {$strip % 2 ? "-decreasing" : "-increasing"}] -index 1 $piece]
+  }
+  set band $ordered
   set members [lmap entry $band { lindex $entry 0 }]
 
   # A chain never ends on a synchronizer's first stage, whose output is not yet settled.
@@ -79,7 +90,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lassign [output_driver_input [$block findBTerm "scan_out\[$chain\]"]] kind term
   $term disconnect
   $term connect $previous
-  puts "scan chain $chain: [llength $members] flops"
+  puts "scan chain $chain: [llength $members] flops in $strips strips"
 }
 
 # TIE CELLS LEFT IDLE
