@@ -89,6 +89,25 @@ capacity. The tightest spots are at the south-west corner of the tag column, whe
 climb to M6 to cross it. This is small enough for the router, but it is the first place to look if
 detailed routing leaves violations.
 
+Scan stitch
+-----------
+
+The first stitch ordered each chain's band by x alone. A band is about 13 um tall, so each hop also ran up
+to 13 um up or down. We changed the stitch to thread each band as a serpentine of an odd number of strips
+about 2.7 um tall (5 or 7), so that the chain still ends on the east edge:
+
+=============================================  ===============  ===============
+Figure                                         Band by x        Serpentine
+=============================================  ===============  ===============
+HPWL of nets that load an SI pin               37,515 um        25,447 um
+HPWL after detailed placement                  188,550 um       176,474 um
+Setup WNS at SS                                +97.1 ps         +98.4 ps
+Worst hold                                     -10.8 ps         -10.8 ps
+=============================================  ===============  ===============
+
+Utilization, cell count and SLVT share did not change. The early sign-off run, the equivalence proof and
+the floorplan check passed again on the new placement.
+
 Not run or not checked
 ----------------------
 
