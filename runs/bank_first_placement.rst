@@ -48,7 +48,7 @@ Core                            88.02 x 105.03   9,244.7 um2
 Cells after placement           20,266           taps and macros excluded
 SLVT share                      3.0%             limit 32%
 Global placement overflow       0.099
-Scan                            8 chains         5,141 flops, 640 to 641 a chain
+Scan                            8 chains         5,141 flops, 642 to 643 a chain
 ==============================  ===============  =================================
 
 No path misses, so there is nothing to hand back to the RTL. The worst path (97 ps of slack) runs from
