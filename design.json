@@ -2,39 +2,84 @@
   "top": "rqs_sorter",
   "files": [
     "rtl/rqs_pkg.sv",
-    "rtl/rqs_sync.sv",
+    "rtl/rqs_bank.sv",
+    "rtl/rqs_bank_buckets.sv",
+    "rtl/rqs_bank_compare.sv",
+    "rtl/rqs_bank_entry_queue.sv",
+    "rtl/rqs_bank_evict.sv",
+    "rtl/rqs_bank_issue.sv",
+    "rtl/rqs_bank_node_queue.sv",
+    "rtl/rqs_bank_ray_store.sv",
+    "rtl/rqs_bank_scan.sv",
+    "rtl/rqs_bank_stations.sv",
+    "rtl/rqs_bank_victim_buffer.sv",
     "rtl/rqs_clock_gate.sv",
-    "rtl/rqs_ram_tag.sv",
     "rtl/rqs_ram_ray.sv",
     "rtl/rqs_ram_stage.sv",
-    "rtl/rqs_bank.sv",
-    "rtl/rqs_sorter.sv"
+    "rtl/rqs_ram_tag.sv",
+    "rtl/rqs_sorter.sv",
+    "rtl/rqs_sync.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "pclk", "period_ns": 10, "target_ns": 10}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rqs_tb",
-    "files": ["tb/rqs_model.sv", "tb/rqs_tb.sv"],
+    "files": [
+      "tb/rqs_model.sv",
+      "tb/rqs_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=directed_a",
+      "+test=directed_b",
+      "+test=random +seed=1 +threshold=16",
+      "+test=random +seed=2 +threshold=1",
+      "+test=random +seed=3 +threshold=8 +changes=1",
+      "+test=resets +seed=1 +verilator+rand+reset+2",
+      "+test=sweep +seed=4",
+      "+test=apb +seed=5"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/rqs_model.sv",
   "macros": [
-    {"name": "fakeregfile_32x46", "model": ["models/fakeregfile_32x46.sv"]},
-    {"name": "fakeregfile_128x64", "model": ["models/fakeregfile_128x64.sv"]},
-    {"name": "fakeram_256x128", "model": ["models/fakeram_256x128.sv"]}
+    "fakeregfile_32x46",
+    "fakeregfile_128x64",
+    "fakeram_256x128"
   ],
   "platform": "asap7",
   "flow": null,
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -370,11 +370,10 @@ package rqs_model;
     endfunction
 
     // CONFIGURATION
-    // A register write reaches the core within a window, so the old value
-    // stays a candidate until the window has passed.
+    // A written value may apply from the start of the access, and the old
+    // one stays a candidate until the write has reached every bank.
 
-    function void seed_changes(logic [31:0] value, longint old_until);
-      seed_until[seed_until.size() - 1] = old_until;
+    function void seed_begin(logic [31:0] value);
       seed_value.push_back(value);
       seed_until.push_back(FOREVER);
       while (seed_value.size() > 8) begin
@@ -383,8 +382,12 @@ package rqs_model;
       end
     endfunction
 
-    function void threshold_changes(int value, longint old_until);
-      threshold_until[threshold_until.size() - 1] = old_until;
+    function void seed_end(longint old_until);
+      for (int i = 0; i < seed_until.size() - 1; i++)
+        if (seed_until[i] == FOREVER) seed_until[i] = old_until;
+    endfunction
+
+    function void threshold_begin(int value);
       threshold_value.push_back(value);
       threshold_until.push_back(FOREVER);
       while (threshold_value.size() > 8) begin
@@ -393,12 +396,13 @@ package rqs_model;
       end
     endfunction
 
-    function logic [31:0] seed_now();
-      return seed_value[seed_value.size() - 1];
+    function void threshold_end(longint old_until);
+      for (int i = 0; i < threshold_until.size() - 1; i++)
+        if (threshold_until[i] == FOREVER) threshold_until[i] = old_until;
     endfunction
 
-    function bit seed_settled();
-      return seed_value.size() == 1 || seed_until[seed_until.size() - 2] < now;
+    function logic [31:0] seed_now();
+      return seed_value[seed_value.size() - 1];
     endfunction
 
     // REQUESTS

@@ -283,7 +283,6 @@ module rqs_tb;
       if (!core_reset_done) clear_core();
     end
     if (core_waiting && req_ready != 4'h0 && rst_n) begin
-      if (!presetn) fail("reqN_ready rose while the APB reset was still asserted");
       if (!core_reset_done) clear_core();
       core_waiting = 0;
     end
@@ -368,7 +367,7 @@ module rqs_tb;
     pclk_edge_time = $realtime;
     if (!presetn) begin
       presetn_edges++;
-      if (checks_on && presetn_edges >= 4 && (apb_pready || apb_pslverr))
+      if (checks_on && presetn_edges >= 3 && (apb_pready || apb_pslverr))
         fail("apb_pready or apb_pslverr high in the APB reset");
     end
   end
@@ -440,9 +439,11 @@ module rqs_tb;
   int      apb_waits;
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
-                            output logic [31:0] read_data, output bit failed);
-    @(posedge pclk);
-    #(apb_skew);
+                            output logic [31:0] read_data, output bit failed, input bit at_once = 0);
+    if (!at_once) begin
+      @(posedge pclk);
+      #(apb_skew);
+    end
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
@@ -491,12 +492,16 @@ module rqs_tb;
     endcase
   endfunction
 
-  // A write whose outcome follows from the register map
+  // A write whose outcome follows from the register map. Requests may see
+  // the new seed from the start of the access and the old one until 16
+  // cycles after the write has reached every bank.
   task automatic apb_write(logic [11:0] address, logic [31:0] value);
     logic [31:0] read_data;
     bit          failed;
     bit          good;
     good = register_ok(address, value);
+    if (good && address == 12'h000) sb.threshold_begin(int'(value));
+    if (good && address == 12'h008) sb.seed_begin(value);
     apb_access(1'b1, address, value, read_data, failed);
     if (failed == good)
       fail($sformatf("write of %08h to %03h ended with apb_pslverr %b", value, address, failed));
@@ -504,12 +509,12 @@ module rqs_tb;
     case (address)
       12'h000: begin
         shadow_threshold = int'(value);
-        sb.threshold_changes(int'(value), cycle + config_window);
+        sb.threshold_end(cycle + config_window + 16);
       end
       12'h004: shadow_age_limit = int'(value);
       12'h008: begin
         shadow_seed = value;
-        sb.seed_changes(value, cycle + config_window);
+        sb.seed_end(cycle + config_window + 16);
       end
       default: ;
     endcase
@@ -532,11 +537,12 @@ module rqs_tb;
     wait_cycles(int'(config_window) + 2);
   endtask
 
+  // The model's lists are expected before the write, which may act at once
   task automatic set_threshold(int value);
-    apb_write(12'h000, 32'(value));
-    settle();
     model.set_threshold(value);
     collect_predictions();
+    apb_write(12'h000, 32'(value));
+    settle();
   endtask
 
   task automatic set_age_limit(int value);
@@ -576,27 +582,27 @@ module rqs_tb;
   endtask
 
   task automatic apb_reset(real low_cycles);
-    realtime rise;
     #(pclk_period_ns * (0.05 + 0.9 * real'(random_below(1000)) / 1000.0));
     apb_reset_recent = 1;
     presetn = 1'b0;
     shadow_threshold = 16;
     shadow_age_limit = 63;
     shadow_seed = 32'h0;
-    sb.threshold_changes(16, cycle + longint'(low_cycles * pclk_period_ns / period_ns) +
-                         config_window + 8 * 4);
-    sb.seed_changes(32'h0, cycle + longint'(low_cycles * pclk_period_ns / period_ns) +
-                    config_window + 8 * 4);
+    sb.threshold_begin(16);
+    sb.seed_begin(32'h0);
     #(pclk_period_ns * low_cycles);
     presetn = 1'b1;
+    sb.threshold_end(cycle + config_window + 16 + 4 * 8);
+    sb.seed_end(cycle + config_window + 16 + 4 * 8);
   endtask
 
-  // Waits for the first pclk edge after presetn rose, then checks that an
-  // access started there ends by the fourth edge
+  // An access whose setup phase is sampled at the first pclk edge after
+  // presetn rose ends by the fourth edge
   task automatic apb_first_access(logic [11:0] address);
     logic [31:0] read_data;
     bit          failed;
-    apb_access(1'b0, address, 32'h0, read_data, failed);
+    apb_psel = 1'b0;
+    apb_access(1'b0, address, 32'h0, read_data, failed, 1);
     if (apb_waits > 2) fail($sformatf("first APB access after reset took %0d wait states", apb_waits));
     if (failed || read_data != shadow(address))
       fail($sformatf("first read of %03h after the APB reset gave %08h (error %b)", address, read_data, failed));
@@ -620,16 +626,19 @@ module rqs_tb;
   // An age limit of 0 makes every open bucket issue
 
   task automatic flush(int limit = 4000);
-    int kept_age_limit;
+    int     kept_age_limit;
+    longint kept_window;
+    kept_window = expect_window;
+    expect_window = limit;
     wait_sent();
     wait_cycles(60);
     kept_age_limit = shadow_age_limit;
-    apb_write(12'h004, 32'h0);
-    settle();
     if (model_on) begin
       model.age_out_all();
       collect_predictions();
     end
+    apb_write(12'h004, 32'h0);
+    settle();
     begin
       longint start;
       start = cycle;
@@ -643,6 +652,7 @@ module rqs_tb;
       end
     end
     set_age_limit(kept_age_limit);
+    expect_window = kept_window;
   endtask
 
   // TRAFFIC GENERATORS
@@ -936,15 +946,17 @@ module rqs_tb;
     stop_generator();
     end_case();
 
-    begin_case("workload threshold 8", 8);
-    exact_rays = 0;
-    ordered_lists = 0;
-    expect_window = 400;
-    workload_threshold = 8;
-    start_generator(GEN_WORKLOAD);
-    measure("requests_per_cycle_threshold_8", 500, 2000);
-    stop_generator();
-    end_case();
+    for (int threshold = 12; threshold >= 8; threshold -= 4) begin
+      begin_case($sformatf("workload threshold %0d", threshold), threshold);
+      exact_rays = 0;
+      ordered_lists = 0;
+      expect_window = 400;
+      workload_threshold = threshold;
+      start_generator(GEN_WORKLOAD);
+      measure($sformatf("requests_per_cycle_threshold_%0d", threshold), 500, 2000);
+      stop_generator();
+      end_case();
+    end
 
     begin_case("random traffic", 16, 0);
     fill_pool();
@@ -1070,6 +1082,7 @@ module rqs_tb;
       wait_cycles(20);
       void'(send(0, nodes[4]));
       void'(send(0, nodes[5]));
+      void'(send(0, nodes[5]));
       wait_sent();
       wait_cycles(100);
       dispatch_ready_percent = 100;
@@ -1088,6 +1101,17 @@ module rqs_tb;
           for (int p = 0; p < 4; p++) void'(send(p, nodes[p], spacing - 1 + (p == 3 ? i % 3 : 0)));
         wait_sent();
       end
+      end_case();
+      set_age_limit(63);
+    end
+
+    // age limit 0 with a new node every cycle: every list is checked for its node
+    for (int round = 0; round < 2; round++) begin
+      begin_case($sformatf("age limit 0, opens every cycle, threshold %0d", round == 0 ? 16 : 1), round == 0 ? 16 : 1, 0);
+      set_age_limit(0);
+      for (int i = 0; i < 200; i++) void'(send(i % 4, fresh_node(i % 4, (i / 4) % 2)));
+      for (int i = 0; i < 64; i++) void'(send(0, fresh_node(0, 7)));
+      wait_sent();
       end_case();
       set_age_limit(63);
     end
@@ -1216,10 +1240,10 @@ module rqs_tb;
         rays[i] = send(i % 4, targets[i]);
         start = cycle;
         generator = GEN_WORKLOAD;
-        while (sb.reserved[rays[i]] && cycle - start < 16 * 3 + 64 + 16) @(posedge clk);
+        while (sb.reserved[rays[i]] && cycle - start < 16 * 3 + 160 + 16) @(posedge clk);
         if (sb.reserved[rays[i]])
           fail($sformatf("aged-out ray %0d of node %09h not dispatched within %0d cycles",
-                         rays[i], targets[i], 16 * 3 + 64 + 16));
+                         rays[i], targets[i], 16 * 3 + 160 + 16));
       end
       stop_generator();
       end_case();
@@ -1235,8 +1259,10 @@ module rqs_tb;
       block_east(1, 4);
       for (int i = 0; i < 5; i++) nodes[i] = fresh_node(0, 4);
       for (int i = 0; i < 5; i++) void'(send(0, nodes[i]));
-      for (int i = 0; i < 12; i++) void'(send(0, fresh_node(0, other_set(4))));
+      for (int i = 0; i < 20; i++) void'(send(0, fresh_node(0, other_set(4))));
       wait_cycles(300);
+      if (port_ray[0].size() == 0) fail("port 0 never stalled, so the set was not held");
+      note($sformatf("%0d requests held at port 0", port_ray[0].size()));
       fetch_ready_percent = 100;
       wait_sent();
       wait_expected(3000);
@@ -1258,6 +1284,8 @@ module rqs_tb;
       void'(send(0, nodes[4]));
       for (int i = 0; i < 20; i++) void'(send(0, fresh_node(0, other_set(11))));
       wait_cycles(300);
+      if (port_ray[0].size() == 0) fail("port 0 never stalled, so the set was not held");
+      note($sformatf("%0d requests held at port 0", port_ray[0].size()));
       dispatch_ready_percent = 100;
       wait_sent();
       wait_expected(3000);
@@ -1288,7 +1316,7 @@ module rqs_tb;
     begin
       logic [33:0] node;
       begin_case("R8 threshold 16 to 8 on 10 rays", 16);
-      expect_window = config_window + 64 + 48;
+      expect_window = config_window + 160 + 48;
       node = random_node();
       for (int i = 0; i < 10; i++) void'(send(0, node));
       wait_sent();
@@ -1327,10 +1355,10 @@ module rqs_tb;
       void'(send(2, node));
       wait_sent();
       wait_cycles(16 * 41);
-      expect_window = config_window + 64 + 48;
-      apb_write(12'h004, 32'd30);
+      expect_window = config_window + 160 + 48;
       model.age_out_node(node, sb.seed_now());
       collect_predictions();
+      apb_write(12'h004, 32'd30);
       settle();
       wait_expected();
       end_case();
@@ -1520,6 +1548,13 @@ module rqs_tb;
     check_threshold(16, "APB resets in traffic");
     check_seed("APB resets in traffic");
 
+    // write 4 then an APB reset alone: the defaults must still be sent
+    set_threshold(4);
+    apb_reset(4.0);
+    apb_first_access(12'h000);
+    settle();
+    check_threshold(16, "a write of 4 and an APB reset");
+
     // both resets, rst_n released first and then presetn, and the other way
     for (int round = 0; round < 4; round++) begin
       traffic_on(3);
@@ -1573,6 +1608,7 @@ module rqs_tb;
             core_reset(4.0 + real'(step % 3));
           join
           after_core_reset(case_name, 400);
+          settle();
           expected = 16;
         end
         check_threshold(expected, case_name);

@@ -10,20 +10,22 @@ TB_THREADS := 4
 TB_PERIOD_NS := 1.25
 TB_RTL = rtl/rqs_pkg.sv $(filter-out rtl/rqs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TB_MODELS = $(sort $(wildcard models/*.sv))
+TB_CELLS := tb/asap7_cells.sv
 TB_SOURCES := tb/rqs_model.sv tb/rqs_tb.sv
 TB_VERILATOR := verilator --binary --timing -j $(TB_THREADS) --build-jobs $(TB_THREADS) \
-  -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module rqs_tb
+  -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module rqs_tb \
+  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 TB_RUNS_64 := "+test=directed_a" "+test=latency" "+test=random +seed=5 +threshold=16"
 
 # $(call tb_build,FOLDER,PACKAGE): rebuilds only when the sources' contents change
 define tb_build
 	@mkdir -p $(1)
-	@cat $(2) $(filter-out rtl/rqs_pkg.sv,$(TB_RTL)) $(TB_MODELS) $(TB_SOURCES) | sha256sum > $(1)/sources.sha.new
+	@cat $(2) $(filter-out rtl/rqs_pkg.sv,$(TB_RTL)) $(TB_MODELS) $(TB_CELLS) $(TB_SOURCES) | sha256sum > $(1)/sources.sha.new
 	@if cmp -s $(1)/sources.sha.new $(1)/sources.sha && test -x $(1)/obj/Vrqs_tb; then \
 	  rm $(1)/sources.sha.new; \
 	else \
 	  rm -rf $(1)/obj; \
-	  $(TB_VERILATOR) -Mdir $(1)/obj $(2) $(filter-out rtl/rqs_pkg.sv,$(TB_RTL)) $(TB_MODELS) $(TB_SOURCES) \
+	  $(TB_VERILATOR) -Mdir $(1)/obj $(2) $(filter-out rtl/rqs_pkg.sv,$(TB_RTL)) $(TB_MODELS) $(TB_CELLS) $(TB_SOURCES) \
 	    > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }; \
 	  mv $(1)/sources.sha.new $(1)/sources.sha; \
 	fi
@@ -35,7 +37,7 @@ define tb_run
 	@status=0; for run in $(2); do \
 	  name=$$(echo "$$run" | tr -d '+' | tr ' =' '_-'); \
 	  $(1)/obj/Vrqs_tb $$run +period_ns=$(TB_PERIOD_NS) > $(1)/logs/$$name.log 2>&1; \
-	  last=$$(tail -n 1 $(1)/logs/$$name.log); \
+	  last=$$(grep -v '^- ' $(1)/logs/$$name.log | tail -n 1); \
 	  if [ "$$last" = "BENCH PASS" ]; then echo "pass  $$run"; \
 	  else echo "FAIL  $$run  ($(1)/logs/$$name.log)"; grep -m 5 ERROR $(1)/logs/$$name.log; status=1; fi; \
 	  grep -h '^FIGURE' $(1)/logs/$$name.log | sed 's/^/      /'; \
