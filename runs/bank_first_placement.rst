@@ -106,7 +106,9 @@ Worst hold                                     -10.8 ps         -10.8 ps
 =============================================  ===============  ===============
 
 Utilization, cell count and SLVT share did not change. The early sign-off run, the equivalence proof and
-the floorplan check passed again on the new placement.
+the floorplan check passed again on the new placement. A second trial tree and global route on it gave
+720 hold buffers (498 before, as the shorter scan hops need more hold delay in shift), 53.9% utilization
+and a global-route overflow of 53 (90 before), 47 of it on M6.
 
 Not run or not checked
 ----------------------
