@@ -1,6 +1,4 @@
-# Proves a layout stage's netlist equal to the RTL, with scan held off.
-# Arguments: top, layout database, synthesis stages folder, work folder, then the RTL files.
-lassign $argv top database stages work
+lassign $argv top database stages work         ;# then the RTL files
 set sources [lrange $argv 4 end]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 

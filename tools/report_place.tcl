@@ -1,4 +1,3 @@
-# Placed timing and figures of a saved stage, run inside the flow's environment (make run).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPORT_DB) $::env(REPORT_SDC)
 if {[info exists ::env(REPORT_TREE)]} {

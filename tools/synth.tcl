@@ -1,5 +1,4 @@
-# Arguments: top, output folder, SDC, reset inputs, then the RTL files.
-lassign $argv top out sdc resets
+lassign $argv top out sdc resets                ;# then the RTL files
 set sources [lrange $argv 4 end]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
