@@ -1,6 +1,3 @@
-# Holds a placed bank to its floorplan and scan targets. Usage:
-#   openroad -exit -no_splash scripts/check_floorplan.tcl   with CHECK_DEF and CHECK_CONFIG in the environment
-# Exits 1 on any miss, and also when an input is missing or unreadable.
 set failures 0
 proc fail {message} { global failures; incr failures; puts "FAIL $message" }
 proc pass {message} { puts "ok   $message" }
@@ -21,6 +18,7 @@ set edge_layers {M4 M6}
 set south_layers {M5}
 
 # INPUTS
+# A missing or unreadable input fails the check like any miss.
 foreach name {CHECK_DEF CHECK_CONFIG} {
   if {![info exists ::env($name)] || ![file readable $::env($name)]} {
     puts "FAIL input $name is not given or not readable"

@@ -1,4 +1,4 @@
-# Shared floorplan figures, worked out from the die and the macro masters.
+# DIE
 set plan_block [ord::get_db_block]
 set plan_dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set plan_die [$plan_block getDieArea]

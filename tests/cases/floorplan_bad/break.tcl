@@ -1,5 +1,3 @@
-# Makes a bad copy of a placed bank: one tag SRAM turned back to R0, one request pin moved to the north
-# edge, and chain 3 cut after its first flop. BREAK_IN and BREAK_OUT name the DEFs.
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef }
@@ -7,10 +5,12 @@ foreach macro {fakeregfile_32x46 fakeregfile_128x64} { read_lef $platform/lef/$m
 read_def $::env(BREAK_IN)
 set block [ord::get_db_block]
 
+# TAG SRAM BACK TO R0
 set tag [lindex [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "fakeregfile_32x46" ? $inst : [continue]} }] 0]
 $tag setPlacementStatus PLACED
 $tag setOrient R0
 
+# REQUEST PIN ON THE NORTH EDGE
 set pin [lindex [[$block findBTerm {req_in_valid[0]}] getBPins] 0]
 set box [lindex [$pin getBoxes] 0]
 set layer [$box getTechLayer]
@@ -18,6 +18,7 @@ set die [$block getDieArea]
 odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer 40000 [expr {[$die yMax] - 50}] 40050 [$die yMax]
 
+# CHAIN 3 CUT AFTER ITS FIRST FLOP
 set term [$block findBTerm {scan_in[3]}]
 set si [lindex [lmap iterm [[$term getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
 set first [$si getInst]
