@@ -78,7 +78,11 @@ $(TOP)/placed.odb: $(TOP)/place.stamp
 $(TOP)/placed.def: $(TOP)/placed.odb
 	$(call pnr_script,tools/stage_views.tcl,$@.log,STAGE_DB=$< STAGE_DEF=$@)
 
-top-place: $(TOP)/placed.odb $(TOP)/placed.def
+top-place: $(TOP)/placed.odb $(TOP)/placed.def $(TOP)/placed.png
+
+$(TOP)/placed.png: $(TOP)/placed.def flow/rqs_sorter/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$(abspath $@) VIEW_DIR=$(TOP_VIEWS) \
+	  openroad -exit -no_splash flow/rqs_sorter/image.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 # PLACED TIMING AND FIGURES
 $(TOP)/placed.figures: $(TOP)/placed.odb
