@@ -435,9 +435,16 @@ on every third M4 track and every third M6 track is enough. The ``clk`` pin is
 at the middle of the south edge. Macros are flush with core edges where they
 meet them, because short rows beside a macro get no taps.
 
-In the east end the two staging SRAMs stand side by side next to ``u_bank3``,
-with their pins facing east to the dispatch logic and a pin-access channel of
-at least 5 um between them, and the issue streams cross them on M6.
+In the east end a 14 um column of rows stands against ``u_bank3``'s east edge
+for the landing queues, which take the four issue lanes straight from that
+edge. The two staging SRAMs stand side by side east of it, with their pins
+facing east to the dispatch logic and a pin-access channel of at least 5 um
+between them, and the staging write data crosses them on M6. The first
+placement of the top showed why: with the SRAMs against ``u_bank3`` the landing
+logic found no rows beside the lanes, spilled into the south channel and
+overflowed global routing. The ends are therefore 20 um (west) and 70 um
+(east), and the south channel is 8.64 um, the step that lines the rows up with
+the edge-pin tracks.
 
 Routing and power
 -----------------
