@@ -2,6 +2,7 @@
   "top": "rqs_sorter",
   "files": [
     "rtl/rqs_pkg.sv",
+    "rtl/rqs_apb.sv",
     "rtl/rqs_bank.sv",
     "rtl/rqs_bank_buckets.sv",
     "rtl/rqs_bank_compare.sv",
@@ -14,11 +15,18 @@
     "rtl/rqs_bank_stations.sv",
     "rtl/rqs_bank_victim_buffer.sv",
     "rtl/rqs_clock_gate.sv",
+    "rtl/rqs_east.sv",
+    "rtl/rqs_east_dispatch.sv",
+    "rtl/rqs_east_landing.sv",
     "rtl/rqs_ram_ray.sv",
     "rtl/rqs_ram_stage.sv",
     "rtl/rqs_ram_tag.sv",
+    "rtl/rqs_reset.sv",
+    "rtl/rqs_round_robin.sv",
     "rtl/rqs_sorter.sv",
-    "rtl/rqs_sync.sv"
+    "rtl/rqs_sync.sv",
+    "rtl/rqs_west.sv",
+    "rtl/rqs_west_port.sv"
   ],
   "inc": [],
   "clocks": [
@@ -63,7 +71,8 @@
       "+test=random +seed=1 +threshold=16",
       "+test=random +seed=2 +threshold=1",
       "+test=random +seed=3 +threshold=8 +changes=1",
-      "+test=resets +seed=1 +verilator+rand+reset+2",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2 +start=short +verilator+rand+reset+2",
       "+test=sweep +seed=4",
       "+test=apb +seed=5"
     ]
@@ -71,6 +80,7 @@
   "spec": "doc/interface.rst",
   "model": "tb/rqs_model.sv",
   "macros": [
+    "rqs_bank",
     "fakeregfile_32x46",
     "fakeregfile_128x64",
     "fakeram_256x128"

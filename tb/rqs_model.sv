@@ -647,7 +647,8 @@ package rqs_model;
                         list_node, expected[found].label,
                         list_fetch_seen - ray_taken[rays[rays.size() - 1]] - 1));
       if (list_fetch_seen < expected[found].not_before)
-        error($sformatf("list of node %09h (%s) fetched before its cause", list_node, expected[found].label));
+        error($sformatf("list of node %09h (%s) fetched at cycle %0d, before cycle %0d", list_node,
+                        expected[found].label, list_fetch_seen, expected[found].not_before));
       if (expected[found].ordered && expected[found].kind != LIST_AGE) begin
         foreach (expected[i]) begin
           if (i < found && expected[i].ordered && expected[i].bank == expected[found].bank &&

@@ -609,16 +609,29 @@ module rqs_tb;
     apb_reset_recent = 0;
   endtask
 
+  // With +start=short both resets are held for their minimum length only,
+  // which from a random start state is the case that the reset must cover
   task automatic start_up();
+    string start = "long";
+    void'($value$plusargs("start=%s", start));
     rst_n = 1'b0;
     presetn = 1'b0;
-    wait_cycles(40);
-    #(pclk_period_ns * 0.3);
-    presetn = 1'b1;
-    wait_cycles(20);
-    #(period_ns * 0.4);
-    rst_n = 1'b1;
-    wait_ready(200, "after the first reset");
+    if (start == "short") begin
+      #(period_ns * 4.0 + 0.01);
+      rst_n = 1'b1;
+      #(pclk_period_ns * 4.0 - period_ns * 4.0);
+      presetn = 1'b1;
+      wait_ready(200, "after the first reset");
+      settle();
+    end else begin
+      wait_cycles(40);
+      #(pclk_period_ns * 0.3);
+      presetn = 1'b1;
+      wait_cycles(20);
+      #(period_ns * 0.4);
+      rst_n = 1'b1;
+      wait_ready(200, "after the first reset");
+    end
     apb_reset_recent = 0;
   endtask
 
@@ -795,6 +808,8 @@ module rqs_tb;
     rate = real'(takes - first_takes) / real'(cycle - first_cycle);
     if (figure == "requests_per_cycle") $display("FIGURE workload_end_ns %0.1f", $realtime);
     $display("FIGURE %s %0.4f", figure, rate);
+    if (generator == GEN_WORKLOAD && rate < 3.99)
+      fail($sformatf("sustained workload took %0.4f requests a cycle, below 3.99", rate));
     note($sformatf("%s: %0d requests in %0d cycles", figure, takes - first_takes, cycle - first_cycle));
   endtask
 
@@ -1116,6 +1131,26 @@ module rqs_tb;
       set_age_limit(63);
     end
 
+    // ports that meet at one bank are served in turn
+    begin
+      longint first [4];
+      longint total;
+      begin_case("round robin among ports", 16, 0);
+      for (int i = 0; i < 60; i++)
+        for (int p = 0; p < 4; p++) void'(send(p, fresh_node(1, random_below(MODEL_SETS))));
+      wait_cycles(40);
+      for (int p = 0; p < 4; p++) first[p] = port_takes[p];
+      wait_cycles(100);
+      total = 0;
+      for (int p = 0; p < 4; p++) total += port_takes[p] - first[p];
+      if (total < 40) fail($sformatf("the bank took only %0d requests in 100 cycles", total));
+      for (int p = 0; p < 4; p++)
+        if (4 * (port_takes[p] - first[p]) < total - 12 || 4 * (port_takes[p] - first[p]) > total + 12)
+          fail($sformatf("port %0d took %0d of %0d requests to one bank", p, port_takes[p] - first[p], total));
+      wait_sent();
+      end_case();
+    end
+
     // R3: a fill and a displacement two requests behind it
     for (int between = 0; between < 4; between++) begin
       logic [33:0] victims [5];
@@ -1246,6 +1281,35 @@ module rqs_tb;
                          rays[i], targets[i], 16 * 3 + 160 + 16));
       end
       stop_generator();
+      end_case();
+      set_age_limit(63);
+    end
+
+    // age-out time: a bucket of age a has been open more than 16(a - 1)
+    // cycles, and an eligible one starts issuing within 160 cycles
+    begin
+      int limits [4] = '{2, 4, 7, 63};
+      begin_case("age-out time", 16);
+      foreach (limits[l]) begin
+        logic [33:0] nodes [4];
+        int          rays [4];
+        set_age_limit(limits[l]);
+        for (int b = 0; b < 4; b++) begin
+          nodes[b] = fresh_node(b, random_below(MODEL_SETS));
+          rays[b] = send(b, nodes[b], b);
+        end
+        wait_sent();
+        for (int b = 0; b < 4; b++) begin
+          model.age_out_node(nodes[b], sb.seed_now());
+          collect_predictions();
+          foreach (sb.expected[i]) begin
+            if (sb.expected[i].node != nodes[b]) continue;
+            sb.expected[i].not_before = sb.ray_taken[rays[b]] + 16 * (limits[l] - 1) + 1;
+            sb.expected[i].deadline = sb.ray_taken[rays[b]] + 16 * (limits[l] + 1) + 160 + 16;
+          end
+        end
+        wait_expected(16 * (limits[l] + 1) + 400);
+      end
       end_case();
       set_age_limit(63);
     end
