@@ -26,9 +26,9 @@ module rqs_east
   input  logic                       dispatch_ready
 );
 
-  localparam int STAGING_SLOTS = 128;       // two rows of each SRAM per list
-  localparam int STAGING_INDEX_BITS = 7;
-  localparam int ROW_LAST = NODE_BITS + COUNT_BITS;
+  localparam int STAGED_LISTS = 32;
+  localparam int WORD_BITS = 9;             // staging word address; bit 0 picks the macro
+  localparam int MACROS = 2;
 
   logic reset;
 
@@ -56,37 +56,38 @@ module rqs_east
   logic [SLOTS_PER_BEAT-1:0] second_mask;         // slots of the list's second word
   logic [SLOTS_PER_BEAT-1:0] slot_mask;
   logic [BEAT_BITS-1:0]    masked_slots;
+  logic                    staging_empty;
+  logic                    bypass_ok;
   logic                    take_first;
   logic                    take_second;
   logic                    first_bypass;
-  logic                    bypass_ok;
-  logic                    append_ok;
   logic                    append_first;
   logic                    append_second;
   logic                    list_staged;
 
   // Staging
-  logic [STAGING_INDEX_BITS-1:0] tail_slot;
-  logic [STAGING_INDEX_BITS-1:0] head_slot;
-  logic [STAGING_INDEX_BITS-1:0] read_slot;
-  logic [7:0]              slots_used;
-  logic [7:0]              committed;
-  logic                    staging_empty;
-  logic                    read_issue;
-  logic                    read_node_pending;     // node, count and word 0 are at the SRAM outputs
-  logic                    read_word1;
-  logic                    read_word1_pending;    // word 1 is at the second SRAM's output
-  logic                    first_enable;
-  logic                    first_write;
-  logic [7:0]              first_address;
-  logic [BEAT_BITS-1:0]    first_write_data;
-  logic [BEAT_BITS-1:0]    first_read_data;
-  logic                    second_enable;
-  logic                    second_write;
-  logic [7:0]              second_address;
-  logic [BEAT_BITS-1:0]    second_write_data;
-  logic [BEAT_BITS-1:0]    second_read_data;
-  logic                    row_last;
+  logic [WORD_BITS-1:0]    write_word;
+  logic [WORD_BITS-1:0]    read_word;
+  logic [WORD_BITS-1:0]    write_word_next;
+  logic [WORD_BITS-1:0]    read_word_next;
+  logic                    descriptors_empty;
+  logic                    descriptors_full;
+  logic [NODE_BITS-1:0]    descriptor_node;
+  logic [COUNT_BITS-1:0]   descriptor_count;
+  logic                    read_first;
+  logic                    read_second;
+  logic                    reading;
+  logic                    write_blocked;
+  logic                    first_pending;         // first word of the list read at the last edge
+  logic                    second_pending;        // second word read at the last edge
+  logic                    pending_macro;
+  logic [NODE_BITS-1:0]    pending_node;
+  logic                    pending_two;
+  logic [MACROS-1:0]       macro_read;
+  logic [MACROS-1:0]       macro_write;
+  logic [BEAT_BITS-1:0]    macro_read_data [MACROS];
+  logic [BEAT_BITS-1:0]    staged_word;
+  logic                    appended_macro;        // checks only
 
   // Fetch path
   logic                    path_push;
@@ -98,15 +99,20 @@ module rqs_east
   logic                    fetch_two;
   logic                    fetch_transfer;
   logic                    fetch_free;
-  logic                    next_full;
-  logic [NODE_BITS-1:0]    next_node;
-  logic                    next_two;
+  logic                    next_full;             // one list waits behind the fetch register
+  logic                    after_full;            // two do
+  logic [NODE_BITS-1:0]    behind_node [2];
+  logic                    behind_two [2];
+  logic                    behind_head;
+  logic                    behind_tail;
+  logic                    behind_push;
+  logic                    behind_pop;
 
   // Dispatch queue
   logic                    push;
   logic                    push_last;
   logic [BEAT_BITS-1:0]    push_word;
-  logic [3:0]              words_in_flight;
+  logic [1:0]              words_in_flight;
   logic                    storage_room;
   logic                    backlog_low_next;
 
@@ -135,6 +141,13 @@ module rqs_east
       .credit     (lane_credit[lane])
     );
   end
+
+  // BYPASS OR APPEND
+  // A list goes straight to the fetch path only while nothing is staged, so
+  // that every lane's lists keep their order. A list read from the staging
+  // counts as staged until its words are out of the macros.
+  assign staging_empty = descriptors_empty & ~first_pending & ~second_pending;
+  assign bypass_ok = staging_empty & ~after_full & storage_room;
 
   // LIST ARBITER
   // A lane is chosen for the first beat of a list and held for its second.
@@ -181,16 +194,12 @@ module rqs_east
     assign masked_slots[slot*SLOT_BITS +: SLOT_BITS] = slot_mask[slot] ? selected_slots[slot*SLOT_BITS +: SLOT_BITS] : '0;
   end
 
-  // A list goes straight to the fetch path only while nothing is staged,
-  // so that every lane's lists keep their order.
-  assign staging_empty = (slots_used == 8'd0) & ~read_node_pending & ~read_word1_pending;
-  assign words_in_flight = (read_node_pending ? 4'd2 : 4'd0) + 4'(read_word1_pending) + 4'(in_list & list_bypass);
-  assign bypass_ok = staging_empty & ~next_full & storage_room;
-  assign append_ok = (slots_used != 8'(STAGING_SLOTS)) & ~read_issue & ~read_word1;
+  // A staged word waits in its landing queue while a read holds its macro.
+  assign write_blocked = reading & (read_word[0] == write_word[0]);
 
-  assign take_first = ~in_list & selected_valid & (bypass_ok | append_ok);
+  assign take_first = ~in_list & selected_valid & (bypass_ok | (~descriptors_full & ~write_blocked));
   assign first_bypass = bypass_ok;
-  assign take_second = in_list & selected_valid & (list_bypass | (~read_issue & ~read_word1));
+  assign take_second = in_list & selected_valid & (list_bypass | ~write_blocked);
   assign append_first = take_first & ~first_bypass;
   assign append_second = take_second & ~list_bypass;
   assign list_staged = (append_first & selected_last) | append_second;
@@ -217,130 +226,144 @@ module rqs_east
     end
   end
 
-  // STAGING
-  // Reads take each single port before writes; a write waits in its landing queue.
-  assign row_last = second_read_data[ROW_LAST];
-  assign read_word1 = read_node_pending & ~row_last;
-  assign read_issue = (committed != 8'd0) & ~read_word1 & ~next_full & ~(fetch_full & read_node_pending) & storage_room;
+  // STAGING DESCRIPTORS
+  // The tail entry is written with the first beat and counts once the last
+  // word is in a macro, so a list is never read before all its words are.
+  rqs_east_descriptors #(
+    .DEPTH (STAGED_LISTS)
+  ) u_descriptors (
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .write       (append_first),
+    .write_node  (selected_node),
+    .write_count (selected_count),
+    .commit      (list_staged),
+    .full        (descriptors_full),
+    .pop         (read_first),
+    .empty       (descriptors_empty),
+    .head_node   (descriptor_node),
+    .head_count  (descriptor_count)
+  );
 
-  assign first_enable = read_issue | append_first;
-  assign first_write = ~read_issue;
-  assign first_address = read_issue ? {head_slot, 1'b0} : {tail_slot, 1'b0};
-  assign first_write_data = masked_slots;
+  // STAGING WORDS
+  // One circular buffer of 512 words, even addresses in the first macro and
+  // odd ones in the second, so the two words of a list sit in different
+  // macros. One word is read a cycle, and a read takes its macro's single
+  // port before a write.
+  assign read_second = first_pending & pending_two;
+  assign read_first = ~descriptors_empty & ~read_second & ~after_full & ~(next_full & first_pending) & storage_room;
+  assign reading = read_first | read_second;
 
-  assign second_enable = read_issue | read_word1 | append_first | append_second;
-  assign second_write = ~read_issue & ~read_word1;
+  // The next addresses are formed ahead of the late decisions that pick them.
+  assign write_word_next = write_word + WORD_BITS'(1);
+  assign read_word_next = read_word + WORD_BITS'(1);
 
-  always_comb begin
-    if (read_issue) begin
-      second_address = {head_slot, 1'b1};
-    end else if (read_word1) begin
-      second_address = {read_slot, 1'b0};
-    end else begin
-      second_address = {tail_slot, ~in_list};
-    end
+  for (genvar macro = 0; macro < MACROS; macro++) begin : g_macro
+    assign macro_read[macro] = reading & (read_word[0] == 1'(macro));
+    assign macro_write[macro] = (append_first | append_second) & (write_word[0] == 1'(macro));
+
+    rqs_ram_stage u_stage (
+      .clk        (clk),
+      .enable     (macro_read[macro] | macro_write[macro]),
+      .write      (~macro_read[macro]),
+      .address    (macro_read[macro] ? read_word[WORD_BITS-1:1] : write_word[WORD_BITS-1:1]),
+      .write_data (masked_slots),
+      .read_data  (macro_read_data[macro])
+    );
   end
-
-  // A write to the second SRAM is a first beat's node row unless a list is under way.
-  assign second_write_data = in_list ? masked_slots : BEAT_BITS'({selected_last, selected_count, selected_node});
-
-  rqs_ram_stage u_stage_first (
-    .clk        (clk),
-    .enable     (first_enable),
-    .write      (first_write),
-    .address    (first_address),
-    .write_data (first_write_data),
-    .read_data  (first_read_data)
-  );
-
-  rqs_ram_stage u_stage_second (
-    .clk        (clk),
-    .enable     (second_enable),
-    .write      (second_write),
-    .address    (second_address),
-    .write_data (second_write_data),
-    .read_data  (second_read_data)
-  );
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      tail_slot <= '0;
-      head_slot <= '0;
-      slots_used <= 8'd0;
-      committed <= 8'd0;
-      read_node_pending <= 1'b0;
-      read_word1_pending <= 1'b0;
+      write_word <= '0;
+      read_word <= '0;
+      first_pending <= 1'b0;
+      second_pending <= 1'b0;
     end else begin
-      tail_slot <= list_staged ? tail_slot + STAGING_INDEX_BITS'(1) : tail_slot;
-      head_slot <= read_issue ? head_slot + STAGING_INDEX_BITS'(1) : head_slot;
-      slots_used <= step(slots_used, append_first, read_issue);
-      committed <= step(committed, list_staged, read_issue);
-      read_node_pending <= read_issue;
-      read_word1_pending <= read_word1;
+      write_word <= (append_first | append_second) ? write_word_next : write_word;
+      read_word <= reading ? read_word_next : read_word;
+      first_pending <= read_first;
+      second_pending <= read_second;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_issue) begin
-      read_slot <= head_slot;
+    if (reading) begin
+      pending_macro <= read_word[0];
+    end
+    if (read_first) begin
+      pending_node <= descriptor_node;
+      pending_two <= descriptor_count > COUNT_BITS'(SLOTS_PER_BEAT);
     end
   end
 
-  // Counts step by one either way; both steps are ready before the late
-  // decisions pick one.
-  function automatic logic [7:0] step(input logic [7:0] count, input logic up, input logic down);
-    logic [7:0] raised;
-    logic [7:0] lowered;
-    raised = count + 8'd1;
-    lowered = count - 8'd1;
-    step = (up == down) ? count : (up ? raised : lowered);
-  endfunction
+  assign staged_word = macro_read_data[pending_macro];
 
   // FETCH PATH
-  // The fetch register has a second register behind it, so that a fetch can
-  // be offered in every cycle without the arbiter waiting on fetch_ready.
-  assign path_push = (take_first & first_bypass) | read_node_pending;
-  assign path_node = read_node_pending ? second_read_data[NODE_BITS-1:0] : selected_node;
-  assign path_two = read_node_pending ? ~row_last : ~selected_last;
+  // Two entries queue behind the fetch register, so that the arbiter and the
+  // staging never wait on fetch_ready and a staged list read now still finds
+  // room when its first word arrives. The entries do not move, so fetch_ready
+  // only enables the fetch register and the pointers.
+  assign path_push = (take_first & first_bypass) | first_pending;
+  assign path_node = first_pending ? pending_node : selected_node;
+  assign path_two = first_pending ? pending_two : ~selected_last;
 
   assign fetch_valid = fetch_offer & ~reset;
   assign fetch_transfer = fetch_valid & fetch_ready;
   assign fetch_free = ~fetch_full | fetch_transfer;
   assign fetch_full_next = (fetch_full & ~fetch_transfer) | next_full | path_push;
 
+  assign behind_push = path_push & ~(fetch_free & ~next_full);
+  assign behind_pop = fetch_free & next_full;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       fetch_full <= 1'b0;
       fetch_offer <= 1'b0;
       next_full <= 1'b0;
+      after_full <= 1'b0;
+      behind_head <= 1'b0;
+      behind_tail <= 1'b0;
     end else begin
       fetch_full <= fetch_full_next;
       fetch_offer <= fetch_full_next & backlog_low_next;
-      next_full <= ~fetch_free & (next_full | path_push);
+      next_full <= behind_push ? 1'b1 : (behind_pop ? after_full : next_full);
+      after_full <= behind_push ? (next_full & ~behind_pop) : (behind_pop ? 1'b0 : after_full);
+      behind_head <= behind_head ^ behind_pop;
+      behind_tail <= behind_tail ^ behind_push;
     end
   end
 
   always_ff @(posedge clk) begin
     if (fetch_free) begin
-      fetch_node <= next_full ? next_node : path_node;
-      fetch_two <= next_full ? next_two : path_two;
+      fetch_node <= next_full ? behind_node[behind_head] : path_node;
+      fetch_two <= next_full ? behind_two[behind_head] : path_two;
     end
-    // Loaded on every push, since it only counts while the fetch register is held.
-    if (path_push) begin
-      next_node <= path_node;
-      next_two <= path_two;
+  end
+
+  // The tail entry is free whenever a list may be pushed, so it is loaded on
+  // every push and only counts once the tail moves past it.
+  for (genvar entry = 0; entry < 2; entry++) begin : g_behind
+    always_ff @(posedge clk) begin
+      if (path_push && (behind_tail == 1'(entry))) begin
+        behind_node[entry] <= path_node;
+        behind_two[entry] <= path_two;
+      end
     end
   end
 
   // DISPATCH QUEUE
-  assign push = (take_first & first_bypass) | (take_second & list_bypass) | read_node_pending | read_word1_pending;
+  assign push = (take_first & first_bypass) | (take_second & list_bypass) | first_pending | second_pending;
+
+  // At most one of these is up: reads only run while no bypassed list is under way.
+  assign words_in_flight = first_pending ? 2'd2 : {1'b0, second_pending | (in_list & list_bypass)};
 
   always_comb begin
-    if (read_node_pending) begin
-      push_word = first_read_data;
-      push_last = row_last;
-    end else if (read_word1_pending) begin
-      push_word = second_read_data;
+    if (first_pending) begin
+      push_word = staged_word;
+      push_last = ~pending_two;
+    end else if (second_pending) begin
+      push_word = staged_word;
       push_last = 1'b1;
     end else begin
       push_word = masked_slots;
@@ -368,10 +391,22 @@ module rqs_east
   );
 
   // CHECKS
-  one_push_at_a_time: assert property (@(posedge clk) disable iff (reset !== 1'b0) 2'(take_first & first_bypass) + 2'(take_second & list_bypass) + 2'(read_node_pending) + 2'(read_word1_pending) <= 2'd1);
-  fetch_path_has_room: assert property (@(posedge clk) disable iff (reset !== 1'b0) path_push |-> !next_full);
-  staging_within_slots: assert property (@(posedge clk) disable iff (reset !== 1'b0) slots_used <= 8'(STAGING_SLOTS));
+  always_ff @(posedge clk) begin
+    if (append_first) begin
+      appended_macro <= write_word[0];
+    end
+  end
+
+  one_reservation_at_a_time: assert property (@(posedge clk) disable iff (reset !== 1'b0) 2'(first_pending) + 2'(second_pending) + 2'(in_list & list_bypass) <= 2'd1);
+  one_push_at_a_time: assert property (@(posedge clk) disable iff (reset !== 1'b0) 2'(take_first & first_bypass) + 2'(take_second & list_bypass) + 2'(first_pending) + 2'(second_pending) <= 2'd1);
+  fetch_path_has_room: assert property (@(posedge clk) disable iff (reset !== 1'b0) path_push |-> !after_full);
   second_beat_follows: assert property (@(posedge clk) disable iff (reset !== 1'b0) in_list |-> selected_valid);
   no_fetch_in_reset: assert property (@(posedge clk) fetch_transfer |-> !reset);
+  no_bypass_past_staged: assert property (@(posedge clk) disable iff (reset !== 1'b0) take_first && first_bypass |-> descriptors_empty && !first_pending && !second_pending);
+  one_port_use_per_macro: assert property (@(posedge clk) disable iff (reset !== 1'b0) (macro_read & macro_write) == '0);
+  written_words_alternate: assert property (@(posedge clk) disable iff (reset !== 1'b0) append_second |-> write_word[0] != appended_macro);
+  read_words_alternate: assert property (@(posedge clk) disable iff (reset !== 1'b0) read_second |-> read_word[0] != pending_macro);
+  word_buffer_within_lists: assert property (@(posedge clk) disable iff (reset !== 1'b0) WORD_BITS'(write_word - read_word) <= WORD_BITS'(2 * STAGED_LISTS));
+  no_read_past_writes: assert property (@(posedge clk) disable iff (reset !== 1'b0) reading |-> write_word != read_word);
 
 endmodule

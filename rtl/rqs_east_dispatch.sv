@@ -10,7 +10,7 @@ module rqs_east_dispatch
   input  logic                 push,
   input  logic                 push_last,
   input  logic [BEAT_BITS-1:0] push_word,
-  input  logic [3:0]           reserved_words,       // promised by lists already on their way
+  input  logic [1:0]           reserved_words,       // promised by lists already on their way, 0 to 2
   output logic                 room_for_list,
 
   // RELEASE BY THE FETCH TRANSFER
@@ -84,7 +84,14 @@ module rqs_east_dispatch
     end
   end
 
-  assign room_for_list = (stored_count + reserved_words) <= 4'(DEPTH - 2);
+  // Compared against constants, so no sum stands before the late take decisions.
+  always_comb begin
+    case (reserved_words)
+      2'd0:    room_for_list = stored_count <= 4'(DEPTH - 2);
+      2'd1:    room_for_list = stored_count <= 4'(DEPTH - 3);
+      default: room_for_list = stored_count <= 4'(DEPTH - 4);
+    endcase
+  end
 
   // RELEASE AND HEAD LOAD
   // A list's first word is in the storage before its fetch can be offered,
