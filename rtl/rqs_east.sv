@@ -38,9 +38,11 @@ module rqs_east
   logic [BANKS-1:0][NODE_BITS-1:0]   head_node;
   logic [BANKS-1:0][COUNT_BITS-1:0]  head_count;
   logic [BANKS-1:0][BEAT_BITS-1:0]   head_slots;
+  logic [BANKS-1:0]                  head_room;
   logic [BANKS-1:0]                  pop;
 
   // List arbiter
+  logic [BANKS-1:0]        lane_request;
   logic [BANKS-1:0]        first_grant;
   logic [BANKS-1:0]        lane_select;
   logic                    in_list;                // second beat of a list still to move
@@ -58,6 +60,7 @@ module rqs_east
   logic [BEAT_BITS-1:0]    masked_slots;
   logic                    staging_empty;
   logic                    bypass_ok;
+  logic                    hold_in_landing;
   logic                    take_first;
   logic                    take_second;
   logic                    first_bypass;
@@ -124,45 +127,50 @@ module rqs_east
   // LANDING
   for (genvar lane = 0; lane < BANKS; lane++) begin : g_lane
     rqs_east_landing u_landing (
-      .clk        (clk),
-      .reset      (reset),
-      .scan_en    (scan_en),
-      .beat_valid (lane_valid[lane]),
-      .beat_last  (lane_last[lane]),
-      .beat_node  (lane_node[lane*NODE_BITS +: NODE_BITS]),
-      .beat_count (lane_count[lane*COUNT_BITS +: COUNT_BITS]),
-      .beat_slots (lane_slots[lane*BEAT_BITS +: BEAT_BITS]),
-      .pop        (pop[lane]),
-      .head_valid (head_valid[lane]),
-      .head_last  (head_last[lane]),
-      .head_node  (head_node[lane]),
-      .head_count (head_count[lane]),
-      .head_slots (head_slots[lane]),
-      .credit     (lane_credit[lane])
+      .clk         (clk),
+      .reset       (reset),
+      .scan_en     (scan_en),
+      .beat_valid  (lane_valid[lane]),
+      .beat_last   (lane_last[lane]),
+      .beat_node   (lane_node[lane*NODE_BITS +: NODE_BITS]),
+      .beat_count  (lane_count[lane*COUNT_BITS +: COUNT_BITS]),
+      .beat_slots  (lane_slots[lane*BEAT_BITS +: BEAT_BITS]),
+      .pop         (pop[lane]),
+      .head_valid  (head_valid[lane]),
+      .head_last   (head_last[lane]),
+      .head_node   (head_node[lane]),
+      .head_count  (head_count[lane]),
+      .head_slots  (head_slots[lane]),
+      .room_behind (head_room[lane]),
+      .credit      (lane_credit[lane])
     );
   end
 
-  // BYPASS OR APPEND
+  // BYPASS, WAIT OR APPEND
   // A list goes straight to the fetch path only while nothing is staged, so
   // that every lane's lists keep their order. A list read from the staging
-  // counts as staged until its words are out of the macros.
+  // counts as staged until its words are out of the macros. When the staging
+  // is empty but the fetch path is busy, a list stays in its landing queue
+  // while a whole list still fits behind it, and is appended otherwise.
   assign staging_empty = descriptors_empty & ~first_pending & ~second_pending;
   assign bypass_ok = staging_empty & ~after_full & storage_room;
+  assign hold_in_landing = staging_empty & ~bypass_ok;
+  assign lane_request = head_valid & ~(hold_in_landing ? head_room : '0);
 
   // LIST ARBITER
   // A lane is chosen for the first beat of a list and held for its second.
   rqs_round_robin u_lane_arbiter (
     .clk     (clk),
     .reset   (reset),
-    .request (head_valid),
+    .request (lane_request),
     .advance (take_first),
     .grant   (first_grant)
   );
 
   assign lane_select = in_list ? list_lane : first_grant;
 
-  // The arbiter grants whenever a lane has a beat, so validity skips the grant.
-  assign selected_valid = in_list ? ((head_valid & list_lane) != '0) : (head_valid != '0);
+  // The arbiter grants whenever a lane asks, so validity skips the grant.
+  assign selected_valid = in_list ? ((head_valid & list_lane) != '0) : (lane_request != '0);
 
   // Slots beyond the list's count leave as zero. Each lane's first-word mask
   // is formed before the lane is chosen, and the second word's when the

@@ -16,6 +16,7 @@ module rqs_east_landing
   output logic [NODE_BITS-1:0]  head_node,
   output logic [COUNT_BITS-1:0] head_count,
   output logic [BEAT_BITS-1:0]  head_slots,
+  output logic                  room_behind,          // a whole list fits behind the head
   output logic                  credit
 );
 
@@ -92,6 +93,10 @@ module rqs_east_landing
   assign head_node = head.node;
   assign head_count = head.count;
   assign head_slots = head.slots;
+
+  // ROOM BEHIND THE HEAD
+  // Two free entries take a list of two beats.
+  assign room_behind = $countones(occupied) <= DEPTH - 2;
 
   // CHECKS
   no_landing_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) beat_valid |-> (occupied & write_select) == '0);
