@@ -44,6 +44,7 @@ module rqs_west
 
   logic [6:0] seed_fold;
   logic request_synced;
+  logic request_seen_low;
   logic capture;
   logic [2:0] settle_count;
   logic accept_enable;
@@ -155,25 +156,41 @@ module rqs_west
     .data_out (request_synced)
   );
 
-  assign capture = request_synced & ~config_acknowledge;
+  // After a reset the request is taken only once it has been seen low. One
+  // that is already high may carry a snapshot from before the reset, so it
+  // is acknowledged without a capture and need stays up for a fresh one.
+  assign capture = request_synced & ~config_acknowledge & request_seen_low;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_seen_low <= 1'b0;
+    end else if (!request_synced) begin
+      request_seen_low <= 1'b1;
+    end
+  end
+
+  // The acknowledge follows the request's level.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      config_acknowledge <= 1'b0;
+    end else begin
+      config_acknowledge <= request_synced;
+    end
+  end
 
   // The snapshot is held steady while the request is up, so it is taken
   // directly into the configuration registers.
   always_ff @(posedge clk) begin
     if (reset) begin
-      config_acknowledge <= 1'b0;
       config_need <= 1'b1;
       cfg_threshold <= DEFAULT_THRESHOLD;
       cfg_age_limit <= DEFAULT_AGE_LIMIT;
       seed_fold <= 7'd0;
     end else if (capture) begin
-      config_acknowledge <= 1'b1;
       config_need <= 1'b0;
       cfg_threshold <= snapshot_threshold;
       cfg_age_limit <= snapshot_age_limit;
       seed_fold <= snapshot_seed_fold;
-    end else if (!request_synced) begin
-      config_acknowledge <= 1'b0;
     end
   end
 
