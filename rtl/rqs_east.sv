@@ -26,7 +26,8 @@ module rqs_east
   input  logic                       dispatch_ready
 );
 
-  localparam int STAGED_LISTS = 32;
+  localparam int STAGED_LISTS = 32;            // a power of two, so the indexes wrap
+  localparam int LIST_BITS = $clog2(STAGED_LISTS);
   localparam int WORD_BITS = 9;             // staging word address; bit 0 picks the macro
   localparam int MACROS = 2;
 
@@ -73,6 +74,14 @@ module rqs_east
   logic [WORD_BITS-1:0]    read_word;
   logic [WORD_BITS-1:0]    write_word_next;
   logic [WORD_BITS-1:0]    read_word_next;
+  logic [NODE_BITS-1:0]    descriptor_nodes [STAGED_LISTS];
+  logic [COUNT_BITS-1:0]   descriptor_counts [STAGED_LISTS];
+  logic [LIST_BITS-1:0]    descriptor_tail;
+  logic [LIST_BITS-1:0]    descriptor_head;
+  logic [LIST_BITS:0]      staged;                // committed lists
+  logic                    descriptor_write;
+  logic                    descriptor_commit;
+  logic                    descriptors_held;
   logic                    descriptors_empty;
   logic                    descriptors_full;
   logic [NODE_BITS-1:0]    descriptor_node;
@@ -235,24 +244,62 @@ module rqs_east
   end
 
   // STAGING DESCRIPTORS
-  // The tail entry is written with the first beat and counts once the last
-  // word is in a macro, so a list is never read before all its words are.
-  rqs_east_descriptors #(
-    .DEPTH (STAGED_LISTS)
-  ) u_descriptors (
-    .clk         (clk),
-    .reset       (reset),
-    .scan_en     (scan_en),
-    .write       (append_first),
-    .write_node  (selected_node),
-    .write_count (selected_count),
-    .commit      (list_staged),
-    .full        (descriptors_full),
-    .pop         (read_first),
-    .empty       (descriptors_empty),
-    .head_node   (descriptor_node),
-    .head_count  (descriptor_count)
-  );
+  // Node and count of every staged list, in list order. The tail entry is
+  // written with the first beat and counts once the last word is in a
+  // macro, so a list is never read before all its words are. Each entry is
+  // written through its own clock gate, which replaces a hold mux on every bit.
+  assign descriptor_write = append_first;
+  assign descriptor_commit = list_staged;
+
+  for (genvar entry = 0; entry < STAGED_LISTS; entry++) begin : g_descriptor
+    logic gated_clk;
+
+    rqs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (descriptor_write && (descriptor_tail == LIST_BITS'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    logic [NODE_BITS-1:0]  entry_node;
+    logic [COUNT_BITS-1:0] entry_count;
+
+    always_ff @(posedge gated_clk) begin
+      entry_node <= selected_node;
+      entry_count <= selected_count;
+    end
+
+    assign descriptor_nodes[entry] = entry_node;
+    assign descriptor_counts[entry] = entry_count;
+  end
+
+  // The flags are kept as registers, since they stand before the list
+  // arbiter. Both are low from a cleared start, as for an empty queue.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      descriptor_tail <= '0;
+      descriptor_head <= '0;
+      staged <= '0;
+      descriptors_held <= 1'b0;
+      descriptors_full <= 1'b0;
+    end else begin
+      if (descriptor_commit) begin
+        descriptor_tail <= descriptor_tail + LIST_BITS'(1);
+      end
+      if (read_first) begin
+        descriptor_head <= descriptor_head + LIST_BITS'(1);
+      end
+      if (descriptor_commit != read_first) begin
+        staged <= descriptor_commit ? staged + (LIST_BITS+1)'(1) : staged - (LIST_BITS+1)'(1);
+        descriptors_held <= descriptor_commit || (staged != (LIST_BITS+1)'(1));
+        descriptors_full <= descriptor_commit && (staged == (LIST_BITS+1)'(STAGED_LISTS - 1));
+      end
+    end
+  end
+
+  assign descriptors_empty = ~descriptors_held;
+  assign descriptor_node = descriptor_nodes[descriptor_head];
+  assign descriptor_count = descriptor_counts[descriptor_head];
 
   // STAGING WORDS
   // One circular buffer of 512 words, even addresses in the first macro and
@@ -410,6 +457,10 @@ module rqs_east
   fetch_path_has_room: assert property (@(posedge clk) disable iff (reset !== 1'b0) path_push |-> !after_full);
   second_beat_follows: assert property (@(posedge clk) disable iff (reset !== 1'b0) in_list |-> selected_valid);
   no_fetch_in_reset: assert property (@(posedge clk) fetch_transfer |-> !reset);
+  no_descriptor_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) descriptor_commit |-> !descriptors_full || read_first);
+  no_descriptor_write_when_full: assert property (@(posedge clk) disable iff (reset !== 1'b0) descriptor_write |-> !descriptors_full);
+  descriptor_flags_match: assert property (@(posedge clk) disable iff (reset !== 1'b0) descriptors_held == (staged != '0) && descriptors_full == (staged == (LIST_BITS+1)'(STAGED_LISTS)));
+  no_read_when_nothing_staged: assert property (@(posedge clk) disable iff (reset !== 1'b0) read_first |-> !descriptors_empty);
   no_bypass_past_staged: assert property (@(posedge clk) disable iff (reset !== 1'b0) take_first && first_bypass |-> descriptors_empty && !first_pending && !second_pending);
   one_port_use_per_macro: assert property (@(posedge clk) disable iff (reset !== 1'b0) (macro_read & macro_write) == '0);
   written_words_alternate: assert property (@(posedge clk) disable iff (reset !== 1'b0) append_second |-> write_word[0] != appended_macro);

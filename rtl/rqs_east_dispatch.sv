@@ -51,6 +51,7 @@ module rqs_east_dispatch
   logic             head_load;
   logic             dispatch_transfer;
   logic [3:0]       stored_count;
+  logic [2:0]       stored_over;            // stored_count above DEPTH - 4, - 3 and - 2
   logic [3:0]       fetched_lists;          // checks only
   logic             at_list_start;          // checks only
 
@@ -84,12 +85,32 @@ module rqs_east_dispatch
     end
   end
 
-  // Compared against constants, so no sum stands before the late take decisions.
+  // ROOM FOR A LIST
+  // The room stands before the list arbiter, so the count's compares against
+  // DEPTH - 4 to DEPTH - 2 are kept as registers. Each is picked from compares
+  // of the present count by the late push and load, and is low from a cleared
+  // start, as for an empty storage.
+  for (genvar limit = 0; limit < 3; limit++) begin : g_over
+    localparam logic [3:0] MOST = 4'(DEPTH - 4 + limit);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        stored_over[limit] <= 1'b0;
+      end else if (push == head_load) begin
+        stored_over[limit] <= stored_count > MOST;
+      end else if (push) begin
+        stored_over[limit] <= stored_count > MOST - 4'd1;
+      end else begin
+        stored_over[limit] <= stored_count > MOST + 4'd1;
+      end
+    end
+  end
+
   always_comb begin
     case (reserved_words)
-      2'd0:    room_for_list = stored_count <= 4'(DEPTH - 2);
-      2'd1:    room_for_list = stored_count <= 4'(DEPTH - 3);
-      default: room_for_list = stored_count <= 4'(DEPTH - 4);
+      2'd0:    room_for_list = ~stored_over[2];
+      2'd1:    room_for_list = ~stored_over[1];
+      default: room_for_list = ~stored_over[0];
     endcase
   end
 
@@ -169,6 +190,7 @@ module rqs_east_dispatch
   backlog_counts_words: assert property (@(posedge clk) disable iff (reset !== 1'b0) backlog == released + 4'(head_valid));
   no_storage_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) push |-> (stored_count < 4'(DEPTH)) || head_load);
   no_word_before_release: assert property (@(posedge clk) disable iff (reset !== 1'b0) head_load |-> stored_count != 4'd0);
+  room_flags_match: assert property (@(posedge clk) disable iff (reset !== 1'b0) stored_over == {stored_count > 4'(DEPTH - 2), stored_count > 4'(DEPTH - 3), stored_count > 4'(DEPTH - 4)});
   released_words_stored: assert property (@(posedge clk) disable iff (reset !== 1'b0) released <= stored_count);
 
 endmodule
