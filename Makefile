@@ -1,7 +1,7 @@
 include tools/flow.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place views report early equiv check-floorplan check-floorplan-bad FORCE
+.PHONY: all synth floorplan place cts grt route final views report early equiv check-floorplan check-floorplan-bad FORCE
 .DELETE_ON_ERROR:
 
 BANK := build/rqs_bank
@@ -11,7 +11,10 @@ BANK_CONFIG := flow/rqs_bank/config.mk
 BANK_SDC := constraints/rqs_bank.sdc
 BANK_RTL ?= rtl/rqs_pkg.sv $(sort $(wildcard rtl/rqs_bank*.sv)) rtl/rqs_ram_tag.sv rtl/rqs_ram_ray.sv \
             rtl/rqs_clock_gate.sv
-BANK_FLOW_FILES := $(BANK_CONFIG) $(wildcard flow/rqs_bank/*.tcl) tools/flow.mk
+BANK_FLOW_FILES := $(BANK_CONFIG) tools/flow.mk $(addprefix flow/rqs_bank/, \
+                   plan.tcl floorplan.tcl pins.tcl macros.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl)
+BANK_CTS_FILES := $(addprefix flow/rqs_bank/,cts_prepare.tcl cts.tcl)
+BANK_ROUTE_FILES := flow/rqs_bank/after_tree.tcl
 
 all: place views report early equiv check-floorplan check-floorplan-bad $(BANK)/placed.png
 
@@ -64,10 +67,81 @@ $(BANK)/placed.odb: $(BANK)/place.stamp
 
 place: $(BANK)/placed.odb
 
+# CLOCK TREE
+# Each later stage starts from the saved database of the one before, copied back into the flow's results.
+$(BANK)/cts.stamp: $(BANK)/placed.odb $(BANK_CTS_FILES) FORCE
+	$(call stamp)
+
+$(BANK)/cts.odb: $(BANK)/cts.stamp
+	rm -f $(BANK_RESULTS)/[456]_* $(BANK_RESULTS)/route.guide
+	cp $(BANK)/placed.odb $(BANK_RESULTS)/3_place.odb
+	cp $(BANK)/placed.sdc $(BANK_RESULTS)/3_place.sdc
+	$(call flow,$(BANK_CONFIG),$(BANK_WORK),rqs_bank,do-cts) > $(BANK)/cts.log 2>&1 \
+	  || { tail -30 $(BANK)/cts.log; exit 1; }
+	cp $(BANK_RESULTS)/4_cts.sdc $(BANK)/cts.sdc
+	cp $(BANK_RESULTS)/4_cts.odb $@
+
+cts: $(BANK)/cts.odb
+
+# GLOBAL ROUTE
+$(BANK)/grt.stamp: $(BANK)/cts.odb $(BANK_ROUTE_FILES) FORCE
+	$(call stamp)
+
+$(BANK)/grt.odb: $(BANK)/grt.stamp
+	rm -f $(BANK_RESULTS)/[56]_* $(BANK_RESULTS)/route.guide
+	cp $(BANK)/cts.odb $(BANK_RESULTS)/4_cts.odb
+	cp $(BANK)/cts.sdc $(BANK_RESULTS)/4_cts.sdc
+	$(call flow,$(BANK_CONFIG),$(BANK_WORK),rqs_bank,do-5_1_grt) > $(BANK)/grt.log 2>&1 \
+	  || { tail -30 $(BANK)/grt.log; exit 1; }
+	cp $(BANK_WORK)/reports/asap7/rqs_bank/base/congestion.rpt $(BANK)/grt_congestion.rpt 2>/dev/null || true
+	cp $(BANK_RESULTS)/5_1_grt.sdc $(BANK)/grt.sdc
+	cp $(BANK_RESULTS)/route.guide $(BANK)/grt.guide
+	cp $(BANK_RESULTS)/5_1_grt.odb $@
+
+grt: $(BANK)/grt.odb
+
+# DETAILED ROUTE AND FILLER CELLS
+$(BANK)/route.stamp: $(BANK)/grt.odb $(BANK_ROUTE_FILES) FORCE
+	$(call stamp)
+
+$(BANK)/routed.odb: $(BANK)/route.stamp
+	rm -f $(BANK_RESULTS)/5_[23]_* $(BANK_RESULTS)/5_route* $(BANK_RESULTS)/6_*
+	cp $(BANK)/grt.odb $(BANK_RESULTS)/5_1_grt.odb
+	cp $(BANK)/grt.sdc $(BANK_RESULTS)/5_1_grt.sdc
+	cp $(BANK)/grt.guide $(BANK_RESULTS)/route.guide
+	$(call flow,$(BANK_CONFIG),$(BANK_WORK),rqs_bank,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc) \
+	  > $(BANK)/route.log 2>&1 || { tail -30 $(BANK)/route.log; exit 1; }
+	cp $(BANK_RESULTS)/5_route.sdc $(BANK)/routed.sdc
+	cp $(BANK_RESULTS)/5_route.odb $@
+
+route: $(BANK)/routed.odb
+
+# FINAL DATABASE, NETLIST AND GDS
+$(BANK)/final.stamp: $(BANK)/routed.odb $(BANK_ROUTE_FILES) FORCE
+	$(call stamp)
+
+$(BANK)/final.odb: $(BANK)/final.stamp
+	rm -f $(BANK_RESULTS)/6_*
+	cp $(BANK)/routed.odb $(BANK_RESULTS)/5_route.odb
+	cp $(BANK)/routed.sdc $(BANK_RESULTS)/5_route.sdc
+	$(call flow,$(BANK_CONFIG),$(BANK_WORK),rqs_bank,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds) \
+	  > $(BANK)/final.log 2>&1 || { tail -30 $(BANK)/final.log; exit 1; }
+	cp $(BANK_RESULTS)/6_final.v $(BANK)/final.v
+	cp $(BANK_RESULTS)/6_final.sdc $(BANK)/final.sdc
+	cp $(BANK_RESULTS)/6_final.gds $(BANK)/final.gds
+	cp $(BANK_RESULTS)/6_final.odb $@
+
+$(BANK)/final.v $(BANK)/final.gds: $(BANK)/final.odb ;
+
+final: $(BANK)/final.odb $(BANK)/final.def
+
 # DEF OF EVERY STAGE
-BANK_STAGES := floorplan macros taps grid global_place resized placed
+BANK_STAGES := floorplan macros taps grid global_place resized placed cts grt routed final
 $(BANK)/floorplan.odb $(BANK)/macros.odb $(BANK)/taps.odb: $(BANK)/grid.odb ;
 $(BANK)/global_place.odb $(BANK)/resized.odb $(BANK)/placed.sdc: $(BANK)/placed.odb ;
+$(BANK)/cts.sdc: $(BANK)/cts.odb ;
+$(BANK)/grt.sdc $(BANK)/grt.guide: $(BANK)/grt.odb ;
+$(BANK)/routed.sdc: $(BANK)/routed.odb ;
 $(BANK)/%.def: $(BANK)/%.odb
 	$(call pnr_script,tools/stage_views.tcl,$(BANK)/$*.def.log,STAGE_DB=$(BANK)/$*.odb STAGE_DEF=$@)
 

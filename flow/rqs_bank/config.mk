@@ -54,6 +54,19 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 8
 
 # CLOCK TREE
+# A tree of BUFx12f from the clk pin, its skew held to the port registers' window of 30 ps around the mean.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
+export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export BANK_CONSTRAINTS = $(SDC_FILE)
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+
+# REPAIR
+# Hold inside a partition reads a few ps worse in flat timing than alone, so repair keeps 8 ps in hand.
+export HOLD_SLACK_MARGIN = 8
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/after_tree.tcl
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/after_tree.tcl
