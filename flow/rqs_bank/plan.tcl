@@ -36,7 +36,11 @@ set column_y [snap_down [expr {($die_height - $column_height) / 2}] $macro_step]
 set row_halo 1.08
 set tap_channel 14.0
 set hold_room 4.0
-set tag_x [snap_up [expr {$tap_channel + $row_halo + 1.0}] $site_width]
+
+# The tag column is flush with the west edge. With a channel west of it the placer filled that channel with
+# entry queue and bucket logic, whose nets then crossed the column on M6 beside the west streams and
+# overflowed there. Flush, only the streams cross it.
+set tag_x 0.0
 set ray_east_x [expr {$die_width - $ray_width}]
 set ray_west_x [snap_down [expr {$ray_east_x - $tap_channel - 2 * $row_halo - $hold_room - $ray_width}] $site_width]
 
