@@ -334,17 +334,21 @@ bounds the staging to 32 lists. At threshold 8 or more a staged list needs at
 most one access per macro per cycle on average in each direction, against two
 cycles of dispatch per 16-ray list.
 
-The front end takes the head descriptor, offers its fetch once at most three
-dispatch words are still to be sent, and after the fetch transfer reads the
-list's words into the dispatch queue, whose head is the dispatch register.
+The front end reads the head list's words as the list enters the fetch path,
+which is the fetch register with two list entries behind it, and holds them
+until the list's fetch transfer releases them into the dispatch queue, whose
+head is the dispatch register. The fetch is offered once at most three
+dispatch words are still to be sent.
 Reads take the single port of a macro before writes; the landing queues
 absorb the writes that wait. A list read from the staging but not yet in the
 fetch register still counts as staged, so a landing list cannot pass it.
 
 The fetch register is free for the next list in a cycle in which it is empty
 or its fetch transfers at the coming edge. A list that finds the staging empty
-and the fetch register busy waits in its landing queue while that queue has
-room behind it, and is appended to the staging otherwise.
+and the fetch path full waits in its landing queue while that queue has two
+free entries behind it (room for a two-beat list), and is appended to the
+staging otherwise. Since the descriptor queue bounds the staging to 32 lists,
+at most 64 of the 512 words are in use at once.
 
 APB and configuration
 ---------------------
