@@ -177,8 +177,12 @@ module rqs_tb;
   endfunction
 
   function automatic bit ports_empty();
+    return ports_empty_of(4'hf);
+  endfunction
+
+  function automatic bit ports_empty_of(logic [3:0] ports);
     for (int p = 0; p < 4; p++)
-      if (port_ray[p].size() != 0) return 0;
+      if (ports[p] && port_ray[p].size() != 0) return 0;
     return 1;
   endfunction
 
@@ -395,10 +399,10 @@ module rqs_tb;
     repeat (count) @(posedge clk);
   endtask
 
-  task automatic wait_sent(int limit = 20000);
+  task automatic wait_sent(int limit = 20000, logic [3:0] ports = 4'hf);
     longint start;
     start = cycle;
-    while (!ports_empty() || req_valid != 4'h0) begin
+    while (!ports_empty_of(ports) || (req_valid & ports) != 4'h0) begin
       @(posedge clk);
       if (cycle - start > limit) begin
         fail("requests not taken in time");
@@ -682,6 +686,7 @@ module rqs_tb;
   int          warm_left [4];
   longint      port_step [4];
   int          workload_threshold = 16;
+  int          workload_slots = 16;           // open nodes of each bank
   bit          ageout_nodes = 0;              // nodes get fewer requests than the threshold
 
   function automatic int pick_set(int bank);
@@ -698,15 +703,15 @@ module rqs_tb;
   function automatic void start_generator(int kind);
     for (int b = 0; b < 4; b++) begin
       for (int s = 0; s < MODEL_SETS; s++) set_users[b][s] = 0;
-      for (int i = 0; i < 16; i++) begin
+      for (int i = 0; i < workload_slots; i++) begin
         slot_set[b][i] = pick_set(b);
         set_users[b][slot_set[b][i]]++;
         slot_node[b][i] = fresh_node(b, slot_set[b][i]);
         slot_left[b][i] = node_quota();
       end
       slot_pointer[b] = 0;
-      warm_slot[b] = 15;
-      warm_left[b] = (kind == GEN_WORKLOAD) ? 15 % workload_threshold : 0;
+      warm_slot[b] = workload_slots - 1;
+      warm_left[b] = (kind == GEN_WORKLOAD) ? warm_slot[b] % workload_threshold : 0;
     end
     for (int p = 0; p < 4; p++) port_step[p] = 0;
     generator = kind;
@@ -728,7 +733,7 @@ module rqs_tb;
       warm_left[bank]--;
     end else begin
       slot = slot_pointer[bank];
-      slot_pointer[bank] = (slot_pointer[bank] + 1) % 16;
+      slot_pointer[bank] = (slot_pointer[bank] + 1) % workload_slots;
     end
     node = slot_node[bank][slot];
     slot_left[bank][slot]--;
@@ -927,24 +932,28 @@ module rqs_tb;
   endtask
 
   // Holds the east end: with the dispatch or fetch port stopped, ports 1 to
-  // 3 send enough lists to banks 1 to 3 to fill the staging and their
-  // landing queues, then four one-beat lists of bank 0 use up its issue
-  // credits. Bank 0's next lists stay in its queues, still issuing.
+  // 3 send lists to banks 1 to 3 until the staging and their landing
+  // queues are full and the ports stall, then four one-beat lists of bank 0
+  // use up its issue credits. Bank 0's next lists stay in its queues, still
+  // issuing. Ports 1 to 3 keep what they could not send until the release.
   task automatic block_east(int threshold, int avoid_set);
+    longint seen;
     for (int p = 1; p < 4; p++)
       for (int n = 0; n < 64; n++) begin
         logic [33:0] node;
         node = fresh_node(p, random_below(MODEL_SETS));
         for (int i = 0; i < threshold; i++) void'(send(p, node));
       end
-    wait_sent();
-    wait_cycles(300);
+    do begin
+      seen = takes;
+      wait_cycles(300);
+    end while (takes != seen && !ports_empty());
     for (int n = 0; n < 4; n++) begin
       logic [33:0] node;
       node = fresh_node(0, other_set(avoid_set));
       for (int i = 0; i < threshold; i++) void'(send(0, node));
     end
-    wait_sent();
+    wait_sent(2000, 4'h1);
     wait_cycles(100);
   endtask
 
@@ -1093,12 +1102,12 @@ module rqs_tb;
         void'(send(0, nodes[i]));
         void'(send(0, nodes[i]));
       end
-      wait_sent();
+      wait_sent(2000, 4'h1);
       wait_cycles(20);
       void'(send(0, nodes[4]));
       void'(send(0, nodes[5]));
       void'(send(0, nodes[5]));
-      wait_sent();
+      wait_sent(2000, 4'h1);
       wait_cycles(100);
       dispatch_ready_percent = 100;
       wait_expected(3000);
@@ -1258,12 +1267,13 @@ module rqs_tb;
       begin_case("R4 age-out under traffic", 8, 0);
       set_age_limit(2);
       workload_threshold = 8;
+      workload_slots = 1;
       start_generator(GEN_WORKLOAD);
       for (int i = 0; i < 8; i++) begin
         int bank;
         int set;
         bank = i % 4;
-        set = random_below(MODEL_SETS);
+        do set = random_below(MODEL_SETS); while (set_users[bank][set] != 0);
         set_users[bank][set] += 10;
         targets[i] = fresh_node(bank, set);
       end
@@ -1281,6 +1291,7 @@ module rqs_tb;
                          rays[i], targets[i], 16 * 3 + 160 + 16));
       end
       stop_generator();
+      workload_slots = 16;
       end_case();
       set_age_limit(63);
     end
@@ -1343,7 +1354,7 @@ module rqs_tb;
       block_east(1, 11);
       for (int i = 0; i < 5; i++) nodes[i] = fresh_node(0, 11);
       for (int i = 0; i < 4; i++) void'(send(0, nodes[i]));
-      wait_sent();
+      wait_sent(2000, 4'h1);
       wait_cycles(20);
       void'(send(0, nodes[4]));
       for (int i = 0; i < 20; i++) void'(send(0, fresh_node(0, other_set(11))));
