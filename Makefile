@@ -1,7 +1,7 @@
 include tools/flow.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place cts grt route final views report early equiv check-floorplan check-floorplan-bad FORCE
+.PHONY: all synth floorplan place cts grt route eco final handoff views report early equiv check-floorplan check-floorplan-bad FORCE
 .DELETE_ON_ERROR:
 
 BANK := build/rqs_bank
@@ -116,27 +116,76 @@ $(BANK)/routed.odb: $(BANK)/route.stamp
 
 route: $(BANK)/routed.odb
 
+# ECO ON THE ROUTED DATABASE
+$(BANK)/eco.stamp: $(BANK)/routed.odb $(BANK_ROUTE_FILES) flow/rqs_bank/eco.tcl FORCE
+	$(call stamp)
+
+$(BANK)/eco.odb: $(BANK)/eco.stamp
+	rm -f $(BANK_RESULTS)/5_4_* $(BANK_RESULTS)/6_*
+	cp $(BANK)/routed.odb $(BANK_RESULTS)/5_route.odb
+	cp $(BANK)/routed.sdc $(BANK_RESULTS)/5_route.sdc
+	$(call flow_script,$(BANK_CONFIG),$(BANK_WORK),flow/rqs_bank/eco.tcl,$(BANK)/eco.log) \
+	  || { tail -30 $(BANK)/eco.log; exit 1; }
+	cp $(BANK_RESULTS)/5_4_eco.sdc $(BANK)/eco.sdc
+	cp $(BANK_RESULTS)/5_4_eco.odb $@
+
+$(BANK)/eco.sdc: $(BANK)/eco.odb ;
+
+eco: $(BANK)/eco.odb
+
 # FINAL DATABASE, NETLIST AND GDS
-$(BANK)/final.stamp: $(BANK)/routed.odb $(BANK_ROUTE_FILES) FORCE
+$(BANK)/final.stamp: $(BANK)/eco.odb $(BANK_ROUTE_FILES) FORCE
 	$(call stamp)
 
 $(BANK)/final.odb: $(BANK)/final.stamp
 	rm -f $(BANK_RESULTS)/6_*
-	cp $(BANK)/routed.odb $(BANK_RESULTS)/5_route.odb
-	cp $(BANK)/routed.sdc $(BANK_RESULTS)/5_route.sdc
+	cp $(BANK)/eco.odb $(BANK_RESULTS)/5_route.odb
+	cp $(BANK)/eco.sdc $(BANK_RESULTS)/5_route.sdc
 	$(call flow,$(BANK_CONFIG),$(BANK_WORK),rqs_bank,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds) \
 	  > $(BANK)/final.log 2>&1 || { tail -30 $(BANK)/final.log; exit 1; }
 	cp $(BANK_RESULTS)/6_final.v $(BANK)/final.v
 	cp $(BANK_RESULTS)/6_final.sdc $(BANK)/final.sdc
 	cp $(BANK_RESULTS)/6_final.gds $(BANK)/final.gds
+	cp $(BANK_RESULTS)/6_final.spef $(BANK)/final.spef
 	cp $(BANK_RESULTS)/6_final.odb $@
 
-$(BANK)/final.v $(BANK)/final.gds: $(BANK)/final.odb ;
+$(BANK)/final.v $(BANK)/final.gds $(BANK)/final.spef: $(BANK)/final.odb ;
 
 final: $(BANK)/final.odb $(BANK)/final.def
 
+# HAND-OFF VIEWS
+# LEF abstract and one Liberty view a corner from the routed partition, with its netlist, parasitics and GDS.
+BANK_VIEWS := $(BANK)/views
+BANK_VIEW_FILES := $(BANK_VIEWS)/rqs_bank.lef $(foreach corner,slow typical fast,$(BANK_VIEWS)/rqs_bank_$(corner).lib) \
+                   $(BANK_VIEWS)/rqs_bank.v $(BANK_VIEWS)/rqs_bank.spef $(BANK_VIEWS)/rqs_bank.gds
+$(BANK)/views.stamp: $(BANK)/final.odb $(BANK_SDC) flow/rqs_bank/views.tcl FORCE
+	$(call stamp)
+
+$(BANK_VIEWS)/rqs_bank.lef: $(BANK)/views.stamp
+	rm -rf $(BANK_VIEWS) && mkdir -p $(BANK_VIEWS)
+	for corner in slow typical fast; do \
+	  $(call pnr_script,flow/rqs_bank/views.tcl,$(BANK_VIEWS)/$$corner.log, \
+	    VIEW_DATABASE=$(BANK)/final.odb VIEW_SPEF=$(BANK)/final.spef VIEW_SDC=$(BANK_SDC) \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(BANK_VIEWS)) || { tail -20 $(BANK_VIEWS)/$$corner.log; exit 1; }; \
+	done
+	cp $(BANK)/final.v $(BANK_VIEWS)/rqs_bank.v
+	cp $(BANK)/final.spef $(BANK_VIEWS)/rqs_bank.spef
+	cp $(BANK)/final.gds $(BANK_VIEWS)/rqs_bank.gds
+
+$(filter-out %.lef,$(BANK_VIEW_FILES)): $(BANK_VIEWS)/rqs_bank.lef ;
+
+handoff: $(BANK_VIEW_FILES)
+
+# ROUTED PICTURE
+# Clock wires only, in 64 colours, to stay small enough to keep with the run records.
+$(BANK)/routed.png: $(BANK)/final.def scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$(abspath $@).full.png IMAGE_RESOLUTION=0.15 IMAGE_CLOCK_ONLY=1 \
+	  openroad -exit -no_splash scripts/layout_image.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	convert $@.full.png -colors 64 PNG8:$@
+	rm $@.full.png
+
 # DEF OF EVERY STAGE
-BANK_STAGES := floorplan macros taps grid global_place resized placed cts grt routed final
+BANK_STAGES := floorplan macros taps grid global_place resized placed cts grt routed eco final
 $(BANK)/floorplan.odb $(BANK)/macros.odb $(BANK)/taps.odb: $(BANK)/grid.odb ;
 $(BANK)/global_place.odb $(BANK)/resized.odb $(BANK)/placed.sdc: $(BANK)/placed.odb ;
 $(BANK)/cts.sdc: $(BANK)/cts.odb ;

@@ -5,4 +5,10 @@ foreach macro {fakeregfile_32x46 fakeregfile_128x64} { read_lef $platform/lef/$m
 read_def $::env(IMAGE_DEF)
 
 # save_image writes nothing under -gui, so this runs without it and with QT_QPA_PLATFORM=offscreen.
-save_image -resolution 0.08 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_PNG)
+# A routed layout is drawn with its clock wires alone, because the M6 streams would hide the cells.
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.08}]
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+if {[info exists ::env(IMAGE_CLOCK_ONLY)]} {
+  lappend options -display_option {Nets/Signal false}
+}
+save_image -resolution $resolution {*}$options $::env(IMAGE_PNG)

@@ -68,5 +68,11 @@ export HOLD_SLACK_MARGIN = 8
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/after_tree.tcl
 
+# ECO ON THE ROUTED DATABASE
+# Hold is repaired once more on extracted wires. The 5 ps in hand cover flat timing at the top, which reads
+# hold inside a partition a few ps worse than alone.
+export BANK_FLOW_DIR = $(FLOW_DIR)
+export ECO_HOLD_MARGIN = 5
+
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/after_tree.tcl

@@ -1,10 +1,12 @@
 # TRACK SLOTS
 # Every other track of M4 and M6 on the east and west edges, clear of the M6 straps. A slot holds one west
 # pin and one east pin at the same height, so abutting copies meet.
+# The grid's offset places the centre of the first strap of a pair, not its edge. A pin's centre keeps
+# 0.1 um from a strap, which leaves the wide-metal spacing of 0.072 um to the pin's edge.
 proc on_strap {y strap} {
   dict with strap {
-    set clearance 0.08
-    set phase [expr {fmod($y - $offset, $pitch)}]
+    set clearance 0.1
+    set phase [expr {fmod($y - ($offset - $width / 2.0), $pitch)}]
     if {$phase < 0} { set phase [expr {$phase + $pitch}] }
     set strap_span [expr {2 * $width + $spacing}]
     return [expr {$phase > $pitch - $clearance || $phase < $strap_span + $clearance}]

@@ -45,6 +45,8 @@ proc output_net {inst} {
   return $net
 }
 
+set port_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+
 # SCAN FLOPS BY LOCATION
 set flops {}
 foreach inst [$block getInsts] {
@@ -87,9 +89,25 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $si connect $previous
     set previous [output_net $inst]
   }
-  lassign [output_driver_input [$block findBTerm "scan_out\[$chain\]"]] kind term
-  $term disconnect
+  # Where scan_out has no port buffer of its own, the last flop's QN would drive the port directly, so a
+  # buffer is put in at the pin and kept from later repair.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  lassign [output_driver_input $port] kind term
+  if {$kind eq "bterm"} {
+    set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+    set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
+    $port disconnect
+    $port connect $port_net
+    [$buffer findITerm Y] connect $port_net
+    set term [$buffer findITerm A]
+    set box [[lindex [$port getBPins] 0] getBBox]
+    $buffer setLocation [expr {[$box xMin] - [[$buffer getMaster] getWidth] - round(0.5 * $dbu)}] [$box yMin]
+    $buffer setPlacementStatus PLACED
+  } else {
+    $term disconnect
+  }
   $term connect $previous
+  if {$kind eq "bterm"} { $buffer setDoNotTouch 1 }
   puts "scan chain $chain: [llength $members] flops in $strips strips"
 }
 
