@@ -5,7 +5,12 @@ if {[info exists ::env(REPORT_TREE)]} {
   set ::clock_tree_built 1
   read_sdc $::env(BANK_CONSTRAINTS)
 }
-estimate_parasitics -placement
+if {[info exists ::env(REPORT_SPEF)]} {
+  # The extraction is read for each corner; read once, the fast corner's hold came out a few ps off.
+  foreach corner {slow fast} { read_spef -corner $corner $::env(REPORT_SPEF) }
+} else {
+  estimate_parasitics -placement
+}
 set figures [open $::env(REPORT_FIGURES) w]
 
 # TIMING
@@ -21,7 +26,15 @@ foreach corner {slow fast} {
 }
 puts $figures "setup_wns_ps [format %.1f [expr {min(0, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]]"
 puts $figures "setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+puts $figures "setup_worst_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
 puts $figures "hold_worst_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+
+puts "\n=== clock latency and skew"
+foreach corner {slow fast} {
+  puts "-- $corner"
+  report_clock_latency -corner $corner -digits 1
+}
+report_clock_skew -digits 1
 
 puts "\n=== worst setup endpoints"
 report_checks -path_delay max -group_path_count 30 -format end -digits 1
