@@ -1,7 +1,8 @@
 include tools/flow.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place cts grt route eco final handoff views report early equiv check-floorplan check-floorplan-bad FORCE
+.PHONY: all synth floorplan place cts grt route eco final handoff views report early equiv check-floorplan check-floorplan-bad \
+        check-slvt check-slvt-bad bank-signoff signoff FORCE
 .DELETE_ON_ERROR:
 
 BANK := build/rqs_bank
@@ -16,7 +17,8 @@ BANK_FLOW_FILES := $(BANK_CONFIG) tools/flow.mk $(addprefix flow/rqs_bank/, \
 BANK_CTS_FILES := $(addprefix flow/rqs_bank/,cts_prepare.tcl cts.tcl)
 BANK_ROUTE_FILES := flow/rqs_bank/after_tree.tcl
 
-all: place views report early equiv check-floorplan check-floorplan-bad $(BANK)/placed.png
+all: place views report early equiv check-floorplan check-floorplan-bad $(BANK)/placed.png handoff check-slvt check-slvt-bad \
+     $(BANK)/routed.png
 
 # CONTENT STAMPS
 # A stage is redone when the hash of its inputs changes, never for a date alone. The stamp is rewritten
@@ -201,7 +203,12 @@ $(BANK)/placed.figures: $(BANK)/placed.odb
 	$(call flow_script,$(BANK_CONFIG),$(BANK_WORK),tools/report_place.tcl,$(BANK)/placed.report, \
 	  REPORT_DB=3_place.odb REPORT_SDC=3_place.sdc REPORT_FIGURES=$(abspath $@))
 
-report: $(BANK)/placed.figures
+$(BANK)/final.figures: $(BANK)/final.odb $(BANK)/final.spef
+	$(call flow_script,$(BANK_CONFIG),$(BANK_WORK),tools/report_place.tcl,$(BANK)/final.report, \
+	  REPORT_DB=6_final.odb REPORT_SDC=6_final.sdc REPORT_TREE=1 REPORT_SPEF=$(abspath $(BANK)/final.spef) \
+	  REPORT_FIGURES=$(abspath $@))
+
+report: $(BANK)/placed.figures $(BANK)/final.figures
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(BANK)/placed.def
@@ -235,6 +242,26 @@ early: $(BANK)/early.log
 $(BANK)/placed.png: $(BANK)/placed.def
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$(abspath $@) openroad -exit -no_splash scripts/layout_image.tcl \
 	  > $(BANK)/placed.png.log 2>&1
+
+# SLVT SHARE OF THE FINAL NETLIST
+check-slvt: $(BANK)/final.v
+	python3 scripts/check_slvt.py $< fakeregfile_32x46 fakeregfile_128x64
+
+# The same check on a netlist with two SLVT cells in three must fail.
+check-slvt-bad:
+	! python3 scripts/check_slvt.py tests/cases/slvt_bad/netlist.v > $(BANK)/check_slvt_bad.log 2>&1
+	@grep -qF -- "$$(cat tests/cases/slvt_bad/expected.txt)" $(BANK)/check_slvt_bad.log || \
+	  { echo "check_slvt missed: $$(cat tests/cases/slvt_bad/expected.txt)"; cat $(BANK)/check_slvt_bad.log; exit 1; }
+	@echo "check_slvt fails on the bad netlist as expected"
+
+# WHOLE SIGN-OFF OF THE BANK
+# The command exits 0 for SIGNOFF OPEN, where every failure stands in signoff/pending.
+bank-signoff: $(BANK)/final.def $(BANK)/final.gds $(BANK)/synth/rqs_bank.v check-slvt check-slvt-bad
+	signoff run signoff/rqs_bank.toml --out build/signoff/rqs_bank > $(BANK)/signoff.log 2>&1 \
+	  || { tail -60 $(BANK)/signoff.log; exit 1; }
+	@tail -1 $(BANK)/signoff.log
+
+signoff: bank-signoff
 
 # OTHER LEVELS AND THE TESTBENCH
 include tools/rqs_sorter/rules.mk
