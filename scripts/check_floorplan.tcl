@@ -191,6 +191,18 @@ proc through_buffers {net} {
   }
   return $net
 }
+# The last flop's QN may also feed logic, so the port is looked for behind any buffer on it.
+proc reaches_port {net name depth} {
+  if {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] $name] >= 0} { return 1 }
+  if {$depth == 0} { return 0 }
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [reaches_port $output $name [expr {$depth - 1}]]} { return 1 }
+  }
+  return 0
+}
 set scan_flops [lmap inst [$block getInsts] { expr {[regexp {^SDFH} [[$inst getMaster] getName]] ? $inst : [continue]} }]
 set plain_flops [lmap inst [$block getInsts] { expr {[regexp {^DFF} [[$inst getMaster] getName]] ? $inst : [continue]} }]
 if {[llength $plain_flops]} { fail "[llength $plain_flops] flip-flops are not scan flops" }
@@ -212,7 +224,7 @@ for {set chain 0} {$chain < $scan_in_count} {incr chain} {
     set net [[$last findITerm QN] getNet]
     if {$net eq "NULL"} break
   }
-  set ends_at_port [expr {$net ne "NULL" && [llength [lmap bterm [$net getBTerms] { expr {[$bterm getName] eq "scan_out\[$chain\]" ? 1 : [continue]} }]]}]
+  set ends_at_port [expr {$net ne "NULL" && [reaches_port $net "scan_out\[$chain\]" 4]}]
   if {!$ends_at_port} { fail "chain $chain stops after $length flops short of scan_out\[$chain\]"; continue }
   if {$last ne "" && [string match *first_stage* [$last getName]]} { fail "chain $chain ends on the synchronizer stage [$last getName]" }
   incr chains

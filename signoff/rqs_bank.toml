@@ -80,6 +80,11 @@ model = ["models/fakeregfile_32x46.sv"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
+# The bank is tested where it stands, in the top's testbench, whose staging SRAMs need their model too.
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -111,6 +111,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "scan chain $chain: [llength $members] flops in $strips strips"
 }
 
+global_connect
+
 # TIE CELLS LEFT IDLE
 foreach inst [$block getInsts] {
   if {![regexp {^TIE} [[$inst getMaster] getName]]} continue
