@@ -23,6 +23,7 @@ export ADDITIONAL_LIBS = $(SRAM_LIB) $(VIEW_DIR)/rqs_bank_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(VIEW_DIR)/rqs_bank_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(VIEW_DIR)/rqs_bank_fast.lib
 export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS ?= $(ROOT_DIR)/build/rqs_bank/final.gds
 
 # FLOORPLAN
 # The outline follows from the partition's size (outline.tcl). Die and core are one, as in the partition.
@@ -56,3 +57,23 @@ export PLACE_DENSITY = 0.80
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# CLOCK TREE
+# The spine in the south channel is built by clock_spine.tcl; the tree builder then works only below its taps.
+# Port budgets follow the tree, so the flow's own repair after the tree is skipped and cts.tcl repairs after
+# reading the constraints again.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_spine.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_CONSTRAINTS = $(SDC_FILE)
+export BANK_VIEW_DIR = $(VIEW_DIR)
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# ROUTING
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# FINISH
+# M8 and M9 carry the mesh but have no resistance in the platform, which stops the flow's drop analysis.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

@@ -57,3 +57,16 @@ foreach west [lrange $bank_x 0 end-1] east [lrange $bank_x 1 end] {
 set channel [odb::dbBlockage_create $plan_block [um_to_dbu [lindex $bank_x 0]] 0 [um_to_dbu $row_east] [um_to_dbu $bank_y]]
 $channel setSoft
 
+
+# ABUTTING STREAMS
+# A net that joins only partition pins runs straight across a gap. Repairs leave it alone, because a buffer
+# on it could stand only outside the gap, and the detour crowds the gap's tracks.
+set abutting 0
+foreach net [$plan_block getNets] {
+  set iterms [$net getITerms]
+  if {![llength $iterms] || [llength [$net getBTerms]]} continue
+  if {[llength [lsearch -all -inline -not [lmap iterm $iterms { [$iterm getInst] getName }] u_bank*]]} continue
+  $net setDoNotTouch 1
+  incr abutting
+}
+puts "partition row: $abutting nets between partitions kept as they are"

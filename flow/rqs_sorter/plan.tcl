@@ -46,8 +46,11 @@ lappend sram_x [snap_up [expr {[lindex $sram_x 0] + $sram_width + $sram_channel}
 set row_min_width [expr {$sram_channel - 2 * $row_halo - 0.5}]
 
 # POWER STRAPS
-# M5 and M6 match the partition's straps. M7 reaches the partitions' M6 pins; M8 and M9 form the mesh.
-set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+# M5 and M6 have the partition's widths and pitch. The partition origins step by 93.312 um, which moves the
+# gaps against the 5.4 um pitch by 1.512 um each time; at an M5 offset of 4.3 um every gap's pair of M5
+# straps stands at least 0.95 um from both partition edges, where the crossing wires leave their pins. M7
+# reaches the partitions' M6 pins; M8 and M9 form the mesh.
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 4.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set m7_strap {width 0.544 spacing 0.352 pitch 10.8 offset 2.0}
 set m8_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
