@@ -1,5 +1,5 @@
 # TOP LEVEL
-# Included by the Makefile after the partition's rules, whose stamps, FORCE and placed database it uses.
+# Included by the Makefile after the partition's rules, whose stamps, FORCE and final database it uses.
 TOP := build/rqs_sorter
 TOP_WORK := $(TOP)/flow
 TOP_RESULTS := $(TOP_WORK)/results/asap7/rqs_sorter/base
@@ -8,29 +8,37 @@ TOP_SDC := constraints/rqs_sorter.sdc
 TOP_VIEWS := $(TOP)/views
 TOP_BANK_INSIDE := $(wildcard rtl/rqs_bank_*.sv) rtl/rqs_ram_tag.sv rtl/rqs_ram_ray.sv
 TOP_RTL := rtl/rqs_pkg.sv $(filter-out rtl/rqs_pkg.sv $(TOP_BANK_INSIDE),$(sort $(wildcard rtl/*.sv)))
-TOP_FLOW_FILES := $(TOP_CONFIG) $(wildcard flow/rqs_sorter/*.tcl) flow/rqs_bank/scan_swap.tcl tools/flow.mk \
-                  tools/rqs_sorter/rules.mk
+TOP_LATER_FILES := flow/rqs_sorter/clock_spine.tcl flow/rqs_sorter/cts.tcl flow/rqs_sorter/final.tcl \
+                   flow/rqs_sorter/image.tcl
+TOP_FLOW_FILES := $(TOP_CONFIG) $(filter-out $(TOP_LATER_FILES),$(wildcard flow/rqs_sorter/*.tcl)) \
+                  flow/rqs_bank/scan_swap.tcl tools/flow.mk
+TOP_CTS_FILES := $(TOP_CONFIG) flow/rqs_sorter/clock_spine.tcl flow/rqs_sorter/cts.tcl flow/rqs_sorter/plan.tcl \
+                 flow/rqs_sorter/outline.tcl tools/flow.mk
+TOP_ROUTE_FILES := $(TOP_CONFIG) tools/flow.mk
+TOP_FINAL_FILES := $(TOP_CONFIG) flow/rqs_sorter/final.tcl tools/flow.mk $(BANK)/final.gds
 TOP_VIEW_FILES := $(TOP_VIEWS)/rqs_bank.lef $(foreach corner,slow typical fast,$(TOP_VIEWS)/rqs_bank_$(corner).lib)
 TOP_TARGETS := $(TOP)/placed.odb $(TOP)/placed.figures $(TOP)/synth/rqs_sorter.v $(TOP_VIEWS)/rqs_bank.lef \
-               $(TOP)/grid.odb $(TOP)/early.log $(TOP)/placed.def
+               $(TOP)/grid.odb $(TOP)/early.log $(TOP)/placed.def $(TOP)/cts.odb $(TOP)/grt.odb $(TOP)/routed.odb \
+               $(TOP)/final.odb $(TOP)/final.def
 
-.PHONY: top top-views top-synth top-floorplan top-place top-report top-early
+.PHONY: top top-views top-synth top-floorplan top-place top-report top-early top-cts top-grt top-route top-final
 all: top
-top: top-place top-report top-early
+top: top-final top-report top-early
 
 # The top runs on four threads; private keeps the setting off the partition's stages that it waits for.
 $(TOP_TARGETS): private THREADS := 4
 
 # PARTITION VIEWS
-# LEF abstract and one Liberty view a corner, from the partition's placed database until a routed one exists.
-$(TOP)/views.stamp: $(BANK)/placed.odb $(BANK_SDC) tools/rqs_sorter/bank_views.tcl FORCE
+# LEF abstract and one Liberty view a corner, written from the partition's final database, each corner in a
+# session of its own.
+$(TOP)/views.stamp: $(BANK)/final.odb $(BANK_SDC) tools/rqs_sorter/bank_views.tcl FORCE
 	$(call stamp)
 
 $(TOP_VIEWS)/rqs_bank.lef: $(TOP)/views.stamp
 	rm -rf $(TOP_VIEWS) && mkdir -p $(TOP_VIEWS)
 	for corner in slow typical fast; do \
 	  $(call pnr_script,tools/rqs_sorter/bank_views.tcl,$(TOP_VIEWS)/$$corner.log, \
-	    VIEW_DATABASE=$(BANK)/placed.odb VIEW_SDC=$(BANK_SDC) VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS)) \
+	    VIEW_DATABASE=$(BANK)/final.odb VIEW_SDC=$(BANK_SDC) VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS)) \
 	    || { tail -20 $(TOP_VIEWS)/$$corner.log; exit 1; }; \
 	done
 
@@ -75,7 +83,7 @@ $(TOP)/placed.odb: $(TOP)/place.stamp
 	cp $(TOP_RESULTS)/3_place.sdc $(TOP)/placed.sdc
 	cp $(TOP_RESULTS)/3_5_place_dp.odb $@
 
-$(TOP)/placed.def: $(TOP)/placed.odb
+$(TOP)/%.def: $(TOP)/%.odb
 	$(call pnr_script,tools/stage_views.tcl,$@.log,STAGE_DB=$< STAGE_DEF=$@)
 
 top-place: $(TOP)/placed.odb $(TOP)/placed.def $(TOP)/placed.png
@@ -83,6 +91,81 @@ top-place: $(TOP)/placed.odb $(TOP)/placed.def $(TOP)/placed.png
 $(TOP)/placed.png: $(TOP)/placed.def flow/rqs_sorter/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$(abspath $@) VIEW_DIR=$(TOP_VIEWS) \
 	  openroad -exit -no_splash flow/rqs_sorter/image.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+# CLOCK TREE
+# Each later stage starts from the saved database of the one before, copied back into the flow's results.
+$(TOP)/cts.stamp: $(TOP)/placed.odb $(TOP_CTS_FILES) $(TOP_VIEW_FILES) FORCE
+	$(call stamp)
+
+$(TOP)/cts.odb: $(TOP)/cts.stamp
+	rm -f $(TOP_RESULTS)/[456]_* $(TOP_RESULTS)/route.guide
+	cp $(TOP)/placed.odb $(TOP_RESULTS)/3_place.odb
+	cp $(TOP)/placed.sdc $(TOP_RESULTS)/3_place.sdc
+	$(call flow,$(TOP_CONFIG),$(TOP_WORK),rqs_sorter,do-cts) > $(TOP)/cts.log 2>&1 \
+	  || { tail -30 $(TOP)/cts.log; exit 1; }
+	cp $(TOP_RESULTS)/4_cts.sdc $(TOP)/cts.sdc
+	cp $(TOP_RESULTS)/4_cts.odb $@
+
+$(TOP)/cts.sdc: $(TOP)/cts.odb ;
+
+top-cts: $(TOP)/cts.odb
+
+# GLOBAL ROUTE
+$(TOP)/grt.stamp: $(TOP)/cts.odb $(TOP_ROUTE_FILES) FORCE
+	$(call stamp)
+
+$(TOP)/grt.odb: $(TOP)/grt.stamp
+	rm -f $(TOP_RESULTS)/[56]_* $(TOP_RESULTS)/route.guide
+	cp $(TOP)/cts.odb $(TOP_RESULTS)/4_cts.odb
+	cp $(TOP)/cts.sdc $(TOP_RESULTS)/4_cts.sdc
+	$(call flow,$(TOP_CONFIG),$(TOP_WORK),rqs_sorter,do-5_1_grt) > $(TOP)/grt.log 2>&1 \
+	  || { tail -30 $(TOP)/grt.log; exit 1; }
+	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP)/grt.sdc
+	cp $(TOP_RESULTS)/route.guide $(TOP)/grt.guide
+	cp $(TOP_RESULTS)/5_1_grt.odb $@
+
+$(TOP)/grt.sdc $(TOP)/grt.guide: $(TOP)/grt.odb ;
+
+top-grt: $(TOP)/grt.odb
+
+# DETAILED ROUTE AND FILLER CELLS
+$(TOP)/route.stamp: $(TOP)/grt.odb $(TOP_ROUTE_FILES) FORCE
+	$(call stamp)
+
+$(TOP)/routed.odb: $(TOP)/route.stamp
+	rm -f $(TOP_RESULTS)/5_[23]_* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_*
+	cp $(TOP)/grt.odb $(TOP_RESULTS)/5_1_grt.odb
+	cp $(TOP)/grt.sdc $(TOP_RESULTS)/5_1_grt.sdc
+	cp $(TOP)/grt.guide $(TOP_RESULTS)/route.guide
+	$(call flow,$(TOP_CONFIG),$(TOP_WORK),rqs_sorter,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc) \
+	  > $(TOP)/route.log 2>&1 || { tail -30 $(TOP)/route.log; exit 1; }
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP)/routed.sdc
+	cp $(TOP_RESULTS)/5_route.odb $@
+
+$(TOP)/routed.sdc: $(TOP)/routed.odb ;
+
+top-route: $(TOP)/routed.odb
+
+# FINAL DATABASE, NETLIST, PARASITICS AND GDS
+# The partitions' GDS is merged into the top's.
+$(TOP)/final.stamp: $(TOP)/routed.odb $(TOP_FINAL_FILES) FORCE
+	$(call stamp)
+
+$(TOP)/final.odb: $(TOP)/final.stamp
+	rm -f $(TOP_RESULTS)/6_*
+	cp $(TOP)/routed.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP)/routed.sdc $(TOP_RESULTS)/5_route.sdc
+	$(call flow,$(TOP_CONFIG),$(TOP_WORK),rqs_sorter,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds) \
+	  > $(TOP)/final.log 2>&1 || { tail -30 $(TOP)/final.log; exit 1; }
+	cp $(TOP_RESULTS)/6_final.v $(TOP)/final.v
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP)/final.sdc
+	cp $(TOP_RESULTS)/6_final.gds $(TOP)/final.gds
+	cp $(TOP_RESULTS)/6_final.spef $(TOP)/final.spef
+	cp $(TOP_RESULTS)/6_final.odb $@
+
+$(TOP)/final.v $(TOP)/final.sdc $(TOP)/final.gds $(TOP)/final.spef: $(TOP)/final.odb ;
+
+top-final: $(TOP)/final.odb $(TOP)/final.def
 
 # PLACED TIMING AND FIGURES
 $(TOP)/placed.figures: $(TOP)/placed.odb
