@@ -124,6 +124,8 @@ module rqs_tb;
   bit              ordered_lists = 1;         // lists of one bank keep the model's order
   longint          expect_window = 300;
   int              max_fill_latency = 0;      // 0: not checked outside the latency run
+  int              age_out_limit = -1;        // each request's bucket is expected to age out
+  longint          age_out_room = 0;          // cycles that such lists may wait for room
   string           test_name = "workload";
   string           case_name = "start";
   int              seed = 1;
@@ -246,6 +248,8 @@ module rqs_tb;
   bit     previous_dispatch_last;
   logic [127:0] previous_dispatch_data;
   longint last_progress = 0;
+  bit     record_fetch_banks = 0;
+  int     fetch_banks [$];
   longint presetn_edges = 0;
   bit     apb_reset_recent = 0;
 
@@ -324,6 +328,10 @@ module rqs_tb;
       if (model_on) begin
         model.request(port_ray[p][0], port_node[p][0], sb.seed_now());
         collect_predictions();
+        if (age_out_limit >= 0) begin
+          model.age_out_node(port_node[p][0], sb.seed_now());
+          collect_aged(age_out_limit);
+        end
       end
     end
 
@@ -334,6 +342,7 @@ module rqs_tb;
     sb.dispatch_edge(dispatch_valid, dispatch_ready, dispatch_last, dispatch_data);
     if (fetch_valid && fetch_ready) begin
       last_progress = cycle;
+      if (record_fetch_banks) fetch_banks.push_back(hash_bank(fetch_node, sb.seed_now()));
       if (model_on)
         model.free_list(fetch_node);
     end
@@ -341,6 +350,20 @@ module rqs_tb;
     if (dispatch_valid && dispatch_ready) last_progress = cycle;
     if (model_on) collect_predictions();
     sb.check_deadlines();
+  endfunction
+
+  // A bucket of age a has been open more than 16(a - 1) cycles, and an
+  // eligible one starts issuing within 160 cycles once its bank has room
+
+  function automatic void collect_aged(int limit);
+    rqs_expect item;
+    while (model.issued.size() > 0) begin
+      rqs_list list;
+      list = model.issued.pop_front();
+      item = sb.expect_list(list, exact_rays, ordered_lists, expect_window, case_name);
+      item.not_before = cycle + 16 * (limit - 1) + 1;
+      item.deadline = cycle + 16 * (limit + 1) + 160 + age_out_room;
+    end
   endfunction
 
   function automatic void collect_predictions();
@@ -1160,6 +1183,58 @@ module rqs_tb;
       end_case();
     end
 
+    // with every bank's landing queue waiting, lists are appended in turn
+    begin
+      int turns;
+      int step;
+      begin_case("banks taken in turn at the east end", 1);
+      fetch_banks.delete();
+      record_fetch_banks = 1;
+      for (int i = 0; i < 40; i++)
+        for (int p = 0; p < 4; p++) void'(send(p, fresh_node(p, random_below(MODEL_SETS))));
+      wait_sent();
+      wait_expected();
+      record_fetch_banks = 0;
+      // either direction of the turn is a round robin
+      turns = 0;
+      step = (fetch_banks[8] - fetch_banks[7] + 4) % 4;
+      if (step != 1 && step != 3) turns++;
+      for (int k = 8; k < fetch_banks.size() - 8; k++)
+        if ((fetch_banks[k] - fetch_banks[k - 1] + 4) % 4 != step) turns++;
+      if (turns != 0) begin
+        string text;
+        text = "";
+        foreach (fetch_banks[k]) text = {text, $sformatf("%0d", fetch_banks[k])};
+        fail($sformatf("%0d of %0d lists broke the turn of the banks: %s", turns, fetch_banks.size() - 16, text));
+      end
+      end_case();
+    end
+
+    // victims by opening order in every set: a filled bucket frees way 2,
+    // the next node opens there, and the displacements that follow must
+    // skip it as the youngest
+    begin
+      logic [33:0] nodes [4][MODEL_SETS][8];
+      begin_case("victim order in every set", 2);
+      for (int set = 0; set < MODEL_SETS; set++)
+        for (int b = 0; b < 4; b++)
+          for (int k = 0; k < 8; k++) nodes[b][set][k] = fresh_node(b, set);
+      for (int set = 0; set < MODEL_SETS; set++)
+        for (int b = 0; b < 4; b++) begin
+          for (int k = 0; k < 4; k++) void'(send(b, nodes[b][set][k]));
+          void'(send(b, nodes[b][set][2]));
+        end
+      wait_sent();
+      wait_expected();
+      wait_cycles(20);
+      for (int set = 0; set < MODEL_SETS; set++)
+        for (int b = 0; b < 4; b++)
+          for (int k = 4; k < 8; k++) void'(send(b, nodes[b][set][k]));
+      wait_sent();
+      wait_expected();
+      end_case();
+    end
+
     // R3: a fill and a displacement two requests behind it
     for (int between = 0; between < 4; between++) begin
       logic [33:0] victims [5];
@@ -1296,30 +1371,38 @@ module rqs_tb;
       set_age_limit(63);
     end
 
-    // age-out time: a bucket of age a has been open more than 16(a - 1)
-    // cycles, and an eligible one starts issuing within 160 cycles
+    // age-out time, one bucket in each bank
     begin
       int limits [4] = '{2, 4, 7, 63};
       begin_case("age-out time", 16);
       foreach (limits[l]) begin
-        logic [33:0] nodes [4];
-        int          rays [4];
         set_age_limit(limits[l]);
-        for (int b = 0; b < 4; b++) begin
-          nodes[b] = fresh_node(b, random_below(MODEL_SETS));
-          rays[b] = send(b, nodes[b], b);
-        end
+        age_out_limit = limits[l];
+        for (int b = 0; b < 4; b++) void'(send(b, fresh_node(b, random_below(MODEL_SETS)), b));
         wait_sent();
-        for (int b = 0; b < 4; b++) begin
-          model.age_out_node(nodes[b], sb.seed_now());
-          collect_predictions();
-          foreach (sb.expected[i]) begin
-            if (sb.expected[i].node != nodes[b]) continue;
-            sb.expected[i].not_before = sb.ray_taken[rays[b]] + 16 * (limits[l] - 1) + 1;
-            sb.expected[i].deadline = sb.ray_taken[rays[b]] + 16 * (limits[l] + 1) + 160 + 16;
-          end
-        end
+        age_out_limit = -1;
         wait_expected(16 * (limits[l] + 1) + 400);
+      end
+      end_case();
+      set_age_limit(63);
+    end
+
+    // every bucket of every bank ages on its own: none leaves early, none
+    // stays. The lists leave at one fetch a cycle, so the later ones wait
+    // for room in their bank's queue past the 160-cycle bound.
+    begin
+      int limits [2] = '{3, 63};
+      begin_case("age of every bucket", 16);
+      foreach (limits[l]) begin
+        set_age_limit(limits[l]);
+        age_out_limit = limits[l];
+        age_out_room = 1100;
+        for (int i = 0; i < 4 * MODEL_SETS; i++)
+          for (int b = 0; b < 4; b++) void'(send(b, fresh_node(b, i % MODEL_SETS)));
+        wait_sent();
+        age_out_limit = -1;
+        age_out_room = 0;
+        wait_expected(16 * (limits[l] + 1) + 2000);
       end
       end_case();
       set_age_limit(63);
