@@ -109,9 +109,11 @@ if {$mode eq "flow"} {
 }
 
 # RESETS
-# Each reset pin is given the clock of its domain at the boundary so that every path from it is timed.
-set_input_delay {*}$core_outside 0 [get_ports rst_n]
-set_input_delay {*}$apb_outside 0 [get_ports presetn]
+# Each reset pin is given the clock of its domain at the boundary so that every path from it is timed. The
+# delay counts from the clock's ideal edge, not from the registers' mean arrival, so that the bound below is
+# measured from the pin itself.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
 
 # rst_n and presetn are asynchronous and land on their own synchronizers (or, with scan_mode high, straight on the
 # reset logic). The bound keeps each within 60% of its clock's period, the share that a port budget leaves inside,
