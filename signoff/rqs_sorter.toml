@@ -4,6 +4,7 @@ design = "design.json"
 [files]
 synth = "build/rqs_sorter/synth/rqs_sorter.v"
 def = "build/rqs_sorter/final.def"
+gds = "build/rqs_sorter/final.gds"
 
 [[mode]]
 name = "func"
@@ -13,11 +14,10 @@ sdc = ["constraints/rqs_sorter.sdc"]
 name = "shift"
 sdc = ["constraints/rqs_sorter.sdc"]
 
-# The partition's views come from its placed layout until it is routed, so its figures at the top are
-# estimates.
 [[macro]]
 name = "rqs_bank"
 lef = "build/rqs_sorter/views/rqs_bank.lef"
+gds = "build/rqs_bank/views/rqs_bank.gds"
 lib = { slow = "build/rqs_sorter/views/rqs_bank_slow.lib", typical = "build/rqs_sorter/views/rqs_bank_typical.lib", fast = "build/rqs_sorter/views/rqs_bank_fast.lib" }
 
 [[macro]]

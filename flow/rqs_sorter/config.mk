@@ -23,7 +23,7 @@ export ADDITIONAL_LIBS = $(SRAM_LIB) $(VIEW_DIR)/rqs_bank_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(VIEW_DIR)/rqs_bank_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(VIEW_DIR)/rqs_bank_fast.lib
 export GDS_ALLOW_EMPTY = fake.*
-export ADDITIONAL_GDS ?= $(ROOT_DIR)/build/rqs_bank/final.gds
+export ADDITIONAL_GDS ?= $(ROOT_DIR)/build/rqs_bank/views/rqs_bank.gds
 
 # FLOORPLAN
 # The outline follows from the partition's size (outline.tcl). Die and core are one, as in the partition.
@@ -77,3 +77,6 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # FINISH
 # M8 and M9 carry the mesh but have no resistance in the platform, which stops the flow's drop analysis.
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
+
+# ECO ON THE ROUTED LAYOUT
+export ECO_HOLD_MARGIN = 5
