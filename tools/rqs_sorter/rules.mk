@@ -1,5 +1,5 @@
 # TOP LEVEL
-# Included by the Makefile after the partition's rules, whose stamps, FORCE and final database it uses.
+# Included by the Makefile after the partition's rules, whose stamps, FORCE and hand-off views it uses.
 TOP := build/rqs_sorter
 TOP_WORK := $(TOP)/flow
 TOP_RESULTS := $(TOP_WORK)/results/asap7/rqs_sorter/base
@@ -9,19 +9,21 @@ TOP_VIEWS := $(TOP)/views
 TOP_BANK_INSIDE := $(wildcard rtl/rqs_bank_*.sv) rtl/rqs_ram_tag.sv rtl/rqs_ram_ray.sv
 TOP_RTL := rtl/rqs_pkg.sv $(filter-out rtl/rqs_pkg.sv $(TOP_BANK_INSIDE),$(sort $(wildcard rtl/*.sv)))
 TOP_LATER_FILES := flow/rqs_sorter/clock_spine.tcl flow/rqs_sorter/cts.tcl flow/rqs_sorter/final.tcl \
-                   flow/rqs_sorter/image.tcl
+                   flow/rqs_sorter/image.tcl flow/rqs_sorter/eco.tcl flow/rqs_sorter/bumps.tcl flow/rqs_sorter/open_pins.tcl
 TOP_FLOW_FILES := $(TOP_CONFIG) $(filter-out $(TOP_LATER_FILES),$(wildcard flow/rqs_sorter/*.tcl)) \
                   flow/rqs_bank/scan_swap.tcl tools/flow.mk
 TOP_CTS_FILES := $(TOP_CONFIG) flow/rqs_sorter/clock_spine.tcl flow/rqs_sorter/cts.tcl flow/rqs_sorter/plan.tcl \
                  flow/rqs_sorter/outline.tcl tools/flow.mk
 TOP_ROUTE_FILES := $(TOP_CONFIG) tools/flow.mk
-TOP_FINAL_FILES := $(TOP_CONFIG) flow/rqs_sorter/final.tcl tools/flow.mk $(BANK)/final.gds
+TOP_ECO_FILES := $(TOP_CONFIG) flow/rqs_sorter/eco.tcl $(TOP_SDC) tools/flow.mk
+TOP_FINAL_FILES := $(TOP_CONFIG) flow/rqs_sorter/final.tcl tools/flow.mk $(BANK_VIEWS)/rqs_bank.gds
 TOP_VIEW_FILES := $(TOP_VIEWS)/rqs_bank.lef $(foreach corner,slow typical fast,$(TOP_VIEWS)/rqs_bank_$(corner).lib)
 TOP_TARGETS := $(TOP)/placed.odb $(TOP)/placed.figures $(TOP)/synth/rqs_sorter.v $(TOP_VIEWS)/rqs_bank.lef \
                $(TOP)/grid.odb $(TOP)/early.log $(TOP)/placed.def $(TOP)/cts.odb $(TOP)/grt.odb $(TOP)/routed.odb \
-               $(TOP)/final.odb $(TOP)/final.def
+               $(TOP)/final.odb $(TOP)/final.def $(TOP)/eco.odb
 
-.PHONY: top top-views top-synth top-floorplan top-place top-report top-early top-cts top-grt top-route top-final
+.PHONY: top top-views top-synth top-floorplan top-place top-report top-early top-cts top-grt top-route top-eco \
+        top-final
 all: top
 top: top-final top-report top-early
 
@@ -29,18 +31,15 @@ top: top-final top-report top-early
 $(TOP_TARGETS): private THREADS := 4
 
 # PARTITION VIEWS
-# LEF abstract and one Liberty view a corner, written from the partition's final database, each corner in a
-# session of its own.
-$(TOP)/views.stamp: $(BANK)/final.odb $(BANK_SDC) tools/rqs_sorter/bank_views.tcl FORCE
+# The partition's hand-off views, with its abstract opened at the south pins, which the abstract covers.
+$(TOP)/views.stamp: $(filter %.lef %.lib,$(BANK_VIEW_FILES)) flow/rqs_sorter/open_pins.tcl FORCE
 	$(call stamp)
 
 $(TOP_VIEWS)/rqs_bank.lef: $(TOP)/views.stamp
 	rm -rf $(TOP_VIEWS) && mkdir -p $(TOP_VIEWS)
-	for corner in slow typical fast; do \
-	  $(call pnr_script,tools/rqs_sorter/bank_views.tcl,$(TOP_VIEWS)/$$corner.log, \
-	    VIEW_DATABASE=$(BANK)/final.odb VIEW_SDC=$(BANK_SDC) VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS)) \
-	    || { tail -20 $(TOP_VIEWS)/$$corner.log; exit 1; }; \
-	done
+	tclsh flow/rqs_sorter/open_pins.tcl $(BANK_VIEWS)/rqs_bank.lef $@.new > $(TOP_VIEWS)/open_pins.log 2>&1 || { cat $(TOP_VIEWS)/open_pins.log; exit 1; }
+	for corner in slow typical fast; do cp $(BANK_VIEWS)/rqs_bank_$$corner.lib $(TOP_VIEWS)/; done
+	mv $@.new $@
 
 $(filter-out %.lef,$(TOP_VIEW_FILES)): $(TOP_VIEWS)/rqs_bank.lef ;
 
@@ -146,15 +145,33 @@ $(TOP)/routed.sdc: $(TOP)/routed.odb ;
 
 top-route: $(TOP)/routed.odb
 
+# ECO ON THE ROUTED LAYOUT
+# A scripted repair of the routed database on its own extraction, which mends what the global route's
+# estimate left: hold between gated branches above all.
+$(TOP)/eco.stamp: $(TOP)/routed.odb $(TOP_ECO_FILES) FORCE
+	$(call stamp)
+
+$(TOP)/eco.odb: $(TOP)/eco.stamp
+	rm -f $(TOP_RESULTS)/5_4_* $(TOP_RESULTS)/6_*
+	cp $(TOP)/routed.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP)/routed.sdc $(TOP_RESULTS)/5_route.sdc
+	$(call flow_script,$(TOP_CONFIG),$(TOP_WORK),flow/rqs_sorter/eco.tcl,$(TOP)/eco.log)
+	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP)/eco.sdc
+	cp $(TOP_RESULTS)/5_4_eco.odb $@
+
+$(TOP)/eco.sdc: $(TOP)/eco.odb ;
+
+top-eco: $(TOP)/eco.odb
+
 # FINAL DATABASE, NETLIST, PARASITICS AND GDS
 # The partitions' GDS is merged into the top's.
-$(TOP)/final.stamp: $(TOP)/routed.odb $(TOP_FINAL_FILES) FORCE
+$(TOP)/final.stamp: $(TOP)/eco.odb $(TOP_FINAL_FILES) FORCE
 	$(call stamp)
 
 $(TOP)/final.odb: $(TOP)/final.stamp
 	rm -f $(TOP_RESULTS)/6_*
-	cp $(TOP)/routed.odb $(TOP_RESULTS)/5_route.odb
-	cp $(TOP)/routed.sdc $(TOP_RESULTS)/5_route.sdc
+	cp $(TOP)/eco.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP)/eco.sdc $(TOP_RESULTS)/5_route.sdc
 	$(call flow,$(TOP_CONFIG),$(TOP_WORK),rqs_sorter,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds) \
 	  > $(TOP)/final.log 2>&1 || { tail -30 $(TOP)/final.log; exit 1; }
 	cp $(TOP_RESULTS)/6_final.v $(TOP)/final.v
