@@ -59,8 +59,10 @@ lappend taps [list east [snap_up [expr {$row_east + 2.0}] $x_step] 1.35 [lindex 
 foreach iterm [$clock_net getITerms] { $iterm disconnect }
 
 # ROOT
+# A buffer is named after the net that it drives, with _buffer appended: SPEF lists nets and instances in one
+# name map, and sign-off found no parasitics on nets that shared their driver's name.
 proc new_buffer {master name x y} {
-  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  set inst [odb::dbInst_create [ord::get_db_block] $master ${name}_buffer]
   $inst setLocation [um_to_dbu $x] [um_to_dbu $y]
   $inst setPlacementStatus PLACED
   return $inst

@@ -46,7 +46,7 @@ foreach iterm $::spine_sram_pins {
     }
   }
   if {$best eq ""} { error "no ungated leaf buffer for [[$iterm getInst] getName]" }
-  set leaf [odb::dbInst_create $block [$best getMaster] clk_sram_leaf_$sram_index]
+  set leaf [odb::dbInst_create $block [$best getMaster] clk_sram_leaf_${sram_index}_buffer]
   $leaf setLocation [expr {$x + round(0.5 * $dbu)}] [expr {$y - $y % round(0.27 * $dbu)}]
   $leaf setPlacementStatus PLACED
   [$leaf findITerm A] connect [[$best findITerm A] getNet]
@@ -125,7 +125,7 @@ for {set round 1} {$round <= 30} {incr round} {
     lassign [pin_center [[$block findInst $tap] findITerm A]] x y
     for {set index 0} {$index < $count} {incr index} {
       set trim [insert_buffer -buffer_cell $trim_master -load_pins [get_pins $tap/A] \
-        -buffer_name clk_trim_${name}_${round}_$index -net_name clk_trim_${name}_${round}_$index \
+        -buffer_name clk_trim_${name}_${round}_${index}_buffer -net_name clk_trim_${name}_${round}_$index \
         -location [list [expr {$x / double($dbu) - 1.0 - 0.5 * $index}] [expr {$y / double($dbu)}]]]
       set_dont_touch $trim
     }
