@@ -203,3 +203,144 @@ $(TOP)/early.log: $(TOP)/early.stamp
 
 top-early: $(TOP)/early.log
 	@tail -2 $<
+
+# SUPPLY BUMPS
+# The feed points in the sign-off configuration must be the ones that the final layout's straps give.
+$(TOP)/bumps.toml: $(TOP)/final.odb flow/rqs_sorter/bumps.tcl
+	$(call pnr_script,flow/rqs_sorter/bumps.tcl,$@.log,BUMP_DATABASE=$< BUMP_OUT=$@.new) || { tail -5 $@.log; exit 1; }
+	mv $@.new $@
+
+.PHONY: top-bumps
+top-bumps: $(TOP)/bumps.toml
+	@grep '^sources\.' signoff/rqs_sorter.toml | diff -q - $< > /dev/null || \
+	  { echo "the power sources in signoff/rqs_sorter.toml differ from $<"; exit 1; }
+	@grep '^bumps:' $<.log
+
+# TOP FLOORPLAN CHECK
+TOP_SRAM_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+.PHONY: check-top-floorplan check-top-floorplan-bad
+check-top-floorplan: $(TOP)/final.def $(TOP_VIEWS)/rqs_bank.lef
+	python3 scripts/check_top_floorplan.py $< $(TOP_VIEWS)/rqs_bank.lef $(TOP_SRAM_LEF) $(TOP_CONFIG) \
+	  > $(TOP)/check_floorplan.log 2>&1 || { cat $(TOP)/check_floorplan.log; exit 1; }
+	@cat $(TOP)/check_floorplan.log
+
+# The same check on a deliberately broken copy must fail, and name each fault.
+check-top-floorplan-bad: $(TOP)/final.def $(TOP_VIEWS)/rqs_bank.lef
+	python3 tests/cases/top_floorplan_bad/break.py $< $(TOP)/bad_floorplan.def
+	! python3 scripts/check_top_floorplan.py $(TOP)/bad_floorplan.def $(TOP_VIEWS)/rqs_bank.lef $(TOP_SRAM_LEF) \
+	  tests/cases/top_floorplan_bad/config.mk > $(TOP)/check_floorplan_bad.log 2>&1
+	@while read -r line; do grep -qF -- "$$line" $(TOP)/check_floorplan_bad.log || \
+	  { echo "check_top_floorplan missed: $$line"; exit 1; }; done < tests/cases/top_floorplan_bad/expected.txt
+	@echo "check_top_floorplan fails on the broken copy as expected"
+
+# SLVT SHARE OF BOTH LEVELS
+# The top's netlist with the partition's four times over, counted by the partition's own check.
+.PHONY: check-slvt-all
+check-slvt-all: $(TOP)/final.v $(BANK_VIEWS)/rqs_bank.v
+	cat $(TOP)/final.v $(BANK_VIEWS)/rqs_bank.v $(BANK_VIEWS)/rqs_bank.v $(BANK_VIEWS)/rqs_bank.v \
+	  $(BANK_VIEWS)/rqs_bank.v > $(TOP)/all_levels.v
+	python3 scripts/check_slvt.py $(TOP)/all_levels.v rqs_bank fakeram_256x128 fakeregfile_32x46 fakeregfile_128x64
+
+# SIMULATIONS OF THE ASSEMBLED NETLISTS
+# The kit's cell models are written for one flavour; the other two are copies renamed at run time, without
+# the shared primitives.
+TOP_SIM := $(TOP)/sim
+TOP_CELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_, \
+  AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
+TOP_SIM_MODELS := models/fakeram_256x128.sv models/fakeregfile_32x46.sv models/fakeregfile_128x64.sv
+
+$(TOP_SIM)/cells.v: $(TOP_CELL_MODELS)
+	mkdir -p $(TOP_SIM)
+	cat $^ > $@.new
+	for flavour in L SL; do \
+	  cat $^ | awk '/^primitive/ { skip = 1 } !skip { print } /^endprimitive/ { skip = 0 }' \
+	    | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" >> $@.new; \
+	done
+	mv $@.new $@
+
+# $(call simulate_netlist,FILE_LIST,TOP,PLUSARGS): four states, from unknown, with the cells' timing off
+simulate_netlist = poppy sim -f $(1) --top $(2) --seed 1 -nospecify $(3)
+
+# $(call assembled,FILE_LIST,TOP_NETLIST,TESTBENCH)
+assembled = printf '%s\n' +incdir+scripts $(TOP_SIM)/cells.v $(TOP_SIM_MODELS) $(BANK_VIEWS)/rqs_bank.v $(2) $(3) > $(1)
+
+$(TOP_SIM)/chains.args: $(TOP)/final.v $(BANK_VIEWS)/rqs_bank.v scripts/scan_chains.py
+	mkdir -p $(TOP_SIM)
+	python3 scripts/scan_chains.py $(TOP)/final.v $(BANK_VIEWS)/rqs_bank.v > $@.new 2> $(TOP_SIM)/chains.log \
+	  || { cat $(TOP_SIM)/chains.log; exit 1; }
+	mv $@.new $@
+
+.PHONY: check-scan-shift check-scan-shift-bad check-reset-x check-reset-x-bad
+check-scan-shift: $(TOP_SIM)/cells.v $(TOP_SIM)/chains.args
+	$(call assembled,$(TOP_SIM)/scan.f,$(TOP)/final.v,scripts/scan_shift_tb.sv)
+	$(call simulate_netlist,$(TOP_SIM)/scan.f,scan_shift_tb,$$(cat $(TOP_SIM)/chains.args)) > $(TOP_SIM)/scan.log 2>&1 \
+	  || { grep -v 'names an instance' $(TOP_SIM)/scan.log | tail -20; exit 1; }
+	@cat $(TOP_SIM)/chains.log
+	@grep 'SCAN PASS' $(TOP_SIM)/scan.log
+
+# One scan flop of the west end without its scan enable must break its chain.
+check-scan-shift-bad: $(TOP_SIM)/cells.v $(TOP_SIM)/chains.args
+	python3 tests/cases/scan_shift_bad/break.py $(TOP)/final.v $(TOP_SIM)/bad_scan.v
+	$(call assembled,$(TOP_SIM)/bad_scan.f,$(TOP_SIM)/bad_scan.v,scripts/scan_shift_tb.sv)
+	! $(call simulate_netlist,$(TOP_SIM)/bad_scan.f,scan_shift_tb,$$(cat $(TOP_SIM)/chains.args)) > $(TOP_SIM)/bad_scan.log 2>&1
+	@grep -qF -- "$$(cat tests/cases/scan_shift_bad/expected.txt)" $(TOP_SIM)/bad_scan.log || \
+	  { echo "scan shift missed: $$(cat tests/cases/scan_shift_bad/expected.txt)"; exit 1; }
+	@echo "scan shift fails on the broken netlist as expected"
+
+check-reset-x: $(TOP_SIM)/cells.v $(TOP)/final.v
+	$(call assembled,$(TOP_SIM)/reset.f,$(TOP)/final.v,scripts/reset_x_tb.sv)
+	$(call simulate_netlist,$(TOP_SIM)/reset.f,reset_x_tb,) > $(TOP_SIM)/reset.log 2>&1 \
+	  || { grep -v 'names an instance' $(TOP_SIM)/reset.log | tail -20; exit 1; }
+	@grep 'RESET PASS' $(TOP_SIM)/reset.log
+
+# u_bank0 with its reset cut must leave its outputs unknown.
+check-reset-x-bad: $(TOP_SIM)/cells.v $(TOP)/final.v
+	python3 tests/cases/reset_x_bad/break.py $(TOP)/final.v $(TOP_SIM)/bad_reset.v
+	$(call assembled,$(TOP_SIM)/bad_reset.f,$(TOP_SIM)/bad_reset.v,scripts/reset_x_tb.sv)
+	! $(call simulate_netlist,$(TOP_SIM)/bad_reset.f,reset_x_tb,) > $(TOP_SIM)/bad_reset.log 2>&1
+	@grep -qF -- "$$(cat tests/cases/reset_x_bad/expected.txt)" $(TOP_SIM)/bad_reset.log || \
+	  { echo "reset check missed: $$(cat tests/cases/reset_x_bad/expected.txt)"; exit 1; }
+	@echo "reset check fails on the broken netlist as expected"
+
+# FLAT TIMING OF BOTH LEVELS
+# Both levels' netlists and extracted parasitics as the whole sign-off runs left them, a session for each corner
+# and mode, on four threads.
+TOP_SIGNOFF := build/signoff/rqs_sorter
+BANK_SIGNOFF := build/signoff/rqs_bank
+# $(call flat_timing,CORNER,MODE,LOG,EXTRA)
+flat_timing = env FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v \
+  FLAT_BANK_NETLIST=$(BANK_SIGNOFF)/layout/final.v FLAT_SDC=$(TOP_SDC) $(4) \
+  FLAT_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$(if $(filter slow,$(1)),SS,FF).spef \
+  FLAT_BANK_SPEF=$(BANK_SIGNOFF)/parasitics/$(if $(filter slow,$(1)),SS,FF).spef \
+  $(PNR_EXE) -exit -threads 4 -no_splash scripts/flat_timing.tcl > $(3) 2>&1
+
+.PHONY: check-flat-timing check-flat-timing-bad
+check-flat-timing:
+	mkdir -p $(TOP)/flat
+	status=0; for corner in slow fast; do for mode in func shift; do \
+	  $(call flat_timing,$$corner,$$mode,$(TOP)/flat/$$corner.$$mode.log,) || status=1; \
+	  grep -E '^(ok|FAIL)' $(TOP)/flat/$$corner.$$mode.log; \
+	done; done; exit $$status
+
+# Half a period more setup uncertainty must fail.
+check-flat-timing-bad:
+	mkdir -p $(TOP)/flat
+	! $(call flat_timing,slow,func,$(TOP)/flat/bad.log,FLAT_EXTRA_SDC=tests/cases/flat_timing_bad/uncertainty.sdc)
+	@grep -qF -- "$$(cat tests/cases/flat_timing_bad/expected.txt)" $(TOP)/flat/bad.log || \
+	  { echo "flat timing missed: $$(cat tests/cases/flat_timing_bad/expected.txt)"; exit 1; }
+	@echo "flat timing fails with the extra uncertainty as expected"
+
+# WHOLE SIGN-OFF OF THE TOP
+# After the partition's whole run, whose verdict the levels check reads. The command exits 0 for SIGNOFF OPEN,
+# where every failure stands in signoff/pending; the project's own checks follow.
+.PHONY: top-signoff top-checks
+top-signoff: bank-signoff $(TOP)/final.def $(TOP)/final.gds $(TOP)/synth/rqs_sorter.v top-bumps
+	signoff run signoff/rqs_sorter.toml --out $(TOP_SIGNOFF) > $(TOP)/signoff.log 2>&1 \
+	  || { tail -60 $(TOP)/signoff.log; exit 1; }
+	@tail -1 $(TOP)/signoff.log
+
+top-checks: check-top-floorplan check-top-floorplan-bad check-slvt-all check-scan-shift check-scan-shift-bad \
+            check-reset-x check-reset-x-bad check-flat-timing check-flat-timing-bad
+
+check-flat-timing check-flat-timing-bad: top-signoff
+signoff: top-signoff top-checks
