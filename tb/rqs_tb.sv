@@ -1392,16 +1392,27 @@ module rqs_tb;
     // for room in their bank's queue past the 160-cycle bound.
     begin
       int limits [2] = '{3, 63};
+      longint start;
       begin_case("age of every bucket", 16);
       foreach (limits[l]) begin
         set_age_limit(limits[l]);
         age_out_limit = limits[l];
-        age_out_room = 1100;
+        age_out_room = limits[l] == 63 ? 1500 : 1100;
+        start = cycle;
         for (int i = 0; i < 4 * MODEL_SETS; i++)
           for (int b = 0; b < 4; b++) void'(send(b, fresh_node(b, i % MODEL_SETS)));
         wait_sent();
         age_out_limit = -1;
         age_out_room = 0;
+
+        // At the age of 63 the fetch port stops for 400 cycles, so that
+        // buckets wait at the saturated age over several ticks
+        if (limits[l] == 63) begin
+          wait_cycles(int'(start + 16 * 62 - 40 - cycle));
+          fetch_ready_percent = 0;
+          wait_cycles(400);
+          fetch_ready_percent = 100;
+        end
         wait_expected(16 * (limits[l] + 1) + 2000);
       end
       end_case();
@@ -1832,6 +1843,32 @@ module rqs_tb;
       check_threshold(last, case_name);
     end
     check_seed("writes back to back");
+
+    // a second write at each pclk cycle of the first one's transfer
+    for (int delay = 0; delay < 15; delay++) begin
+      int first;
+      int second;
+      case_name = $sformatf("second write %0d pclk cycles into a transfer", delay);
+      first = shadow_threshold == 5 ? 7 : 5;
+      second = first == 5 ? 9 : 3;
+      apb_write(12'h000, 32'(first));
+      repeat (delay) @(posedge pclk);
+      apb_write(12'h000, 32'(second));
+      settle();
+      check_threshold(second, case_name);
+    end
+
+    // a failed access just before an APB reset leaves no error flag behind
+    case_name = "failed access before an APB reset";
+    apb_write(12'h00c, 32'h1);
+    apb_reset(4.0);
+    apb_first_access(12'h000);
+    apb_check(12'h004);
+    apb_write(12'h000, 32'd40);
+    apb_reset(6.0);
+    apb_first_access(12'h008);
+    settle();
+    check_threshold(16, case_name);
   endtask
 
 endmodule
