@@ -20,7 +20,7 @@ TOP_FINAL_FILES := $(TOP_CONFIG) flow/rqs_sorter/final.tcl tools/flow.mk $(BANK_
 TOP_VIEW_FILES := $(TOP_VIEWS)/rqs_bank.lef $(foreach corner,slow typical fast,$(TOP_VIEWS)/rqs_bank_$(corner).lib)
 TOP_TARGETS := $(TOP)/placed.odb $(TOP)/placed.figures $(TOP)/synth/rqs_sorter.v $(TOP_VIEWS)/rqs_bank.lef \
                $(TOP)/grid.odb $(TOP)/early.log $(TOP)/placed.def $(TOP)/cts.odb $(TOP)/grt.odb $(TOP)/routed.odb \
-               $(TOP)/final.odb $(TOP)/final.def $(TOP)/eco.odb
+               $(TOP)/final.odb $(TOP)/final.def $(TOP)/eco.odb $(TOP)/bumps.toml
 
 .PHONY: top top-views top-synth top-floorplan top-place top-report top-early top-cts top-grt top-route top-eco \
         top-final
@@ -182,7 +182,15 @@ $(TOP)/final.odb: $(TOP)/final.stamp
 
 $(TOP)/final.v $(TOP)/final.sdc $(TOP)/final.gds $(TOP)/final.spef: $(TOP)/final.odb ;
 
-top-final: $(TOP)/final.odb $(TOP)/final.def
+top-final: $(TOP)/final.odb $(TOP)/final.def $(TOP)/routed.png
+
+# ROUTED PICTURE
+# Clock wires only, in 64 colours, small enough to keep with the run records.
+$(TOP)/routed.png: $(TOP)/final.def flow/rqs_sorter/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$(abspath $@).full.png VIEW_DIR=$(TOP_VIEWS) IMAGE_RESOLUTION=0.2 \
+	  IMAGE_CLOCK_ONLY=1 openroad -exit -no_splash flow/rqs_sorter/image.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	convert $@.full.png -colors 64 PNG8:$@
+	rm $@.full.png
 
 # PLACED TIMING AND FIGURES
 $(TOP)/placed.figures: $(TOP)/placed.odb
