@@ -41,6 +41,11 @@ model = ["models/fakeregfile_32x46.sv"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["req*_data[49]", "req*_data[50]", "req*_data[51]", "req*_data[52]", "req*_data[53]", "req*_data[54]", "req*_data[55]", "req*_data[56]", "req*_data[57]", "req*_data[58]", "req*_data[59]", "req*_data[60]", "req*_data[61]", "req*_data[62]", "req*_data[63]"]
+reason = "bits 63:49 of each request are reserved and not read (Waitsburg-RQS interface, Ports)"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

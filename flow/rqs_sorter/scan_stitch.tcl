@@ -40,6 +40,37 @@ proc bank_pin_net {inst_name pin_name} {
   return $net
 }
 
+# Makes the net given drive a scan output port. The port keeps its own net and any buffers in front of it: the
+# first buffer takes the net in place of the constant that the RTL ties the port to. Moving the port itself
+# would leave its buffer driving a dangling net of the port's name, which a written netlist drives twice.
+proc drive_port {name net} {
+  set term [[ord::get_db_block] findBTerm $name]
+  set port_net [$term getNet]
+  if {$port_net eq "NULL"} {
+    $term connect $net
+    return
+  }
+  while {1} {
+    set drivers [lmap iterm [$port_net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+    if {[llength $drivers] != 1} { error "$name is driven by [llength $drivers] pins" }
+    set driver [[lindex $drivers 0] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} break
+    set input [$driver findITerm A]
+    set upstream [$input getNet]
+    set sources [lmap iterm [$upstream getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+    if {[llength $sources] != 1 || ![string match BUF* [[[[lindex $sources 0] getInst] getMaster] getName]]} {
+      $input disconnect
+      $input connect $net
+      return
+    }
+    set port_net $upstream
+  }
+  [lindex $drivers 0] disconnect
+  $term disconnect
+  if {![llength [$port_net getITerms]]} { odb::dbNet_destroy $port_net }
+  $term connect $net
+}
+
 # Threads the flops from the net given, and returns the last QN's net.
 proc thread {start members} {
   set previous $start
@@ -110,18 +141,14 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   if {[$bank_entry getNet] ne "NULL"} { $bank_entry disconnect }
   $bank_entry connect $west_end_net
 
-  set exit_term [$plan_block findBTerm $exit_pin]
-  if {[$exit_term getNet] ne "NULL"} { $exit_term disconnect }
   set east_band [settled_tail $east_band]
-  $exit_term connect [thread [bank_pin_net $last_bank $exit_pin] $east_band]
+  drive_port $exit_pin [thread [bank_pin_net $last_bank $exit_pin] $east_band]
   puts "scan chain $chain: [llength $west_band] west flops, four partitions, [llength $east_band] east flops"
 }
 
 # APB CHAIN
 set members [settled_tail [lmap entry [lsort -integer -index 1 $apb] { lindex $entry 0 }]]
-set exit_term [$plan_block findBTerm "scan_out\[$apb_chain\]"]
-if {[$exit_term getNet] ne "NULL"} { $exit_term disconnect }
-$exit_term connect [thread [port_net "scan_in\[$apb_chain\]"] $members]
+drive_port "scan_out\[$apb_chain\]" [thread [port_net "scan_in\[$apb_chain\]"] $members]
 puts "scan chain $apb_chain: [llength $members] pclk flops"
 
 # TIE CELLS LEFT IDLE
