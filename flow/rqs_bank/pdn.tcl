@@ -23,6 +23,11 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # MACROS
-# The macros' M4 supply pins meet the core's M5 straps that cross them.
+# Each macro gets M5 straps of its own at five times the core's density, from its M4 supply pins up to the
+# core's M6 straps. With only the core's two straps across a tag SRAM, its supply dropped 2.1% in sign-off.
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0} -default
+dict with macro_m5_strap {
+  add_pdn_stripe -grid macros -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}

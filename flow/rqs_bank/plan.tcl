@@ -49,5 +49,6 @@ set ray_west_x [snap_down [expr {$ray_east_x - $tap_channel - 2 * $row_halo - $h
 set pin_m4_blocked [list [expr {$column_y - 0.5}] [expr {$column_y + $ray_column_height + 0.5}]]
 
 # POWER STRAPS
-set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m5_strap {width 0.12 spacing 0.072 pitch 2.7 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set macro_m5_strap {width 0.216 spacing 0.096 pitch 1.08 offset 0.3}
