@@ -464,6 +464,7 @@ module rqs_tb;
 
   realtime apb_skew = 2.5;
   int      apb_waits;
+  longint  apb_end_cycle;                     // last clk edge before the access ended
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output bit failed, input bit at_once = 0);
@@ -493,6 +494,7 @@ module rqs_tb;
     read_data = apb_prdata;
     failed = apb_pslverr;
     @(posedge pclk);
+    apb_end_cycle = cycle;
     #(apb_skew);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -520,8 +522,8 @@ module rqs_tb;
   endfunction
 
   // A write whose outcome follows from the register map. Requests may see
-  // the new seed from the start of the access and the old one until 16
-  // cycles after the write has reached every bank.
+  // the new seed from the start of the access and the old one until 12 pclk
+  // cycles after its end.
   task automatic apb_write(logic [11:0] address, logic [31:0] value);
     logic [31:0] read_data;
     bit          failed;
@@ -536,12 +538,12 @@ module rqs_tb;
     case (address)
       12'h000: begin
         shadow_threshold = int'(value);
-        sb.threshold_end(cycle + config_window + 16);
+        sb.threshold_end(apb_end_cycle + config_window);
       end
       12'h004: shadow_age_limit = int'(value);
       12'h008: begin
         shadow_seed = value;
-        sb.seed_end(cycle + config_window + 16);
+        sb.seed_end(apb_end_cycle + config_window);
       end
       default: ;
     endcase
@@ -619,8 +621,8 @@ module rqs_tb;
     sb.seed_begin(32'h0);
     #(pclk_period_ns * low_cycles);
     presetn = 1'b1;
-    sb.threshold_end(cycle + config_window + 16 + 4 * 8);
-    sb.seed_end(cycle + config_window + 16 + 4 * 8);
+    sb.threshold_end(cycle + config_window + 3 * 8);
+    sb.seed_end(cycle + config_window + 3 * 8);
   endtask
 
   // An access whose setup phase is sampled at the first pclk edge after
@@ -856,7 +858,7 @@ module rqs_tb;
     void'($value$plusargs("seed=%d", seed));
     random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) << 20);
     void'(random32());
-    config_window = longint'(12.0 * pclk_period_ns / period_ns) + 3;
+    config_window = longint'(12.0 * pclk_period_ns / period_ns) + 1;
     wait (sb != null);
     start_up();
     note($sformatf("test %s, seed %0d, %0d sets a bank", test_name, seed, MODEL_SETS));
@@ -1397,7 +1399,7 @@ module rqs_tb;
       foreach (limits[l]) begin
         set_age_limit(limits[l]);
         age_out_limit = limits[l];
-        age_out_room = limits[l] == 63 ? 1500 : 1100;
+        age_out_room = limits[l] == 63 ? 700 : 1100;
         start = cycle;
         for (int i = 0; i < 4 * MODEL_SETS; i++)
           for (int b = 0; b < 4; b++) void'(send(b, fresh_node(b, i % MODEL_SETS)));
@@ -1405,12 +1407,14 @@ module rqs_tb;
         age_out_limit = -1;
         age_out_room = 0;
 
-        // At the age of 63 the fetch port stops for 400 cycles, so that
-        // buckets wait at the saturated age over several ticks
+        // As the first buckets reach 63 the fetch port stops for 200
+        // cycles, so that buckets wait at the saturated age over several
+        // ticks. The deadline falls before a bucket that wrapped to age 0
+        // could age out again.
         if (limits[l] == 63) begin
-          wait_cycles(int'(start + 16 * 62 - 40 - cycle));
+          wait_cycles(int'(start + 16 * 62 + 40 - cycle));
           fetch_ready_percent = 0;
-          wait_cycles(400);
+          wait_cycles(200);
           fetch_ready_percent = 100;
         end
         wait_expected(16 * (limits[l] + 1) + 2000);
