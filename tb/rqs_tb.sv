@@ -1185,6 +1185,31 @@ module rqs_tb;
       end_case();
     end
 
+    // a request right behind an open of its node hits the forwarded tag,
+    // for nodes of all ones, alternating bits and zeros in every bank
+    begin
+      logic [26:0] patterns [4] = '{27'h7ff_ffff, 27'h555_5555, 27'h2aa_aaaa, 27'h000_0000};
+      begin_case("tag forwarding of every node bit", 16);
+      foreach (patterns[k]) begin
+        for (int b = 0; b < 4; b++) begin
+          logic [33:0] first;
+          logic [33:0] second;
+          int          set;
+          set = random_below(MODEL_SETS);
+          first = node_at(b, set, sb.seed_now(), patterns[k]);
+          second = node_at(b, set, sb.seed_now(), ~patterns[k]);
+          void'(send(b, first));
+          void'(send(b, first));
+          void'(send(b, second));
+          void'(send(b, first));
+          void'(send(b, second));
+        end
+        wait_sent();
+        flush();
+      end
+      end_case();
+    end
+
     // with every bank's landing queue waiting, lists are appended in turn
     begin
       int turns;
@@ -1393,7 +1418,7 @@ module rqs_tb;
     // stays. The lists leave at one fetch a cycle, so the later ones wait
     // for room in their bank's queue past the 160-cycle bound.
     begin
-      int limits [2] = '{3, 63};
+      int limits [2] = '{8, 63};
       longint start;
       begin_case("age of every bucket", 16);
       foreach (limits[l]) begin
