@@ -1,6 +1,6 @@
 # Settings: BUMP_DATABASE (the final layout), BUMP_OUT (the TOML lines for sign-off's power sources).
 set pad 16.0                 ;# um, square
-set rows {0.25 0.75}         ;# bump rows, as shares of the die height
+set rows {0.1667 0.5 0.8333}  ;# bump rows, as shares of the die height
 set rail_step 2              ;# M9 strap pairs from one bump of a rail to its next in a row
 set point_step 2.0           ;# um between feed points along the strap under a pad
 
@@ -36,7 +36,8 @@ if {[llength $power] < 4 || [llength $power] != [llength $ground]} {
 set pitch [expr {[lindex $power 1] - [lindex $power 0]}]
 set points {VDD {} VSS {}}
 set pads {VDD 0 VSS 0}
-foreach share $rows row {0 1} {
+set row 0
+foreach share $rows {
   set y [expr {$share * $die_height}]
   foreach x_power $power x_ground $ground index [lsearch -all $power *] {
     set turn [expr {($index + $row) % $rail_step}]
@@ -54,6 +55,7 @@ foreach share $rows row {0 1} {
       dict lappend points $net [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
     }
   }
+  incr row
 }
 
 set out [open $::env(BUMP_OUT) w]
@@ -61,6 +63,6 @@ foreach net {VDD VSS} {
   puts $out "sources.$net = \[[join [dict get $points $net] {, }]\]"
 }
 close $out
-puts [format "bumps: %d VDD and %d VSS pads of %.0f um, %.1f um apart in a row, rows %.1f um apart, %d feed points a pad" \
-  [dict get $pads VDD] [dict get $pads VSS] $pad [expr {$pitch * $rail_step / 2}] \
+puts [format "bumps: %d VDD and %d VSS pads of %.0f um, %.1f um apart in a row, %d rows %.1f um apart, %d feed points a pad" \
+  [dict get $pads VDD] [dict get $pads VSS] $pad [expr {$pitch * $rail_step / 2}] [llength $rows] \
   [expr {([lindex $rows 1] - [lindex $rows 0]) * $die_height}] [expr {round($pad / $point_step)}]]

@@ -49,9 +49,11 @@ set row_min_width [expr {$sram_channel - 2 * $row_halo - 0.5}]
 # M5 and M6 have the partition's widths and pitch. The partition origins step by 93.312 um, which moves the
 # gaps against the 5.4 um pitch by 1.512 um each time; at an M5 offset of 4.3 um every gap's pair of M5
 # straps stands at least 0.95 um from both partition edges, where the crossing wires leave their pins. M7
-# reaches the partitions' M6 pins; M8 and M9 form the mesh.
+# reaches the partitions' M6 pins. M8 runs at half the M9 pitch: with M8 at 21.6 um the static drop at the
+# partitions' centres was 4.0%, against 2.5%. M7 stays at 10.8 um, because at 5.4 um a pair of its straps
+# stands over some partition edge wherever it starts, and 39 edge pins lost their access.
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 4.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set m7_strap {width 0.544 spacing 0.352 pitch 10.8 offset 2.0}
-set m8_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+set m8_strap {width 1.6 spacing 1.6 pitch 10.8 offset 4.0}
 set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
