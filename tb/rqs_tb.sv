@@ -1185,8 +1185,8 @@ module rqs_tb;
       end_case();
     end
 
-    // a request right behind an open of its node hits the forwarded tag,
-    // for nodes of all ones, alternating bits and zeros in every bank
+    // requests one and two behind the open of their node hit the forwarded
+    // tag, for nodes of all ones, alternating bits and zeros in every bank
     begin
       logic [26:0] patterns [4] = '{27'h7ff_ffff, 27'h555_5555, 27'h2aa_aaaa, 27'h000_0000};
       begin_case("tag forwarding of every node bit", 16);
@@ -1199,10 +1199,11 @@ module rqs_tb;
           first = node_at(b, set, sb.seed_now(), patterns[k]);
           second = node_at(b, set, sb.seed_now(), ~patterns[k]);
           void'(send(b, first));
-          void'(send(b, first));
           void'(send(b, second));
           void'(send(b, first));
           void'(send(b, second));
+          void'(send(b, first));
+          void'(send(b, first));
         end
         wait_sent();
         flush();
