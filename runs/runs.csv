@@ -4,3 +4,7 @@ bank_first_placement,rqs_bank,detailed placement,0.0,0.0,-10.8,,,4872
 bank_first_placement,rqs_bank,trial clock tree,0.0,0.0,3.3,90,,4955
 top_first_placement,rqs_sorter,synthesis,-62.1,-3240.8,,,,2120
 top_first_placement,rqs_sorter,detailed placement,0.0,0.0,-9.8,0,,2738
+top_first_route,rqs_sorter,clock tree,0.0,0.0,10.0,,,3666
+top_first_route,rqs_sorter,global route,0.0,0.0,10.0,0,,4196
+top_first_route,rqs_sorter,routed and repaired,0.0,0.0,9.8,0,0,4241
+top_first_route,rqs_sorter,first whole sign-off,0.0,0.0,9.6,0,0,4336
