@@ -1189,26 +1189,29 @@ module rqs_tb;
     // tag, for nodes of all ones, alternating bits and zeros in every bank
     begin
       logic [26:0] patterns [4] = '{27'h7ff_ffff, 27'h555_5555, 27'h2aa_aaaa, 27'h000_0000};
-      begin_case("tag forwarding of every node bit", 16);
-      foreach (patterns[k]) begin
-        for (int b = 0; b < 4; b++) begin
-          logic [33:0] first;
-          logic [33:0] second;
-          int          set;
-          set = random_below(MODEL_SETS);
-          first = node_at(b, set, sb.seed_now(), patterns[k]);
-          second = node_at(b, set, sb.seed_now(), ~patterns[k]);
-          void'(send(b, first));
-          void'(send(b, second));
-          void'(send(b, first));
-          void'(send(b, second));
-          void'(send(b, first));
-          void'(send(b, first));
+      int          fills [3] = '{16, 2, 3};
+      foreach (fills[f]) begin
+        begin_case($sformatf("tag forwarding of every node bit, threshold %0d", fills[f]), fills[f]);
+        foreach (patterns[k]) begin
+          for (int b = 0; b < 4; b++) begin
+            logic [33:0] first;
+            logic [33:0] second;
+            int          set;
+            set = random_below(MODEL_SETS);
+            first = node_at(b, set, sb.seed_now(), patterns[k]);
+            second = node_at(b, set, sb.seed_now(), ~patterns[k]);
+            void'(send(b, first));
+            void'(send(b, second));
+            void'(send(b, first));
+            void'(send(b, second));
+            void'(send(b, first));
+            void'(send(b, first));
+          end
+          wait_sent();
+          flush();
         end
-        wait_sent();
-        flush();
+        end_case();
       end
-      end_case();
     end
 
     // with every bank's landing queue waiting, lists are appended in turn
