@@ -254,9 +254,17 @@ check-slvt-bad:
 	  { echo "check_slvt missed: $$(cat tests/cases/slvt_bad/expected.txt)"; cat $(BANK)/check_slvt_bad.log; exit 1; }
 	@echo "check_slvt fails on the bad netlist as expected"
 
+# SRAM VIEWS FOR SIGN-OFF
+# The kit's views without their placeholder clock energy, so that the SRAMs draw the power that the
+# specification gives them.
+BANK_MACRO_VIEWS := $(foreach name,fakeregfile_32x46 fakeregfile_128x64,$(BANK)/macro_views/$(name).lib)
+$(BANK)/macro_views/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macro_power_view.py
+	@mkdir -p $(dir $@)
+	python3 scripts/macro_power_view.py $< $@
+
 # WHOLE SIGN-OFF OF THE BANK
 # The command exits 0 for SIGNOFF OPEN, where every failure stands in signoff/pending.
-bank-signoff: $(BANK)/final.def $(BANK)/final.gds $(BANK)/synth/rqs_bank.v check-slvt check-slvt-bad
+bank-signoff: $(BANK)/final.def $(BANK)/final.gds $(BANK)/synth/rqs_bank.v $(BANK_MACRO_VIEWS) check-slvt check-slvt-bad
 	signoff run signoff/rqs_bank.toml --out build/signoff/rqs_bank > $(BANK)/signoff.log 2>&1 \
 	  || { tail -60 $(BANK)/signoff.log; exit 1; }
 	@tail -1 $(BANK)/signoff.log

@@ -72,13 +72,18 @@ sources.VSS = [
   ["M6", 3.296, 103.113], ["M6", 14.096, 103.113], ["M6", 24.896, 103.113], ["M6", 35.696, 103.113], ["M6", 46.496, 103.113], ["M6", 57.296, 103.113], ["M6", 68.096, 103.113], ["M6", 78.896, 103.113],
 ]
 
+# The SRAMs' views are the kit's without their placeholder clock energy (4.3 mW a macro at 800 MHz), so
+# that they draw the 1.2 and 2.5 mW of the specification, which [power] macro_mw adds. The timing tables are
+# the kit's. make builds them (scripts/macro_power_view.py).
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["models/fakeregfile_32x46.sv"]
+lib = { typical = "build/rqs_bank/macro_views/fakeregfile_32x46.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
+lib = { typical = "build/rqs_bank/macro_views/fakeregfile_128x64.lib" }
 
 # The bank is tested where it stands, in the top's testbench, whose staging SRAMs need their model too.
 [[macro]]
