@@ -8,3 +8,7 @@ top_first_route,rqs_sorter,clock tree,0.0,0.0,10.0,,,3666
 top_first_route,rqs_sorter,global route,0.0,0.0,10.0,0,,4196
 top_first_route,rqs_sorter,routed and repaired,0.0,0.0,9.8,0,0,4241
 top_first_route,rqs_sorter,first whole sign-off,0.0,0.0,9.6,0,0,4336
+bank_first_route,rqs_bank,global route with a channel west of the tag column,0.0,0.0,,103,,5068
+bank_first_route,rqs_bank,global route with the tag column flush west,0.0,0.0,,19,,
+bank_first_route,rqs_bank,first whole sign-off (run 2),0.0,0.0,9.1,2,0,5007
+bank_first_route,rqs_bank,final whole sign-off (run 4),0.0,0.0,8.0,1,0,5020
