@@ -157,12 +157,11 @@ SLVT share                         1.2%                    2.1%
 DRC, LVS, routing                  pass                    pass
 =================================  ======================  =====================
 
-Run 4 ended in SIGNOFF FAIL with 25 checks passed and gatesim and mutants failed, which now stand in
-``signoff/pending``. Run 1 built the bench without the staging SRAM model and was superseded by run 2. The gate-level failure
+Run 4 ended in SIGNOFF FAIL with 25 checks passed and gatesim and mutants failed. Both belong on the
+project's one list of open items, which is ``tb/pending``. Run 1 built the bench without the staging SRAM model and was superseded by run 2. The gate-level failure
 happens at the first clock edge from every random start: the west end's assertion is guarded by the
 synchronized reset, which itself starts at random, so it judges credits before the reset has acted. The
-all-ones start passes. The bench and the mutants belong to the testbench, and both stand in
-``signoff/pending``.
+all-ones start passes. The bench and the mutants belong to the testbench.
 
 Hand-off views
 --------------
