@@ -430,7 +430,11 @@ on the east edge. The four tag SRAMs stand in one column in the west half with
 their pins facing east, and the ray SRAMs stand in two columns of two in the
 east half with their pins facing west, so the bank pipeline runs from west to
 east between them. The east column of ray SRAMs faces the back of the west
-column, so a pin-access channel of at least 5 um stands between them. Both columns are 67.2 um tall. The stations of passing
+column, so a pin-access channel of at least 5 um stands between them. The tag
+column stands flush with the west edge: with a channel west of it, the entry
+queue and bucket logic filled that channel and its nets crossed the column on
+M6 beside the west streams, which overflowed global routing at the column's
+corners (the first route of the partition). Both columns are 67.2 um tall. The stations of passing
 streams stand near the middle of the width. Edge pins are on M4 and M6, each
 output opposite the input that it continues. A partition has 753 signal pins
 on its west edge and 867 on its east edge. On 105 um that is one pin every
@@ -453,7 +457,9 @@ the edge-pin tracks.
 Routing and power
 -----------------
 
-Partitions route M1 to M6, and their supply stops at M6. The top routes M1 to
+Partitions route M1 to M6, and their supply stops at M6. Inside a partition
+M5 straps run over every SRAM and every 2.7 um over the rows, which took the
+partition's static drop from 2.1% to 0.3% at the specified macro powers. The top routes M1 to
 M7 and uses only M7 over the partitions. M8 and M9 carry power. The top's grid
 is an M8 and M9 mesh over the whole die, with M7 straps down to the
 partitions' M6 supply pins. Sign-off feeds it at bump points on M9, over each
