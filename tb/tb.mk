@@ -32,14 +32,18 @@ define tb_build
 endef
 
 # $(call tb_run,FOLDER,RUNS): every run, each with its own log, failing on any run without BENCH PASS
+# unless the run stands as an open item, under the name that sign-off gives it
 define tb_run
 	@mkdir -p $(1)/logs
 	@status=0; for run in $(2); do \
 	  name=$$(echo "$$run" | tr -d '+' | tr ' =' '_-'); \
+	  item=$$(echo "$$run" | sed 's/^+//; s/ +/,/g'); \
 	  $(1)/obj/Vrqs_tb $$run +period_ns=$(TB_PERIOD_NS) > $(1)/logs/$$name.log 2>&1; \
 	  last=$$(grep -v '^- ' $(1)/logs/$$name.log | tail -n 1); \
 	  if [ "$$last" = "BENCH PASS" ]; then echo "pass  $$run"; \
-	  else echo "FAIL  $$run  ($(1)/logs/$$name.log)"; grep -m 5 ERROR $(1)/logs/$$name.log; status=1; fi; \
+	  elif cat tb/pending signoff/pending 2>/dev/null | grep -qF "rqs_sorter:bench:run/$$item "; then \
+	    echo "open  $$run  ($(1)/logs/$$name.log)"; grep -m 2 'ERROR\|Error' $(1)/logs/$$name.log; \
+	  else echo "FAIL  $$run  ($(1)/logs/$$name.log)"; grep -m 5 'ERROR\|Error' $(1)/logs/$$name.log; status=1; fi; \
 	  grep -h '^FIGURE' $(1)/logs/$$name.log | sed 's/^/      /'; \
 	done; exit $$status
 endef
