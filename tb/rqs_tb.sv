@@ -639,10 +639,13 @@ module rqs_tb;
   endtask
 
   // With +start=short both resets are held for their minimum length only,
-  // which from a random start state is the case that the reset must cover
+  // which from a random start state is the case that the reset must cover.
+  // The design's own assertions judge state that only a reset makes legal, so
+  // they are off until the first reset has reached every register.
   task automatic start_up();
     string start = "long";
     void'($value$plusargs("start=%s", start));
+    $assertoff;
     rst_n = 1'b0;
     presetn = 1'b0;
     if (start == "short") begin
@@ -661,6 +664,7 @@ module rqs_tb;
       rst_n = 1'b1;
       wait_ready(200, "after the first reset");
     end
+    $asserton;
     apb_reset_recent = 0;
   endtask
 
