@@ -86,7 +86,12 @@
     "fakeram_256x128"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/rqs_sorter/config.mk",
+    "sdc": [
+      "constraints/rqs_sorter.sdc"
+    ]
+  },
   "goal": null,
   "lineage": {
     "kind": "own",
