@@ -7,11 +7,15 @@ read_sdc $::env(TOP_CONSTRAINTS)
 set_propagated_clock [all_clocks]
 
 # TIMING ON EXTRACTED WIRES
-# Hold between registers on different gated branches reads a few ps worse on extracted wires than on the
-# global route's estimate, so the routed layout is repaired once more on its own extraction. The fillers go
-# first and come back after, so that the repair has rows to place in.
+# The routed wires read worse than the global route's estimate: hold between registers on different gated
+# branches by a few ps, and the east end's paths from the landing lanes across both SRAMs to the dispatch
+# queue by over 100 ps, with weak gates on long detours. The routed layout is therefore repaired once more on
+# its own extraction. It keeps every round that gains, because the first rounds on those paths gain little;
+# with the default rule it stopped at -133 ps. The fillers go first and come back after, so that the repair
+# has rows to place in.
 remove_fillers
-repair_routed_timing -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args "-ext_model_file $::env(RCX_RULES)"
+repair_routed_timing -hold_margin $::env(ECO_HOLD_MARGIN) -all_gains -rounds 6 -more_rounds \
+  -extract_args "-ext_model_file $::env(RCX_RULES)"
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
