@@ -288,14 +288,15 @@ equiv: $(BANK)/equiv.log
 	@cat $<
 
 # LANDING CHECKS
-# Every landing runs the bench and its mutants on the RTL, the partition's flow through placement with
+# Every landing runs the bench, its coverage and its mutants on the RTL, the partition's flow through placement with
 # its equivalence proof and floorplan check, and the early sign-off of both levels.
 .PHONY: ci ci-bench ci-mutants
 ci: ci-bench ci-mutants place equiv early check-floorplan check-floorplan-bad top-early
 
 ci-bench:
-	signoff run signoff/rqs_sorter.toml --only lock,design,bench --out build/ci/rqs_sorter_bench
+	signoff run signoff/rqs_sorter.toml --only lock,design,bench,coverage --out build/ci/rqs_sorter_bench
 	signoff run signoff/rqs_bank.toml --only lock,design,bench --out build/ci/rqs_bank_bench
 
 ci-mutants: ci-bench
 	signoff run signoff/rqs_sorter.toml --only mutants --out build/ci/rqs_sorter_mutants
+	signoff run signoff/rqs_bank.toml --only mutants --out build/ci/rqs_bank_mutants
