@@ -53,7 +53,9 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=directed_a",
+      "+test=directed_b"
     ]
   },
   "spec": "doc/interface.rst",
