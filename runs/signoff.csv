@@ -18,3 +18,25 @@ rqs_bank,setup_slack_ns,0.086068
 rqs_bank,synth_cells,17301
 rqs_bank,timed_endpoints,23846
 rqs_bank,wire_length_um,193268
+rqs_sorter,bench_ageout_requests_per_cycle,2.957
+rqs_sorter,bench_fetch_to_dispatch_cycles,1
+rqs_sorter,bench_fill_to_fetch_cycles,11
+rqs_sorter,bench_random_requests_per_cycle,2.533
+rqs_sorter,bench_requests_per_cycle,4
+rqs_sorter,bench_requests_per_cycle_threshold_12,4
+rqs_sorter,bench_requests_per_cycle_threshold_8,4
+rqs_sorter,bench_workload_end_ns,14520.6
+rqs_sorter,bench_workload_start_ns,1395.6
+rqs_sorter,cell_area_um2,4404.4
+rqs_sorter,core_area_um2,52094.7
+rqs_sorter,die_area_um2,52094.7
+rqs_sorter,excepted_endpoints,316
+rqs_sorter,exceptions,10
+rqs_sorter,hold_slack_ns,0.004294
+rqs_sorter,max_delays_ns,8
+rqs_sorter,period_ns,1.25
+rqs_sorter,power_mw,109.025
+rqs_sorter,setup_slack_ns,0.03673
+rqs_sorter,synth_cells,13190
+rqs_sorter,timed_endpoints,30682
+rqs_sorter,wire_length_um,351302

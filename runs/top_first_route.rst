@@ -96,12 +96,50 @@ The second layout passed structure, equiv, crossings, rtl, slack, parasitics and
 ``--only``. Its first ``ir`` read 0.86% because the partition's own run was rewriting its report at the
 time, and the partitions' power was left out without a word, so that figure does not count.
 
+Second whole sign-off
+---------------------
+
+The partition's hand-off views changed while the second layout was built (its grid at the SRAMs and its
+edge pins), and the top was built again on them, with the revised east end of the RTL. Global routing then
+read -7 ps, but the routed layout read -133 ps on its own extraction, on paths from the landing lanes to the
+dispatch queue. The routed-layout repair stopped after one round under its default rule; with every gaining
+round kept (``-all_gains``, 20 rounds, 12 min) it reached +16.6 ps. The second whole run
+(``signoff run signoff/rqs_sorter.toml --record``, 16 min) gave SIGNOFF FAIL with 26 checks passed:
+
+=======================  ================================  ================================
+Figure                   First whole run                   Second whole run
+=======================  ================================  ================================
+setup slack (SS)         +71.8 ps                          +36.7 ps
+hold slack (FF)          +9.6 ps                           +4.3 ps
+static drop              4.03% VDD, 3.53% VSS              0.89% (M8 at 10.8 um, 3 bump rows)
+power                    247.1 mW                          109.0 mW
+clock latency, skew      426 ps, 65 ps                     443 ps, 128 ps
+port skew, clock slew    25 ps, 28.9 ps                    44 ps, 49.9 ps
+cell area, placed cells  4,336 um2, 27,619                 4,404 um2, 28,554
+wire length              255,412 um                        351,302 um
+=======================  ================================  ================================
+
+The power fell because the partition's own run, whose figure each copy takes, now reads 26 mW a copy. Still
+failing:
+
+- electrical: 54 pins over the 0.32 ns slew limit at SS (worst ``rebuffer21856/A``, 0.566 ns; 3 at TT). They
+  are nets from landing registers to buffers in the channel between the two staging SRAMs, which the router
+  takes round the south end of the first SRAM instead of over it on M6 (``_03870_`` runs 150 um on M7 for a
+  hop of 26 um). The layout tool's extraction, as the repair scripts called it, was not handed to its timer,
+  so those nets read as bare pins (29 ps) there. A plain ``repair_design`` with an incremental route on the
+  right extraction added 1,336 buffers and left 2,801 routing violations, so it was not kept.
+- drc: 1,987 markers of rule M4.W.3, all inside the partitions' GDS, within 5 um of a partition's west
+  edge and 79 to 83 um from it (first at 22.97, 89.38 in ``u_bank0``). The first whole run, on the
+  partition's earlier GDS, had none.
+- levels: the partition's own whole run says FAIL.
+
 Not run or not checked
 ----------------------
 
 - The partitions are timed at the top by their Liberty views. Flat timing across both levels is the
   project's own check (``make check-flat-timing``); on the first layout it read +40.6 ps setup at SS and
-  +5.6 ps hold at FF.
+  +5.6 ps hold at FF. It was not run on the second layout, because the partition's next whole run had
+  emptied the folder that holds its netlist and parasitics.
 - The SRAMs' timing rests on the kit's typical-only view with a 10% derate.
 - A register of the landing queues (``u_east.g_lane[1].u_landing.g_entry[0].entry_value[46]``) was placed
   in the west end, 380 um from its lane, which costs nothing in timing but a long scan hop.

@@ -21,7 +21,8 @@ check_placement
 global_connect
 
 # FIGURES
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Without -for_timing the extraction is not handed to the timer, which then reads the routed nets as bare pins.
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
