@@ -119,7 +119,7 @@ cell area, placed cells  4,336 um2, 27,619                 4,404 um2, 28,554
 wire length              255,412 um                        351,302 um
 =======================  ================================  ================================
 
-The power fell because the partition's own run, whose figure each copy takes, now reads 26 mW a copy. Still
+The power fell because the partition's own run, whose figure each copy takes, now reads 23 mW a copy. Still
 failing:
 
 - electrical: 54 pins over the 0.32 ns slew limit at SS (worst ``rebuffer21856/A``, 0.566 ns; 3 at TT). They
