@@ -1456,6 +1456,30 @@ module rqs_tb;
       set_age_limit(63);
     end
 
+    // every bucket again, with the four ways of a set opened together and
+    // one open per bank every five to seven cycles, so that lists leave as
+    // fast as they age out. A bucket that ages early then reaches the fetch
+    // port before its bound instead of waiting behind older lists. The
+    // limit is odd because an age that is one high in alternate cycles
+    // reaches an odd limit two ticks early.
+    begin
+      int rounds = 2;
+      void'($value$plusargs("age_rounds=%d", rounds));
+      begin_case("age of every bucket, staggered", 16);
+      set_age_limit(9);
+      for (int round = 0; round < rounds; round++) begin
+        age_out_limit = 9;
+        for (int set = 0; set < MODEL_SETS; set++)
+          for (int way = 0; way < 4; way++)
+            for (int b = 0; b < 4; b++) void'(send(b, fresh_node(b, set), 4 + round % 3));
+        wait_sent();
+        age_out_limit = -1;
+        wait_expected(16 * 10 + 400);
+      end
+      end_case();
+      set_age_limit(63);
+    end
+
     // R7: fetch port held until the issue credits run out, then five nodes of one set
     begin
       logic [33:0] nodes [5];
