@@ -425,6 +425,36 @@ dispatch) is about 55 um wide. The die is then about 457 um by 115 um, close to
 4:1. The outline is redone from the first synthesis count and fixed at RTL
 freeze.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the commit that first brought both levels to GDS and a
+whole sign-off run, with ``BUCKETS_PER_BANK`` at 128. The partition then
+synthesizes to 17,301 cells (24,000 estimated: 128 is the largest setting the
+plan allows, so the estimate can't be reached by the parameter, and no cell is
+added to reach it). The frozen outlines are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Width
+     - Height
+     - Area
+     - Utilization
+   * - partition
+     - 88.02 um
+     - 105.03 um
+     - 9,244.7 um2
+     - 54.8% (final layout)
+   * - top (die)
+     - 458.30 um
+     - 113.67 um
+     - 52,094.7 um2
+     - 85.0% with partitions and SRAMs
+
+Later RTL changes need a reason from a report, a review or a failing test.
+
 In a partition the request and issue streams enter on the west edge and leave
 on the east edge. The four tag SRAMs stand in one column in the west half with
 their pins facing east, and the ray SRAMs stand in two columns of two in the
