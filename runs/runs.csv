@@ -13,3 +13,4 @@ bank_first_route,rqs_bank,global route with the tag column flush west,0.0,0.0,,1
 bank_first_route,rqs_bank,first whole sign-off (run 2),0.0,0.0,9.1,2,0,5007
 bank_first_route,rqs_bank,final whole sign-off (run 4),0.0,0.0,8.0,1,0,5020
 top_first_route,rqs_sorter,second whole sign-off,0.0,0.0,4.3,0,1987,4404
+top_first_route,rqs_sorter,third whole sign-off,0.0,0.0,4.3,0,1987,4404

@@ -133,13 +133,19 @@ failing:
   partition's earlier GDS, had none.
 - levels: the partition's own whole run says FAIL.
 
+A third whole run on the same layout, after the partition's own run had passed, gave the same figures with
+levels passed: 27 checks pass, and only electrical (the slews above) and drc (the markers in the
+partition's GDS) fail. Flat timing of both levels on the netlists and parasitics of those two runs
+(``scripts/flat_timing.tcl``) passed in both modes: setup +19.9 ps at SS, hold +15.3 ps at SS and +4.3 ps
+at FF. The worst path out of a partition has +100.7 ps (``u_bank0`` issue register to ``u_bank1``'s
+station), and into one +100.7 ps as well, on the same path.
+
 Not run or not checked
 ----------------------
 
 - The partitions are timed at the top by their Liberty views. Flat timing across both levels is the
   project's own check (``make check-flat-timing``); on the first layout it read +40.6 ps setup at SS and
-  +5.6 ps hold at FF. It was not run on the second layout, because the partition's next whole run had
-  emptied the folder that holds its netlist and parasitics.
+  +5.6 ps hold at FF, and +19.9 ps and +4.3 ps on the final one.
 - The SRAMs' timing rests on the kit's typical-only view with a 10% derate.
 - A register of the landing queues (``u_east.g_lane[1].u_landing.g_entry[0].entry_value[46]``) was placed
   in the west end, 380 um from its lane, which costs nothing in timing but a long scan hop.
