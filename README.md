@@ -15,8 +15,9 @@ below. The RTL is frozen; the outlines are in the plan's RTL freeze section.
 
 ## Targets and results
 
-Figures are from the whole sign-off runs at commit 868b8d1 (`make bank-signoff` and `make top-signoff`) (`make signoff`),
-unless the row names another run. SRAM timing and power rest on the kit's
+Figures are from the whole sign-off runs of the partition at commit 5ad4257
+(`make bank-signoff`) and of the top at commit 1c0ca66 (`make top-signoff`),
+whose excerpts are in `runs/`, unless the row names another run. SRAM timing and power rest on the kit's
 typical-only SRAM views, so figures through an SRAM are estimates.
 
 | Target | Limit | Measured | Run |
