@@ -7,7 +7,29 @@ set of cases was checked against the plan later, and the plan as changed by
 those cases was reviewed again in the same way. Each row gives the failing
 case, its severity, the fix that the plan took, and the test or run that
 covers it. Test names are the testbench's runs (``+test=NAME``) and cases
-within them.
+within them. The directed cases are split between two runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cases
+   * - ``directed_a``
+     - R1, R2, R3, R5, R15, the set folding of R16, T1, T2, T14, victim order
+       in every set, seed change
+   * - ``directed_b``
+     - R4, R7, R8, S1, S2, S4, T5, ages of every bucket, 1,000-cycle holds
+   * - ``resets``
+     - R9, R10, S3, T6, T8 (seed 2, from a random start), T12
+   * - ``sweep``
+     - T7, a reset in each cycle of a configuration transfer
+   * - ``workload``
+     - R6, S5, T3, T10
+   * - ``random``
+     - T9, T15, backpressure
+
+R16's 64-bucket build is ``make bench-64``. R11 to R14 are covered by sign-off
+and the floorplan check.
 
 First review
 ------------
