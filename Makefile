@@ -262,6 +262,9 @@ $(BANK)/macro_views/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/m
 	@mkdir -p $(dir $@)
 	python3 scripts/macro_power_view.py $< $@
 
+# Every sign-off run of the bank reads them, the early one too.
+$(BANK)/early.log: $(BANK_MACRO_VIEWS)
+
 # WHOLE SIGN-OFF OF THE BANK
 # The command exits 0 for SIGNOFF OPEN, where every failure stands in signoff/pending.
 bank-signoff: $(BANK)/final.def $(BANK)/final.gds $(BANK)/synth/rqs_bank.v $(BANK_MACRO_VIEWS) check-slvt check-slvt-bad
