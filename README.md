@@ -80,9 +80,9 @@ Which tool runs each step, and their versions, are in `tools/README.rst`.
 - Top `electrical`: 54 pins over the 0.32 ns slew limit at SS (worst 0.566 ns),
   3 at TT, on nets from the landing queues to buffers between the two staging
   SRAMs, which the router takes round the first SRAM on M7.
-- Top `drc`: 1,987 markers of rule M4.W.3, all inside the partitions' GDS near
-  their west edges. The partition's own run checks 36 of 99 windows and did not
-  meet them.
+- Top `drc`: 1,987 markers of rule M4.W.3, all inside the partitions' GDS, on
+  M4 shapes four times the minimum width at the SRAM pins. The partition's own
+  run checks 36 of 99 windows and did not meet them.
 - The locked planned sizes are twice the requirements' cell estimates; the
   row `lock-cells` in `signoff/pending` says so. The partition synthesizes to
   17,301 cells against 24,000 estimated, with `BUCKETS_PER_BANK` already at its
