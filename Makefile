@@ -13,7 +13,7 @@ BANK_SDC := constraints/rqs_bank.sdc
 BANK_RTL ?= rtl/rqs_pkg.sv $(sort $(wildcard rtl/rqs_bank*.sv)) rtl/rqs_ram_tag.sv rtl/rqs_ram_ray.sv \
             rtl/rqs_clock_gate.sv
 BANK_FLOW_FILES := $(BANK_CONFIG) tools/flow.mk $(addprefix flow/rqs_bank/, \
-                   plan.tcl floorplan.tcl pins.tcl macros.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl)
+                   plan.tcl floorplan.tcl pins.tcl macros.tcl pdn.tcl pdn_vias.tcl scan_swap.tcl scan_stitch.tcl)
 BANK_CTS_FILES := $(addprefix flow/rqs_bank/,cts_prepare.tcl cts.tcl)
 BANK_ROUTE_FILES := flow/rqs_bank/after_tree.tcl
 

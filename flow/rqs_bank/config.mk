@@ -41,6 +41,7 @@ export MACRO_PLACE_HALO = 1.08 1.08
 
 # POWER GRID
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_vias.tcl
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
