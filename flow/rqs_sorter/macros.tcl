@@ -14,12 +14,12 @@ foreach name $banks x $bank_x {
 }
 
 # STAGING SRAMS
-# Mirrored about the y axis, so that the pins, which the master has on its west edge, face east. The first
-# macro (word 0) stands next to u_bank3, the second (word 1, node and count) next to the fetch logic.
+# Words alternate between the macros: the even ones go to the first, next to u_bank3, the odd ones to the
+# second, next to the east edge.
 set srams [instances_of $sram_master]
 if {[llength $srams] != 2} { error "expected two $sram_master, found [llength $srams]" }
-foreach name $srams x $sram_x {
-  place_macro -macro_name $name -location [list $x $sram_y] -orientation MY -exact
+foreach name $srams x $sram_x orient $sram_orient {
+  place_macro -macro_name $name -location [list $x $sram_y] -orientation $orient -exact
 }
 
 foreach name [concat $banks $srams] {
@@ -48,6 +48,14 @@ foreach west [lrange $bank_x 0 end-1] east [lrange $bank_x 1 end] {
   odb::dbBlockage_create $plan_block [um_to_dbu [expr {$west + $bank_width}]] [um_to_dbu $bank_y] \
     [um_to_dbu $east] [um_to_dbu $die_height]
 }
+
+# EAST STRIPS
+# The strips beside the staging SRAMs keep no cells, so that the crossing wires and the east pins' escapes
+# have their tracks.
+odb::dbBlockage_create $plan_block [um_to_dbu $row_east] [um_to_dbu $sram_y] [um_to_dbu [lindex $sram_x 0]] \
+  [um_to_dbu $die_height]
+odb::dbBlockage_create $plan_block [um_to_dbu [expr {[lindex $sram_x 1] + $sram_width}]] [um_to_dbu $sram_y] \
+  [um_to_dbu $die_width] [um_to_dbu $die_height]
 
 # SOUTH CHANNEL
 # The channel under the partitions is kept for the clock spine, the reset distribution and the scan enable.

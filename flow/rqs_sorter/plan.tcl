@@ -30,20 +30,22 @@ if {abs([$die dx] / double($plan_dbu) - $die_width) > 0.001 || abs([$die dy] / d
 }
 
 # STAGING SRAMS
-# Both stand flush with the north edge, pins east. A column of rows stays between u_bank3 and the first SRAM
-# for the landing queues, which take the issue streams straight from the partition's east edge. The first
-# SRAM keeps a channel on its pin side for its hold buffers, wide enough that the row pieces there keep
-# their taps.
+# Both stand flush with the north edge with their pins facing each other, the first mirrored (pins east) and
+# the second as drawn (pins west). The east end's logic (landing queues, staging write and read, dispatch
+# and fetch registers) stands in the column between them and under them, where every SRAM pin faces it. The
+# issue streams cross the first SRAM on M6 and the dispatch and fetch ports cross the second. The strips
+# between u_bank3 and the first SRAM and between the second SRAM and the east edge carry only those wires
+# and the east pins' escapes.
 set sram_master fakeram_256x128
 lassign [master_size $sram_master] sram_width sram_height
 set macro_y_step 2.16
 set row_halo 1.08
-set landing_column 14.0
-set sram_channel 7.0
+set east_gap 4.3
 set sram_y [snap_down [expr {$die_height - $sram_height}] $macro_y_step]
-set sram_x [list [snap_up [expr {$row_east + $landing_column}] $x_step]]
-lappend sram_x [snap_up [expr {[lindex $sram_x 0] + $sram_width + $sram_channel}] $x_step]
-set row_min_width [expr {$sram_channel - 2 * $row_halo - 0.5}]
+set sram_x [list [snap_up [expr {$row_east + $east_gap}] $x_step]]
+lappend sram_x [snap_down [expr {$die_width - $east_gap - $sram_width}] $x_step]
+set sram_orient {MY R0}
+set row_min_width [expr {$bank_gap + 1.0}]
 
 # POWER STRAPS
 # M5 and M6 have the partition's widths and pitch. The partition origins step by 93.312 um, which moves the

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] plan.tcl]
 
 # TAPS
-# Row pieces narrower than the channel between the SRAMs are dropped, which clears the partition gaps.
+# Row pieces narrower than a partition gap and a micron are dropped, which clears the gaps and the east strips.
 tapcell \
   -distance 25 \
   -tapcell_master $::env(TAP_CELL_NAME) \
