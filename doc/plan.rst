@@ -22,18 +22,44 @@ Levels and names
    * - Level
      - Module
      - Instances
-     - Cells (estimate)
+     - Cells (planned)
      - Macros
    * - partition
      - ``rqs_bank``
      - ``u_bank0`` (west) to ``u_bank3`` (east)
-     - 24,000 each
+     - 17,300 each
      - 4 ``fakeregfile_32x46``, 4 ``fakeregfile_128x64``
    * - top
      - ``rqs_sorter``
      -
      - 13,000 own
      - 2 ``fakeram_256x128``
+
+The requirements estimate 24,000 cells a partition. The partition
+synthesizes to 17,301 cells at ``BUCKETS_PER_BANK`` = 128, the largest setting
+allowed, so the estimate can't be reached by the parameter, and the planned
+partition size is corrected to 17,300. Nothing was padded or cut to come near
+the estimate. The sign-off ceilings stay at twice the planned sizes.
+
+.. list-table:: Whole design against the requirements' 109,000 cells
+   :header-rows: 1
+
+   * - Stage
+     - Partition
+     - Top's own
+     - Whole design
+   * - synthesized
+     - 17,301
+     - 13,190
+     - 82,394
+   * - placed
+     - 20,378
+     - 18,699
+     - 100,211
+
+Placed counts include taps, tie cells and the placement's repair buffers, and
+come from the placement reports of both levels (``make report`` and ``make
+top-report``) at the commit of the final sign-off run.
 
 Clocks are ``clk`` (core) and ``pclk`` (APB). Modes are ``func`` and
 ``shift``. Every SRAM, clock gate and synchronizer is instantiated through a
@@ -473,16 +499,25 @@ on every third M4 track and every third M6 track is enough. The ``clk`` pin is
 at the middle of the south edge. Macros are flush with core edges where they
 meet them, because short rows beside a macro get no taps.
 
-In the east end a 14 um column of rows stands against ``u_bank3``'s east edge
-for the landing queues, which take the four issue lanes straight from that
-edge. The two staging SRAMs stand side by side east of it, with their pins
-facing east to the dispatch logic and a pin-access channel of at least 5 um
-between them, and the staging write data crosses them on M6. The first
-placement of the top showed why: with the SRAMs against ``u_bank3`` the landing
-logic found no rows beside the lanes, spilled into the south channel and
-overflowed global routing. The ends are therefore 20 um (west) and 70 um
-(east), and the south channel is 8.64 um, the step that lines the rows up with
-the edge-pin tracks.
+In the east end the two staging SRAMs stand flush with the north edge with
+their pins facing each other: the first, next to ``u_bank3``, is mirrored so
+that its pins face east, and the second, next to the east edge, keeps its pins
+on its west side. The landing queues, the staging write and read, the dispatch
+queue and the fetch register stand in the 27.8 um column between them and in
+the rows under them, so every SRAM pin faces the logic that writes and reads
+it. The issue streams cross the first SRAM on M6 from ``u_bank3``'s east edge,
+and the fetch and dispatch ports cross the second on their way to the east
+edge. The strips beside the SRAMs (4.4 um west of the first, 4.4 um east of
+the second) keep no cells and carry only those wires and the pins' escapes.
+
+This is the second east end. In the first, a 14 um landing column stood
+against ``u_bank3`` and both SRAMs had their pins east. The landing registers
+then wrote the first SRAM round its 84 um length on M7, and 54 pins missed the
+slew limit at SS in the top's first whole sign-off runs. With the SRAMs against
+``u_bank3`` in the trial before that, the landing logic found no rows beside
+the lanes, spilled into the south channel and overflowed global routing. The
+ends are 20 um (west) and 70 um (east), and the south channel is 8.64 um, the
+step that lines the rows up with the edge-pin tracks.
 
 Routing and power
 -----------------

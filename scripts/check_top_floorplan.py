@@ -107,17 +107,29 @@ def main(def_path, bank_lef, sram_lef, config_path):
     # STAGING SRAMS
     start = len(failures)
     row_east = max((value[1] for _, _, value in banks), default=x1) + bank_width
-    srams = {name: value for name, value in components.items() if value[0] == "fakeram_256x128"}
+    srams = sorted((value[1], name, value) for name, value in components.items() if value[0] == "fakeram_256x128")
     if len(srams) != 2:
         fail(f"{len(srams)} staging SRAMs, not 2")
-    for name, (_, x, y, orient) in srams.items():
-        if orient != "FN":
-            fail(f"{name} is {orient}, not FN (MY, pins east)")
+    for (_, name, (_, x, y, orient)), wanted in zip(srams, ("FN", "N")):
+        if orient != wanted:
+            side = "east" if wanted == "FN" else "west"
+            fail(f"{name} is {orient}, not {wanted} (pins {side}, facing the logic between the SRAMs)")
         if x < row_east:
             fail(f"{name} stands west of the partition row's east end")
         if y1 - (y + sram_height) > SRAM_FLUSH_UM:
             fail(f"{name} is {y1 - (y + sram_height):.2f} um below the north edge")
-    section("two staging SRAMs east of the row, mirrored with pins east, flush with the north edge", start)
+    if len(srams) == 2:
+        west_strip = srams[0][0] - row_east
+        east_strip = x1 - (srams[1][0] + sram_width)
+        between = srams[1][0] - (srams[0][0] + sram_width)
+        if west_strip < 0 or west_strip > CHANNEL_MAX_UM:
+            fail(f"strip between u_bank3 and {srams[0][1]} is {west_strip:.3f} um, not 0 to {CHANNEL_MAX_UM}")
+        if east_strip < 0 or east_strip > CHANNEL_MAX_UM:
+            fail(f"strip between {srams[1][1]} and the east edge is {east_strip:.3f} um, not 0 to {CHANNEL_MAX_UM}")
+        if between <= CHANNEL_MAX_UM:
+            fail(f"logic column between the SRAMs is {between:.3f} um, not wider than a plain channel")
+    section("two staging SRAMs east of the row, flush with the north edge, pins facing the logic between them, "
+            "strips beside them at most 10 um", start)
 
     # PIN SIDES
     start = len(failures)
