@@ -503,12 +503,19 @@ In the east end the two staging SRAMs stand flush with the north edge with
 their pins facing each other: the first, next to ``u_bank3``, is mirrored so
 that its pins face east, and the second, next to the east edge, keeps its pins
 on its west side. The landing queues, the staging write and read, the dispatch
-queue and the fetch register stand in the 27.8 um column between them and in
+queue and the fetch register stand in the 32.1 um column between them and in
 the rows under them, so every SRAM pin faces the logic that writes and reads
 it. The issue streams cross the first SRAM on M6 from ``u_bank3``'s east edge,
 and the fetch and dispatch ports cross the second on their way to the east
-edge. The strips beside the SRAMs (4.4 um west of the first, 4.4 um east of
+edge. The strips beside the SRAMs (2.3 um west of the first, 2.2 um east of
 the second) keep no cells and carry only those wires and the pins' escapes.
+
+Global placement pushes part of the landing queues out of the east end,
+along the south channel and into the empty west end, even at a low density
+(1,918 cells in the run recorded in the east end run record). After global placement the flow
+moves every such cell back to the mean place of the pins that it meets in
+the east end, and legalizes from there. The netlist is flat, so the cells are
+found by their nets rather than their names.
 
 This is the second east end. In the first, a 14 um landing column stood
 against ``u_bank3`` and both SRAMs had their pins east. The landing registers

@@ -56,7 +56,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.80
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/east_return.tcl
 
 # CLOCK TREE
 # The spine in the south channel is built by clock_spine.tcl; the tree builder then works only below its taps.

@@ -40,7 +40,7 @@ set sram_master fakeram_256x128
 lassign [master_size $sram_master] sram_width sram_height
 set macro_y_step 2.16
 set row_halo 1.08
-set east_gap 4.3
+set east_gap 2.0
 set sram_y [snap_down [expr {$die_height - $sram_height}] $macro_y_step]
 set sram_x [list [snap_up [expr {$row_east + $east_gap}] $x_step]]
 lappend sram_x [snap_down [expr {$die_width - $east_gap - $sram_width}] $x_step]
