@@ -549,8 +549,12 @@ output delays of 60% of the period (750 ps) against the mean clock arrival.
 A path from a station register in one partition to the next partition's
 station then has 40% of the period (500 ps) inside the driving partition and
 40% inside the receiving one, which leaves 20% of the period (250 ps) for the
-gap between them and the skew between their trees. The minimum delays are 0,
-so each partition holds its own hold margin at its pins. The top's
+gap between them and the skew between their trees. Input minimum delays are 0.
+Output minimum delays are -50 ps, so a partition holds its outputs for 50 ps
+after its mean clock arrival, and a receiver clocked up to 50 ps later still
+meets hold. With minimum delays of 0 at both ends, the flat budget check
+found the east end's gated landing registers clocked 33 ps after ``u_bank3``'s
+mean, and the external hold share of its issue and scan outputs at -28 ps. The top's
 port budgets are the locked limits: 500 ps input on the requests, 600 ps output
 on ready, 550 ps on the fetch port, 650 ps on the dispatch port and 45% of the
 period on APB, all against the mean clock arrival.
