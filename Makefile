@@ -1,5 +1,7 @@
 include tools/flow.mk
 
+KIT_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
 .DEFAULT_GOAL := all
 .PHONY: all synth floorplan place cts grt route eco final handoff views report early equiv check-floorplan check-floorplan-bad \
         check-slvt check-slvt-bad bank-signoff signoff FORCE
@@ -16,6 +18,7 @@ BANK_FLOW_FILES := $(BANK_CONFIG) tools/flow.mk $(addprefix flow/rqs_bank/, \
                    plan.tcl floorplan.tcl pins.tcl macros.tcl pdn.tcl pdn_vias.tcl scan_swap.tcl scan_stitch.tcl)
 BANK_CTS_FILES := $(addprefix flow/rqs_bank/,cts_prepare.tcl cts.tcl)
 BANK_ROUTE_FILES := flow/rqs_bank/after_tree.tcl
+BANK_MACRO_LIBERTY := $(foreach name,fakeregfile_32x46 fakeregfile_128x64,$(KIT_LIBERTY)/$(name).lib)
 
 all: place views report early equiv check-floorplan check-floorplan-bad $(BANK)/placed.png handoff check-slvt check-slvt-bad \
      $(BANK)/routed.png
@@ -30,12 +33,12 @@ define stamp
 endef
 
 # SYNTHESIS
-$(BANK)/synth.stamp: $(BANK_RTL) $(BANK_SDC) tools/synth.tcl FORCE
+$(BANK)/synth.stamp: $(BANK_RTL) $(BANK_SDC) $(BANK_MACRO_LIBERTY) tools/synth.tcl FORCE
 	$(call stamp)
 
 $(BANK)/synth/rqs_bank.v: $(BANK)/synth.stamp
 	rm -rf $(BANK)/synth && mkdir -p $(BANK)/synth
-	$(call synthesize,rqs_bank,$(BANK)/synth,$(BANK_SDC),rst,$(BANK_RTL))
+	$(call synthesize,rqs_bank,$(BANK)/synth,$(BANK_SDC),rst,$(BANK_RTL),$(BANK_MACRO_LIBERTY))
 
 synth: $(BANK)/synth/rqs_bank.v
 
