@@ -1,9 +1,9 @@
-lassign $argv top out sdc resets                ;# then the RTL files
-set sources [lrange $argv 4 end]
+lassign $argv top out sdc resets macros boxes threads   ;# then the RTL files
+set sources [lrange $argv 7 end]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # RUN SETTINGS
-set_thread_count 8
+set_thread_count $threads
 file mkdir $out
 
 # LIBRARIES
@@ -17,8 +17,11 @@ foreach flavour {L R SL} {
     $lib_dir/asap7sc7p5t_SIMPLE_${flavour}VT_SS_nldm_211120.lib.gz]
 }
 
-# The macros' Liberty is in ns and pF, so it is read last to keep the cells' ps and fF.
-read_liberty [list $lib_dir/fakeregfile_32x46.lib $lib_dir/fakeregfile_128x64.lib]
+# The Liberty of the macros and partitions is in ns and pF, so it is read last to keep the cells' ps and fF.
+# A partition is a black box timed by its own view.
+foreach macro $macros {
+  read_liberty $macro
+}
 
 # DONT USE
 # DFFHQx4 has no scan twin. The rest is the platform's list, which the layout flow also applies.
@@ -32,7 +35,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
-read_rtl -top $top {*}$sources
+read_rtl -top $top {*}[concat {*}[lmap box $boxes { list -blackbox $box }]] {*}$sources
 set_reset_inputs $resets
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc

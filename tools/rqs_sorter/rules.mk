@@ -18,6 +18,7 @@ TOP_ROUTE_FILES := $(TOP_CONFIG) tools/flow.mk
 TOP_ECO_FILES := $(TOP_CONFIG) flow/rqs_sorter/eco.tcl $(TOP_SDC) tools/flow.mk
 TOP_FINAL_FILES := $(TOP_CONFIG) flow/rqs_sorter/final.tcl tools/flow.mk $(BANK_VIEWS)/rqs_bank.gds
 TOP_VIEW_FILES := $(TOP_VIEWS)/rqs_bank.lef $(foreach corner,slow typical fast,$(TOP_VIEWS)/rqs_bank_$(corner).lib)
+TOP_MACRO_LIBERTY := $(KIT_LIBERTY)/fakeram_256x128.lib $(TOP_VIEWS)/rqs_bank_slow.lib
 TOP_TARGETS := $(TOP)/placed.odb $(TOP)/placed.figures $(TOP)/synth/rqs_sorter.v $(TOP_VIEWS)/rqs_bank.lef \
                $(TOP)/grid.odb $(TOP)/early.log $(TOP)/placed.def $(TOP)/cts.odb $(TOP)/grt.odb $(TOP)/routed.odb \
                $(TOP)/final.odb $(TOP)/final.def $(TOP)/eco.odb $(TOP)/bumps.toml
@@ -47,13 +48,13 @@ top-views: $(TOP_VIEWS)/rqs_bank.lef
 
 # SYNTHESIS
 # The partitions are black boxes, timed by their slow view.
-$(TOP)/synth.stamp: $(TOP_RTL) $(TOP_SDC) $(TOP_VIEWS)/rqs_bank_slow.lib tools/rqs_sorter/synth.tcl FORCE
+$(TOP)/synth.stamp: $(TOP_RTL) $(TOP_SDC) $(TOP_MACRO_LIBERTY) $(SYNTH_SCRIPT) FORCE
 	$(call stamp)
 
 $(TOP)/synth/rqs_sorter.v: $(TOP)/synth.stamp
 	rm -rf $(TOP)/synth && mkdir -p $(TOP)/synth
-	$(SYNTH_EXE) tools/rqs_sorter/synth.tcl $(TOP)/synth $(TOP_SDC) $(TOP_VIEWS)/rqs_bank_slow.lib $(TOP_RTL) \
-	  > $(TOP)/synth/synth.log 2>&1 || { tail -20 $(TOP)/synth/synth.log; exit 1; }
+	$(call synthesize,rqs_sorter,$(TOP)/synth,$(TOP_SDC),rst_n presetn,$(TOP_RTL),$(TOP_MACRO_LIBERTY),rqs_bank) \
+	  || { tail -20 $(TOP)/synth/synth.log; exit 1; }
 
 top-synth: $(TOP)/synth/rqs_sorter.v
 
@@ -265,9 +266,6 @@ $(TOP_SIM)/cells.v: $(TOP_CELL_MODELS)
 	    | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" >> $@.new; \
 	done
 	mv $@.new $@
-
-# $(call simulate_netlist,FILE_LIST,TOP,PLUSARGS): four states, from unknown, with the cells' timing off
-simulate_netlist = poppy sim -f $(1) --top $(2) --seed 1 -nospecify $(3)
 
 # $(call assembled,FILE_LIST,TOP_NETLIST,TESTBENCH)
 assembled = printf '%s\n' +incdir+scripts $(TOP_SIM)/cells.v $(TOP_SIM_MODELS) $(BANK_VIEWS)/rqs_bank.v $(2) $(3) > $(1)
