@@ -645,11 +645,18 @@ $(BANK)/equiv.log: $(BANK)/equiv.stamp
 equiv: $(BANK)/equiv.log
 	@cat $<
 
+# TOOLS ON THE MACHINE
+.PHONY: check-tools
+check-tools:
+	@for tool in $(TOOL_COMMANDS) signoff verilator openroad yosys tclsh; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+
 # LANDING CHECKS
 # Every landing runs the bench, its coverage and its mutants on the RTL, the partition's flow through placement with
 # its equivalence proof and floorplan check, and the early sign-off of both levels.
 .PHONY: ci ci-bench ci-mutants
-ci: ci-bench ci-mutants place equiv early check-floorplan check-floorplan-bad top-early
+ci: check-tools ci-bench ci-mutants place equiv early check-floorplan check-floorplan-bad top-early
 
 ci-bench:
 	signoff run signoff/rqs_sorter.toml --only lock,design,bench,coverage --out build/ci/rqs_sorter_bench
