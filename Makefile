@@ -4,7 +4,7 @@ KIT_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 .DEFAULT_GOAL := all
 .PHONY: all synth floorplan place cts grt route eco final handoff views report early equiv check-floorplan check-floorplan-bad \
-        check-slvt check-slvt-bad bank-signoff signoff FORCE
+        check-place check-place-bad check-slvt check-slvt-bad bank-signoff signoff FORCE
 .DELETE_ON_ERROR:
 
 BANK := build/rqs_bank
@@ -71,7 +71,7 @@ $(BANK)/placed.odb: $(BANK)/place.stamp
 	cp $(BANK_RESULTS)/3_place.sdc $(BANK)/placed.sdc
 	cp $(BANK_RESULTS)/3_5_place_dp.odb $@
 
-place: $(BANK)/placed.odb
+place: $(BANK)/placed.odb check-place
 
 # CLOCK TREE
 # Each later stage starts from the saved database of the one before, copied back into the flow's results.
@@ -229,6 +229,45 @@ check-floorplan-bad: $(BANK)/placed.def
 	@while read -r line; do grep -qF -- "$$line" $(BANK)/check_floorplan_bad.log || \
 	  { echo "check_floorplan missed: $$line"; exit 1; }; done < tests/cases/floorplan_bad/expected.txt
 	@echo "check_floorplan fails on the broken copy as expected"
+
+# PLACEMENT CHECK
+# The placed partition, with its source constraints read again: no warning while they are read, no
+# unconstrained endpoint, legal cells, macros on the grid inside the core and apart, and no loose supply pin.
+# $(call check_place,DATABASE,LOG,EXTRA)
+check_place = $(call flow_script,$(BANK_CONFIG),$(BANK_WORK),scripts/check_place.tcl,$(2), \
+  CHECK_DB=$(abspath $(1)) CHECK_SDC=$(abspath $(BANK_SDC)) $(3))
+
+$(BANK)/check_place.log: $(BANK)/placed.odb $(BANK_SDC) scripts/check_place.tcl
+	$(call check_place,$<,$@.new,) || { grep -E '^(ok|FAIL|CHECK)' $@.new; tail -5 $@.new; exit 1; }
+	mv $@.new $@
+
+check-place: $(BANK)/check_place.log
+	@grep -E '^(ok|FAIL|CHECK)' $<
+
+# Each broken case must fail the check, and name its fault.
+PLACE_BAD := tests/cases/place_bad
+PLACE_BAD_CASES := unconstrained unmatched macros supply
+check-place-bad: $(BANK)/placed.odb
+	@mkdir -p $(BANK)/place_bad
+	for fault in macros supply; do \
+	  $(call pnr_script,$(PLACE_BAD)/$$fault.tcl,$(BANK)/place_bad/$$fault.break.log, \
+	    BREAK_IN=$(abspath $<) BREAK_OUT=$(abspath $(BANK))/place_bad/$$fault.odb) \
+	    || { tail -5 $(BANK)/place_bad/$$fault.break.log; exit 1; }; \
+	done
+	for fault in unconstrained unmatched; do \
+	  ! $(call check_place,$<,$(BANK)/place_bad/$$fault.log,CHECK_EXTRA_SDC=$(abspath $(PLACE_BAD))/$$fault.sdc) \
+	    || { echo "check_place passed with $(PLACE_BAD)/$$fault.sdc"; exit 1; }; \
+	done
+	for fault in macros supply; do \
+	  ! $(call check_place,$(BANK)/place_bad/$$fault.odb,$(BANK)/place_bad/$$fault.log,) \
+	    || { echo "check_place passed on the $$fault case"; exit 1; }; \
+	done
+	@for fault in $(PLACE_BAD_CASES); do \
+	  test -s $(PLACE_BAD)/$$fault.expected || { echo "no expected lines for the $$fault case"; exit 1; }; \
+	  while read -r line; do grep -qF -- "$$line" $(BANK)/place_bad/$$fault.log || \
+	    { echo "check_place missed in the $$fault case: $$line"; exit 1; }; done < $(PLACE_BAD)/$$fault.expected; \
+	  echo "check_place fails on the $$fault case as expected:"; grep '^FAIL' $(BANK)/place_bad/$$fault.log | sed 's/^/  /'; \
+	done
 
 # EARLY SIGN-OFF ON THE PLACED LAYOUT
 $(BANK)/early.stamp: $(BANK)/placed.def $(BANK_SDC) signoff/rqs_bank.toml signoff/rqs_bank.limits.toml designs/rqs_bank.json FORCE
@@ -654,9 +693,10 @@ check-tools:
 
 # LANDING CHECKS
 # Every landing runs the bench, its coverage and its mutants on the RTL, the partition's flow through placement with
-# its equivalence proof and floorplan check, and the early sign-off of both levels.
+# its placement check, equivalence proof and floorplan check, the broken cases of both checks, and the early
+# sign-off of both levels.
 .PHONY: ci ci-bench ci-mutants
-ci: check-tools ci-bench ci-mutants place equiv early check-floorplan check-floorplan-bad top-early
+ci: check-tools ci-bench ci-mutants place equiv early check-floorplan check-floorplan-bad check-place-bad top-early
 
 ci-bench:
 	signoff run signoff/rqs_sorter.toml --only lock,design,bench,coverage --out build/ci/rqs_sorter_bench
