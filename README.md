@@ -46,8 +46,10 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the bench, its coverage and its mutants on the RTL, takes the partition
-through placement with its equivalence proof and its floorplan check, and runs
-the early sign-off of both levels (about 15 minutes on 8 threads).
+through placement with its placement check, equivalence proof and floorplan
+check, shows both checks failing on their broken cases in `tests/cases/`, and
+runs the early sign-off of both levels. `.ci/run` took 733 s on a clean clone
+of commit 0bf7f2b, with the default thread counts.
 
     make            # every result of both levels, GDS and hand-off views included
     make signoff    # both levels from a clean checkout to GDS, the whole sign-off and the project's own checks
