@@ -156,27 +156,94 @@ $(BANK)/final.v $(BANK)/final.gds $(BANK)/final.spef: $(BANK)/final.odb ;
 final: $(BANK)/final.odb $(BANK)/final.def
 
 # HAND-OFF VIEWS
-# LEF abstract and one Liberty view a corner from the routed partition, with its netlist, parasitics and GDS.
+# LEF abstract and one Liberty view a corner from the routed partition, with its netlist, parasitics, GDS and the
+# constraints of each sign-off mode. The top's flow reads the partition's views from here. BANK_FINAL and
+# TOP_FINAL name the folders of the two levels' final databases.
+BANK_FINAL ?= $(BANK)
+TOP_FINAL ?= build/rqs_sorter
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
 BANK_VIEWS := $(BANK)/views
-BANK_VIEW_FILES := $(BANK_VIEWS)/rqs_bank.lef $(foreach corner,slow typical fast,$(BANK_VIEWS)/rqs_bank_$(corner).lib) \
-                   $(BANK_VIEWS)/rqs_bank.v $(BANK_VIEWS)/rqs_bank.spef $(BANK_VIEWS)/rqs_bank.gds
-$(BANK)/views.stamp: $(BANK)/final.odb $(BANK_SDC) flow/rqs_bank/views.tcl FORCE
+BANK_VIEW_FILES := $(BANK_VIEWS)/rqs_bank.lef $(foreach corner,$(VIEW_CORNERS),$(BANK_VIEWS)/rqs_bank_$(corner).lib) \
+                   $(BANK_VIEWS)/rqs_bank.v $(BANK_VIEWS)/rqs_bank.spef $(BANK_VIEWS)/rqs_bank.gds \
+                   $(foreach mode,$(VIEW_MODES),$(BANK_VIEWS)/rqs_bank_$(mode).sdc)
+$(BANK)/views.stamp: $(addprefix $(BANK_FINAL)/final.,odb spef v gds) $(BANK_SDC) flow/rqs_bank/views.tcl FORCE
 	$(call stamp)
+
+# $(call write_views,SCRIPT,DIR,LOG_DIR,FINAL,SDC,EXTRA): each corner, then each mode, in a session of its own
+write_views = for corner in $(VIEW_CORNERS); do \
+	  $(call pnr_script,$(1),$(3)/$$corner.log,VIEW_DATABASE=$(4)/final.odb VIEW_SPEF=$(4)/final.spef VIEW_SDC=$(5) \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(2) $(6)) || { tail -20 $(3)/$$corner.log; exit 1; }; \
+	done; \
+	for mode in $(VIEW_MODES); do \
+	  $(call pnr_script,$(1),$(3)/$$mode.log,VIEW_DATABASE=$(4)/final.odb VIEW_SPEF=$(4)/final.spef VIEW_SDC=$(5) \
+	    VIEW_MODE=$$mode VIEW_DIR=$(2) $(6)) || { tail -20 $(3)/$$mode.log; exit 1; }; \
+	done
 
 $(BANK_VIEWS)/rqs_bank.lef: $(BANK)/views.stamp
 	rm -rf $(BANK_VIEWS) && mkdir -p $(BANK_VIEWS)
-	for corner in slow typical fast; do \
-	  $(call pnr_script,flow/rqs_bank/views.tcl,$(BANK_VIEWS)/$$corner.log, \
-	    VIEW_DATABASE=$(BANK)/final.odb VIEW_SPEF=$(BANK)/final.spef VIEW_SDC=$(BANK_SDC) \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(BANK_VIEWS)) || { tail -20 $(BANK_VIEWS)/$$corner.log; exit 1; }; \
-	done
-	cp $(BANK)/final.v $(BANK_VIEWS)/rqs_bank.v
-	cp $(BANK)/final.spef $(BANK_VIEWS)/rqs_bank.spef
-	cp $(BANK)/final.gds $(BANK_VIEWS)/rqs_bank.gds
+	$(call write_views,flow/rqs_bank/views.tcl,$(BANK_VIEWS),$(BANK_VIEWS),$(BANK_FINAL),$(BANK_SDC))
+	cp $(BANK_FINAL)/final.v $(BANK_VIEWS)/rqs_bank.v
+	cp $(BANK_FINAL)/final.spef $(BANK_VIEWS)/rqs_bank.spef
+	cp $(BANK_FINAL)/final.gds $(BANK_VIEWS)/rqs_bank.gds
 
 $(filter-out %.lef,$(BANK_VIEW_FILES)): $(BANK_VIEWS)/rqs_bank.lef ;
 
-handoff: $(BANK_VIEW_FILES)
+# Both levels' views side by side. The top's are timed with the partition's views of the same corner.
+HANDOFF := build/handoff
+BANK_HANDOFF_FILES := $(patsubst $(BANK_VIEWS)/%,$(HANDOFF)/rqs_bank/%,$(BANK_VIEW_FILES))
+$(BANK_HANDOFF_FILES): $(HANDOFF)/rqs_bank/%: $(BANK_VIEWS)/%
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+TOP_HANDOFF := $(HANDOFF)/rqs_sorter
+TOP_HANDOFF_SDC := constraints/rqs_sorter.sdc
+TOP_HANDOFF_FILES := $(TOP_HANDOFF)/rqs_sorter.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_HANDOFF)/rqs_sorter_$(corner).lib) \
+                     $(TOP_HANDOFF)/rqs_sorter.v $(TOP_HANDOFF)/rqs_sorter.spef $(TOP_HANDOFF)/rqs_sorter.gds \
+                     $(foreach mode,$(VIEW_MODES),$(TOP_HANDOFF)/rqs_sorter_$(mode).sdc)
+$(HANDOFF)/rqs_sorter.stamp: $(addprefix $(TOP_FINAL)/final.,odb spef v gds) $(TOP_HANDOFF_SDC) \
+                             flow/rqs_sorter/views.tcl $(filter %.lib,$(BANK_HANDOFF_FILES)) FORCE
+	$(call stamp)
+
+$(TOP_HANDOFF)/rqs_sorter.lef: $(HANDOFF)/rqs_sorter.stamp
+	rm -rf $(TOP_HANDOFF) $(HANDOFF)/rqs_sorter_logs && mkdir -p $(TOP_HANDOFF) $(HANDOFF)/rqs_sorter_logs
+	$(call write_views,flow/rqs_sorter/views.tcl,$(TOP_HANDOFF),$(HANDOFF)/rqs_sorter_logs,$(TOP_FINAL),$(TOP_HANDOFF_SDC), \
+	  VIEW_BANK_DIR=$(HANDOFF)/rqs_bank)
+	cp $(TOP_FINAL)/final.v $(TOP_HANDOFF)/rqs_sorter.v
+	cp $(TOP_FINAL)/final.spef $(TOP_HANDOFF)/rqs_sorter.spef
+	cp $(TOP_FINAL)/final.gds $(TOP_HANDOFF)/rqs_sorter.gds
+
+$(filter-out %.lef,$(TOP_HANDOFF_FILES)): $(TOP_HANDOFF)/rqs_sorter.lef ;
+
+handoff: $(BANK_HANDOFF_FILES) $(TOP_HANDOFF_FILES)
+
+# Every view of both levels read back: the top links against the partition's abstract and slow view.
+# scan_mode has no arc in the top's views. The constraints without a mode make it false, because it is only set
+# with the clocks stopped.
+.PHONY: check-handoff check-handoff-bad
+# $(call check_views,LEVEL,DIR,LOG,BLOCKS,MACROS,UNTIMED)
+check_views = $(call pnr_script,scripts/check_handoff.tcl,$(3),HANDOFF_LEVEL=$(1) HANDOFF_DIR=$(2) \
+  HANDOFF_BLOCKS="$(4)" HANDOFF_MACROS="$(5)" HANDOFF_UNTIMED="$(6)")
+
+check-handoff: $(BANK_HANDOFF_FILES) $(TOP_HANDOFF_FILES) scripts/check_handoff.tcl
+	status=0; \
+	$(call check_views,rqs_bank,$(HANDOFF)/rqs_bank,$(HANDOFF)/check_rqs_bank.log,,fakeregfile_32x46 fakeregfile_128x64) \
+	  || status=1; \
+	$(call check_views,rqs_sorter,$(TOP_HANDOFF),$(HANDOFF)/check_rqs_sorter.log,$(HANDOFF)/rqs_bank,fakeram_256x128,scan_mode) \
+	  || status=1; \
+	grep -hE '^(===|ok|FAIL|CHECK)' $(HANDOFF)/check_rqs_bank.log $(HANDOFF)/check_rqs_sorter.log; exit $$status
+
+# The partition's views with a port and VDD cut from the abstract, a scan input tied low, a port cut from the slow
+# view, a net cut from the parasitics and an unknown port in the functional constraints must fail, and name each.
+check-handoff-bad: $(BANK_HANDOFF_FILES) scripts/check_handoff.tcl
+	rm -rf $(HANDOFF)/bad && mkdir -p $(HANDOFF)/bad
+	python3 tests/cases/handoff_bad/break.py $(HANDOFF)/rqs_bank $(HANDOFF)/bad/rqs_bank
+	! $(call check_views,rqs_bank,$(HANDOFF)/bad/rqs_bank,$(HANDOFF)/bad/check.log,,fakeregfile_32x46 fakeregfile_128x64)
+	@while read -r line; do grep -qF -- "$$line" $(HANDOFF)/bad/check.log || \
+	  { echo "check_handoff missed: $$line"; exit 1; }; done < tests/cases/handoff_bad/expected.txt
+	@echo "check_handoff fails on the broken views as expected"
+
+signoff: check-handoff check-handoff-bad
 
 # ROUTED PICTURE
 # Clock wires only, in 64 colours, to stay small enough to keep with the run records.
