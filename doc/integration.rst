@@ -9,38 +9,85 @@ implementation plan.
 Hand-off views
 --------------
 
-``make`` builds every view from the repository. The files land in ``build/``.
+``make handoff`` writes the views of both levels from the final routed
+database of the same commit, each level into a folder of its own. The make
+variables ``BANK_FINAL`` and ``TOP_FINAL`` name the folders that hold the two
+final databases (``final.odb``, ``final.v``, ``final.spef``, ``final.gds``);
+by default they are the flow's own, ``build/rqs_bank`` and
+``build/rqs_sorter``. ``make check-handoff`` then reads every view back.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Partition ``rqs_bank``
-     - Top ``rqs_sorter``
+     - Partition, in ``build/handoff/rqs_bank/``
+     - Top, in ``build/handoff/rqs_sorter/``
+     - Read by
    * - GDS
-     - ``build/rqs_bank/final.gds``
-     - ``build/rqs_sorter/final.gds`` (partitions merged)
+     - ``rqs_bank.gds``
+     - ``rqs_sorter.gds``, the four partitions merged
+     - The top's flow merges the partition's GDS, and the top's sign-off
+       reads both (its ``[[macro]]`` and its ``[files]``) from the flow's
+       folders. ``check-handoff`` finds the level's top structure and checks
+       that the top holds the partition as the partition's own GDS has it.
    * - LEF abstract
-     - ``build/rqs_bank/views/rqs_bank.lef``
-     -
-   * - Liberty, one file a corner
-     - ``build/rqs_bank/views/rqs_bank_{slow,typical,fast}.lib``
-     -
-   * - netlist
-     - ``build/rqs_bank/final.v``
-     - ``build/rqs_sorter/final.v``
+     - ``rqs_bank.lef``
+     - ``rqs_sorter.lef``
+     - The top's flow and sign-off read the partition's abstract, opened at
+       its south pins. ``check-handoff`` reads both. Nothing reads the top's
+       abstract yet.
+   * - Liberty, slow, typical and fast
+     - ``rqs_bank_{slow,typical,fast}.lib``
+     - ``rqs_sorter_{slow,typical,fast}.lib``
+     - The top's synthesis, flow and sign-off read the partition's views.
+       ``check-handoff`` reads all six. Nothing reads the top's views yet.
+   * - Netlist, scan chains stitched
+     - ``rqs_bank.v``
+     - ``rqs_sorter.v``
+     - The assembled-netlist simulations and ``check-slvt-all`` read the
+       flow's copies, and the flat timing script reads sign-off's.
+       ``check-handoff`` links both against the abstracts and views.
    * - SPEF
-     - ``build/rqs_bank/final.spef``
-     - ``build/rqs_sorter/final.spef``
-   * - SDC
-     - ``constraints/rqs_bank.sdc``
-     - ``constraints/rqs_sorter.sdc``
+     - ``rqs_bank.spef``
+     - ``rqs_sorter.spef``
+     - ``check-handoff`` only. The flat timing script reads sign-off's own
+       extraction instead.
+   * - SDC, one file a mode
+     - ``rqs_bank_{func,shift}.sdc``
+     - ``rqs_sorter_{func,shift}.sdc``
+     - ``check-handoff`` only. Sign-off reads the constraints in
+       ``constraints/`` with the mode set.
 
-The partition's Liberty views are written one corner per session, from its
-SDC without driving cells, so that the fast view carries the fast
-clock-to-output delay. The SRAM timing inside them rests on the kit's
-typical-only SRAM views with a 10% derate, so every figure that passes
-through an SRAM is an estimate.
+The Liberty views time every port as the routed level does, with propagated
+clocks and extracted wires, from the level's constraints without a mode and
+without driving cells. A driving cell on the clock port would be counted into
+every arc of the model. Each corner is written in a layout-tool session of its
+own, because with several corners loaded the fast view got the slow corner's
+clock-to-output delay, which hides hold misses at the next level. The top's
+views are written with the partition's views of the same corner. Without a mode
+the constraints leave the scan enables free, so the views keep the scan arcs.
+The top's ``scan_mode`` is false in that case, because it is only set with the
+clocks stopped, so it has no arc in the top's views. The SRAM timing inside
+both levels rests on the kit's typical-only SRAM views with a 10% derate, so
+every figure that passes through an SRAM is an estimate.
+
+The SDC files are the constraints as each sign-off mode reads them
+(``SIGNOFF_MODE`` set to ``func`` or ``shift``), read behind the built trees
+and written out with every port budget resolved against the layout. The
+reference register of each clock is the one nearest its mean arrival at both
+the slow and the fast corner. The files carry no comments, so the reasons for
+the exceptions are the ones in ``constraints/``. They name the layout's
+registers, so they hold for the layout of the same commit only.
+
+Sign-off times each mode at a slow corner with maximum RC and a fast corner
+with minimum RC, and also at the typical corner. ASAP7 has one set of RC rules
+(``rcx_patterns.rules``), so all three extractions are the same, and the
+partition's sign-off writes three identical SPEF files. One SPEF a level
+therefore serves every corner. It is the layout tool's extraction that the
+flow writes with the final database. Sign-off extracts afresh with its own
+extractor, and on the top's layout that the third whole sign-off of the top
+read, the two differ by 9% in total capacitance over the nets that both
+annotate. The flat timing figures come from sign-off's extraction.
 
 Outline and pins
 ----------------

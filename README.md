@@ -69,7 +69,7 @@ Which tool runs each step, and their versions, are in `tools/README.rst`.
 | `constraints/` | SDC of each level, by clock and interface, for the flow and both sign-off modes |
 | `flow/` | floorplan, pin, macro, grid, scan, clock tree and ECO scripts of each level |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
-| `scripts/` | the project's own checks: floorplan, SLVT share, flat timing, scan shift, reset state |
+| `scripts/` | the project's own checks: floorplan, SLVT share, flat timing, scan shift, reset state, hand-off views |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `doc/` | plan, interface, design review and integration notes |
 | `runs/` | run table, run records, layout pictures and sign-off excerpts |
