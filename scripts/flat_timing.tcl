@@ -378,9 +378,9 @@ dict for {port direction} $bank_ports {
 }
 
 # EXTERNAL SHARE OF EACH PORT
-# A share is the time that the flat path spends outside the partition, counted from the partition's mean
-# clock arrival as its budgets are. An input's share is its arrival. An output's is the time the rest of the
-# path needs before the capturing edge, less the uncertainty that the partition's own check already takes.
+# A port's share is the input or output delay that would give the partition's own check the flat arrival or
+# required time at the port, counted like its budgets from the partition's mean register clock arrival (here
+# the flat one, which includes the top's insertion) and net of the uncertainty that its own check takes.
 # A port without a path fails unless the top holds it constant or leaves it open.
 proc driver_value {pin} {
   set net [get_nets -quiet -of_objects $pin]
@@ -412,12 +412,24 @@ proc untimed {pin side} {
   if {[is_open $pin]} { return open }
   return ""
 }
-proc path_text {pin kind} {
+# The worst path through a pin, and the time it spends in the top's own cells and in the wires into them.
+proc path_figures {pin kind} {
   set paths [find_timing_paths -through $pin -path_delay $kind -group_path_count 1]
-  if {![llength $paths]} { return "no path" }
+  if {![llength $paths]} { return [list "no path" ""] }
   set path [lindex $paths 0]
-  return "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
+  set top 0.0
+  set previous ""
+  foreach point [get_property $path points] {
+    set arrival [get_property $point arrival]
+    set name [get_full_name [get_property $point pin]]
+    if {$previous ne "" && [lsearch -exact $::banks [lindex [split $name /] 0]] < 0} {
+      set top [expr {$top + $arrival - $previous}]
+    }
+    set previous $arrival
+  }
+  list "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]" $top
 }
+proc path_text {pin kind} { lindex [path_figures $pin $kind] 0 }
 
 # {bank group side kind} -> {margin share budget slack port timed total untimed} of the worst port
 set results {}
@@ -463,8 +475,8 @@ foreach bank $banks {
 }
 
 section "port budgets of each partition $where"
-emit [format "     %-8s %-15s %-4s %-4s %9s %9s %9s %9s  %-7s  %s" partition group side kind share budget margin slack \
-  "timed" "worst port: path"]
+emit [format "     %-8s %-15s %-4s %-4s %9s %9s %9s %9s %9s  %-7s  %s" partition group side kind share budget margin slack \
+  "top" "timed" "worst port: path"]
 set group_sides [lsort -unique [dict values $group_of]]
 foreach owner $group_sides {
   lassign $owner group side
@@ -478,12 +490,13 @@ foreach owner $group_sides {
         emit [format "     %-8s %-15s %-4s %-4s %s" $bank $group $side $kind "no path: [join $untimed {, }]"]
         continue
       }
-      emit [format "     %-8s %-15s %-4s %-4s %9.1f %9.1f %+9.1f %9s  %3d/%-3d  %s: %s" $bank $group $side $kind \
-        $value $budget $margin [expr {$slack eq "" ? "none" : [format %.1f $slack]}] $timed $total $port \
-        [path_text [get_pins $bank/$port] $kind]]
+      lassign [path_figures [get_pins $bank/$port] $kind] path top
+      emit [format "     %-8s %-15s %-4s %-4s %9.1f %9.1f %+9.1f %9s %9s  %3d/%-3d  %s: %s" $bank $group $side $kind \
+        $value $budget $margin [expr {$slack eq "" ? "none" : [format %.1f $slack]}] \
+        [expr {$top eq "" ? "none" : [format %.1f $top]}] $timed $total $port $path]
       if {$margin < 0} {
-        fail [format "budget %s %s %s %s: share %.1f ps against a budget of %.1f ps %s" $bank $group $side $kind \
-          $value $budget $where]
+        fail [format "budget %s %s %s %s: share %.1f ps against a budget of %.1f ps %s, %s ps of the path at the top level" \
+          $bank $group $side $kind $value $budget $where [expr {$top eq "" ? "none" : [format %.1f $top]}]]
       }
       if {$worst eq "" || $margin < [lindex $worst 1]} { set worst [list $bank $margin $value $budget] }
     }
