@@ -311,32 +311,80 @@ check-reset-x-bad: $(TOP_SIM)/cells.v $(TOP)/final.v
 	@echo "reset check fails on the broken netlist as expected"
 
 # FLAT TIMING OF BOTH LEVELS
-# Both levels' netlists and extracted parasitics as the whole sign-off runs left them, a session for each corner
-# and mode, on four threads.
+# Both levels' netlists and extracted parasitics, a session for each corner and mode, on four threads. They are
+# the whole sign-off's by default. FLAT_FROM=final takes the layouts' own final files, whose single extraction
+# serves both corners, so the check can run before the sign-off folders are refreshed.
 TOP_SIGNOFF := build/signoff/rqs_sorter
 BANK_SIGNOFF := build/signoff/rqs_bank
+FLAT_FROM ?= signoff
+ifeq ($(FLAT_FROM),final)
+flat_inputs = FLAT_TOP_NETLIST=$(TOP)/final.v FLAT_BANK_NETLIST=$(BANK)/final.v \
+  FLAT_TOP_SPEF=$(TOP)/final.spef FLAT_BANK_SPEF=$(BANK)/final.spef
+flat_needs := $(TOP)/final.odb $(BANK)/final.odb
+else ifeq ($(FLAT_FROM),signoff)
+flat_inputs = FLAT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v FLAT_BANK_NETLIST=$(BANK_SIGNOFF)/layout/final.v \
+  FLAT_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$(1).spef FLAT_BANK_SPEF=$(BANK_SIGNOFF)/parasitics/$(1).spef
+flat_needs := top-signoff
+else
+$(error FLAT_FROM is signoff or final, not $(FLAT_FROM))
+endif
 # $(call flat_timing,CORNER,MODE,LOG,EXTRA)
-flat_timing = env FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v \
-  FLAT_BANK_NETLIST=$(BANK_SIGNOFF)/layout/final.v FLAT_SDC=$(TOP_SDC) $(4) \
-  FLAT_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$(if $(filter slow,$(1)),SS,FF).spef \
-  FLAT_BANK_SPEF=$(BANK_SIGNOFF)/parasitics/$(if $(filter slow,$(1)),SS,FF).spef \
+flat_timing = env FLAT_CORNER=$(1) FLAT_MODE=$(2) $(call flat_inputs,$(if $(filter slow,$(1)),SS,FF)) \
+  FLAT_SDC=$(TOP_SDC) FLAT_BANK_SDC=$(BANK_SDC) $(4) \
   $(PNR_EXE) -exit -threads 4 -no_splash scripts/flat_timing.tcl > $(3) 2>&1
+# A log that does not end in CHECK PASSED fails, whatever the exit status.
+# $(call flat_session,CORNER,MODE)
+flat_session = $(call flat_timing,$(1),$(2),$(TOP)/flat/$(1).$(2).log,) || status=1; \
+  grep -E '^(ok|FAIL)' $(TOP)/flat/$(1).$(2).log; grep -q '^CHECK PASSED' $(TOP)/flat/$(1).$(2).log || status=1;
 
 .PHONY: check-flat-timing check-flat-timing-bad
-check-flat-timing:
+check-flat-timing: $(flat_needs)
 	mkdir -p $(TOP)/flat
-	status=0; for corner in slow fast; do for mode in func shift; do \
-	  $(call flat_timing,$$corner,$$mode,$(TOP)/flat/$$corner.$$mode.log,) || status=1; \
-	  grep -E '^(ok|FAIL)' $(TOP)/flat/$$corner.$$mode.log; \
-	done; done; exit $$status
+	status=0; $(foreach corner,slow fast,$(foreach mode,func shift,$(call flat_session,$(corner),$(mode)))) exit $$status
 
-# Half a period more setup uncertainty must fail.
-check-flat-timing-bad:
+# Half a period more setup uncertainty must fail, and so must a budget cut below its share and partition pins
+# that no path reaches.
+check-flat-timing-bad: $(flat_needs)
 	mkdir -p $(TOP)/flat
 	! $(call flat_timing,slow,func,$(TOP)/flat/bad.log,FLAT_EXTRA_SDC=tests/cases/flat_timing_bad/uncertainty.sdc)
 	@grep -qF -- "$$(cat tests/cases/flat_timing_bad/expected.txt)" $(TOP)/flat/bad.log || \
 	  { echo "flat timing missed: $$(cat tests/cases/flat_timing_bad/expected.txt)"; exit 1; }
-	@echo "flat timing fails with the extra uncertainty as expected"
+	! $(call flat_timing,slow,func,$(TOP)/flat/bad_budget.log,FLAT_BANK_SDC=tests/cases/flat_budget_bad/rqs_bank.sdc \
+	  FLAT_EXTRA_SDC=tests/cases/flat_budget_bad/no_path.sdc)
+	@while read -r line; do grep -qF -- "$$line" $(TOP)/flat/bad_budget.log || \
+	  { echo "flat timing missed: $$line"; exit 1; }; done < tests/cases/flat_budget_bad/expected.txt
+	@echo "flat timing fails with the extra uncertainty, the cut budget and the pins without a path as expected"
+
+# BUS TABLE
+# Each final database is traced in a session of its own. The table joins the traces with the logs that
+# check-flat-timing leaves, passed or failed, and is committed with its generator.
+# $(call bus_trace,DATABASE,TRACE)
+bus_trace = mkdir -p $(dir $(2)) && env BUS_DATABASE=$(1) BUS_DUMP=$(2) \
+  $(PNR_EXE) -exit -threads 4 -no_splash scripts/bus_table.tcl > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }
+bus_table = python3 scripts/bus_table.py --top $(TOP)/bus/rqs_sorter.json --bank $(2) --logs $(1) --out $(3)
+
+$(TOP)/bus/rqs_sorter.json: $(TOP)/final.odb scripts/bus_table.tcl
+	$(call bus_trace,$<,$@)
+
+$(TOP)/bus/rqs_bank.json: $(BANK)/final.odb scripts/bus_table.tcl
+	$(call bus_trace,$<,$@)
+
+.PHONY: bus-table check-bus-table-bad
+bus-table: $(TOP)/bus/rqs_sorter.json $(TOP)/bus/rqs_bank.json
+	$(call bus_table,$(TOP)/flat,$(TOP)/bus/rqs_bank.json,doc/bus_table.rst)
+
+# A missing station, an unreadable hop line and a log without its hop section must each fail.
+check-bus-table-bad: $(TOP)/bus/rqs_sorter.json $(TOP)/bus/rqs_bank.json
+	rm -rf $(TOP)/bus_bad
+	python3 tests/cases/bus_table_bad/break.py $(TOP)/bus/rqs_bank.json $(TOP)/flat $(TOP)/bus_bad
+	! $(call bus_table,$(TOP)/flat,$(TOP)/bus_bad/rqs_bank.json,$(TOP)/bus_bad/table.rst) > $(TOP)/bus_bad.log 2>&1
+	for case in unparsed no_section; do \
+	  ! $(call bus_table,$(TOP)/bus_bad/$$case,$(TOP)/bus/rqs_bank.json,$(TOP)/bus_bad/table.rst) \
+	    >> $(TOP)/bus_bad.log 2>&1 || exit 1; \
+	done
+	@while read -r line; do grep -qF -- "$$line" $(TOP)/bus_bad.log || \
+	  { echo "bus table missed: $$line"; exit 1; }; done < tests/cases/bus_table_bad/expected.txt
+	@echo "bus table fails on the missing station, the unreadable hop line and the missing section as expected"
 
 # WHOLE SIGN-OFF OF THE TOP
 # After the partition's whole run, whose verdict the levels check reads. The command exits 0 for SIGNOFF OPEN,
@@ -349,6 +397,4 @@ top-signoff: bank-signoff $(TOP)/final.def $(TOP)/final.gds $(TOP)/synth/rqs_sor
 
 top-checks: check-top-floorplan check-top-floorplan-bad check-slvt-all check-scan-shift check-scan-shift-bad \
             check-reset-x check-reset-x-bad check-flat-timing check-flat-timing-bad
-
-check-flat-timing check-flat-timing-bad: top-signoff
 signoff: top-signoff top-checks
