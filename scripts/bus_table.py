@@ -21,6 +21,8 @@ BUSES = [
 
 HOP_LINE = re.compile(r"^\s+hop (\S+)\s+(\S+)\s+(in|out)\s+(max|min)\s+(?:(-?[0-9.]+) ps\s+(.*)|(constant|open|untimed)(?:,(?:constant|open|untimed))*)$")
 SECTION = re.compile(r"^=== (.*)$")
+INPUT_LINE = re.compile(r"^input (FLAT_\w+)\s+\S+ \S+\s+(\S+)$")
+INPUTS = ("FLAT_TOP_NETLIST", "FLAT_BANK_NETLIST", "FLAT_TOP_SPEF", "FLAT_BANK_SPEF")
 
 
 class Failure(Exception):
@@ -55,14 +57,20 @@ def read_dump(path, level):
     return records[0], records[1:]
 
 
-# {(bus, place, side, kind): slack in ps, or a word for a hop without a path}
+# {(bus, place, side, kind): slack in ps, or a word for a hop without a path}, and {setting: file} of the run's
+# netlists and parasitics
 def read_log(path):
     hops = {}
+    inputs = {}
     section = None
     ended = False
     with open(path) as stream:
         for number, text in enumerate(stream, 1):
             text = text.rstrip("\n")
+            given = INPUT_LINE.match(text)
+            if given:
+                inputs[given.group(1)] = given.group(2)
+                continue
             heading = SECTION.match(text)
             if heading:
                 section = heading.group(1)
@@ -84,7 +92,10 @@ def read_log(path):
         raise Failure(f"{path} has no closing CHECK line, so the run did not finish")
     if not hops:
         raise Failure(f"{path} has no hop section")
-    return hops
+    missing = [name for name in INPUTS if name not in inputs]
+    if missing:
+        raise Failure(f"{path} does not name its input {missing[0]}")
+    return hops, inputs
 
 
 # HOP ASSEMBLY
@@ -487,12 +498,19 @@ def main():
         top_head, top = read_dump(arguments.top, "rqs_sorter")
         bank_head, bank = read_dump(arguments.bank, "rqs_bank")
         logs = {}
+        inputs = {name: [] for name in INPUTS}
         for corner in ("slow", "fast"):
             for mode in ("func", "shift"):
                 path = os.path.join(arguments.logs, f"{corner}.{mode}.log")
                 if not os.path.exists(path):
                     raise Failure(f"no flat timing log {path}")
-                logs[(corner, mode)] = read_log(path)
+                logs[(corner, mode)], given = read_log(path)
+                for name in INPUTS:
+                    if given[name] not in inputs[name]:
+                        inputs[name].append(given[name])
+        if any(len(inputs[name]) > 1 for name in ("FLAT_TOP_NETLIST", "FLAT_BANK_NETLIST")):
+            raise Failure("the flat timing logs read different netlists")
+        files = lambda name: " and ".join(f"``{file}``" for file in inputs[name])
         design = Design(top, bank)
         if not design.spine:
             raise Failure(f"{arguments.top} has no clock spine")
@@ -506,7 +524,9 @@ def main():
             "",
             f"This table was made at commit {commit()} from the top's final database of"
             f" {top_head['modified']} UTC, the partition's of {bank_head['modified']} UTC and the flat timing"
-            f" run whose logs were written at {modified(os.path.join(arguments.logs, 'fast.shift.log'))}.",
+            f" run whose logs were written at {modified(os.path.join(arguments.logs, 'fast.shift.log'))}."
+            f" That run read the netlists {files('FLAT_TOP_NETLIST')} and {files('FLAT_BANK_NETLIST')} with the"
+            f" parasitics {files('FLAT_TOP_SPEF')} and {files('FLAT_BANK_SPEF')}.",
             "",
             "A hop's width counts the bits that cross it, and partition pins that the top ties are shown apart.",
             "Length is the routed wire of the nets between the two stations, added over both levels. Repeaters",

@@ -15,8 +15,8 @@ with open(bank_dump) as source, open(os.path.join(out_dir, "rqs_bank.json"), "w"
             record["ends"][0]["kind"] = "logic"
         target.write(json.dumps(record) + "\n")
 
-# A HOP LINE IN NANOSECONDS, AND NO HOP SECTION
-for case in ("unparsed", "no_section"):
+# A HOP LINE IN NANOSECONDS, NO HOP SECTION, AND NO LINE NAMING THE TOP'S PARASITICS
+for case in ("unparsed", "no_section", "no_input"):
     folder = os.path.join(out_dir, case)
     os.makedirs(folder, exist_ok=True)
     for name in os.listdir(log_dir):
@@ -28,6 +28,8 @@ for case in ("unparsed", "no_section"):
     start = next(index for index, line in enumerate(lines) if line.startswith("=== hops of the long buses"))
     if case == "unparsed":
         lines[start + 1] = lines[start + 1].replace(" ps ", " ns ", 1)
+    elif case == "no_input":
+        lines = [line for line in lines if not line.startswith("input FLAT_TOP_SPEF")]
     else:
         end = next(index for index in range(start + 1, len(lines)) if not lines[index].startswith("     hop "))
         del lines[start:end]
