@@ -373,18 +373,18 @@ $(TOP)/bus/rqs_bank.json: $(BANK)/final.odb scripts/bus_table.tcl
 bus-table: $(TOP)/bus/rqs_sorter.json $(TOP)/bus/rqs_bank.json
 	$(call bus_table,$(TOP)/flat,$(TOP)/bus/rqs_bank.json,doc/bus_table.rst)
 
-# A missing station, an unreadable hop line and a log without its hop section must each fail.
+# A missing station, an unreadable hop line and a log without its hop section or an input's name must each fail.
 check-bus-table-bad: $(TOP)/bus/rqs_sorter.json $(TOP)/bus/rqs_bank.json
 	rm -rf $(TOP)/bus_bad
 	python3 tests/cases/bus_table_bad/break.py $(TOP)/bus/rqs_bank.json $(TOP)/flat $(TOP)/bus_bad
 	! $(call bus_table,$(TOP)/flat,$(TOP)/bus_bad/rqs_bank.json,$(TOP)/bus_bad/table.rst) > $(TOP)/bus_bad.log 2>&1
-	for case in unparsed no_section; do \
+	for case in unparsed no_section no_input; do \
 	  ! $(call bus_table,$(TOP)/bus_bad/$$case,$(TOP)/bus/rqs_bank.json,$(TOP)/bus_bad/table.rst) \
 	    >> $(TOP)/bus_bad.log 2>&1 || exit 1; \
 	done
 	@while read -r line; do grep -qF -- "$$line" $(TOP)/bus_bad.log || \
 	  { echo "bus table missed: $$line"; exit 1; }; done < tests/cases/bus_table_bad/expected.txt
-	@echo "bus table fails on the missing station, the unreadable hop line and the missing section as expected"
+	@echo "bus table fails on the missing station, the unreadable hop line, the missing section and input as expected"
 
 # WHOLE SIGN-OFF OF THE TOP
 # After the partition's whole run, whose verdict the levels check reads. The command exits 0 for SIGNOFF OPEN,
