@@ -394,7 +394,8 @@ TOP_VIEWS := $(TOP)/views
 TOP_BANK_INSIDE := $(wildcard rtl/rqs_bank_*.sv) rtl/rqs_ram_tag.sv rtl/rqs_ram_ray.sv
 TOP_RTL := rtl/rqs_pkg.sv $(filter-out rtl/rqs_pkg.sv $(TOP_BANK_INSIDE),$(sort $(wildcard rtl/*.sv)))
 TOP_LATER_FILES := flow/rqs_sorter/clock_spine.tcl flow/rqs_sorter/cts.tcl flow/rqs_sorter/final.tcl \
-                   flow/rqs_sorter/image.tcl flow/rqs_sorter/eco.tcl flow/rqs_sorter/bumps.tcl flow/rqs_sorter/open_pins.tcl
+                   flow/rqs_sorter/image.tcl flow/rqs_sorter/eco.tcl flow/rqs_sorter/bumps.tcl flow/rqs_sorter/open_pins.tcl \
+                   flow/rqs_sorter/views.tcl
 TOP_FLOW_FILES := $(TOP_CONFIG) $(filter-out $(TOP_LATER_FILES),$(wildcard flow/rqs_sorter/*.tcl)) \
                   flow/rqs_bank/scan_swap.tcl
 TOP_CTS_FILES := $(TOP_CONFIG) flow/rqs_sorter/clock_spine.tcl flow/rqs_sorter/cts.tcl flow/rqs_sorter/plan.tcl \
@@ -754,15 +755,27 @@ $(TOP)/bus/rqs_sorter.json: $(TOP)/final.odb scripts/bus_table.tcl
 $(TOP)/bus/rqs_bank.json: $(BANK)/final.odb scripts/bus_table.tcl
 	$(call bus_trace,$<,$@)
 
+# The table's slacks come from flat sessions of its own on the final files that are handed off, so that
+# make handoff builds it without a whole sign-off. Those sessions may fail their budgets; the table still
+# shows the figures, and check-flat-timing judges them.
+bus_flat = $(call pnr_script,scripts/flat_timing.tcl,$(TOP)/bus/flat/$(1).$(2).log,FLAT_CORNER=$(1) FLAT_MODE=$(2) \
+  FLAT_TOP_NETLIST=$(TOP)/final.v FLAT_BANK_NETLIST=$(BANK)/final.v FLAT_TOP_SPEF=$(TOP)/final.spef \
+  FLAT_BANK_SPEF=$(BANK)/final.spef FLAT_SDC=$(TOP_SDC) FLAT_BANK_SDC=$(BANK_SDC)) || true;
+
 .PHONY: bus-table check-bus-table-bad
-bus-table: $(TOP)/bus/rqs_sorter.json $(TOP)/bus/rqs_bank.json
-	$(call bus_table,$(TOP)/flat,$(TOP)/bus/rqs_bank.json,doc/bus_table.rst)
+bus-table: private THREADS := 4
+bus-table: $(TOP)/bus/rqs_sorter.json $(TOP)/bus/rqs_bank.json $(TOP)/final.spef $(BANK)/final.spef
+	rm -rf $(TOP)/bus/flat && mkdir -p $(TOP)/bus/flat
+	$(foreach corner,slow fast,$(foreach mode,func shift,$(call bus_flat,$(corner),$(mode))))
+	$(call bus_table,$(TOP)/bus/flat,$(TOP)/bus/rqs_bank.json,doc/bus_table.rst)
+
+handoff: bus-table
 
 # A missing station, an unreadable hop line and a log without its hop section or an input's name must each fail.
-check-bus-table-bad: $(TOP)/bus/rqs_sorter.json $(TOP)/bus/rqs_bank.json
+check-bus-table-bad: bus-table
 	rm -rf $(TOP)/bus_bad
-	python3 tests/cases/bus_table_bad/break.py $(TOP)/bus/rqs_bank.json $(TOP)/flat $(TOP)/bus_bad
-	! $(call bus_table,$(TOP)/flat,$(TOP)/bus_bad/rqs_bank.json,$(TOP)/bus_bad/table.rst) > $(TOP)/bus_bad.log 2>&1
+	python3 tests/cases/bus_table_bad/break.py $(TOP)/bus/rqs_bank.json $(TOP)/bus/flat $(TOP)/bus_bad
+	! $(call bus_table,$(TOP)/bus/flat,$(TOP)/bus_bad/rqs_bank.json,$(TOP)/bus_bad/table.rst) > $(TOP)/bus_bad.log 2>&1
 	for case in unparsed no_section no_input; do \
 	  ! $(call bus_table,$(TOP)/bus_bad/$$case,$(TOP)/bus/rqs_bank.json,$(TOP)/bus_bad/table.rst) \
 	    >> $(TOP)/bus_bad.log 2>&1 || exit 1; \
