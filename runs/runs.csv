@@ -14,3 +14,9 @@ bank_first_route,rqs_bank,first whole sign-off (run 2),0.0,0.0,9.1,2,0,5007
 bank_first_route,rqs_bank,final whole sign-off (run 4),0.0,0.0,8.0,1,0,5020
 top_first_route,rqs_sorter,second whole sign-off,0.0,0.0,4.3,0,1987,4404
 top_first_route,rqs_sorter,third whole sign-off,0.0,0.0,4.3,0,1987,4404
+bank_m4_pads,rqs_bank,whole sign-off with one-cut supply vias,0.0,0.0,8.2,,0,3461.1
+top_east_end,rqs_sorter,run 1 global route with the SRAMs facing each other,-320.8,-248031.1,-202.7,40,,
+top_east_end,rqs_sorter,run 2 detailed placement with a region (failed),,,,,,
+top_east_end,rqs_sorter,run 5 global route with the cells moved back,0.0,0.0,10.0,31,,
+top_east_end,rqs_sorter,run 5 routed and repaired,0.0,0.0,8.5,,0,
+top_east_end,rqs_sorter,run 5 whole sign-off,0.0,0.0,7.9,,0,4092.9
