@@ -40,17 +40,13 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set budget [expr {0.6 * $period}]
 
-# Outputs hold 50 ps past the mean clock arrival, so that a receiver clocked up to 50 ps later still meets
-# hold. The east end's gated landing registers are clocked 33 ps after u_bank3's mean in flat timing.
-set hold_reserve -50
-
 # west edge: request, issue and configuration streams, scan data
 set west_inputs [get_ports {req_in_* issue_in_* cfg_in_* scan_in*}]
 set_input_delay {*}$outside -max $budget $west_inputs
 set_input_delay {*}$outside -min 0 $west_inputs
 set west_outputs [get_ports {req_credit_out* issue_credit_out*}]
 set_output_delay {*}$outside -max $budget $west_outputs
-set_output_delay {*}$outside -min $hold_reserve $west_outputs
+set_output_delay {*}$outside -min 0 $west_outputs
 
 # east edge: streams passed on, credits coming back
 set east_inputs [get_ports {req_credit_in* issue_credit_in*}]
@@ -58,7 +54,7 @@ set_input_delay {*}$outside -max $budget $east_inputs
 set_input_delay {*}$outside -min 0 $east_inputs
 set east_outputs [get_ports {req_out_* issue_out_* cfg_out_* scan_out*}]
 set_output_delay {*}$outside -max $budget $east_outputs
-set_output_delay {*}$outside -min $hold_reserve $east_outputs
+set_output_delay {*}$outside -min 0 $east_outputs
 
 # south edge: synchronous reset from the distribution and the static scan enable
 set south_inputs [get_ports {rst scan_en}]

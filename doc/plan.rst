@@ -549,15 +549,21 @@ output delays of 60% of the period (750 ps) against the mean clock arrival.
 A path from a station register in one partition to the next partition's
 station then has 40% of the period (500 ps) inside the driving partition and
 40% inside the receiving one, which leaves 20% of the period (250 ps) for the
-gap between them and the skew between their trees. Input minimum delays are 0.
-Output minimum delays are -50 ps, so a partition holds its outputs for 50 ps
-after its mean clock arrival, and a receiver clocked up to 50 ps later still
-meets hold. With minimum delays of 0 at both ends, the flat budget check
-found the east end's gated landing registers clocked 33 ps after ``u_bank3``'s
-mean, and the external hold share of its issue and scan outputs at -28 ps. The top's
-port budgets are the locked limits: 500 ps input on the requests, 600 ps output
-on ready, 550 ps on the fetch port, 650 ps on the dispatch port and 45% of the
-period on APB, all against the mean clock arrival.
+gap between them and the skew between their trees. The minimum delays are 0,
+so each partition holds its own hold margin at its pins, and the top must
+give every path from a partition's output at least the skew by which its
+receiver is clocked after that partition. The east end's landing registers sit
+behind clock gates and came up to 34 ps after ``u_bank3``'s mean at SS (18 ps
+at FF) in flat timing. Neither trimming the spine to the landing registers'
+mean nor holding the partition's outputs 50 ps past its mean served: the trim
+left the skew as it was, and the hold reserve cost 3,233 hold buffers in the
+partition and 1,712 slew misses at the top. The top now puts three BUFx2 on
+each of the 684 nets from ``u_bank3``'s issue and scan outputs, which leaves
+the external hold share at +65 ps (SS) and +24 ps (FF), and the issue outputs'
+setup share at 710 of 750 ps. The top's port budgets are the locked limits:
+500 ps input on the requests, 600 ps output on ready, 550 ps on the fetch
+port, 650 ps on the dispatch port and 45% of the period on APB, all against
+the mean clock arrival.
 
 Latency budget
 --------------

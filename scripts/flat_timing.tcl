@@ -276,7 +276,7 @@ proc budget::delay {side args} {
       -max { set kinds max }
       -min { set kinds min }
       default {
-        if {[string match -* $word]} { error "set_${side}put_delay $word is not read" }
+        if {[string match -* $word] && ![string is double -strict $word]} { error "set_${side}put_delay $word is not read" }
         lappend positional $word
       }
     }

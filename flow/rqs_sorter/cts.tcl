@@ -78,8 +78,9 @@ set ::bank_insertion [view_insertion slow]
 puts [format "clock: partition insertion %.1f ps at the slow corner" $::bank_insertion]
 
 # SPINE TRIM
-# Arrivals are read at the slow corner: a partition's at its clk pin plus its insertion, an end's as the mean
-# over its registers. Each branch that comes early gets delay buffers ahead of its tap, one for every
+# Arrivals are read at the slow corner: a partition's at its clk pin plus its insertion, the west end's as the
+# mean over its registers, and the east end's as the mean over its landing registers, which capture the
+# partitions' issue streams. Each branch that comes early gets delay buffers ahead of its tap, one for every
 # delay buffer that it lacks, round by round, until it is within half a delay buffer of the branch that came latest at first.
 set trim_master BUFx2_ASAP7_75t_R
 set trim_delay 27.0                ;# ps of one trim buffer at the slow corner
@@ -93,6 +94,7 @@ proc branch_arrivals {} {
     if {[[$inst getMaster] isBlock] && [string match u_bank* [$inst getName]]} continue
     set box [$inst getBBox]
     set side [expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_tech] getDbUnitsPerMicron] < $::spine_middle ? "west" : "east"}]
+    if {$side eq "east" && ![regexp {^u_east\.g_lane.*\.u_landing\.} [$inst getName]]} continue
     dict set sums $side [expr {[dict get $sums $side] + [get_property $pin arrival_max_rise]}]
     dict incr counts $side
   }
@@ -133,6 +135,54 @@ for {set round 1} {$round <= 30} {incr round} {
   }
 }
 if {[llength $early]} { error "clock trim did not converge: $early still early" }
+
+# PARTITION OUTPUT HOLD
+# A partition's outputs have a minimum delay budget of 0 from its mean clock arrival, and the east end's gated
+# landing registers are clocked up to 34 ps after u_bank3's mean at SS (18 ps at FF), which no spine trim
+# removed. The top meets that budget itself: every net from u_bank3's issue and scan outputs gets three BUFx2
+# ahead of its loads, about 60 ps at SS and 30 ps at FF; the issue outputs' setup share rose from 639 to 710 ps
+# of its 750.
+set hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set hold_stages 3
+set hold_nets 0
+foreach iterm [[$block findInst u_bank3] getITerms] {
+  if {![regexp {^(issue_out_|scan_out)} [[$iterm getMTerm] getName]]} continue
+  set net [$iterm getNet]
+  if {$net eq "NULL"} continue
+  set loads {}
+  foreach other [$net getITerms] {
+    if {$other ne $iterm} { lappend loads $other }
+  }
+  if {![llength $loads]} continue
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign [pin_center $load] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $loads]}]
+  set y [expr {$sum_y / [llength $loads]}]
+  set from $net
+  for {set stage 0} {$stage < $hold_stages} {incr stage} {
+    set buffer [odb::dbInst_create $block $hold_master partition_hold_${hold_nets}_${stage}_buffer]
+    $buffer setLocation $x [expr {$y - $y % round(0.27 * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set to [odb::dbNet_create $block partition_hold_${hold_nets}_$stage]
+    [$buffer findITerm A] connect $from
+    [$buffer findITerm Y] connect $to
+    set from $to
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $from
+  }
+  incr hold_nets
+}
+if {$hold_nets == 0} { error "no issue or scan output of u_bank3 reaches the east end" }
+global_connect
+set_dont_touch [get_cells partition_hold_*]
+puts "partition output hold: $hold_stages buffers on each of $hold_nets nets from u_bank3"
 
 # LEGAL PLACES
 set_dont_touch [get_cells {clk_spine_* clk_trim_* clk_sram_leaf_*}]
