@@ -17,8 +17,8 @@ assert count == 1
 text, count = re.subn(r"(- u_east\.g_macro\\\[0\\\]\.u_stage\.u_macro fakeram_256x128 \+ FIXED \( \d+ \d+ \) )FN", r"\1N", text)
 assert count == 1
 
-# the second staging SRAM moved 8 um west
-text, count = re.subn(r"(- u_east\.g_macro\\\[1\\\]\.u_stage\.u_macro fakeram_256x128 \+ FIXED \( )(\d+)", lambda m: f"{m.group(1)}{int(m.group(2)) - 8000}", text)
+# the second staging SRAM moved 10 um west
+text, count = re.subn(r"(- u_east\.g_macro\\\[1\\\]\.u_stage\.u_macro fakeram_256x128 \+ FIXED \( )(\d+)", lambda m: f"{m.group(1)}{int(m.group(2)) - 10000}", text)
 assert count == 1
 
 # a request pin on the south edge
