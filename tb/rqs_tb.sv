@@ -397,6 +397,9 @@ module rqs_tb;
       if (checks_on && presetn_edges >= 3 && (apb_pready || apb_pslverr))
         fail("apb_pready or apb_pslverr high in the APB reset");
     end
+    if (checks_on && apb_pslverr && !(apb_pready && apb_psel && apb_penable))
+      fail($sformatf("apb_pslverr high with apb_pready %b, apb_psel %b and apb_penable %b",
+                     apb_pready, apb_psel, apb_penable));
   end
 
   // WATCHDOG
@@ -549,11 +552,15 @@ module rqs_tb;
     endcase
   endtask
 
+  function automatic bit mapped_address(logic [11:0] address);
+    return address == 12'h000 || address == 12'h004 || address == 12'h008;
+  endfunction
+
   task automatic apb_check(logic [11:0] address);
     logic [31:0] read_data;
     bit          failed;
     bit          mapped;
-    mapped = address == 12'h000 || address == 12'h004 || address == 12'h008;
+    mapped = mapped_address(address);
     apb_access(1'b0, address, 32'h0, read_data, failed);
     if (failed == mapped)
       fail($sformatf("read of %03h ended with apb_pslverr %b", address, failed));
@@ -633,7 +640,7 @@ module rqs_tb;
     apb_psel = 1'b0;
     apb_access(1'b0, address, 32'h0, read_data, failed, 1);
     if (apb_waits > 2) fail($sformatf("first APB access after reset took %0d wait states", apb_waits));
-    if (failed || read_data != shadow(address))
+    if (failed == mapped_address(address) || read_data != shadow(address))
       fail($sformatf("first read of %03h after the APB reset gave %08h (error %b)", address, read_data, failed));
     apb_reset_recent = 0;
   endtask
@@ -1930,6 +1937,15 @@ module rqs_tb;
     apb_first_access(12'h008);
     settle();
     check_threshold(16, case_name);
+
+    // An access to an unmapped address from the release of the APB reset:
+    // its error may only show in the cycle that ends it.
+    case_name = "failed access through the end of an APB reset";
+    apb_reset(4.0);
+    apb_first_access(12'h00c);
+    apb_reset(5.0);
+    apb_first_access(12'h010);
+    apb_check(12'h000);
   endtask
 
 endmodule
