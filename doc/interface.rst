@@ -304,13 +304,14 @@ APB registers
 -------------
 
 Accesses take two ``pclk`` cycles (setup and access phase, no wait states)
-while the APB logic is out of reset. ``apb_pready`` is low while it is in
-reset. A read of a register returns its value, zero extended. A write to a
-register with a value in its range changes it. A write of a value out of
-range, and any access to another address, ends with ``apb_pslverr`` high and
-changes nothing; a failed read returns zero. ``apb_pslverr`` is high only in
-the last cycle of a failed access, together with ``apb_pready``, and low in
-every other cycle, also while the APB logic is in reset.
+while the APB logic is out of reset, and an access may start in the cycle
+after the previous one ends. ``apb_pready`` is low while it is in reset. A
+read of a register returns its value, zero extended. A write to a register
+with a value in its range changes it. A write of a value out of range, and any
+access to another address, ends with ``apb_pslverr`` high and changes
+nothing; a failed read returns zero. ``apb_pslverr`` is high only in the last
+cycle of a failed access, together with ``apb_pready``, and low in every other
+cycle, also while the APB logic is in reset.
 
 .. list-table::
    :header-rows: 1

@@ -526,15 +526,16 @@ module rqs_tb;
 
   // A write whose outcome follows from the register map. Requests may see
   // the new seed from the start of the access and the old one until 12 pclk
-  // cycles after its end.
-  task automatic apb_write(logic [11:0] address, logic [31:0] value);
+  // cycles after its end. With at_once the setup phase follows the last
+  // access phase directly.
+  task automatic apb_write(logic [11:0] address, logic [31:0] value, bit at_once = 0);
     logic [31:0] read_data;
     bit          failed;
     bit          good;
     good = register_ok(address, value);
     if (good && address == 12'h000) sb.threshold_begin(int'(value));
     if (good && address == 12'h008) sb.seed_begin(value);
-    apb_access(1'b1, address, value, read_data, failed);
+    apb_access(1'b1, address, value, read_data, failed, at_once);
     if (failed == good)
       fail($sformatf("write of %08h to %03h ended with apb_pslverr %b", value, address, failed));
     if (!good) return;
@@ -1925,6 +1926,24 @@ module rqs_tb;
       settle();
       check_threshold(second, case_name);
     end
+
+    // A write whose setup phase follows the first write's access phase
+    // directly ends two pclk cycles after it, while the first transfer's
+    // request is up and its acknowledge is not yet back.
+    for (int round = 0; round < 4; round++) begin
+      int first;
+      int second;
+      case_name = $sformatf("second write with no idle cycle, round %0d", round);
+      first = shadow_threshold == 6 ? 10 : 6;
+      second = 2 + round * 4;
+      apb_write(12'h000, 32'(first));
+      apb_write(12'h000, 32'(second), 1);
+      if (round % 2 == 1) apb_write(12'h008, random32(), 1);
+      settle();
+      apb_check(12'h000);
+      check_threshold(second, case_name);
+    end
+    check_seed("writes with no idle cycle");
 
     // a failed access just before an APB reset leaves no error flag behind
     case_name = "failed access before an APB reset";
