@@ -227,11 +227,18 @@ bucket (the one opened earliest); lists that are ready to leave go first in,
 first out, so that no list can wait behind a stream of younger ones. When
 either queue is full, the request that would add to it waits in the bank.
 
+Every bank's lists take the same number of cycles to reach the east end, so
+lists whose filling requests were taken at one edge arrive there at one edge.
+
 The four banks' lists meet at the east end. Lists are appended to one queue in
 a round-robin order among the banks, and every list leaves in the order of
-that queue: first its fetch, then its dispatch words. The relative order of
-lists from different banks is free. Lists from one bank keep their bank's
-order.
+that queue: first its fetch, then its dispatch words. The turn passes through
+the banks in a fixed cyclic order and starts after the bank whose list was
+appended last, so when every bank has a list waiting, that bank's list goes
+last. This also holds while the fetch port is held and the lists wait at the
+east end. Beyond this turn, which a checker can judge only for lists that it
+knows to wait together, the relative order of lists from different banks is
+free. Lists from one bank keep their bank's order.
 
 Node fetch and dispatch
 -----------------------

@@ -1253,6 +1253,38 @@ module rqs_tb;
       end_case();
     end
 
+    // With the fetch port held, three lists of bank 0 fill the fetch path
+    // and nothing is staged. One list of every bank then fills at one edge,
+    // so the four reach the east end together and wait there. Bank 0 was
+    // taken last, so its list must leave after the other three.
+    begin
+      int rays [4];
+      string text;
+      begin_case("four banks waiting behind a full fetch path", 1);
+      fetch_ready_percent = 0;
+      for (int i = 0; i < 3; i++) begin
+        void'(send(0, fresh_node(0, random_below(MODEL_SETS))));
+        wait_sent(200, 4'h1);
+        wait_cycles(12);
+      end
+      fetch_banks.delete();
+      record_fetch_banks = 1;
+      for (int b = 0; b < 4; b++) rays[b] = send(b, fresh_node(b, random_below(MODEL_SETS)));
+      wait_sent();
+      wait_cycles(30);
+      fetch_ready_percent = 100;
+      wait_expected();
+      record_fetch_banks = 0;
+      text = "";
+      foreach (fetch_banks[k]) text = {text, $sformatf("%0d", fetch_banks[k])};
+      for (int b = 1; b < 4; b++)
+        if (sb.ray_taken[rays[b]] != sb.ray_taken[rays[0]]) fail("the four requests were not taken at one edge");
+      if (fetch_banks.size() != 7 || text.substr(0, 2) != "000" || fetch_banks[6] != 0 ||
+          fetch_banks[3] == fetch_banks[4] || fetch_banks[3] == fetch_banks[5] || fetch_banks[4] == fetch_banks[5])
+        fail($sformatf("banks of the fetches %s, expected 000 then banks 1 to 3 in turn and 0 last", text));
+      end_case();
+    end
+
     // victims by opening order in every set: a filled bucket frees way 2,
     // the next node opens there, and the displacements that follow must
     // skip it as the youngest
