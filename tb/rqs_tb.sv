@@ -994,6 +994,21 @@ module rqs_tb;
     wait_cycles(100);
   endtask
 
+  // Holds every bank at once, with no request left in any of them: with the
+  // dispatch port stopped, port b sends 20 one-beat lists of bank b. That is
+  // more than the east end holds with every landing queue full, so each
+  // bank keeps a few lists in its node queue and has no issue credit left.
+  task automatic block_banks(int threshold, int avoid_set);
+    for (int b = 0; b < 4; b++)
+      for (int n = 0; n < 20; n++) begin
+        logic [33:0] node;
+        node = fresh_node(b, other_set(avoid_set));
+        for (int i = 0; i < threshold; i++) void'(send(b, node));
+      end
+    wait_sent();
+    wait_cycles(100);
+  endtask
+
   // WORKLOAD
 
   task automatic test_workload();
@@ -1123,29 +1138,45 @@ module rqs_tb;
       end_case();
     end
 
-    // R2: a bucket opened and displaced back to back while its set's other
-    // ways are issuing and held
-    begin
-      logic [33:0] nodes [6];
+    // R2: a bucket opened in a free way and displaced by the next request
+    // while the set's other ways are issuing and held, twice in a row, so
+    // that each victim's node comes from the tag write in flight. Way w is
+    // freed by a list that leaves before the banks are held. The two
+    // victims' nodes are all ones and all zeros above the hashed bits.
+    for (int way = 0; way < 4; way++) begin
+      logic [33:0] nodes [4][7];
       int          set;
-      begin_case("R2 displaced right after opening", 2);
+      int          displaced;
+      begin_case($sformatf("R2 displaced right after opening, way %0d", way), 2);
       expect_window = 20000;
-      set = 9;
-      dispatch_ready_percent = 0;
-      block_east(2, set);
-      for (int i = 0; i < 6; i++) nodes[i] = fresh_node(0, set);
-      void'(send(0, nodes[0]));
-      for (int i = 1; i < 4; i++) begin
-        void'(send(0, nodes[i]));
-        void'(send(0, nodes[i]));
+      set = 9 + way;
+      for (int b = 0; b < 4; b++) begin
+        for (int i = 0; i < 4; i++) begin
+          nodes[b][i] = fresh_node(b, set);
+          void'(send(b, nodes[b][i]));
+        end
+        void'(send(b, nodes[b][way]));
       end
-      wait_sent(2000, 4'h1);
+      wait_sent();
+      wait_expected();
+      dispatch_ready_percent = 0;
+      block_banks(2, set);
+      for (int b = 0; b < 4; b++)
+        for (int i = 0; i < 4; i++)
+          if (i != way) void'(send(b, nodes[b][i]));
+      wait_sent();
       wait_cycles(20);
-      void'(send(0, nodes[4]));
-      void'(send(0, nodes[5]));
-      void'(send(0, nodes[5]));
-      wait_sent(2000, 4'h1);
+      for (int b = 0; b < 4; b++) begin
+        nodes[b][4] = node_at(b, set, sb.seed_now(), 27'h7ff_ffff);
+        nodes[b][5] = node_at(b, set, sb.seed_now(), 27'h000_0000);
+        nodes[b][6] = fresh_node(b, set);
+        for (int i = 4; i < 7; i++) void'(send(b, nodes[b][i]));
+      end
+      wait_sent();
       wait_cycles(100);
+      displaced = 0;
+      foreach (sb.expected[i]) if (sb.expected[i].kind == LIST_DISPLACE) displaced++;
+      if (displaced != 8) fail($sformatf("%0d displacements while the banks were held, 8 planned", displaced));
       dispatch_ready_percent = 100;
       wait_expected(3000);
       end_case();
