@@ -1341,6 +1341,33 @@ module rqs_tb;
       end_case();
     end
 
+    // Every bucket is freed by the read of its own list: the four ways of a
+    // set fill and leave, then four new nodes must open in the four free
+    // ways, and a fifth must displace the first of them. The new buckets
+    // then fill too, so that none ages out later. The sets are taken in
+    // order, so no later read of another bucket can free a bucket that its
+    // own read left issuing.
+    begin
+      begin_case("every bucket freed by its own read", 2);
+      for (int set = 0; set < MODEL_SETS; set++) begin
+        logic [33:0] nodes [4][9];
+        for (int b = 0; b < 4; b++) begin
+          for (int k = 0; k < 9; k++) nodes[b][k] = fresh_node(b, set);
+          for (int k = 0; k < 4; k++) void'(send(b, nodes[b][k]));
+          for (int k = 0; k < 4; k++) void'(send(b, nodes[b][k]));
+        end
+        wait_sent();
+        wait_expected();
+        for (int b = 0; b < 4; b++) begin
+          for (int k = 4; k < 9; k++) void'(send(b, nodes[b][k]));
+          for (int k = 5; k < 9; k++) void'(send(b, nodes[b][k]));
+        end
+        wait_sent();
+        wait_expected();
+      end
+      end_case();
+    end
+
     // R3: a fill and a displacement two requests behind it
     for (int between = 0; between < 4; between++) begin
       logic [33:0] victims [5];
