@@ -210,6 +210,27 @@ starts issuing within 160 core cycles of the moment that its age or the new
 threshold made it eligible, provided the bank has room in its issue queue. A
 bucket that opens at the edge of an age tick starts at age 0.
 
+The core reset clears the age counter, so all banks tick at the same edges.
+Counting the first edge at which ``rst_n`` is sampled high after a core reset
+as edge 0, ages advance at edge 20 and at every 16th edge after it, one edge
+later when the first stage of the reset synchronizer goes metastable. A
+request that waits behind no other request of its bank is placed in its
+bucket by the 8th edge after it was taken, and the bucket counts the ticks
+after the edge at which it opened.
+
+A bank finds eligible buckets with an age scan, which visits one set a cycle
+in turn and stays one more cycle on a set where it marks a bucket. The scan
+therefore reaches a bucket within ``BUCKETS_PER_BANK / 4`` cycles of the tick
+that made it eligible, plus one cycle for each other bucket that the bank
+marks meanwhile. An aged-out list of bank ``k`` whose bucket is marked in the
+first cycle after that tick, with no other list in the sorter, is first
+offered at the fetch port ``9 - k`` edges after the tick. With ``fetch_ready``
+and ``dispatch_ready`` high and lists of one word, such a list is first offered
+from ``9 - k`` to ``8 - k + BUCKETS_PER_BANK / 4`` edges after the tick, plus
+one edge for each other list whose fetch transfers in that time. The window
+is one scan round wide because the scan's position is not visible at the
+ports. It depends on every bucket that the bank has marked since the reset.
+
 Every ray that is taken at a request port leaves exactly once in a dispatch
 list, unless a core reset intervenes. The ray IDs of a list are all from
 requests for the list's node, and all went to the same bank and set.

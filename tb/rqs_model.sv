@@ -275,8 +275,10 @@ package rqs_model;
     int          bank;
     int          order;
     longint      not_before;
+    longint      not_after = FOREVER;         // latest edge at which its fetch is first offered
     longint      deadline;
     int          max_latency;
+    longint      reference = -1;              // edge that the fetch offset is measured from
     string       label;
   endclass
 
@@ -308,6 +310,7 @@ package rqs_model;
     longint      fetch_seen_queue[$];
     longint      fetch_edge_queue[$];
     bit          fetch_steady_queue[$];
+    longint      fetch_history[$];            // recent fetch transfer edges
     longint      offer_start = -1;
     logic [33:0] offer_node;
     bit          in_list = 0;
@@ -334,6 +337,8 @@ package rqs_model;
     int          worst_fill_to_fetch = -1;
     int          worst_fetch_to_dispatch = -1;
     int          latency_lists = 0;
+    int          offset_low[4] = '{default: 1000000};
+    int          offset_high[4] = '{default: -1000000};
     longint      now = 0;
     bit          quiet = 0;
 
@@ -457,6 +462,8 @@ package rqs_model;
         offer_node = node;
       end
       if (valid && ready) begin
+        fetch_history.push_back(now);
+        if (fetch_history.size() > 256) void'(fetch_history.pop_front());
         fetch_node_queue.push_back(node);
         fetch_seen_queue.push_back(offer_start);
         fetch_edge_queue.push_back(now);
@@ -594,6 +601,16 @@ package rqs_model;
         error($sformatf("list of node %09h reached the fetch port %0d cycles after its filling request", list_node, fill));
     endfunction
 
+    // Fetch transfers of other lists after the tick and before this list's
+    // fetch was first offered, each of which may have held it back a cycle
+    function int fetches_after(longint tick);
+      int count = 0;
+      if (tick < 0) return 0;
+      foreach (fetch_history[i])
+        if (fetch_history[i] > tick && fetch_history[i] < list_fetch_seen) count++;
+      return count;
+    endfunction
+
     // EXPECTATIONS
 
     function rqs_expect expect_list(rqs_list list, bit exact, bit ordered, longint window, string label);
@@ -649,6 +666,16 @@ package rqs_model;
       if (list_fetch_seen < expected[found].not_before)
         error($sformatf("list of node %09h (%s) fetched at cycle %0d, before cycle %0d", list_node,
                         expected[found].label, list_fetch_seen, expected[found].not_before));
+      if (list_fetch_seen > expected[found].not_after + fetches_after(expected[found].reference))
+        error($sformatf("list of node %09h (%s) fetched at cycle %0d, after cycle %0d and %0d other fetches",
+                        list_node, expected[found].label, list_fetch_seen, expected[found].not_after,
+                        fetches_after(expected[found].reference)));
+      if (expected[found].reference >= 0) begin
+        int offset;
+        offset = int'(list_fetch_seen - expected[found].reference);
+        if (offset < offset_low[expected[found].bank]) offset_low[expected[found].bank] = offset;
+        if (offset > offset_high[expected[found].bank]) offset_high[expected[found].bank] = offset;
+      end
       if (expected[found].ordered && expected[found].kind != LIST_AGE) begin
         foreach (expected[i]) begin
           if (i < found && expected[i].ordered && expected[i].bank == expected[found].bank &&

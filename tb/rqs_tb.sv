@@ -125,6 +125,7 @@ module rqs_tb;
   longint          expect_window = 300;
   int              max_fill_latency = 0;      // 0: not checked outside the latency run
   int              age_out_limit = -1;        // each request's bucket is expected to age out
+  bit              age_ticks = 0;             // such age-outs are judged from the tick of the limit
   longint          age_out_room = 0;          // cycles that such lists may wait for room
   string           test_name = "workload";
   string           case_name = "start";
@@ -252,6 +253,7 @@ module rqs_tb;
   int     fetch_banks [$];
   longint presetn_edges = 0;
   bit     apb_reset_recent = 0;
+  longint release_edge = 0;                   // first edge that sampled rst_n high after a core reset
 
   always @(negedge rst_n) begin
     reset_edges = 0;
@@ -266,6 +268,7 @@ module rqs_tb;
     clk_edge_time = $realtime;
     reset_edges++;
     if (!rst_n) reset_touched = 1;
+    if (rst_n && reset_touched) release_edge = cycle;
     core_monitor();
     reset_touched = !rst_n;
   end
@@ -363,7 +366,22 @@ module rqs_tb;
       item = sb.expect_list(list, exact_rays, ordered_lists, expect_window, case_name);
       item.not_before = cycle + 16 * (limit - 1) + 1;
       item.deadline = cycle + 16 * (limit + 1) + 160 + age_out_room;
+      if (age_ticks) begin
+        if (next_tick(cycle) <= cycle + 8) fail("request taken within 8 edges of an age tick");
+        item.reference = next_tick(cycle) + 16 * (limit - 1);
+        item.not_before = item.reference + 9 - list.bank;
+        item.not_after = item.not_before + MODEL_SETS;   // one scan round, and an edge for the synchronizer
+        item.deadline = item.not_after + 200;
+      end
     end
+  endfunction
+
+  // Every bank's ages advance at the edges release_edge + 20 + 16m
+  function automatic longint next_tick(longint after);
+    longint first;
+    first = release_edge + 20;
+    if (after < first) return first;
+    return first + 16 * ((after - first) / 16 + 1);
   endfunction
 
   function automatic void collect_predictions();
@@ -1574,6 +1592,30 @@ module rqs_tb;
         age_out_limit = -1;
         wait_expected(16 * 10 + 400);
       end
+      end_case();
+      set_age_limit(63);
+    end
+
+    // Every bucket ages out alone. In each tick interval every bank opens
+    // one bucket, the ways of a set in turn, so one bucket a bank reaches
+    // the limit at each tick. The second pass opens each bucket one cycle
+    // later after its tick, so that it meets the ticks at the other parity.
+    begin
+      begin_case("age-out at the tick", 16);
+      set_age_limit(5);
+      age_ticks = 1;
+      age_out_limit = 5;
+      for (int pass = 0; pass < 2; pass++)
+        for (int slot = 0; slot < 4 * MODEL_SETS; slot++) begin
+          wait_cycles(int'(next_tick(cycle) + pass - cycle));
+          for (int b = 0; b < 4; b++) void'(send(b, fresh_node(b, slot / 4)));
+        end
+      wait_sent();
+      age_out_limit = -1;
+      age_ticks = 0;
+      wait_expected(16 * 6 + 300);
+      for (int b = 0; b < 4; b++)
+        note($sformatf("bank %0d: fetches %0d to %0d cycles after the tick", b, sb.offset_low[b], sb.offset_high[b]));
       end_case();
       set_age_limit(63);
     end
