@@ -248,8 +248,11 @@ bucket (the one opened earliest); lists that are ready to leave go first in,
 first out, so that no list can wait behind a stream of younger ones. When
 either queue is full, the request that would add to it waits in the bank.
 
-Every bank's lists take the same number of cycles to reach the east end, so
-lists whose filling requests were taken at one edge arrive there at one edge.
+Each bank sends its lists to the east end on its own issue stream, as one beat
+for up to 8 rays or as two beats on consecutive cycles for more, and both
+beats of a two-beat list carry the list's node and count. Every bank's lists
+take the same number of cycles to get there, so lists whose filling requests
+were taken at one edge arrive at one edge.
 
 The four banks' lists meet at the east end. Lists are appended to one queue in
 a round-robin order among the banks, and every list leaves in the order of

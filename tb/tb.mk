@@ -11,7 +11,9 @@ TB_PERIOD_NS := 1.25
 TB_RTL = rtl/rqs_pkg.sv $(filter-out rtl/rqs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TB_MODELS = $(sort $(wildcard models/*.sv))
 TB_CELLS := tb/asap7_cells.sv
-TB_SOURCES := tb/rqs_model.sv tb/rqs_tb.sv
+# The issue lane check is bound into the partitions. The sign-off bench may
+# not reach inside the design, so the check is compiled here only.
+TB_SOURCES := tb/rqs_model.sv tb/rqs_tb.sv tb/rqs_issue_lanes.sv
 TB_VERILATOR := verilator --binary --timing -j $(TB_THREADS) --build-jobs $(TB_THREADS) \
   -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module rqs_tb \
   -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
