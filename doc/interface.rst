@@ -210,6 +210,27 @@ starts issuing within 160 core cycles of the moment that its age or the new
 threshold made it eligible, provided the bank has room in its issue queue. A
 bucket that opens at the edge of an age tick starts at age 0.
 
+The core reset clears the age counter, so all banks tick at the same edges.
+Counting the first edge at which ``rst_n`` is sampled high after a core reset
+as edge 0, ages advance at edge 20 and at every 16th edge after it, one edge
+later when the first stage of the reset synchronizer goes metastable. A
+request that waits behind no other request of its bank is placed in its
+bucket by the 8th edge after it was taken, and the bucket counts the ticks
+after the edge at which it opened.
+
+A bank finds eligible buckets with an age scan, which visits one set a cycle
+in turn and stays one more cycle on a set where it marks a bucket. The scan
+therefore reaches a bucket within ``BUCKETS_PER_BANK / 4`` cycles of the tick
+that made it eligible, plus one cycle for each other bucket that the bank
+marks meanwhile. An aged-out list of bank ``k`` whose bucket is marked in the
+first cycle after that tick, with no other list in the sorter, is first
+offered at the fetch port ``9 - k`` edges after the tick. With ``fetch_ready``
+and ``dispatch_ready`` high and lists of one word, such a list is first offered
+from ``9 - k`` to ``8 - k + BUCKETS_PER_BANK / 4`` edges after the tick, plus
+one edge for each other list whose fetch transfers in that time. The window
+is one scan round wide because the scan's position is not visible at the
+ports. It depends on every bucket that the bank has marked since the reset.
+
 Every ray that is taken at a request port leaves exactly once in a dispatch
 list, unless a core reset intervenes. The ray IDs of a list are all from
 requests for the list's node, and all went to the same bank and set.
@@ -227,11 +248,21 @@ bucket (the one opened earliest); lists that are ready to leave go first in,
 first out, so that no list can wait behind a stream of younger ones. When
 either queue is full, the request that would add to it waits in the bank.
 
+Each bank sends its lists to the east end on its own issue stream, as one beat
+for up to 8 rays or as two beats on consecutive cycles for more, and both
+beats of a two-beat list carry the list's node and count. Every bank's lists
+take the same number of cycles to get there, so lists whose filling requests
+were taken at one edge arrive at one edge.
+
 The four banks' lists meet at the east end. Lists are appended to one queue in
 a round-robin order among the banks, and every list leaves in the order of
-that queue: first its fetch, then its dispatch words. The relative order of
-lists from different banks is free. Lists from one bank keep their bank's
-order.
+that queue: first its fetch, then its dispatch words. The turn passes through
+the banks in a fixed cyclic order and starts after the bank whose list was
+appended last, so when every bank has a list waiting, that bank's list goes
+last. This also holds while the fetch port is held and the lists wait at the
+east end. Beyond this turn, which a checker can judge only for lists that it
+knows to wait together, the relative order of lists from different banks is
+free. Lists from one bank keep their bank's order.
 
 Node fetch and dispatch
 -----------------------
@@ -304,11 +335,14 @@ APB registers
 -------------
 
 Accesses take two ``pclk`` cycles (setup and access phase, no wait states)
-while the APB logic is out of reset. ``apb_pready`` is low while it is in
-reset. A read of a register returns its value, zero extended. A write to a
-register with a value in its range changes it. A write of a value out of
-range, and any access to another address, ends with ``apb_pslverr`` high and
-changes nothing; a failed read returns zero.
+while the APB logic is out of reset, and an access may start in the cycle
+after the previous one ends. ``apb_pready`` is low while it is in reset. A
+read of a register returns its value, zero extended. A write to a register
+with a value in its range changes it. A write of a value out of range, and any
+access to another address, ends with ``apb_pslverr`` high and changes
+nothing; a failed read returns zero. ``apb_pslverr`` is high only in the last
+cycle of a failed access, together with ``apb_pready``, and low in every other
+cycle, also while the APB logic is in reset.
 
 .. list-table::
    :header-rows: 1

@@ -125,6 +125,7 @@ module rqs_tb;
   longint          expect_window = 300;
   int              max_fill_latency = 0;      // 0: not checked outside the latency run
   int              age_out_limit = -1;        // each request's bucket is expected to age out
+  bit              age_ticks = 0;             // such age-outs are judged from the tick of the limit
   longint          age_out_room = 0;          // cycles that such lists may wait for room
   string           test_name = "workload";
   string           case_name = "start";
@@ -252,6 +253,7 @@ module rqs_tb;
   int     fetch_banks [$];
   longint presetn_edges = 0;
   bit     apb_reset_recent = 0;
+  longint release_edge = 0;                   // first edge that sampled rst_n high after a core reset
 
   always @(negedge rst_n) begin
     reset_edges = 0;
@@ -266,6 +268,7 @@ module rqs_tb;
     clk_edge_time = $realtime;
     reset_edges++;
     if (!rst_n) reset_touched = 1;
+    if (rst_n && reset_touched) release_edge = cycle;
     core_monitor();
     reset_touched = !rst_n;
   end
@@ -363,7 +366,22 @@ module rqs_tb;
       item = sb.expect_list(list, exact_rays, ordered_lists, expect_window, case_name);
       item.not_before = cycle + 16 * (limit - 1) + 1;
       item.deadline = cycle + 16 * (limit + 1) + 160 + age_out_room;
+      if (age_ticks) begin
+        if (next_tick(cycle) <= cycle + 8) fail("request taken within 8 edges of an age tick");
+        item.reference = next_tick(cycle) + 16 * (limit - 1);
+        item.not_before = item.reference + 9 - list.bank;
+        item.not_after = item.not_before + MODEL_SETS;   // one scan round, and an edge for the synchronizer
+        item.deadline = item.not_after + 200;
+      end
     end
+  endfunction
+
+  // Every bank's ages advance at the edges release_edge + 20 + 16m
+  function automatic longint next_tick(longint after);
+    longint first;
+    first = release_edge + 20;
+    if (after < first) return first;
+    return first + 16 * ((after - first) / 16 + 1);
   endfunction
 
   function automatic void collect_predictions();
@@ -397,6 +415,9 @@ module rqs_tb;
       if (checks_on && presetn_edges >= 3 && (apb_pready || apb_pslverr))
         fail("apb_pready or apb_pslverr high in the APB reset");
     end
+    if (checks_on && apb_pslverr && !(apb_pready && apb_psel && apb_penable))
+      fail($sformatf("apb_pslverr high with apb_pready %b, apb_psel %b and apb_penable %b",
+                     apb_pready, apb_psel, apb_penable));
   end
 
   // WATCHDOG
@@ -523,15 +544,16 @@ module rqs_tb;
 
   // A write whose outcome follows from the register map. Requests may see
   // the new seed from the start of the access and the old one until 12 pclk
-  // cycles after its end.
-  task automatic apb_write(logic [11:0] address, logic [31:0] value);
+  // cycles after its end. With at_once the setup phase follows the last
+  // access phase directly.
+  task automatic apb_write(logic [11:0] address, logic [31:0] value, bit at_once = 0);
     logic [31:0] read_data;
     bit          failed;
     bit          good;
     good = register_ok(address, value);
     if (good && address == 12'h000) sb.threshold_begin(int'(value));
     if (good && address == 12'h008) sb.seed_begin(value);
-    apb_access(1'b1, address, value, read_data, failed);
+    apb_access(1'b1, address, value, read_data, failed, at_once);
     if (failed == good)
       fail($sformatf("write of %08h to %03h ended with apb_pslverr %b", value, address, failed));
     if (!good) return;
@@ -549,11 +571,15 @@ module rqs_tb;
     endcase
   endtask
 
+  function automatic bit mapped_address(logic [11:0] address);
+    return address == 12'h000 || address == 12'h004 || address == 12'h008;
+  endfunction
+
   task automatic apb_check(logic [11:0] address);
     logic [31:0] read_data;
     bit          failed;
     bit          mapped;
-    mapped = address == 12'h000 || address == 12'h004 || address == 12'h008;
+    mapped = mapped_address(address);
     apb_access(1'b0, address, 32'h0, read_data, failed);
     if (failed == mapped)
       fail($sformatf("read of %03h ended with apb_pslverr %b", address, failed));
@@ -633,7 +659,7 @@ module rqs_tb;
     apb_psel = 1'b0;
     apb_access(1'b0, address, 32'h0, read_data, failed, 1);
     if (apb_waits > 2) fail($sformatf("first APB access after reset took %0d wait states", apb_waits));
-    if (failed || read_data != shadow(address))
+    if (failed == mapped_address(address) || read_data != shadow(address))
       fail($sformatf("first read of %03h after the APB reset gave %08h (error %b)", address, read_data, failed));
     apb_reset_recent = 0;
   endtask
@@ -986,6 +1012,21 @@ module rqs_tb;
     wait_cycles(100);
   endtask
 
+  // Holds every bank at once, with no request left in any of them: with the
+  // dispatch port stopped, port b sends 20 one-beat lists of bank b. That is
+  // more than the east end holds with every landing queue full, so each
+  // bank keeps a few lists in its node queue and has no issue credit left.
+  task automatic block_banks(int threshold, int avoid_set);
+    for (int b = 0; b < 4; b++)
+      for (int n = 0; n < 20; n++) begin
+        logic [33:0] node;
+        node = fresh_node(b, other_set(avoid_set));
+        for (int i = 0; i < threshold; i++) void'(send(b, node));
+      end
+    wait_sent();
+    wait_cycles(100);
+  endtask
+
   // WORKLOAD
 
   task automatic test_workload();
@@ -1115,29 +1156,45 @@ module rqs_tb;
       end_case();
     end
 
-    // R2: a bucket opened and displaced back to back while its set's other
-    // ways are issuing and held
-    begin
-      logic [33:0] nodes [6];
+    // R2: a bucket opened in a free way and displaced by the next request
+    // while the set's other ways are issuing and held, twice in a row, so
+    // that each victim's node comes from the tag write in flight. Way w is
+    // freed by a list that leaves before the banks are held. The two
+    // victims' nodes are all ones and all zeros above the hashed bits.
+    for (int way = 0; way < 4; way++) begin
+      logic [33:0] nodes [4][7];
       int          set;
-      begin_case("R2 displaced right after opening", 2);
+      int          displaced;
+      begin_case($sformatf("R2 displaced right after opening, way %0d", way), 2);
       expect_window = 20000;
-      set = 9;
-      dispatch_ready_percent = 0;
-      block_east(2, set);
-      for (int i = 0; i < 6; i++) nodes[i] = fresh_node(0, set);
-      void'(send(0, nodes[0]));
-      for (int i = 1; i < 4; i++) begin
-        void'(send(0, nodes[i]));
-        void'(send(0, nodes[i]));
+      set = 9 + way;
+      for (int b = 0; b < 4; b++) begin
+        for (int i = 0; i < 4; i++) begin
+          nodes[b][i] = fresh_node(b, set);
+          void'(send(b, nodes[b][i]));
+        end
+        void'(send(b, nodes[b][way]));
       end
-      wait_sent(2000, 4'h1);
+      wait_sent();
+      wait_expected();
+      dispatch_ready_percent = 0;
+      block_banks(2, set);
+      for (int b = 0; b < 4; b++)
+        for (int i = 0; i < 4; i++)
+          if (i != way) void'(send(b, nodes[b][i]));
+      wait_sent();
       wait_cycles(20);
-      void'(send(0, nodes[4]));
-      void'(send(0, nodes[5]));
-      void'(send(0, nodes[5]));
-      wait_sent(2000, 4'h1);
+      for (int b = 0; b < 4; b++) begin
+        nodes[b][4] = node_at(b, set, sb.seed_now(), 27'h7ff_ffff);
+        nodes[b][5] = node_at(b, set, sb.seed_now(), 27'h000_0000);
+        nodes[b][6] = fresh_node(b, set);
+        for (int i = 4; i < 7; i++) void'(send(b, nodes[b][i]));
+      end
+      wait_sent();
       wait_cycles(100);
+      displaced = 0;
+      foreach (sb.expected[i]) if (sb.expected[i].kind == LIST_DISPLACE) displaced++;
+      if (displaced != 8) fail($sformatf("%0d displacements while the banks were held, 8 planned", displaced));
       dispatch_ready_percent = 100;
       wait_expected(3000);
       end_case();
@@ -1245,6 +1302,38 @@ module rqs_tb;
       end_case();
     end
 
+    // With the fetch port held, three lists of bank 0 fill the fetch path
+    // and nothing is staged. One list of every bank then fills at one edge,
+    // so the four reach the east end together and wait there. Bank 0 was
+    // taken last, so its list must leave after the other three.
+    begin
+      int rays [4];
+      string text;
+      begin_case("four banks waiting behind a full fetch path", 1);
+      fetch_ready_percent = 0;
+      for (int i = 0; i < 3; i++) begin
+        void'(send(0, fresh_node(0, random_below(MODEL_SETS))));
+        wait_sent(200, 4'h1);
+        wait_cycles(12);
+      end
+      fetch_banks.delete();
+      record_fetch_banks = 1;
+      for (int b = 0; b < 4; b++) rays[b] = send(b, fresh_node(b, random_below(MODEL_SETS)));
+      wait_sent();
+      wait_cycles(30);
+      fetch_ready_percent = 100;
+      wait_expected();
+      record_fetch_banks = 0;
+      text = "";
+      foreach (fetch_banks[k]) text = {text, $sformatf("%0d", fetch_banks[k])};
+      for (int b = 1; b < 4; b++)
+        if (sb.ray_taken[rays[b]] != sb.ray_taken[rays[0]]) fail("the four requests were not taken at one edge");
+      if (fetch_banks.size() != 7 || text.substr(0, 2) != "000" || fetch_banks[6] != 0 ||
+          fetch_banks[3] == fetch_banks[4] || fetch_banks[3] == fetch_banks[5] || fetch_banks[4] == fetch_banks[5])
+        fail($sformatf("banks of the fetches %s, expected 000 then banks 1 to 3 in turn and 0 last", text));
+      end_case();
+    end
+
     // victims by opening order in every set: a filled bucket frees way 2,
     // the next node opens there, and the displacements that follow must
     // skip it as the youngest
@@ -1267,6 +1356,33 @@ module rqs_tb;
           for (int k = 4; k < 8; k++) void'(send(b, nodes[b][set][k]));
       wait_sent();
       wait_expected();
+      end_case();
+    end
+
+    // Every bucket is freed by the read of its own list: the four ways of a
+    // set fill and leave, then four new nodes must open in the four free
+    // ways, and a fifth must displace the first of them. The new buckets
+    // then fill too, so that none ages out later. The sets are taken in
+    // order, so no later read of another bucket can free a bucket that its
+    // own read left issuing.
+    begin
+      begin_case("every bucket freed by its own read", 2);
+      for (int set = 0; set < MODEL_SETS; set++) begin
+        logic [33:0] nodes [4][9];
+        for (int b = 0; b < 4; b++) begin
+          for (int k = 0; k < 9; k++) nodes[b][k] = fresh_node(b, set);
+          for (int k = 0; k < 4; k++) void'(send(b, nodes[b][k]));
+          for (int k = 0; k < 4; k++) void'(send(b, nodes[b][k]));
+        end
+        wait_sent();
+        wait_expected();
+        for (int b = 0; b < 4; b++) begin
+          for (int k = 4; k < 9; k++) void'(send(b, nodes[b][k]));
+          for (int k = 5; k < 9; k++) void'(send(b, nodes[b][k]));
+        end
+        wait_sent();
+        wait_expected();
+      end
       end_case();
     end
 
@@ -1476,6 +1592,30 @@ module rqs_tb;
         age_out_limit = -1;
         wait_expected(16 * 10 + 400);
       end
+      end_case();
+      set_age_limit(63);
+    end
+
+    // Every bucket ages out alone. In each tick interval every bank opens
+    // one bucket, the ways of a set in turn, so one bucket a bank reaches
+    // the limit at each tick. The second pass opens each bucket one cycle
+    // later after its tick, so that it meets the ticks at the other parity.
+    begin
+      begin_case("age-out at the tick", 16);
+      set_age_limit(5);
+      age_ticks = 1;
+      age_out_limit = 5;
+      for (int pass = 0; pass < 2; pass++)
+        for (int slot = 0; slot < 4 * MODEL_SETS; slot++) begin
+          wait_cycles(int'(next_tick(cycle) + pass - cycle));
+          for (int b = 0; b < 4; b++) void'(send(b, fresh_node(b, slot / 4)));
+        end
+      wait_sent();
+      age_out_limit = -1;
+      age_ticks = 0;
+      wait_expected(16 * 6 + 300);
+      for (int b = 0; b < 4; b++)
+        note($sformatf("bank %0d: fetches %0d to %0d cycles after the tick", b, sb.offset_low[b], sb.offset_high[b]));
       end_case();
       set_age_limit(63);
     end
@@ -1919,6 +2059,24 @@ module rqs_tb;
       check_threshold(second, case_name);
     end
 
+    // A write whose setup phase follows the first write's access phase
+    // directly ends two pclk cycles after it, while the first transfer's
+    // request is up and its acknowledge is not yet back.
+    for (int round = 0; round < 4; round++) begin
+      int first;
+      int second;
+      case_name = $sformatf("second write with no idle cycle, round %0d", round);
+      first = shadow_threshold == 6 ? 10 : 6;
+      second = 2 + round * 4;
+      apb_write(12'h000, 32'(first));
+      apb_write(12'h000, 32'(second), 1);
+      if (round % 2 == 1) apb_write(12'h008, random32(), 1);
+      settle();
+      apb_check(12'h000);
+      check_threshold(second, case_name);
+    end
+    check_seed("writes with no idle cycle");
+
     // a failed access just before an APB reset leaves no error flag behind
     case_name = "failed access before an APB reset";
     apb_write(12'h00c, 32'h1);
@@ -1930,6 +2088,15 @@ module rqs_tb;
     apb_first_access(12'h008);
     settle();
     check_threshold(16, case_name);
+
+    // An access to an unmapped address from the release of the APB reset:
+    // its error may only show in the cycle that ends it.
+    case_name = "failed access through the end of an APB reset";
+    apb_reset(4.0);
+    apb_first_access(12'h00c);
+    apb_reset(5.0);
+    apb_first_access(12'h010);
+    apb_check(12'h000);
   endtask
 
 endmodule
