@@ -249,8 +249,9 @@ first out, so that no list can wait behind a stream of younger ones. When
 either queue is full, the request that would add to it waits in the bank.
 
 Each bank sends its lists to the east end on its own issue stream, as one beat
-for up to 8 rays or as two beats on consecutive cycles for more, and both
-beats of a two-beat list carry the list's node and count. Every bank's lists
+for up to 8 rays or as two beats on consecutive cycles for more. Both
+beats of a two-beat list carry the list's node; its count is carried on the
+first beat only, and the second beat's count field is zero. Every bank's lists
 take the same number of cycles to get there, so lists whose filling requests
 were taken at one edge arrive at one edge.
 

@@ -129,7 +129,7 @@ module rqs_bank_issue
   always_ff @(posedge clk) begin
     issue_last_q <= !read_valid_q | !read_two_beats_q;
     issue_node_q <= read_node_q;
-    issue_count_q <= read_count_q;
+    issue_count_q <= read_valid_q ? read_count_q : '0;
     issue_slots_q <= read_valid_q ? masked_slots[BEAT_BITS-1:0] : second_slots_q;
     second_slots_q <= masked_slots[SLOTS_PER_BUCKET*SLOT_BITS-1:BEAT_BITS];
   end

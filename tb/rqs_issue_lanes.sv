@@ -23,7 +23,7 @@ module rqs_issue_lane_check (
         if (!valid[lane] || !last[lane])
           rqs_tb.fail($sformatf("%s lane %0d: first beat of node %09h without its last beat on the next cycle",
                                 name, lane, first_node[lane]));
-        else if (node[lane * 34 +: 34] != first_node[lane] || count[lane * 5 +: 5] != first_count[lane])
+        else if (node[lane * 34 +: 34] != first_node[lane] || count[lane * 5 +: 5] != 5'd0)
           rqs_tb.fail($sformatf("%s lane %0d: node %09h count %0d on the second beat of node %09h count %0d",
                                 name, lane, node[lane * 34 +: 34], count[lane * 5 +: 5], first_node[lane], first_count[lane]));
       end else if (valid[lane] && !last[lane]) begin
