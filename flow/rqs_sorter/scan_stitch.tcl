@@ -83,7 +83,8 @@ proc thread {start members} {
   return $previous
 }
 
-# A chain never ends on a synchronizer's first stage, whose output is not yet settled.
+# A chain never ends on a synchronizer's first stage, whose output is not yet settled, nor does the stretch
+# of a chain that enters u_bank0.
 proc settled_tail {members} {
   if {![llength $members] || ![string match *first_stage* [[lindex $members end] getName]]} { return $members }
   set index [lsearch -not -glob [lmap inst $members { $inst getName }] *first_stage*]
@@ -136,6 +137,7 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   set entry_pin "scan_in\[$chain\]"
   set exit_pin "scan_out\[$chain\]"
 
+  set west_band [settled_tail $west_band]
   set bank_entry [[$plan_block findInst $first_bank] findITerm $entry_pin]
   set west_end_net [thread [port_net $entry_pin] $west_band]
   if {[$bank_entry getNet] ne "NULL"} { $bank_entry disconnect }
