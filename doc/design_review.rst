@@ -343,3 +343,81 @@ a tick, the sampling of resets and the detection of the handshake should be
 read; the specification now states each. It also asked which reading of
 "oldest first" holds. We read it as the choice of the displaced bucket, and
 issue ready lists first in, first out; the interface note says so.
+
+Closure review
+--------------
+
+The layouts, checks and repository as they stood after the first whole
+sign-off runs were read again for closure. Each finding, what we found at its
+cause and what was done:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Cause
+     - Fix
+     - Evidence
+   * - C1. The top's ``drc`` failed rule M4.W.3 with 1,987 markers inside
+       the partitions' GDS; the partition's own run, on 36 of 99 windows,
+       passed.
+     - The grid generator sized the pads of the M4-M5 vias on the SRAM
+       supply pins to the pins, 0.096 um tall. The kit's SRAMs have no
+       layout, so the pads stood alone in the partition's GDS.
+     - A hook after the grid generator gives those vias one cut and a
+       0.072 um pad.
+     - No M4.W.3 marker in the top's run; record of the partition's M4 pads.
+   * - C2. 54 pins over the slew limit at SS at the top.
+     - The first staging SRAM faced away from the landing registers that
+       write it, and their nets ran round it on M7.
+     - The SRAMs face each other, with the whole east end's logic between
+       and under them; the cells that global placement pushed into the west
+       end are moved back.
+     - No slew miss; record of the second east end.
+   * - C3. Surviving mutants: two APB terms, the landing hold bit, a ray
+       SRAM read enable, a tag forwarding bit, an age bit, a write clock and
+       the count of a second issue beat.
+     - The bench never met the cases that show them: an APB error response
+       checked only with ``pready``, two APB accesses back to back, the
+       east end's turn with the fetch path held, forwarding in ways 1 to 3,
+       and age-outs judged to the tick. The second beat's count is read by
+       nothing.
+     - New directed cases, each checking a rule that the interface note now
+       states. The second beat's count field is zero (RTL change for this
+       finding), so the count crosses the partitions once a list.
+     - Final draws: top 29 of 30 (control 20 of 20), partition 29 of 30
+       (control 19 of 20). The survivors (a ray SRAM read enable, a ray
+       SRAM write clock, the count register's load enable) can't be seen at
+       any port; the README gives why.
+   * - C4. The top's make rules and a second README stood in ``tools/``.
+     - The top's rules were written there with its synthesis script.
+     - The top's stages, checks and sign-off rules are in the root Makefile,
+       call the tools through ``tools/flow.mk``, and one synthesis script
+       serves both levels; ``tools/README.rst`` is the only README there.
+     - Both levels' netlists came out byte for byte as before.
+   * - C5. CI's placement run did not fail on an unconstrained endpoint or
+       an SDC line that matches nothing, and missed a macro off the row
+       grid.
+     - Only the floorplan check read the placed partition, and it reads the
+       DEF, not the timing.
+     - ``make place`` runs a placement check in the layout tool: the SDC
+       read again with warnings as errors, ``check_setup``,
+       ``check_placement``, macro grid, core and overlap, and supply pins.
+     - ``make check-place-bad``, in CI, fails on each of four cases in
+       ``tests/cases/place_bad``.
+   * - C6. No check measured one set of partition budgets in all four
+       placements.
+     - The budgets were checked only in the partition's own sign-off.
+     - The flat timing script reports each partition's share of every port
+       group at each corner and mode, and the clock insertion and skew of
+       both levels. It found 21 repeaters between two abutting partitions on
+       the old top, and the east end's landing registers clocked 34 ps after
+       ``u_bank3``; the top now meets that hold budget with buffers on
+       ``u_bank3``'s outputs.
+     - ``make check-flat-timing`` and its three broken cases; record of the
+       partition port budgets.
+   * - C7. The README's figures came from two commits.
+     - The levels were signed off at different times.
+     - One ``make signoff`` on one commit makes every figure in the README,
+       and the README names it.
+     - README, run records of the final sign-off.

@@ -36,9 +36,10 @@ Levels and names
      - 2 ``fakeram_256x128``
 
 The requirements estimate 24,000 cells a partition. The partition
-synthesizes to 17,301 cells at ``BUCKETS_PER_BANK`` = 128, the largest setting
+synthesized to 17,301 cells at ``BUCKETS_PER_BANK`` = 128, the largest setting
 allowed, so the estimate can't be reached by the parameter, and the planned
-partition size is corrected to 17,300. Nothing was padded or cut to come near
+partition size is corrected to 17,300. After the closure change to the issue
+stream's second beat it synthesizes to 17,250. Nothing was padded or cut to come near
 the estimate. The sign-off ceilings stay at twice the planned sizes.
 
 .. list-table:: Whole design against the requirements' 109,000 cells
@@ -49,13 +50,13 @@ the estimate. The sign-off ceilings stay at twice the planned sizes.
      - Top's own
      - Whole design
    * - synthesized
-     - 17,301
-     - 13,190
-     - 82,394
+     - 17,250
+     - 13,625
+     - 82,625
    * - placed
-     - 20,378
-     - 18,699
-     - 100,211
+     - 20,244
+     - 17,232
+     - 98,208
 
 Placed counts include taps, tie cells and the placement's repair buffers, and
 come from the placement reports of both levels (``make report`` and ``make
@@ -512,7 +513,7 @@ the second) keep no cells and carry only those wires and the pins' escapes.
 
 Global placement pushes part of the landing queues out of the east end,
 along the south channel and into the empty west end, even at a low density
-(1,918 cells in the run recorded in the east end run record). After global placement the flow
+(1,556 cells in the final run). After global placement the flow
 moves every such cell back to the mean place of the pins that it meets in
 the east end, and legalizes from there. The netlist is flat, so the cells are
 found by their nets rather than their names.
