@@ -376,9 +376,11 @@ $(BANK)/macro_views/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/m
 $(BANK)/early.log: $(BANK_MACRO_VIEWS)
 
 # WHOLE SIGN-OFF OF THE BANK
+# SIGNOFF_ARGS passes options to both levels' runs: --record after a change that moves the recorded figures,
+# --release for the release bars.
 # The command exits 0 for SIGNOFF OPEN, where every failure stands in signoff/pending.
 bank-signoff: $(BANK)/final.def $(BANK)/final.gds $(BANK)/synth/rqs_bank.v $(BANK_MACRO_VIEWS) check-slvt check-slvt-bad
-	signoff run signoff/rqs_bank.toml --out build/signoff/rqs_bank > $(BANK)/signoff.log 2>&1 \
+	signoff run signoff/rqs_bank.toml $(SIGNOFF_ARGS) --out build/signoff/rqs_bank > $(BANK)/signoff.log 2>&1 \
 	  || { tail -60 $(BANK)/signoff.log; exit 1; }
 	@tail -1 $(BANK)/signoff.log
 
@@ -789,7 +791,7 @@ check-bus-table-bad: bus-table
 # where every failure stands in signoff/pending; the project's own checks follow.
 .PHONY: top-signoff top-checks
 top-signoff: bank-signoff $(TOP)/final.def $(TOP)/final.gds $(TOP)/synth/rqs_sorter.v top-bumps
-	signoff run signoff/rqs_sorter.toml --out $(TOP_SIGNOFF) > $(TOP)/signoff.log 2>&1 \
+	signoff run signoff/rqs_sorter.toml $(SIGNOFF_ARGS) --out $(TOP_SIGNOFF) > $(TOP)/signoff.log 2>&1 \
 	  || { tail -60 $(TOP)/signoff.log; exit 1; }
 	@tail -1 $(TOP)/signoff.log
 

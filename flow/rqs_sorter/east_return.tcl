@@ -6,7 +6,8 @@ source [file join [file dirname [info script]] plan.tcl]
 # them and to the east end, go back to the mean place of the pins that they meet in the east end. Detailed
 # placement then legalizes them there. The netlist is flat, so the logic is found by its nets, not its names.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set east_x [expr {round($row_east * $dbu)}]
+# u_bank3's east edge pins stand on the row's east end, and count as the east end's.
+set east_x [expr {round(($row_east - 0.5) * $dbu)}]
 set fanout_limit 64
 
 proc east_bound {inst} {
@@ -23,7 +24,9 @@ foreach inst [$plan_block getInsts] {
     dict set pending [$inst getName] $inst
   }
 }
-for {set round 0} {$round < 12 && [dict size $pending]} {incr round} {
+# A round reaches one cell further along a chain of buffers, so rounds go on while any cell moves.
+for {set round 0} {$round < 500 && [dict size $pending]} {incr round} {
+  set before [dict size $moved]
   set next {}
   dict for {name inst} $pending {
     set sum_x 0
@@ -55,6 +58,7 @@ for {set round 0} {$round < 12 && [dict size $pending]} {incr round} {
     dict unset next $name
   }
   set pending $next
+  if {[dict size $moved] == $before} break
 }
 
 # A cell that meets the east end only through wide nets goes to the mean place of all the pins it meets.
