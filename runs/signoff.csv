@@ -6,18 +6,18 @@ rqs_bank,bench_requests_per_cycle_threshold_12,4
 rqs_bank,bench_requests_per_cycle_threshold_8,4
 rqs_bank,bench_workload_end_ns,14520.6
 rqs_bank,bench_workload_start_ns,1395.6
-rqs_bank,cell_area_um2,3461.12
+rqs_bank,cell_area_um2,3492.39
 rqs_bank,core_area_um2,9244.74
 rqs_bank,die_area_um2,9244.74
 rqs_bank,excepted_endpoints,0
 rqs_bank,exceptions,2
-rqs_bank,hold_slack_ns,0.008206
+rqs_bank,hold_slack_ns,0.011807
 rqs_bank,period_ns,1.25
-rqs_bank,power_mw,22.2276
-rqs_bank,setup_slack_ns,0.070809
-rqs_bank,synth_cells,17301
+rqs_bank,power_mw,22.3899
+rqs_bank,setup_slack_ns,0.083401
+rqs_bank,synth_cells,17250
 rqs_bank,timed_endpoints,23846
-rqs_bank,wire_length_um,192633
+rqs_bank,wire_length_um,195171
 rqs_sorter,bench_ageout_requests_per_cycle,2.957
 rqs_sorter,bench_fetch_to_dispatch_cycles,1
 rqs_sorter,bench_fill_to_fetch_cycles,11
@@ -27,16 +27,16 @@ rqs_sorter,bench_requests_per_cycle_threshold_12,4
 rqs_sorter,bench_requests_per_cycle_threshold_8,4
 rqs_sorter,bench_workload_end_ns,14520.6
 rqs_sorter,bench_workload_start_ns,1395.6
-rqs_sorter,cell_area_um2,4156.95
+rqs_sorter,cell_area_um2,4090.74
 rqs_sorter,core_area_um2,52094.7
 rqs_sorter,die_area_um2,52094.7
 rqs_sorter,excepted_endpoints,316
 rqs_sorter,exceptions,10
-rqs_sorter,hold_slack_ns,0.008195
+rqs_sorter,hold_slack_ns,0.008882
 rqs_sorter,max_delays_ns,8
 rqs_sorter,period_ns,1.25
-rqs_sorter,power_mw,108.954
-rqs_sorter,setup_slack_ns,0.090544
+rqs_sorter,power_mw,108.918
+rqs_sorter,setup_slack_ns,0.108656
 rqs_sorter,synth_cells,13625
 rqs_sorter,timed_endpoints,30682
-rqs_sorter,wire_length_um,209573
+rqs_sorter,wire_length_um,211001
