@@ -100,10 +100,11 @@ are on the east edge. ``clk`` is at the middle of the south edge. ``rst_n``,
 port with ``pclk`` and ``presetn`` is on the south edge at the west end.
 Signals route M1 to M7. M8 and M9 carry the supply mesh.
 
-Budgets
--------
+Top's port budgets
+------------------
 
-All delays count from the mean clock arrival at the block's registers.
+The top's port budgets are the specification's. All delays count from the
+mean clock arrival at the block's registers.
 
 .. list-table::
    :header-rows: 1
@@ -138,15 +139,132 @@ Drivers are taken as ``BUFx4_ASAP7_75t_R``. Minimum delays are 0.
 inside the block. ``scan_en`` and ``scan_mode`` are static in functional
 operation.
 
+Partition port budgets
+----------------------
+
+One set of budgets serves all four placements of ``rqs_bank``, in
+``constraints/rqs_bank.sdc``. Every input and output delay is 60% of the
+period against the partition's mean clock arrival (750 ps in ``func``, 6 ns in
+``shift``), and every minimum delay is 0. The plan derives them: a path from a
+station in one partition to the next has 40% of the period inside each
+partition and 20% for the gap and the skew between their trees. The top must
+give a path from a partition's output at least the skew by which its receiver
+is clocked after the partition, and does so with three BUFx2 on each of
+``u_bank3``'s issue and scan outputs (see the plan, Port budgets).
+
+The share is the input or output delay that would give the partition's own
+check the flat arrival or required time at the port, counted from the
+partition's mean clock arrival in flat timing. The table gives the worst share
+over the four placements and the partition where it occurs, in ``func`` from
+the flat timing run of the final sign-off (``make check-flat-timing`` at
+commit 632a869). The ``shift`` shares are the same paths against 6 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Input max, SS (of 750 ps)
+     - Output max, SS (of 750 ps)
+     - Input min, FF (of 0)
+     - Output min, FF (of 0)
+   * - request (``req_in_*``, ``req_out_*``)
+     - 262.9 (``u_bank0``)
+     - 357.0 (``u_bank1``)
+     - 25.4 (``u_bank0``)
+     - 23.3 (``u_bank2``)
+   * - request credit (``req_credit_*``)
+     - 241.7 (``u_bank0``)
+     - 509.3 (``u_bank0``)
+     - 44.3 (``u_bank1``)
+     - 43.3 (``u_bank2``)
+   * - issue (``issue_in_*``, ``issue_out_*``)
+     - 274.0 (``u_bank2``)
+     - 653.5 (``u_bank3``)
+     - 39.9 (``u_bank3``)
+     - 21.6 (``u_bank2``)
+   * - issue credit (``issue_credit_*``)
+     - 246.6 (``u_bank0``)
+     - 368.5 (``u_bank1``)
+     - 21.3 (``u_bank3``)
+     - 53.7 (``u_bank2``)
+   * - configuration (``cfg_in_*``, ``cfg_out_*``)
+     - 340.4 (``u_bank2``)
+     - 195.1 (``u_bank1``)
+     - 28.4 (``u_bank0``)
+     - 18.0 (``u_bank2``)
+   * - scan (``scan_in*``, ``scan_out*``)
+     - 229.3 (``u_bank2``)
+     - 188.5 (``u_bank1``)
+     - 22.7 (``u_bank0``)
+     - 16.3 (``u_bank2``)
+   * - reset (``rst``)
+     - 437.2 (``u_bank3``)
+     -
+     - 27.6 (``u_bank0``)
+     -
+   * - scan enable (``scan_en``)
+     - constant in both modes
+     -
+     - constant in both modes
+     -
+
 Clocks and resets
 -----------------
 
 ``clk`` is 1.25 ns in functional mode and 10 ns in scan shift. ``pclk`` is
 10 ns and asynchronous to ``clk``. The clock reaches the partitions through a
-spine in the south channel that is balanced against the partitions' own
+spine in the south channel that is trimmed against the partitions' own
 insertion, so the whole core, partitions included, sees one mean arrival.
+Sign-off's own figures count one level's registers; the flat timing run of
+the final sign-off gives both levels together:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Mean insertion, SS
+     - Skew to the top's, SS
+     - Mean insertion, FF
+     - Skew to the top's, FF
+   * - top (west and east ends)
+     - 305.4 ps
+     -
+     - 186.4 ps
+     -
+   * - ``u_bank0``
+     - 314.5 ps
+     - +9.1 ps
+     - 195.0 ps
+     - +8.6 ps
+   * - ``u_bank1``
+     - 331.8 ps
+     - +26.4 ps
+     - 200.5 ps
+     - +14.1 ps
+   * - ``u_bank2``
+     - 322.3 ps
+     - +16.9 ps
+     - 192.8 ps
+     - +6.4 ps
+   * - ``u_bank3``
+     - 334.1 ps
+     - +28.7 ps
+     - 202.2 ps
+     - +15.8 ps
+
 Each reset is held low for at least 4 cycles of its own clock; the interface
-note gives what each does.
+note gives what each does. The core reset reaches the partitions through a
+pipelined distribution in the south channel, one hop a partition, which the
+Waitsburg-RQS bus table lists with the other long buses.
+
+Buses
+-----
+
+The Waitsburg-RQS bus table gives, for every long bus and every hop from the
+west end through the partitions to the east end, its width, stations, layers,
+length, repeaters and worst flat slack. ``make bus-table`` (part of ``make
+handoff``) writes it from the final databases and its own flat timing
+sessions on the handed-off netlists and SPEF.
 
 Power
 -----
@@ -163,10 +281,28 @@ energy of their own, which would count the SRAMs twice, so sign-off reads
 copies of those views without it (``scripts/macro_power_view.py``); their
 timing tables are unchanged.
 
+In the final sign-off the static drop was 0.31% of the supply in the
+partition and 1.01% at the top, with the bumps above as the only sources.
+
 Scan
 ----
 
 Chains 0 to 7 run on ``clk`` from the west end through the four partitions to
 the east end. Chain 8 holds the ``pclk`` flops. Scan flops have inverting
 outputs. ``make check-scan-shift`` shifts a pattern through every chain of the
-assembled netlists and gives each chain's length and polarity.
+assembled netlists and gives each chain's length and polarity. In the final
+layouts chains 0 to 7 hold 3,333 to 3,338 flops each and chain 8 holds 102.
+
+Known limits
+------------
+
+- The kit's SRAMs have typical-only timing views and no layout. Every timing
+  figure through an SRAM is an estimate, and the GDS of both levels holds
+  empty SRAM cells, which sign-off reads as their LEF pins.
+- ASAP7 has one set of RC rules, so the slow and fast corners share one
+  extraction.
+- The top's own abstract, Liberty views, SPEF and mode SDC are read back by
+  ``make check-handoff`` only; no level above reads them here.
+- Sign-off's DRC reads 111 of the top's 552 windows and 36 of the
+  partition's 99. No run checked every window.
+

@@ -513,7 +513,7 @@ the second) keep no cells and carry only those wires and the pins' escapes.
 
 Global placement pushes part of the landing queues out of the east end,
 along the south channel and into the empty west end, even at a low density
-(1,556 cells in the final run). After global placement the flow
+(1,559 cells in the final run). After global placement the flow
 moves every such cell back to the mean place of the pins that it meets in
 the east end, and legalizes from there. The netlist is flat, so the cells are
 found by their nets rather than their names.
@@ -560,8 +560,8 @@ mean nor holding the partition's outputs 50 ps past its mean served: the trim
 left the skew as it was, and the hold reserve cost 3,233 hold buffers in the
 partition and 1,712 slew misses at the top. The top now puts three BUFx2 on
 each of the 684 nets from ``u_bank3``'s issue and scan outputs, which leaves
-the external hold share at +65 ps (SS) and +24 ps (FF), and the issue outputs'
-setup share at 710 of 750 ps. The top's port budgets are the locked limits:
+the external hold share of its issue outputs at +75 ps (SS) and +31 ps (FF),
+and their setup share at 654 of 750 ps, in the final sign-off run. The top's port budgets are the locked limits:
 500 ps input on the requests, 600 ps output on ready, 550 ps on the fetch
 port, 650 ps on the dispatch port and 45% of the period on APB, all against
 the mean clock arrival.

@@ -20,3 +20,7 @@ top_east_end,rqs_sorter,run 2 detailed placement with a region (failed),,,,,,
 top_east_end,rqs_sorter,run 5 global route with the cells moved back,0.0,0.0,10.0,31,,
 top_east_end,rqs_sorter,run 5 routed and repaired,0.0,0.0,8.5,,0,
 top_east_end,rqs_sorter,run 5 whole sign-off,0.0,0.0,7.9,,0,4092.9
+final_signoff,rqs_bank,make signoff at 632a869,0.0,0.0,11.8,,0,3492.4
+final_signoff,rqs_sorter,make signoff at 632a869,0.0,0.0,8.9,,0,4090.7
+final_signoff,rqs_bank,release run at 02d9bbb,0.0,0.0,11.8,,0,3492.4
+final_signoff,rqs_sorter,release run at 02d9bbb,0.0,0.0,8.9,,0,4090.7

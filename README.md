@@ -7,33 +7,40 @@ to the node cache and then the bucket's ray list to the intersection units.
 It is four copies of one hardened bucket-bank partition (`rqs_bank`) under a
 top (`rqs_sorter`), built in ASAP7 at 800 MHz from SystemVerilog to GDS.
 
-![Routed top: west end, four partitions, east end with the staging SRAMs](runs/top_routed.png)
+![Routed top: west end, four partitions, east end with the staging SRAMs facing each other](runs/top_routed.png)
 
-**Status: not signed off.** The partition gives SIGNOFF PASS. The top gives
-SIGNOFF FAIL on two checks, slew and DRC, which stand in `signoff/pending` and
-below. The RTL is frozen; the outlines are in the plan's RTL freeze section.
+**Status: signed off.** One `make signoff` from commit 632a869 gave SIGNOFF
+PASS at `rqs_bank` and at `rqs_sorter`, and every one of the project's own
+checks passed. `signoff/pending` is empty. Release 1.0 and its
+release runs are described at the end.
 
 ## Targets and results
 
-Figures are from the whole sign-off runs of the partition at commit 5ad4257
-(`make bank-signoff`) and of the top at commit 1c0ca66 (`make top-signoff`),
-whose excerpts are in `runs/`, unless the row names another run. SRAM timing and power rest on the kit's
+Every figure comes from `make signoff` at commit 632a869 (both levels' whole
+sign-off runs with `--record`, one after the other, and the project's checks),
+whose excerpts are in `runs/`. SRAM timing and power rest on the kit's
 typical-only SRAM views, so figures through an SRAM are estimates.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Check |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV | >= 0 | partition +86.1 ps, top +36.7 ps | sign-off `slack` |
-| Hold at SS and FF | >= 0 | partition +8.0 ps, top +4.3 ps (FF) | sign-off `slack` |
-| Flat timing across both levels | >= 0 | setup +19.9 ps at SS; hold +15.3 ps at SS, +4.3 ps at FF | `make check-flat-timing` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | >= 0 | partition +83.4 ps, top +108.7 ps | sign-off `slack` |
+| Hold at SS and FF | >= 0 | partition +11.8 ps, top +8.9 ps (both FF) | sign-off `slack` |
+| Flat timing across both levels | >= 0 | setup +83.2 ps at SS; hold +35.8 ps at SS, +8.9 ps at FF | `make check-flat-timing` |
+| Partition port budgets, one set for four placements | 750 ps max, 0 min | worst share 653.5 ps (issue outputs, `u_bank3`); every minimum share >= +16.3 ps | `make check-flat-timing` |
 | Fill to fetch, without contention | <= 12 cycles | 11 | bench `+test=latency` |
 | Fetch to first dispatch word | <= 4 cycles | 1 to 4 (worst isolated 1) | bench monitors, every run |
 | Sustained throughput | >= 3.99 requests a cycle | 4.000 | bench `+test=workload` |
-| SLVT share | <= 32% of cells | 3.5% of 116,807 cells (partition alone 2.1%) | `make check-slvt-all` |
-| Partition utilization | 54% | 54.8% | sign-off `placement` |
-| Plain channels | <= 10 um | 5 um gaps, 8.64 um south channel | `make check-top-floorplan` |
+| Partition size | goal 9,240 to 9,250 um2 | 9,244.7 um2 | sign-off `goals` |
+| Die size | goal 52,090 to 52,100 um2 | 52,094.7 um2 | sign-off `goals` |
+| Cells, partition | at most 34,600 | 17,250 synthesized, 22,503 final | sign-off `size` |
+| Cells, whole design | about 109,000 | 82,625 synthesized (4 x 17,250 + 13,625) | plan, Levels and names |
+| SLVT share | <= 32% of cells | 0.8% of 115,222 cells (partition alone 0.2%) | `make check-slvt-all` |
+| Partition utilization | 54% | 54.9% | sign-off `placement` |
+| Plain channels | <= 10 um | 5.3 um partition gaps, 8.64 um south channel, 2.3 and 2.2 um strips beside the staging SRAMs | `make check-top-floorplan` |
 | Static IR drop, partition | <= 0.5% | 0.31% | sign-off `ir`, `rqs_bank` |
-| Static IR drop, top | <= 2.5% | 0.89% | sign-off `ir`, `rqs_sorter` |
-| Partition port budgets, one set for four placements | 60% of the period | met | sign-off `sdc`, `slack` |
+| Static IR drop, top | <= 2.5% | 1.01% | sign-off `ir`, `rqs_sorter` |
+| DRC | 0 | 0 at both levels (on the windows that sign-off draws) | sign-off `drc` |
+| Mutants killed | sign-off bars | top 29 of 30 (control 20 of 20), partition 29 of 30 (control 19 of 20) | sign-off `mutants` |
 
 Random traffic reaches 2.53 requests a cycle and traffic with age-outs 2.96
 (both limited by crossbar conflicts and lookups, as expected); the workload is
@@ -48,18 +55,22 @@ The test command, which CI runs on every landing:
 It runs the bench, its coverage and its mutants on the RTL, takes the partition
 through placement with its placement check, equivalence proof and floorplan
 check, shows both checks failing on their broken cases in `tests/cases/`, and
-runs the early sign-off of both levels. `.ci/run` took 733 s on a clean clone
-of commit 0bf7f2b, with the default thread counts.
+runs the early sign-off of both levels. `.ci/run` took 551 s on a clean clone
+of commit 8e13177.
 
     make            # every result of both levels, GDS and hand-off views included
     make signoff    # both levels from a clean checkout to GDS, the whole sign-off and the project's own checks
+    make handoff    # the hand-off views of both levels and the bus table
     make bench      # the testbench alone, every run
     make bench-64   # the testbench at 64 buckets a bank
 
-The build writes to `build/`. Tools needed: the sign-off command `signoff`,
-the team's synthesis, layout, simulation and equivalence tools, OpenROAD,
-OpenROAD-flow-scripts, Yosys, Verilator and KLayout, with the ASAP7 platform.
-Which tool runs each step, and their versions, are in `tools/README.rst`.
+`make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change
+that moves the recorded figures, and `SIGNOFF_ARGS=--release` applies the
+release bars. The build writes to `build/`. Tools needed: the sign-off command
+`signoff`, the team's synthesis, layout, simulation and equivalence tools,
+OpenROAD, OpenROAD-flow-scripts, Yosys, Verilator and KLayout, with the ASAP7
+platform. Which tool runs each step, and their versions, are in
+`tools/README.rst`.
 
 ## Layout of the repository
 
@@ -71,37 +82,78 @@ Which tool runs each step, and their versions, are in `tools/README.rst`.
 | `constraints/` | SDC of each level, by clock and interface, for the flow and both sign-off modes |
 | `flow/` | floorplan, pin, macro, grid, scan, clock tree and ECO scripts of each level |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
-| `scripts/` | the project's own checks: floorplan, SLVT share, flat timing, scan shift, reset state, hand-off views |
+| `scripts/` | the project's own checks: placement, floorplan, SLVT share, flat timing and budgets, bus table, scan shift, reset state, hand-off views |
 | `signoff/` | sign-off configurations, locked limits and open items |
-| `doc/` | plan, interface, design review and integration notes |
+| `doc/` | plan, interface, design review, integration notes and the generated bus table |
 | `runs/` | run table, run records, layout pictures and sign-off excerpts |
 | `tests/cases/` | bad inputs on which each own check is seen to fail |
 
-## Open items
+## Notes
 
-- Top `electrical`: 54 pins over the 0.32 ns slew limit at SS (worst 0.566 ns),
-  3 at TT, on nets from the landing queues to buffers between the two staging
-  SRAMs, which the router takes round the first SRAM on M7.
-- Top `drc`: 1,987 markers of rule M4.W.3, all inside the partitions' GDS, on
-  M4 shapes four times the minimum width at the SRAM pins. The partition's own
-  run checks 36 of 99 windows and did not meet them.
-- The locked planned sizes are twice the requirements' cell estimates; the
-  row `lock-cells` in `signoff/pending` says so. The partition synthesizes to
-  17,301 cells against 24,000 estimated, with `BUCKETS_PER_BANK` already at its
-  largest allowed value.
-- Surviving mutants at or above the bars: in the top's draw an east-end
-  landing hold bit, a ray SRAM read enable, one tag forwarding bit, and two
-  APB terms; in the partition's draw one ray SRAM write clock and the count of
-  a second beat, both judged invisible at the ports (the second beat's count is
-  not used by the east end), and one age bit of one bucket that ages it out at
-  most two ticks early, inside the interface's bound.
-- The SRAMs have typical-only views. Sign-off reads copies of the kit's SRAM
-  views without their placeholder clock energy, so that the specified macro
-  powers are not counted twice (see the integration notes, Power).
-- The `ir` check reads each partition's power from the partition's own run. A
-  top run made while the partition's run was rewriting its report read 0.86%
-  with no note, against 4.03% on the same layout, so whole runs of the two
-  levels are made one after the other (`make signoff` does).
+- Three mutants survive, none of which any port can see in any sequence:
+  - the read enable of a ray SRAM stuck at 1 (top's draw): the read data is
+    used only in the cycle after a grant or a displacement, and in both the
+    correct design read the same row at the edge before;
+  - a ray SRAM's write clock inverted (partition's draw): the write's enable,
+    address, data and mask are registered and steady all cycle, so the memory
+    is the same after every cycle, and the one read that could see the early
+    word already takes the same ray from the written-stage forwarding;
+  - the load enable of the issue stage's count register (partition's draw,
+    control): since the closure change the second beat's count is zero, and
+    the first beat's count is loaded at the grant either way.
+  With each of the first two in all four banks, all 11 bench runs gave the same
+  per-cycle output digests as the unchanged design. `make bench` also checks,
+  at every partition's issue lanes, that a second beat repeats its node and
+  carries a zero count; the sign-off bench may not look inside the design, so
+  that check runs in `make bench` only.
+- The SRAMs have typical-only views and no layout. Sign-off reads copies of the
+  kit's SRAM views without their placeholder clock energy, so that the
+  specified macro powers are not counted twice (see the integration notes,
+  Power).
+- Sign-off's DRC reads 111 of the top's 552 windows and 36 of the partition's
+  99. A partition marker that the partition's windows missed (rule M4.W.3) was
+  found by the top's windows and fixed (`runs/bank_m4_pads.rst`).
+- The `ir` check reads each partition's power from the partition's own run, so
+  whole runs of the two levels are made one after the other, as `make signoff`
+  does.
 - The reset bypass for `scan_mode` is synthesized with a redundant term through
   which `rst_n` reaches the distribution registers; the top's sign-off lists it
   as an `other` crossing with that reason.
+
+## Release 1.0
+
+Release 1.0 is commit 02d9bbb. Its design files are those of 632a869, at which
+`make signoff` rebuilt both levels and passed; 02d9bbb adds the recorded
+figures and the regenerated bus table. `make signoff` at 632a869 also wrote
+the hand-off views and read them back (`make check-handoff`). From 02d9bbb,
+`make bank-signoff top-signoff SIGNOFF_ARGS=--release` ran both levels' whole
+sign-off under the release bars, the partition first:
+
+| Run | Verdict | Excerpt |
+|---|---|---|
+| `rqs_bank`, `--release` | SIGNOFF PASS, 29 passed | `runs/rqs_bank_release.txt` |
+| `rqs_sorter`, `--release` | SIGNOFF PASS, 30 passed | `runs/rqs_sorter_release.txt` |
+| both levels, `make signoff` with `--record` at 632a869 | SIGNOFF PASS at both, every own check passed | `runs/final_signoff.rst` |
+
+Views delivered, for each level in `build/handoff/<level>/` (the integration
+notes, Hand-off views, say what reads each): GDS (the top's with the
+partitions merged), LEF abstract with supply pins, Liberty at the slow,
+typical and fast corners, the netlist with scan chains stitched, SPEF (one
+extraction serves every corner, since ASAP7 has one set of RC rules), and SDC
+for `func` and `shift`. The bus table is `doc/bus_table.rst`, generated at
+632a869.
+
+Checks that were not applicable, skipped or partial:
+
+- `frozen`, `rebuilt`: the configuration freezes nothing and commits no views.
+- `antenna`: the kit has no antenna rules.
+- `levels` at the partition: it holds no hardened block.
+- `faults`: no fault is listed; every own check is instead seen failing on
+  its own broken case in `tests/cases/`.
+- `drc` reads the windows that sign-off draws (111 of 552 at the top, 36 of 99
+  in the partition), not the whole die.
+- Figures through the SRAMs rest on typical-only views and are estimates.
+- The second issue beat's count is checked by `make bench` only, as the
+  sign-off bench may not look inside the design.
+- The top's own abstract, Liberty views, SPEF and mode SDC are read back by
+  `make check-handoff` only.
