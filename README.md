@@ -55,8 +55,8 @@ The test command, which CI runs on every landing:
 It runs the bench, its coverage and its mutants on the RTL, takes the partition
 through placement with its placement check, equivalence proof and floorplan
 check, shows both checks failing on their broken cases in `tests/cases/`, and
-runs the early sign-off of both levels. `.ci/run` took 551 s on a clean clone
-of commit 8e13177.
+runs the early sign-off of both levels. `.ci/run` took 582 s on a clean clone
+of commit adb67eb.
 
     make            # every result of both levels, GDS and hand-off views included
     make signoff    # both levels from a clean checkout to GDS, the whole sign-off and the project's own checks
