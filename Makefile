@@ -588,7 +588,7 @@ $(TOP)/placed.figures: $(TOP)/placed.odb
 top-report: $(TOP)/placed.figures
 
 # TOP EARLY SIGN-OFF ON THE SYNTHESIZED NETLIST
-$(TOP)/early.stamp: $(TOP)/synth/rqs_sorter.v $(TOP_SDC) $(TOP_VIEW_FILES) signoff/rqs_sorter.toml \
+$(TOP)/early.stamp: $(TOP)/synth/rqs_sorter.v $(TOP_SDC) $(TOP_VIEW_FILES) signoff/rqs_sorter.toml signoff/rqs_sorter_common.toml \
                     signoff/rqs_sorter.limits.toml design.json FORCE
 	$(call stamp)
 
@@ -608,8 +608,8 @@ $(TOP)/bumps.toml: $(TOP)/final.odb flow/rqs_sorter/bumps.tcl
 
 .PHONY: top-bumps
 top-bumps: $(TOP)/bumps.toml
-	@grep '^sources\.' signoff/rqs_sorter.toml | diff -q - $< > /dev/null || \
-	  { echo "the power sources in signoff/rqs_sorter.toml differ from $<"; exit 1; }
+	@grep '^sources\.' signoff/rqs_sorter_common.toml | diff -q - $< > /dev/null || \
+	  { echo "the power sources in signoff/rqs_sorter_common.toml differ from $<"; exit 1; }
 	@grep '^bumps:' $<.log
 
 # TOP FLOORPLAN CHECK
