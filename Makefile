@@ -20,8 +20,10 @@ BANK_CTS_FILES := $(addprefix flow/rqs_bank/,cts_prepare.tcl cts.tcl)
 BANK_ROUTE_FILES := flow/rqs_bank/after_tree.tcl
 BANK_MACRO_LIBERTY := $(foreach name,fakeregfile_32x46 fakeregfile_128x64,$(KIT_LIBERTY)/$(name).lib)
 
-all: place views report early equiv check-floorplan check-floorplan-bad $(BANK)/placed.png handoff check-slvt check-slvt-bad \
-     $(BANK)/routed.png
+# The default goal rebuilds every result: both levels' layouts, their whole sign-off runs, the own checks and the
+# hand-off views.
+all: place views report early equiv check-floorplan check-floorplan-bad $(BANK)/placed.png check-slvt check-slvt-bad \
+     $(BANK)/routed.png signoff
 
 # CONTENT STAMPS
 # A stage is redone when the contents of its inputs change, never for a date alone, and never for a make
@@ -162,9 +164,12 @@ final: $(BANK)/final.odb $(BANK)/final.def
 # HAND-OFF VIEWS
 # LEF abstract and one Liberty view a corner from the routed partition, with its netlist, parasitics, GDS and the
 # constraints of each sign-off mode. The top's flow reads the partition's views from here. BANK_FINAL and
-# TOP_FINAL name the folders of the two levels' final databases.
+# TOP_FINAL name the folders of the two levels' final databases, and BANK_SIGNOFF and TOP_SIGNOFF those of their
+# whole sign-off runs, whose extraction is handed off beside the views.
 BANK_FINAL ?= $(BANK)
 TOP_FINAL ?= build/rqs_sorter
+BANK_SIGNOFF ?= build/signoff/rqs_bank
+TOP_SIGNOFF ?= build/signoff/rqs_sorter
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 BANK_VIEWS := $(BANK)/views
@@ -176,78 +181,148 @@ $(BANK)/views.stamp: $(addprefix $(BANK_FINAL)/final.,odb spef v gds) $(BANK_SDC
 
 # $(call write_views,SCRIPT,DIR,LOG_DIR,FINAL,SDC,EXTRA): each corner, then each mode, in a session of its own
 write_views = for corner in $(VIEW_CORNERS); do \
-	  $(call pnr_script,$(1),$(3)/$$corner.log,VIEW_DATABASE=$(4)/final.odb VIEW_SPEF=$(4)/final.spef VIEW_SDC=$(5) \
+	  $(call pnr_script,$(1),$(3)/$$corner.log,VIEW_DATABASE=$(4)/final.odb VIEW_SDC=$(5) \
 	    VIEW_CORNER=$$corner VIEW_DIR=$(2) $(6)) || { tail -20 $(3)/$$corner.log; exit 1; }; \
 	done; \
 	for mode in $(VIEW_MODES); do \
-	  $(call pnr_script,$(1),$(3)/$$mode.log,VIEW_DATABASE=$(4)/final.odb VIEW_SPEF=$(4)/final.spef VIEW_SDC=$(5) \
+	  $(call pnr_script,$(1),$(3)/$$mode.log,VIEW_DATABASE=$(4)/final.odb VIEW_SDC=$(5) \
 	    VIEW_MODE=$$mode VIEW_DIR=$(2) $(6)) || { tail -20 $(3)/$$mode.log; exit 1; }; \
 	done
 
+# The partition's views are inputs of the top's layout, so they keep the layout's own extraction.
 $(BANK_VIEWS)/rqs_bank.lef: $(BANK)/views.stamp
 	rm -rf $(BANK_VIEWS) && mkdir -p $(BANK_VIEWS)
-	$(call write_views,flow/rqs_bank/views.tcl,$(BANK_VIEWS),$(BANK_VIEWS),$(BANK_FINAL),$(BANK_SDC))
+	$(call write_views,flow/rqs_bank/views.tcl,$(BANK_VIEWS),$(BANK_VIEWS),$(BANK_FINAL),$(BANK_SDC), \
+	  VIEW_SPEF=$(BANK_FINAL)/final.spef)
 	cp $(BANK_FINAL)/final.v $(BANK_VIEWS)/rqs_bank.v
 	cp $(BANK_FINAL)/final.spef $(BANK_VIEWS)/rqs_bank.spef
 	cp $(BANK_FINAL)/final.gds $(BANK_VIEWS)/rqs_bank.gds
 
 $(filter-out %.lef,$(BANK_VIEW_FILES)): $(BANK_VIEWS)/rqs_bank.lef ;
 
-# Both levels' views side by side. The top's are timed with the partition's views of the same corner.
-HANDOFF := build/handoff
+# SIGN-OFF EXTRACTION
+# Each level's whole sign-off run writes its netlist and one extraction a corner. make and make signoff run both
+# levels before anything reads them; any other goal takes the files as they stand and stops where one is missing.
+SIGNOFF_CORNERS := SS TT FF
+corner_tag = $(patsubst slow,SS,$(patsubst typical,TT,$(patsubst fast,FF,$(1))))
+signoff_outputs = $(1)/layout/final.v $(foreach tag,$(SIGNOFF_CORNERS),$(1)/parasitics/$(tag).spef)
+$(call signoff_outputs,$(BANK_SIGNOFF)) $(call signoff_outputs,$(TOP_SIGNOFF)):
+	@test -f $@ || { echo "$@ is missing: the level's whole sign-off run writes it (make bank-signoff top-signoff)"; exit 1; }
+SIGNOFF_GOALS := $(filter signoff all,$(or $(MAKECMDGOALS),all))
+ifneq ($(SIGNOFF_GOALS),)
+$(call signoff_outputs,$(BANK_SIGNOFF)): bank-signoff
+$(call signoff_outputs,$(TOP_SIGNOFF)): top-signoff
+endif
+
+# Both levels' views side by side, each level with sign-off's extraction of every corner. The top's Liberty views
+# are timed on that extraction, with the partition's views of the same corner.
+HANDOFF ?= build/handoff
 BANK_HANDOFF_FILES := $(patsubst $(BANK_VIEWS)/%,$(HANDOFF)/rqs_bank/%,$(BANK_VIEW_FILES))
 $(BANK_HANDOFF_FILES): $(HANDOFF)/rqs_bank/%: $(BANK_VIEWS)/%
 	@mkdir -p $(dir $@)
 	cp $< $@
 
+BANK_HANDOFF_SPEF := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/rqs_bank/rqs_bank_$(corner).spef)
+$(BANK_HANDOFF_SPEF): $(HANDOFF)/rqs_bank/rqs_bank_%.spef: $(call signoff_outputs,$(BANK_SIGNOFF))
+	@mkdir -p $(dir $@)
+	cp $(BANK_SIGNOFF)/parasitics/$(call corner_tag,$*).spef $@
+
 TOP_HANDOFF := $(HANDOFF)/rqs_sorter
 TOP_HANDOFF_SDC := constraints/rqs_sorter.sdc
 TOP_HANDOFF_FILES := $(TOP_HANDOFF)/rqs_sorter.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_HANDOFF)/rqs_sorter_$(corner).lib) \
-                     $(TOP_HANDOFF)/rqs_sorter.v $(TOP_HANDOFF)/rqs_sorter.spef $(TOP_HANDOFF)/rqs_sorter.gds \
+                     $(foreach corner,$(VIEW_CORNERS),$(TOP_HANDOFF)/rqs_sorter_$(corner).spef) \
+                     $(TOP_HANDOFF)/rqs_sorter.v $(TOP_HANDOFF)/rqs_sorter.gds \
                      $(foreach mode,$(VIEW_MODES),$(TOP_HANDOFF)/rqs_sorter_$(mode).sdc)
-$(HANDOFF)/rqs_sorter.stamp: $(addprefix $(TOP_FINAL)/final.,odb spef v gds) $(TOP_HANDOFF_SDC) \
-                             flow/rqs_sorter/views.tcl $(filter %.lib,$(BANK_HANDOFF_FILES)) FORCE
+$(HANDOFF)/rqs_sorter.stamp: $(addprefix $(TOP_FINAL)/final.,odb v gds) $(call signoff_outputs,$(TOP_SIGNOFF)) \
+                             $(TOP_HANDOFF_SDC) flow/rqs_sorter/views.tcl $(filter %.lib,$(BANK_HANDOFF_FILES)) FORCE
 	$(call stamp)
 
 $(TOP_HANDOFF)/rqs_sorter.lef: $(HANDOFF)/rqs_sorter.stamp
 	rm -rf $(TOP_HANDOFF) $(HANDOFF)/rqs_sorter_logs && mkdir -p $(TOP_HANDOFF) $(HANDOFF)/rqs_sorter_logs
 	$(call write_views,flow/rqs_sorter/views.tcl,$(TOP_HANDOFF),$(HANDOFF)/rqs_sorter_logs,$(TOP_FINAL),$(TOP_HANDOFF_SDC), \
-	  VIEW_BANK_DIR=$(HANDOFF)/rqs_bank)
+	  VIEW_PARASITICS=$(TOP_SIGNOFF)/parasitics VIEW_BANK_DIR=$(HANDOFF)/rqs_bank)
+	$(foreach corner,$(VIEW_CORNERS),cp $(TOP_SIGNOFF)/parasitics/$(call corner_tag,$(corner)).spef \
+	  $(TOP_HANDOFF)/rqs_sorter_$(corner).spef;)
 	cp $(TOP_FINAL)/final.v $(TOP_HANDOFF)/rqs_sorter.v
-	cp $(TOP_FINAL)/final.spef $(TOP_HANDOFF)/rqs_sorter.spef
 	cp $(TOP_FINAL)/final.gds $(TOP_HANDOFF)/rqs_sorter.gds
 
 $(filter-out %.lef,$(TOP_HANDOFF_FILES)): $(TOP_HANDOFF)/rqs_sorter.lef ;
 
-handoff: $(BANK_HANDOFF_FILES) $(TOP_HANDOFF_FILES)
+handoff: $(BANK_HANDOFF_FILES) $(BANK_HANDOFF_SPEF) $(TOP_HANDOFF_FILES)
 
-# Every view of both levels read back: the top links against the partition's abstract and slow view.
-# scan_mode has no arc in the top's views. The constraints without a mode make it false, because it is only set
-# with the clocks stopped.
+# Every view of both levels read back: the top links against the partition's abstract and slow view, and each
+# corner's extraction must be sign-off's file unchanged. The partition also hands off the layout's extraction, from
+# which its Liberty views are written. scan_mode has no arc in the top's views. The constraints without a mode make
+# it false, because it is only set with the clocks stopped.
 .PHONY: check-handoff check-handoff-bad
-# $(call check_views,LEVEL,DIR,LOG,BLOCKS,MACROS,UNTIMED)
+BANK_MACROS := fakeregfile_32x46 fakeregfile_128x64
+# $(call check_views,LEVEL,DIR,LOG,BLOCKS,MACROS,UNTIMED,SIGNOFF,LAYOUT_SPEF)
 check_views = $(call pnr_script,scripts/check_handoff.tcl,$(3),HANDOFF_LEVEL=$(1) HANDOFF_DIR=$(2) \
-  HANDOFF_BLOCKS="$(4)" HANDOFF_MACROS="$(5)" HANDOFF_UNTIMED="$(6)")
+  HANDOFF_BLOCKS="$(4)" HANDOFF_MACROS="$(5)" HANDOFF_UNTIMED="$(6)" HANDOFF_SIGNOFF=$(7) HANDOFF_LAYOUT_SPEF=$(8))
 
-check-handoff: $(BANK_HANDOFF_FILES) $(TOP_HANDOFF_FILES) scripts/check_handoff.tcl
+check-handoff: $(BANK_HANDOFF_FILES) $(BANK_HANDOFF_SPEF) $(TOP_HANDOFF_FILES) scripts/check_handoff.tcl
 	status=0; \
-	$(call check_views,rqs_bank,$(HANDOFF)/rqs_bank,$(HANDOFF)/check_rqs_bank.log,,fakeregfile_32x46 fakeregfile_128x64) \
+	$(call check_views,rqs_bank,$(HANDOFF)/rqs_bank,$(HANDOFF)/check_rqs_bank.log,,$(BANK_MACROS),,$(BANK_SIGNOFF),1) \
 	  || status=1; \
-	$(call check_views,rqs_sorter,$(TOP_HANDOFF),$(HANDOFF)/check_rqs_sorter.log,$(HANDOFF)/rqs_bank,fakeram_256x128,scan_mode) \
-	  || status=1; \
+	$(call check_views,rqs_sorter,$(TOP_HANDOFF), \
+	  $(HANDOFF)/check_rqs_sorter.log,$(HANDOFF)/rqs_bank,fakeram_256x128,scan_mode,$(TOP_SIGNOFF),0) || status=1; \
 	grep -hE '^(===|ok|FAIL|CHECK)' $(HANDOFF)/check_rqs_bank.log $(HANDOFF)/check_rqs_sorter.log; exit $$status
 
 # The partition's views with a port and VDD cut from the abstract, a scan input tied low, a port cut from the slow
-# view, a net cut from the parasitics and an unknown port in the functional constraints must fail, and name each.
-check-handoff-bad: $(BANK_HANDOFF_FILES) scripts/check_handoff.tcl
+# view, a net cut from the layout's and from the fast corner's parasitics and an unknown port in the functional
+# constraints must fail, and name each.
+check-handoff-bad: $(BANK_HANDOFF_FILES) $(BANK_HANDOFF_SPEF) scripts/check_handoff.tcl
 	rm -rf $(HANDOFF)/bad && mkdir -p $(HANDOFF)/bad
 	python3 tests/cases/handoff_bad/break.py $(HANDOFF)/rqs_bank $(HANDOFF)/bad/rqs_bank
-	! $(call check_views,rqs_bank,$(HANDOFF)/bad/rqs_bank,$(HANDOFF)/bad/check.log,,fakeregfile_32x46 fakeregfile_128x64)
+	! $(call check_views,rqs_bank,$(HANDOFF)/bad/rqs_bank,$(HANDOFF)/bad/check.log,,$(BANK_MACROS),,$(BANK_SIGNOFF),1)
 	@while read -r line; do grep -qF -- "$$line" $(HANDOFF)/bad/check.log || \
 	  { echo "check_handoff missed: $$line"; exit 1; }; done < tests/cases/handoff_bad/expected.txt
 	@echo "check_handoff fails on the broken views as expected"
 
-signoff: check-handoff check-handoff-bad
+# TOP'S VIEWS AGAINST FLAT TIMING
+# Each port's boundary paths in the flat timing of both levels, at the slow and the fast corner, and the same
+# paths through the top's Liberty view of that corner. The flat session also writes the one-cell netlist that
+# the view is timed in.
+TOP_VIEWS_CHECK := $(HANDOFF)/top_views
+top_views_flat = FLAT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v FLAT_BANK_NETLIST=$(BANK_SIGNOFF)/layout/final.v \
+  FLAT_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$(1).spef FLAT_BANK_SPEF=$(BANK_SIGNOFF)/parasitics/$(1).spef \
+  FLAT_BANK_SDC=$(BANK_SDC)
+# $(call check_top_view,CORNER,VIEW,LOG)
+check_top_view = $(call pnr_script,scripts/check_top_views.tcl,$(3),VIEWS_CORNER=$(1) VIEWS_LIBERTY=$(2) \
+  VIEWS_FLAT=$(TOP_VIEWS_CHECK)/flat_$(1) FLAT_SDC=$(TOP_HANDOFF_SDC))
+
+$(TOP_VIEWS_CHECK)/flat_%.figures $(TOP_VIEWS_CHECK)/flat_%.v: private THREADS := 4
+$(TOP_VIEWS_CHECK)/flat_%.figures $(TOP_VIEWS_CHECK)/flat_%.v: $(call signoff_outputs,$(TOP_SIGNOFF)) \
+    $(call signoff_outputs,$(BANK_SIGNOFF)) $(TOP_HANDOFF_SDC) $(BANK_SDC) scripts/check_top_views.tcl scripts/flat_load.tcl
+	@mkdir -p $(dir $@)
+	$(call pnr_script,scripts/check_top_views.tcl,$(TOP_VIEWS_CHECK)/flat_$*.log,VIEWS_CORNER=$* \
+	  VIEWS_FLAT=$(TOP_VIEWS_CHECK)/flat_$* FLAT_SDC=$(TOP_HANDOFF_SDC) \
+	  $(call top_views_flat,$(call corner_tag,$*))) || { tail -20 $(TOP_VIEWS_CHECK)/flat_$*.log; exit 1; }
+
+.PHONY: check-top-views check-top-views-bad
+check-top-views check-top-views-bad: private THREADS := 4
+
+check-top-views: $(foreach corner,slow fast,$(TOP_VIEWS_CHECK)/flat_$(corner).figures $(TOP_HANDOFF)/rqs_sorter_$(corner).lib)
+	status=0; \
+	for corner in slow fast; do \
+	  $(call check_top_view,$$corner,$(TOP_HANDOFF)/rqs_sorter_$$corner.lib,$(TOP_VIEWS_CHECK)/$$corner.log) || status=1; \
+	  grep -E '^(===|ok|FAIL|CHECK|     )' $(TOP_VIEWS_CHECK)/$$corner.log; \
+	  grep -q '^CHECK PASSED' $(TOP_VIEWS_CHECK)/$$corner.log || status=1; \
+	done; exit $$status
+
+# The fast view with the slow corner's clock-to-output, a hold arc taken out and a table row cut short must fail,
+# and name each.
+check-top-views-bad: $(TOP_VIEWS_CHECK)/flat_fast.figures $(TOP_HANDOFF)/rqs_sorter_fast.lib \
+                     $(TOP_HANDOFF)/rqs_sorter_slow.lib tests/cases/top_views_bad/break.py
+	rm -rf $(TOP_VIEWS_CHECK)/bad && mkdir -p $(TOP_VIEWS_CHECK)/bad
+	python3 tests/cases/top_views_bad/break.py $(TOP_HANDOFF)/rqs_sorter_fast.lib $(TOP_HANDOFF)/rqs_sorter_slow.lib \
+	  $(TOP_VIEWS_CHECK)/bad/rqs_sorter_fast.lib
+	! $(call check_top_view,fast,$(TOP_VIEWS_CHECK)/bad/rqs_sorter_fast.lib,$(TOP_VIEWS_CHECK)/bad/check.log)
+	@while read -r line; do grep -qF -- "$$line" $(TOP_VIEWS_CHECK)/bad/check.log || \
+	  { echo "check_top_views missed: $$line"; exit 1; }; done < tests/cases/top_views_bad/expected.txt
+	@echo "check_top_views fails on the broken fast view as expected"
+
+signoff: check-handoff check-handoff-bad check-top-views check-top-views-bad
 
 # ROUTED PICTURE
 # Clock wires only, in 64 colours, to stay small enough to keep with the run records.
@@ -697,92 +772,91 @@ check-reset-x-bad: $(TOP_SIM)/cells.v $(TOP)/final.v
 
 # FLAT TIMING OF BOTH LEVELS
 # Both levels' netlists and extracted parasitics, a session for each corner and mode, on four threads. They are
-# the whole sign-off's by default. FLAT_FROM=final takes the layouts' own final files, whose single extraction
-# serves both corners, so the check can run before the sign-off folders are refreshed.
-TOP_SIGNOFF := build/signoff/rqs_sorter
-BANK_SIGNOFF := build/signoff/rqs_bank
+# the whole sign-off runs' by default. FLAT_FROM=final takes the layouts' own final files, whose single extraction
+# serves both corners, so the check can run before the sign-off folders are refreshed. Each log is kept whether
+# its session passes or not, since the bus table reads it too.
 FLAT_FROM ?= signoff
+FLAT := $(TOP_FINAL)/flat
 ifeq ($(FLAT_FROM),final)
-flat_inputs = FLAT_TOP_NETLIST=$(TOP)/final.v FLAT_BANK_NETLIST=$(BANK)/final.v \
-  FLAT_TOP_SPEF=$(TOP)/final.spef FLAT_BANK_SPEF=$(BANK)/final.spef
-flat_needs := $(TOP)/final.odb $(BANK)/final.odb
+flat_inputs = FLAT_TOP_NETLIST=$(TOP_FINAL)/final.v FLAT_BANK_NETLIST=$(BANK_FINAL)/final.v \
+  FLAT_TOP_SPEF=$(TOP_FINAL)/final.spef FLAT_BANK_SPEF=$(BANK_FINAL)/final.spef
+flat_files := $(addprefix $(TOP_FINAL)/final.,v spef) $(addprefix $(BANK_FINAL)/final.,v spef)
 else ifeq ($(FLAT_FROM),signoff)
 flat_inputs = FLAT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v FLAT_BANK_NETLIST=$(BANK_SIGNOFF)/layout/final.v \
   FLAT_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$(1).spef FLAT_BANK_SPEF=$(BANK_SIGNOFF)/parasitics/$(1).spef
-flat_needs := top-signoff
+flat_files := $(call signoff_outputs,$(TOP_SIGNOFF)) $(call signoff_outputs,$(BANK_SIGNOFF))
 else
 $(error FLAT_FROM is signoff or final, not $(FLAT_FROM))
 endif
 # $(call flat_timing,CORNER,MODE,LOG,EXTRA)
 flat_timing = $(call pnr_script,scripts/flat_timing.tcl,$(3),FLAT_CORNER=$(1) FLAT_MODE=$(2) \
   $(call flat_inputs,$(if $(filter slow,$(1)),SS,FF)) FLAT_SDC=$(TOP_SDC) FLAT_BANK_SDC=$(BANK_SDC) $(4))
-# A log that does not end in CHECK PASSED fails, whatever the exit status.
-# $(call flat_session,CORNER,MODE)
-flat_session = $(call flat_timing,$(1),$(2),$(TOP)/flat/$(1).$(2).log,) || status=1; \
-  grep -E '^(ok|FAIL)' $(TOP)/flat/$(1).$(2).log; grep -q '^CHECK PASSED' $(TOP)/flat/$(1).$(2).log || status=1;
+FLAT_LOGS := $(foreach corner,slow fast,$(foreach mode,func shift,$(FLAT)/$(corner).$(mode).log))
+
+$(FLAT)/inputs.stamp: $(flat_files) $(TOP_SDC) $(BANK_SDC) scripts/flat_timing.tcl scripts/flat_load.tcl FORCE
+	$(call stamp,$(FLAT_FROM))
+
+$(FLAT_LOGS): private THREADS := 4
+$(FLAT_LOGS): $(FLAT)/%.log: $(FLAT)/inputs.stamp
+	$(call flat_timing,$(basename $*),$(subst .,,$(suffix $*)),$@.new,) || true
+	mv $@.new $@
 
 .PHONY: check-flat-timing check-flat-timing-bad
-check-flat-timing check-flat-timing-bad: private THREADS := 4
+check-flat-timing-bad: private THREADS := 4
 
-check-flat-timing: $(flat_needs)
-	mkdir -p $(TOP)/flat
-	status=0; $(foreach corner,slow fast,$(foreach mode,func shift,$(call flat_session,$(corner),$(mode)))) exit $$status
+# A log that does not end in CHECK PASSED fails, whatever the exit status.
+check-flat-timing: $(FLAT_LOGS)
+	@status=0; for log in $(FLAT_LOGS); do \
+	  grep -E '^(ok|FAIL)' $$log; grep -q '^CHECK PASSED' $$log || status=1; \
+	done; exit $$status
 
 # Half a period more setup uncertainty must fail, and so must a budget cut below its share and partition pins
 # that no path reaches.
-check-flat-timing-bad: $(flat_needs)
-	mkdir -p $(TOP)/flat
-	! $(call flat_timing,slow,func,$(TOP)/flat/bad.log,FLAT_EXTRA_SDC=tests/cases/flat_timing_bad/uncertainty.sdc)
-	@grep -qF -- "$$(cat tests/cases/flat_timing_bad/expected.txt)" $(TOP)/flat/bad.log || \
+check-flat-timing-bad: $(FLAT)/inputs.stamp
+	! $(call flat_timing,slow,func,$(FLAT)/bad.log,FLAT_EXTRA_SDC=tests/cases/flat_timing_bad/uncertainty.sdc)
+	@grep -qF -- "$$(cat tests/cases/flat_timing_bad/expected.txt)" $(FLAT)/bad.log || \
 	  { echo "flat timing missed: $$(cat tests/cases/flat_timing_bad/expected.txt)"; exit 1; }
-	! $(call flat_timing,slow,func,$(TOP)/flat/bad_budget.log,FLAT_BANK_SDC=tests/cases/flat_budget_bad/rqs_bank.sdc \
+	! $(call flat_timing,slow,func,$(FLAT)/bad_budget.log,FLAT_BANK_SDC=tests/cases/flat_budget_bad/rqs_bank.sdc \
 	  FLAT_EXTRA_SDC=tests/cases/flat_budget_bad/no_path.sdc)
-	@while read -r line; do grep -qF -- "$$line" $(TOP)/flat/bad_budget.log || \
+	@while read -r line; do grep -qF -- "$$line" $(FLAT)/bad_budget.log || \
 	  { echo "flat timing missed: $$line"; exit 1; }; done < tests/cases/flat_budget_bad/expected.txt
 	@echo "flat timing fails with the extra uncertainty, the cut budget and the pins without a path as expected"
 
 # BUS TABLE
-# Each final database is traced in a session of its own. The table joins the traces with the logs that
-# check-flat-timing leaves, passed or failed, and is committed with its generator.
+# Each final database is traced in a session of its own. The table joins the traces with check-flat-timing's
+# own logs, passed or failed, so that its slacks rest on the same netlists and extraction. It is committed with
+# its generator; BUS_TABLE names another file to write.
+BUS := $(TOP_FINAL)/bus
+BUS_TABLE ?= doc/bus_table.rst
 # $(call bus_trace,DATABASE,TRACE)
 bus_trace = mkdir -p $(dir $(2)) && $(call pnr_script,scripts/bus_table.tcl,$(2).log,BUS_DATABASE=$(1) BUS_DUMP=$(2)) \
   || { tail -5 $(2).log; exit 1; }
-bus_table = python3 scripts/bus_table.py --top $(TOP)/bus/rqs_sorter.json --bank $(2) --logs $(1) --out $(3)
+bus_table = python3 scripts/bus_table.py --top $(BUS)/rqs_sorter.json --bank $(2) --logs $(1) --out $(3)
 
-$(TOP)/bus/rqs_sorter.json $(TOP)/bus/rqs_bank.json: private THREADS := 4
+$(BUS)/rqs_sorter.json $(BUS)/rqs_bank.json: private THREADS := 4
 
-$(TOP)/bus/rqs_sorter.json: $(TOP)/final.odb scripts/bus_table.tcl
+$(BUS)/rqs_sorter.json: $(TOP_FINAL)/final.odb scripts/bus_table.tcl
 	$(call bus_trace,$<,$@)
 
-$(TOP)/bus/rqs_bank.json: $(BANK)/final.odb scripts/bus_table.tcl
+$(BUS)/rqs_bank.json: $(BANK_FINAL)/final.odb scripts/bus_table.tcl
 	$(call bus_trace,$<,$@)
-
-# The table's slacks come from flat sessions of its own on the final files that are handed off, so that
-# make handoff builds it without a whole sign-off. Those sessions may fail their budgets; the table still
-# shows the figures, and check-flat-timing judges them.
-bus_flat = $(call pnr_script,scripts/flat_timing.tcl,$(TOP)/bus/flat/$(1).$(2).log,FLAT_CORNER=$(1) FLAT_MODE=$(2) \
-  FLAT_TOP_NETLIST=$(TOP)/final.v FLAT_BANK_NETLIST=$(BANK)/final.v FLAT_TOP_SPEF=$(TOP)/final.spef \
-  FLAT_BANK_SPEF=$(BANK)/final.spef FLAT_SDC=$(TOP_SDC) FLAT_BANK_SDC=$(BANK_SDC)) || true;
 
 .PHONY: bus-table check-bus-table-bad
-bus-table: private THREADS := 4
-bus-table: $(TOP)/bus/rqs_sorter.json $(TOP)/bus/rqs_bank.json $(TOP)/final.spef $(BANK)/final.spef
-	rm -rf $(TOP)/bus/flat && mkdir -p $(TOP)/bus/flat
-	$(foreach corner,slow fast,$(foreach mode,func shift,$(call bus_flat,$(corner),$(mode))))
-	$(call bus_table,$(TOP)/bus/flat,$(TOP)/bus/rqs_bank.json,doc/bus_table.rst)
+bus-table: $(BUS)/rqs_sorter.json $(BUS)/rqs_bank.json $(FLAT_LOGS) scripts/bus_table.py
+	$(call bus_table,$(FLAT),$(BUS)/rqs_bank.json,$(BUS_TABLE))
 
 handoff: bus-table
 
 # A missing station, an unreadable hop line and a log without its hop section or an input's name must each fail.
 check-bus-table-bad: bus-table
-	rm -rf $(TOP)/bus_bad
-	python3 tests/cases/bus_table_bad/break.py $(TOP)/bus/rqs_bank.json $(TOP)/bus/flat $(TOP)/bus_bad
-	! $(call bus_table,$(TOP)/bus/flat,$(TOP)/bus_bad/rqs_bank.json,$(TOP)/bus_bad/table.rst) > $(TOP)/bus_bad.log 2>&1
+	rm -rf $(TOP_FINAL)/bus_bad
+	python3 tests/cases/bus_table_bad/break.py $(BUS)/rqs_bank.json $(FLAT) $(TOP_FINAL)/bus_bad
+	! $(call bus_table,$(FLAT),$(TOP_FINAL)/bus_bad/rqs_bank.json,$(TOP_FINAL)/bus_bad/table.rst) > $(TOP_FINAL)/bus_bad.log 2>&1
 	for case in unparsed no_section no_input; do \
-	  ! $(call bus_table,$(TOP)/bus_bad/$$case,$(TOP)/bus/rqs_bank.json,$(TOP)/bus_bad/table.rst) \
-	    >> $(TOP)/bus_bad.log 2>&1 || exit 1; \
+	  ! $(call bus_table,$(TOP_FINAL)/bus_bad/$$case,$(BUS)/rqs_bank.json,$(TOP_FINAL)/bus_bad/table.rst) \
+	    >> $(TOP_FINAL)/bus_bad.log 2>&1 || exit 1; \
 	done
-	@while read -r line; do grep -qF -- "$$line" $(TOP)/bus_bad.log || \
+	@while read -r line; do grep -qF -- "$$line" $(TOP_FINAL)/bus_bad.log || \
 	  { echo "bus table missed: $$line"; exit 1; }; done < tests/cases/bus_table_bad/expected.txt
 	@echo "bus table fails on the missing station, the unreadable hop line, the missing section and input as expected"
 
@@ -823,8 +897,8 @@ check-tools:
 	done
 
 # LANDING CHECKS
-# Every landing runs the bench, its coverage and its mutants on the RTL, the partition's flow through placement with
-# its placement check, equivalence proof and floorplan check, the broken cases of both checks, and the early
+# Every landing runs the bench, its coverage and its mutants on the RTL, the partition's flow through placement
+# with its placement check, equivalence proof and floorplan check, the broken cases of both checks, and the early
 # sign-off of both levels.
 .PHONY: ci ci-bench ci-mutants
 ci: check-tools ci-bench ci-mutants place equiv early check-floorplan check-floorplan-bad check-place-bad top-early

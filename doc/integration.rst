@@ -10,11 +10,17 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels from the final routed
-database of the same commit, each level into a folder of its own. The make
-variables ``BANK_FINAL`` and ``TOP_FINAL`` name the folders that hold the two
-final databases (``final.odb``, ``final.v``, ``final.spef``, ``final.gds``);
-by default they are the flow's own, ``build/rqs_bank`` and
-``build/rqs_sorter``. ``make check-handoff`` then reads every view back.
+database of the same commit, each level into a folder of its own, and puts
+sign-off's extraction of every corner beside them. The make variables
+``BANK_FINAL`` and ``TOP_FINAL`` name the folders that hold the two final
+databases (``final.odb``, ``final.v``, ``final.spef``, ``final.gds``); by
+default they are the flow's own, ``build/rqs_bank`` and ``build/rqs_sorter``.
+``BANK_SIGNOFF`` and ``TOP_SIGNOFF`` name the folders of the two levels'
+whole sign-off runs, by default ``build/signoff/rqs_bank`` and
+``build/signoff/rqs_sorter``. The hand-off therefore needs both whole runs
+first, and ``make signoff`` makes them before it. ``make check-handoff`` then
+reads every view back, and ``make check-top-views`` compares the top's
+Liberty views with flat timing of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -37,21 +43,35 @@ by default they are the flow's own, ``build/rqs_bank`` and
        its south pins. ``check-handoff`` reads both. Nothing reads the top's
        abstract yet.
    * - Liberty, slow, typical and fast
-     - ``rqs_bank_{slow,typical,fast}.lib``
-     - ``rqs_sorter_{slow,typical,fast}.lib``
+     - ``rqs_bank_{slow,typical,fast}.lib``, written on the layout's
+       extraction
+     - ``rqs_sorter_{slow,typical,fast}.lib``, written on sign-off's
+       extraction of the same corner
      - The top's synthesis, flow and sign-off read the partition's views.
-       ``check-handoff`` reads all six. Nothing reads the top's views yet.
+       ``check-handoff`` reads all six, and ``check-top-views`` holds the
+       top's slow and fast views to flat timing (see Top's views against
+       flat timing).
    * - Netlist, scan chains stitched
      - ``rqs_bank.v``
      - ``rqs_sorter.v``
      - The assembled-netlist simulations and ``check-slvt-all`` read the
        flow's copies, and the flat timing script reads sign-off's.
        ``check-handoff`` links both against the abstracts and views.
-   * - SPEF
+   * - SPEF, one file a corner
+     - ``rqs_bank_{slow,typical,fast}.spef``
+     - ``rqs_sorter_{slow,typical,fast}.spef``
+     - Sign-off's own extraction (its ``SS``, ``TT`` and ``FF`` files),
+       on which every signed-off and flat figure rests. The flat timing
+       script, the bus table and ``check-top-views`` read the same files from
+       the sign-off folders. ``check-handoff`` checks that each is sign-off's
+       file unchanged and that it annotates every loaded net.
+   * - SPEF of the layout
      - ``rqs_bank.spef``
-     - ``rqs_sorter.spef``
-     - ``check-handoff`` only. The flat timing script reads sign-off's own
-       extraction instead.
+     -
+     - The layout tool's extraction, written by the flow with the final
+       database. The partition's Liberty views are written on it, because
+       they are inputs of the top's layout and stay as the 1.0 layouts were
+       built from them. ``check-handoff`` only.
    * - SDC, one file a mode
      - ``rqs_bank_{func,shift}.sdc``
      - ``rqs_sorter_{func,shift}.sdc``
@@ -81,13 +101,346 @@ registers, so they hold for the layout of the same commit only.
 
 Sign-off times each mode at a slow corner with maximum RC and a fast corner
 with minimum RC, and also at the typical corner. ASAP7 has one set of RC rules
-(``rcx_patterns.rules``), so all three extractions are the same, and the
-partition's sign-off writes three identical SPEF files. One SPEF a level
-therefore serves every corner. It is the layout tool's extraction that the
-flow writes with the final database. Sign-off extracts afresh with its own
-extractor, and on the top's layout that the third whole sign-off of the top
-read, the two differ by 9% in total capacitance over the nets that both
-annotate. The flat timing figures come from sign-off's extraction.
+(``rcx_patterns.rules``), so sign-off's three extractions of a level have the
+same content, and each is handed off under its own corner's name. The layout
+tool's extraction, which the flow writes with the final database, is another
+one: on the top's layout that the third whole sign-off of the top read, it
+had 9% more total capacitance than sign-off's over the nets that both
+annotate. The top's 1.0 views, written on it, lay up to 18.5 ps (SS) and
+7.8 ps (FF) from flat timing, where the views written on sign-off's
+extraction lie within 3.4 ps (see Top's views against flat timing).
+
+Top's views against flat timing
+-------------------------------
+
+``make check-top-views`` times the boundary paths of every port of the top
+twice at each of SS and FF: through the top's Liberty view of that corner,
+and flat through both levels' netlists with sign-off's extraction, loaded as
+the flat timing script loads them. Both sides read the top's constraints
+without a mode, as the views are written, with propagated clocks and the
+constraints' own derates, driving cells and loads. Every port delay is then
+set to 0 against the edge of its clock at the clock port, and the clock
+uncertainty to 0. At an input the figure is the setup or hold constraint
+(from the port to the first register, less the clock latency to it), and at an
+output the latest or earliest clock-to-output delay (from the clock port
+through the register to the port). The view is timed as one instance in a
+netlist of its own and is derated like every other cell.
+
+The reset pins are bounded by ``set_max_delay -ignore_clock_latency``, which
+an arc of a view can't carry. Both sides therefore time them as other inputs.
+With the bound kept, the views came out optimistic by the block's clock
+insertion: 288.4 ps (SS) and 170.4 ps (FF) at ``rst_n``, 45.5 ps and 27.8 ps at
+``presetn``. A chip that bounds these pins from the pin must count that
+insertion itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Clock
+     - Figures
+   * - request
+     - ``req*_valid``, ``req*_data*``
+     - ``clk``
+     - setup, hold
+   * - ready
+     - ``req*_ready``
+     - ``clk``
+     - clock-to-output
+   * - fetch ready, dispatch ready
+     - ``fetch_ready``, ``dispatch_ready``
+     - ``clk``
+     - setup, hold
+   * - fetch
+     - ``fetch_valid``, ``fetch_node*``
+     - ``clk``
+     - clock-to-output
+   * - dispatch
+     - ``dispatch_valid``, ``dispatch_last``, ``dispatch_data*``
+     - ``clk``
+     - clock-to-output
+   * - APB
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr*``,
+       ``apb_pwdata*``; ``apb_prdata*``, ``apb_pready``, ``apb_pslverr``
+     - ``pclk``
+     - setup, hold; clock-to-output
+   * - scan
+     - ``scan_in[7:0]``; ``scan_out[7:0]``
+     - ``clk``
+     - setup, hold; clock-to-output
+   * - APB scan
+     - ``scan_in[8]``; ``scan_out[8]``
+     - ``pclk``
+     - setup, hold; clock-to-output
+   * - scan enable
+     - ``scan_en``
+     - ``clk`` and ``pclk``
+     - setup, hold
+   * - test mode
+     - ``scan_mode``
+     - ``clk``
+     - none on either side, as the constraints without a mode make it false
+   * - core reset, APB reset
+     - ``rst_n``; ``presetn``
+     - ``clk``; ``pclk``
+     - setup (hold is false on both sides)
+
+A figure fails when the view lies further from flat timing than the
+tolerance, and so does a port without an arc where flat timing has a path
+(or the other way round), a group without a timed port, a port in no group or
+in two, and a table of the view whose rows do not match its template. The
+layout tool reads such a table without a warning.
+
+Tolerance
+~~~~~~~~~
+
+The view and the flat design are timed by the same engine under the same
+constraints, so they differ only where the model can't follow the layout. We
+measured each source on the release 1.0 layouts by taking it out of both sides
+in turn, and took the largest difference over all ports that it makes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - SS (ps)
+     - FF (ps)
+   * - The view's own tables: one arc a pin and edge, interpolation between
+       index points, and the partitions' views inside the top's (``scan_en``
+       reaches the partitions). Measured without any driving cell, the
+       condition the views are written in.
+     - 1.5
+     - 0.4
+   * - Driving cell at a data input: the view shows the driver one lumped
+       pin capacitance, the flat design the port's wire (largest at
+       ``scan_in[7:0]``).
+     - 3.6
+     - 3.4
+   * - Driving cell at the clock ports: the same for the clock pin, which
+       enters every arc.
+     - 0.3
+     - 0.2
+   * - Output load, interpolated between the tables' load points (4 and
+       10 fF).
+     - 0.5
+     - 0.3
+   * - OCV derates, with the constraints' own 5% (10% on the SRAMs) on
+       both sides.
+     - 0
+     - 0
+   * - Sum
+     - 5.9
+     - 4.3
+   * - Tolerance: the sum and half again for a changed layout, rounded up
+     - 9
+     - 7
+
+The derates need both sides alike. The views' setup and hold arcs keep the
+derates that they were written with, while their clock-to-output arcs keep
+none and take the instance's derate at the next level like any cell. With the
+derates set to 1 on both sides, the constraints came out up to 51.5 ps (SS) and
+24.9 ps (FF) above flat timing, and the clock-to-output delays within 0.7 ps.
+A chip that times the top with other derates must allow for those in the
+views' setup and hold arcs.
+
+``make check-top-views`` on the release 1.0 layouts, with sign-off's
+extraction from a parasitics-only sign-off run of each level, found the views
+written on that extraction this close to flat timing, where ``view - flat`` is
+the range over the group's ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Figure
+     - Flat, SS (ps)
+     - View - flat, SS (ps)
+     - Flat, FF (ps)
+     - View - flat, FF (ps)
+   * - request
+     - setup constraint
+     - -57.2 to 276.0
+     - -0.2 to +0.1
+     - -64.6 to 103.2
+     - -0.1 to +0.2
+   * - request
+     - hold constraint
+     - 158.0 to 203.2
+     - 0.0 to +0.2
+     - 118.8 to 139.7
+     - 0.0 to +0.1
+   * - ready
+     - latest clock-to-output
+     - 670.1 to 733.8
+     - +0.5 to +0.7
+     - 364.5 to 396.5
+     - +0.3 to +0.4
+   * - ready
+     - earliest clock-to-output
+     - 437.6 to 459.3
+     - 0.0 to +0.1
+     - 242.6 to 251.9
+     - -0.1 to 0.0
+   * - fetch ready
+     - setup constraint
+     - 156.0
+     - -0.1
+     - 64.2
+     - -0.1
+   * - fetch ready
+     - hold constraint
+     - 205.2
+     - +0.2
+     - 141.1
+     - +0.1
+   * - fetch
+     - latest clock-to-output
+     - 477.0 to 684.2
+     - +0.5 to +0.6
+     - 269.3 to 379.7
+     - +0.2 to +0.3
+   * - fetch
+     - earliest clock-to-output
+     - 400.5 to 422.6
+     - +0.1
+     - 230.9 to 240.4
+     - -0.1 to +0.1
+   * - dispatch ready
+     - setup constraint
+     - 124.9
+     - -0.3
+     - 48.2
+     - -0.1
+   * - dispatch ready
+     - hold constraint
+     - 216.1
+     - +0.6
+     - 146.2
+     - +0.3
+   * - dispatch
+     - latest clock-to-output
+     - 489.4 to 711.2
+     - +0.2 to +0.7
+     - 275.7 to 394.6
+     - +0.1 to +0.4
+   * - dispatch
+     - earliest clock-to-output
+     - 409.3 to 518.1
+     - -0.4 to +0.1
+     - 237.3 to 287.2
+     - -0.2 to +0.1
+   * - APB
+     - setup constraint
+     - 610.0 to 1023.7
+     - -0.2
+     - 295.5 to 482.1
+     - -0.1 to 0.0
+   * - APB
+     - hold constraint
+     - -88.2 to -6.3
+     - +0.3
+     - -36.9 to 4.0
+     - +0.2
+   * - APB
+     - latest clock-to-output
+     - 208.0 to 389.8
+     - +0.4 to +0.6
+     - 104.1 to 191.2
+     - +0.3 to +0.4
+   * - APB
+     - earliest clock-to-output
+     - 173.3 to 248.1
+     - +0.2
+     - 89.0 to 124.7
+     - +0.1 to +0.2
+   * - scan
+     - setup constraint
+     - -89.3 to -68.3
+     - +1.0 to +3.4
+     - -75.4 to -66.1
+     - +0.9 to +3.3
+   * - scan
+     - hold constraint
+     - 164.6 to 189.2
+     - -2.7 to -0.8
+     - 120.8 to 131.1
+     - -2.8 to -0.7
+   * - scan
+     - latest clock-to-output
+     - 544.8 to 707.9
+     - +0.2 to +0.5
+     - 303.4 to 384.7
+     - +0.1 to +0.5
+   * - scan
+     - earliest clock-to-output
+     - 466.1 to 610.0
+     - -0.3 to +0.1
+     - 261.5 to 333.8
+     - -0.2 to 0.0
+   * - APB scan
+     - setup constraint
+     - 51.0
+     - -0.2
+     - 17.7
+     - -0.1
+   * - APB scan
+     - hold constraint
+     - -3.5
+     - +0.2
+     - 9.9
+     - +0.2
+   * - APB scan
+     - latest clock-to-output
+     - 197.7
+     - +0.4
+     - 98.8
+     - +0.3
+   * - APB scan
+     - earliest clock-to-output
+     - 164.9
+     - +0.2
+     - 84.3
+     - +0.1
+   * - scan enable, ``clk``
+     - setup constraint
+     - 241.1
+     - +1.6
+     - 120.8
+     - +0.3
+   * - scan enable, ``clk``
+     - hold constraint
+     - 178.4
+     - -0.1
+     - 110.4
+     - 0.0
+   * - scan enable, ``pclk``
+     - setup constraint
+     - 198.4
+     - +0.1
+     - 123.3
+     - +0.2
+   * - scan enable, ``pclk``
+     - hold constraint
+     - -77.4
+     - 0.0
+     - -55.2
+     - -0.1
+   * - core reset
+     - setup constraint
+     - 9.1
+     - +0.7
+     - -17.5
+     - +0.6
+   * - APB reset
+     - setup constraint
+     - 701.4
+     - -0.2
+     - 339.8
+     - -0.1
+
+A fast view with the slow corner's clock-to-output delays, one hold arc taken
+out and one table row cut short fails the check on each of the three.
 
 Outline and pins
 ----------------
@@ -263,8 +616,11 @@ Buses
 The Waitsburg-RQS bus table gives, for every long bus and every hop from the
 west end through the partitions to the east end, its width, stations, layers,
 length, repeaters and worst flat slack. ``make bus-table`` (part of ``make
-handoff``) writes it from the final databases and its own flat timing
-sessions on the handed-off netlists and SPEF.
+handoff``) writes it from the final databases and the logs of ``make
+check-flat-timing``, so its slacks rest on sign-off's netlists and extraction
+like the flat timing figures. It names the commit it was made at, marked
+``with local changes`` where the working tree differed from it in anything but
+the recorded figures and the table itself.
 
 Power
 -----
@@ -301,8 +657,13 @@ Known limits
   empty SRAM cells, which sign-off reads as their LEF pins.
 - ASAP7 has one set of RC rules, so the slow and fast corners share one
   extraction.
-- The top's own abstract, Liberty views, SPEF and mode SDC are read back by
-  ``make check-handoff`` only; no level above reads them here.
+- The top's own abstract, SPEF and mode SDC are read back by ``make
+  check-handoff`` only, and its Liberty views are also held to flat timing by
+  ``make check-top-views``; no level above reads them here.
+- The partition's Liberty views are written on the layout's extraction, and
+  no check holds them to flat timing.
+- ``make check-top-views`` compares the setup, hold and clock-to-output arcs
+  only, not the views' minimum period or pulse width.
 - Sign-off's DRC reads 111 of the top's 552 windows and 36 of the
   partition's 99. No run checked every window.
 

@@ -468,16 +468,22 @@ def clock_rows(design, logs):
 
 
 # PROVENANCE
-def commit():
+# make signoff --record rewrites the recorded figures before the table is made, and the table rewrites itself, so
+# neither counts as a local change.
+REWRITTEN = ("runs/signoff.csv", "doc/bus_table.rst")
+
+
+def commit(out):
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    rewritten = set(REWRITTEN) | {os.path.relpath(os.path.abspath(out), root)}
     try:
         head = subprocess.run(["git", "-C", root, "rev-parse", "--short", "HEAD"], capture_output=True, text=True,
                               check=True).stdout.strip()
-        changed = subprocess.run(["git", "-C", root, "status", "--porcelain", "--untracked-files=no", "--", ".",
-                                  ":!doc/bus_table.rst"],
-                                 capture_output=True, text=True, check=True).stdout.strip()
+        status = subprocess.run(["git", "-C", root, "status", "--porcelain", "--untracked-files=no"],
+                                capture_output=True, text=True, check=True).stdout
     except (OSError, subprocess.CalledProcessError) as error:
         raise Failure(f"the commit can't be read: {error}")
+    changed = [line[3:] for line in status.splitlines() if line[3:] not in rewritten]
     return head + (" with local changes" if changed else "")
 
 
@@ -522,7 +528,7 @@ def main():
             "to the east end, with one station register in each partition that a stream passes. Each row below is",
             "one hop between two stations, traced bit by bit through both levels of the final layouts.",
             "",
-            f"This table was made at commit {commit()} from the top's final database of"
+            f"This table was made at commit {commit(arguments.out)} from the top's final database of"
             f" {top_head['modified']} UTC, the partition's of {bank_head['modified']} UTC and the flat timing"
             f" run whose logs were written at {modified(os.path.join(arguments.logs, 'fast.shift.log'))}."
             f" That run read the netlists {files('FLAT_TOP_NETLIST')} and {files('FLAT_BANK_NETLIST')} with the"

@@ -1,6 +1,8 @@
-# Settings: HANDOFF_LEVEL (the design's name), HANDOFF_DIR (its views), and optionally HANDOFF_BLOCKS (folders of
-# hardened blocks' views that the level instantiates), HANDOFF_MACROS (the kit's macros that it instantiates) and
-# HANDOFF_UNTIMED (patterns of ports that the Liberty views may leave without arcs).
+# Settings: HANDOFF_LEVEL (the design's name), HANDOFF_DIR (its views), HANDOFF_SIGNOFF (the folder of the level's
+# sign-off run, whose extraction the views must carry), and optionally HANDOFF_BLOCKS (folders of hardened blocks'
+# views that the level instantiates), HANDOFF_MACROS (the kit's macros that it instantiates), HANDOFF_UNTIMED
+# (patterns of ports that the Liberty views may leave without arcs) and HANDOFF_LAYOUT_SPEF (1 where the level
+# also hands off the layout's own extraction).
 set failures 0
 proc fail {message} { global failures; incr failures; puts "FAIL $message" }
 proc pass {message} { puts "ok   $message" }
@@ -21,7 +23,7 @@ proc first {lines {count 3}} {
   return $shown
 }
 
-foreach name {HANDOFF_LEVEL HANDOFF_DIR} {
+foreach name {HANDOFF_LEVEL HANDOFF_DIR HANDOFF_SIGNOFF} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL setting $name is not given"
     exit 1
@@ -32,14 +34,23 @@ set dir $::env(HANDOFF_DIR)
 set blocks [expr {[info exists ::env(HANDOFF_BLOCKS)] ? $::env(HANDOFF_BLOCKS) : ""}]
 set macros [expr {[info exists ::env(HANDOFF_MACROS)] ? $::env(HANDOFF_MACROS) : ""}]
 set untimed_ports [expr {[info exists ::env(HANDOFF_UNTIMED)] ? $::env(HANDOFF_UNTIMED) : ""}]
+set layout_spef [expr {[info exists ::env(HANDOFF_LAYOUT_SPEF)] && $::env(HANDOFF_LAYOUT_SPEF) eq "1"}]
+set signoff_dir $::env(HANDOFF_SIGNOFF)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corners {slow typical fast}
+set signoff_tags {slow SS typical TT fast FF}
 set modes {func shift}
 puts "=== hand-off views of $level in $dir"
 
 # FILES
-set views [dict create lef $dir/$level.lef netlist $dir/$level.v spef $dir/$level.spef gds $dir/$level.gds]
-foreach corner $corners { dict set views $corner $dir/${level}_$corner.lib }
+set views [dict create lef $dir/$level.lef netlist $dir/$level.v gds $dir/$level.gds]
+set signoff_spef {}
+foreach corner $corners {
+  dict set views $corner $dir/${level}_$corner.lib
+  dict set views "SPEF $corner" $dir/${level}_$corner.spef
+  dict set signoff_spef $corner $signoff_dir/parasitics/[dict get $signoff_tags $corner].spef
+}
+if {$layout_spef} { dict set views "SPEF layout" $dir/$level.spef }
 foreach mode $modes { dict set views $mode $dir/${level}_$mode.sdc }
 foreach block $blocks {
   set name [file tail $block]
@@ -54,11 +65,17 @@ dict for {view path} $views {
     incr missing
   }
 }
+dict for {corner path} $signoff_spef {
+  if {![file isfile $path] || [file size $path] == 0} {
+    fail "sign-off's extraction $path of the $corner corner is missing or empty"
+    incr missing
+  }
+}
 if {$missing} {
   puts "CHECK FAILED ($failures)"
   exit 1
 }
-pass "[dict size $views] view files present"
+pass "[dict size $views] view files present, and sign-off's extraction of [dict size $signoff_spef] corners"
 
 # GDS
 # Every structure with its shapes and the structures that it places, read from the stream's records.
@@ -279,37 +296,63 @@ foreach mode $modes {
 }
 
 # PARASITICS
-# A driver without parasitics passes only where its net has no other pin.
-set messages [complaints [list read_spef [dict get $views spef]]]
-if {[llength $messages]} { fail "SPEF reads with [llength $messages] messages: [first $messages]" }
-utl::redirectStringBegin
-report_parasitic_annotation -report_unannotated
-set report [utl::redirectStringEnd]
-if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated] || \
-    ![regexp {Found (\d+) partially unannotated drivers} $report -> partial]} {
-  fail "SPEF annotation report not understood: [string range $report 0 200]"
-} else {
+# Sign-off's extraction of each corner must be handed off as sign-off wrote it, since every signed-off figure rests
+# on it. Each file is then read alone into the linked netlist. A driver without parasitics passes only where its
+# net has no other pin.
+proc same_content {first second} {
+  set contents {}
+  foreach path [list $first $second] {
+    set channel [open $path rb]
+    lappend contents [read $channel]
+    close $channel
+  }
+  expr {[lindex $contents 0] eq [lindex $contents 1]}
+}
+proc read_parasitics {name path} {
+  link_design $::level
+  set messages [complaints [list read_spef $path]]
+  if {[llength $messages]} { fail "$name reads with [llength $messages] messages: [first $messages]" }
+  utl::redirectStringBegin
+  report_parasitic_annotation -report_unannotated
+  set report [utl::redirectStringEnd]
+  if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated] || \
+      ![regexp {Found (\d+) partially unannotated drivers} $report -> partial]} {
+    fail "$name annotation report not understood: [string range $report 0 200]"
+    return
+  }
   set listed [regexp -all -inline -line {^ (\S+)$} $report]
   set loaded {}
   set dangling 0
-  foreach {line name} $listed {
-    set driver [get_pins -quiet $name]
-    if {$driver eq ""} { set driver [get_ports -quiet $name] }
+  foreach {line driver_name} $listed {
+    set driver [get_pins -quiet $driver_name]
+    if {$driver eq ""} { set driver [get_ports -quiet $driver_name] }
     set net [expr {$driver eq "" ? "" : [get_nets -quiet -of_objects $driver]}]
     if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] == 1} {
       incr dangling
     } else {
-      lappend loaded $name
+      lappend loaded $driver_name
     }
   }
   if {[llength $listed] / 2 != $unannotated + $partial} {
-    fail "SPEF annotation report lists [expr {[llength $listed] / 2}] drivers for $unannotated and $partial counted"
+    fail "$name annotation report lists [expr {[llength $listed] / 2}] drivers for $unannotated and $partial counted"
   } elseif {[llength $loaded]} {
-    fail "SPEF leaves [llength $loaded] loaded nets unannotated or in part: [first $loaded]"
+    fail "$name leaves [llength $loaded] loaded nets unannotated or in part: [first $loaded]"
   } else {
-    pass "SPEF annotates every loaded net ($dangling drivers without a load left out)"
+    pass "$name annotates every loaded net ($dangling drivers without a load left out)"
   }
 }
+
+foreach corner $corners {
+  set path [dict get $views "SPEF $corner"]
+  set signoff_path [dict get $signoff_spef $corner]
+  if {![same_content $path $signoff_path]} {
+    fail "SPEF $corner is not sign-off's extraction $signoff_path"
+  } else {
+    pass "SPEF $corner is sign-off's extraction [file tail $signoff_path]"
+  }
+  read_parasitics "SPEF $corner" $path
+}
+if {$layout_spef} { read_parasitics "SPEF layout" [dict get $views "SPEF layout"] }
 
 if {$failures} {
   puts "CHECK FAILED ($failures)"

@@ -4,58 +4,17 @@
 set failures 0
 proc fail {message} { global failures; incr failures; puts "FAIL $message" }
 
-foreach name {FLAT_CORNER FLAT_MODE FLAT_TOP_NETLIST FLAT_BANK_NETLIST FLAT_TOP_SPEF FLAT_BANK_SPEF FLAT_SDC FLAT_BANK_SDC} {
-  if {![info exists ::env($name)] || ($name ni {FLAT_CORNER FLAT_MODE} && ![file readable $::env($name)])} {
-    puts "FAIL input $name is not given or not readable"
+foreach name {FLAT_CORNER FLAT_MODE} {
+  if {![info exists ::env($name)]} {
+    puts "FAIL input $name is not given"
     exit 1
   }
 }
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
-set tag [dict get {slow SS fast FF} $corner]
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set where "in $mode at the $corner corner"
-
-# LIBRARIES OF ONE CORNER
-foreach flavour {L R SL} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${flavour}VT_${tag}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}VT_${tag}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${flavour}VT_${tag}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}VT_${tag}_nldm_220123.lib
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${flavour}VT_${tag}_nldm_211120.lib.gz
-}
-foreach macro {fakeram_256x128 fakeregfile_32x46 fakeregfile_128x64} { read_liberty $lib_dir/$macro.lib }
-
-# BOTH LEVELS
-# The partition's netlist defines rqs_bank, which the top's netlist instantiates four times.
-read_verilog $::env(FLAT_BANK_NETLIST)
-read_verilog $::env(FLAT_TOP_NETLIST)
-link_design rqs_sorter
-set banks [lsort [lmap cell [get_cells * -filter "ref_name == rqs_bank"] { get_full_name $cell }]]
-if {[llength $banks] != 4} { fail "found [llength $banks] partitions under the top, not 4" }
-
-# CONSTRAINTS
-# The top's constraints for the mode, behind the built trees. The partitions' SRAMs have a typical view only
-# and take twice the cells' derate, as the partition's own constraints give them.
-set ::env(SIGNOFF_MODE) $mode
-set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
-if {[info exists ::env(FLAT_EXTRA_SDC)]} { read_sdc $::env(FLAT_EXTRA_SDC) }
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] flat_load.tcl]
 set period [get_property [get_clocks clk] period]
-
-# PARASITICS
-read_spef $::env(FLAT_TOP_SPEF)
-foreach bank $banks { read_spef -path $bank $::env(FLAT_BANK_SPEF) }
-report_parasitic_annotation -report_unannotated
-
-# INPUTS
-foreach name {FLAT_TOP_NETLIST FLAT_BANK_NETLIST FLAT_TOP_SPEF FLAT_BANK_SPEF FLAT_SDC FLAT_BANK_SDC} {
-  puts [format "input %-17s %s  %s" $name [clock format [file mtime $::env($name)] -format {%Y-%m-%d %H:%M} -timezone :UTC] \
-    $::env($name)]
-}
 
 # FIGURES
 # A report section that prints no line fails the run.

@@ -1,10 +1,11 @@
 set out $::env(VIEW_DIR)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set bank_dir $::env(VIEW_BANK_DIR)
+set tags {slow SS typical TT fast FF}
 file mkdir $out
 
 proc read_corner_libraries {corner args} {
-  set tag [dict get {slow SS typical TT fast FF} $corner]
+  set tag [dict get $::tags $corner]
   foreach flavour {L R SL} {
     foreach file [list \
         asap7sc7p5t_AO_${flavour}VT_${tag}_nldm_211120.lib.gz \
@@ -29,7 +30,7 @@ if {[info exists ::env(VIEW_MODE)]} {
     read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
   }
   read_db $::env(VIEW_DATABASE)
-  read_spef $::env(VIEW_SPEF)
+  foreach corner {slow fast} { read_spef -corner $corner $::env(VIEW_PARASITICS)/[dict get $tags $corner].spef }
   set ::env(SIGNOFF_MODE) $mode
   set ::clock_tree_built 1
   read_sdc $::env(VIEW_SDC)
@@ -73,7 +74,9 @@ set ::clock_tree_built 1
 read_sdc $view_sdc
 
 # EXTRACTED PARASITICS
-read_spef $::env(VIEW_SPEF)
+# Sign-off's extraction of the same corner, on which the signed-off and flat figures rest. The layout's own
+# extraction has about 9% more capacitance.
+read_spef $::env(VIEW_PARASITICS)/[dict get $tags $corner].spef
 
 # VIEWS
 write_timing_model -library_name rqs_sorter_$corner -cell_name rqs_sorter $out/rqs_sorter_$corner.lib

@@ -55,13 +55,14 @@ if not found:
     sys.exit("break.py: no scan input in the netlist")
 write(f"{level}.v", netlist[:found.start()] + ".SI(1'b0)" + netlist[found.end():])
 
-# PARASITICS WITHOUT THE RESET NET
-spef = text(f"{level}.spef")
-index = re.search(r"^(\*\d+) rst$", spef, flags=re.M)
-if not index:
-    sys.exit("break.py: net rst not in the name map")
-spef = cut(spef, r"^\*D_NET " + re.escape(index.group(1)) + r" .*?^\*END\n", "net rst")
-write(f"{level}.spef", spef)
+# LAYOUT'S AND FAST CORNER'S PARASITICS WITHOUT THE RESET NET
+for name in (f"{level}.spef", f"{level}_fast.spef"):
+    spef = text(name)
+    index = re.search(r"^(\*\d+) rst$", spef, flags=re.M)
+    if not index:
+        sys.exit(f"break.py: net rst not in the name map of {name}")
+    spef = cut(spef, r"^\*D_NET " + re.escape(index.group(1)) + r" .*?^\*END\n", f"net rst in {name}")
+    write(name, spef)
 
 for name in os.listdir(source):
     if not os.path.exists(os.path.join(target, name)):
