@@ -20,8 +20,8 @@ BANK_CTS_FILES := $(addprefix flow/rqs_bank/,cts_prepare.tcl cts.tcl)
 BANK_ROUTE_FILES := flow/rqs_bank/after_tree.tcl
 BANK_MACRO_LIBERTY := $(foreach name,fakeregfile_32x46 fakeregfile_128x64,$(KIT_LIBERTY)/$(name).lib)
 
-# The default goal rebuilds every result: both levels' layouts, their whole sign-off runs, the own checks and the
-# hand-off views.
+# The default goal rebuilds every result: both levels' layouts, the ECO, their whole sign-off runs, the own
+# checks and the hand-off views.
 all: place views report early equiv check-floorplan check-floorplan-bad $(BANK)/placed.png check-slvt check-slvt-bad \
      $(BANK)/routed.png signoff
 
@@ -876,6 +876,7 @@ signoff: top-signoff top-checks
 
 # TESTBENCH
 include tb/tb.mk
+include eco/eco.mk
 
 # EQUIVALENCE OF THE PLACED NETLIST WITH THE RTL
 $(BANK)/equiv.stamp: $(BANK)/placed.odb $(BANK_RTL) tools/equiv.tcl FORCE
@@ -897,15 +898,16 @@ check-tools:
 	done
 
 # LANDING CHECKS
-# Every landing runs the bench, its coverage and its mutants on the RTL, the partition's flow through placement
-# with its placement check, equivalence proof and floorplan check, the broken cases of both checks, and the early
-# sign-off of both levels.
+# Every landing runs the bench, its coverage and its mutants on the RTL, the ECO's bench on the patched copy, the
+# partition's flow through placement with its placement check, equivalence proof and floorplan check, the broken
+# cases of both checks, and the early sign-off of both levels.
 .PHONY: ci ci-bench ci-mutants
 ci: check-tools ci-bench ci-mutants place equiv early check-floorplan check-floorplan-bad check-place-bad top-early
 
-ci-bench:
+ci-bench: $(ECO_SRC)/design.json
 	signoff run signoff/rqs_sorter.toml --only lock,design,bench,coverage --out build/ci/rqs_sorter_bench
 	signoff run signoff/rqs_bank.toml --only lock,design,bench --out build/ci/rqs_bank_bench
+	signoff run signoff/rqs_sorter_eco.toml --only lock,design,bench --out build/ci/rqs_sorter_eco_bench
 
 ci-mutants: ci-bench
 	signoff run signoff/rqs_sorter.toml --only mutants --out build/ci/rqs_sorter_mutants

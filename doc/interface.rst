@@ -352,24 +352,35 @@ cycle, also while the APB logic is in reset.
      - Register
      - Range
      - Reset value
+     - Reset value in 1.0
      - Meaning
    * - ``0x000``
      - ``THRESHOLD``
      - 1 to 16
+     - 8
      - 16
      - fill threshold in rays
    * - ``0x004``
      - ``AGE_LIMIT``
      - 0 to 63
+     - 16
      - 63
      - age limit in units of 16 core cycles
    * - ``0x008``
      - ``HASH_SEED``
      - any 32-bit value
      - 0
+     - 0
      - seed of the bank and set hash
 
-The core keeps its own copy of the three values. A register write is sent to
+The reset values are those of release 1.1. Release 1.0 reset ``THRESHOLD`` to
+16 and ``AGE_LIMIT`` to 63, so that a part whose driver left them alone filled
+every bucket to 16 rays and could wait 63 x 16 = 1,008 core cycles for an
+age-out. Nothing else differs between the two releases.
+
+The core keeps its own copy of the three values, which takes the registers'
+reset values when ``rst_n`` is asserted and holds them until the first
+configuration transfer after the reset. A register write is sent to
 the core through a handshake between the clocks, and takes effect in every
 bank within 12 ``pclk`` cycles of the end of its access phase, both clocks
 running. A write during a transfer is sent after it, and the last value
