@@ -106,7 +106,13 @@ $(ECO)/final.v $(ECO)/final.sdc $(ECO)/final.gds $(ECO)/final.spef: $(ECO)/final
 $(ECO)/%.def: $(ECO)/%.odb
 	$(call pnr_script,tools/stage_views.tcl,$@.log,STAGE_DB=$< STAGE_DEF=$@)
 
-eco-final: $(ECO)/final.odb $(ECO)/final.def
+# The changed area of the west end: 1.0 cells grey, removed ones blue, new ones red.
+$(ECO)/eco.png: $(TOP)/final.def $(ECO)/final.def flow/rqs_sorter_eco/image.py
+	python3 flow/rqs_sorter_eco/image.py $(TOP)/final.def $(ECO)/final.def $(FLOW_HOME)/platforms/asap7/lef \
+	  $(ECO)/eco.svg 6 0 18 12
+	convert $(ECO)/eco.svg -colors 16 PNG8:$@
+
+eco-final: $(ECO)/final.odb $(ECO)/final.def $(ECO)/eco.png
 
 # CHECKS OF THE ECO TOP
 # The project's own checks of the 1.0 top, run again on the ECO top with the same partition views.
