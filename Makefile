@@ -828,10 +828,12 @@ check-flat-timing-bad: $(FLAT)/inputs.stamp
 # its generator; BUS_TABLE names another file to write.
 BUS := $(TOP_FINAL)/bus
 BUS_TABLE ?= doc/bus_table.rst
+BUS_RELEASE ?= 1.0
 # $(call bus_trace,DATABASE,TRACE)
 bus_trace = mkdir -p $(dir $(2)) && $(call pnr_script,scripts/bus_table.tcl,$(2).log,BUS_DATABASE=$(1) BUS_DUMP=$(2)) \
   || { tail -5 $(2).log; exit 1; }
-bus_table = python3 scripts/bus_table.py --top $(BUS)/rqs_sorter.json --bank $(2) --logs $(1) --out $(3)
+bus_table = python3 scripts/bus_table.py --top $(BUS)/rqs_sorter.json --bank $(2) --logs $(1) --out $(3) \
+  --release $(BUS_RELEASE)
 
 $(BUS)/rqs_sorter.json $(BUS)/rqs_bank.json: private THREADS := 4
 

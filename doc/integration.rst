@@ -110,6 +110,20 @@ annotate. The top's 1.0 views, written on it, lay up to 18.5 ps (SS) and
 7.8 ps (FF) from flat timing, where the views written on sign-off's
 extraction lie within 3.4 ps (see Top's views against flat timing).
 
+Release 1.1 views
+-----------------
+
+Release 1.1 changes only the reset values of two APB registers, by an ECO on
+the 1.0 top's final database. Its top has a final folder of its own
+(``build/rqs_sorter_eco``) and a whole sign-off run of its own
+(``build/signoff/rqs_sorter_eco``). ``make handoff`` writes its views with the
+same rules into ``build/handoff/1.1/``, beside 1.0's, and ``make signoff`` reads
+them back and holds its Liberty views to flat timing as for 1.0. The
+partition's views in that folder are copies of 1.0's, as the ECO does not
+touch the partitions. The 1.1 top has the same outline, pins, pin order and
+clock tree as 1.0 (sign-off's ``frozen`` check), so the budgets, clocks and
+scan figures below hold for both releases.
+
 Top's views against flat timing
 -------------------------------
 

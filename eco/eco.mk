@@ -171,11 +171,11 @@ eco-signoff: bank-signoff $(ECO)/final.def $(ECO)/final.gds $(ECO)/synth/rqs_sor
 
 # 1.1 HAND-OFF AND THE CHECKS THAT READ THE SIGN-OFF RUN
 # The 1.0 rules again, in a second make on the ECO top's final folder and sign-off run, with the views beside
-# 1.0's. The partition's views in that folder are copies of 1.0's. ECO_INSIDE keeps the second make from
-# starting a third.
+# 1.0's and a bus table of its own, since the ECO routes the configuration bus's first hop again. The
+# partition's views in that folder are copies of 1.0's. ECO_INSIDE keeps the second make from starting a third.
 ECO_HANDOFF := $(HANDOFF)/1.1
-ECO_SETTINGS := TOP_FINAL=$(ECO) TOP_SIGNOFF=$(ECO_SIGNOFF) HANDOFF=$(ECO_HANDOFF) BUS_TABLE=$(ECO)/bus_table.rst \
-                ECO_INSIDE=1
+ECO_SETTINGS := TOP_FINAL=$(ECO) TOP_SIGNOFF=$(ECO_SIGNOFF) HANDOFF=$(ECO_HANDOFF) BUS_TABLE=doc/bus_table_1_1.rst \
+                BUS_RELEASE=1.1 ECO_INSIDE=1
 
 .PHONY: eco-handoff eco-signoff-checks
 eco-handoff:
@@ -183,12 +183,7 @@ eco-handoff:
 
 eco-signoff-checks:
 	$(MAKE) --no-print-directory $(ECO_SETTINGS) check-flat-timing check-flat-timing-bad check-handoff check-top-views \
-	  check-top-views-bad
-	@grep -v '^This table was made' doc/bus_table.rst > $(ECO)/bus_table_1_0.body
-	@grep -v '^This table was made' $(ECO)/bus_table.rst > $(ECO)/bus_table_1_1.body
-	@if cmp -s $(ECO)/bus_table_1_0.body $(ECO)/bus_table_1_1.body; then \
-	  echo "ok   the 1.1 bus table equals doc/bus_table.rst but for the line that names its inputs"; \
-	else echo "note: the 1.1 bus table differs from doc/bus_table.rst, see $(ECO)/bus_table.rst"; fi
+	  check-top-views-bad check-bus-table-bad
 
 .PHONY: eco-checks
 eco-checks: eco-check-floorplan eco-check-slvt eco-check-scan-shift eco-check-reset-x eco-check-reset-x-bad

@@ -40,3 +40,25 @@ rqs_sorter,setup_slack_ns,0.108656
 rqs_sorter,synth_cells,13625
 rqs_sorter,timed_endpoints,30682
 rqs_sorter,wire_length_um,211001
+rqs_sorter-eco,bench_ageout_requests_per_cycle,2.958
+rqs_sorter-eco,bench_fetch_to_dispatch_cycles,1
+rqs_sorter-eco,bench_fill_to_fetch_cycles,11
+rqs_sorter-eco,bench_random_requests_per_cycle,2.5645
+rqs_sorter-eco,bench_requests_per_cycle,4
+rqs_sorter-eco,bench_requests_per_cycle_threshold_12,4
+rqs_sorter-eco,bench_requests_per_cycle_threshold_8,4
+rqs_sorter-eco,bench_workload_end_ns,14824.4
+rqs_sorter-eco,bench_workload_start_ns,1699.4
+rqs_sorter-eco,cell_area_um2,4091.83
+rqs_sorter-eco,core_area_um2,52094.7
+rqs_sorter-eco,die_area_um2,52094.7
+rqs_sorter-eco,excepted_endpoints,316
+rqs_sorter-eco,exceptions,10
+rqs_sorter-eco,hold_slack_ns,0.008882
+rqs_sorter-eco,max_delays_ns,8
+rqs_sorter-eco,period_ns,1.25
+rqs_sorter-eco,power_mw,108.891
+rqs_sorter-eco,setup_slack_ns,0.107633
+rqs_sorter-eco,synth_cells,13654
+rqs_sorter-eco,timed_endpoints,30682
+rqs_sorter-eco,wire_length_um,211247
