@@ -90,8 +90,17 @@ are neighbours that the detailed router adjusted.
 Timing before and after
 -----------------------
 
-Both columns come from the same ``make signoff SIGNOFF_ARGS=--record`` run, at commit b06c26a with the
-changes of the next commit: the 1.0 top's whole sign-off and the ECO configuration's, one after the other.
+Both columns come from one ``make signoff`` on a clean checkout of commit 0489f84, which rebuilt every
+layout and ran the whole sign-off of the partition, the 1.0 top and the ECO configuration, one after the
+other, in 41 minutes with exit 0::
+
+    SIGNOFF PASS rqs_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rqs_sorter: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS rqs_sorter-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The ECO configuration's figures had been written to ``runs/signoff.csv`` by an earlier ``make signoff
+SIGNOFF_ARGS=--record`` on the same files, and the clean run's ``record`` check held all three levels to
+them. The excerpt is ``rqs_sorter_eco_signoff.txt``.
 
 =======================================  ===================  ===================
 Figure                                   1.0 top              1.1 top (ECO)
@@ -104,8 +113,8 @@ Static drop, top                         1.01%                1.01%
 Power, workload                          108.92 mW            108.89 mW
 Synthesized cells, top's own             13,625               13,654
 Cell area, top's own                     4,090.7 um2          4,091.8 um2
-SLVT share, both levels                  0.8% of 115,222      0.8% of 115,225
-Sign-off verdict                         SIGNOFF PASS         SIGNOFF PASS (30 checks)
+SLVT share, both levels                  0.8% of 115,222      0.8% of 115,239
+Sign-off verdict                         SIGNOFF PASS         SIGNOFF PASS
 =======================================  ===================  ===================
 
 The worst setup path is the same in both (``req0_valid`` to ``u_west.g_port[0].u_port.skid[13]``). It lost
@@ -134,3 +143,10 @@ Failed attempts
   routed again the 5,777 nets with wires above M5. Only the global route's layers are now limited.
 - Sign-off's ``frozen`` check also held M6 in one run; in the next, with the same script, the router put
   two vias on M6 for two changed nets, so M6 is no longer held.
+
+The project's own checks of the 1.1 top in the same run all passed: flat timing of both levels in both
+modes at SS and FF with every partition budget met, scan shift through all nine chains, the four-state
+reset check reading 8, 16 and 0 (and failing on the 1.0 netlist with "THRESHOLD is 16 after both resets,
+expected 8"), SLVT share, floorplan and routing layers, the hand-off read-back and the top's views within
+7 to 9 ps of flat timing. Not checked: DRC outside the 111 windows that sign-off draws, and anything
+through the SRAMs beyond their typical-only views.
