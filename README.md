@@ -9,23 +9,28 @@ top (`rqs_sorter`), built in ASAP7 at 800 MHz from SystemVerilog to GDS.
 
 ![Routed top: west end, four partitions, east end with the staging SRAMs facing each other](runs/top_routed.png)
 
-**Status: signed off.** One `make signoff` from commit 632a869 gave SIGNOFF
-PASS at `rqs_bank` and at `rqs_sorter`, and every one of the project's own
-checks passed. `signoff/pending` is empty. Release 1.0 and its
-release runs are described at the end.
+**Status: release 1.1, signed off.** Release 1.1 changes the reset values of
+the APB registers `THRESHOLD` and `AGE_LIMIT` to 8 and 16 by an ECO on the
+signed-off 1.0 top; the partitions are 1.0's. One `make signoff` from commit
+0489f84 gave SIGNOFF PASS at `rqs_bank`, at the 1.0 `rqs_sorter` and at
+the ECO's configuration `rqs_sorter-eco`, and every one of the project's own
+checks passed on both tops. `signoff/pending` is empty. Both releases are
+described at the end.
 
 ## Targets and results
 
-Every figure comes from `make signoff` at commit 632a869 (both levels' whole
-sign-off runs with `--record`, one after the other, and the project's checks),
-whose excerpts are in `runs/`. SRAM timing and power rest on the kit's
-typical-only SRAM views, so figures through an SRAM are estimates.
+Every figure comes from `make signoff` at commit 0489f84 (the whole
+sign-off runs of the partition, the 1.0 top and the 1.1 top, one after the
+other, and the project's checks of both tops), whose excerpts are in `runs/`.
+Where the two tops differ, both figures are given as 1.0 / 1.1. SRAM timing
+and power rest on the kit's typical-only SRAM views, so figures through an
+SRAM are estimates.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV | >= 0 | partition +83.4 ps, top +108.7 ps | sign-off `slack` |
-| Hold at SS and FF | >= 0 | partition +11.8 ps, top +8.9 ps (both FF) | sign-off `slack` |
-| Flat timing across both levels | >= 0 | setup +83.2 ps at SS; hold +35.8 ps at SS, +8.9 ps at FF | `make check-flat-timing` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | >= 0 | partition +83.4 ps, top +108.7 / +107.6 ps | sign-off `slack` |
+| Hold at SS and FF | >= 0 | partition +11.8 ps, top +8.9 / +8.9 ps (all FF) | sign-off `slack` |
+| Flat timing across both levels | >= 0 | setup +83.2 ps at SS; hold +35.8 ps at SS, +8.9 ps at FF (both tops) | `make check-flat-timing` |
 | Partition port budgets, one set for four placements | 750 ps max, 0 min | worst share 653.5 ps (issue outputs, `u_bank3`); every minimum share >= +16.3 ps | `make check-flat-timing` |
 | Fill to fetch, without contention | <= 12 cycles | 11 | bench `+test=latency` |
 | Fetch to first dispatch word | <= 4 cycles | 1 to 4 (worst isolated 1) | bench monitors, every run |
@@ -33,14 +38,15 @@ typical-only SRAM views, so figures through an SRAM are estimates.
 | Partition size | goal 9,240 to 9,250 um2 | 9,244.7 um2 | sign-off `goals` |
 | Die size | goal 52,090 to 52,100 um2 | 52,094.7 um2 | sign-off `goals` |
 | Cells, partition | at most 34,600 | 17,250 synthesized, 22,503 final | sign-off `size` |
-| Cells, whole design | about 109,000 | 82,625 synthesized (4 x 17,250 + 13,625) | plan, Levels and names |
-| SLVT share | <= 32% of cells | 0.8% of 115,222 cells (partition alone 0.2%) | `make check-slvt-all` |
+| Cells, whole design | about 109,000 | 82,625 / 82,654 synthesized (4 x 17,250 + 13,625 / 13,654) | plan, Levels and names |
+| SLVT share | <= 32% of cells | 0.8% of 115,222 / 115,239 cells (partition alone 0.2%) | `make check-slvt-all`, `make eco-check-slvt` |
 | Partition utilization | 54% | 54.9% | sign-off `placement` |
 | Plain channels | <= 10 um | 5.3 um partition gaps, 8.64 um south channel, 2.3 and 2.2 um strips beside the staging SRAMs | `make check-top-floorplan` |
 | Static IR drop, partition | <= 0.5% | 0.31% | sign-off `ir`, `rqs_bank` |
-| Static IR drop, top | <= 2.5% | 1.01% | sign-off `ir`, `rqs_sorter` |
-| DRC | 0 | 0 at both levels (on the windows that sign-off draws) | sign-off `drc` |
-| Mutants killed | sign-off bars | top 29 of 30 (control 20 of 20), partition 29 of 30 (control 19 of 20) | sign-off `mutants` |
+| Static IR drop, top | <= 2.5% | 1.01% / 1.01% | sign-off `ir` |
+| DRC | 0 | 0 at every level (on the windows that sign-off draws) | sign-off `drc` |
+| Mutants killed | sign-off bars | top 29 of 30 (control 20 of 20) in both, partition 29 of 30 (control 19 of 20) | sign-off `mutants` |
+| ECO: 1.0 cells moved | 0 | 0 (31 added, 14 removed, 102 nets routed again) | sign-off `frozen`, `goals`, `rqs_sorter-eco` |
 
 Random traffic reaches 2.53 requests a cycle and traffic with age-outs 2.96
 (both limited by crossbar conflicts and lookups, as expected); the workload is
@@ -52,25 +58,45 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the bench, its coverage and its mutants on the RTL, takes the partition
-through placement with its placement check, equivalence proof and floorplan
-check, shows both checks failing on their broken cases in `tests/cases/`, and
-runs the early sign-off of both levels. `.ci/run` took 582 s on a clean clone
-of commit adb67eb.
+It runs the bench, its coverage and its mutants on the RTL, the 1.1 ECO's bench
+on its patched copy of the sources, takes the partition through placement with
+its placement check, equivalence proof and floorplan check, shows both checks
+failing on their broken cases in `tests/cases/`, and runs the early sign-off of
+both levels. `.ci/run` took 582 s on a clean clone of commit adb67eb, before
+the ECO's bench was added.
 
-    make            # every result of both levels, GDS and hand-off views included
-    make signoff    # both levels from a clean checkout to GDS, the whole sign-off and the project's own checks
-    make handoff    # the hand-off views of both levels and the bus table
-    make bench      # the testbench alone, every run
-    make bench-64   # the testbench at 64 buckets a bank
+    make             # every result: both levels and the ECO to GDS, their whole sign-off, own checks, hand-off views
+    make signoff     # the same from a clean checkout
+    make handoff     # the hand-off views of both levels, 1.0 and 1.1, and the bus tables (needs the sign-off runs)
+    make bench       # the testbench alone, every run
+    make bench-64    # the testbench at 64 buckets a bank
+    make eco-final   # the 1.1 top: patched sources, synthesis, cones, ECO on the 1.0 database, final stage
+    make eco-bench   # the testbench of the patched sources, every run
 
 `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change
 that moves the recorded figures, and `SIGNOFF_ARGS=--release` applies the
-release bars. The build writes to `build/`. Tools needed: the sign-off command
-`signoff`, the team's synthesis, layout, simulation and equivalence tools,
-OpenROAD, OpenROAD-flow-scripts, Yosys, Verilator and KLayout, with the ASAP7
-platform. Which tool runs each step, and their versions, are in
-`tools/README.rst`.
+release bars to every level's run. The build writes to `build/`. Tools needed:
+the sign-off command `signoff`, the team's synthesis, layout, simulation and
+equivalence tools, OpenROAD, OpenROAD-flow-scripts, Yosys, Verilator, KLayout,
+ImageMagick and patch, with the ASAP7 platform. Which tool runs each step, and
+their versions, are in `tools/README.rst`.
+
+## The 1.1 ECO
+
+The 1.0 RTL, testbench, constraints, scripts and make rules are unchanged, so
+`make` still rebuilds the 1.0 databases and signs off both 1.0 levels. The
+change stands in `eco/` as patches (the package's two reset constants, the
+bench and its model, the four-state reset check and the bench's run list),
+which make applies to a copy of the sources under `build/rqs_sorter_eco/src`.
+The patched RTL is synthesized with the 1.0 script, its changed registers'
+fan-in cones are found against the 1.0 top's final netlist
+(`scripts/eco_cones.py`) and put into the 1.0 top's final database by
+`flow/rqs_sorter_eco/eco_change.tcl`: 31 new gates in filler sites beside their
+registers, 14 dead gates removed, no 1.0 cell moved, 102 nets routed again.
+`signoff/rqs_sorter_eco.toml` signs off the result with the same locked limits,
+a `[frozen]` table on the 1.0 final layout and bounds on what moved. The run
+record is `runs/eco_1_1.rst`, with the reasons why the change could not be
+made in metal alone.
 
 ## Layout of the repository
 
@@ -80,11 +106,12 @@ platform. Which tool runs each step, and their versions, are in
 | `models/` | behavioural models of the three SRAM macros |
 | `tb/` | testbench and reference model |
 | `constraints/` | SDC of each level, by clock and interface, for the flow and both sign-off modes |
-| `flow/` | floorplan, pin, macro, grid, scan, clock tree and ECO scripts of each level |
+| `flow/` | floorplan, pin, macro, grid, scan, clock tree and ECO scripts of each level, and the 1.1 ECO's script (`flow/rqs_sorter_eco`) |
+| `eco/` | the 1.1 change as patches, and its make rules |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
-| `scripts/` | the project's own checks: placement, floorplan, SLVT share, flat timing and budgets, bus table, scan shift, reset state, hand-off views |
+| `scripts/` | the project's own checks: placement, floorplan, SLVT share, flat timing and budgets, bus table, scan shift, reset state, hand-off views and the top's views against flat timing; the ECO's cone finder |
 | `signoff/` | sign-off configurations, locked limits and open items |
-| `doc/` | plan, interface, design review, integration notes and the generated bus table |
+| `doc/` | plan, interface, design review, integration notes and the generated bus tables of both releases |
 | `runs/` | run table, run records, layout pictures and sign-off excerpts |
 | `tests/cases/` | bad inputs on which each own check is seen to fail |
 
@@ -102,7 +129,8 @@ platform. Which tool runs each step, and their versions, are in
     control): since the closure change the second beat's count is zero, and
     the first beat's count is loaded at the grant either way.
   With each of the first two in all four banks, all 11 bench runs gave the same
-  per-cycle output digests as the unchanged design. `make bench` also checks,
+  per-cycle output digests as the unchanged design. The ECO configuration's
+  draw leaves the first of them again, in `u_bank1`. `make bench` also checks,
   at every partition's issue lanes, that a second beat repeats its node and
   carries a zero count; the sign-off bench may not look inside the design, so
   that check runs in `make bench` only.
@@ -140,8 +168,9 @@ notes, Hand-off views, say what reads each): GDS (the top's with the
 partitions merged), LEF abstract with supply pins, Liberty at the slow,
 typical and fast corners, the netlist with scan chains stitched, SPEF (one
 extraction serves every corner, since ASAP7 has one set of RC rules), and SDC
-for `func` and `shift`. The bus table is `doc/bus_table.rst`, generated at
-632a869.
+for `func` and `shift`. The bus table was `doc/bus_table.rst`, generated at
+632a869. Release 1.1 changed the SPEF and the bus table's provenance (see
+below).
 
 Checks that were not applicable, skipped or partial:
 
@@ -157,3 +186,50 @@ Checks that were not applicable, skipped or partial:
   sign-off bench may not look inside the design.
 - The top's own abstract, Liberty views, SPEF and mode SDC are read back by
   `make check-handoff` only.
+
+## Release 1.1
+
+Release 1.1 is commit a97ae3e. Its design files are those of 0489f84, at
+which `make signoff` on a clean checkout rebuilt the partition, the 1.0 top and
+the ECO, ran the three whole sign-off runs and every own check, and wrote and
+read back the hand-off views of both releases, in 41 minutes; a97ae3e adds the
+bus tables generated there and the run record. In that checkout, at a97ae3e,
+`signoff run signoff/rqs_sorter_eco.toml --release` ran the ECO configuration's
+whole sign-off under the release bars, against the partition's run of the same
+`make signoff`:
+
+| Run | Verdict | Excerpt |
+|---|---|---|
+| `rqs_sorter-eco`, `--release` | SIGNOFF PASS, 31 passed | `runs/rqs_sorter_eco_release.txt` |
+| `make signoff` on a clean checkout of 0489f84 | SIGNOFF PASS at `rqs_bank`, `rqs_sorter` and `rqs_sorter-eco`, every own check passed | `runs/eco_1_1.rst`, `runs/rqs_sorter_eco_signoff.txt` |
+
+The ECO's own checks, each run by `make signoff` on the 1.1 top with the four
+unchanged partitions: flat timing in both modes at SS and FF with the
+per-instance budget report, scan shift through all nine chains, the four-state
+reset check expecting 8 and 16 (and failing on the 1.0 netlist, which reads 16
+and 63), SLVT share, floorplan and routing layers, the hand-off read-back and
+the top's views against flat timing.
+
+Views delivered for 1.1, in `build/handoff/1.1/`: the top's GDS with the
+partitions merged, LEF abstract, Liberty at the slow, typical and fast corners
+written on sign-off's extraction of the same corner, the netlist, sign-off's
+SPEF of each corner, and SDC for `func` and `shift`; the partition's views
+there are copies of 1.0's, with sign-off's SPEF of each corner beside them.
+`build/handoff/` holds the 1.0 views, now also with sign-off's SPEF. The bus
+tables are `doc/bus_table.rst` (1.0 top) and `doc/bus_table_1_1.rst` (1.1 top,
+whose configuration bus leaves the west end on rerouted wires), both with the
+slack of the flat timing check on sign-off's extraction.
+
+Checks that were not applicable, skipped or partial in the ECO configuration:
+
+- `rebuilt`: no view is committed.
+- `antenna`: the kit has no antenna rules.
+- `faults`: no fault is listed; every own check is seen failing on its own
+  broken case in `tests/cases/`, the 1.1 reset check on the 1.0 netlist.
+- `frozen` holds M7 to M9 only: the changed nets' new wires lie on M1 to M5,
+  and in one run the router put two vias on M6.
+- `drc` reads the windows that sign-off draws (111 of 552), not the whole die.
+- Figures through the SRAMs rest on typical-only views and are estimates.
+- The core's own copy of the configuration after `rst_n` can't be seen at the
+  ports (ready stays low until the APB side has sent the registers' values),
+  so its reset value is checked by equivalence with the patched RTL only.
