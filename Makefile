@@ -293,7 +293,8 @@ check_top_view = $(call pnr_script,scripts/check_top_views.tcl,$(3),VIEWS_CORNER
 
 $(TOP_VIEWS_CHECK)/flat_%.figures $(TOP_VIEWS_CHECK)/flat_%.v: private THREADS := 4
 $(TOP_VIEWS_CHECK)/flat_%.figures $(TOP_VIEWS_CHECK)/flat_%.v: $(call signoff_outputs,$(TOP_SIGNOFF)) \
-    $(call signoff_outputs,$(BANK_SIGNOFF)) $(TOP_HANDOFF_SDC) $(BANK_SDC) scripts/check_top_views.tcl scripts/flat_load.tcl
+    $(call signoff_outputs,$(BANK_SIGNOFF)) $(TOP_HANDOFF_SDC) $(BANK_SDC) scripts/check_top_views.tcl scripts/flat_load.tcl \
+    scripts/kit_libraries.tcl
 	@mkdir -p $(dir $@)
 	$(call pnr_script,scripts/check_top_views.tcl,$(TOP_VIEWS_CHECK)/flat_$*.log,VIEWS_CORNER=$* \
 	  VIEWS_FLAT=$(TOP_VIEWS_CHECK)/flat_$* FLAT_SDC=$(TOP_HANDOFF_SDC) \
@@ -793,7 +794,8 @@ flat_timing = $(call pnr_script,scripts/flat_timing.tcl,$(3),FLAT_CORNER=$(1) FL
   $(call flat_inputs,$(if $(filter slow,$(1)),SS,FF)) FLAT_SDC=$(TOP_SDC) FLAT_BANK_SDC=$(BANK_SDC) $(4))
 FLAT_LOGS := $(foreach corner,slow fast,$(foreach mode,func shift,$(FLAT)/$(corner).$(mode).log))
 
-$(FLAT)/inputs.stamp: $(flat_files) $(TOP_SDC) $(BANK_SDC) scripts/flat_timing.tcl scripts/flat_load.tcl FORCE
+$(FLAT)/inputs.stamp: $(flat_files) $(TOP_SDC) $(BANK_SDC) scripts/flat_timing.tcl scripts/flat_load.tcl \
+                      scripts/kit_libraries.tcl FORCE
 	$(call stamp,$(FLAT_FROM))
 
 $(FLAT_LOGS): private THREADS := 4

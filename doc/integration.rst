@@ -680,4 +680,8 @@ Known limits
   only, not the views' minimum period or pulse width.
 - Sign-off's DRC reads 111 of the top's 552 windows and 36 of the
   partition's 99. No run checked every window.
+- The 1.1 top differs from 1.0 in 31 added and 14 removed cells in the west
+  end and in the wiring of 102 nets on M1 to M6. Its views, extraction and bus
+  table are its own (``build/handoff/1.1/``, the Waitsburg-RQS bus table of
+  release 1.1); the 1.0 views do not describe it.
 

@@ -1,4 +1,3 @@
-# Settings: BUS_DATABASE (a final .odb of rqs_sorter or rqs_bank) and BUS_DUMP, the file of JSON lines written.
 foreach name {BUS_DATABASE BUS_DUMP} {
   if {![info exists ::env($name)]} { puts "FAIL $name is not given"; exit 1 }
 }

@@ -1,8 +1,3 @@
-# Settings: HANDOFF_LEVEL (the design's name), HANDOFF_DIR (its views), HANDOFF_SIGNOFF (the folder of the level's
-# sign-off run, whose extraction the views must carry), and optionally HANDOFF_BLOCKS (folders of hardened blocks'
-# views that the level instantiates), HANDOFF_MACROS (the kit's macros that it instantiates), HANDOFF_UNTIMED
-# (patterns of ports that the Liberty views may leave without arcs) and HANDOFF_LAYOUT_SPEF (1 where the level
-# also hands off the layout's own extraction).
 set failures 0
 proc fail {message} { global failures; incr failures; puts "FAIL $message" }
 proc pass {message} { puts "ok   $message" }

@@ -1,7 +1,3 @@
-# Settings: VIEWS_CORNER (slow or fast), VIEWS_FLAT (the flat figures and the one-cell netlist, as PREFIX.figures
-# and PREFIX.v), FLAT_SDC, optionally FLAT_EXTRA_SDC, read after it on both sides, and VIEWS_LIBERTY, the top's
-# view to check. Without VIEWS_LIBERTY the script times both levels flat, as flat_timing.tcl loads them from
-# FLAT_TOP_NETLIST, FLAT_BANK_NETLIST, FLAT_TOP_SPEF, FLAT_BANK_SPEF and FLAT_BANK_SDC, and writes the figures.
 set failures 0
 proc fail {message} { global failures; incr failures; puts "FAIL $message" }
 proc pass {message} { puts "ok   $message" }
@@ -14,6 +10,7 @@ foreach name {VIEWS_CORNER VIEWS_FLAT FLAT_SDC} {
 }
 set corner $::env(VIEWS_CORNER)
 set flat $::env(VIEWS_FLAT)
+# Without a view the script times both levels flat and writes the figures and the one-cell netlist.
 set view [expr {[info exists ::env(VIEWS_LIBERTY)] ? $::env(VIEWS_LIBERTY) : ""}]
 if {$corner ni {slow fast}} { puts "FAIL corner $corner is neither slow nor fast"; exit 1 }
 
@@ -70,16 +67,8 @@ if {$view ne ""} {
     if {![file readable $path]} { puts "FAIL $path can't be read"; exit 1 }
   }
   puts "=== $view against flat timing at the $corner corner"
-  set tag [dict get {slow SS fast FF} $corner]
-  set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-  foreach flavour {L R SL} {
-    read_liberty $lib_dir/asap7sc7p5t_AO_${flavour}VT_${tag}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}VT_${tag}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${flavour}VT_${tag}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}VT_${tag}_nldm_220123.lib
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${flavour}VT_${tag}_nldm_211120.lib.gz
-  }
-  foreach macro {fakeram_256x128 fakeregfile_32x46 fakeregfile_128x64} { read_liberty $lib_dir/$macro.lib }
+  source [file join [file dirname [info script]] kit_libraries.tcl]
+  read_kit_libraries [dict get {slow SS fast FF} $corner]
   set messages [complaints [list read_liberty $view]]
   if {[llength $messages]} {
     fail "the view reads with [llength $messages] messages: [join [lrange $messages 0 2] {; }]"

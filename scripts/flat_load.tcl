@@ -8,17 +8,10 @@ foreach name {FLAT_TOP_NETLIST FLAT_BANK_NETLIST FLAT_TOP_SPEF FLAT_BANK_SPEF FL
   }
 }
 set tag [dict get {slow SS fast FF} $corner]
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # LIBRARIES OF ONE CORNER
-foreach flavour {L R SL} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${flavour}VT_${tag}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}VT_${tag}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${flavour}VT_${tag}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}VT_${tag}_nldm_220123.lib
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${flavour}VT_${tag}_nldm_211120.lib.gz
-}
-foreach macro {fakeram_256x128 fakeregfile_32x46 fakeregfile_128x64} { read_liberty $lib_dir/$macro.lib }
+source [file join [file dirname [info script]] kit_libraries.tcl]
+read_kit_libraries $tag
 
 # BOTH LEVELS
 # The partition's netlist defines rqs_bank, which the top's netlist instantiates four times.

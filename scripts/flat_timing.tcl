@@ -1,6 +1,3 @@
-# Settings: FLAT_CORNER (slow or fast), FLAT_MODE (func or shift), FLAT_TOP_NETLIST, FLAT_BANK_NETLIST,
-# FLAT_TOP_SPEF, FLAT_BANK_SPEF, FLAT_SDC, FLAT_BANK_SDC, and optionally FLAT_EXTRA_SDC, read after the
-# constraints.
 set failures 0
 proc fail {message} { global failures; incr failures; puts "FAIL $message" }
 
