@@ -90,9 +90,10 @@ are neighbours that the detailed router adjusted.
 Timing before and after
 -----------------------
 
-Both columns come from one ``make signoff`` on a clean checkout of commit 0489f84, which rebuilt every
+Both columns come from one ``make signoff`` on a clean checkout of commit 8479bd8, which rebuilt every
 layout and ran the whole sign-off of the partition, the 1.0 top and the ECO configuration, one after the
-other, in 41 minutes with exit 0::
+other, in 35 minutes with exit 0 (an earlier clean run at 0489f84, before the own checks lost their
+settings headers, gave the same figures)::
 
     SIGNOFF PASS rqs_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS rqs_sorter: 30 passed; not applicable: frozen, antenna, rebuilt, faults

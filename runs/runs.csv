@@ -25,4 +25,4 @@ final_signoff,rqs_sorter,make signoff at 632a869,0.0,0.0,8.9,,0,4090.7
 final_signoff,rqs_bank,release run at 02d9bbb,0.0,0.0,11.8,,0,3492.4
 final_signoff,rqs_sorter,release run at 02d9bbb,0.0,0.0,8.9,,0,4090.7
 eco_1_1,rqs_sorter-eco,trial with random-word cones (equiv and gatesim failed),0.0,0.0,8.9,,0,4090.6
-eco_1_1,rqs_sorter-eco,make signoff at 0489f84 (proved cones),0.0,0.0,8.9,,0,4091.8
+eco_1_1,rqs_sorter-eco,make signoff at 8479bd8 (proved cones),0.0,0.0,8.9,,0,4091.8
