@@ -12,14 +12,14 @@ top (`rqs_sorter`), built in ASAP7 at 800 MHz from SystemVerilog to GDS.
 **Status: release 1.1, signed off.** Release 1.1 changes the reset values of
 the APB registers `THRESHOLD` and `AGE_LIMIT` to 8 and 16 by an ECO on the
 signed-off 1.0 top; the partitions are 1.0's. One `make signoff` from commit
-0489f84 gave SIGNOFF PASS at `rqs_bank`, at the 1.0 `rqs_sorter` and at
+8479bd8 gave SIGNOFF PASS at `rqs_bank`, at the 1.0 `rqs_sorter` and at
 the ECO's configuration `rqs_sorter-eco`, and every one of the project's own
 checks passed on both tops. `signoff/pending` is empty. Both releases are
 described at the end.
 
 ## Targets and results
 
-Every figure comes from `make signoff` at commit 0489f84 (the whole
+Every figure comes from `make signoff` at commit 8479bd8 (the whole
 sign-off runs of the partition, the 1.0 top and the 1.1 top, one after the
 other, and the project's checks of both tops), whose excerpts are in `runs/`.
 Where the two tops differ, both figures are given as 1.0 / 1.1. SRAM timing
@@ -83,8 +83,10 @@ their versions, are in `tools/README.rst`.
 
 ## The 1.1 ECO
 
-The 1.0 RTL, testbench, constraints, scripts and make rules are unchanged, so
-`make` still rebuilds the 1.0 databases and signs off both 1.0 levels. The
+The 1.0 RTL, testbench, constraints, layout scripts and the make rules that
+build the 1.0 databases are unchanged, so `make` still rebuilds those databases
+and signs off both 1.0 levels; only the hand-off rules and some of the own
+checks changed in 1.1, for the findings on the 1.0 hand-off. The
 change stands in `eco/` as patches (the package's two reset constants, the
 bench and its model, the four-state reset check and the bench's run list),
 which make applies to a copy of the sources under `build/rqs_sorter_eco/src`.
@@ -189,19 +191,19 @@ Checks that were not applicable, skipped or partial:
 
 ## Release 1.1
 
-Release 1.1 is commit a97ae3e. Its design files are those of 0489f84, at
-which `make signoff` on a clean checkout rebuilt the partition, the 1.0 top and
-the ECO, ran the three whole sign-off runs and every own check, and wrote and
-read back the hand-off views of both releases, in 41 minutes; a97ae3e adds the
-bus tables generated there and the run record. In that checkout, at a97ae3e,
-`signoff run signoff/rqs_sorter_eco.toml --release` ran the ECO configuration's
-whole sign-off under the release bars, against the partition's run of the same
-`make signoff`:
+Release 1.1 is commit fd4c968. Its design files and checks are those of
+8479bd8, at which `make signoff` on a clean checkout rebuilt the partition, the
+1.0 top and the ECO, ran the three whole sign-off runs and every own check,
+and wrote and read back the hand-off views of both releases, in 35 minutes;
+fd4c968 adds the bus tables generated there and the run record. In that
+checkout, at fd4c968, `signoff run signoff/rqs_sorter_eco.toml --release` ran
+the ECO configuration's whole sign-off under the release bars, against the
+partition's run of the same `make signoff`:
 
 | Run | Verdict | Excerpt |
 |---|---|---|
 | `rqs_sorter-eco`, `--release` | SIGNOFF PASS, 31 passed | `runs/rqs_sorter_eco_release.txt` |
-| `make signoff` on a clean checkout of 0489f84 | SIGNOFF PASS at `rqs_bank`, `rqs_sorter` and `rqs_sorter-eco`, every own check passed | `runs/eco_1_1.rst`, `runs/rqs_sorter_eco_signoff.txt` |
+| `make signoff` on a clean checkout of 8479bd8 | SIGNOFF PASS at `rqs_bank`, `rqs_sorter` and `rqs_sorter-eco`, every own check passed | `runs/eco_1_1.rst`, `runs/rqs_sorter_eco_signoff.txt` |
 
 The ECO's own checks, each run by `make signoff` on the 1.1 top with the four
 unchanged partitions: flat timing in both modes at SS and FF with the
