@@ -62,7 +62,7 @@ It runs the bench, its coverage and its mutants on the RTL, the 1.1 ECO's bench
 on its patched copy of the sources, takes the partition through placement with
 its placement check, equivalence proof and floorplan check, shows both checks
 failing on their broken cases in `tests/cases/`, and runs the early sign-off of
-both levels. `.ci/run` took 675 s on a clean clone of commit cd7110e, with an
+both levels. `.ci/run` took 578 s on a clean clone of commit 52dcf08, with an
 empty HOME.
 
     make             # every result: both levels and the ECO to GDS, their whole sign-off, own checks, hand-off views
