@@ -1,5 +1,14 @@
 include tools/flow.mk
 
+# GRADE
+# make builds the 800 MHz design of releases 1.0 and 1.1. GRADE=900mhz builds the same design at 900 MHz in folders
+# of its own, with the settings in flow/grade_900mhz.mk and the grade's sign-off configurations.
+GRADE ?=
+ifneq ($(GRADE),)
+include flow/grade_$(GRADE).mk
+GRADE_FILES := flow/grade_$(GRADE).mk
+endif
+
 KIT_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 .DEFAULT_GOAL := all
@@ -7,14 +16,19 @@ KIT_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
         check-place check-place-bad check-slvt check-slvt-bad bank-signoff signoff FORCE
 .DELETE_ON_ERROR:
 
-BANK := build/rqs_bank
+BANK := build/rqs_bank$(GRADE_SUFFIX)
+TOP := build/rqs_sorter$(GRADE_SUFFIX)
 BANK_WORK := $(BANK)/flow
 BANK_RESULTS := $(BANK_WORK)/results/asap7/rqs_bank/base
-BANK_CONFIG := flow/rqs_bank/config.mk
+BANK_CONFIG ?= flow/rqs_bank/config.mk
+BANK_CONFIG_FILES := $(BANK_CONFIG) $(filter-out $(BANK_CONFIG),flow/rqs_bank/config.mk)
+BANK_TOML := signoff/rqs_bank$(GRADE_SUFFIX).toml
+BANK_TOML_FILES := signoff/rqs_bank$(GRADE_SUFFIX).limits.toml signoff/rqs_bank_common.toml \
+                   designs/rqs_bank$(GRADE_SUFFIX).json
 BANK_SDC := constraints/rqs_bank.sdc
 BANK_RTL ?= rtl/rqs_pkg.sv $(sort $(wildcard rtl/rqs_bank*.sv)) rtl/rqs_ram_tag.sv rtl/rqs_ram_ray.sv \
             rtl/rqs_clock_gate.sv
-BANK_FLOW_FILES := $(BANK_CONFIG) $(addprefix flow/rqs_bank/, \
+BANK_FLOW_FILES := $(BANK_CONFIG_FILES) $(addprefix flow/rqs_bank/, \
                    plan.tcl floorplan.tcl pins.tcl macros.tcl pdn.tcl pdn_vias.tcl scan_swap.tcl scan_stitch.tcl)
 BANK_CTS_FILES := $(addprefix flow/rqs_bank/,cts_prepare.tcl cts.tcl)
 BANK_ROUTE_FILES := flow/rqs_bank/after_tree.tcl
@@ -36,7 +50,7 @@ define stamp
 endef
 
 # SYNTHESIS
-$(BANK)/synth.stamp: $(BANK_RTL) $(BANK_SDC) $(BANK_MACRO_LIBERTY) $(SYNTH_SCRIPT) FORCE
+$(BANK)/synth.stamp: $(BANK_RTL) $(BANK_SDC) $(BANK_MACRO_LIBERTY) $(SYNTH_SCRIPT) $(GRADE_FILES) FORCE
 	$(call stamp)
 
 $(BANK)/synth/rqs_bank.v: $(BANK)/synth.stamp
@@ -167,9 +181,9 @@ final: $(BANK)/final.odb $(BANK)/final.def
 # TOP_FINAL name the folders of the two levels' final databases, and BANK_SIGNOFF and TOP_SIGNOFF those of their
 # whole sign-off runs, whose extraction is handed off beside the views.
 BANK_FINAL ?= $(BANK)
-TOP_FINAL ?= build/rqs_sorter
-BANK_SIGNOFF ?= build/signoff/rqs_bank
-TOP_SIGNOFF ?= build/signoff/rqs_sorter
+TOP_FINAL ?= $(TOP)
+BANK_SIGNOFF ?= build/signoff/rqs_bank$(GRADE_SUFFIX)
+TOP_SIGNOFF ?= build/signoff/rqs_sorter$(GRADE_SUFFIX)
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 BANK_VIEWS := $(BANK)/views
@@ -216,7 +230,7 @@ endif
 
 # Both levels' views side by side, each level with sign-off's extraction of every corner. The top's Liberty views
 # are timed on that extraction, with the partition's views of the same corner.
-HANDOFF ?= build/handoff
+HANDOFF ?= build/handoff$(if $(GRADE),/$(GRADE_RELEASE))
 BANK_HANDOFF_FILES := $(patsubst $(BANK_VIEWS)/%,$(HANDOFF)/rqs_bank/%,$(BANK_VIEW_FILES))
 $(BANK_HANDOFF_FILES): $(HANDOFF)/rqs_bank/%: $(BANK_VIEWS)/%
 	@mkdir -p $(dir $@)
@@ -357,6 +371,18 @@ $(BANK)/final.figures: $(BANK)/final.odb $(BANK)/final.spef
 
 report: $(BANK)/placed.figures $(BANK)/final.figures
 
+# WORST PATHS BY CAUSE
+$(BANK)/placed.paths: $(BANK)/placed.odb scripts/worst_paths.tcl
+	$(call flow_script,$(BANK_CONFIG),$(BANK_WORK),scripts/worst_paths.tcl,$@.log, \
+	  REPORT_DB=3_place.odb REPORT_SDC=3_place.sdc REPORT_CONSTRAINTS=$(abspath $(BANK_SDC))) || { tail -20 $@.log; exit 1; }
+	sed -n '/^=== worst setup paths/,$$p' $@.log | grep -v '^Elapsed\|^Log \|^[0-9a-z_]* *[0-9]* *[0-9]* [0-9a-f]*$$' > $@
+
+$(BANK)/final.paths: $(BANK)/final.odb $(BANK)/final.spef scripts/worst_paths.tcl
+	$(call flow_script,$(BANK_CONFIG),$(BANK_WORK),scripts/worst_paths.tcl,$@.log, \
+	  REPORT_DB=6_final.odb REPORT_SDC=6_final.sdc REPORT_CONSTRAINTS=$(abspath $(BANK_SDC)) REPORT_TREE=1 \
+	  REPORT_SPEF=$(abspath $(BANK)/final.spef)) || { tail -20 $@.log; exit 1; }
+	sed -n '/^=== worst setup paths/,$$p' $@.log | grep -v '^Elapsed\|^Log \|^[0-9a-z_]* *[0-9]* *[0-9]* [0-9a-f]*$$' > $@
+
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(BANK)/placed.def
 	CHECK_DEF=$< CHECK_CONFIG=$(BANK_CONFIG) openroad -exit -no_splash scripts/check_floorplan.tcl \
@@ -413,11 +439,11 @@ check-place-bad: $(BANK)/placed.odb
 	done
 
 # EARLY SIGN-OFF ON THE PLACED LAYOUT
-$(BANK)/early.stamp: $(BANK)/placed.def $(BANK_SDC) signoff/rqs_bank.toml signoff/rqs_bank.limits.toml designs/rqs_bank.json FORCE
+$(BANK)/early.stamp: $(BANK)/placed.def $(BANK_SDC) $(BANK_TOML) $(BANK_TOML_FILES) FORCE
 	$(call stamp)
 
 $(BANK)/early.log: $(BANK)/early.stamp
-	signoff run signoff/rqs_bank.toml --early $(BANK)/placed.def --out build/signoff_early_bank > $@.new 2>&1 \
+	signoff run $(BANK_TOML) --early $(BANK)/placed.def --out build/signoff_early_bank$(GRADE_SUFFIX) > $@.new 2>&1 \
 	  || { tail -40 $@.new; exit 1; }
 	mv $@.new $@
 
@@ -456,17 +482,20 @@ $(BANK)/early.log: $(BANK_MACRO_VIEWS)
 # --release for the release bars.
 # The command exits 0 for SIGNOFF OPEN, where every failure stands in signoff/pending.
 bank-signoff: $(BANK)/final.def $(BANK)/final.gds $(BANK)/synth/rqs_bank.v $(BANK_MACRO_VIEWS) check-slvt check-slvt-bad
-	signoff run signoff/rqs_bank.toml $(SIGNOFF_ARGS) --out build/signoff/rqs_bank > $(BANK)/signoff.log 2>&1 \
+	signoff run $(BANK_TOML) $(SIGNOFF_ARGS) --out $(BANK_SIGNOFF) > $(BANK)/signoff.log 2>&1 \
 	  || { tail -60 $(BANK)/signoff.log; exit 1; }
 	@tail -1 $(BANK)/signoff.log
 
 signoff: bank-signoff
 
 # TOP LEVEL
-TOP := build/rqs_sorter
 TOP_WORK := $(TOP)/flow
 TOP_RESULTS := $(TOP_WORK)/results/asap7/rqs_sorter/base
-TOP_CONFIG := flow/rqs_sorter/config.mk
+TOP_CONFIG ?= flow/rqs_sorter/config.mk
+TOP_CONFIG_FILES := $(TOP_CONFIG) $(filter-out $(TOP_CONFIG),flow/rqs_sorter/config.mk)
+TOP_TOML := signoff/rqs_sorter$(GRADE_SUFFIX).toml
+TOP_TOML_FILES := signoff/rqs_sorter$(GRADE_SUFFIX).limits.toml signoff/rqs_sorter_common.toml \
+                  $(if $(GRADE),designs/rqs_sorter$(GRADE_SUFFIX).json,design.json)
 TOP_SDC := constraints/rqs_sorter.sdc
 TOP_VIEWS := $(TOP)/views
 TOP_BANK_INSIDE := $(wildcard rtl/rqs_bank_*.sv) rtl/rqs_ram_tag.sv rtl/rqs_ram_ray.sv
@@ -474,13 +503,14 @@ TOP_RTL := rtl/rqs_pkg.sv $(filter-out rtl/rqs_pkg.sv $(TOP_BANK_INSIDE),$(sort 
 TOP_LATER_FILES := flow/rqs_sorter/clock_spine.tcl flow/rqs_sorter/cts.tcl flow/rqs_sorter/final.tcl \
                    flow/rqs_sorter/image.tcl flow/rqs_sorter/eco.tcl flow/rqs_sorter/bumps.tcl flow/rqs_sorter/open_pins.tcl \
                    flow/rqs_sorter/views.tcl
-TOP_FLOW_FILES := $(TOP_CONFIG) $(filter-out $(TOP_LATER_FILES),$(wildcard flow/rqs_sorter/*.tcl)) \
-                  flow/rqs_bank/scan_swap.tcl
-TOP_CTS_FILES := $(TOP_CONFIG) flow/rqs_sorter/clock_spine.tcl flow/rqs_sorter/cts.tcl flow/rqs_sorter/plan.tcl \
+TOP_GRADE_ONLY := flow/rqs_sorter/east_region.tcl flow/rqs_sorter/after_global_place.tcl
+TOP_FLOW_FILES := $(TOP_CONFIG_FILES) $(filter-out $(TOP_LATER_FILES) $(TOP_GRADE_ONLY),$(wildcard flow/rqs_sorter/*.tcl)) \
+                  flow/rqs_bank/scan_swap.tcl $(GRADE_TOP_FLOW_FILES)
+TOP_CTS_FILES := $(TOP_CONFIG_FILES) flow/rqs_sorter/clock_spine.tcl flow/rqs_sorter/cts.tcl flow/rqs_sorter/plan.tcl \
                  flow/rqs_sorter/outline.tcl
-TOP_ROUTE_FILES := $(TOP_CONFIG)
-TOP_ECO_FILES := $(TOP_CONFIG) flow/rqs_sorter/eco.tcl $(TOP_SDC)
-TOP_FINAL_FILES := $(TOP_CONFIG) flow/rqs_sorter/final.tcl $(BANK_VIEWS)/rqs_bank.gds
+TOP_ROUTE_FILES := $(TOP_CONFIG_FILES)
+TOP_ECO_FILES := $(TOP_CONFIG_FILES) flow/rqs_sorter/eco.tcl $(TOP_SDC)
+TOP_FINAL_FILES := $(TOP_CONFIG_FILES) flow/rqs_sorter/final.tcl $(BANK_VIEWS)/rqs_bank.gds
 TOP_VIEW_FILES := $(TOP_VIEWS)/rqs_bank.lef $(foreach corner,slow typical fast,$(TOP_VIEWS)/rqs_bank_$(corner).lib)
 TOP_MACRO_LIBERTY := $(KIT_LIBERTY)/fakeram_256x128.lib $(TOP_VIEWS)/rqs_bank_slow.lib
 TOP_TARGETS := $(TOP)/placed.odb $(TOP)/placed.figures $(TOP)/synth/rqs_sorter.v $(TOP_VIEWS)/rqs_bank.lef \
@@ -512,7 +542,7 @@ top-views: $(TOP_VIEWS)/rqs_bank.lef
 
 # TOP SYNTHESIS
 # The partitions are black boxes, timed by their slow view.
-$(TOP)/synth.stamp: $(TOP_RTL) $(TOP_SDC) $(TOP_MACRO_LIBERTY) $(SYNTH_SCRIPT) FORCE
+$(TOP)/synth.stamp: $(TOP_RTL) $(TOP_SDC) $(TOP_MACRO_LIBERTY) $(SYNTH_SCRIPT) $(GRADE_FILES) FORCE
 	$(call stamp)
 
 $(TOP)/synth/rqs_sorter.v: $(TOP)/synth.stamp
@@ -663,13 +693,23 @@ $(TOP)/placed.figures: $(TOP)/placed.odb
 
 top-report: $(TOP)/placed.figures
 
+$(TOP)/placed.paths: $(TOP)/placed.odb scripts/worst_paths.tcl
+	$(call flow_script,$(TOP_CONFIG),$(TOP_WORK),scripts/worst_paths.tcl,$@.log, \
+	  REPORT_DB=3_place.odb REPORT_SDC=3_place.sdc REPORT_CONSTRAINTS=$(abspath $(TOP_SDC))) || { tail -20 $@.log; exit 1; }
+	sed -n '/^=== worst setup paths/,$$p' $@.log | grep -v '^Elapsed\|^Log \|^[0-9a-z_]* *[0-9]* *[0-9]* [0-9a-f]*$$' > $@
+
+$(TOP)/final.paths: $(TOP)/final.odb $(TOP)/final.spef scripts/worst_paths.tcl
+	$(call flow_script,$(TOP_CONFIG),$(TOP_WORK),scripts/worst_paths.tcl,$@.log, \
+	  REPORT_DB=6_final.odb REPORT_SDC=6_final.sdc REPORT_CONSTRAINTS=$(abspath $(TOP_SDC)) REPORT_TREE=1 \
+	  REPORT_SPEF=$(abspath $(TOP)/final.spef)) || { tail -20 $@.log; exit 1; }
+	sed -n '/^=== worst setup paths/,$$p' $@.log | grep -v '^Elapsed\|^Log \|^[0-9a-z_]* *[0-9]* *[0-9]* [0-9a-f]*$$' > $@
+
 # TOP EARLY SIGN-OFF ON THE SYNTHESIZED NETLIST
-$(TOP)/early.stamp: $(TOP)/synth/rqs_sorter.v $(TOP_SDC) $(TOP_VIEW_FILES) signoff/rqs_sorter.toml signoff/rqs_sorter_common.toml \
-                    signoff/rqs_sorter.limits.toml design.json FORCE
+$(TOP)/early.stamp: $(TOP)/synth/rqs_sorter.v $(TOP_SDC) $(TOP_VIEW_FILES) $(TOP_TOML) $(TOP_TOML_FILES) FORCE
 	$(call stamp)
 
 $(TOP)/early.log: $(TOP)/early.stamp
-	signoff run signoff/rqs_sorter.toml --early $(TOP)/synth/rqs_sorter.v --out build/signoff_early_top \
+	signoff run $(TOP_TOML) --early $(TOP)/synth/rqs_sorter.v --out build/signoff_early_top$(GRADE_SUFFIX) \
 	  > $@.new 2>&1 || { tail -40 $@.new; exit 1; }
 	mv $@.new $@
 
@@ -829,8 +869,8 @@ check-flat-timing-bad: $(FLAT)/inputs.stamp
 # own logs, passed or failed, so that its slacks rest on the same netlists and extraction. It is committed with
 # its generator; BUS_TABLE names another file to write.
 BUS := $(TOP_FINAL)/bus
-BUS_TABLE ?= doc/bus_table.rst
-BUS_RELEASE ?= 1.0
+BUS_TABLE ?= doc/bus_table$(if $(GRADE),_$(subst .,_,$(GRADE_RELEASE))).rst
+BUS_RELEASE ?= $(or $(GRADE_RELEASE),1.0)
 # $(call bus_trace,DATABASE,TRACE)
 bus_trace = mkdir -p $(dir $(2)) && $(call pnr_script,scripts/bus_table.tcl,$(2).log,BUS_DATABASE=$(1) BUS_DUMP=$(2)) \
   || { tail -5 $(2).log; exit 1; }
@@ -869,7 +909,7 @@ check-bus-table-bad: bus-table
 # where every failure stands in signoff/pending; the project's own checks follow.
 .PHONY: top-signoff top-checks
 top-signoff: bank-signoff $(TOP)/final.def $(TOP)/final.gds $(TOP)/synth/rqs_sorter.v top-bumps
-	signoff run signoff/rqs_sorter.toml $(SIGNOFF_ARGS) --out $(TOP_SIGNOFF) > $(TOP)/signoff.log 2>&1 \
+	signoff run $(TOP_TOML) $(SIGNOFF_ARGS) --out $(TOP_SIGNOFF) > $(TOP)/signoff.log 2>&1 \
 	  || { tail -60 $(TOP)/signoff.log; exit 1; }
 	@tail -1 $(TOP)/signoff.log
 
@@ -880,7 +920,12 @@ signoff: top-signoff top-checks
 
 # TESTBENCH
 include tb/tb.mk
+ifeq ($(GRADE),)
 include eco/eco.mk
+else
+TB_BUILD := build/tb$(GRADE_SUFFIX)
+TB_PERIOD_NS := $(GRADE_TB_PERIOD_NS)
+endif
 
 # EQUIVALENCE OF THE PLACED NETLIST WITH THE RTL
 $(BANK)/equiv.stamp: $(BANK)/placed.odb $(BANK_RTL) tools/equiv.tcl FORCE
@@ -916,3 +961,27 @@ ci-bench: $(ECO_SRC)/design.json
 ci-mutants: ci-bench
 	signoff run signoff/rqs_sorter.toml --only mutants --out build/ci/rqs_sorter_mutants
 	signoff run signoff/rqs_bank.toml --only mutants --out build/ci/rqs_bank_mutants
+
+# 900 MHZ GRADE
+# make, make signoff and make ci take the grade too, in a second make after the 800 MHz design's.
+ifeq ($(GRADE),)
+.PHONY: grade grade-signoff grade-ci
+grade grade-signoff grade-ci: GRADE_MAKE = $(MAKE) --no-print-directory GRADE=900mhz
+grade:
+	$(GRADE_MAKE) all
+
+grade-signoff:
+	$(GRADE_MAKE) signoff
+
+grade-ci:
+	$(GRADE_MAKE) ci-grade
+
+all: grade
+signoff: grade-signoff
+ci: grade-ci
+else
+.PHONY: ci-grade
+ci-grade: place equiv early check-floorplan check-place top-early
+	signoff run $(TOP_TOML) --only lock,design,bench --out build/ci/rqs_sorter$(GRADE_SUFFIX)_bench
+	signoff run $(BANK_TOML) --only lock,design,bench --out build/ci/rqs_bank$(GRADE_SUFFIX)_bench
+endif

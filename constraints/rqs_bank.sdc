@@ -5,7 +5,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 } else {
   set mode flow
 }
-set period [expr {$mode eq "shift" ? 10000.0 : 1250.0}]
+# The 900 MHz grade's settings give the functional period in ps; the 800 MHz design sets none.
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set func_period $::env(CORE_PERIOD_PS)
+} else {
+  set func_period 1250.0
+}
+set period [expr {$mode eq "shift" ? 10000.0 : $func_period}]
 
 # CORE CLOCK
 create_clock -name clk -period $period [get_ports clk]

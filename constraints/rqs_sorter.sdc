@@ -5,7 +5,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 } else {
   set mode flow
 }
-set core_period [expr {$mode eq "shift" ? 10000.0 : 1250.0}]
+# The 900 MHz grade's settings give the functional period in ps; the 800 MHz design sets none.
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set func_period $::env(CORE_PERIOD_PS)
+} else {
+  set func_period 1250.0
+}
+set core_period [expr {$mode eq "shift" ? 10000.0 : $func_period}]
 set apb_period 10000.0
 
 # CORE CLOCK
@@ -130,7 +136,7 @@ set_false_path -hold -from [get_ports presetn]
 # held from before the request rises until the acknowledge is seen, and the static scan_en and scan_mode into the
 # APB flops. Each is bounded by one core period, so the snapshot has settled at the core a cycle before the
 # synchronized request can capture it. Hold does not apply across the asynchronous clocks.
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $func_period -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $func_period -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -276,7 +276,9 @@ proc budget::source_file {file} {
 proc budget::load {file} {
   variable child
   set child [interp create -safe]
-  interp eval $child [list array set ::env [list SIGNOFF_MODE $::mode]]
+  set environment [list SIGNOFF_MODE $::mode]
+  if {[info exists ::env(CORE_PERIOD_PS)]} { lappend environment CORE_PERIOD_PS $::env(CORE_PERIOD_PS) }
+  interp eval $child [list array set ::env $environment]
   foreach command {set_timing_derate set_case_analysis set_driving_cell set_load} {
     interp alias $child $command {} list
   }

@@ -1,5 +1,17 @@
-include = "signoff/rqs_sorter_common.toml"
+include = ["signoff/rqs_sorter.limits.toml", "signoff/rqs_sorter_common.toml"]
 design = "design.json"
+
+[vars]
+top_build = "rqs_sorter"
+bank_build = "rqs_bank"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rqs_sorter.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rqs_sorter.sdc"]
 
 [files]
 synth = "build/rqs_sorter/synth/rqs_sorter.v"

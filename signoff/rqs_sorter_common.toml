@@ -1,13 +1,3 @@
-include = "signoff/rqs_sorter.limits.toml"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/rqs_sorter.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/rqs_sorter.sdc"]
-
 # SUPPLY BUMPS
 # The supply enters at bumps over the M9 straps: 16 um pads on a 21.6 um grid in three rows 37.9 um apart,
 # the rails alternating along a row and between the rows, so each rail's bumps are 43.2 um apart along a row.
@@ -19,9 +9,10 @@ sources.VSS = [["M9", 25.600, 11.949], ["M9", 25.600, 13.949], ["M9", 25.600, 15
 
 [[macro]]
 name = "rqs_bank"
-lef = "build/rqs_sorter/views/rqs_bank.lef"
-gds = "build/rqs_bank/views/rqs_bank.gds"
-lib = { slow = "build/rqs_sorter/views/rqs_bank_slow.lib", typical = "build/rqs_sorter/views/rqs_bank_typical.lib", fast = "build/rqs_sorter/views/rqs_bank_fast.lib" }
+lef = "build/$top_build/views/rqs_bank.lef"
+gds = "build/$bank_build/views/rqs_bank.gds"
+report = "build/signoff/$bank_build/report.json"
+lib = { slow = "build/$top_build/views/rqs_bank_slow.lib", typical = "build/$top_build/views/rqs_bank_typical.lib", fast = "build/$top_build/views/rqs_bank_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

@@ -1,6 +1,18 @@
-include = "signoff/rqs_sorter_common.toml"
+include = ["signoff/rqs_sorter.limits.toml", "signoff/rqs_sorter_common.toml"]
 name = "rqs_sorter-eco"
 design = "build/rqs_sorter_eco/src/design.json"
+
+[vars]
+top_build = "rqs_sorter"
+bank_build = "rqs_bank"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rqs_sorter.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rqs_sorter.sdc"]
 
 # RELEASE 1.1
 # The reset values of THRESHOLD and AGE_LIMIT, taken into the 1.0 top by an ECO on its final database. The

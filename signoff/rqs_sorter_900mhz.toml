@@ -1,0 +1,22 @@
+include = ["signoff/rqs_sorter_900mhz.limits.toml", "signoff/rqs_sorter_common.toml"]
+design = "designs/rqs_sorter_900mhz.json"
+
+[vars]
+top_build = "rqs_sorter_900mhz"
+bank_build = "rqs_bank_900mhz"
+
+[files]
+synth = "build/rqs_sorter_900mhz/synth/rqs_sorter.v"
+def = "build/rqs_sorter_900mhz/final.def"
+gds = "build/rqs_sorter_900mhz/final.gds"
+
+# The constraints are the 800 MHz design's, with the grade's period.
+[[mode]]
+name = "func"
+sdc = ["constraints/rqs_sorter.sdc"]
+vars = { CORE_PERIOD_PS = "1111" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rqs_sorter.sdc"]
+vars = { CORE_PERIOD_PS = "1111" }
