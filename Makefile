@@ -214,6 +214,25 @@ $(BANK_VIEWS)/rqs_bank.lef: $(BANK)/views.stamp
 
 $(filter-out %.lef,$(BANK_VIEW_FILES)): $(BANK_VIEWS)/rqs_bank.lef ;
 
+# The same Liberty views on sign-off's extraction of each corner, which the grade's top sign-off and hand-off read.
+BANK_SIGNOFF_VIEWS := $(BANK)/signoff_views
+BANK_SIGNOFF_LIBS := $(foreach corner,$(VIEW_CORNERS),$(BANK_SIGNOFF_VIEWS)/rqs_bank_$(corner).lib)
+$(BANK)/signoff_views.stamp: $(addprefix $(BANK_FINAL)/final.,odb v) $(call signoff_outputs,$(BANK_SIGNOFF)) $(BANK_SDC) \
+                             flow/rqs_bank/views.tcl FORCE
+	$(call stamp)
+
+$(BANK_SIGNOFF_VIEWS)/rqs_bank_slow.lib: $(BANK)/signoff_views.stamp
+	rm -rf $(BANK_SIGNOFF_VIEWS) && mkdir -p $(BANK_SIGNOFF_VIEWS)
+	for corner in $(VIEW_CORNERS); do \
+	  $(call pnr_script,flow/rqs_bank/views.tcl,$(BANK_SIGNOFF_VIEWS)/$$corner.log,VIEW_DATABASE=$(BANK_FINAL)/final.odb \
+	    VIEW_SDC=$(BANK_SDC) VIEW_CORNER=$$corner VIEW_DIR=$(BANK_SIGNOFF_VIEWS).new \
+	    VIEW_PARASITICS=$(BANK_SIGNOFF)/parasitics) || { tail -20 $(BANK_SIGNOFF_VIEWS)/$$corner.log; exit 1; }; \
+	done
+	mv $(BANK_SIGNOFF_VIEWS).new/*.lib $(BANK_SIGNOFF_VIEWS)/
+	rm -rf $(BANK_SIGNOFF_VIEWS).new
+
+$(filter-out %_slow.lib,$(BANK_SIGNOFF_LIBS)): $(BANK_SIGNOFF_VIEWS)/rqs_bank_slow.lib ;
+
 # SIGN-OFF EXTRACTION
 # Each level's whole sign-off run writes its netlist and one extraction a corner. make and make signoff run both
 # levels before anything reads them; any other goal takes the files as they stand and stops where one is missing.
@@ -231,8 +250,14 @@ endif
 # Both levels' views side by side, each level with sign-off's extraction of every corner. The top's Liberty views
 # are timed on that extraction, with the partition's views of the same corner.
 HANDOFF ?= build/handoff$(if $(GRADE),/$(GRADE_RELEASE))
+# The grade hands off the partition's Liberty views on sign-off's extraction; 1.0 kept the layout's.
 BANK_HANDOFF_FILES := $(patsubst $(BANK_VIEWS)/%,$(HANDOFF)/rqs_bank/%,$(BANK_VIEW_FILES))
-$(BANK_HANDOFF_FILES): $(HANDOFF)/rqs_bank/%: $(BANK_VIEWS)/%
+BANK_HANDOFF_LIBRARIES := $(if $(GRADE),$(BANK_SIGNOFF_VIEWS),$(BANK_VIEWS))
+$(filter %.lib,$(BANK_HANDOFF_FILES)): $(HANDOFF)/rqs_bank/%: $(BANK_HANDOFF_LIBRARIES)/%
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(filter-out %.lib,$(BANK_HANDOFF_FILES)): $(HANDOFF)/rqs_bank/%: $(BANK_VIEWS)/%
 	@mkdir -p $(dir $@)
 	cp $< $@
 
@@ -384,8 +409,14 @@ $(BANK)/final.paths: $(BANK)/final.odb $(BANK)/final.spef scripts/worst_paths.tc
 	sed -n '/^=== worst setup paths/,$$p' $@.log | grep -v '^Elapsed\|^Log \|^[0-9a-z_]* *[0-9]* *[0-9]* [0-9a-f]*$$' > $@
 
 # FLOORPLAN AND SCAN CHECK
-check-floorplan: $(BANK)/placed.def
-	CHECK_DEF=$< CHECK_CONFIG=$(BANK_CONFIG) openroad -exit -no_splash scripts/check_floorplan.tcl \
+# The checks read the flow's settings as one text, the level's settings first and the grade's after them, so that
+# the last line of a name is the one that holds.
+$(BANK)/flow_settings.mk: $(BANK_CONFIG_FILES)
+	@mkdir -p $(dir $@)
+	cat flow/rqs_bank/config.mk $(filter-out flow/rqs_bank/config.mk,$(BANK_CONFIG_FILES)) > $@
+
+check-floorplan: $(BANK)/placed.def $(BANK)/flow_settings.mk
+	CHECK_DEF=$< CHECK_CONFIG=$(BANK)/flow_settings.mk openroad -exit -no_splash scripts/check_floorplan.tcl \
 	  > $(BANK)/check_floorplan.log 2>&1 || { cat $(BANK)/check_floorplan.log; exit 1; }
 	@grep -E '^(ok|FAIL|CHECK)' $(BANK)/check_floorplan.log
 
@@ -731,8 +762,12 @@ top-bumps: $(TOP)/bumps.toml
 # TOP FLOORPLAN CHECK
 TOP_SRAM_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 .PHONY: check-top-floorplan check-top-floorplan-bad
-check-top-floorplan: $(TOP)/final.def $(TOP_VIEWS)/rqs_bank.lef
-	python3 scripts/check_top_floorplan.py $< $(TOP_VIEWS)/rqs_bank.lef $(TOP_SRAM_LEF) $(TOP_CONFIG) \
+$(TOP)/flow_settings.mk: $(TOP_CONFIG_FILES)
+	@mkdir -p $(dir $@)
+	cat flow/rqs_sorter/config.mk $(filter-out flow/rqs_sorter/config.mk,$(TOP_CONFIG_FILES)) > $@
+
+check-top-floorplan: $(TOP)/final.def $(TOP_VIEWS)/rqs_bank.lef $(TOP)/flow_settings.mk
+	python3 scripts/check_top_floorplan.py $< $(TOP_VIEWS)/rqs_bank.lef $(TOP_SRAM_LEF) $(TOP)/flow_settings.mk \
 	  > $(TOP)/check_floorplan.log 2>&1 || { cat $(TOP)/check_floorplan.log; exit 1; }
 	@cat $(TOP)/check_floorplan.log
 
@@ -908,7 +943,7 @@ check-bus-table-bad: bus-table
 # After the partition's whole run, whose verdict the levels check reads. The command exits 0 for SIGNOFF OPEN,
 # where every failure stands in signoff/pending; the project's own checks follow.
 .PHONY: top-signoff top-checks
-top-signoff: bank-signoff $(TOP)/final.def $(TOP)/final.gds $(TOP)/synth/rqs_sorter.v top-bumps
+top-signoff: bank-signoff $(TOP)/final.def $(TOP)/final.gds $(TOP)/synth/rqs_sorter.v top-bumps $(if $(GRADE),$(BANK_SIGNOFF_LIBS))
 	signoff run $(TOP_TOML) $(SIGNOFF_ARGS) --out $(TOP_SIGNOFF) > $(TOP)/signoff.log 2>&1 \
 	  || { tail -60 $(TOP)/signoff.log; exit 1; }
 	@tail -1 $(TOP)/signoff.log

@@ -119,8 +119,8 @@ eco-final: $(ECO)/final.odb $(ECO)/final.def $(ECO)/eco.png
 ECO_SIM := $(ECO)/sim
 
 .PHONY: eco-check-floorplan eco-check-slvt eco-check-scan-shift eco-check-reset-x eco-check-reset-x-bad
-eco-check-floorplan: $(ECO)/final.def $(TOP_VIEWS)/rqs_bank.lef
-	python3 scripts/check_top_floorplan.py $< $(TOP_VIEWS)/rqs_bank.lef $(TOP_SRAM_LEF) $(TOP_CONFIG) \
+eco-check-floorplan: $(ECO)/final.def $(TOP_VIEWS)/rqs_bank.lef $(TOP)/flow_settings.mk
+	python3 scripts/check_top_floorplan.py $< $(TOP_VIEWS)/rqs_bank.lef $(TOP_SRAM_LEF) $(TOP)/flow_settings.mk \
 	  > $(ECO)/check_floorplan.log 2>&1 || { cat $(ECO)/check_floorplan.log; exit 1; }
 	@cat $(ECO)/check_floorplan.log
 

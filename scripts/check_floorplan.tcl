@@ -37,11 +37,12 @@ set block [ord::get_db_block]
 set config [read [open $::env(CHECK_CONFIG)]]
 proc setting {name} {
   global config
-  if {![regexp -line "^export $name\\s*\\??=\\s*(.*)$" $config -> value]} {
+  set found [regexp -all -inline -line "^export $name\\s*\\??=\\s*(.*)$" $config]
+  if {![llength $found]} {
     fail "setting $name is missing from the flow configuration"
     return ""
   }
-  string trim $value
+  string trim [lindex $found end]
 }
 
 set die [$block getDieArea]

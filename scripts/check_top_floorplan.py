@@ -153,9 +153,10 @@ def main(def_path, bank_lef, sram_lef, config_path):
     # ROUTING LAYERS
     start = len(failures)
     for name, wanted in (("MIN_ROUTING_LAYER", "M2"), ("MAX_ROUTING_LAYER", TOP_LAYER)):
-        match = re.search(rf"^export {name}\s*\??=\s*(\S+)", config, re.M)
-        if not match or match.group(1) != wanted:
-            fail(f"{name} is {match.group(1) if match else 'not set'}, not {wanted}")
+        values = re.findall(rf"^export {name}\s*\??=\s*(\S+)", config, re.M)
+        value = values[-1] if values else None
+        if value != wanted:
+            fail(f"{name} is {value or 'not set'}, not {wanted}")
     above = [s for s in segments if LAYERS.index(s[1]) > LAYERS.index(TOP_LAYER)]
     if above:
         fail(f"{len(above)} signal wires above {TOP_LAYER}, for example on {above[0][0]}")

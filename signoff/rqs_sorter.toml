@@ -4,6 +4,7 @@ design = "design.json"
 [vars]
 top_build = "rqs_sorter"
 bank_build = "rqs_bank"
+bank_libs = "rqs_sorter/views"
 
 [[mode]]
 name = "func"

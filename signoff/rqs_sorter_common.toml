@@ -12,7 +12,7 @@ name = "rqs_bank"
 lef = "build/$top_build/views/rqs_bank.lef"
 gds = "build/$bank_build/views/rqs_bank.gds"
 report = "build/signoff/$bank_build/report.json"
-lib = { slow = "build/$top_build/views/rqs_bank_slow.lib", typical = "build/$top_build/views/rqs_bank_typical.lib", fast = "build/$top_build/views/rqs_bank_fast.lib" }
+lib = { slow = "build/$bank_libs/rqs_bank_slow.lib", typical = "build/$bank_libs/rqs_bank_typical.lib", fast = "build/$bank_libs/rqs_bank_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

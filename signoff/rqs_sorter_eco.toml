@@ -5,6 +5,7 @@ design = "build/rqs_sorter_eco/src/design.json"
 [vars]
 top_build = "rqs_sorter"
 bank_build = "rqs_bank"
+bank_libs = "rqs_sorter/views"
 
 [[mode]]
 name = "func"

@@ -73,7 +73,12 @@ set ::clock_tree_built 1
 read_sdc $view_sdc
 
 # EXTRACTED PARASITICS
-read_spef $::env(VIEW_SPEF)
+# Sign-off's extraction of the corner where its folder is given, else the layout's own.
+if {[info exists ::env(VIEW_PARASITICS)]} {
+  read_spef $::env(VIEW_PARASITICS)/[dict get {slow SS typical TT fast FF} $corner].spef
+} else {
+  read_spef $::env(VIEW_SPEF)
+}
 
 # VIEWS
 write_timing_model -library_name rqs_bank_$corner -cell_name rqs_bank $out/rqs_bank_$corner.lib
