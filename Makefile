@@ -364,6 +364,51 @@ check-top-views-bad: $(TOP_VIEWS_CHECK)/flat_fast.figures $(TOP_HANDOFF)/rqs_sor
 
 signoff: check-handoff check-handoff-bad check-top-views check-top-views-bad
 
+# PARTITION'S VIEWS AGAINST ITS NETLIST
+# Each port's boundary paths and the minimum period in the partition's sign-off netlist on sign-off's extraction,
+# at the slow and the fast corner, and the same figures from the Liberty view of that corner. The netlist session
+# also writes the one-cell netlist that the view is timed in. The grade checks its views on sign-off's
+# extraction; 1.0's, on the layout's, are not checked.
+BANK_VIEWS_CHECK := $(BANK)/signoff_views_check
+# $(call check_bank_view,CORNER,VIEW,LOG)
+check_bank_view = $(call pnr_script,scripts/check_bank_views.tcl,$(3),VIEWS_CORNER=$(1) VIEWS_LIBERTY=$(2) \
+  VIEWS_FLAT=$(BANK_VIEWS_CHECK)/netlist_$(1) BANK_SDC=$(BANK_SDC))
+
+$(BANK_VIEWS_CHECK)/netlist_%.figures $(BANK_VIEWS_CHECK)/netlist_%.v: private THREADS := 4
+$(BANK_VIEWS_CHECK)/netlist_%.figures $(BANK_VIEWS_CHECK)/netlist_%.v: $(call signoff_outputs,$(BANK_SIGNOFF)) $(BANK_SDC) \
+    scripts/check_bank_views.tcl scripts/kit_libraries.tcl
+	@mkdir -p $(dir $@)
+	$(call pnr_script,scripts/check_bank_views.tcl,$(BANK_VIEWS_CHECK)/netlist_$*.log,VIEWS_CORNER=$* \
+	  VIEWS_FLAT=$(BANK_VIEWS_CHECK)/netlist_$* BANK_SDC=$(BANK_SDC) BANK_NETLIST=$(BANK_SIGNOFF)/layout/final.v \
+	  BANK_SPEF=$(BANK_SIGNOFF)/parasitics/$(call corner_tag,$*).spef) || { tail -20 $(BANK_VIEWS_CHECK)/netlist_$*.log; exit 1; }
+
+.PHONY: check-bank-views check-bank-views-bad
+check-bank-views check-bank-views-bad: private THREADS := 4
+
+check-bank-views: $(foreach corner,slow fast,$(BANK_VIEWS_CHECK)/netlist_$(corner).figures \
+                  $(BANK_SIGNOFF_VIEWS)/rqs_bank_$(corner).lib)
+	status=0; \
+	for corner in slow fast; do \
+	  $(call check_bank_view,$$corner,$(BANK_SIGNOFF_VIEWS)/rqs_bank_$$corner.lib,$(BANK_VIEWS_CHECK)/$$corner.log) || status=1; \
+	  grep -E '^(===|ok|FAIL|CHECK|     )' $(BANK_VIEWS_CHECK)/$$corner.log; \
+	  grep -q '^CHECK PASSED' $(BANK_VIEWS_CHECK)/$$corner.log || status=1; \
+	done; exit $$status
+
+# The fast view with its minimum period cut by a quarter, a hold arc taken out, a table row cut short and one
+# output's clock-to-output 50 ps later must fail, and name each.
+check-bank-views-bad: $(BANK_VIEWS_CHECK)/netlist_fast.figures $(BANK_SIGNOFF_VIEWS)/rqs_bank_fast.lib \
+                      tests/cases/bank_views_bad/break.py
+	rm -rf $(BANK_VIEWS_CHECK)/bad && mkdir -p $(BANK_VIEWS_CHECK)/bad
+	python3 tests/cases/bank_views_bad/break.py $(BANK_SIGNOFF_VIEWS)/rqs_bank_fast.lib $(BANK_VIEWS_CHECK)/bad/rqs_bank_fast.lib
+	! $(call check_bank_view,fast,$(BANK_VIEWS_CHECK)/bad/rqs_bank_fast.lib,$(BANK_VIEWS_CHECK)/bad/check.log)
+	@while read -r line; do grep -qF -- "$$line" $(BANK_VIEWS_CHECK)/bad/check.log || \
+	  { echo "check_bank_views missed: $$line"; exit 1; }; done < tests/cases/bank_views_bad/expected.txt
+	@echo "check_bank_views fails on the broken fast view as expected"
+
+ifneq ($(GRADE),)
+signoff: check-bank-views check-bank-views-bad
+endif
+
 # ROUTED PICTURE
 # Clock wires only, in 64 colours, to stay small enough to keep with the run records.
 $(BANK)/routed.png: $(BANK)/final.def scripts/layout_image.tcl
@@ -865,12 +910,14 @@ else
 $(error FLAT_FROM is signoff or final, not $(FLAT_FROM))
 endif
 # $(call flat_timing,CORNER,MODE,LOG,EXTRA)
+# The grade's functional sessions also hold each partition's minimum period to the partition's view.
 flat_timing = $(call pnr_script,scripts/flat_timing.tcl,$(3),FLAT_CORNER=$(1) FLAT_MODE=$(2) \
-  $(call flat_inputs,$(if $(filter slow,$(1)),SS,FF)) FLAT_SDC=$(TOP_SDC) FLAT_BANK_SDC=$(BANK_SDC) $(4))
+  $(call flat_inputs,$(if $(filter slow,$(1)),SS,FF)) FLAT_SDC=$(TOP_SDC) FLAT_BANK_SDC=$(BANK_SDC) \
+  $(if $(and $(GRADE),$(filter func,$(2))),FLAT_BANK_LIBERTY=$(BANK_SIGNOFF_VIEWS)/rqs_bank_$(1).lib) $(4))
 FLAT_LOGS := $(foreach corner,slow fast,$(foreach mode,func shift,$(FLAT)/$(corner).$(mode).log))
 
 $(FLAT)/inputs.stamp: $(flat_files) $(TOP_SDC) $(BANK_SDC) scripts/flat_timing.tcl scripts/flat_load.tcl \
-                      scripts/kit_libraries.tcl FORCE
+                      scripts/kit_libraries.tcl $(if $(GRADE),$(BANK_SIGNOFF_LIBS)) FORCE
 	$(call stamp,$(FLAT_FROM))
 
 $(FLAT_LOGS): private THREADS := 4

@@ -73,6 +73,47 @@ foreach bank $banks {
   }
 }
 
+# INSIDE EACH PARTITION
+# The worst setup path between a partition's own registers and macros gives its minimum period in this placement,
+# with the top's uncertainty and derates, which are the partition's. Where FLAT_BANK_LIBERTY names the partition's
+# view of this corner, each is held to the view's minimum_period within the views checks' tolerance.
+if {"max" in $kinds} {
+  section "inside each partition at the $corner corner"
+  set view_period ""
+  if {[info exists ::env(FLAT_BANK_LIBERTY)]} {
+    if {[catch {open $::env(FLAT_BANK_LIBERTY)} channel]} {
+      fail "the partition's view $::env(FLAT_BANK_LIBERTY) can't be read"
+    } else {
+      set text [read $channel]
+      close $channel
+      if {![regexp {timing_type\s*:\s*minimum_period\s*;[^\}]*values\("([0-9.eE+-]+)"\)} $text -> view_period]} {
+        fail "the partition's view $::env(FLAT_BANK_LIBERTY) has no minimum period"
+      }
+    }
+  }
+  set tolerance [dict get {slow 9.0 fast 7.0} $corner]
+  set registers [all_registers]
+  foreach bank $banks {
+    set inside [lmap cell $registers { expr {[string match $bank/* [get_full_name $cell]] ? $cell : [continue]} }]
+    set result [worst max -from $inside -to $inside]
+    if {$result eq ""} {
+      emit [format "     %-44s no path" "inside $bank"]
+      fail "no path between the registers of $bank $where"
+      continue
+    }
+    lassign $result slack from to
+    set minimum [expr {$period - $slack}]
+    if {$view_period eq ""} {
+      emit [format "     %-44s minimum period %7.1f ps  (no view compared)  %s -> %s" "inside $bank" $minimum $from $to]
+      continue
+    }
+    emit [format "     %-44s minimum period %7.1f ps  view %7.1f ps  %s -> %s" "inside $bank" $minimum $view_period $from $to]
+    if {abs($minimum - $view_period) > $tolerance} {
+      fail [format "%s needs %.1f ps in this placement, its view gives %.1f ps %s" $bank $minimum $view_period $where]
+    }
+  }
+}
+
 # ALONG EACH STREAM
 section "along each stream, at every partition it passes"
 set streams {
