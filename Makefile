@@ -825,9 +825,18 @@ check-top-floorplan-bad: $(TOP)/final.def $(TOP_VIEWS)/rqs_bank.lef
 	  { echo "check_top_floorplan missed: $$line"; exit 1; }; done < tests/cases/top_floorplan_bad/expected.txt
 	@echo "check_top_floorplan fails on the broken copy as expected"
 
-# SLVT SHARE OF BOTH LEVELS
-# The top's netlist with the partition's four times over, counted by the partition's own check.
-.PHONY: check-slvt-all
+# SLVT SHARE OF THE TOP ALONE AND OF BOTH LEVELS
+# The top's own cells, then the top's netlist with the partition's four times over, counted by the partition's
+# own check. vt-share lists where each level's LVT and SLVT cells are.
+.PHONY: check-slvt-top check-slvt-all vt-share
+check-slvt-top: $(TOP)/final.v
+	python3 scripts/check_slvt.py $< rqs_bank fakeram_256x128
+
+vt-share: $(TOP)/final.v $(BANK_VIEWS)/rqs_bank.v scripts/vt_share.py
+	python3 scripts/vt_share.py $(BANK_VIEWS)/rqs_bank.v > $(TOP)/vt_share.txt
+	python3 scripts/vt_share.py $(TOP)/final.v >> $(TOP)/vt_share.txt
+	@cat $(TOP)/vt_share.txt
+
 check-slvt-all: $(TOP)/final.v $(BANK_VIEWS)/rqs_bank.v
 	cat $(TOP)/final.v $(BANK_VIEWS)/rqs_bank.v $(BANK_VIEWS)/rqs_bank.v $(BANK_VIEWS)/rqs_bank.v \
 	  $(BANK_VIEWS)/rqs_bank.v > $(TOP)/all_levels.v
@@ -995,7 +1004,7 @@ top-signoff: bank-signoff $(TOP)/final.def $(TOP)/final.gds $(TOP)/synth/rqs_sor
 	  || { tail -60 $(TOP)/signoff.log; exit 1; }
 	@tail -1 $(TOP)/signoff.log
 
-top-checks: check-top-floorplan check-top-floorplan-bad check-slvt-all check-scan-shift check-scan-shift-bad \
+top-checks: check-top-floorplan check-top-floorplan-bad check-slvt-top check-slvt-all vt-share check-scan-shift check-scan-shift-bad \
             check-reset-x check-reset-x-bad check-flat-timing check-flat-timing-bad check-bus-table-bad
 
 signoff: top-signoff top-checks
@@ -1047,19 +1056,23 @@ ci-mutants: ci-bench
 # 900 MHZ GRADE
 # make, make signoff and make ci take the grade too, in a second make after the 800 MHz design's.
 ifeq ($(GRADE),)
-.PHONY: grade grade-signoff grade-ci
-grade grade-signoff grade-ci: GRADE_MAKE = $(MAKE) --no-print-directory GRADE=900mhz
+.PHONY: grade grade-signoff grade-handoff grade-ci
+grade grade-signoff grade-handoff grade-ci: GRADE_MAKE = $(MAKE) --no-print-directory GRADE=900mhz
 grade:
 	$(GRADE_MAKE) all
 
 grade-signoff:
 	$(GRADE_MAKE) signoff
 
+grade-handoff:
+	$(GRADE_MAKE) handoff
+
 grade-ci:
 	$(GRADE_MAKE) ci-grade
 
 all: grade
 signoff: grade-signoff
+handoff: grade-handoff
 ci: grade-ci
 else
 .PHONY: ci-grade
