@@ -421,3 +421,92 @@ cause and what was done:
      - One ``make signoff`` on one commit makes every figure in the README,
        and the README names it.
      - README, run records of the final sign-off.
+
+Review of the 900 MHz grade
+---------------------------
+
+The plan's faster grade was reviewed once from the requirements, the plan,
+the grade's limits and the released repository, looking for faults against
+the budgets and limits. The plan first proposed 1 GHz with the interface
+delays scaled with the period. Both findings changed the plan before the
+grade's layouts were made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1. At 1.0 ns the partition's 60% port budget is 600 ps, while the
+       released flat run measured 653.5 ps outside ``u_bank3``'s issue
+       outputs, most of it the three hold buffers on each issue net. The
+       budget report fails on 684 nets by about 54 ps.
+     - serious
+     - The grade is 900 MHz (1.111 ns), where 60% is 666.6 ps, and the
+       issue outputs' outside share must not grow. The budgets stay one
+       set of 60% for every port.
+     - Flat timing of the grade with the per-partition budget report in
+       both modes at SS and FF: the issue outputs' share is 495.6 ps at
+       ``u_bank3``.
+   * - G2. The specification gives the neighbours' delays in picoseconds.
+       Scaled to 400 to 520 ps at 1.0 ns, they would let sign-off pass a
+       top that misses the specified interface by up to 116 ps
+       (``req*_data``, ``dispatch_ready``), because a neighbour's
+       clock-to-output and the flight to the distant intersection units do
+       not shrink with the clock.
+     - serious
+     - The grade keeps 500, 600, 550 and 650 ps at 1.111 ns.
+     - Sign-off ``slack`` and ``sdc`` of ``rqs_sorter_900mhz`` with the
+       locked port delays; the worst port path meets with +50.8 ps at a
+       west request port.
+
+Two findings on release 1.1 were carried into the grade, and the grade's
+first sign-off found a third:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Cause
+     - Fix
+     - Evidence
+   * - F1. The 1.x top needs ``east_return.tcl`` to move about 1,900 east
+       end cells back after global placement, and why the placer spreads
+       them west was not known.
+     - Landing queue slices (one bit of a lane's four entries and their read
+       multiplexer) are tied to the east end by two nets only. Where the
+       landing logic fills the rows beside ``u_bank3``'s issue pins, the
+       spreading pushes them out, and between the ends the only free rows
+       are in the west end.
+     - The grade holds the east end's logic, found through its nets, in a
+       region for global placement only, with timing-driven placement off;
+       the hook is not run. The 1.x top keeps it.
+     - Record of the grade's east end: no east end cell in the west end,
+       and a third less wire after global placement.
+   * - F2. The partition's Liberty views were written on the layout's
+       extraction and nothing held them to the netlist; the top's views
+       check compares neither minimum period nor pulse width.
+     - The views are inputs of the top's layout, which runs before the
+       partition's sign-off.
+     - The grade also writes the partition's views on sign-off's
+       extraction, which the top's sign-off and the hand-off read. A new
+       check holds them to the partition's netlist, port group by group
+       and at the minimum period, and flat timing holds each placement's
+       minimum period to the view's. The views on the layout's extraction
+       still feed the top's layout.
+     - ``make check-bank-views`` (within 7.5 ps at SS and 4.9 ps at FF; the
+       layout's views would miss by 15 ps at SS) and its broken view; flat
+       timing: 1076.5 ps in each placement against the view's 1076.8 ps.
+   * - B1. The grade's bench run ``random`` with seed 3 and threshold
+       changes fails: a list of 4 rays where the bench allows 2.
+     - The bench's model bounds a list by the threshold in force when each
+       ray was taken. The interface counts the threshold when a ray enters
+       its bucket, and under backpressure a ray can enter 54 to 68 cycles
+       after it was taken, after a write has raised the threshold. The core
+       applied the write in every bank 7 cycles after its end.
+     - None in the grade, whose testbench is locked. The run stays and is
+       listed, with the checks that stop on it (coverage, mutants,
+       gatesim). At 1.25 ns the same run passes only because no such list
+       grew past the old threshold.
+     - ``signoff/pending``; the run's log in the grade's sign-off.

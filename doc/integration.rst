@@ -124,6 +124,212 @@ touch the partitions. The 1.1 top has the same outline, pins, pin order and
 clock tree as 1.0 (sign-off's ``frozen`` check), so the budgets, clocks and
 scan figures below hold for both releases.
 
+900 MHz grade
+-------------
+
+Release 2.0 is the same design with ``clk`` at 1.111 ns in functional mode.
+The interface delays stay in picoseconds (500 ps in and 600 ps out at the
+request ports, 550 ps at the fetch port, 650 ps at the dispatch port), and
+APB, scan shift and the outlines, pins and floorplan are as in 1.x. Its
+levels are ``rqs_bank_900mhz`` and ``rqs_sorter_900mhz``; ``make GRADE=900mhz``
+builds them in ``build/rqs_bank_900mhz`` and ``build/rqs_sorter_900mhz``, and
+plain ``make``, ``make signoff`` and ``make handoff`` include them. The views
+are in ``build/handoff/2.0/``, with the same files and checks as 1.0's, and
+the bus table of release 2.0 lists the grade's hops.
+
+The partition's Liberty views in the hand-off are written on sign-off's
+extraction of each corner, and the top's sign-off times the partition with
+them. The top's layout read the same views written on the layout tool's
+extraction, which exists before the partition's sign-off; those lie up to
+15 ps from the partition's netlist at SS and are not handed off. ``make
+check-bank-views`` times the partition's netlist with sign-off's extraction
+and the view in a one-cell netlist under the same constraints, with no port
+delay, and compares each port's setup and hold constraints and clock-to-output
+delays and the minimum period at ``clk``. The tolerance is the top's (9 ps at
+SS, 7 ps at FF). In the grade's sign-off every figure lay within 0.7 ps but
+the setup constraint of ``issue_credit_in[0]``, which the view gives 7.5 ps
+(SS) and 4.9 ps (FF) below the netlist's. The minimum period is 1076.8 ps in
+the view at SS against 1076.5 ps in the netlist, and flat timing of both
+levels finds 1076.5 ps inside each of the four partitions, so the top has
+34 ps of minimum-period slack. The views check does not compare the pulse
+width values, only that the view has them.
+
+Port budgets at 1.111 ns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's budgets stay one set of 60% of the period for every port,
+666.6 ps in ``func``. The plan's derivation holds at the shorter period: a
+station-to-station path keeps 40% (444.4 ps) inside each partition and 20%
+(222.2 ps) for the gap and the skew between the trees. The 1.x top measured
+653.5 ps outside ``u_bank3``'s issue outputs, within 666.6 ps, so per-group
+budgets were not needed; the grade's top must not let that share grow. Worst
+share over the four placements in the grade's flat timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Input max, SS (of 666.6 ps)
+     - Output max, SS (of 666.6 ps)
+     - Input min, FF (of 0)
+     - Output min, FF (of 0)
+   * - request
+     - 255.3 (``u_bank0``)
+     - 363.0 (``u_bank1``)
+     - 24.8 (``u_bank0``)
+     - 23.2 (``u_bank2``)
+   * - request credit
+     - 262.0 (``u_bank0``)
+     - 372.9 (``u_bank0``)
+     - 45.3 (``u_bank1``)
+     - 22.4 (``u_bank0``)
+   * - issue
+     - 275.3 (``u_bank2``)
+     - 495.6 (``u_bank3``)
+     - 40.9 (``u_bank3``)
+     - 15.2 (``u_bank3``)
+   * - issue credit
+     - 240.0 (``u_bank0``)
+     - 390.6 (``u_bank1``)
+     - 34.1 (``u_bank3``)
+     - 48.1 (``u_bank2``)
+   * - configuration
+     - 303.9 (``u_bank2``)
+     - 227.8 (``u_bank1``)
+     - 27.4 (``u_bank0``)
+     - 28.4 (``u_bank2``)
+   * - scan
+     - 279.8 (``u_bank0``)
+     - 203.4 (``u_bank1``)
+     - 26.6 (``u_bank0``)
+     - 8.3 (``u_bank3``)
+   * - reset (``rst``)
+     - 587.0 (``u_bank3``)
+     -
+     - 83.5 (``u_bank0``)
+     -
+
+The reset input's share is the closest to its budget. ``rst`` comes from
+the distribution register ``u_reset.bank_reset[3]`` in the west end, which the
+grade places beside the core reset synchronizer (the reset path from
+``rst_n`` has a bound of 60% of the period in ``func``), so its net crosses
+three partitions' length to ``u_bank3``.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the grade's flat timing (the partitions' registers against the top's,
+mean arrival at each register):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Mean insertion, SS
+     - Skew to the top's, SS
+     - Mean insertion, FF
+     - Skew to the top's, FF
+   * - top (west and east ends)
+     - 326.4 ps
+     -
+     - 197.1 ps
+     -
+   * - ``u_bank0``
+     - 310.4 ps
+     - -16.0 ps
+     - 192.9 ps
+     - -4.1 ps
+   * - ``u_bank1``
+     - 327.4 ps
+     - +1.0 ps
+     - 198.4 ps
+     - +1.3 ps
+   * - ``u_bank2``
+     - 318.5 ps
+     - -7.9 ps
+     - 191.0 ps
+     - -6.1 ps
+   * - ``u_bank3``
+     - 330.0 ps
+     - +3.6 ps
+     - 200.3 ps
+     - +3.2 ps
+
+Sign-off's own figures for the top's registers: insertion 326 ps, skew 31 ps,
+port registers within 12.6 ps of the mean, against the limit of 5% of the
+period (55.6 ps) or 30 ps.
+
+Threshold-voltage plan
+~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis maps with all three flavours at SS and gives the registers RVT
+(the scan flops ``SDFHx1`` are RVT). The clock trees are LVT
+(``BUFx12f`` in the partition). Repair may take LVT or SLVT cells only where a
+path misses, so most cells stay RVT. The cap is 32% SLVT at each level and
+over the whole design; the own checks (``check-slvt``, ``check-slvt-top``,
+``check-slvt-all``) measure the final netlists, and ``make vt-share`` lists
+where the faster cells are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - LVT
+     - SLVT
+     - Where the LVT and SLVT cells are
+   * - ``rqs_bank_900mhz``
+     - 21,930
+     - 4.3%
+     - 0.5%
+     - clock tree (244 LVT), the compare stage's registers and gates (243
+       LVT), synthesis logic (335 LVT, 87 SLVT), repair (84 LVT, 12 SLVT)
+   * - ``rqs_sorter_900mhz``
+     - 24,757
+     - 10.5%
+     - 2.4%
+     - repair, hold and port buffers (1,363 LVT, 365 SLVT), synthesis logic
+       (905 LVT, 217 SLVT), clock tree (326 LVT)
+   * - Whole design
+     - 112,477
+     - 
+     - 0.9%
+     -
+
+In 1.0 the same figures were 0.2% SLVT in the partition, 2.8% at the top and
+0.8% over the whole design.
+
+Power at 900 MHz
+~~~~~~~~~~~~~~~~
+
+Sign-off's power at its default corner (TT), with the sustained workload's
+activity and the SRAM powers scaled with the clock (1.35, 2.8125 and
+5.625 mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - 1.1 total
+     - 1.1 leakage
+     - 2.0 total
+     - 2.0 leakage
+   * - Partition (each)
+     - 22.39 mW
+     - 1.037 mW
+     - 25.06 mW
+     - 1.038 mW
+   * - Top, partitions included
+     - 108.89 mW
+     - 0.277 mW (own cells)
+     - 121.66 mW
+     - 0.277 mW (own cells)
+
+The Vt plan adds 0.001 mW of leakage a partition and none measurable at the
+top; the grade's power rises with the clock, and most of it is the SRAMs'
+(116.6 mW of the top's 121.7 mW). The static drop was 0.35% in the partition
+and 1.14% at the top.
+
 Top's views against flat timing
 -------------------------------
 

@@ -590,3 +590,29 @@ Latency budget
      - 11
 
 The victim read priority adds one cycle in the worst case, giving 12.
+
+900 MHz grade
+-------------
+
+Release 2.0 runs ``clk`` at 1.111 ns in ``func`` with the same RTL, the same
+outlines, pins and floorplan, and the specification's interface delays in
+picoseconds. A neighbour's clock-to-output and the flight to the distant
+intersection units don't shrink with the clock, so the top's port budgets stay
+500, 600, 550 and 650 ps. The grade's levels are ``rqs_bank_900mhz`` and
+``rqs_sorter_900mhz``. The constraints of both levels read the period from the
+grade's settings (``flow/grade_900mhz.mk``), and each level's layout settings
+for the grade include its 1.x settings and change only what the grade needs.
+
+The partition's budgets stay 60% of the period for every port, 666.6 ps, which
+leaves 444.4 ps inside each partition and 222.2 ps for a gap and the skew
+between trees. The 1.x top measured 653.5 ps outside ``u_bank3``'s issue
+outputs, so that share must not grow, and the three hold buffers on each of
+those nets stay.
+
+The grade's top differs from 1.x's in placement only. Global placement holds
+the east end's logic east of the row in a region, which is removed before
+detailed placement, instead of moving it back afterwards, and places the reset
+distribution registers beside the core reset synchronizer, since ``rst_n``
+reaches them through the scan_mode bypass as well and ``func`` bounds that path
+at 60% of the period. The partition's Liberty views used at sign-off and in the
+hand-off are written on sign-off's extraction.

@@ -52,6 +52,14 @@ Run   Change                                                          Result
 4     Run 3 with timing-driven placement off                          Adopted
 ====  ==============================================================  ==========================================
 
+Run 3's placed timing showed the stray buffers: its worst path at placement went from
+``u_east.first_pending`` through a chain of buffers along the south channel to ``rebuffer1406`` at
+x = 4 um and back to ``u_east.u_dispatch.g_entry[3].entry_value[57]``, -690.7 ps before repair. In run 4 the
+worst path at placement stays inside the east end (``u_east.in_list`` to a dispatch entry, -404.2 ps on a
+net of 128 loads that repair buffers later), and the routed worst path is +50.8 ps from ``req3_data[17]``
+into a west port register; the worst between registers is +65.4 ps, from a landing queue's occupancy to the
+fetch register.
+
 The region is an ``INCLUSIVE`` one over the east strip (x from 388.26 um to the east edge), built before
 global placement by ``flow/rqs_sorter/east_region.tcl``. The netlist is flat, so its members are found from
 the named ``u_east`` registers through nets of at most 64 pins, stopping at other units' registers and at

@@ -26,3 +26,10 @@ final_signoff,rqs_bank,release run at 02d9bbb,0.0,0.0,11.8,,0,3492.4
 final_signoff,rqs_sorter,release run at 02d9bbb,0.0,0.0,8.9,,0,4090.7
 eco_1_1,rqs_sorter-eco,trial with random-word cones (equiv and gatesim failed),0.0,0.0,8.9,,0,4090.6
 eco_1_1,rqs_sorter-eco,make signoff at 8479bd8 (proved cones),0.0,0.0,8.9,,0,4091.8
+grade_900mhz_trial,rqs_bank_900mhz,detailed placement at 1.111 ns,0.0,0.0,-9.6,,,
+grade_900mhz_trial,rqs_sorter_900mhz,detailed placement at 1.111 ns (func),-296.4,,-10.6,,,
+grade_900mhz_trial,rqs_bank_900mhz,routed trial (sign-off timing only),0.0,0.0,11.4,,,
+grade_900mhz_trial,rqs_sorter_900mhz,routed trial (sign-off timing only),-25.7,-25.7,10.4,,,
+grade_900mhz_east_end,rqs_sorter_900mhz,run 1 density 0.95 (global route failed),,,,25291,,
+grade_900mhz_east_end,rqs_sorter_900mhz,run 3 region with timing-driven placement (routed),0.0,0.0,,0,,
+grade_900mhz_east_end,rqs_sorter_900mhz,run 4 region without timing-driven placement (routed),0.0,0.0,,0,,
