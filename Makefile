@@ -299,7 +299,7 @@ BANK_MACROS := fakeregfile_32x46 fakeregfile_128x64
 check_views = $(call pnr_script,scripts/check_handoff.tcl,$(3),HANDOFF_LEVEL=$(1) HANDOFF_DIR=$(2) \
   HANDOFF_BLOCKS="$(4)" HANDOFF_MACROS="$(5)" HANDOFF_UNTIMED="$(6)" HANDOFF_SIGNOFF=$(7) HANDOFF_LAYOUT_SPEF=$(8))
 
-check-handoff: $(BANK_HANDOFF_FILES) $(BANK_HANDOFF_SPEF) $(TOP_HANDOFF_FILES) scripts/check_handoff.tcl
+check-handoff: $(BANK_HANDOFF_FILES) $(BANK_HANDOFF_SPEF) $(TOP_HANDOFF_FILES) scripts/check_handoff.tcl scripts/view_compare.tcl
 	status=0; \
 	$(call check_views,rqs_bank,$(HANDOFF)/rqs_bank,$(HANDOFF)/check_rqs_bank.log,,$(BANK_MACROS),,$(BANK_SIGNOFF),1) \
 	  || status=1; \
@@ -310,7 +310,7 @@ check-handoff: $(BANK_HANDOFF_FILES) $(BANK_HANDOFF_SPEF) $(TOP_HANDOFF_FILES) s
 # The partition's views with a port and VDD cut from the abstract, a scan input tied low, a port cut from the slow
 # view, a net cut from the layout's and from the fast corner's parasitics and an unknown port in the functional
 # constraints must fail, and name each.
-check-handoff-bad: $(BANK_HANDOFF_FILES) $(BANK_HANDOFF_SPEF) scripts/check_handoff.tcl
+check-handoff-bad: $(BANK_HANDOFF_FILES) $(BANK_HANDOFF_SPEF) scripts/check_handoff.tcl scripts/view_compare.tcl
 	rm -rf $(HANDOFF)/bad && mkdir -p $(HANDOFF)/bad
 	python3 tests/cases/handoff_bad/break.py $(HANDOFF)/rqs_bank $(HANDOFF)/bad/rqs_bank
 	! $(call check_views,rqs_bank,$(HANDOFF)/bad/rqs_bank,$(HANDOFF)/bad/check.log,,$(BANK_MACROS),,$(BANK_SIGNOFF),1)
@@ -332,7 +332,7 @@ check_top_view = $(call pnr_script,scripts/check_top_views.tcl,$(3),VIEWS_CORNER
 
 $(TOP_VIEWS_CHECK)/flat_%.figures $(TOP_VIEWS_CHECK)/flat_%.v: private THREADS := 4
 $(TOP_VIEWS_CHECK)/flat_%.figures $(TOP_VIEWS_CHECK)/flat_%.v: $(call signoff_outputs,$(TOP_SIGNOFF)) \
-    $(call signoff_outputs,$(BANK_SIGNOFF)) $(TOP_HANDOFF_SDC) $(BANK_SDC) scripts/check_top_views.tcl scripts/flat_load.tcl \
+    $(call signoff_outputs,$(BANK_SIGNOFF)) $(TOP_HANDOFF_SDC) $(BANK_SDC) scripts/check_top_views.tcl scripts/view_compare.tcl scripts/flat_load.tcl \
     scripts/kit_libraries.tcl
 	@mkdir -p $(dir $@)
 	$(call pnr_script,scripts/check_top_views.tcl,$(TOP_VIEWS_CHECK)/flat_$*.log,VIEWS_CORNER=$* \
@@ -376,7 +376,7 @@ check_bank_view = $(call pnr_script,scripts/check_bank_views.tcl,$(3),VIEWS_CORN
 
 $(BANK_VIEWS_CHECK)/netlist_%.figures $(BANK_VIEWS_CHECK)/netlist_%.v: private THREADS := 4
 $(BANK_VIEWS_CHECK)/netlist_%.figures $(BANK_VIEWS_CHECK)/netlist_%.v: $(call signoff_outputs,$(BANK_SIGNOFF)) $(BANK_SDC) \
-    scripts/check_bank_views.tcl scripts/kit_libraries.tcl
+    scripts/check_bank_views.tcl scripts/view_compare.tcl scripts/kit_libraries.tcl
 	@mkdir -p $(dir $@)
 	$(call pnr_script,scripts/check_bank_views.tcl,$(BANK_VIEWS_CHECK)/netlist_$*.log,VIEWS_CORNER=$* \
 	  VIEWS_FLAT=$(BANK_VIEWS_CHECK)/netlist_$* BANK_SDC=$(BANK_SDC) BANK_NETLIST=$(BANK_SIGNOFF)/layout/final.v \

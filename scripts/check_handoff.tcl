@@ -2,15 +2,7 @@ set failures 0
 proc fail {message} { global failures; incr failures; puts "FAIL $message" }
 proc pass {message} { puts "ok   $message" }
 
-# Runs a script with the messages that it prints kept, and returns the warnings and errors among them.
-proc complaints {script} {
-  utl::redirectStringBegin
-  set status [catch {uplevel #0 $script} message]
-  set text [utl::redirectStringEnd]
-  set found [lsearch -all -inline -regexp [split $text "\n"] {WARNING|ERROR}]
-  if {$status} { lappend found "ERROR $message" }
-  return $found
-}
+source [file join [file dirname [info script]] view_compare.tcl]
 
 proc first {lines {count 3}} {
   set shown [join [lrange $lines 0 [expr {$count - 1}]] "; "]
