@@ -1054,7 +1054,9 @@ ci-mutants: ci-bench
 	signoff run signoff/rqs_bank.toml --only mutants --out build/ci/rqs_bank_mutants
 
 # 900 MHZ GRADE
-# make, make signoff and make ci take the grade too, in a second make after the 800 MHz design's.
+# make, make signoff, make handoff and make ci take the grade too, in a second make after the 800 MHz design's.
+# Plain make runs the grade's whole default goal there, which holds its sign-off. The 1.1 hand-off's own make
+# leaves the grade alone.
 ifeq ($(GRADE),)
 .PHONY: grade grade-signoff grade-handoff grade-ci
 grade grade-signoff grade-handoff grade-ci: GRADE_MAKE = $(MAKE) --no-print-directory GRADE=900mhz
@@ -1062,7 +1064,7 @@ grade:
 	$(GRADE_MAKE) all
 
 grade-signoff:
-	$(GRADE_MAKE) signoff
+	$(GRADE_MAKE) $(if $(filter all,$(or $(MAKECMDGOALS),all)),all,signoff)
 
 grade-handoff:
 	$(GRADE_MAKE) handoff
@@ -1070,10 +1072,11 @@ grade-handoff:
 grade-ci:
 	$(GRADE_MAKE) ci-grade
 
-all: grade
 signoff: grade-signoff
-handoff: grade-handoff
 ci: grade-ci
+ifndef ECO_INSIDE
+handoff: grade-handoff
+endif
 else
 .PHONY: ci-grade
 ci-grade: place equiv early check-floorplan check-place top-early
