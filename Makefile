@@ -214,9 +214,26 @@ $(BANK_VIEWS)/rqs_bank.lef: $(BANK)/views.stamp
 
 $(filter-out %.lef,$(BANK_VIEW_FILES)): $(BANK_VIEWS)/rqs_bank.lef ;
 
-# The same Liberty views on sign-off's extraction of each corner, which the grade's top sign-off and hand-off read.
+# The partition's Liberty views on sign-off's extraction of each corner, which the grade's top sign-off and
+# hand-off read; their rules follow the sign-off extraction below.
 BANK_SIGNOFF_VIEWS := $(BANK)/signoff_views
 BANK_SIGNOFF_LIBS := $(foreach corner,$(VIEW_CORNERS),$(BANK_SIGNOFF_VIEWS)/rqs_bank_$(corner).lib)
+
+# SIGN-OFF EXTRACTION
+# Each level's whole sign-off run writes its netlist and one extraction a corner. make and make signoff run both
+# levels before anything reads them; any other goal takes the files as they stand and stops where one is missing.
+SIGNOFF_CORNERS := SS TT FF
+corner_tag = $(patsubst slow,SS,$(patsubst typical,TT,$(patsubst fast,FF,$(1))))
+signoff_outputs = $(1)/layout/final.v $(foreach tag,$(SIGNOFF_CORNERS),$(1)/parasitics/$(tag).spef)
+$(call signoff_outputs,$(BANK_SIGNOFF)) $(call signoff_outputs,$(TOP_SIGNOFF)):
+	@test -f $@ || { echo "$@ is missing: the level's whole sign-off run writes it (make bank-signoff top-signoff)"; exit 1; }
+SIGNOFF_GOALS := $(filter signoff all,$(or $(MAKECMDGOALS),all))
+ifneq ($(SIGNOFF_GOALS),)
+$(call signoff_outputs,$(BANK_SIGNOFF)): bank-signoff
+$(call signoff_outputs,$(TOP_SIGNOFF)): top-signoff
+endif
+
+# PARTITION'S VIEWS ON SIGN-OFF'S EXTRACTION
 $(BANK)/signoff_views.stamp: $(addprefix $(BANK_FINAL)/final.,odb v) $(call signoff_outputs,$(BANK_SIGNOFF)) $(BANK_SDC) \
                              flow/rqs_bank/views.tcl FORCE
 	$(call stamp)
@@ -232,20 +249,6 @@ $(BANK_SIGNOFF_VIEWS)/rqs_bank_slow.lib: $(BANK)/signoff_views.stamp
 	rm -rf $(BANK_SIGNOFF_VIEWS).new
 
 $(filter-out %_slow.lib,$(BANK_SIGNOFF_LIBS)): $(BANK_SIGNOFF_VIEWS)/rqs_bank_slow.lib ;
-
-# SIGN-OFF EXTRACTION
-# Each level's whole sign-off run writes its netlist and one extraction a corner. make and make signoff run both
-# levels before anything reads them; any other goal takes the files as they stand and stops where one is missing.
-SIGNOFF_CORNERS := SS TT FF
-corner_tag = $(patsubst slow,SS,$(patsubst typical,TT,$(patsubst fast,FF,$(1))))
-signoff_outputs = $(1)/layout/final.v $(foreach tag,$(SIGNOFF_CORNERS),$(1)/parasitics/$(tag).spef)
-$(call signoff_outputs,$(BANK_SIGNOFF)) $(call signoff_outputs,$(TOP_SIGNOFF)):
-	@test -f $@ || { echo "$@ is missing: the level's whole sign-off run writes it (make bank-signoff top-signoff)"; exit 1; }
-SIGNOFF_GOALS := $(filter signoff all,$(or $(MAKECMDGOALS),all))
-ifneq ($(SIGNOFF_GOALS),)
-$(call signoff_outputs,$(BANK_SIGNOFF)): bank-signoff
-$(call signoff_outputs,$(TOP_SIGNOFF)): top-signoff
-endif
 
 # Both levels' views side by side, each level with sign-off's extraction of every corner. The top's Liberty views
 # are timed on that extraction, with the partition's views of the same corner.
