@@ -458,8 +458,8 @@ grade's layouts were made.
      - serious
      - The grade keeps 500, 600, 550 and 650 ps at 1.111 ns.
      - Sign-off ``slack`` and ``sdc`` of ``rqs_sorter_900mhz`` with the
-       locked port delays; the worst port path meets with +50.8 ps at a
-       west request port.
+       locked port delays: the worst setup path of the top is
+       ``req3_data[17]`` into its port register, +65.6 ps at SS.
 
 Two findings on release 1.1 were carried into the grade, and the grade's
 first sign-off found a third:

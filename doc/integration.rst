@@ -880,10 +880,18 @@ Known limits
 - The top's own abstract, SPEF and mode SDC are read back by ``make
   check-handoff`` only, and its Liberty views are also held to flat timing by
   ``make check-top-views``; no level above reads them here.
-- The partition's Liberty views are written on the layout's extraction, and
-  no check holds them to flat timing.
+- The 1.x partition's Liberty views are written on the layout's extraction,
+  and no check holds them to its netlist. The grade's hand-off views are
+  written on sign-off's extraction and ``make check-bank-views`` holds them to
+  the partition's netlist, but the grade's top layout read the views on the
+  layout's extraction.
 - ``make check-top-views`` compares the setup, hold and clock-to-output arcs
-  only, not the views' minimum period or pulse width.
+  only, not the views' minimum period or pulse width. ``make
+  check-bank-views`` compares the minimum period too, and only checks that a
+  pulse width constraint is there; neither compares the typical corner.
+- The grade's bench clock runs at 1.112 ns, because the bench's 1 ps time
+  precision rounds each half period of 0.5555 ns up. The layouts are timed at
+  1.111 ns.
 - Sign-off's DRC reads 111 of the top's 552 windows and 36 of the
   partition's 99. No run checked every window.
 - The 1.1 top differs from 1.0 in 31 added and 14 removed cells in the west
