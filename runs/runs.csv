@@ -33,3 +33,7 @@ grade_900mhz_trial,rqs_sorter_900mhz,routed trial (sign-off timing only),-25.7,-
 grade_900mhz_east_end,rqs_sorter_900mhz,run 1 density 0.95 (global route failed),,,,25291,,
 grade_900mhz_east_end,rqs_sorter_900mhz,run 3 region with timing-driven placement (routed),0.0,0.0,,0,,
 grade_900mhz_east_end,rqs_sorter_900mhz,run 4 region without timing-driven placement (routed),0.0,0.0,,0,,
+grade_900mhz_signoff,rqs_bank_900mhz,make signoff at d9e7cd3,0.0,0.0,11.4,,0,3471.1
+grade_900mhz_signoff,rqs_sorter_900mhz,make signoff at d9e7cd3,0.0,0.0,7.9,,0,4056.8
+grade_900mhz_signoff,rqs_bank_900mhz,release run at f30492d,0.0,0.0,11.4,,0,3471.1
+grade_900mhz_signoff,rqs_sorter_900mhz,release run at f30492d (failed on the bench's run),0.0,0.0,7.9,,0,4056.8

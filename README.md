@@ -5,48 +5,57 @@ node requests from four traversal units, one ray at a time, gathers the rays
 that want the same node into buckets, and for each bucket sends one node fetch
 to the node cache and then the bucket's ray list to the intersection units.
 It is four copies of one hardened bucket-bank partition (`rqs_bank`) under a
-top (`rqs_sorter`), built in ASAP7 at 800 MHz from SystemVerilog to GDS.
+top (`rqs_sorter`), built in ASAP7 at 800 MHz from SystemVerilog to GDS, and
+from release 2.0 also in a 900 MHz grade.
 
 ![Routed top: west end, four partitions, east end with the staging SRAMs facing each other](runs/top_routed.png)
 
-**Status: release 1.1, signed off.** Release 1.1 changes the reset values of
-the APB registers `THRESHOLD` and `AGE_LIMIT` to 8 and 16 by an ECO on the
-signed-off 1.0 top; the partitions are 1.0's. One `make signoff` from commit
-8479bd8 gave SIGNOFF PASS at `rqs_bank`, at the 1.0 `rqs_sorter` and at
-the ECO's configuration `rqs_sorter-eco`, and every one of the project's own
-checks passed on both tops. `signoff/pending` is empty. Both releases are
-described at the end.
+**Status: release 2.0, the 900 MHz grade, not signed off; release 1.1 signed
+off.** Release 2.0 runs the same design with `clk` at 1.111 ns. One `make
+signoff` from commit d9e7cd3 gave SIGNOFF PASS at `rqs_bank`, `rqs_sorter`,
+`rqs_sorter-eco` and `rqs_bank_900mhz`, and SIGNOFF OPEN at `rqs_sorter_900mhz`:
+every timing, layout, power and equivalence check of the grade's top passes,
+and every own check passes, but one run of the locked testbench fails at
+1.111 ns on its model's threshold rule (stricter than the interface note), and
+coverage, mutants and gate-level simulation stop on that run. Those four items
+stand in `signoff/pending`. Releases 1.0 and 1.1 are unchanged and signed off
+from the same checkout. Each release is described at the end.
 
 ## Targets and results
 
-Every figure comes from `make signoff` at commit 8479bd8 (the whole
-sign-off runs of the partition, the 1.0 top and the 1.1 top, one after the
-other, and the project's checks of both tops), whose excerpts are in `runs/`.
-Where the two tops differ, both figures are given as 1.0 / 1.1. SRAM timing
-and power rest on the kit's typical-only SRAM views, so figures through an
-SRAM are estimates.
+Every figure comes from `make signoff` on a clean checkout of commit d9e7cd3
+(the whole sign-off runs of the 1.x partition, the 1.0 top, the 1.1 top, the
+grade's partition and the grade's top, one after the other, and the project's
+checks of every top), whose excerpts are in `runs/`. The 1.x levels came out
+byte for byte as in the 1.1 release run, so their figures are unchanged; where
+1.0 and 1.1 differ, both are given as 1.0 / 1.1. SRAM timing and power rest on the kit's typical-only
+SRAM views, so figures through an SRAM are estimates.
 
-| Target | Limit | Measured | Check |
-|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV | >= 0 | partition +83.4 ps, top +108.7 / +107.6 ps | sign-off `slack` |
-| Hold at SS and FF | >= 0 | partition +11.8 ps, top +8.9 / +8.9 ps (all FF) | sign-off `slack` |
-| Flat timing across both levels | >= 0 | setup +83.2 ps at SS; hold +35.8 ps at SS, +8.9 ps at FF (both tops) | `make check-flat-timing` |
-| Partition port budgets, one set for four placements | 750 ps max, 0 min | worst share 653.5 ps (issue outputs, `u_bank3`); every minimum share >= +16.3 ps | `make check-flat-timing` |
-| Fill to fetch, without contention | <= 12 cycles | 11 | bench `+test=latency` |
-| Fetch to first dispatch word | <= 4 cycles | 1 to 4 (worst isolated 1) | bench monitors, every run |
-| Sustained throughput | >= 3.99 requests a cycle | 4.000 | bench `+test=workload` |
-| Partition size | goal 9,240 to 9,250 um2 | 9,244.7 um2 | sign-off `goals` |
-| Die size | goal 52,090 to 52,100 um2 | 52,094.7 um2 | sign-off `goals` |
-| Cells, partition | at most 34,600 | 17,250 synthesized, 22,503 final | sign-off `size` |
-| Cells, whole design | about 109,000 | 82,625 / 82,654 synthesized (4 x 17,250 + 13,625 / 13,654) | plan, Levels and names |
-| SLVT share | <= 32% of cells | 0.8% of 115,222 / 115,239 cells (partition alone 0.2%) | `make check-slvt-all`, `make eco-check-slvt` |
-| Partition utilization | 54% | 54.9% | sign-off `placement` |
-| Plain channels | <= 10 um | 5.3 um partition gaps, 8.64 um south channel, 2.3 and 2.2 um strips beside the staging SRAMs | `make check-top-floorplan` |
-| Static IR drop, partition | <= 0.5% | 0.31% | sign-off `ir`, `rqs_bank` |
-| Static IR drop, top | <= 2.5% | 1.01% / 1.01% | sign-off `ir` |
-| DRC | 0 | 0 at every level (on the windows that sign-off draws) | sign-off `drc` |
-| Mutants killed | sign-off bars | top 29 of 30 (control 20 of 20) in both, partition 29 of 30 (control 19 of 20) | sign-off `mutants` |
-| ECO: 1.0 cells moved | 0 | 0 (31 added, 14 removed, 102 nets routed again) | sign-off `frozen`, `goals`, `rqs_sorter-eco` |
+| Target | 1.x limit | 1.x measured | 2.0 limit | 2.0 measured | Check |
+|---|---|---|---|---|---|
+| Clock `clk` in `func` | 1.25 ns | met | 1.111 ns | met | sign-off `sdc`, `slack` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | >= 0 | partition +83.4 ps, top +108.7 / +107.6 ps | >= 0 | partition +34.7 ps, top +65.6 ps | sign-off `slack` |
+| Hold at SS and FF | >= 0 | partition +11.8 ps, top +8.9 / +8.9 ps (all FF) | >= 0 | partition +11.4 ps, top +7.9 ps (both FF) | sign-off `slack` |
+| Flat timing across both levels | >= 0 | setup +83.2 ps at SS; hold +35.8 ps at SS, +8.9 ps at FF | >= 0 | setup +34.5 ps at SS; hold +31.0 ps at SS, +7.9 ps at FF | `make check-flat-timing` |
+| Partition port budgets, one set for four placements | 750 ps max, 0 min | worst share 653.5 ps (issue outputs, `u_bank3`); minimum shares >= +16.3 ps | 666.6 ps max, 0 min | worst share 587.0 ps (reset, `u_bank3`), issue outputs 495.6 ps; minimum shares >= +8.3 ps | `make check-flat-timing` |
+| Partition minimum period in each placement | 1.25 ns | view 1178.8 ps (layout's extraction) | 1.111 ns | 1076.5 ps flat in all four, view 1076.8 ps | flat timing, `make check-bank-views` |
+| Port-register skew | 5% of the period or 30 ps | 15 ps (top), 5 ps (partition) | 5% or 30 ps | 12.6 ps (top), 5 ps (partition) | sign-off `clocks` |
+| Fill to fetch, without contention | <= 12 cycles | 11 | <= 12 | 11 | bench `+test=latency` |
+| Fetch to first dispatch word | <= 4 cycles | 1 to 4 (worst isolated 1) | <= 4 | 1 (isolated) | bench monitors, every run |
+| Sustained throughput | >= 3.99 requests a cycle | 4.000 | >= 3.99 | 4.000 | bench `+test=workload` |
+| Partition size | 9,240 to 9,250 um2 | 9,244.7 um2 | same | 9,244.7 um2 | sign-off `goals` |
+| Die size | 52,090 to 52,100 um2 | 52,094.7 um2 | same | 52,094.7 um2 | sign-off `goals` |
+| Cells, partition | at most 34,600 | 17,250 synthesized, 22,503 final | same | 17,004 synthesized, 21,930 final | sign-off `size` |
+| Cells, whole design | about 109,000 | 82,625 / 82,654 synthesized | about 109,000 | 81,645 synthesized (4 x 17,004 + 13,629) | plan, Levels and names |
+| SLVT share, each level and whole | <= 32% of cells | 0.8% of 115,222 / 115,239 (partition 0.2%, top 2.8%) | <= 32% | 0.9% of 112,477 (partition 0.5%, top 2.4%) | `make check-slvt`, `check-slvt-top`, `check-slvt-all` |
+| Partition utilization | 54% | 54.9% | 54% | 54.6% | sign-off `placement` |
+| Plain channels | <= 10 um | 5.3 um gaps, 8.64 um south channel, 2.3 and 2.2 um strips | same | the same floorplan | `make check-top-floorplan` |
+| Static IR drop, partition | <= 0.5% | 0.31% | <= 0.5% | 0.35% | sign-off `ir` |
+| Static IR drop, top | <= 2.5% | 1.01% / 1.01% | <= 2.5% | 1.14% | sign-off `ir` |
+| DRC | 0 | 0 at every level (on the windows that sign-off draws) | 0 | 0 at both levels | sign-off `drc` |
+| Mutants killed | sign-off bars | top 29 of 30 (control 20 of 20), partition 29 of 30 (19 of 20) | same | partition 27 of 30 (19 of 20); top not run (see Release 2.0) | sign-off `mutants` |
+| Bench | every run passes | 11 of 11 | every run passes | 10 of 11; the miss is listed | sign-off `bench` |
+| ECO: 1.0 cells moved | 0 | 0 (31 added, 14 removed, 102 nets routed again) | | | sign-off `frozen`, `goals`, `rqs_sorter-eco` |
 
 Random traffic reaches 2.53 requests a cycle and traffic with age-outs 2.96
 (both limited by crossbar conflicts and lookups, as expected); the workload is
@@ -62,12 +71,16 @@ It runs the bench, its coverage and its mutants on the RTL, the 1.1 ECO's bench
 on its patched copy of the sources, takes the partition through placement with
 its placement check, equivalence proof and floorplan check, shows both checks
 failing on their broken cases in `tests/cases/`, and runs the early sign-off of
-both levels. `.ci/run` took 578 s on a clean clone of commit 52dcf08, with an
-empty HOME.
+both levels. It then does the same for the 900 MHz grade: the grade's lock,
+design and bench checks of both levels, the grade's partition through
+placement with its checks and equivalence proof, and the early sign-off of
+both grade levels. `.ci/run` took CI_TIME on a clean clone of commit CI_COMMIT,
+with an empty HOME.
 
-    make             # every result: both levels and the ECO to GDS, their whole sign-off, own checks, hand-off views
+    make             # every result: both levels of 1.x and of the grade, the ECO, their whole sign-off, own checks, hand-off views
     make signoff     # the same from a clean checkout
-    make handoff     # the hand-off views of both levels, 1.0 and 1.1, and the bus tables (needs the sign-off runs)
+    make handoff     # the hand-off views of 1.0, 1.1 and 2.0 and the bus tables (needs the sign-off runs)
+    make GRADE=900mhz top-final    # any target of the 900 MHz grade alone, in its own build folders
     make bench       # the testbench alone, every run
     make bench-64    # the testbench at 64 buckets a bank
     make eco-final   # the 1.1 top: patched sources, synthesis, cones, ECO on the 1.0 database, final stage
@@ -100,6 +113,32 @@ a `[frozen]` table on the 1.0 final layout and bounds on what moved. The run
 record is `runs/eco_1_1.rst`, with the reasons why the change could not be
 made in metal alone.
 
+## The 900 MHz grade
+
+The grade is the same RTL and testbench with `clk` at 1.111 ns; the interface
+delays stay in picoseconds, so the top's port budgets are 500, 600, 550 and
+650 ps as before. `make GRADE=900mhz` builds both levels in
+`build/rqs_bank_900mhz` and `build/rqs_sorter_900mhz` from the 1.x sources and
+scripts with the settings in `flow/grade_900mhz.mk` and each level's
+`grade_900mhz.mk`: the constraints read the period from the grade's settings,
+and the layout settings include the 1.x ones and change only the top's
+placement. The 1.x databases, netlists, GDS and views come out byte for byte as
+before. The sign-off configurations `signoff/rqs_bank_900mhz.toml` and
+`signoff/rqs_sorter_900mhz.toml` include the grade's locked limits and share the
+1.x configurations' common parts; their design files (`designs/`) run every
+1.x bench run at 1.111 ns.
+
+The grade closed without an RTL change and without leaving the Vt cap: the
+partition met with +34.7 ps at its first layout, and the top after two
+placement changes, one for a reset path that global placement had stretched
+across the die and one that holds the east end's logic in a region during
+global placement instead of moving it back afterwards. The partition's Liberty
+views are written on sign-off's extraction for the top's sign-off and the
+hand-off, and `make check-bank-views` holds them to the partition's netlist.
+The run records are `runs/grade_900mhz_trial.rst`,
+`runs/grade_900mhz_east_end.rst` and `runs/grade_900mhz_signoff.rst`; the
+integration notes give the grade's budgets, clocks, Vt share and power.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -108,12 +147,13 @@ made in metal alone.
 | `models/` | behavioural models of the three SRAM macros |
 | `tb/` | testbench and reference model |
 | `constraints/` | SDC of each level, by clock and interface, for the flow and both sign-off modes |
-| `flow/` | floorplan, pin, macro, grid, scan, clock tree and ECO scripts of each level, and the 1.1 ECO's script (`flow/rqs_sorter_eco`) |
+| `flow/` | floorplan, pin, macro, grid, scan, clock tree and ECO scripts of each level, the 900 MHz grade's settings (`flow/grade_900mhz.mk`, and a `grade_900mhz.mk` a level) and the 1.1 ECO's script (`flow/rqs_sorter_eco`) |
 | `eco/` | the 1.1 change as patches, and its make rules |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
-| `scripts/` | the project's own checks: placement, floorplan, SLVT share, flat timing and budgets, bus table, scan shift, reset state, hand-off views and the top's views against flat timing; the ECO's cone finder |
-| `signoff/` | sign-off configurations, locked limits and open items |
-| `doc/` | plan, interface, design review, integration notes and the generated bus tables of both releases |
+| `scripts/` | the project's own checks: placement, floorplan, SLVT share, flat timing and budgets, bus table, scan shift, reset state, hand-off views, the top's views against flat timing and the partition's against its netlist; the ECO's cone finder; the worst paths by cause and the Vt share by unit |
+| `signoff/` | sign-off configurations of the 1.x levels, the ECO and the grade, locked limits and open items |
+| `designs/` | design files of the partition and of both grade levels (the 1.x top's is `design.json`) |
+| `doc/` | plan, interface, design review, integration notes and the generated bus tables of every release |
 | `runs/` | run table, run records, layout pictures and sign-off excerpts |
 | `tests/cases/` | bad inputs on which each own check is seen to fail |
 
@@ -146,6 +186,23 @@ made in metal alone.
 - The `ir` check reads each partition's power from the partition's own run, so
   whole runs of the two levels are made one after the other, as `make signoff`
   does.
+- The grade's bench run `random` with seed 3 and `+changes=1` fails at
+  1.111 ns: the bench's model allows a list the threshold in force when its
+  rays were taken, while the interface note counts it when a ray enters its
+  bucket, and under backpressure three rays entered 54 to 68 cycles after they
+  were taken, after a write had raised the threshold from 2 to 13. The core
+  applied the write in every bank 7 cycles after its end. The testbench is
+  locked for the grade, so the run stays and is listed in `signoff/pending`
+  with the checks that stop on it. At 1.25 ns the same run passes only because
+  no list happened to grow past the old threshold (design review, B1).
+- The grade partition's mutant draw leaves three survivors: a ray SRAM's write
+  clock inverted (as in 1.x, invisible at the ports), bit 0 of one bucket's age
+  inverted (by our reading an age-out about 16 cycles early or late, inside the
+  interface's 160-cycle bound), and one bit of the opening order written into
+  set 5's `order_q` inverted, which would change which bucket a displacement
+  picks; why no run shows the last one was not traced. The control draw leaves
+  the issue stage's count load enable, as in 1.x. The testbench is locked for
+  the grade, so no test was added, and the weakness stands.
 - The reset bypass for `scan_mode` is synthesized with a redundant term through
   which `rst_n` reaches the distribution registers; the top's sign-off lists it
   as an `other` crossing with that reason.
@@ -235,3 +292,56 @@ Checks that were not applicable, skipped or partial in the ECO configuration:
 - The core's own copy of the configuration after `rst_n` can't be seen at the
   ports (ready stays low until the APB side has sent the registers' values),
   so its reset value is checked by equivalence with the patched RTL only.
+
+## Release 2.0
+
+Release 2.0 is the 900 MHz grade at commit f30492d. Its design files
+and checks are those of d9e7cd3, at which `make signoff` on a clean
+checkout rebuilt every level of 1.x and of the grade, ran the five whole
+sign-off runs one after the other and every own check, and wrote and read back
+the hand-off views of all three releases, in 60 minutes. f30492d adds the
+bus table of release 2.0 generated there and the run records. In that
+checkout, both grade configurations' whole sign-off ran again under the
+release bars:
+
+| Run | Verdict | Excerpt |
+|---|---|---|
+| `rqs_bank_900mhz`, `--release` | SIGNOFF PASS, 29 passed | `runs/rqs_bank_900mhz_release.txt` |
+| `rqs_sorter_900mhz`, `--release` | SIGNOFF FAIL, 26 passed; failed: bench, coverage, mutants, gatesim | `runs/rqs_sorter_900mhz_release.txt` |
+| `make signoff` on a clean checkout of d9e7cd3 | SIGNOFF PASS at `rqs_bank`, `rqs_sorter`, `rqs_sorter-eco` and `rqs_bank_900mhz`; SIGNOFF OPEN at `rqs_sorter_900mhz` (26 passed); every own check passed | `runs/grade_900mhz_signoff.rst`, `runs/rqs_*_900mhz_signoff.txt` |
+
+The grade is not signed off: `rqs_sorter_900mhz` ends SIGNOFF OPEN, and under
+the release bars SIGNOFF FAIL, on the one bench run and the three checks that stop on it,
+which stand in `signoff/pending` with their reason (see Notes). Every other
+check of both grade levels passes.
+
+The own checks of the grade's top, each run by `make signoff`: flat timing of
+both levels in both modes at SS and FF with the per-instance budget report and
+each partition's minimum period against its view, scan shift through all nine
+chains, the four-state reset check, SLVT share of each level and of the whole
+design, floorplan and routing layers, the hand-off read-back, the top's views
+against flat timing and the partition's views against its netlist. Each is
+seen failing on its broken case in `tests/cases/`.
+
+Views delivered for 2.0, in `build/handoff/2.0/`: for each level the GDS (the
+top's with the partitions merged), LEF abstract, Liberty at the slow, typical
+and fast corners written on sign-off's extraction of the same corner, the
+netlist, sign-off's SPEF of each corner and SDC for `func` and `shift`; the
+partition's folder also holds the layout tool's SPEF, on which the views that
+the top's layout read were written. The bus table is `doc/bus_table_2_0.rst`.
+
+Checks that were not applicable, skipped, partial or unmet at the grade:
+
+- `bench`, `coverage`, `mutants`, `gatesim` at `rqs_sorter_900mhz`: unmet, as
+  above. Mutants and coverage of the grade's top were therefore not judged;
+  the RTL is the 1.x RTL, whose runs at 1.25 ns pass both.
+- `record` of both grade configurations passed against the figures recorded
+  before the release run (`runs/signoff.csv`).
+- `rebuilt`: no view is committed. `antenna`: the kit has no antenna rules.
+  `frozen`: the grade freezes nothing. `levels` at the partition: it holds no
+  hardened block. `faults`: none listed; every own check is seen failing on
+  its own broken case.
+- `drc` reads the windows that sign-off draws, not the whole die.
+- Figures through the SRAMs rest on typical-only views and are estimates.
+- The partition's views check compares no pulse width values and no typical
+  corner.
