@@ -462,7 +462,8 @@ grade's layouts were made.
        ``req3_data[17]`` into its port register, +65.6 ps at SS.
 
 Two findings on release 1.1 were carried into the grade, and the grade's
-first sign-off found a third:
+first sign-off found a third. The figures are those of ``make signoff`` on a
+clean checkout of commit d9e7cd3.
 
 .. list-table::
    :header-rows: 1

@@ -135,7 +135,8 @@ levels are ``rqs_bank_900mhz`` and ``rqs_sorter_900mhz``; ``make GRADE=900mhz``
 builds them in ``build/rqs_bank_900mhz`` and ``build/rqs_sorter_900mhz``, and
 plain ``make``, ``make signoff`` and ``make handoff`` include them. The views
 are in ``build/handoff/2.0/``, with the same files and checks as 1.0's, and
-the bus table of release 2.0 lists the grade's hops.
+the bus table of release 2.0 lists the grade's hops. Every figure in this
+section comes from ``make signoff`` on a clean checkout of commit d9e7cd3.
 
 The partition's Liberty views in the hand-off are written on sign-off's
 extraction of each corner, and the top's sign-off times the partition with
