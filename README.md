@@ -74,7 +74,7 @@ failing on their broken cases in `tests/cases/`, and runs the early sign-off of
 both levels. It then does the same for the 900 MHz grade: the grade's lock,
 design and bench checks of both levels, the grade's partition through
 placement with its checks and equivalence proof, and the early sign-off of
-both grade levels. `.ci/run` took CI_TIME on a clean clone of commit CI_COMMIT,
+both grade levels. `.ci/run` took 801 s on a clean clone of commit 4b6a701,
 with an empty HOME.
 
     make             # every result: both levels of 1.x and of the grade, the ECO, their whole sign-off, own checks, hand-off views
