@@ -294,7 +294,6 @@ package rqs_model;
     longint      ray_taken[RAY_IDS];
     int          ray_places[RAY_IDS][4];
     int          ray_place_count[RAY_IDS];
-    int          ray_threshold[RAY_IDS];
     int          next_ray = 0;
     int          outstanding_count = 0;
     longint      port_order[4];
@@ -303,6 +302,7 @@ package rqs_model;
     logic [31:0] seed_value[$];
     longint      seed_until[$];
     int          threshold_value[$];
+    longint      threshold_from[$];           // first cycle at which the value may apply
     longint      threshold_until[$];
 
     // fetch and dispatch
@@ -346,6 +346,7 @@ package rqs_model;
       seed_value.push_back(32'h0);
       seed_until.push_back(FOREVER);
       threshold_value.push_back(16);
+      threshold_from.push_back(0);
       threshold_until.push_back(FOREVER);
     endfunction
 
@@ -392,11 +393,18 @@ package rqs_model;
         if (seed_until[i] == FOREVER) seed_until[i] = old_until;
     endfunction
 
+    // A list may be checked against any threshold since its earliest ray
+    // was taken, so a value is dropped only once it ended before the take
+    // of every ray still outstanding.
     function void threshold_begin(int value);
+      longint oldest;
+      oldest = oldest_take();
       threshold_value.push_back(value);
+      threshold_from.push_back(now);
       threshold_until.push_back(FOREVER);
-      while (threshold_value.size() > 8) begin
+      while (threshold_value.size() > 1 && threshold_until[0] < oldest) begin
         void'(threshold_value.pop_front());
+        void'(threshold_from.pop_front());
         void'(threshold_until.pop_front());
       end
     endfunction
@@ -408,6 +416,15 @@ package rqs_model;
 
     function logic [31:0] seed_now();
       return seed_value[seed_value.size() - 1];
+    endfunction
+
+    // The highest threshold that may have applied at some edge from first to last
+    function int highest_threshold(longint first, longint last);
+      int highest = 0;
+      foreach (threshold_value[i])
+        if (threshold_from[i] <= last && threshold_until[i] >= first && threshold_value[i] > highest)
+          highest = threshold_value[i];
+      return highest;
     endfunction
 
     // REQUESTS
@@ -430,10 +447,13 @@ package rqs_model;
         end
       end
       ray_place_count[ray] = count;
-      ray_threshold[ray] = 0;
-      for (int i = 0; i < threshold_value.size(); i++)
-        if (threshold_until[i] >= now && threshold_value[i] > ray_threshold[ray])
-          ray_threshold[ray] = threshold_value[i];
+    endfunction
+
+    function longint oldest_take();
+      longint oldest = now;
+      for (int i = 0; i < RAY_IDS; i++)
+        if (outstanding[i] && ray_taken[i] < oldest) oldest = ray_taken[i];
+      return oldest;
     endfunction
 
     // Rays taken before a core reset are lost with the core's contents
@@ -516,6 +536,7 @@ package rqs_model;
       int         count;
       int         common[$];
       int         bound;
+      longint     first_take;
       logic [15:0] slot;
       longint     last_order[4];
 
@@ -544,7 +565,7 @@ package rqs_model;
 
       // each ray once, for this node, on one bank and set
       for (int i = 0; i < 4; i++) last_order[i] = -1;
-      bound = 0;
+      first_take = FOREVER;
       foreach (rays[i]) begin
         int ray;
         ray = rays[i];
@@ -557,7 +578,7 @@ package rqs_model;
         if (ray_order[ray] <= last_order[ray_port[ray]])
           error($sformatf("ray %0d of port %0d out of port order in list of node %09h", ray, ray_port[ray], list_node));
         last_order[ray_port[ray]] = ray_order[ray];
-        if (ray_threshold[ray] > bound) bound = ray_threshold[ray];
+        if (ray_taken[ray] < first_take) first_take = ray_taken[ray];
         if (i == 0) begin
           for (int k = 0; k < ray_place_count[ray]; k++) common.push_back(ray_places[ray][k]);
         end else begin
@@ -570,8 +591,16 @@ package rqs_model;
       end
       if (common.size() == 0)
         error($sformatf("list of node %09h mixes rays of different banks or sets", list_node));
-      if (rays.size() > bound && bound > 0)
-        error($sformatf("list of node %09h holds %0d rays above the threshold %0d", list_node, rays.size(), bound));
+
+      // A bucket counts the threshold as each ray enters, which can be long
+      // after the take under backpressure. The list is bounded by the highest
+      // value that may have applied from its first take to its first fetch
+      // offer, the last edge at which it can still have been open.
+      if (first_take != FOREVER) begin
+        bound = highest_threshold(first_take, list_fetch_seen);
+        if (rays.size() > bound)
+          error($sformatf("list of node %09h holds %0d rays above the threshold %0d", list_node, rays.size(), bound));
+      end
 
       match_expected(rays);
       latency(rays);
