@@ -427,6 +427,17 @@ package rqs_model;
       return highest;
     endfunction
 
+    // The threshold when it is the only one that may have applied from first to last, else 0
+    function int only_threshold(longint first, longint last);
+      int only = 0;
+      foreach (threshold_value[i]) begin
+        if (threshold_from[i] > last || threshold_until[i] < first) continue;
+        if (only != 0 && threshold_value[i] != only) return 0;
+        only = threshold_value[i];
+      end
+      return only;
+    endfunction
+
     // REQUESTS
 
     function void take(int port, int ray, logic [33:0] node);
@@ -603,7 +614,7 @@ package rqs_model;
       end
 
       match_expected(rays);
-      latency(rays);
+      latency(rays, first_take);
 
       foreach (rays[i]) begin
         if (outstanding[rays[i]]) begin
@@ -618,11 +629,13 @@ package rqs_model;
       list_done = 1;
     endfunction
 
-    // Fill to fetch: A is the edge that took the list's last ray
-    function void latency(int rays[$]);
+    // Fill to fetch: A is the edge that took the list's last ray. A list is
+    // taken for a fill only when its count is 16 or the one threshold that
+    // may have applied over its whole life.
+    function void latency(int rays[$], longint first_take);
       int fill;
       if (!measure_latency) return;
-      if (rays.size() != threshold_value[threshold_value.size() - 1]) return;
+      if (rays.size() != 16 && rays.size() != only_threshold(first_take, list_fetch_seen)) return;
       fill = int'(list_fetch_seen - ray_taken[rays[rays.size() - 1]] - 1);
       latency_lists++;
       if (fill > worst_fill_to_fetch) worst_fill_to_fetch = fill;
