@@ -14,13 +14,21 @@ module rqs_tb;
   longint cycle = 0;
   longint pclk_cycle = 0;
   realtime clk_edge_time = 0;
+  realtime first_clk_edge_time = 0;
   realtime pclk_edge_time = 0;
 
+  // Both phases are whole picoseconds, high for the floor of half the
+  // period. Half of an odd period such as 1.111 ns would otherwise be
+  // rounded up twice to the 1 ps precision.
   initial begin
+    longint period_ps;
+    longint high_ps;
     void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = longint'(period_ns * 1000.0);
+    high_ps = period_ps / 2;
     forever begin
-      #(period_ns / 2.0) clk = 1'b1;
-      #(period_ns / 2.0) clk = 1'b0;
+      #(real'(period_ps - high_ps) / 1000.0) clk = 1'b1;
+      #(real'(high_ps) / 1000.0) clk = 1'b0;
     end
   end
 
@@ -266,6 +274,7 @@ module rqs_tb;
     cycle++;
     sb.now = cycle;
     clk_edge_time = $realtime;
+    if (cycle == 1) first_clk_edge_time = $realtime;
     reset_edges++;
     if (!rst_n) reset_touched = 1;
     if (rst_n && reset_touched) release_edge = cycle;
@@ -876,6 +885,9 @@ module rqs_tb;
   // RUN END
 
   function automatic void finish_run();
+    if (cycle > 1)
+      note($sformatf("clk period %0.6f ns, measured over %0d cycles", (clk_edge_time - first_clk_edge_time) / real'(cycle - 1),
+                     cycle - 1));
     if (sb.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", sb.errors);
     $finish;
