@@ -954,6 +954,19 @@ module rqs_tb;
     return set;
   endfunction
 
+  // A set of the bank whose four buckets are all free in the model
+  function automatic int free_set(int bank, int avoid);
+    int set;
+    bit free;
+    do begin
+      set = other_set(avoid);
+      free = 1;
+      for (int way = 0; way < MODEL_WAYS; way++)
+        if (model.buckets[model.index(bank, set, way)].state != BUCKET_FREE) free = 0;
+    end while (!free);
+    return set;
+  endfunction
+
   // Sends one list of the threshold to a new node and expects it whole
   task automatic check_threshold(int threshold, string what);
     logic [33:0] node;
@@ -1035,6 +1048,25 @@ module rqs_tb;
         node = fresh_node(b, other_set(avoid_set));
         for (int i = 0; i < threshold; i++) void'(send(b, node));
       end
+    wait_sent();
+    wait_cycles(100);
+  endtask
+
+  // As block_banks, with every node of a bank in a set of its own. The
+  // model frees a bucket at its list's fetch, later than the bank does, so
+  // a fifth node in a set would wait in the model but not in the bank.
+  task automatic hold_banks(int threshold, int avoid_set);
+    for (int b = 0; b < 4; b++) begin
+      bit used [MODEL_SETS] = '{default: 0};
+      for (int n = 0; n < 20; n++) begin
+        logic [33:0] node;
+        int          set;
+        do set = other_set(avoid_set); while (used[set]);
+        used[set] = 1;
+        node = fresh_node(b, set);
+        for (int i = 0; i < threshold; i++) void'(send(b, node));
+      end
+    end
     wait_sent();
     wait_cycles(100);
   endtask
@@ -1756,6 +1788,77 @@ module rqs_tb;
       wait_cycles(30);
       apb_write(12'h000, 32'd8);
       wait_sent();
+      end_case();
+    end
+
+    // R8: threshold raised while rays wait in a held bank. With both output
+    // ports held, the four buckets of one set of bank 2 fill and stay
+    // issuing, and the rays that follow wait at the bank's entry until the
+    // release, after the write. The node of that set must then leave with
+    // its 4 rays when it ages out, and the node of a free set behind it must
+    // fill at 6.
+    begin
+      logic [33:0] full_nodes [4];
+      logic [33:0] between;
+      logic [33:0] filling;
+      int          set;
+      begin_case("R8 threshold 2 to 6 on rays held in their bank", 2);
+      expect_window = 20000;
+      set = random_below(MODEL_SETS);
+      dispatch_ready_percent = 0;
+      hold_banks(2, set);
+      fetch_ready_percent = 0;
+      for (int k = 0; k < 4; k++) begin
+        full_nodes[k] = fresh_node(2, set);
+        for (int i = 0; i < 2; i++) void'(send(2, full_nodes[k]));
+      end
+      wait_sent(2000, 4'h4);
+      between = fresh_node(2, set);
+      filling = fresh_node(2, free_set(2, set));
+      for (int i = 0; i < 4; i++) void'(send(2, between));
+      for (int i = 0; i < 6; i++) void'(send(2, filling));
+      wait_sent(2000, 4'h4);
+      wait_cycles(20);
+      if (model.waiting[2].size() != 10)
+        fail($sformatf("%0d rays wait in bank 2, 10 planned", model.waiting[2].size()));
+      set_threshold(6);
+      fetch_ready_percent = 100;
+      dispatch_ready_percent = 100;
+      wait_expected(3000);
+      end_case();
+    end
+
+    // R8: threshold lowered while rays wait in a held bank. A bucket of bank
+    // 1 open with 4 rays must issue with them at the write, and the 5 rays
+    // held behind a full set must leave in lists of 2, 2 and 1.
+    begin
+      logic [33:0] full_nodes [4];
+      logic [33:0] open_node;
+      logic [33:0] held_node;
+      int          set;
+      begin_case("R8 threshold 6 to 2 on rays held in their bank", 6);
+      expect_window = 20000;
+      set = random_below(MODEL_SETS);
+      dispatch_ready_percent = 0;
+      hold_banks(6, set);
+      fetch_ready_percent = 0;
+      for (int k = 0; k < 4; k++) begin
+        full_nodes[k] = fresh_node(1, set);
+        for (int i = 0; i < 6; i++) void'(send(1, full_nodes[k]));
+      end
+      wait_sent(2000, 4'h2);
+      open_node = fresh_node(1, free_set(1, set));
+      for (int i = 0; i < 4; i++) void'(send(1, open_node));
+      held_node = fresh_node(1, set);
+      for (int i = 0; i < 5; i++) void'(send(1, held_node));
+      wait_sent(2000, 4'h2);
+      wait_cycles(20);
+      if (model.waiting[1].size() != 5)
+        fail($sformatf("%0d rays wait in bank 1, 5 planned", model.waiting[1].size()));
+      set_threshold(2);
+      fetch_ready_percent = 100;
+      dispatch_ready_percent = 100;
+      wait_expected(3000);
       end_case();
     end
 
