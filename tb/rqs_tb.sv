@@ -909,6 +909,7 @@ module rqs_tb;
       "latency":    test_latency();
       "directed_a": test_directed_a();
       "directed_b": test_directed_b();
+      "held_banks": test_held_banks();
       "random":     test_random();
       "resets":     test_resets();
       "sweep":      test_sweep();
@@ -1791,76 +1792,7 @@ module rqs_tb;
       end_case();
     end
 
-    // R8: threshold raised while rays wait in a held bank. With both output
-    // ports held, the four buckets of one set of bank 2 fill and stay
-    // issuing, and the rays that follow wait at the bank's entry until the
-    // release, after the write. The node of that set must then leave with
-    // its 4 rays when it ages out, and the node of a free set behind it must
-    // fill at 6.
-    begin
-      logic [33:0] full_nodes [4];
-      logic [33:0] between;
-      logic [33:0] filling;
-      int          set;
-      begin_case("R8 threshold 2 to 6 on rays held in their bank", 2);
-      expect_window = 20000;
-      set = random_below(MODEL_SETS);
-      dispatch_ready_percent = 0;
-      hold_banks(2, set);
-      fetch_ready_percent = 0;
-      for (int k = 0; k < 4; k++) begin
-        full_nodes[k] = fresh_node(2, set);
-        for (int i = 0; i < 2; i++) void'(send(2, full_nodes[k]));
-      end
-      wait_sent(2000, 4'h4);
-      between = fresh_node(2, set);
-      filling = fresh_node(2, free_set(2, set));
-      for (int i = 0; i < 4; i++) void'(send(2, between));
-      for (int i = 0; i < 6; i++) void'(send(2, filling));
-      wait_sent(2000, 4'h4);
-      wait_cycles(20);
-      if (model.waiting[2].size() != 10)
-        fail($sformatf("%0d rays wait in bank 2, 10 planned", model.waiting[2].size()));
-      set_threshold(6);
-      fetch_ready_percent = 100;
-      dispatch_ready_percent = 100;
-      wait_expected(3000);
-      end_case();
-    end
-
-    // R8: threshold lowered while rays wait in a held bank. A bucket of bank
-    // 1 open with 4 rays must issue with them at the write, and the 5 rays
-    // held behind a full set must leave in lists of 2, 2 and 1.
-    begin
-      logic [33:0] full_nodes [4];
-      logic [33:0] open_node;
-      logic [33:0] held_node;
-      int          set;
-      begin_case("R8 threshold 6 to 2 on rays held in their bank", 6);
-      expect_window = 20000;
-      set = random_below(MODEL_SETS);
-      dispatch_ready_percent = 0;
-      hold_banks(6, set);
-      fetch_ready_percent = 0;
-      for (int k = 0; k < 4; k++) begin
-        full_nodes[k] = fresh_node(1, set);
-        for (int i = 0; i < 6; i++) void'(send(1, full_nodes[k]));
-      end
-      wait_sent(2000, 4'h2);
-      open_node = fresh_node(1, free_set(1, set));
-      for (int i = 0; i < 4; i++) void'(send(1, open_node));
-      held_node = fresh_node(1, set);
-      for (int i = 0; i < 5; i++) void'(send(1, held_node));
-      wait_sent(2000, 4'h2);
-      wait_cycles(20);
-      if (model.waiting[1].size() != 5)
-        fail($sformatf("%0d rays wait in bank 1, 5 planned", model.waiting[1].size()));
-      set_threshold(2);
-      fetch_ready_percent = 100;
-      dispatch_ready_percent = 100;
-      wait_expected(3000);
-      end_case();
-    end
+    test_held_banks();
 
     // fetch port stopped while the dispatch port is idle
     for (int round = 0; round < 4; round++) begin
@@ -1904,6 +1836,94 @@ module rqs_tb;
       stop_generator();
       end_case();
       set_age_limit(63);
+    end
+  endtask
+
+  // HELD BANKS
+  // R8 with rays that wait in their bank across a threshold write. With both
+  // output ports held, the four buckets of one set fill and stay issuing, and
+  // the rays that follow for the bank wait at its entry. The threshold is
+  // written while they wait, and they enter their buckets only after the
+  // release. Part of directed_b, and a run of its own for the bench on a
+  // broken bank. The order of the lists that hold the banks is left to the
+  // other cases, so that a bank which issues them out of order still reaches
+  // the lists under test before the run stops on its errors.
+
+  task automatic hold_set(int bank, int set, int threshold);
+    for (int k = 0; k < 4; k++) begin
+      logic [33:0] node;
+      node = fresh_node(bank, set);
+      for (int i = 0; i < threshold; i++) void'(send(bank, node));
+    end
+    wait_sent(2000, 4'(1 << bank));
+
+    // A bank that leaves a filled bucket to its age scan has the set full
+    // only after a scan round.
+    wait_cycles(2 * MODEL_SETS);
+  endtask
+
+  task automatic expect_waiting(int bank, int rays);
+    wait_sent(2000, 4'(1 << bank));
+    wait_cycles(20);
+    if (model.waiting[bank].size() != rays)
+      fail($sformatf("%0d rays wait in bank %0d, %0d planned", model.waiting[bank].size(), bank, rays));
+  endtask
+
+  task automatic test_held_banks();
+    // Raised from 2 to 6: the node of the full set must leave with its 4
+    // rays when it ages out, and the node of a free set behind it must fill
+    // at 6 and keep its seventh ray for a bucket of its own.
+    begin
+      logic [33:0] between;
+      logic [33:0] filling;
+      int          set;
+      begin_case("R8 threshold 2 to 6 on rays held in their bank", 2);
+      expect_window = 20000;
+      set = random_below(MODEL_SETS);
+      dispatch_ready_percent = 0;
+      ordered_lists = 0;
+      hold_banks(2, set);
+      ordered_lists = 1;
+      fetch_ready_percent = 0;
+      hold_set(2, set, 2);
+      between = fresh_node(2, set);
+      filling = fresh_node(2, free_set(2, set));
+      for (int i = 0; i < 4; i++) void'(send(2, between));
+      for (int i = 0; i < 7; i++) void'(send(2, filling));
+      expect_waiting(2, 11);
+      set_threshold(6);
+      fetch_ready_percent = 100;
+      dispatch_ready_percent = 100;
+      wait_expected(3000);
+      end_case();
+    end
+
+    // Lowered from 6 to 2: a bucket open with 4 rays must issue with them at
+    // the write, and the 5 rays held behind the full set must leave in lists
+    // of 2, 2 and 1.
+    begin
+      logic [33:0] open_node;
+      logic [33:0] held_node;
+      int          set;
+      begin_case("R8 threshold 6 to 2 on rays held in their bank", 6);
+      expect_window = 20000;
+      set = random_below(MODEL_SETS);
+      dispatch_ready_percent = 0;
+      ordered_lists = 0;
+      hold_banks(6, set);
+      ordered_lists = 1;
+      fetch_ready_percent = 0;
+      hold_set(1, set, 6);
+      open_node = fresh_node(1, free_set(1, set));
+      for (int i = 0; i < 4; i++) void'(send(1, open_node));
+      held_node = fresh_node(1, set);
+      for (int i = 0; i < 5; i++) void'(send(1, held_node));
+      expect_waiting(1, 5);
+      set_threshold(2);
+      fetch_ready_percent = 100;
+      dispatch_ready_percent = 100;
+      wait_expected(3000);
+      end_case();
     end
   endtask
 
