@@ -1021,6 +1021,31 @@ TB_BUILD := build/tb$(GRADE_SUFFIX)
 TB_PERIOD_NS := $(GRADE_TB_PERIOD_NS)
 endif
 
+# The bench on a copy of the bank whose insert compare lets a bucket take one ray past the threshold. The held-bank
+# threshold cases of directed_b, run alone, must fail on it with the scoreboard's bound at both grades' periods.
+FILL_BAD := build/tb_fill_bad
+FILL_BAD_PERIODS := 1.25 1.111
+
+.PHONY: check-bench-fill-bad
+check-bench-fill-bad: TB_RTL = rtl/rqs_pkg.sv $(filter-out rtl/rqs_pkg.sv rtl/rqs_bank_compare.sv,$(sort $(wildcard rtl/*.sv))) \
+  $(FILL_BAD)/rtl/rqs_bank_compare.sv
+check-bench-fill-bad:
+	rm -rf $(FILL_BAD)/rtl $(FILL_BAD)/logs && mkdir -p $(FILL_BAD)/logs
+	cp --parents rtl/rqs_bank_compare.sv $(FILL_BAD)/
+	patch -p1 -s -F 0 --no-backup-if-mismatch -d $(FILL_BAD) < tests/cases/bench_fill_bad/fill_one_over.patch
+	$(call tb_build,$(FILL_BAD),rtl/rqs_pkg.sv)
+	@status=0; for period in $(FILL_BAD_PERIODS); do \
+	  log=$(FILL_BAD)/logs/held_banks_$$period.log; \
+	  $(FILL_BAD)/obj/Vrqs_tb +test=held_banks +period_ns=$$period > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  line=$$(grep -m 1 'holds [0-9]* rays above the threshold' $$log); \
+	  case "$$last" in \
+	    "BENCH FAIL"*) if [ -n "$$line" ]; then echo "fails at $$period ns as expected: $$line"; \
+	                   else echo "FAIL  no list above the threshold at $$period ns ($$log)"; status=1; fi ;; \
+	    *) echo "FAIL  held_banks at $$period ns ended with: $$last ($$log)"; status=1 ;; \
+	  esac; \
+	done; exit $$status
+
 # EQUIVALENCE OF THE PLACED NETLIST WITH THE RTL
 $(BANK)/equiv.stamp: $(BANK)/placed.odb $(BANK_RTL) tools/equiv.tcl FORCE
 	$(call stamp)
