@@ -392,6 +392,18 @@ change must accept either seed for requests taken from the start of the seed
 write's access phase until 12 ``pclk`` cycles after its end. Requests for one node hashed
 with different seeds may form separate lists.
 
+A bucket compares its count with the threshold that the core holds when a ray
+enters it, which can be many cycles after the ray was taken while the fetch and
+dispatch ports hold its bank back. A checker at the ports sees neither that
+instant nor the one at which the core applies a write. It must allow a list as
+many rays as the highest threshold that may have applied from the edge that
+took the list's earliest ray to the first edge at which the list's fetch is
+offered, and never more than 16. A written threshold may apply from the start
+of the write's access phase, and the old one until 12 ``pclk`` cycles after its
+end. A list is known to be a fill, and counts for ``fill_to_fetch_cycles``,
+only when it holds 16 rays or as many as the one threshold that may have applied
+over that whole time.
+
 Resets
 ------
 
