@@ -30,12 +30,12 @@
        seed_until.push_back(FOREVER);
 -      threshold_value.push_back(16);
 +      threshold_value.push_back(RESET_THRESHOLD);
+       threshold_from.push_back(0);
        threshold_until.push_back(FOREVER);
      endfunction
- 
 --- a/tb/rqs_tb.sv
 +++ b/tb/rqs_tb.sv
-@@ -147,11 +147,15 @@
+@@ -155,11 +155,15 @@
  
    // REGISTER SHADOWS
  
@@ -54,7 +54,7 @@
    // REQUEST PORTS
    // Each port has a queue of requests, each with a number of idle cycles
    // before it is offered. Valid and data are held until the transfer.
-@@ -254,12 +258,15 @@
+@@ -262,12 +266,15 @@
    longint presetn_edges = 0;
    bit     apb_reset_recent = 0;
    longint release_edge = 0;                   // first edge that sampled rst_n high after a core reset
@@ -70,7 +70,7 @@
    end
  
    always @(posedge clk) begin
-@@ -297,6 +304,10 @@
+@@ -306,6 +313,10 @@
        if (!core_reset_done) clear_core();
        core_waiting = 0;
      end
@@ -81,7 +81,7 @@
  
      // four-state simulators only
      if (checks_on && rst_n && $isunknown({req_ready, fetch_valid, dispatch_valid}))
-@@ -333,7 +344,7 @@
+@@ -342,7 +353,7 @@
          collect_predictions();
          if (age_out_limit >= 0) begin
            model.age_out_node(port_node[p][0], sb.seed_now());
@@ -90,7 +90,7 @@
          end
        end
      end
-@@ -358,17 +369,17 @@
+@@ -367,17 +378,17 @@
    // A bucket of age a has been open more than 16(a - 1) cycles, and an
    // eligible one starts issuing within 160 cycles once its bank has room
  
@@ -113,7 +113,7 @@
          item.not_before = item.reference + 9 - list.bank;
          item.not_after = item.not_before + MODEL_SETS;   // one scan round, and an edge for the synchronizer
          item.deadline = item.not_after + 200;
-@@ -640,11 +651,11 @@
+@@ -649,11 +660,11 @@
      #(pclk_period_ns * (0.05 + 0.9 * real'(random_below(1000)) / 1000.0));
      apb_reset_recent = 1;
      presetn = 1'b0;
@@ -130,7 +130,7 @@
      #(pclk_period_ns * low_cycles);
      presetn = 1'b1;
      sb.threshold_end(cycle + config_window + 3 * 8);
-@@ -901,6 +912,7 @@
+@@ -914,6 +925,7 @@
        "resets":     test_resets();
        "sweep":      test_sweep();
        "apb":        test_apb();
@@ -138,7 +138,7 @@
        default:      fail({"no test named ", test_name});
      endcase
      case_name = "end";
-@@ -912,14 +924,15 @@
+@@ -925,14 +937,15 @@
  
    // TESTS
  
@@ -156,7 +156,7 @@
      model.reset();
      model.threshold = threshold;
      model_on = predicted;
-@@ -1863,12 +1876,15 @@
+@@ -1998,12 +2011,15 @@
    endtask
  
    // Checks the rise of ready after rst_n rose, and that a request offered
@@ -175,7 +175,7 @@
    endtask
  
    task automatic test_resets();
-@@ -1913,9 +1929,9 @@
+@@ -2048,9 +2064,9 @@
        wait_cycles(200);
        traffic_off();
      end
@@ -188,7 +188,7 @@
      check_seed("APB resets in traffic");
  
      // write 4 then an APB reset alone: the defaults must still be sent
-@@ -1923,7 +1939,7 @@
+@@ -2058,7 +2074,7 @@
      apb_reset(4.0);
      apb_first_access(12'h000);
      settle();
@@ -197,7 +197,7 @@
  
      // both resets, rst_n released first and then presetn, and the other way
      for (int round = 0; round < 4; round++) begin
-@@ -1938,7 +1954,7 @@
+@@ -2073,7 +2089,7 @@
        after_core_reset($sformatf("both resets, round %0d", round), 400);
        wait_cycles(200);
        traffic_off();
@@ -206,7 +206,7 @@
      end
      check_seed("both resets");
  
-@@ -1969,7 +1985,7 @@
+@@ -2104,7 +2120,7 @@
            #(pclk_period_ns * real'(step) / 2.0);
            apb_reset(4.0);
            apb_first_access(12'h000);
@@ -215,7 +215,7 @@
            wait_cycles(int'(config_window) + 8);
          end else begin
            #(pclk_period_ns * real'(step) / 2.0);
-@@ -1979,7 +1995,7 @@
+@@ -2114,7 +2130,7 @@
            join
            after_core_reset(case_name, 400);
            settle();
@@ -224,7 +224,7 @@
          end
          check_threshold(expected, case_name);
        end
-@@ -2087,7 +2103,7 @@
+@@ -2222,7 +2238,7 @@
      apb_reset(6.0);
      apb_first_access(12'h008);
      settle();
@@ -233,7 +233,7 @@
  
      // An access to an unmapped address from the release of the APB reset:
      // its error may only show in the cycle that ends it.
-@@ -2099,4 +2115,78 @@
+@@ -2234,4 +2250,78 @@
      apb_check(12'h000);
    endtask
  
