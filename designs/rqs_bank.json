@@ -55,7 +55,8 @@
     "plusargs": [
       "+test=workload",
       "+test=directed_a",
-      "+test=directed_b"
+      "+test=directed_b",
+      "+test=random +seed=6 +threshold=8 +changes=1"
     ]
   },
   "spec": "doc/interface.rst",
