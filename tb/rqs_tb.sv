@@ -1480,6 +1480,29 @@ module rqs_tb;
       end_case();
       check_seed("a seed change");
     end
+
+    // R2: opens and displacements back to back in every set of every bank,
+    // eight nodes sent twice. The victims take the ways in turn, so each
+    // pair of ways is judged in both directions, and a set whose opening
+    // order is kept wrong displaces a younger bucket than the model. Eight
+    // sets are sent at a time and then flushed, because the lists of all
+    // 32 take longer to leave than the age limit of 63 allows.
+    begin
+      logic [33:0] nodes [4][8];
+      begin_case("R2 open and displace back to back, every set", 16);
+      for (int first = 0; first < MODEL_SETS; first += 8) begin
+        for (int set = first; set < first + 8; set++)
+          for (int b = 0; b < 4; b++) begin
+            for (int k = 0; k < 8; k++) nodes[b][k] = fresh_node(b, set);
+            for (int round = 0; round < 2; round++)
+              for (int k = 0; k < 8; k++) void'(send(b, nodes[b][k]));
+          end
+        wait_sent();
+        wait_expected();
+        flush();
+      end
+      end_case();
+    end
   endtask
 
   // DIRECTED B
