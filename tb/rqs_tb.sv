@@ -1503,6 +1503,36 @@ module rqs_tb;
       end
       end_case();
     end
+
+    // Every bucket ages out alone at the even limit 4, in eight passes: the
+    // sets in four orders, each at both parities of the take. With one
+    // bucket a bank reaching the limit at each tick, the scan loses a cycle
+    // a tick, so starting the order two sets later moves the scan's visit of
+    // a set by eight cycles against the tick. In one of the four orders the
+    // scan visits each set in the tick interval before the set's buckets
+    // reach the limit, so a bucket whose age runs a tick ahead is marked
+    // there, before its bound.
+    begin
+      begin_case("age-out at the tick, four orders of the sets", 16);
+      set_age_limit(4);
+      age_ticks = 1;
+      age_out_limit = 4;
+      for (int pass = 0; pass < 8; pass++)
+        for (int step = 0; step < 4 * MODEL_SETS; step++) begin
+          int slot;
+          slot = (step + 8 * (pass / 2)) % (4 * MODEL_SETS);
+          wait_cycles(int'(next_tick(cycle) + pass % 2 - cycle));
+          for (int b = 0; b < 4; b++) void'(send(b, fresh_node(b, slot / 4)));
+        end
+      wait_sent();
+      age_out_limit = -1;
+      age_ticks = 0;
+      wait_expected(16 * 5 + 300);
+      for (int b = 0; b < 4; b++)
+        note($sformatf("bank %0d: fetches %0d to %0d cycles after the tick", b, sb.offset_low[b], sb.offset_high[b]));
+      end_case();
+      set_age_limit(63);
+    end
   endtask
 
   // DIRECTED B
