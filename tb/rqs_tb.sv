@@ -1525,6 +1525,59 @@ module rqs_tb;
       end_case();
       check_seed("a seed change");
     end
+
+    // R2: opens and displacements back to back in every set of every bank,
+    // eight nodes sent twice. The victims take the ways in turn, so each
+    // pair of ways is judged in both directions, and a set whose opening
+    // order is kept wrong displaces a younger bucket than the model. Eight
+    // sets are sent at a time and then flushed, because the lists of all
+    // 32 take longer to leave than the age limit of 63 allows.
+    begin
+      logic [33:0] nodes [4][8];
+      begin_case("R2 open and displace back to back, every set", 16);
+      for (int first = 0; first < MODEL_SETS; first += 8) begin
+        for (int set = first; set < first + 8; set++)
+          for (int b = 0; b < 4; b++) begin
+            for (int k = 0; k < 8; k++) nodes[b][k] = fresh_node(b, set);
+            for (int round = 0; round < 2; round++)
+              for (int k = 0; k < 8; k++) void'(send(b, nodes[b][k]));
+          end
+        wait_sent();
+        wait_expected();
+        flush();
+      end
+      end_case();
+    end
+
+    // Every bucket ages out alone at the even limit 4, in eight passes: the
+    // sets in four orders, each at both parities of the take. With one
+    // bucket a bank reaching the limit at each tick, the scan loses a cycle
+    // a tick, so starting the order two sets later moves the scan's visit of
+    // a set by eight cycles against the tick. In one of the four orders the
+    // scan visits each set in the tick interval before the set's buckets
+    // reach the limit, so a bucket whose age runs a tick ahead is marked
+    // there, before its bound.
+    begin
+      begin_case("age-out at the tick, four orders of the sets", 16);
+      set_age_limit(4);
+      age_ticks = 1;
+      age_out_limit = 4;
+      for (int pass = 0; pass < 8; pass++)
+        for (int step = 0; step < 4 * MODEL_SETS; step++) begin
+          int slot;
+          slot = (step + 8 * (pass / 2)) % (4 * MODEL_SETS);
+          wait_cycles(int'(next_tick(cycle) + pass % 2 - cycle));
+          for (int b = 0; b < 4; b++) void'(send(b, fresh_node(b, slot / 4)));
+        end
+      wait_sent();
+      age_out_limit = -1;
+      age_ticks = 0;
+      wait_expected(16 * 5 + 300);
+      for (int b = 0; b < 4; b++)
+        note($sformatf("bank %0d: fetches %0d to %0d cycles after the tick", b, sb.offset_low[b], sb.offset_high[b]));
+      end_case();
+      set_age_limit(63);
+    end
   endtask
 
   // DIRECTED B
