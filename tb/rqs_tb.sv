@@ -1670,6 +1670,35 @@ module rqs_tb;
       set_age_limit(63);
     end
 
+    // Every bucket waits unmarked at age 63 across at least one tick. The
+    // fetch port is held from the first request, so the first lists of each
+    // bank fill the east end and the bank's issue queue, and the later
+    // buckets stay open at the saturated age until the release. The sets
+    // open in rising order, then in falling order, so that every set waits
+    // in one of the two passes. The deadline covers the hold and 512 lists
+    // at one fetch a cycle, and falls before a bucket whose age wrapped to 0
+    // could age out again 63 ticks later.
+    begin
+      begin_case("every bucket held at age 63", 16);
+      for (int pass = 0; pass < 2; pass++) begin
+        fetch_ready_percent = 0;
+        age_out_limit = 63;
+        age_out_room = 750;
+        for (int i = 0; i < MODEL_SETS; i++)
+          for (int way = 0; way < 4; way++)
+            for (int b = 0; b < 4; b++) void'(send(b, fresh_node(b, pass == 0 ? i : MODEL_SETS - 1 - i)));
+        wait_sent();
+        age_out_limit = -1;
+        age_out_room = 0;
+
+        // release once the last bucket opened has been at 63 over a tick
+        wait_cycles(16 * 65 + 8);
+        fetch_ready_percent = 100;
+        wait_expected(2000);
+      end
+      end_case();
+    end
+
     // every bucket again, with the four ways of a set opened together and
     // one open per bank every five to seven cycles, so that lists leave as
     // fast as they age out. A bucket that ages early then reaches the fetch
