@@ -506,8 +506,104 @@ clean checkout of commit d9e7cd3.
        its bucket, and under backpressure a ray can enter 54 to 68 cycles
        after it was taken, after a write has raised the threshold. The core
        applied the write in every bank 7 cycles after its end.
-     - None in the grade, whose testbench is locked. The run stays and is
-       listed, with the checks that stop on it (coverage, mutants,
-       gatesim). At 1.25 ns the same run passes only because no such list
-       grew past the old threshold.
-     - ``signoff/pending``; the run's log in the grade's sign-off.
+     - Fixed in release 2.0.1, in the testbench only. A list may hold as
+       many rays as the highest threshold that may have applied from the
+       take of its earliest ray to its first fetch offer (Waitsburg-RQS
+       interface, APB registers). The changed functions and blocks of the
+       testbench against release 2.0 (``git diff f30492d -- tb/``):
+       the per-ray bound in ``take()`` removed; ``threshold_from``,
+       ``threshold_begin()`` and ``oldest_take()`` keep each value's window
+       for as long as an outstanding ray needs it; ``highest_threshold()``
+       in ``finish_list()`` bounds the list; ``only_threshold()`` in
+       ``latency()`` measures only certain fills, where it took the last
+       threshold written; the clock generator makes the period exact to
+       1 ps and ``finish_run()`` prints it (it was 1.112 ns); the held-bank
+       cases (``hold_banks()``, ``hold_set()``, ``expect_waiting()``,
+       ``test_held_banks()``) in ``directed_b``; the mutant cases in the
+       rows below.
+     - The two held-bank cases in ``directed_b`` at 1.25 and 1.111 ns; the
+       raising case fails on release 2.0's model at both clocks. Seed 3 at
+       1.111 ns and seed 6 at 1.25 ns (a new run of the partition's
+       bench) pass; release 2.0's seed 3 sequence, replayed with its
+       1.112 ns clock, passes on the new model. ``make
+       check-bench-fill-bad``: a bank that fills one ray past the
+       threshold fails at both clocks. Run record of the bench fix.
+
+Release 2.0's mutant draws left the survivors below. Each was traced to the
+ports with the mutant applied by hand in one bank and in all four, comparing
+every core port in every cycle of every bench run at both clocks. The numbers
+are the draws' own. Release 2.0.1 answers them in the testbench; the design
+and the draws are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What the ports see
+     - Answer
+     - Run
+   * - #18 of the grade's partition: bit 0 of the age of bank 0, set 17,
+       way 3 inverted at every reader, the register's own hold included.
+     - The bit toggles every cycle, so the scan sees the age one high in
+       alternate cycles and the bucket can age out up to two ticks early,
+       before the earliest edge that the interface allows (Buckets). The
+       existing age-out cases saw it only when the scan happened to meet
+       set 17 in the right cycles, as at 1.25 ns but not at 1.111 ns.
+     - Test: ``age-out at the tick, four orders of the sets`` in
+       ``directed_a``, every bucket alone at limit 4, the sets in four
+       orders at both parities of the take, so that one order meets each
+       set in the interval before its limit.
+     - Caught in ``directed_a`` at 1.111 ns (8 lists fetched 3 to 15
+       cycles early). With the scan's reset position swept over all 32
+       values at both clocks, the hand mutant failed 64 of 64 runs and the
+       design passed 64 of 64.
+   * - #22 of the grade's partition: bit 3 of the new opening order of
+       set 5 inverted.
+     - After an odd number of opens in set 5 the second displacement takes
+       way 2 while way 1 was opened earlier, so the wrong list is displaced
+       (Buckets, Issue order).
+     - Test: ``R2 open and displace back to back, every set`` in
+       ``directed_a``, eight nodes twice to every set of every bank, every
+       displaced list predicted with its rays and order.
+     - Caught in ``directed_a`` at both clocks.
+   * - #13 of both partition draws: the write clock of ray SRAM 2 inverted.
+     - Nothing. The write inputs come from registers and are steady all
+       cycle, so the same word is written half a cycle early. The one read
+       that can see it, of the same row at the write's edge, takes that
+       slot from the ray store's forwarding.
+     - Argument; no test can see it.
+     - Every run passed in both draws; port traces of all 11 runs at both
+       clocks equal the design's, with the mutant in one bank and in all.
+   * - #92 of both partition draws (control): the issue stage's count
+       register loaded in every cycle.
+     - Nothing. The register is read only in the cycle after a grant,
+       where both hold the same count; otherwise it changes only beats
+       whose valid is low, which the east end never stores.
+     - Argument; no test can see it.
+     - As for #13.
+   * - #10 of the 1.x top, the ECO and the grade's top: the read enable of
+       ``u_bank1``'s ray SRAM 0 stuck at 1.
+     - Nothing. The read data is taken only in the cycle after a real
+       read, whose enable was high in both designs.
+     - Argument; no test can see it.
+     - As for #13, in the 1.x top's and the grade top's draws. In the
+       ECO's draw every run passed too; the port traces were not repeated
+       on the ECO's sources, whose patch changes only reset values, which
+       the argument does not use.
+   * - #94 of the grade's top (control): the saturation test of the age
+       of ``u_bank2``, set 0, way 1 stuck at 1, so the age wraps from 63
+       to 0.
+     - A bucket that waits at age 63 for room in its bank's issue queue
+       loses its eligibility at the next tick and ages out 63 ticks late,
+       far past the 160 cycles that the interface allows once the bank has
+       room (Buckets). In ``age of every bucket`` this bucket is among the
+       first to reach 63 and was marked before a tick at 1.111 ns, though
+       not at 1.25 ns.
+     - Test: ``every bucket held at age 63`` in ``directed_b``, the fetch
+       port held from the first request so that every bank's queue fills
+       and every bucket of every bank, in one of two passes, waits
+       unmarked at 63 across a tick.
+     - Caught in ``directed_b`` at 1.111 ns by the grade top's draw. By
+       hand at both clocks in bank 2, set 0, way 1, and at 1.111 ns in
+       every way of sets 0, 1, 15, 30 and 31 of all four banks (80 of 80
+       runs failed).

@@ -890,9 +890,10 @@ Known limits
   only, not the views' minimum period or pulse width. ``make
   check-bank-views`` compares the minimum period too, and only checks that a
   pulse width constraint is there; neither compares the typical corner.
-- The grade's bench clock runs at 1.112 ns, because the bench's 1 ps time
-  precision rounds each half period of 0.5555 ns up. The layouts are timed at
-  1.111 ns.
+- Release 2.0's bench clock ran at 1.112 ns, because the bench's 1 ps time
+  precision rounded each half period of 0.5555 ns up. From release 2.0.1 the
+  two phases are 555 and 556 ps, so the bench runs at 1.111 ns, as the layouts
+  are timed, and every run prints the period that it measured.
 - Sign-off's DRC reads 111 of the top's 552 windows and 36 of the
   partition's 99. No run checked every window.
 - The 1.1 top differs from 1.0 in 31 added and 14 removed cells in the west

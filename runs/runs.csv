@@ -37,3 +37,8 @@ grade_900mhz_signoff,rqs_bank_900mhz,make signoff at d9e7cd3,0.0,0.0,11.4,,0,347
 grade_900mhz_signoff,rqs_sorter_900mhz,make signoff at d9e7cd3,0.0,0.0,7.9,,0,4056.8
 grade_900mhz_signoff,rqs_bank_900mhz,release run at f30492d,0.0,0.0,11.4,,0,3471.1
 grade_900mhz_signoff,rqs_sorter_900mhz,release run at f30492d (failed on the bench's run),0.0,0.0,7.9,,0,4056.8
+bench_list_bound,rqs_bank,make signoff at 47fc976 (fixed bench),0.0,0.0,11.8,,0,3492.4
+bench_list_bound,rqs_sorter,make signoff at 47fc976 (fixed bench),0.0,0.0,8.9,,0,4090.7
+bench_list_bound,rqs_sorter-eco,make signoff at 47fc976 (fixed bench),0.0,0.0,8.9,,0,4091.8
+bench_list_bound,rqs_bank_900mhz,make signoff at 47fc976 (fixed bench),0.0,0.0,11.4,,0,3471.1
+bench_list_bound,rqs_sorter_900mhz,make signoff at 47fc976 (fixed bench),0.0,0.0,7.9,,0,4056.8

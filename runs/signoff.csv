@@ -18,13 +18,13 @@ rqs_bank,setup_slack_ns,0.083401
 rqs_bank,synth_cells,17250
 rqs_bank,timed_endpoints,23846
 rqs_bank,wire_length_um,195171
-rqs_bank_900mhz,bench_ageout_requests_per_cycle,2.973
-rqs_bank_900mhz,bench_random_requests_per_cycle,2.563
+rqs_bank_900mhz,bench_ageout_requests_per_cycle,2.972
+rqs_bank_900mhz,bench_random_requests_per_cycle,2.4995
 rqs_bank_900mhz,bench_requests_per_cycle,4
 rqs_bank_900mhz,bench_requests_per_cycle_threshold_12,4
 rqs_bank_900mhz,bench_requests_per_cycle_threshold_8,4
-rqs_bank_900mhz,bench_workload_end_ns,12872
-rqs_bank_900mhz,bench_workload_start_ns,1196
+rqs_bank_900mhz,bench_workload_end_ns,12860.4
+rqs_bank_900mhz,bench_workload_start_ns,1194.9
 rqs_bank_900mhz,cell_area_um2,3471.15
 rqs_bank_900mhz,core_area_um2,9244.74
 rqs_bank_900mhz,die_area_um2,9244.74
@@ -32,7 +32,7 @@ rqs_bank_900mhz,excepted_endpoints,0
 rqs_bank_900mhz,exceptions,2
 rqs_bank_900mhz,hold_slack_ns,0.011388
 rqs_bank_900mhz,period_ns,1.111
-rqs_bank_900mhz,power_mw,25.0556
+rqs_bank_900mhz,power_mw,25.1161
 rqs_bank_900mhz,setup_slack_ns,0.034738
 rqs_bank_900mhz,synth_cells,17004
 rqs_bank_900mhz,timed_endpoints,23846
@@ -81,15 +81,15 @@ rqs_sorter-eco,setup_slack_ns,0.107633
 rqs_sorter-eco,synth_cells,13654
 rqs_sorter-eco,timed_endpoints,30682
 rqs_sorter-eco,wire_length_um,211247
-rqs_sorter_900mhz,bench_ageout_requests_per_cycle,2.973
+rqs_sorter_900mhz,bench_ageout_requests_per_cycle,2.972
 rqs_sorter_900mhz,bench_fetch_to_dispatch_cycles,1
 rqs_sorter_900mhz,bench_fill_to_fetch_cycles,11
-rqs_sorter_900mhz,bench_random_requests_per_cycle,2.563
+rqs_sorter_900mhz,bench_random_requests_per_cycle,2.4995
 rqs_sorter_900mhz,bench_requests_per_cycle,4
 rqs_sorter_900mhz,bench_requests_per_cycle_threshold_12,4
 rqs_sorter_900mhz,bench_requests_per_cycle_threshold_8,4
-rqs_sorter_900mhz,bench_workload_end_ns,12872
-rqs_sorter_900mhz,bench_workload_start_ns,1196
+rqs_sorter_900mhz,bench_workload_end_ns,12860.4
+rqs_sorter_900mhz,bench_workload_start_ns,1194.9
 rqs_sorter_900mhz,cell_area_um2,4056.83
 rqs_sorter_900mhz,core_area_um2,52094.7
 rqs_sorter_900mhz,die_area_um2,52094.7
@@ -98,7 +98,7 @@ rqs_sorter_900mhz,exceptions,10
 rqs_sorter_900mhz,hold_slack_ns,0.007854
 rqs_sorter_900mhz,max_delays_ns,7.7776
 rqs_sorter_900mhz,period_ns,1.111
-rqs_sorter_900mhz,power_mw,121.66
+rqs_sorter_900mhz,power_mw,121.906
 rqs_sorter_900mhz,setup_slack_ns,0.065647
 rqs_sorter_900mhz,synth_cells,13629
 rqs_sorter_900mhz,timed_endpoints,30682
