@@ -57,7 +57,7 @@ Function or block                                 Change and reason
 ``test_held_banks()``, ``+test=held_banks``       runnable alone for the bad-design check below.
 ``rqs_tb.sv``: ``directed_a``                     Two cases for mutants that survived release 2.0's
                                                   draws (see Mutants).
-``rqs_tb.sv``: ``directed_b``                     One case extended for the grade top's saturated-age
+``rqs_tb.sv``: ``directed_b``                     One case added for the grade top's saturated-age
                                                   mutant (see Mutants).
 ================================================  ==========================================================
 

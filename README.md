@@ -10,26 +10,25 @@ from release 2.0 also in a 900 MHz grade.
 
 ![Routed top: west end, four partitions, east end with the staging SRAMs facing each other](runs/top_routed.png)
 
-**Status: release 2.0, the 900 MHz grade, not signed off; release 1.1 signed
-off.** Release 2.0 runs the same design with `clk` at 1.111 ns. One `make
-signoff` from commit d9e7cd3 gave SIGNOFF PASS at `rqs_bank`, `rqs_sorter`,
-`rqs_sorter-eco` and `rqs_bank_900mhz`, and SIGNOFF OPEN at `rqs_sorter_900mhz`:
-every timing, layout, power and equivalence check of the grade's top passes,
-and every own check passes, but one run of the locked testbench fails at
-1.111 ns on its model's threshold rule (stricter than the interface note), and
-coverage, mutants and gate-level simulation stop on that run. Those four items
-stand in `signoff/pending`. Releases 1.0 and 1.1 are unchanged and signed off
-from the same checkout. Each release is described at the end.
+**Status: release 2.0.1, the 900 MHz grade, signed off.** Release 2.0.1 runs
+the same design with `clk` at 1.111 ns. It changes only the testbench, whose
+model bounded a list more tightly than the interface note allows under
+threshold changes (release 2.0 left the grade's top open on that). One `make
+signoff` from commit 47fc976 gave SIGNOFF PASS at `rqs_bank`, `rqs_sorter`,
+`rqs_sorter-eco`, `rqs_bank_900mhz` and `rqs_sorter_900mhz`, and every own
+check passed. Releases 1.0, 1.1 and 2.0 are unchanged and rebuilt from the same
+checkout. Each release is described at the end.
 
 ## Targets and results
 
-Every figure comes from `make signoff` on a clean checkout of commit d9e7cd3
+Every figure comes from `make signoff` on a clean checkout of commit 47fc976
 (the whole sign-off runs of the 1.x partition, the 1.0 top, the 1.1 top, the
 grade's partition and the grade's top, one after the other, and the project's
-checks of every top), whose excerpts are in `runs/`. The 1.x levels came out
-byte for byte as in the 1.1 release run, so their figures are unchanged; where
-1.0 and 1.1 differ, both are given as 1.0 / 1.1. SRAM timing and power rest on the kit's typical-only
-SRAM views, so figures through an SRAM are estimates.
+checks of every top), whose excerpts are in `runs/release_2_0_1`. Every level
+came out byte for byte as in release 2.0's run at d9e7cd3 and the 1.1 release
+run before it, so the layout figures are unchanged; where 1.0 and 1.1 differ,
+both are given as 1.0 / 1.1. SRAM timing and power rest on the kit's
+typical-only SRAM views, so figures through an SRAM are estimates.
 
 | Target | 1.x limit | 1.x measured | 2.0 limit | 2.0 measured | Check |
 |---|---|---|---|---|---|
@@ -53,8 +52,9 @@ SRAM views, so figures through an SRAM are estimates.
 | Static IR drop, partition | <= 0.5% | 0.31% | <= 0.5% | 0.35% | sign-off `ir` |
 | Static IR drop, top | <= 2.5% | 1.01% / 1.01% | <= 2.5% | 1.14% | sign-off `ir` |
 | DRC | 0 | 0 at every level (on the windows that sign-off draws) | 0 | 0 at both levels | sign-off `drc` |
-| Mutants killed | sign-off bars | top 29 of 30 (control 20 of 20), partition 29 of 30 (19 of 20) | same | partition 27 of 30 (19 of 20); top not run (see Release 2.0) | sign-off `mutants` |
-| Bench | every run passes | 11 of 11 | every run passes | 10 of 11; the miss is listed | sign-off `bench` |
+| Mutants killed | sign-off bars | top 29 of 30 (control 20 of 20), partition 29 of 30 (19 of 20) | same | top 29 of 30 (20 of 20), partition 29 of 30 (19 of 20) | sign-off `mutants` |
+| Coverage, lines and branches | 90% each | top 100% and 99.3%, partition 100% and 100% | same | the same | sign-off `coverage` |
+| Bench | every run passes | top 11 of 11, partition 4 of 4 | every run passes | top 11 of 11, partition 3 of 3 | sign-off `bench` |
 | ECO: 1.0 cells moved | 0 | 0 (31 added, 14 removed, 102 nets routed again) | | | sign-off `frozen`, `goals`, `rqs_sorter-eco` |
 
 Random traffic reaches 2.53 requests a cycle and traffic with age-outs 2.96
@@ -74,8 +74,9 @@ failing on their broken cases in `tests/cases/`, and runs the early sign-off of
 both levels. It then does the same for the 900 MHz grade: the grade's lock,
 design and bench checks of both levels, the grade's partition through
 placement with its checks and equivalence proof, and the early sign-off of
-both grade levels. `.ci/run` took 801 s on a clean clone of commit 4b6a701,
-with an empty HOME.
+both grade levels. `.ci/run` took 1,014 s on a clean clone of commit 47fc976,
+with an empty HOME, while a whole `make signoff` ran beside it on the same
+machine.
 
     make             # every result: both levels of 1.x and of the grade, the ECO, their whole sign-off, own checks, hand-off views
     make signoff     # the same from a clean checkout
@@ -83,6 +84,7 @@ with an empty HOME.
     make GRADE=900mhz top-final    # any target of the 900 MHz grade alone, in its own build folders
     make bench       # the testbench alone, every run
     make bench-64    # the testbench at 64 buckets a bank
+    make check-bench-fill-bad   # the bench must fail on a bank that fills one ray past the threshold
     make eco-final   # the 1.1 top: patched sources, synthesis, cones, ECO on the 1.0 database, final stage
     make eco-bench   # the testbench of the patched sources, every run
 
@@ -125,8 +127,9 @@ and the layout settings include the 1.x ones and change only the top's
 placement. The 1.x databases, netlists, GDS and views come out byte for byte as
 before. The sign-off configurations `signoff/rqs_bank_900mhz.toml` and
 `signoff/rqs_sorter_900mhz.toml` include the grade's locked limits and share the
-1.x configurations' common parts; their design files (`designs/`) run every
-1.x bench run at 1.111 ns.
+1.x configurations' common parts; their design files (`designs/`) run the
+1.x bench runs at 1.111 ns, except the partition's `random` run with seed 6,
+which release 2.0.1 added at 1.25 ns only.
 
 The grade closed without an RTL change and without leaving the Vt cap: the
 partition met with +34.7 ps at its first layout, and the top after two
@@ -151,7 +154,7 @@ integration notes give the grade's budgets, clocks, Vt share and power.
 | `eco/` | the 1.1 change as patches, and its make rules |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks: placement, floorplan, SLVT share, flat timing and budgets, bus table, scan shift, reset state, hand-off views, the top's views against flat timing and the partition's against its netlist; the ECO's cone finder; the worst paths by cause and the Vt share by unit |
-| `signoff/` | sign-off configurations of the 1.x levels, the ECO and the grade, locked limits and open items |
+| `signoff/` | sign-off configurations of the 1.x levels, the ECO and the grade, and the locked limits |
 | `designs/` | design files of the partition and of both grade levels (the 1.x top's is `design.json`) |
 | `doc/` | plan, interface, design review, integration notes and the generated bus tables of every release |
 | `runs/` | run table, run records, layout pictures and sign-off excerpts |
@@ -159,20 +162,23 @@ integration notes give the grade's budgets, clocks, Vt share and power.
 
 ## Notes
 
-- Three mutants survive, none of which any port can see in any sequence:
-  - the read enable of a ray SRAM stuck at 1 (top's draw): the read data is
-    used only in the cycle after a grant or a displacement, and in both the
-    correct design read the same row at the edge before;
-  - a ray SRAM's write clock inverted (partition's draw): the write's enable,
-    address, data and mask are registered and steady all cycle, so the memory
-    is the same after every cycle, and the one read that could see the early
-    word already takes the same ray from the written-stage forwarding;
-  - the load enable of the issue stage's count register (partition's draw,
-    control): since the closure change the second beat's count is zero, and
-    the first beat's count is loaded at the grant either way.
-  With each of the first two in all four banks, all 11 bench runs gave the same
-  per-cycle output digests as the unchanged design. The ECO configuration's
-  draw leaves the first of them again, in `u_bank1`. `make bench` also checks,
+- Three mutants survive the draws of release 2.0.1, none of which any port
+  can see in any sequence:
+  - the read enable of a ray SRAM stuck at 1 (the 1.x top's, the ECO's and
+    the grade top's draws): the read data is used only in the cycle after a
+    grant or a displacement, and in both the correct design read the same row
+    at the edge before;
+  - a ray SRAM's write clock inverted (both partition draws): the write's
+    enable, address, data and mask are registered and steady all cycle, so
+    the memory is the same after every cycle, and the one read that could see
+    the early word already takes the same ray from the written-stage
+    forwarding;
+  - the load enable of the issue stage's count register (both partition
+    draws, control): since the closure change the second beat's count is
+    zero, and the first beat's count is loaded at the grant either way.
+  With each of them applied by hand, in one bank and in all four, every core
+  port of all 11 bench runs at both clocks matched the unchanged design in
+  every cycle. `make bench` also checks,
   at every partition's issue lanes, that a second beat repeats its node and
   carries a zero count; the sign-off bench may not look inside the design, so
   that check runs in `make bench` only.
@@ -186,23 +192,13 @@ integration notes give the grade's budgets, clocks, Vt share and power.
 - The `ir` check reads each partition's power from the partition's own run, so
   whole runs of the two levels are made one after the other, as `make signoff`
   does.
-- The grade's bench run `random` with seed 3 and `+changes=1` fails at
-  1.111 ns: the bench's model allows a list the threshold in force when its
-  rays were taken, while the interface note counts it when a ray enters its
-  bucket, and under backpressure three rays entered 54 to 68 cycles after they
-  were taken, after a write had raised the threshold from 2 to 13. The core
-  applied the write in every bank 7 cycles after its end. The testbench is
-  locked for the grade, so the run stays and is listed in `signoff/pending`
-  with the checks that stop on it. At 1.25 ns the same run passes only because
-  no list happened to grow past the old threshold (design review, B1).
-- The grade partition's mutant draw leaves three survivors: a ray SRAM's write
-  clock inverted (as in 1.x, invisible at the ports), bit 0 of one bucket's age
-  inverted (by our reading an age-out about 16 cycles early or late, inside the
-  interface's 160-cycle bound), and one bit of the opening order written into
-  set 5's `order_q` inverted, which would change which bucket a displacement
-  picks; why no run shows the last one was not traced. The control draw leaves
-  the issue stage's count load enable, as in 1.x. The testbench is locked for
-  the grade, so no test was added, and the weakness stands.
+- Release 2.0's bench bounded a list by the thresholds in force when its rays
+  were taken, while the interface note counts the threshold when a ray enters
+  its bucket. Under backpressure a ray can enter many cycles after its take,
+  so the grade's run `random` with seed 3 and `+changes=1` failed at 1.111 ns.
+  Release 2.0.1 fixes the bench (design review, B1). Under held ports the
+  fixed bound can only be loose, because the window runs to the list's first
+  fetch offer; the held-bank cases therefore also predict their lists exactly.
 - The reset bypass for `scan_mode` is synthesized with a redundant term through
   which `rst_n` reaches the distribution registers; the top's sign-off lists it
   as an `other` crossing with that reason.
@@ -310,10 +306,11 @@ release bars:
 | `rqs_sorter_900mhz`, `--release` | SIGNOFF FAIL, 26 passed; failed: bench, coverage, mutants, gatesim | `runs/rqs_sorter_900mhz_release.txt` |
 | `make signoff` on a clean checkout of d9e7cd3 | SIGNOFF PASS at `rqs_bank`, `rqs_sorter`, `rqs_sorter-eco` and `rqs_bank_900mhz`; SIGNOFF OPEN at `rqs_sorter_900mhz` (26 passed); every own check passed | `runs/grade_900mhz_signoff.rst`, `runs/rqs_*_900mhz_signoff.txt` |
 
-The grade is not signed off: `rqs_sorter_900mhz` ends SIGNOFF OPEN, and under
-the release bars SIGNOFF FAIL, on the one bench run and the three checks that stop on it,
-which stand in `signoff/pending` with their reason (see Notes). Every other
-check of both grade levels passes.
+Release 2.0 is not signed off: `rqs_sorter_900mhz` ends SIGNOFF OPEN, and
+under the release bars SIGNOFF FAIL, on the one bench run and the three checks
+that stop on it, which stood in the open items with their reason until the
+bench was fixed in release 2.0.1 (see Notes). Every other check of both grade
+levels passes.
 
 The own checks of the grade's top, each run by `make signoff`: flat timing of
 both levels in both modes at SS and FF with the per-instance budget report and
@@ -333,8 +330,8 @@ the top's layout read were written. The bus table is `doc/bus_table_2_0.rst`.
 Checks that were not applicable, skipped, partial or unmet at the grade:
 
 - `bench`, `coverage`, `mutants`, `gatesim` at `rqs_sorter_900mhz`: unmet, as
-  above. Mutants and coverage of the grade's top were therefore not judged;
-  the RTL is the 1.x RTL, whose runs at 1.25 ns pass both.
+  above. Mutants and coverage of the grade's top were therefore not judged in
+  release 2.0; release 2.0.1 judges both.
 - `record` of both grade configurations passed against the figures recorded
   before the release run (`runs/signoff.csv`).
 - `rebuilt`: no view is committed. `antenna`: the kit has no antenna rules.
@@ -345,3 +342,69 @@ Checks that were not applicable, skipped, partial or unmet at the grade:
 - Figures through the SRAMs rest on typical-only views and are estimates.
 - The partition's views check compares no pulse width values and no typical
   corner.
+
+## Release 2.0.1
+
+Release 2.0.1 is the 900 MHz grade at commit 24bf300, with the testbench
+fixed. Its design files and checks are those of 47fc976, at which `make
+signoff` on a clean checkout rebuilt every level of 1.x and of the grade, ran
+the five whole sign-off runs one after the other and every own check, and
+wrote and read back the hand-off views of all three earlier releases, in
+59 minutes. 24bf300 adds the figures recorded there
+(`runs/signoff.csv`) and the run records. In that checkout, both grade
+configurations' whole sign-off ran again under the release bars:
+
+| Run | Verdict | Excerpt |
+|---|---|---|
+| `rqs_bank_900mhz`, `--release` | SIGNOFF PASS, 29 passed | `runs/release_2_0_1/rqs_bank_900mhz_release.txt` |
+| `rqs_sorter_900mhz`, `--release` | SIGNOFF PASS, 30 passed | `runs/release_2_0_1/rqs_sorter_900mhz_release.txt` |
+| `make signoff` on a clean checkout of 47fc976 | SIGNOFF PASS at `rqs_bank`, `rqs_sorter`, `rqs_sorter-eco`, `rqs_bank_900mhz` and `rqs_sorter_900mhz`; every own check passed | `runs/bench_list_bound.rst`, `runs/release_2_0_1/*_signoff.txt` |
+
+The grade is signed off. The own checks of the grade's top are those listed
+for release 2.0, run again by the same `make signoff`, with the bench's
+bad-design check beside them.
+
+What changed is the testbench alone, with the interface note's rule for it.
+The RTL, constraints, layout scripts and make rules of every database are
+those of release 2.0, and the 1.x and grade DEF, netlists, extractions and
+views came out byte for byte as in release 2.0's run (but for the date line
+of each SPEF and the dates in the GDS). The hand-off views of release 2.0
+(`build/handoff/2.0/`) therefore serve 2.0.1, and `doc/bus_table_2_0.rst`,
+made again in that run, differs only in the commit and dates that it names.
+The changes:
+
+- The model bounds a list by the highest threshold that may have applied from
+  the take of its earliest ray to its first fetch offer, as the interface note
+  now states (APB registers), where it took the thresholds at each ray's take.
+  The fill-to-fetch figure counts only lists that are certainly fills.
+- The bench's clock is exactly 1.111 ns (it was 1.112 ns), and every run
+  prints the period that it measured.
+- Two cases in `directed_b` raise and lower the threshold while rays wait in a
+  held bank. The raising case fails on release 2.0's model at both clocks.
+  `make check-bench-fill-bad`, part of `make signoff`, shows the bench failing
+  on a bank that fills one ray past the threshold, at both clocks.
+- Tests for three mutants that survived release 2.0's draws or the grade top's
+  first draw (an age bit, an opening-order bit, an age's saturation), and
+  arguments for three that no port can see; the design review lists each.
+- The partition's design file runs `random` with seed 6 and threshold changes
+  at 1.25 ns, which failed on release 2.0's bench. The 1.x top's design file
+  keeps its 11 runs, because sign-off takes at most 12 and the 1.1 ECO adds
+  one; the ECO's bench patch was made again with the same changed lines.
+- The open items of release 2.0 no longer fail, so `signoff/pending` is gone.
+
+The run record is `runs/bench_list_bound.rst`, and the design review's row B1
+and its mutant table give the runs that cover each change.
+
+Checks that were not applicable, skipped or partial at the grade:
+
+- `rebuilt`: no view is committed. `antenna`: the kit has no antenna rules.
+  `frozen`: the grade freezes nothing. `levels` at the partition: it holds no
+  hardened block. `faults`: none listed; every own check is seen failing on
+  its own broken case.
+- `record` was not applicable in the `make signoff` run, which wrote the
+  figures with `--record`; the release runs passed it against them.
+- `drc` reads the windows that sign-off draws, not the whole die.
+- Figures through the SRAMs rest on typical-only views and are estimates.
+- The partition's views check compares no pulse width values and no typical
+  corner.
+- Mutant survivors that no port can see remain in the draws (see Notes).
