@@ -42,3 +42,5 @@ bench_list_bound,rqs_sorter,make signoff at 47fc976 (fixed bench),0.0,0.0,8.9,,0
 bench_list_bound,rqs_sorter-eco,make signoff at 47fc976 (fixed bench),0.0,0.0,8.9,,0,4091.8
 bench_list_bound,rqs_bank_900mhz,make signoff at 47fc976 (fixed bench),0.0,0.0,11.4,,0,3471.1
 bench_list_bound,rqs_sorter_900mhz,make signoff at 47fc976 (fixed bench),0.0,0.0,7.9,,0,4056.8
+bench_list_bound,rqs_bank_900mhz,release run at 24bf300,0.0,0.0,11.4,,0,3471.1
+bench_list_bound,rqs_sorter_900mhz,release run at 24bf300,0.0,0.0,7.9,,0,4056.8
