@@ -74,9 +74,9 @@ failing on their broken cases in `tests/cases/`, and runs the early sign-off of
 both levels. It then does the same for the 900 MHz grade: the grade's lock,
 design and bench checks of both levels, the grade's partition through
 placement with its checks and equivalence proof, and the early sign-off of
-both grade levels. `.ci/run` took 1,014 s on a clean clone of commit 47fc976,
-with an empty HOME, while a whole `make signoff` ran beside it on the same
-machine.
+both grade levels. `.ci/run` took 804 s on a clean clone of commit 267c62c,
+with an empty HOME (1,014 s at 47fc976 with a whole `make signoff` running
+beside it).
 
     make             # every result: both levels of 1.x and of the grade, the ECO, their whole sign-off, own checks, hand-off views
     make signoff     # the same from a clean checkout
