@@ -17,7 +17,7 @@ foreach flavour {L R SL} {
     $lib_dir/asap7sc7p5t_SEQ_${flavour}VT_SS_nldm_220123.lib \
     $lib_dir/asap7sc7p5t_SIMPLE_${flavour}VT_SS_nldm_211120.lib.gz
 }
-lappend libs $lib_dir/fakeregfile_32x46.lib $lib_dir/fakeregfile_128x64.lib
+foreach macro $::env(BANK_MACROS) { lappend libs $lib_dir/$macro.lib }
 
 # NETLIST OF THE STAGE
 exec env STAGE_DB=$database STAGE_NETLIST=$work/in/layout.v /usr/local/bin/laypnr -exit -no_splash \
