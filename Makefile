@@ -1,12 +1,15 @@
 include tools/flow.mk
 
-# GRADE
-# make builds the 800 MHz design of releases 1.0 and 1.1. GRADE=900mhz builds the same design at 900 MHz in folders
-# of its own, with the settings in flow/grade_900mhz.mk and the grade's sign-off configurations.
+# VARIANTS
+# make builds the 800 MHz design of releases 1.0 and 1.1. GRADE=900mhz builds the same design at 900 MHz, and
+# DERIVATIVE=64 the 64-bucket derivative, each in folders of its own, with the settings in flow/grade_900mhz.mk or
+# flow/derivative_64.mk and sign-off configurations of its own.
 GRADE ?=
-ifneq ($(GRADE),)
-include flow/grade_$(GRADE).mk
-GRADE_FILES := flow/grade_$(GRADE).mk
+DERIVATIVE ?=
+VARIANT := $(if $(GRADE),grade_$(GRADE))$(if $(DERIVATIVE),derivative_$(DERIVATIVE))
+ifneq ($(VARIANT),)
+include flow/$(VARIANT).mk
+VARIANT_FILES := flow/$(VARIANT).mk
 endif
 
 KIT_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -16,23 +19,26 @@ KIT_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
         check-place check-place-bad check-slvt check-slvt-bad bank-signoff signoff FORCE
 .DELETE_ON_ERROR:
 
-BANK := build/rqs_bank$(GRADE_SUFFIX)
-TOP := build/rqs_sorter$(GRADE_SUFFIX)
+BANK := build/rqs_bank$(VARIANT_SUFFIX)
+TOP := build/rqs_sorter$(VARIANT_SUFFIX)
 BANK_WORK := $(BANK)/flow
 BANK_RESULTS := $(BANK_WORK)/results/asap7/rqs_bank/base
 BANK_CONFIG ?= flow/rqs_bank/config.mk
 BANK_CONFIG_FILES := $(BANK_CONFIG) $(filter-out $(BANK_CONFIG),flow/rqs_bank/config.mk)
-BANK_TOML := signoff/rqs_bank$(GRADE_SUFFIX).toml
-BANK_TOML_FILES := signoff/rqs_bank$(GRADE_SUFFIX).limits.toml signoff/rqs_bank_common.toml \
-                   designs/rqs_bank$(GRADE_SUFFIX).json
+BANK_TOML := signoff/rqs_bank$(VARIANT_SUFFIX).toml
+BANK_TOML_FILES := $(wildcard signoff/rqs_bank*.toml) designs/rqs_bank$(VARIANT_SUFFIX).json
 BANK_SDC := constraints/rqs_bank.sdc
-BANK_RTL ?= rtl/rqs_pkg.sv $(sort $(wildcard rtl/rqs_bank*.sv)) rtl/rqs_ram_tag.sv rtl/rqs_ram_ray.sv \
-            rtl/rqs_clock_gate.sv
+# SOURCES names the folder of a patched copy of the sources, with its slash; empty for the checkout's own.
+BANK_RTL := $(addprefix $(SOURCES),rtl/rqs_pkg.sv $(sort $(wildcard rtl/rqs_bank*.sv)) rtl/rqs_ram_tag.sv \
+              rtl/rqs_ram_ray.sv rtl/rqs_clock_gate.sv)
 BANK_FLOW_FILES := $(BANK_CONFIG_FILES) $(addprefix flow/rqs_bank/, \
                    plan.tcl floorplan.tcl pins.tcl macros.tcl pdn.tcl pdn_vias.tcl scan_swap.tcl scan_stitch.tcl)
 BANK_CTS_FILES := $(addprefix flow/rqs_bank/,cts_prepare.tcl cts.tcl)
 BANK_ROUTE_FILES := flow/rqs_bank/after_tree.tcl
-BANK_MACRO_LIBERTY := $(foreach name,fakeregfile_32x46 fakeregfile_128x64,$(KIT_LIBERTY)/$(name).lib)
+# The partition's macros, which the layout scripts and checks read from the environment.
+RAY_MACRO ?= fakeregfile_128x64
+export BANK_MACROS := fakeregfile_32x46 $(RAY_MACRO)
+BANK_MACRO_LIBERTY := $(foreach name,$(BANK_MACROS),$(KIT_LIBERTY)/$(name).lib)
 
 # The default goal rebuilds every result: both levels' layouts, the ECO, their whole sign-off runs, the own
 # checks and the hand-off views.
@@ -50,7 +56,7 @@ define stamp
 endef
 
 # SYNTHESIS
-$(BANK)/synth.stamp: $(BANK_RTL) $(BANK_SDC) $(BANK_MACRO_LIBERTY) $(SYNTH_SCRIPT) $(GRADE_FILES) FORCE
+$(BANK)/synth.stamp: $(BANK_RTL) $(BANK_SDC) $(BANK_MACRO_LIBERTY) $(SYNTH_SCRIPT) $(VARIANT_FILES) FORCE
 	$(call stamp)
 
 $(BANK)/synth/rqs_bank.v: $(BANK)/synth.stamp
@@ -182,8 +188,8 @@ final: $(BANK)/final.odb $(BANK)/final.def
 # whole sign-off runs, whose extraction is handed off beside the views.
 BANK_FINAL ?= $(BANK)
 TOP_FINAL ?= $(TOP)
-BANK_SIGNOFF ?= build/signoff/rqs_bank$(GRADE_SUFFIX)
-TOP_SIGNOFF ?= build/signoff/rqs_sorter$(GRADE_SUFFIX)
+BANK_SIGNOFF ?= build/signoff/rqs_bank$(VARIANT_SUFFIX)
+TOP_SIGNOFF ?= build/signoff/rqs_sorter$(VARIANT_SUFFIX)
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 BANK_VIEWS := $(BANK)/views
@@ -252,10 +258,10 @@ $(filter-out %_slow.lib,$(BANK_SIGNOFF_LIBS)): $(BANK_SIGNOFF_VIEWS)/rqs_bank_sl
 
 # Both levels' views side by side, each level with sign-off's extraction of every corner. The top's Liberty views
 # are timed on that extraction, with the partition's views of the same corner.
-HANDOFF ?= build/handoff$(if $(GRADE),/$(GRADE_RELEASE))
+HANDOFF ?= build/handoff$(if $(VARIANT),/$(VARIANT_RELEASE))
 # The grade hands off the partition's Liberty views on sign-off's extraction; 1.0 kept the layout's.
 BANK_HANDOFF_FILES := $(patsubst $(BANK_VIEWS)/%,$(HANDOFF)/rqs_bank/%,$(BANK_VIEW_FILES))
-BANK_HANDOFF_LIBRARIES := $(if $(GRADE),$(BANK_SIGNOFF_VIEWS),$(BANK_VIEWS))
+BANK_HANDOFF_LIBRARIES := $(if $(VARIANT),$(BANK_SIGNOFF_VIEWS),$(BANK_VIEWS))
 $(filter %.lib,$(BANK_HANDOFF_FILES)): $(HANDOFF)/rqs_bank/%: $(BANK_HANDOFF_LIBRARIES)/%
 	@mkdir -p $(dir $@)
 	cp $< $@
@@ -297,7 +303,6 @@ handoff: $(BANK_HANDOFF_FILES) $(BANK_HANDOFF_SPEF) $(TOP_HANDOFF_FILES)
 # which its Liberty views are written. scan_mode has no arc in the top's views. The constraints without a mode make
 # it false, because it is only set with the clocks stopped.
 .PHONY: check-handoff check-handoff-bad
-BANK_MACROS := fakeregfile_32x46 fakeregfile_128x64
 # $(call check_views,LEVEL,DIR,LOG,BLOCKS,MACROS,UNTIMED,SIGNOFF,LAYOUT_SPEF)
 check_views = $(call pnr_script,scripts/check_handoff.tcl,$(3),HANDOFF_LEVEL=$(1) HANDOFF_DIR=$(2) \
   HANDOFF_BLOCKS="$(4)" HANDOFF_MACROS="$(5)" HANDOFF_UNTIMED="$(6)" HANDOFF_SIGNOFF=$(7) HANDOFF_LAYOUT_SPEF=$(8))
@@ -408,7 +413,7 @@ check-bank-views-bad: $(BANK_VIEWS_CHECK)/netlist_fast.figures $(BANK_SIGNOFF_VI
 	  { echo "check_bank_views missed: $$line"; exit 1; }; done < tests/cases/bank_views_bad/expected.txt
 	@echo "check_bank_views fails on the broken fast view as expected"
 
-ifneq ($(GRADE),)
+ifneq ($(VARIANT),)
 signoff: check-bank-views check-bank-views-bad
 endif
 
@@ -522,7 +527,7 @@ $(BANK)/early.stamp: $(BANK)/placed.def $(BANK_SDC) $(BANK_TOML) $(BANK_TOML_FIL
 	$(call stamp)
 
 $(BANK)/early.log: $(BANK)/early.stamp
-	signoff run $(BANK_TOML) --early $(BANK)/placed.def --out build/signoff_early_bank$(GRADE_SUFFIX) > $@.new 2>&1 \
+	signoff run $(BANK_TOML) --early $(BANK)/placed.def --out build/signoff_early_bank$(VARIANT_SUFFIX) > $@.new 2>&1 \
 	  || { tail -40 $@.new; exit 1; }
 	mv $@.new $@
 
@@ -536,7 +541,7 @@ $(BANK)/placed.png: $(BANK)/placed.def
 
 # SLVT SHARE OF THE FINAL NETLIST
 check-slvt: $(BANK)/final.v
-	python3 scripts/check_slvt.py $< fakeregfile_32x46 fakeregfile_128x64
+	python3 scripts/check_slvt.py $< $(BANK_MACROS)
 
 # The same check on a netlist with two SLVT cells in three must fail.
 check-slvt-bad:
@@ -548,7 +553,7 @@ check-slvt-bad:
 # SRAM VIEWS FOR SIGN-OFF
 # The kit's views without their placeholder clock energy, so that the SRAMs draw the power that the
 # specification gives them.
-BANK_MACRO_VIEWS := $(foreach name,fakeregfile_32x46 fakeregfile_128x64,$(BANK)/macro_views/$(name).lib)
+BANK_MACRO_VIEWS := $(foreach name,$(BANK_MACROS),$(BANK)/macro_views/$(name).lib)
 $(BANK)/macro_views/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macro_power_view.py
 	@mkdir -p $(dir $@)
 	python3 scripts/macro_power_view.py $< $@
@@ -572,19 +577,18 @@ TOP_WORK := $(TOP)/flow
 TOP_RESULTS := $(TOP_WORK)/results/asap7/rqs_sorter/base
 TOP_CONFIG ?= flow/rqs_sorter/config.mk
 TOP_CONFIG_FILES := $(TOP_CONFIG) $(filter-out $(TOP_CONFIG),flow/rqs_sorter/config.mk)
-TOP_TOML := signoff/rqs_sorter$(GRADE_SUFFIX).toml
-TOP_TOML_FILES := signoff/rqs_sorter$(GRADE_SUFFIX).limits.toml signoff/rqs_sorter_common.toml \
-                  $(if $(GRADE),designs/rqs_sorter$(GRADE_SUFFIX).json,design.json)
+TOP_TOML := signoff/rqs_sorter$(VARIANT_SUFFIX).toml
+TOP_TOML_FILES := $(wildcard signoff/rqs_sorter*.toml) $(if $(VARIANT),designs/rqs_sorter$(VARIANT_SUFFIX).json,design.json)
 TOP_SDC := constraints/rqs_sorter.sdc
 TOP_VIEWS := $(TOP)/views
 TOP_BANK_INSIDE := $(wildcard rtl/rqs_bank_*.sv) rtl/rqs_ram_tag.sv rtl/rqs_ram_ray.sv
-TOP_RTL := rtl/rqs_pkg.sv $(filter-out rtl/rqs_pkg.sv $(TOP_BANK_INSIDE),$(sort $(wildcard rtl/*.sv)))
+TOP_RTL := $(addprefix $(SOURCES),rtl/rqs_pkg.sv $(filter-out rtl/rqs_pkg.sv $(TOP_BANK_INSIDE),$(sort $(wildcard rtl/*.sv))))
 TOP_LATER_FILES := flow/rqs_sorter/clock_spine.tcl flow/rqs_sorter/cts.tcl flow/rqs_sorter/final.tcl \
                    flow/rqs_sorter/image.tcl flow/rqs_sorter/eco.tcl flow/rqs_sorter/bumps.tcl flow/rqs_sorter/open_pins.tcl \
                    flow/rqs_sorter/views.tcl
 TOP_GRADE_ONLY := flow/rqs_sorter/east_region.tcl flow/rqs_sorter/after_global_place.tcl
 TOP_FLOW_FILES := $(TOP_CONFIG_FILES) $(filter-out $(TOP_LATER_FILES) $(TOP_GRADE_ONLY),$(wildcard flow/rqs_sorter/*.tcl)) \
-                  flow/rqs_bank/scan_swap.tcl $(GRADE_TOP_FLOW_FILES)
+                  flow/rqs_bank/scan_swap.tcl $(VARIANT_TOP_FLOW_FILES)
 TOP_CTS_FILES := $(TOP_CONFIG_FILES) flow/rqs_sorter/clock_spine.tcl flow/rqs_sorter/cts.tcl flow/rqs_sorter/plan.tcl \
                  flow/rqs_sorter/outline.tcl
 TOP_ROUTE_FILES := $(TOP_CONFIG_FILES)
@@ -621,7 +625,7 @@ top-views: $(TOP_VIEWS)/rqs_bank.lef
 
 # TOP SYNTHESIS
 # The partitions are black boxes, timed by their slow view.
-$(TOP)/synth.stamp: $(TOP_RTL) $(TOP_SDC) $(TOP_MACRO_LIBERTY) $(SYNTH_SCRIPT) $(GRADE_FILES) FORCE
+$(TOP)/synth.stamp: $(TOP_RTL) $(TOP_SDC) $(TOP_MACRO_LIBERTY) $(SYNTH_SCRIPT) $(VARIANT_FILES) FORCE
 	$(call stamp)
 
 $(TOP)/synth/rqs_sorter.v: $(TOP)/synth.stamp
@@ -788,7 +792,7 @@ $(TOP)/early.stamp: $(TOP)/synth/rqs_sorter.v $(TOP_SDC) $(TOP_VIEW_FILES) $(TOP
 	$(call stamp)
 
 $(TOP)/early.log: $(TOP)/early.stamp
-	signoff run $(TOP_TOML) --early $(TOP)/synth/rqs_sorter.v --out build/signoff_early_top$(GRADE_SUFFIX) \
+	signoff run $(TOP_TOML) --early $(TOP)/synth/rqs_sorter.v --out build/signoff_early_top$(VARIANT_SUFFIX) \
 	  > $@.new 2>&1 || { tail -40 $@.new; exit 1; }
 	mv $@.new $@
 
@@ -801,10 +805,11 @@ $(TOP)/bumps.toml: $(TOP)/final.odb flow/rqs_sorter/bumps.tcl
 	$(call pnr_script,flow/rqs_sorter/bumps.tcl,$@.log,BUMP_DATABASE=$< BUMP_OUT=$@.new) || { tail -5 $@.log; exit 1; }
 	mv $@.new $@
 
+TOP_BUMPS_TOML ?= signoff/rqs_sorter_128_buckets.toml
 .PHONY: top-bumps
 top-bumps: $(TOP)/bumps.toml
-	@grep '^sources\.' signoff/rqs_sorter_common.toml | diff -q - $< > /dev/null || \
-	  { echo "the power sources in signoff/rqs_sorter_common.toml differ from $<"; exit 1; }
+	@grep '^sources\.' $(TOP_BUMPS_TOML) | diff -q - $< > /dev/null || \
+	  { echo "the power sources in $(TOP_BUMPS_TOML) differ from $<"; exit 1; }
 	@grep '^bumps:' $<.log
 
 # TOP FLOORPLAN CHECK
@@ -843,7 +848,7 @@ vt-share: $(TOP)/final.v $(BANK_VIEWS)/rqs_bank.v scripts/vt_share.py
 check-slvt-all: $(TOP)/final.v $(BANK_VIEWS)/rqs_bank.v
 	cat $(TOP)/final.v $(BANK_VIEWS)/rqs_bank.v $(BANK_VIEWS)/rqs_bank.v $(BANK_VIEWS)/rqs_bank.v \
 	  $(BANK_VIEWS)/rqs_bank.v > $(TOP)/all_levels.v
-	python3 scripts/check_slvt.py $(TOP)/all_levels.v rqs_bank fakeram_256x128 fakeregfile_32x46 fakeregfile_128x64
+	python3 scripts/check_slvt.py $(TOP)/all_levels.v rqs_bank fakeram_256x128 $(BANK_MACROS)
 
 # SIMULATIONS OF THE ASSEMBLED NETLISTS
 # The kit's cell models are written for one flavour; the other two are copies renamed at run time, without
@@ -851,7 +856,7 @@ check-slvt-all: $(TOP)/final.v $(BANK_VIEWS)/rqs_bank.v
 TOP_SIM := $(TOP)/sim
 TOP_CELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_, \
   AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
-TOP_SIM_MODELS := models/fakeram_256x128.sv models/fakeregfile_32x46.sv models/fakeregfile_128x64.sv
+TOP_SIM_MODELS := models/fakeram_256x128.sv $(foreach name,$(BANK_MACROS),models/$(name).sv)
 
 $(TOP_SIM)/cells.v: $(TOP_CELL_MODELS)
 	mkdir -p $(TOP_SIM)
@@ -888,16 +893,16 @@ check-scan-shift-bad: $(TOP_SIM)/cells.v $(TOP_SIM)/chains.args
 	  { echo "scan shift missed: $$(cat tests/cases/scan_shift_bad/expected.txt)"; exit 1; }
 	@echo "scan shift fails on the broken netlist as expected"
 
-check-reset-x: $(TOP_SIM)/cells.v $(TOP)/final.v
-	$(call assembled,$(TOP_SIM)/reset.f,$(TOP)/final.v,scripts/reset_x_tb.sv)
+check-reset-x: $(TOP_SIM)/cells.v $(TOP)/final.v $(SOURCES)scripts/reset_x_tb.sv
+	$(call assembled,$(TOP_SIM)/reset.f,$(TOP)/final.v,$(SOURCES)scripts/reset_x_tb.sv)
 	$(call simulate_netlist,$(TOP_SIM)/reset.f,reset_x_tb,) > $(TOP_SIM)/reset.log 2>&1 \
 	  || { grep -v 'names an instance' $(TOP_SIM)/reset.log | tail -20; exit 1; }
 	@grep 'RESET PASS' $(TOP_SIM)/reset.log
 
 # u_bank0 with its reset cut must leave its outputs unknown.
-check-reset-x-bad: $(TOP_SIM)/cells.v $(TOP)/final.v
+check-reset-x-bad: $(TOP_SIM)/cells.v $(TOP)/final.v $(SOURCES)scripts/reset_x_tb.sv
 	python3 tests/cases/reset_x_bad/break.py $(TOP)/final.v $(TOP_SIM)/bad_reset.v
-	$(call assembled,$(TOP_SIM)/bad_reset.f,$(TOP_SIM)/bad_reset.v,scripts/reset_x_tb.sv)
+	$(call assembled,$(TOP_SIM)/bad_reset.f,$(TOP_SIM)/bad_reset.v,$(SOURCES)scripts/reset_x_tb.sv)
 	! $(call simulate_netlist,$(TOP_SIM)/bad_reset.f,reset_x_tb,) > $(TOP_SIM)/bad_reset.log 2>&1
 	@grep -qF -- "$$(cat tests/cases/reset_x_bad/expected.txt)" $(TOP_SIM)/bad_reset.log || \
 	  { echo "reset check missed: $$(cat tests/cases/reset_x_bad/expected.txt)"; exit 1; }
@@ -925,11 +930,11 @@ endif
 # The grade's functional sessions also hold each partition's minimum period to the partition's view.
 flat_timing = $(call pnr_script,scripts/flat_timing.tcl,$(3),FLAT_CORNER=$(1) FLAT_MODE=$(2) \
   $(call flat_inputs,$(if $(filter slow,$(1)),SS,FF)) FLAT_SDC=$(TOP_SDC) FLAT_BANK_SDC=$(BANK_SDC) \
-  $(if $(and $(GRADE),$(filter func,$(2))),FLAT_BANK_LIBERTY=$(BANK_SIGNOFF_VIEWS)/rqs_bank_$(1).lib) $(4))
+  $(if $(and $(VARIANT),$(filter func,$(2))),FLAT_BANK_LIBERTY=$(BANK_SIGNOFF_VIEWS)/rqs_bank_$(1).lib) $(4))
 FLAT_LOGS := $(foreach corner,slow fast,$(foreach mode,func shift,$(FLAT)/$(corner).$(mode).log))
 
 $(FLAT)/inputs.stamp: $(flat_files) $(TOP_SDC) $(BANK_SDC) scripts/flat_timing.tcl scripts/flat_load.tcl \
-                      scripts/kit_libraries.tcl $(if $(GRADE),$(BANK_SIGNOFF_LIBS)) FORCE
+                      scripts/kit_libraries.tcl $(if $(VARIANT),$(BANK_SIGNOFF_LIBS)) FORCE
 	$(call stamp,$(FLAT_FROM))
 
 $(FLAT_LOGS): private THREADS := 4
@@ -963,8 +968,8 @@ check-flat-timing-bad: $(FLAT)/inputs.stamp
 # own logs, passed or failed, so that its slacks rest on the same netlists and extraction. It is committed with
 # its generator; BUS_TABLE names another file to write.
 BUS := $(TOP_FINAL)/bus
-BUS_TABLE ?= doc/bus_table$(if $(GRADE),_$(subst .,_,$(GRADE_RELEASE))).rst
-BUS_RELEASE ?= $(or $(GRADE_RELEASE),1.0)
+BUS_TABLE ?= doc/bus_table$(if $(VARIANT),_$(subst .,_,$(VARIANT_RELEASE))).rst
+BUS_RELEASE ?= $(or $(VARIANT_RELEASE),1.0)
 # $(call bus_trace,DATABASE,TRACE)
 bus_trace = mkdir -p $(dir $(2)) && $(call pnr_script,scripts/bus_table.tcl,$(2).log,BUS_DATABASE=$(1) BUS_DUMP=$(2)) \
   || { tail -5 $(2).log; exit 1; }
@@ -1002,7 +1007,7 @@ check-bus-table-bad: bus-table
 # After the partition's whole run, whose verdict the levels check reads. The command exits 0 for SIGNOFF OPEN,
 # where every failure stands in signoff/pending; the project's own checks follow.
 .PHONY: top-signoff top-checks
-top-signoff: bank-signoff $(TOP)/final.def $(TOP)/final.gds $(TOP)/synth/rqs_sorter.v top-bumps $(if $(GRADE),$(BANK_SIGNOFF_LIBS))
+top-signoff: bank-signoff $(TOP)/final.def $(TOP)/final.gds $(TOP)/synth/rqs_sorter.v top-bumps $(if $(VARIANT),$(BANK_SIGNOFF_LIBS))
 	signoff run $(TOP_TOML) $(SIGNOFF_ARGS) --out $(TOP_SIGNOFF) > $(TOP)/signoff.log 2>&1 \
 	  || { tail -60 $(TOP)/signoff.log; exit 1; }
 	@tail -1 $(TOP)/signoff.log
@@ -1014,11 +1019,11 @@ signoff: top-signoff top-checks
 
 # TESTBENCH
 include tb/tb.mk
-ifeq ($(GRADE),)
+ifeq ($(VARIANT),)
 include eco/eco.mk
 else
-TB_BUILD := build/tb$(GRADE_SUFFIX)
-TB_PERIOD_NS := $(GRADE_TB_PERIOD_NS)
+TB_BUILD := build/tb$(VARIANT_SUFFIX)
+TB_PERIOD_NS := $(VARIANT_TB_PERIOD_NS)
 endif
 
 # The bench on a copy of the bank whose insert compare lets a bucket take one ray past the threshold. The held-bank
@@ -1046,7 +1051,7 @@ check-bench-fill-bad:
 	  esac; \
 	done; exit $$status
 
-ifeq ($(GRADE),)
+ifeq ($(VARIANT),)
 signoff: check-bench-fill-bad
 endif
 
@@ -1085,33 +1090,38 @@ ci-mutants: ci-bench
 	signoff run signoff/rqs_sorter.toml --only mutants --out build/ci/rqs_sorter_mutants
 	signoff run signoff/rqs_bank.toml --only mutants --out build/ci/rqs_bank_mutants
 
-# 900 MHZ GRADE
-# make, make signoff, make handoff and make ci take the grade too, in a second make after the 800 MHz design's.
-# Plain make runs the grade's whole default goal there, which holds its sign-off. The 1.1 hand-off's own make
-# leaves the grade alone.
-ifeq ($(GRADE),)
-.PHONY: grade grade-signoff grade-handoff grade-ci
-grade grade-signoff grade-handoff grade-ci: GRADE_MAKE = $(MAKE) --no-print-directory GRADE=900mhz
-grade:
-	$(GRADE_MAKE) all
+# GRADE AND DERIVATIVE
+# make, make signoff, make handoff and make ci take the 900 MHz grade and the 64-bucket derivative too, each in a
+# make of its own after the 800 MHz design's, the derivative's after the grade's. Plain make runs each variant's
+# whole default goal there, which holds its sign-off. The 1.1 hand-off's own make leaves both alone.
+ifeq ($(VARIANT),)
+.PHONY: grade grade-signoff grade-handoff grade-ci derivative derivative-signoff derivative-handoff derivative-ci
+grade grade-signoff grade-handoff grade-ci: VARIANT_MAKE = $(MAKE) --no-print-directory GRADE=900mhz
+derivative derivative-signoff derivative-handoff derivative-ci: VARIANT_MAKE = $(MAKE) --no-print-directory DERIVATIVE=64
+derivative: grade
+derivative-signoff: grade-signoff
+derivative-handoff: grade-handoff
 
-grade-signoff:
-	$(GRADE_MAKE) $(if $(filter all,$(or $(MAKECMDGOALS),all)),all,signoff)
+grade derivative:
+	$(VARIANT_MAKE) all
 
-grade-handoff:
-	$(GRADE_MAKE) handoff
+grade-signoff derivative-signoff:
+	$(VARIANT_MAKE) $(if $(filter all,$(or $(MAKECMDGOALS),all)),all,signoff)
 
-grade-ci:
-	$(GRADE_MAKE) ci-grade
+grade-handoff derivative-handoff:
+	$(VARIANT_MAKE) handoff
 
-signoff: grade-signoff
-ci: grade-ci
+grade-ci derivative-ci:
+	$(VARIANT_MAKE) ci-variant
+
+signoff: grade-signoff derivative-signoff
+ci: grade-ci derivative-ci
 ifndef ECO_INSIDE
-handoff: grade-handoff
+handoff: grade-handoff derivative-handoff
 endif
 else
-.PHONY: ci-grade
-ci-grade: place equiv early check-floorplan check-place top-early
-	signoff run $(TOP_TOML) --only lock,design,bench --out build/ci/rqs_sorter$(GRADE_SUFFIX)_bench
-	signoff run $(BANK_TOML) --only lock,design,bench --out build/ci/rqs_bank$(GRADE_SUFFIX)_bench
+.PHONY: ci-variant
+ci-variant: place equiv early check-floorplan check-place top-early
+	signoff run $(TOP_TOML) --only lock,design,bench --out build/ci/rqs_sorter$(VARIANT_SUFFIX)_bench
+	signoff run $(BANK_TOML) --only lock,design,bench --out build/ci/rqs_bank$(VARIANT_SUFFIX)_bench
 endif

@@ -1,7 +1,7 @@
 # 900 MHZ GRADE
 # The 800 MHz design's RTL, constraints and scripts, with the settings below, in build folders of their own.
-GRADE_SUFFIX := _900mhz
-GRADE_RELEASE := 2.0
+VARIANT_SUFFIX := _900mhz
+VARIANT_RELEASE := 2.0
 BANK_CONFIG := flow/rqs_bank/grade_900mhz.mk
 TOP_CONFIG := flow/rqs_sorter/grade_900mhz.mk
 
@@ -11,8 +11,8 @@ TOP_CONFIG := flow/rqs_sorter/grade_900mhz.mk
 export CORE_PERIOD_PS := 1111
 
 # TESTBENCH
-GRADE_TB_PERIOD_NS := 1.111
+VARIANT_TB_PERIOD_NS := 1.111
 
 # LAYOUT SCRIPTS
 # Scripts that only the grade's layout runs, which its stamps take in.
-GRADE_TOP_FLOW_FILES := flow/rqs_sorter/east_region.tcl flow/rqs_sorter/after_global_place.tcl
+VARIANT_TOP_FLOW_FILES := flow/rqs_sorter/east_region.tcl flow/rqs_sorter/after_global_place.tcl

@@ -12,6 +12,7 @@ set target_utilization 54.0
 set utilization_tolerance 3.0                ;# points either way, from placement to the final layout
 set chains_expected 8
 set hold_room_least 3.5                      ;# um of soft blockage on each macro column's pin side
+set macro_halo 1.08                          ;# um, the rows' halo round each macro
 set scan_enable_fanout 64
 set top_layer M6
 set edge_layers {M4 M6}
@@ -28,7 +29,7 @@ foreach name {CHECK_DEF CHECK_CONFIG} {
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef }
-foreach macro {fakeregfile_32x46 fakeregfile_128x64} { read_lef $platform/lef/$macro.lef }
+foreach macro $::env(BANK_MACROS) { read_lef $platform/lef/$macro.lef }
 if {[catch {read_def $::env(CHECK_DEF)} message]} {
   puts "FAIL the DEF can't be read: $message"
   exit 1
@@ -51,6 +52,17 @@ set die_height [um [$die dy]]
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 
+# OUTLINE
+set outline_sites [setting CORE_SITES]
+set outline_rows [setting CORE_ROWS]
+set outline_width [expr {$outline_sites eq "" ? 0 : $outline_sites * 0.054}]
+set outline_height [expr {$outline_rows eq "" ? 0 : $outline_rows * 0.27}]
+if {abs($die_width - $outline_width) > 0.001 || abs($die_height - $outline_height) > 0.001} {
+  fail [format "die is %.3f by %.3f um, the outline in the settings %.3f by %.3f" $die_width $die_height $outline_width $outline_height]
+} else {
+  pass [format "die %.3f by %.3f um as the settings give" $die_width $die_height]
+}
+
 # UTILIZATION
 set used 0.0
 set macros {}
@@ -71,7 +83,7 @@ if {abs($utilization - $target_utilization) > $utilization_tolerance} {
 set start $failures
 # Tag SRAMs face east (mirrored), ray SRAMs face west; the east ray column is flush with the core edge.
 set tags [lmap inst $macros { expr {[[$inst getMaster] getName] eq "fakeregfile_32x46" ? $inst : [continue]} }]
-set rays [lmap inst $macros { expr {[[$inst getMaster] getName] eq "fakeregfile_128x64" ? $inst : [continue]} }]
+set rays [lmap inst $macros { expr {[[$inst getMaster] getName] ne "fakeregfile_32x46" ? $inst : [continue]} }]
 if {[llength $tags] != 4 || [llength $rays] != 4} { fail "expected 4 tag and 4 ray SRAMs, found [llength $tags] and [llength $rays]" }
 foreach inst $tags {
   set box [$inst getBBox]
@@ -82,7 +94,7 @@ set east_column 0
 foreach inst $rays {
   set box [$inst getBBox]
   if {[$inst getOrient] ne "R0"} { fail "[$inst getName] is [$inst getOrient], not R0 (pins west)" }
-  if {[um [$box xMin]] < $die_width / 2} { fail "[$inst getName] is not in the east half" }
+  if {[um [expr {[$box xMin] + [$box xMax]}]] < $die_width} { fail "[$inst getName] is not in the east half" }
   if {[$box xMax] == [$core xMax]} { incr east_column }
 }
 if {$east_column != 2} { fail "$east_column ray SRAMs are flush with the east core edge, not 2" }
@@ -164,6 +176,59 @@ foreach term [$block getBTerms] {
   }
   if {!$ok} { fail "$name is on $layer at ([um $x], [um $y]), not on the $side edge on [expr {$side eq "south" ? $south_layers : $edge_layers}]"; incr pin_misses }
 }
+# every pin clear of the macros' obstructions on its layer, by at least the layer's spacing
+proc obstructions {inst layer} {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set origin [$inst getBBox]
+  set flip_x [expr {[$inst getOrient] in {MY R180}}]
+  set flip_y [expr {[$inst getOrient] in {MX R180}}]
+  if {[$inst getOrient] ni {R0 MY MX R180}} { fail "[$inst getName] is [$inst getOrient], which the check does not read" }
+  set boxes {}
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] ne $layer} continue
+    set x1 [expr {$flip_x ? $width - [$box xMax] : [$box xMin]}]
+    set x2 [expr {$flip_x ? $width - [$box xMin] : [$box xMax]}]
+    set y1 [expr {$flip_y ? $height - [$box yMax] : [$box yMin]}]
+    set y2 [expr {$flip_y ? $height - [$box yMin] : [$box yMax]}]
+    lappend boxes [list [expr {[$origin xMin] + $x1}] [expr {[$origin yMin] + $y1}] \
+                        [expr {[$origin xMin] + $x2}] [expr {[$origin yMin] + $y2}]]
+  }
+  return $boxes
+}
+# A pin's escape runs inward on its own layer, so the pin is taken to reach one macro halo into the core.
+set escape [expr {round($macro_halo * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set covered 0
+foreach term [$block getBTerms] {
+  foreach pin [$term getBPins] {
+    foreach shape [$pin getBoxes] {
+      set layer [$shape getTechLayer]
+      set spacing [$layer getSpacing]
+      set reach [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {[$shape xMin] <= [$die xMin]} { lset reach 2 [expr {[$shape xMax] + $escape}] }
+      if {[$shape xMax] >= [$die xMax]} { lset reach 0 [expr {[$shape xMin] - $escape}] }
+      if {[$shape yMin] <= [$die yMin]} { lset reach 3 [expr {[$shape yMax] + $escape}] }
+      if {[$shape yMax] >= [$die yMax]} { lset reach 1 [expr {[$shape yMin] - $escape}] }
+      lassign $reach reach_x1 reach_y1 reach_x2 reach_y2
+      foreach inst $macros {
+        foreach rect [obstructions $inst $layer] {
+          lassign $rect x1 y1 x2 y2
+          set gap_x [expr {max($x1 - $reach_x2, $reach_x1 - $x2)}]
+          set gap_y [expr {max($y1 - $reach_y2, $reach_y1 - $y2)}]
+          if {$gap_x < $spacing && $gap_y < $spacing} {
+            fail [format "%s on %s at (%.3f, %.3f) is within %.3f um of the %s obstruction of %s" [$term getName] \
+                    [$layer getName] [um [$shape xMin]] [um [$shape yMin]] [um $spacing] [$layer getName] [$inst getName]]
+            incr covered
+            incr pin_misses
+          }
+        }
+      }
+    }
+  }
+}
+if {!$covered} { pass "every pin clear of the macro obstructions on its layer" }
+
 set clk_pin [pin_of clk]
 if {[llength $clk_pin] && abs([um [lindex $clk_pin 1]] - $die_width / 2) > 3.0} { fail "clk is not at the middle of the south edge" }
 

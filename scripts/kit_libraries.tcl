@@ -8,5 +8,5 @@ proc read_kit_libraries {tag} {
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}VT_${tag}_nldm_220123.lib
     read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${flavour}VT_${tag}_nldm_211120.lib.gz
   }
-  foreach macro {fakeram_256x128 fakeregfile_32x46 fakeregfile_128x64} { read_liberty $lib_dir/$macro.lib }
+  foreach macro [list fakeram_256x128 {*}$::env(BANK_MACROS)] { read_liberty $lib_dir/$macro.lib }
 }

@@ -1,4 +1,4 @@
-include = ["signoff/rqs_bank.limits.toml", "signoff/rqs_bank_common.toml"]
+include = ["signoff/rqs_bank.limits.toml", "signoff/rqs_bank_common.toml", "signoff/rqs_bank_128_buckets.toml"]
 design = "designs/rqs_bank.json"
 
 [vars]

@@ -1,4 +1,4 @@
-include = ["signoff/rqs_sorter.limits.toml", "signoff/rqs_sorter_common.toml"]
+include = ["signoff/rqs_sorter.limits.toml", "signoff/rqs_sorter_common.toml", "signoff/rqs_sorter_128_buckets.toml"]
 design = "design.json"
 
 [vars]

@@ -1,4 +1,4 @@
-include = ["signoff/rqs_sorter_900mhz.limits.toml", "signoff/rqs_sorter_common.toml"]
+include = ["signoff/rqs_sorter_900mhz.limits.toml", "signoff/rqs_sorter_common.toml", "signoff/rqs_sorter_128_buckets.toml"]
 design = "designs/rqs_sorter_900mhz.json"
 
 # The top is timed by the partition's Liberty views on sign-off's extraction (bank_libs), written after the

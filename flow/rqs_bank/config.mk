@@ -38,6 +38,8 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export MACRO_PLACE_HALO = 1.08 1.08
+# The edge pins' M4 keep-out of the frozen 1.x layout (plan.tcl).
+export PIN_KEEPOUT = ray_column
 
 # POWER GRID
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl

@@ -20,8 +20,18 @@ set site_width 0.054
 set macro_step 2.16
 
 # MACRO COLUMNS
-set tag_master fakeregfile_32x46
-set ray_master fakeregfile_128x64
+# The masters are those of the tag and ray wrappers' macros in the netlist.
+proc master_under {pattern} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} { lappend masters [[$inst getMaster] getName] }
+  }
+  set masters [lsort -unique $masters]
+  if {[llength $masters] != 1} { error "expected one master under $pattern, found '$masters'" }
+  return [lindex $masters 0]
+}
+set tag_master [master_under {u_compare.g_tag*.u_tag.u_macro}]
+set ray_master [master_under {u_ray_store.g_ray*.u_ray.u_macro}]
 lassign [master_size $tag_master] tag_width tag_height
 lassign [master_size $ray_master] ray_width ray_height
 set tag_pitch [snap_up $tag_height $macro_step]
@@ -45,8 +55,14 @@ set ray_east_x [expr {$die_width - $ray_width}]
 set ray_west_x [snap_down [expr {$ray_east_x - $tap_channel - 2 * $row_halo - $hold_room - $ray_width}] $site_width]
 
 # EDGE PINS
-# The east ray column is flush with the east edge and covers M4 there, so pins in its span use M6 only.
-set pin_m4_blocked [list [expr {$column_y - 0.5}] [expr {$column_y + $ray_column_height + 0.5}]]
+# A slot holds a west and an east pin at one height, so M4 is given up, with 0.5 um to spare, over every macro
+# column that meets either edge: the tag column on the west and the east ray column on the east. The 1.x
+# partition's frozen layout took the ray column's span alone (PIN_KEEPOUT = ray_column), which there covers the
+# tag column, 0.48 um taller, within the spare 0.5 um.
+set edge_columns [list $tag_column_height $ray_column_height]
+if {[info exists ::env(PIN_KEEPOUT)] && $::env(PIN_KEEPOUT) eq "ray_column"} { set edge_columns $ray_column_height }
+set edge_span [tcl::mathfunc::max {*}$edge_columns]
+set pin_m4_blocked [list [expr {$column_y - 0.5}] [expr {$column_y + $edge_span + 0.5}]]
 
 # POWER STRAPS
 set m5_strap {width 0.12 spacing 0.072 pitch 2.7 offset 0.3}

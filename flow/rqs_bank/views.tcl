@@ -24,8 +24,7 @@ if {[info exists ::env(VIEW_MODE)]} {
   define_corners slow fast
   foreach corner {slow fast} {
     read_cell_libraries $corner -corner $corner
-    read_liberty -corner $corner $lib_dir/fakeregfile_32x46.lib
-    read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
+    foreach macro $::env(BANK_MACROS) { read_liberty -corner $corner $lib_dir/$macro.lib }
   }
   read_db $::env(VIEW_DATABASE)
   read_spef $::env(VIEW_SPEF)
@@ -53,8 +52,7 @@ if {[info exists ::env(VIEW_MODE)]} {
 # corner's clock-to-output, which hides hold at the top.
 set corner $::env(VIEW_CORNER)
 read_cell_libraries $corner
-read_liberty $lib_dir/fakeregfile_32x46.lib
-read_liberty $lib_dir/fakeregfile_128x64.lib
+foreach macro $::env(BANK_MACROS) { read_liberty $lib_dir/$macro.lib }
 
 # ROUTED PARTITION
 read_db $::env(VIEW_DATABASE)
