@@ -35,7 +35,7 @@ lib = { typical = "build/$bank_build/macro_views/fakeregfile_64x64.lib" }
 
 # Supply feed points, as for the 128-bucket partition: the top's M7 straps (pitch 10.8 um, VSS centred at 2.0 um
 # and VDD 0.896 um east of it, in the top's frame) cross the partition's M6 straps. u_bank0's origin is at
-# x = 20.304 um here too, and the 70.578 um width holds seven crossings a strap.
+# x = 20.304 um here too, and the 72.360 um width holds seven crossings a strap.
 [power]
 sources.VDD = [
   ["M6", 4.192, 0.897], ["M6", 14.992, 0.897], ["M6", 25.792, 0.897], ["M6", 36.592, 0.897], ["M6", 47.392, 0.897], ["M6", 58.192, 0.897], ["M6", 68.992, 0.897],
