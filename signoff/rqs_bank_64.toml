@@ -33,51 +33,52 @@ name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 lib = { typical = "build/$bank_build/macro_views/fakeregfile_64x64.lib" }
 
-# Supply feed points, as for the 128-bucket partition: the top's M7 straps (pitch 10.8 um, VSS centred at 2.0 um
-# and VDD 0.896 um east of it, in the top's frame) cross the partition's M6 straps. u_bank0's origin is at
-# x = 20.304 um here too, and the 72.360 um width holds seven crossings a strap.
+# Supply feed points. The top's M7 straps (pitch 10.8 um, VSS centred at 3.656 um and VDD 0.896 um east of it,
+# in the top's frame) cross the partition's M6 straps. The points are those crossings for u_bank0, whose origin
+# is at x = 20.304 um; the other copies see the same straps shifted along x. The 72.360 um width holds seven
+# crossings a strap.
 [power]
 sources.VDD = [
-  ["M6", 4.192, 0.897], ["M6", 14.992, 0.897], ["M6", 25.792, 0.897], ["M6", 36.592, 0.897], ["M6", 47.392, 0.897], ["M6", 58.192, 0.897], ["M6", 68.992, 0.897],
-  ["M6", 4.192, 6.297], ["M6", 14.992, 6.297], ["M6", 25.792, 6.297], ["M6", 36.592, 6.297], ["M6", 47.392, 6.297], ["M6", 58.192, 6.297], ["M6", 68.992, 6.297],
-  ["M6", 4.192, 11.697], ["M6", 14.992, 11.697], ["M6", 25.792, 11.697], ["M6", 36.592, 11.697], ["M6", 47.392, 11.697], ["M6", 58.192, 11.697], ["M6", 68.992, 11.697],
-  ["M6", 4.192, 17.097], ["M6", 14.992, 17.097], ["M6", 25.792, 17.097], ["M6", 36.592, 17.097], ["M6", 47.392, 17.097], ["M6", 58.192, 17.097], ["M6", 68.992, 17.097],
-  ["M6", 4.192, 22.497], ["M6", 14.992, 22.497], ["M6", 25.792, 22.497], ["M6", 36.592, 22.497], ["M6", 47.392, 22.497], ["M6", 58.192, 22.497], ["M6", 68.992, 22.497],
-  ["M6", 4.192, 27.897], ["M6", 14.992, 27.897], ["M6", 25.792, 27.897], ["M6", 36.592, 27.897], ["M6", 47.392, 27.897], ["M6", 58.192, 27.897], ["M6", 68.992, 27.897],
-  ["M6", 4.192, 33.297], ["M6", 14.992, 33.297], ["M6", 25.792, 33.297], ["M6", 36.592, 33.297], ["M6", 47.392, 33.297], ["M6", 58.192, 33.297], ["M6", 68.992, 33.297],
-  ["M6", 4.192, 38.697], ["M6", 14.992, 38.697], ["M6", 25.792, 38.697], ["M6", 36.592, 38.697], ["M6", 47.392, 38.697], ["M6", 58.192, 38.697], ["M6", 68.992, 38.697],
-  ["M6", 4.192, 44.097], ["M6", 14.992, 44.097], ["M6", 25.792, 44.097], ["M6", 36.592, 44.097], ["M6", 47.392, 44.097], ["M6", 58.192, 44.097], ["M6", 68.992, 44.097],
-  ["M6", 4.192, 49.497], ["M6", 14.992, 49.497], ["M6", 25.792, 49.497], ["M6", 36.592, 49.497], ["M6", 47.392, 49.497], ["M6", 58.192, 49.497], ["M6", 68.992, 49.497],
-  ["M6", 4.192, 54.897], ["M6", 14.992, 54.897], ["M6", 25.792, 54.897], ["M6", 36.592, 54.897], ["M6", 47.392, 54.897], ["M6", 58.192, 54.897], ["M6", 68.992, 54.897],
-  ["M6", 4.192, 60.297], ["M6", 14.992, 60.297], ["M6", 25.792, 60.297], ["M6", 36.592, 60.297], ["M6", 47.392, 60.297], ["M6", 58.192, 60.297], ["M6", 68.992, 60.297],
-  ["M6", 4.192, 65.697], ["M6", 14.992, 65.697], ["M6", 25.792, 65.697], ["M6", 36.592, 65.697], ["M6", 47.392, 65.697], ["M6", 58.192, 65.697], ["M6", 68.992, 65.697],
-  ["M6", 4.192, 71.097], ["M6", 14.992, 71.097], ["M6", 25.792, 71.097], ["M6", 36.592, 71.097], ["M6", 47.392, 71.097], ["M6", 58.192, 71.097], ["M6", 68.992, 71.097],
-  ["M6", 4.192, 76.497], ["M6", 14.992, 76.497], ["M6", 25.792, 76.497], ["M6", 36.592, 76.497], ["M6", 47.392, 76.497], ["M6", 58.192, 76.497], ["M6", 68.992, 76.497],
-  ["M6", 4.192, 81.897], ["M6", 14.992, 81.897], ["M6", 25.792, 81.897], ["M6", 36.592, 81.897], ["M6", 47.392, 81.897], ["M6", 58.192, 81.897], ["M6", 68.992, 81.897],
-  ["M6", 4.192, 87.297], ["M6", 14.992, 87.297], ["M6", 25.792, 87.297], ["M6", 36.592, 87.297], ["M6", 47.392, 87.297], ["M6", 58.192, 87.297], ["M6", 68.992, 87.297],
-  ["M6", 4.192, 92.697], ["M6", 14.992, 92.697], ["M6", 25.792, 92.697], ["M6", 36.592, 92.697], ["M6", 47.392, 92.697], ["M6", 58.192, 92.697], ["M6", 68.992, 92.697],
-  ["M6", 4.192, 98.097], ["M6", 14.992, 98.097], ["M6", 25.792, 98.097], ["M6", 36.592, 98.097], ["M6", 47.392, 98.097], ["M6", 58.192, 98.097], ["M6", 68.992, 98.097],
-  ["M6", 4.192, 103.497], ["M6", 14.992, 103.497], ["M6", 25.792, 103.497], ["M6", 36.592, 103.497], ["M6", 47.392, 103.497], ["M6", 58.192, 103.497], ["M6", 68.992, 103.497],
+  ["M6", 5.848, 0.897], ["M6", 16.648, 0.897], ["M6", 27.448, 0.897], ["M6", 38.248, 0.897], ["M6", 49.048, 0.897], ["M6", 59.848, 0.897], ["M6", 70.648, 0.897],
+  ["M6", 5.848, 6.297], ["M6", 16.648, 6.297], ["M6", 27.448, 6.297], ["M6", 38.248, 6.297], ["M6", 49.048, 6.297], ["M6", 59.848, 6.297], ["M6", 70.648, 6.297],
+  ["M6", 5.848, 11.697], ["M6", 16.648, 11.697], ["M6", 27.448, 11.697], ["M6", 38.248, 11.697], ["M6", 49.048, 11.697], ["M6", 59.848, 11.697], ["M6", 70.648, 11.697],
+  ["M6", 5.848, 17.097], ["M6", 16.648, 17.097], ["M6", 27.448, 17.097], ["M6", 38.248, 17.097], ["M6", 49.048, 17.097], ["M6", 59.848, 17.097], ["M6", 70.648, 17.097],
+  ["M6", 5.848, 22.497], ["M6", 16.648, 22.497], ["M6", 27.448, 22.497], ["M6", 38.248, 22.497], ["M6", 49.048, 22.497], ["M6", 59.848, 22.497], ["M6", 70.648, 22.497],
+  ["M6", 5.848, 27.897], ["M6", 16.648, 27.897], ["M6", 27.448, 27.897], ["M6", 38.248, 27.897], ["M6", 49.048, 27.897], ["M6", 59.848, 27.897], ["M6", 70.648, 27.897],
+  ["M6", 5.848, 33.297], ["M6", 16.648, 33.297], ["M6", 27.448, 33.297], ["M6", 38.248, 33.297], ["M6", 49.048, 33.297], ["M6", 59.848, 33.297], ["M6", 70.648, 33.297],
+  ["M6", 5.848, 38.697], ["M6", 16.648, 38.697], ["M6", 27.448, 38.697], ["M6", 38.248, 38.697], ["M6", 49.048, 38.697], ["M6", 59.848, 38.697], ["M6", 70.648, 38.697],
+  ["M6", 5.848, 44.097], ["M6", 16.648, 44.097], ["M6", 27.448, 44.097], ["M6", 38.248, 44.097], ["M6", 49.048, 44.097], ["M6", 59.848, 44.097], ["M6", 70.648, 44.097],
+  ["M6", 5.848, 49.497], ["M6", 16.648, 49.497], ["M6", 27.448, 49.497], ["M6", 38.248, 49.497], ["M6", 49.048, 49.497], ["M6", 59.848, 49.497], ["M6", 70.648, 49.497],
+  ["M6", 5.848, 54.897], ["M6", 16.648, 54.897], ["M6", 27.448, 54.897], ["M6", 38.248, 54.897], ["M6", 49.048, 54.897], ["M6", 59.848, 54.897], ["M6", 70.648, 54.897],
+  ["M6", 5.848, 60.297], ["M6", 16.648, 60.297], ["M6", 27.448, 60.297], ["M6", 38.248, 60.297], ["M6", 49.048, 60.297], ["M6", 59.848, 60.297], ["M6", 70.648, 60.297],
+  ["M6", 5.848, 65.697], ["M6", 16.648, 65.697], ["M6", 27.448, 65.697], ["M6", 38.248, 65.697], ["M6", 49.048, 65.697], ["M6", 59.848, 65.697], ["M6", 70.648, 65.697],
+  ["M6", 5.848, 71.097], ["M6", 16.648, 71.097], ["M6", 27.448, 71.097], ["M6", 38.248, 71.097], ["M6", 49.048, 71.097], ["M6", 59.848, 71.097], ["M6", 70.648, 71.097],
+  ["M6", 5.848, 76.497], ["M6", 16.648, 76.497], ["M6", 27.448, 76.497], ["M6", 38.248, 76.497], ["M6", 49.048, 76.497], ["M6", 59.848, 76.497], ["M6", 70.648, 76.497],
+  ["M6", 5.848, 81.897], ["M6", 16.648, 81.897], ["M6", 27.448, 81.897], ["M6", 38.248, 81.897], ["M6", 49.048, 81.897], ["M6", 59.848, 81.897], ["M6", 70.648, 81.897],
+  ["M6", 5.848, 87.297], ["M6", 16.648, 87.297], ["M6", 27.448, 87.297], ["M6", 38.248, 87.297], ["M6", 49.048, 87.297], ["M6", 59.848, 87.297], ["M6", 70.648, 87.297],
+  ["M6", 5.848, 92.697], ["M6", 16.648, 92.697], ["M6", 27.448, 92.697], ["M6", 38.248, 92.697], ["M6", 49.048, 92.697], ["M6", 59.848, 92.697], ["M6", 70.648, 92.697],
+  ["M6", 5.848, 98.097], ["M6", 16.648, 98.097], ["M6", 27.448, 98.097], ["M6", 38.248, 98.097], ["M6", 49.048, 98.097], ["M6", 59.848, 98.097], ["M6", 70.648, 98.097],
+  ["M6", 5.848, 103.497], ["M6", 16.648, 103.497], ["M6", 27.448, 103.497], ["M6", 38.248, 103.497], ["M6", 49.048, 103.497], ["M6", 59.848, 103.497], ["M6", 70.648, 103.497],
 ]
 sources.VSS = [
-  ["M6", 3.296, 0.513], ["M6", 14.096, 0.513], ["M6", 24.896, 0.513], ["M6", 35.696, 0.513], ["M6", 46.496, 0.513], ["M6", 57.296, 0.513], ["M6", 68.096, 0.513],
-  ["M6", 3.296, 5.913], ["M6", 14.096, 5.913], ["M6", 24.896, 5.913], ["M6", 35.696, 5.913], ["M6", 46.496, 5.913], ["M6", 57.296, 5.913], ["M6", 68.096, 5.913],
-  ["M6", 3.296, 11.313], ["M6", 14.096, 11.313], ["M6", 24.896, 11.313], ["M6", 35.696, 11.313], ["M6", 46.496, 11.313], ["M6", 57.296, 11.313], ["M6", 68.096, 11.313],
-  ["M6", 3.296, 16.713], ["M6", 14.096, 16.713], ["M6", 24.896, 16.713], ["M6", 35.696, 16.713], ["M6", 46.496, 16.713], ["M6", 57.296, 16.713], ["M6", 68.096, 16.713],
-  ["M6", 3.296, 22.113], ["M6", 14.096, 22.113], ["M6", 24.896, 22.113], ["M6", 35.696, 22.113], ["M6", 46.496, 22.113], ["M6", 57.296, 22.113], ["M6", 68.096, 22.113],
-  ["M6", 3.296, 27.513], ["M6", 14.096, 27.513], ["M6", 24.896, 27.513], ["M6", 35.696, 27.513], ["M6", 46.496, 27.513], ["M6", 57.296, 27.513], ["M6", 68.096, 27.513],
-  ["M6", 3.296, 32.913], ["M6", 14.096, 32.913], ["M6", 24.896, 32.913], ["M6", 35.696, 32.913], ["M6", 46.496, 32.913], ["M6", 57.296, 32.913], ["M6", 68.096, 32.913],
-  ["M6", 3.296, 38.313], ["M6", 14.096, 38.313], ["M6", 24.896, 38.313], ["M6", 35.696, 38.313], ["M6", 46.496, 38.313], ["M6", 57.296, 38.313], ["M6", 68.096, 38.313],
-  ["M6", 3.296, 43.713], ["M6", 14.096, 43.713], ["M6", 24.896, 43.713], ["M6", 35.696, 43.713], ["M6", 46.496, 43.713], ["M6", 57.296, 43.713], ["M6", 68.096, 43.713],
-  ["M6", 3.296, 49.113], ["M6", 14.096, 49.113], ["M6", 24.896, 49.113], ["M6", 35.696, 49.113], ["M6", 46.496, 49.113], ["M6", 57.296, 49.113], ["M6", 68.096, 49.113],
-  ["M6", 3.296, 54.513], ["M6", 14.096, 54.513], ["M6", 24.896, 54.513], ["M6", 35.696, 54.513], ["M6", 46.496, 54.513], ["M6", 57.296, 54.513], ["M6", 68.096, 54.513],
-  ["M6", 3.296, 59.913], ["M6", 14.096, 59.913], ["M6", 24.896, 59.913], ["M6", 35.696, 59.913], ["M6", 46.496, 59.913], ["M6", 57.296, 59.913], ["M6", 68.096, 59.913],
-  ["M6", 3.296, 65.313], ["M6", 14.096, 65.313], ["M6", 24.896, 65.313], ["M6", 35.696, 65.313], ["M6", 46.496, 65.313], ["M6", 57.296, 65.313], ["M6", 68.096, 65.313],
-  ["M6", 3.296, 70.713], ["M6", 14.096, 70.713], ["M6", 24.896, 70.713], ["M6", 35.696, 70.713], ["M6", 46.496, 70.713], ["M6", 57.296, 70.713], ["M6", 68.096, 70.713],
-  ["M6", 3.296, 76.113], ["M6", 14.096, 76.113], ["M6", 24.896, 76.113], ["M6", 35.696, 76.113], ["M6", 46.496, 76.113], ["M6", 57.296, 76.113], ["M6", 68.096, 76.113],
-  ["M6", 3.296, 81.513], ["M6", 14.096, 81.513], ["M6", 24.896, 81.513], ["M6", 35.696, 81.513], ["M6", 46.496, 81.513], ["M6", 57.296, 81.513], ["M6", 68.096, 81.513],
-  ["M6", 3.296, 86.913], ["M6", 14.096, 86.913], ["M6", 24.896, 86.913], ["M6", 35.696, 86.913], ["M6", 46.496, 86.913], ["M6", 57.296, 86.913], ["M6", 68.096, 86.913],
-  ["M6", 3.296, 92.313], ["M6", 14.096, 92.313], ["M6", 24.896, 92.313], ["M6", 35.696, 92.313], ["M6", 46.496, 92.313], ["M6", 57.296, 92.313], ["M6", 68.096, 92.313],
-  ["M6", 3.296, 97.713], ["M6", 14.096, 97.713], ["M6", 24.896, 97.713], ["M6", 35.696, 97.713], ["M6", 46.496, 97.713], ["M6", 57.296, 97.713], ["M6", 68.096, 97.713],
-  ["M6", 3.296, 103.113], ["M6", 14.096, 103.113], ["M6", 24.896, 103.113], ["M6", 35.696, 103.113], ["M6", 46.496, 103.113], ["M6", 57.296, 103.113], ["M6", 68.096, 103.113],
+  ["M6", 4.952, 0.513], ["M6", 15.752, 0.513], ["M6", 26.552, 0.513], ["M6", 37.352, 0.513], ["M6", 48.152, 0.513], ["M6", 58.952, 0.513], ["M6", 69.752, 0.513],
+  ["M6", 4.952, 5.913], ["M6", 15.752, 5.913], ["M6", 26.552, 5.913], ["M6", 37.352, 5.913], ["M6", 48.152, 5.913], ["M6", 58.952, 5.913], ["M6", 69.752, 5.913],
+  ["M6", 4.952, 11.313], ["M6", 15.752, 11.313], ["M6", 26.552, 11.313], ["M6", 37.352, 11.313], ["M6", 48.152, 11.313], ["M6", 58.952, 11.313], ["M6", 69.752, 11.313],
+  ["M6", 4.952, 16.713], ["M6", 15.752, 16.713], ["M6", 26.552, 16.713], ["M6", 37.352, 16.713], ["M6", 48.152, 16.713], ["M6", 58.952, 16.713], ["M6", 69.752, 16.713],
+  ["M6", 4.952, 22.113], ["M6", 15.752, 22.113], ["M6", 26.552, 22.113], ["M6", 37.352, 22.113], ["M6", 48.152, 22.113], ["M6", 58.952, 22.113], ["M6", 69.752, 22.113],
+  ["M6", 4.952, 27.513], ["M6", 15.752, 27.513], ["M6", 26.552, 27.513], ["M6", 37.352, 27.513], ["M6", 48.152, 27.513], ["M6", 58.952, 27.513], ["M6", 69.752, 27.513],
+  ["M6", 4.952, 32.913], ["M6", 15.752, 32.913], ["M6", 26.552, 32.913], ["M6", 37.352, 32.913], ["M6", 48.152, 32.913], ["M6", 58.952, 32.913], ["M6", 69.752, 32.913],
+  ["M6", 4.952, 38.313], ["M6", 15.752, 38.313], ["M6", 26.552, 38.313], ["M6", 37.352, 38.313], ["M6", 48.152, 38.313], ["M6", 58.952, 38.313], ["M6", 69.752, 38.313],
+  ["M6", 4.952, 43.713], ["M6", 15.752, 43.713], ["M6", 26.552, 43.713], ["M6", 37.352, 43.713], ["M6", 48.152, 43.713], ["M6", 58.952, 43.713], ["M6", 69.752, 43.713],
+  ["M6", 4.952, 49.113], ["M6", 15.752, 49.113], ["M6", 26.552, 49.113], ["M6", 37.352, 49.113], ["M6", 48.152, 49.113], ["M6", 58.952, 49.113], ["M6", 69.752, 49.113],
+  ["M6", 4.952, 54.513], ["M6", 15.752, 54.513], ["M6", 26.552, 54.513], ["M6", 37.352, 54.513], ["M6", 48.152, 54.513], ["M6", 58.952, 54.513], ["M6", 69.752, 54.513],
+  ["M6", 4.952, 59.913], ["M6", 15.752, 59.913], ["M6", 26.552, 59.913], ["M6", 37.352, 59.913], ["M6", 48.152, 59.913], ["M6", 58.952, 59.913], ["M6", 69.752, 59.913],
+  ["M6", 4.952, 65.313], ["M6", 15.752, 65.313], ["M6", 26.552, 65.313], ["M6", 37.352, 65.313], ["M6", 48.152, 65.313], ["M6", 58.952, 65.313], ["M6", 69.752, 65.313],
+  ["M6", 4.952, 70.713], ["M6", 15.752, 70.713], ["M6", 26.552, 70.713], ["M6", 37.352, 70.713], ["M6", 48.152, 70.713], ["M6", 58.952, 70.713], ["M6", 69.752, 70.713],
+  ["M6", 4.952, 76.113], ["M6", 15.752, 76.113], ["M6", 26.552, 76.113], ["M6", 37.352, 76.113], ["M6", 48.152, 76.113], ["M6", 58.952, 76.113], ["M6", 69.752, 76.113],
+  ["M6", 4.952, 81.513], ["M6", 15.752, 81.513], ["M6", 26.552, 81.513], ["M6", 37.352, 81.513], ["M6", 48.152, 81.513], ["M6", 58.952, 81.513], ["M6", 69.752, 81.513],
+  ["M6", 4.952, 86.913], ["M6", 15.752, 86.913], ["M6", 26.552, 86.913], ["M6", 37.352, 86.913], ["M6", 48.152, 86.913], ["M6", 58.952, 86.913], ["M6", 69.752, 86.913],
+  ["M6", 4.952, 92.313], ["M6", 15.752, 92.313], ["M6", 26.552, 92.313], ["M6", 37.352, 92.313], ["M6", 48.152, 92.313], ["M6", 58.952, 92.313], ["M6", 69.752, 92.313],
+  ["M6", 4.952, 97.713], ["M6", 15.752, 97.713], ["M6", 26.552, 97.713], ["M6", 37.352, 97.713], ["M6", 48.152, 97.713], ["M6", 58.952, 97.713], ["M6", 69.752, 97.713],
+  ["M6", 4.952, 103.113], ["M6", 15.752, 103.113], ["M6", 26.552, 103.113], ["M6", 37.352, 103.113], ["M6", 48.152, 103.113], ["M6", 58.952, 103.113], ["M6", 69.752, 103.113],
 ]

@@ -25,6 +25,10 @@ proc strap_centers {net_name} {
 }
 set power [strap_centers VDD]
 set ground [strap_centers VSS]
+# The die's length can leave a last VSS strap at the east end without its VDD partner, and it takes no bump.
+if {[llength $ground] == [llength $power] + 1 && [lindex $ground end] > [lindex $power end]} {
+  set ground [lrange $ground 0 end-1]
+}
 if {[llength $power] < 4 || [llength $power] != [llength $ground]} {
   error "expected matching M9 straps of VDD and VSS, found [llength $power] and [llength $ground]"
 }

@@ -54,10 +54,11 @@ set row_min_width [expr {$bank_gap + 1.0}]
 # reaches the partitions' M6 pins. M8 runs at half the M9 pitch: with M8 at 21.6 um the static drop at the
 # partitions' centres was 4.0%, against 2.5%. M7 stays at 10.8 um, because at 5.4 um a pair of its straps
 # stands over some partition edge wherever it starts, and 39 edge pins lost their access. A variant whose
-# partition pitch differs sets its own M5 offset (M5_STRAP_OFFSET).
+# partition pitch differs sets its own M5 and M7 offsets (M5_STRAP_OFFSET, M7_STRAP_OFFSET).
 set m5_offset [expr {[info exists ::env(M5_STRAP_OFFSET)] ? $::env(M5_STRAP_OFFSET) : 4.3}]
 set m5_strap [list width 0.12 spacing 0.072 pitch 5.4 offset $m5_offset]
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set m7_strap {width 0.544 spacing 0.352 pitch 10.8 offset 2.0}
+set m7_offset [expr {[info exists ::env(M7_STRAP_OFFSET)] ? $::env(M7_STRAP_OFFSET) : 2.0}]
+set m7_strap [list width 0.544 spacing 0.352 pitch 10.8 offset $m7_offset]
 set m8_strap {width 1.6 spacing 1.6 pitch 10.8 offset 4.0}
 set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
