@@ -331,6 +331,129 @@ top; the grade's power rises with the clock, and most of it is the SRAMs'
 (116.6 mW of the top's 121.7 mW). The static drop was 0.35% in the partition
 and 1.14% at the top.
 
+64-bucket derivative
+--------------------
+
+Release 3.0 has 64 buckets a bank and runs ``clk`` at 1.25 ns. Its ports,
+protocol and registers are release 1.1's, and the interface note gives the
+figures that change with the number of sets (64-bucket derivative). Its levels
+are ``rqs_bank_64`` and ``rqs_sorter_64``. ``make DERIVATIVE=64`` builds them in
+``build/rqs_bank_64`` and ``build/rqs_sorter_64``, and plain ``make``, ``make
+signoff`` and ``make handoff`` include them after the grade. The implementation
+plan derives the outlines (64-bucket derivative).
+
+This section gives no signed-off figure yet. Each place that will take one
+names the run that will give it.
+
+Views
+~~~~~
+
+``make handoff`` writes the derivative's views into ``build/handoff/3.0/``,
+with the same files and checks as the grade's. The final databases are in
+``build/rqs_bank_64`` and ``build/rqs_sorter_64``, and the whole sign-off runs
+in ``build/signoff/rqs_bank_64`` and ``build/signoff/rqs_sorter_64``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Partition, in ``build/handoff/3.0/rqs_bank/``
+     - Top, in ``build/handoff/3.0/rqs_sorter/``
+   * - GDS
+     - ``rqs_bank.gds``
+     - ``rqs_sorter.gds``, the four partitions merged
+   * - LEF abstract
+     - ``rqs_bank.lef``
+     - ``rqs_sorter.lef``
+   * - Liberty, SS, TT and FF
+     - ``rqs_bank_{slow,typical,fast}.lib``
+     - ``rqs_sorter_{slow,typical,fast}.lib``
+   * - Netlist, scan chains stitched
+     - ``rqs_bank.v``
+     - ``rqs_sorter.v``
+   * - SPEF, one file a corner
+     - ``rqs_bank_{slow,typical,fast}.spef``
+     - ``rqs_sorter_{slow,typical,fast}.spef``
+   * - SPEF of the layout
+     - ``rqs_bank.spef``
+     -
+   * - SDC, one file a mode
+     - ``rqs_bank_{func,shift}.sdc``
+     - ``rqs_sorter_{func,shift}.sdc``
+
+The Liberty views of both levels are written on sign-off's extraction.
+``make signoff`` reads every view back (``check-handoff``), holds the top's
+views to flat timing (``check-top-views``) and the partition's views to its
+netlist (``check-bank-views``). ``make handoff`` also writes the Waitsburg-RQS
+bus table of release 3.0.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The block is 395.982 by 113.67 um, as tall as 1.x and 62.3 um shorter. The
+partitions are 72.36 by 105.03 um, placed at x = 20.304, 98.064, 175.824 and
+253.584 um and y = 8.64 um.
+
+The partition has the ports and pins of 1.x: 753 on the west edge, 867 on the
+east edge and ``clk``, ``rst`` and ``scan_en`` on the south edge, on the same
+layers and in the same order along each edge. The heights of the edge pins
+change, because the M4 keep-out beside the macro columns now spans the tag
+column, 0.48 um more than in 1.x. That removes five M4 slots, and the pin
+script spreads the pins over the slots that remain. In the first
+pass's placed layout 1,285 of the 1,620 edge pins sit up to 1.28 um lower or
+0.19 um higher than in 1.x. A west pin and the east pin that it continues
+keep one height, so abutting partitions still meet. The south pins stay
+around the middle of the narrower edge (``clk`` at x = 36.204 um).
+
+The top has the ports of 1.x on the same edges and in the same regions. The
+pin placer chooses each pin's place within its region, so the positions and
+the order along each edge differ from 1.x, and they must be taken from the
+3.0 abstract.
+
+Budgets and clocks
+~~~~~~~~~~~~~~~~~~
+
+The top's port budgets are the specification's, as in Top's port budgets
+below. The partition keeps one set of budgets for all four placements, 60% of
+the period at every port against its mean clock arrival (750 ps in ``func``,
+6 ns in ``shift``), with minimum delays of 0. The plan's derivation holds,
+since the period and the 5 um gaps are those of 1.x.
+
+The worst share of each port group over the four placements and the clock
+insertion and skew of each partition will be given from the flat timing run
+of the derivative's whole sign-off (``make DERIVATIVE=64 signoff``, whose
+top-level checks include ``check-flat-timing``).
+
+Power and static drop
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off adds 1.2 mW per 32x46 macro and 5 mW per 256x128 macro, as
+specified. The specification gives no power for the 64x64 macro, and sign-off
+takes the 128x64 macro's 2.5 mW for it as an upper bound, because the word
+width and access rate are the same and the bit line is half as long. This is
+an assumption, and the derivative's power and static drop figures rest on it.
+The static drop shares are 0.5% for a partition and 2.5% for the top, as in
+1.x. The bumps keep the pad grid of 1.x over the shorter die, and ``make
+top-bumps`` writes sign-off's feed points from the final layout.
+
+The power at TT with the sustained workload's activity and the static drop of
+both levels will be given from the derivative's whole sign-off runs.
+
+Scan
+~~~~
+
+Each partition holds 4,213 scan flops on its eight chains (floorplan check of
+the first pass's placed partition). The chain lengths of the assembled
+netlist will be given from ``check-scan-shift`` in the derivative's whole
+sign-off.
+
+Limits
+~~~~~~
+
+- The 64x64 macro's power is assumed, as above.
+- The SRAM timing rests on the kit's typical-only views with a 10% derate, as
+  in 1.x, so every timing figure through an SRAM is an estimate.
+
 Top's views against flat timing
 -------------------------------
 

@@ -459,3 +459,34 @@ every flop loads its scan input and the clock gates pass every edge. Chains 0
 to 7 are clocked by ``clk`` and chain 8 by ``pclk``. Each scan flop has an
 inverting output, so a chain shifts its input out inverted or not according to
 the number of flops on it; the chain lengths are given with the netlist.
+
+64-bucket derivative
+--------------------
+
+Release 3.0 has ``BUCKETS_PER_BANK`` at 64, so each bank holds 16 sets, and the
+set of a request is ``h[6:2] mod 16``, which is ``h[5:2]``. Its ports,
+registers and reset values are those of release 1.1, and the rest of this note
+applies to it with the figures below. The age tick stays at 16 cycles, so ages,
+the age limit and the tick edges do not change. The age scan visits each set
+every 16 cycles instead of 32, so an eligible bucket is found sooner after its
+tick. At 16 sets the figures of Buckets that depend on the number of sets are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - At 16 sets
+   * - the scan reaches a bucket after the tick that made it eligible
+     - within 16 cycles, plus one cycle for each other bucket that the bank
+       marks meanwhile
+   * - an eligible bucket starts issuing, provided the bank has room in its
+       issue queue
+     - within 80 core cycles
+   * - an aged-out list of bank ``k``, with ``fetch_ready`` and
+       ``dispatch_ready`` high and lists of one word, is first offered
+     - from ``9 - k`` to ``24 - k`` edges after the tick, plus one edge for each
+       other list whose fetch transfers in that time
+
+The bound of 80 cycles is one scan round of 16 cycles and one cycle for each
+of the bank's 64 buckets, which covers the other buckets that the scan may
+mark first and the bucket's own mark.

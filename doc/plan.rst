@@ -616,3 +616,224 @@ distribution registers beside the core reset synchronizer, since ``rst_n``
 reaches them through the scan_mode bypass as well and ``func`` bounds that path
 at 60% of the period. The partition's Liberty views used at sign-off and in the
 hand-off are written on sign-off's extraction.
+
+64-bucket derivative
+--------------------
+
+Release 3.0 builds each bank with ``BUCKETS_PER_BANK`` = 64, which is 16 sets of
+four buckets, at 800 MHz. The specification allows 64 to 128 buckets a bank
+with the throughput unchanged. The function is release 1.1's, with
+``THRESHOLD`` at 8 and ``AGE_LIMIT`` at 16 out of reset. The levels are
+``rqs_bank_64`` and ``rqs_sorter_64``, and ``make DERIVATIVE=64`` builds them in
+folders of their own. The pipeline keeps every stage, so a filling request
+still reaches the fetch register 11 cycles after its port register. The age
+scan visits each set every 16 cycles instead of 32, and the interface note
+gives the figures that follow from it (64-bucket derivative).
+
+The derivative is built from a copy of the sources. The copy takes the patches
+of the 1.1 ECO (RTL, bench and reset check) and then the derivative's own
+patch, which sets the package to 64 buckets and puts ``rqs_ram_ray`` on
+``fakeregfile_64x64``. The 128-bucket RTL and the netlists of releases 1.0, 1.1
+and 2.0.1 stay as released. We did not choose the macro in a generate block,
+because the block would rename the ray macro instances of the 128-bucket
+partition.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - What
+     - Macro and rows
+     - Size
+     - Count
+   * - tag
+     - ``fakeregfile_32x46``, row ``s``, rows 16 to 31 unused
+     - 6.08 x 16.8 um
+     - 4 a bank
+   * - rays
+     - ``fakeregfile_64x64``, row ``b = 4s + w``
+     - 8.36 x 28.0 um
+     - 4 a bank
+   * - staging
+     - ``fakeram_256x128``, as in 1.x
+     - 16.72 x 84.0 um
+     - 2 at the top
+
+That makes 34 macros. The 64x64 macro has the 64-bit word, the bit mask and
+the two ports of the 128x64, so slot ``j`` of a bucket stays in lane ``j / 4``
+of ray macro ``j mod 4`` and an insert is still one masked write of a 16-bit
+lane. The bucket index keeps its 7 bits. Its top bit is 0 at 16 sets, and the
+ray wrapper drops it.
+
+The tags stay in the 32x46 macros with half their rows unused, because the
+kit has no shallower two-port macro. In flops the tags of 16 sets would take
+16 x 4 x 34 = 2,176 scan flops, 793 um2 of ``SDFHx1`` before any read
+multiplexer, against 408.6 um2 for the four macros.
+
+Cell counts
+~~~~~~~~~~~
+
+Counts are standard cells without taps, fillers and macros, as the placement
+report counts them. Each figure names the run that gave it, and the sign-off
+figures will replace the first pass's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Partition
+     - Top's own
+     - Whole design
+     - Source
+   * - planned
+     - 14,000
+     - 13,000
+     - 69,000
+     - this plan
+   * - synthesized
+     - 12,416 (4,213 registers)
+     - 13,520 (6,227 registers)
+     - 63,184
+     - first full pass, synthesis logs of both levels
+   * - placed
+     - 15,059
+     - 17,101
+     - 77,337
+     - first full pass, detailed placement of both levels
+   * - final
+     - 17,253
+     - 26,712
+     - 95,724
+     - first full pass, final reports of both levels
+   * - signed off
+     - not yet given
+     - not yet given
+     -
+     - whole sign-off runs of the derivative
+
+The partition synthesized under the planned 14,000 cells, and nothing was
+padded to reach the plan. The sign-off ceilings are twice the planned sizes,
+28,000 and 26,000. The placed counts are the detailed placement's standard
+cells less its taps, because the placement reports in that build belong to
+earlier passes (the partition's to the 1307-site trial below, the top's to a
+pass with the 1.x M5 offset). The top's final count is that of the flow's
+final report, less fillers, taps and macros.
+
+Outlines
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Width
+     - Height
+     - Area
+     - Utilization
+   * - partition
+     - 72.36 um (1340 sites)
+     - 105.03 um (389 rows)
+     - 7,600.0 um2
+     - 51.5% placed, 54.4% final (first full pass)
+   * - top (die)
+     - 395.982 um
+     - 113.67 um
+     - 45,011.3 um2
+     - 81.4% placed, 83.3% final, with partitions and SRAMs (first full
+       pass)
+
+The partition keeps its height of 105.03 um. The die's height is the row's,
+the traversal units and the node cache abut it, and the top's ends, south
+channel, bumps and pin-track alignment are built on it. The edges need the
+height too. With pins on every other M4 and M6 track, clear of the M4
+keep-out and the M6 straps, an edge has 1,046 slots (364 on M4, 682 on M6) for
+923 rows of pins, where a row takes a west pin and an east pin at one height.
+On every third track it would have 699 slots, too few for the 867 east pins.
+
+Only the width is chosen, so that cells, taps and macros fill 54% of the
+partition on the final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figure
+   * - macros, 4 x 6.08 x 16.8 + 4 x 8.36 x 28.0
+     - 1,344.9 um2 (4 x 102.1 + 4 x 234.1)
+   * - cells, taps and macros on the final layout of a 1307-site trial
+       (70.578 um, 55.4% final, 52.7% placed)
+     - 4,106.7 um2
+   * - area at 54%
+     - 7,605.0 um2
+   * - width at 105.03 um
+     - 72.41 um, 1,340.9 sites
+   * - chosen width
+     - 1340 sites, 72.36 um
+   * - cells, taps and macros on the first full pass's final layout
+     - 4,134.7 um2, 54.4%
+
+The macro columns stand as in 1.x. The tag column is flush with the west edge
+with its pins east, 68.64 um tall at a pitch of 17.28 um. The ray SRAMs stand
+in two columns of two, now 56.08 um tall at a pitch of 28.08 um, with their
+pins west, facing the tag column across the bank pipeline. The east ray column
+is flush with the east edge at x = 64.0 um, and the west one stands at
+x = 35.478 um, which leaves the 20.16 um channel of 1.x between them. All three
+columns start at y = 17.28 um.
+
+The edge pins' M4 keep-out now covers every macro column that meets an edge.
+In 1.x it was taken from the ray column, which spanned the tag column within
+the keep-out's 0.5 um margin. The new ray column is 12.56 um shorter than the
+tag column, so a keep-out from the ray column alone would have put 125 west M4
+pin slots over the tag macros' M4 obstruction. The floorplan check holds every
+pin clear of the macro obstructions on its layer.
+
+The top keeps its west end (20 um), east end (70 um), 5 um gaps and the
+8.64 um south channel, so the partitions move west and the die shortens:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivation
+     - Value
+   * - first partition's x
+     - 20 um rounded up to 0.432 um
+     - 20.304 um
+   * - partition pitch
+     - 72.36 + 5 um rounded up to 0.432 um
+     - 77.76 um
+   * - east edge of ``u_bank3``
+     - 20.304 + 3 x 77.76 + 72.36 um
+     - 325.944 um
+   * - die width
+     - 325.944 + 70 um rounded up to a site
+     - 395.982 um
+   * - die height
+     - 8.64 + 105.03 um rounded up to a row
+     - 113.67 um
+
+The layouts of the first full pass have this die and the partitions at
+x = 20.304, 98.064, 175.824 and 253.584 um. The die's aspect ratio is about
+3.5:1, against 4.0:1 for 1.x (458.298 um), because the height is kept for the
+neighbours that abut it and the length follows the partitions.
+
+The top's M5 straps start at 4.0 um instead of 4.3 um. The partitions step by
+77.76 um, which moves each gap by 2.16 um against the 5.4 um M5 pitch, so each
+gap meets the straps at another phase. At 4.0 um the pair of M5 straps in each
+gap stands at least 0.91 um from both partition edges, where 4.3 um left
+0.63 um in the third gap (strap positions in the layouts of both passes). The
+earlier pass of the top at 4.3 um stopped at its final report, where
+extraction found 65 faults in the layout. The first full pass, at 4.0 um,
+reached its final report.
+
+Macro power
+~~~~~~~~~~~
+
+The specification gives no power for the 64x64 macro. We take the 128x64
+macro's 2.5 mW as an upper bound, because the 64x64 has the same word width
+and access rate and half the bit line. This is an assumption, and every power
+and static drop figure of the derivative rests on it. With it the macros draw
+4 x (4 x 1.2 + 4 x 2.5) + 2 x 5 = 69.2 mW, as in 1.x, and the static drop
+shares stay 0.5% for a partition and 2.5% for the top.
