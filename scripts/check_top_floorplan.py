@@ -4,6 +4,9 @@ import sys
 
 # TARGETS
 CHANNEL_MAX_UM = 10.0          # partition gaps, the south channel and any strip above the row
+WEST_END_UM = 20.0             # top logic west of the partition row
+EAST_END_UM = 70.0             # top logic and staging SRAMs east of it
+X_STEP_UM = 0.432              # grid of the partition origins
 PIN_REACH_UM = 0.5             # the top's wires may enter a partition this far to meet its edge pins
 SRAM_FLUSH_UM = 2.16           # one macro step from the north edge
 CLOCK_OFF_MIDDLE_UM = 1.0
@@ -78,6 +81,27 @@ def main(def_path, bank_lef, sram_lef, config_path):
     bank_width, bank_height = lef_size(bank_lef, "rqs_bank")
     sram_width, sram_height = lef_size(sram_lef, "fakeram_256x128")
     config = open(config_path).read()
+
+    # OUTLINE
+    # The die against the outline that the flow's settings state, and the ends beside the row at least as wide as
+    # planned (each partition origin and the die edge snap up to the grid).
+    start = len(failures)
+    stated = re.findall(r"^export DIE_OUTLINE\s*\??=\s*(\S+)\s+(\S+)", config, re.M)
+    if not stated:
+        fail("DIE_OUTLINE is not set in the flow's settings")
+    elif abs(x1 - x0 - float(stated[-1][0])) > 0.001 or abs(y1 - y0 - float(stated[-1][1])) > 0.001:
+        fail(f"die is {x1 - x0:.3f} by {y1 - y0:.3f} um, not the outline {float(stated[-1][0]):.3f} by "
+             f"{float(stated[-1][1]):.3f} um")
+    bank_x = sorted(value[1] for name, value in components.items() if value[0] == "rqs_bank")
+    if bank_x:
+        west_end = bank_x[0] - x0
+        east_end = x1 - (bank_x[-1] + bank_width)
+        if west_end < WEST_END_UM or west_end > WEST_END_UM + X_STEP_UM:
+            fail(f"west end is {west_end:.3f} um, not {WEST_END_UM} um snapped up to {X_STEP_UM} um")
+        if east_end < EAST_END_UM or east_end > EAST_END_UM + X_STEP_UM:
+            fail(f"east end is {east_end:.3f} um, not {EAST_END_UM} um snapped up to the sites")
+    section(f"die {x1 - x0:.3f} by {y1 - y0:.3f} um as stated, west and east ends of {WEST_END_UM:.0f} and "
+            f"{EAST_END_UM:.0f} um", start)
 
     # PARTITION ROW
     start = len(failures)

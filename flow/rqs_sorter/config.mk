@@ -30,6 +30,8 @@ export ADDITIONAL_GDS ?= $(ROOT_DIR)/build/rqs_bank/views/rqs_bank.gds
 DIE_SIZE := $(shell tclsh $(FLOW_DIR)/outline.tcl $(VIEW_DIR)/rqs_bank.lef)
 export DIE_AREA = 0 0 $(DIE_SIZE)
 export CORE_AREA = 0 0 $(DIE_SIZE)
+# The die that this gives for the 88.02 um partition, which the floorplan check holds.
+export DIE_OUTLINE ?= 458.298 113.670
 export POST_FLOORPLAN_TCL = $(ROOT_DIR)/flow/rqs_bank/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 # The rows already stop short of the macros, and a placement halo would take most of the south channel.

@@ -15,3 +15,7 @@ export M5_STRAP_OFFSET = 4.0
 # 10.8 um M7 pitch the eight partition edges stand at phases 1.08 or 2.16 um apart; at 3.656 um the pair
 # (1.44 um wide) sits in the middle of a 2.16 um space, 0.36 um from the nearest edge.
 export M7_STRAP_OFFSET = 3.656
+
+# OUTLINE
+# The die that outline.tcl gives for the 72.36 um partition, which the floorplan check holds.
+export DIE_OUTLINE = 395.982 113.670
