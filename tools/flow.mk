@@ -21,8 +21,10 @@ PNR_SEED := 1
 # The options that change a layout, which the stamps of the layout stages take in.
 FLOW_OPTIONS = DONT_USE_CELLS="$(DONT_USE)" PNR_SEED=$(PNR_SEED)
 
+# The stock flow's stages are run one at a time (-j1), because its goals are not safe side by side when our
+# make runs with jobs.
 # $(call flow,CONFIG,WORK,DESIGN,TARGETS)
-flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+flow = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(1)) WORK_HOME=$(abspath $(2)) FLOW_VARIANT=base \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) $(FLOW_OPTIONS) \
   -o $(abspath $(2))/results/asap7/$(3)/base/1_2_yosys.v \
@@ -33,7 +35,7 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 pnr_script = env $(3) $(PNR_EXE) -exit -threads $(THREADS) -no_splash $(1) > $(2) 2>&1
 
 # $(call flow_script,CONFIG,WORK,SCRIPT,LOG,ARGS): a script in the layout tool with the flow's libraries and corners
-flow_script = env $(5) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+flow_script = env $(5) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(1)) WORK_HOME=$(abspath $(2)) FLOW_VARIANT=base \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" \
   RUN_SCRIPT=$(abspath $(3)) RUN_LOG_NAME_STEM=$(basename $(notdir $(3))) run > $(4) 2>&1
