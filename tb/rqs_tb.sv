@@ -262,12 +262,14 @@ module rqs_tb;
   longint presetn_edges = 0;
   bit     apb_reset_recent = 0;
   longint release_edge = 0;                   // first edge that sampled rst_n high after a core reset
+  longint all_ready_edge = 0;                 // first edge with every reqN_ready high after the core reset acted, 0: none
 
   always @(negedge rst_n) begin
     reset_edges = 0;
     reset_touched = 1;
     core_waiting = 1;
     core_reset_done = 0;
+    all_ready_edge = 0;
   end
 
   always @(posedge clk) begin
@@ -306,6 +308,7 @@ module rqs_tb;
       if (!core_reset_done) clear_core();
       core_waiting = 0;
     end
+    if (all_ready_edge == 0 && rst_n && reset_edges >= 5 && req_ready == 4'hf) all_ready_edge = cycle;
 
     // four-state simulators only
     if (checks_on && rst_n && $isunknown({req_ready, fetch_valid, dispatch_valid}))
@@ -478,10 +481,15 @@ module rqs_tb;
     wait_cycles(4);
   endtask
 
+  // Under traffic the ports can be full again before the wait begins, so an
+  // edge since the core reset acted at which every port showed ready counts.
   task automatic wait_ready(int limit, string what);
     longint start;
     start = cycle;
-    while (req_ready != 4'hf) begin
+    if (all_ready_edge != 0 && req_ready != 4'hf)
+      note($sformatf("every reqN_ready was high at cycle %0d, %0d cycles after rst_n rose, before the wait (%s)",
+                     all_ready_edge, all_ready_edge - release_edge, what));
+    while (req_ready != 4'hf && all_ready_edge == 0) begin
       @(posedge clk);
       if (cycle - start > limit) begin
         fail($sformatf("reqN_ready not high within %0d cycles %s", limit, what));
@@ -1042,13 +1050,20 @@ module rqs_tb;
   // dispatch port stopped, port b sends 20 one-beat lists of bank b. That is
   // more than the east end holds with every landing queue full, so each
   // bank keeps a few lists in its node queue and has no issue credit left.
+  // No set of a bank takes a fifth node, which would wait in the model but
+  // not in the bank (see hold_banks). At 16 sets 20 random draws often do.
   task automatic block_banks(int threshold, int avoid_set);
-    for (int b = 0; b < 4; b++)
+    for (int b = 0; b < 4; b++) begin
+      int used [MODEL_SETS] = '{default: 0};
       for (int n = 0; n < 20; n++) begin
         logic [33:0] node;
-        node = fresh_node(b, other_set(avoid_set));
+        int          set;
+        do set = other_set(avoid_set); while (used[set] == MODEL_WAYS);
+        used[set]++;
+        node = fresh_node(b, set);
         for (int i = 0; i < threshold; i++) void'(send(b, node));
       end
+    end
     wait_sent();
     wait_cycles(100);
   endtask
@@ -1056,10 +1071,16 @@ module rqs_tb;
   // As block_banks, with every node of a bank in a set of its own. The
   // model frees a bucket at its list's fetch, later than the bank does, so
   // a fifth node in a set would wait in the model but not in the bank.
+  // With fewer than 22 sets a bank sends a list to every set but the avoided
+  // one and one left free for free_set: 4 x 14 lists at 16 sets, one more
+  // than the east end takes in with the dispatch port stopped (55), so no
+  // bank has an issue credit left.
+  localparam int HOLD_LISTS = MODEL_SETS - 2 < 20 ? MODEL_SETS - 2 : 20;
+
   task automatic hold_banks(int threshold, int avoid_set);
     for (int b = 0; b < 4; b++) begin
       bit used [MODEL_SETS] = '{default: 0};
-      for (int n = 0; n < 20; n++) begin
+      for (int n = 0; n < HOLD_LISTS; n++) begin
         logic [33:0] node;
         int          set;
         do set = other_set(avoid_set); while (used[set]);
