@@ -54,26 +54,27 @@
    // REQUEST PORTS
    // Each port has a queue of requests, each with a number of idle cycles
    // before it is offered. Valid and data are held until the transfer.
-@@ -262,12 +266,15 @@
-   longint presetn_edges = 0;
+@@ -263,6 +267,8 @@
    bit     apb_reset_recent = 0;
    longint release_edge = 0;                   // first edge that sampled rst_n high after a core reset
+   longint all_ready_edge = 0;                 // first edge with every reqN_ready high after the core reset acted, 0: none
 +  bit     ready_seen = 0;                     // every ready high since the core reset acted
 +  longint ready_edge = 0;
  
    always @(negedge rst_n) begin
      reset_edges = 0;
-     reset_touched = 1;
+@@ -270,6 +276,7 @@
      core_waiting = 1;
      core_reset_done = 0;
+     all_ready_edge = 0;
 +    ready_seen = 0;
    end
  
    always @(posedge clk) begin
-@@ -306,6 +313,10 @@
-       if (!core_reset_done) clear_core();
+@@ -309,6 +316,10 @@
        core_waiting = 0;
      end
+     if (all_ready_edge == 0 && rst_n && reset_edges >= 5 && req_ready == 4'hf) all_ready_edge = cycle;
 +    if (!ready_seen && rst_n && reset_edges >= 5 && req_ready == 4'hf) begin
 +      ready_seen = 1;
 +      ready_edge = cycle;
@@ -81,7 +82,7 @@
  
      // four-state simulators only
      if (checks_on && rst_n && $isunknown({req_ready, fetch_valid, dispatch_valid}))
-@@ -342,7 +353,7 @@
+@@ -345,7 +356,7 @@
          collect_predictions();
          if (age_out_limit >= 0) begin
            model.age_out_node(port_node[p][0], sb.seed_now());
@@ -90,7 +91,7 @@
          end
        end
      end
-@@ -367,17 +378,17 @@
+@@ -370,17 +381,17 @@
    // A bucket of age a has been open more than 16(a - 1) cycles, and an
    // eligible one starts issuing within 160 cycles once its bank has room
  
@@ -113,7 +114,7 @@
          item.not_before = item.reference + 9 - list.bank;
          item.not_after = item.not_before + MODEL_SETS;   // one scan round, and an edge for the synchronizer
          item.deadline = item.not_after + 200;
-@@ -649,11 +660,11 @@
+@@ -657,11 +668,11 @@
      #(pclk_period_ns * (0.05 + 0.9 * real'(random_below(1000)) / 1000.0));
      apb_reset_recent = 1;
      presetn = 1'b0;
@@ -130,7 +131,7 @@
      #(pclk_period_ns * low_cycles);
      presetn = 1'b1;
      sb.threshold_end(cycle + config_window + 3 * 8);
-@@ -914,6 +925,7 @@
+@@ -922,6 +933,7 @@
        "resets":     test_resets();
        "sweep":      test_sweep();
        "apb":        test_apb();
@@ -138,7 +139,7 @@
        default:      fail({"no test named ", test_name});
      endcase
      case_name = "end";
-@@ -925,14 +937,15 @@
+@@ -933,14 +945,15 @@
  
    // TESTS
  
@@ -156,7 +157,7 @@
      model.reset();
      model.threshold = threshold;
      model_on = predicted;
-@@ -1998,12 +2011,15 @@
+@@ -2101,12 +2114,15 @@
    endtask
  
    // Checks the rise of ready after rst_n rose, and that a request offered
@@ -175,7 +176,7 @@
    endtask
  
    task automatic test_resets();
-@@ -2048,9 +2064,9 @@
+@@ -2151,9 +2167,9 @@
        wait_cycles(200);
        traffic_off();
      end
@@ -188,7 +189,7 @@
      check_seed("APB resets in traffic");
  
      // write 4 then an APB reset alone: the defaults must still be sent
-@@ -2058,7 +2074,7 @@
+@@ -2161,7 +2177,7 @@
      apb_reset(4.0);
      apb_first_access(12'h000);
      settle();
@@ -197,7 +198,7 @@
  
      // both resets, rst_n released first and then presetn, and the other way
      for (int round = 0; round < 4; round++) begin
-@@ -2073,7 +2089,7 @@
+@@ -2176,7 +2192,7 @@
        after_core_reset($sformatf("both resets, round %0d", round), 400);
        wait_cycles(200);
        traffic_off();
@@ -206,7 +207,7 @@
      end
      check_seed("both resets");
  
-@@ -2104,7 +2120,7 @@
+@@ -2207,7 +2223,7 @@
            #(pclk_period_ns * real'(step) / 2.0);
            apb_reset(4.0);
            apb_first_access(12'h000);
@@ -215,7 +216,7 @@
            wait_cycles(int'(config_window) + 8);
          end else begin
            #(pclk_period_ns * real'(step) / 2.0);
-@@ -2114,7 +2130,7 @@
+@@ -2217,7 +2233,7 @@
            join
            after_core_reset(case_name, 400);
            settle();
@@ -224,7 +225,7 @@
          end
          check_threshold(expected, case_name);
        end
-@@ -2222,7 +2238,7 @@
+@@ -2325,7 +2341,7 @@
      apb_reset(6.0);
      apb_first_access(12'h008);
      settle();
@@ -233,7 +234,7 @@
  
      // An access to an unmapped address from the release of the APB reset:
      // its error may only show in the cycle that ends it.
-@@ -2234,4 +2250,78 @@
+@@ -2337,4 +2353,78 @@
      apb_check(12'h000);
    endtask
  
