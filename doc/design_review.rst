@@ -607,3 +607,111 @@ and the draws are unchanged.
        hand at both clocks in bank 2, set 0, way 1, and at 1.111 ns in
        every way of sets 0, 1, 15, 30 and 31 of all four banks (80 of 80
        runs failed).
+
+Review of the 64-bucket derivative
+----------------------------------
+
+The derivative's plan (64 buckets a bank, 800 MHz) was reviewed once from the
+requirements, the plan, the interface and integration notes, the released
+sources and the derivative's limits, looking for faults in ordinary operation,
+at limits and mode changes, and against the budgets. The released testbench
+was also run once at 16 sets, which gave D6 and D7 and confirmed D1. The
+testbench was open for D1, D6 and D7 alone. At 128 buckets every run of the
+four design files prints the same lines as release 2.0.1's bench (c3bae2f),
+which the run record of the bench at 16 sets shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1. ``directed_b`` at 16 sets: ``hold_banks`` puts 20 nodes of each
+       bank in 20 distinct sets other than one, and only 15 exist, so the
+       draw never ends and simulated time stops. ``free_set`` has the same
+       hazard.
+     - serious
+     - ``hold_banks`` sends one list to each set but the avoided one and
+       one left free, at most 20 (14 at 16 sets, 20 at 32). The free set
+       ends ``free_set``'s draw. With the dispatch port stopped the east
+       end takes in 55 lists, so 56 still leave every bank without issue
+       credit.
+     - ``directed_b`` passes at 16 sets in the benches of ``rqs_sorter_64``
+       and ``rqs_bank_64``; its logs at 128 buckets are those of 2.0.1.
+   * - D2. The partition's M4 pin keep-out was taken from the ray column
+       alone. At 64 buckets the tag column, flush with the west edge, is
+       12.5 um taller, and about 125 west M4 slots would lie over the tag
+       macros' M4 obstruction.
+     - serious
+     - M4 is given up over every macro column that meets either edge,
+       since a slot holds a west and an east pin at one height. The 1.x
+       partition keeps its frozen rule, which covers its tag column within
+       the 0.5 um margin.
+     - The floorplan check holds every pin clear of the macros'
+       obstructions on its layer along its escape, and fails on the broken
+       case with a west M4 pin beside a tag SRAM. Sign-off ``placement``
+       and ``routing`` of ``rqs_bank_64``; no routing violation.
+   * - D3. ``BUCKETS_PER_BANK`` and the ray macro cannot be chosen by make
+       settings. A generate block would rename the 128-bucket ray macros,
+       and a patch beside the ECO's would reach the 1.1 top too.
+     - serious
+     - The derivative is built from a copy of the sources with the 1.1
+       patches and its own patch, which stands apart from the ECO's in
+       ``derivative/``.
+     - ``make signoff`` on a clean checkout: the 1.0, 1.1 and 2.0.1
+       netlists, databases and views against those of 47fc976's run (the
+       README's release 3.0 section gives the result).
+   * - D4. The 1.1 defaults case lived only in the ECO's design patch, so a
+       run list copied from the 128-bucket design files would ship
+       ``THRESHOLD`` 8 and ``AGE_LIMIT`` 16 untested.
+     - minor
+     - The derivative's top runs ``+test=defaults``.
+     - That run in the bench of ``rqs_sorter_64``.
+   * - D5. The interface note stated 32 sets; the plan's tag flop count used
+       46 bits; the pin derivation assumed every third track; the die
+       comes out at 3.5:1 against 1.x's 4:1.
+     - minor
+     - The interface note gives the 16-set figures; the plan's figures are
+       corrected; the row's height is kept for the neighbours that abut it
+       and the length follows the partitions.
+     - The interface note's and the plan's sections on the derivative, and
+       the outline that the floorplan checks hold.
+   * - D6. ``directed_a`` at 16 sets: "R2 displaced right after opening,
+       way 3: 4 displacements while the banks were held, 8 planned".
+     - serious
+     - The cause was a fifth node in a set of ``block_banks``' random
+       draws: the model frees a bucket at its list's fetch, later than the
+       bank, so those banks' later requests waited in the model but not in
+       the bank. ``block_banks`` now draws again when a set already has
+       four nodes. At 32 sets no draw is repeated.
+     - ``directed_a`` passes at 16 sets; its logs at 128 buckets are those
+       of 2.0.1.
+   * - D7. ``resets`` seed 2 with the short start at 16 sets: "reqN_ready
+       not high within 400 cycles both resets, round 3".
+     - serious
+     - A fault of the bench, not the design. Every ``reqN_ready`` was high
+       25 cycles after ``rst_n`` rose, but the bench began its wait only
+       after the APB reset and its first access, 96 cycles later, when the
+       traffic kept at least one port full at every edge. The design meets
+       the interface note (Resets). ``wait_ready`` now counts the first
+       edge since the core reset acted at which every port was ready, and
+       notes it. No bound changed.
+     - That run passes at 16 sets. The same cause exists at 128 buckets:
+       the released bench fails ``+test=resets +seed=4`` and ``+seed=5``,
+       and ``+seed=7 +start=short``, under some simulator seeds, none of
+       them a run of the design files. It is an open finding of the
+       released benches, not of the released netlists, which do not change.
+
+Two more findings came out of the derivative's own work:
+
+- With the 32-set index width of 5 bits, the bucket state arrays of 16 sets
+  could be read past their end, which is x in the RTL, and the equivalence
+  proof of the placed partition ended INCONCLUSIVE. The derivative's patch
+  sets 4-bit set and 6-bit bucket indexes, and the proof passes.
+- Read from the RTL and not simulated: a request that hits an aged-out bucket
+  in the cycle that the scan visits its set can leave the bucket unmarked for
+  another round, so the interface note's bound for an eligible bucket (160
+  cycles at 32 sets, 80 at 16) may be exceeded under repeated hits. The bench
+  still checks 160 cycles at 16 sets, where the note gives 80, because the
+  bench was open for D1, D6 and D7 alone. Both stand open.
