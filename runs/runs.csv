@@ -44,3 +44,8 @@ bench_list_bound,rqs_bank_900mhz,make signoff at 47fc976 (fixed bench),0.0,0.0,1
 bench_list_bound,rqs_sorter_900mhz,make signoff at 47fc976 (fixed bench),0.0,0.0,7.9,,0,4056.8
 bench_list_bound,rqs_bank_900mhz,release run at 24bf300,0.0,0.0,11.4,,0,3471.1
 bench_list_bound,rqs_sorter_900mhz,release run at 24bf300,0.0,0.0,7.9,,0,4056.8
+derivative_64_first_pass,rqs_bank_64,final trial at 1307 sites (layout extraction),0.0,0.0,9.1,,,
+derivative_64_first_pass,rqs_bank_64,final at 1340 sites with 5-bit sets (layout extraction),0.0,0.0,8.3,,,
+derivative_64_first_pass,rqs_bank_64,final at 1340 sites with 4-bit sets (layout extraction),0.0,0.0,9.3,,,
+derivative_64_first_pass,rqs_sorter_64,detailed route with the 1.x M7 offset (failed),,,,8,163,
+derivative_64_first_pass,rqs_sorter_64,detailed route with the M7 offset of 3.656 um,,,,8,0,
