@@ -342,8 +342,7 @@ are ``rqs_bank_64`` and ``rqs_sorter_64``. ``make DERIVATIVE=64`` builds them in
 signoff`` and ``make handoff`` include them after the grade. The implementation
 plan derives the outlines (64-bucket derivative).
 
-This section gives no signed-off figure yet. Each place that will take one
-names the run that will give it.
+Its figures come from ``make signoff`` on a clean checkout of commit 849952c.
 
 Views
 ~~~~~
@@ -394,16 +393,15 @@ The block is 395.982 by 113.67 um, as tall as 1.x and 62.3 um shorter. The
 partitions are 72.36 by 105.03 um, placed at x = 20.304, 98.064, 175.824 and
 253.584 um and y = 8.64 um.
 
-The partition has the ports and pins of 1.x: 753 on the west edge, 867 on the
+The partition has the ports of 1.x but for the set fields of the request
+streams, which take 4 bits at 16 sets: 749 pins on the west edge, 864 on the
 east edge and ``clk``, ``rst`` and ``scan_en`` on the south edge, on the same
 layers and in the same order along each edge. The heights of the edge pins
 change, because the M4 keep-out beside the macro columns now spans the tag
-column, 0.48 um more than in 1.x. That removes five M4 slots, and the pin
-script spreads the pins over the slots that remain. In the first
-pass's placed layout 1,285 of the 1,620 edge pins sit up to 1.28 um lower or
-0.19 um higher than in 1.x. A west pin and the east pin that it continues
-keep one height, so abutting partitions still meet. The south pins stay
-around the middle of the narrower edge (``clk`` at x = 36.204 um).
+column and the pin script spreads the pins over the slots that remain. A west
+pin and the east pin that it continues keep one height, so abutting
+partitions still meet. The south pins stay around the middle of the narrower
+edge (``clk`` at x = 36.204 um).
 
 The top has the ports of 1.x on the same edges and in the same regions. The
 pin placer chooses each pin's place within its region, so the positions and
@@ -419,10 +417,13 @@ the period at every port against its mean clock arrival (750 ps in ``func``,
 6 ns in ``shift``), with minimum delays of 0. The plan's derivation holds,
 since the period and the 5 um gaps are those of 1.x.
 
-The worst share of each port group over the four placements and the clock
-insertion and skew of each partition will be given from the flat timing run
-of the derivative's whole sign-off (``make DERIVATIVE=64 signoff``, whose
-top-level checks include ``check-flat-timing``).
+Flat timing of both levels holds the budgets in all four placements in both
+modes at SS and FF. The worst share is that of ``u_bank3``'s issue outputs,
+661.3 ps of 750 ps at SS, and every minimum share is at least +14.6 ps at FF.
+Each partition's minimum period is 1172.6 ps in all four placements, as its
+view gives. Flat setup slack is +77.4 ps at SS, hold slack +37.0 ps at SS and
++10.1 ps at FF. Port-register skew is 5.7 ps in the partition and 22.7 ps at
+the top.
 
 Power and static drop
 ~~~~~~~~~~~~~~~~~~~~~
@@ -436,16 +437,17 @@ The static drop shares are 0.5% for a partition and 2.5% for the top, as in
 1.x. The bumps keep the pad grid of 1.x over the shorter die, and ``make
 top-bumps`` writes sign-off's feed points from the final layout.
 
-The power at TT with the sustained workload's activity and the static drop of
-both levels will be given from the derivative's whole sign-off runs.
+At TT with the sustained workload's activity a partition draws 20.90 mW, of
+which 15.90 mW is its macros, and the whole block 102.80 mW. The static drop
+is 0.27% in the partition and 0.97% at the top. Both rest on the 64x64
+macro's assumed power.
 
 Scan
 ~~~~
 
-Each partition holds 4,213 scan flops on its eight chains (floorplan check of
-the first pass's placed partition). The chain lengths of the assembled
-netlist will be given from ``check-scan-shift`` in the derivative's whole
-sign-off.
+Each partition holds 4,175 scan flops on its eight chains. In the assembled
+netlist the eight chains through the four partitions and the top hold 2,847
+to 2,853 flops each, and the top's own chain 101 (``check-scan-shift``).
 
 Limits
 ~~~~~~

@@ -675,9 +675,9 @@ multiplexer, against 408.6 um2 for the four macros.
 Cell counts
 ~~~~~~~~~~~
 
-Counts are standard cells without taps, fillers and macros, as the placement
-report counts them. Each figure names the run that gave it, and the sign-off
-figures will replace the first pass's.
+Counts are standard cells without taps, fillers and macros. They come from
+``make signoff`` on a clean checkout of commit 849952c, whose whole sign-off
+runs count them (``size`` and ``placement``).
 
 .. list-table::
    :header-rows: 1
@@ -686,40 +686,25 @@ figures will replace the first pass's.
      - Partition
      - Top's own
      - Whole design
-     - Source
    * - planned
      - 14,000
      - 13,000
      - 69,000
-     - this plan
    * - synthesized
-     - 12,416 (4,213 registers)
-     - 13,520 (6,227 registers)
-     - 63,184
-     - first full pass, synthesis logs of both levels
-   * - placed
-     - 15,059
-     - 17,101
-     - 77,337
-     - first full pass, detailed placement of both levels
+     - 12,298
+     - 13,176
+     - 62,368
    * - final
-     - 17,253
-     - 26,712
-     - 95,724
-     - first full pass, final reports of both levels
-   * - signed off
-     - not yet given
-     - not yet given
-     -
-     - whole sign-off runs of the derivative
+     - 17,032
+     - 25,890
+     - 94,018
 
 The partition synthesized under the planned 14,000 cells, and nothing was
 padded to reach the plan. The sign-off ceilings are twice the planned sizes,
-28,000 and 26,000. The placed counts are the detailed placement's standard
-cells less its taps, because the placement reports in that build belong to
-earlier passes (the partition's to the 1307-site trial below, the top's to a
-pass with the 1.x M5 offset). The top's final count is that of the flow's
-final report, less fillers, taps and macros.
+28,000 and 26,000. The partition holds 4,175 scan flops. Its set index has 4
+bits and its bucket index 6, where the 128-bucket design keeps 5 and 7: with 5
+bits the bucket state arrays of 16 sets could be read past their end, which is
+x in the RTL, and the equivalence proof of the placed partition gave no answer.
 
 Outlines
 ~~~~~~~~
@@ -736,13 +721,12 @@ Outlines
      - 72.36 um (1340 sites)
      - 105.03 um (389 rows)
      - 7,600.0 um2
-     - 51.5% placed, 54.4% final (first full pass)
+     - 53.7% final
    * - top (die)
      - 395.982 um
      - 113.67 um
      - 45,011.3 um2
-     - 81.4% placed, 83.3% final, with partitions and SRAMs (first full
-       pass)
+     - 83.2% final, with partitions and SRAMs
 
 The partition keeps its height of 105.03 um. The die's height is the row's,
 the traversal units and the node cache abut it, and the top's ends, south
@@ -771,8 +755,8 @@ partition on the final layout:
      - 72.41 um, 1,340.9 sites
    * - chosen width
      - 1340 sites, 72.36 um
-   * - cells, taps and macros on the first full pass's final layout
-     - 4,134.7 um2, 54.4%
+   * - cells, taps and macros on the final layout (849952c)
+     - 4,082.9 um2, 53.7%
 
 The macro columns stand as in 1.x. The tag column is flush with the west edge
 with its pins east, 68.64 um tall at a pitch of 17.28 um. The ray SRAMs stand
@@ -814,19 +798,23 @@ The top keeps its west end (20 um), east end (70 um), 5 um gaps and the
      - 8.64 + 105.03 um rounded up to a row
      - 113.67 um
 
-The layouts of the first full pass have this die and the partitions at
+The final layouts have this die and the partitions at
 x = 20.304, 98.064, 175.824 and 253.584 um. The die's aspect ratio is about
 3.5:1, against 4.0:1 for 1.x (458.298 um), because the height is kept for the
 neighbours that abut it and the length follows the partitions.
 
-The top's M5 straps start at 4.0 um instead of 4.3 um. The partitions step by
-77.76 um, which moves each gap by 2.16 um against the 5.4 um M5 pitch, so each
-gap meets the straps at another phase. At 4.0 um the pair of M5 straps in each
-gap stands at least 0.91 um from both partition edges, where 4.3 um left
-0.63 um in the third gap (strap positions in the layouts of both passes). The
-earlier pass of the top at 4.3 um stopped at its final report, where
-extraction found 65 faults in the layout. The first full pass, at 4.0 um,
-reached its final report.
+The top's M5 straps start at 4.0 um instead of 4.3 um, and its M7 straps at
+3.656 um instead of 2.0 um. The partitions step by 77.76 um, which moves each
+gap by 2.16 um against the 5.4 um M5 pitch, so the four gaps meet the M5 straps
+at four phases. At 4.0 um the pair of M5 straps in each gap stands at least
+0.91 um from both partition edges, where 4.3 um would leave 0.63 um in the
+third gap. Against the 10.8 um M7 pitch the eight partition edges stand at
+phases 1.08 or 2.16 um apart. At 2.0 um an M7 pair straddled the west edge of
+``u_bank2`` and the east edge of ``u_bank3``, and the first routed top kept 163
+violations beside the edge pins there. At 3.656 um the 1.44 um pair stands in
+the middle of a 2.16 um space, 0.36 um from the nearest edge, and the top
+routes clean. The partition's supply feed points in sign-off follow the new M7
+straps.
 
 Macro power
 ~~~~~~~~~~~
