@@ -715,3 +715,54 @@ Two more findings came out of the derivative's own work:
   cycles at 32 sets, 80 at 16) may be exceeded under repeated hits. The bench
   still checks 160 cycles at 16 sets, where the note gives 80, because the
   bench was open for D1, D6 and D7 alone. Both stand open.
+
+The derivative's mutant draws (``make signoff`` at 849952c) left three
+survivors. Each was applied by hand to the derivative's sources, and every
+sorter port was traced at every ``clk`` and ``pclk`` edge of the 12 runs of the
+derivative top's design file and the partition's seed 6 run, at 1.25 ns, and
+compared with the unchanged derivative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What the ports see
+     - Test or argument
+     - Runs
+   * - #11 of ``rqs_sorter_64``: the read enable of ``u_bank1``'s ray SRAM 0
+       stuck at 1.
+     - Nothing. The read data is taken only in the cycle after a real read
+       (a displacement or a grant), whose enable was high in both designs;
+       other reads change only issue beats whose valid is low, which the
+       east end never stores.
+     - Argument; no test can see it.
+     - No port differed in any edge of the 13 runs, with the mutant in
+       ``u_bank1`` and in all four banks, although the SRAM's read data
+       differed in 169,843 cycles.
+   * - #92 of ``rqs_bank_64`` (control): the issue stage's count register
+       loaded in every cycle.
+     - Nothing, as for #92 of the 128-bucket partition: the register is read
+       only in the cycle after a grant, where both designs hold the count
+       loaded at the grant.
+     - Argument; no test can see it.
+     - No port differed, with the mutant in ``u_bank0`` and in all four
+       banks (the register differed in 88,284 and 124,410 cycles).
+   * - #109 of ``rqs_sorter_64`` (control): ``start`` of the APB side allowed
+       while it is in reset.
+     - Nothing. In reset the request, the dirty bit and the registers are
+       held, so the mutant only reloads the snapshot at edges where no
+       request is up. The core takes the snapshot in the first cycle in
+       which it sees a request rise, about three ``clk`` cycles after the
+       start that loaded it, and a reset can drop that request two ``pclk``
+       cycles later at the earliest. The next request loads the same values
+       in both designs.
+     - Argument; no test can see it. It rests on the clock ratio of the
+       interface (a capture within four ``clk`` cycles comes before two
+       ``pclk`` cycles).
+     - No port differed in the 13 runs, nor in 128 scratch cases that swept
+       an APB reset in quarter-``pclk`` steps around a core reset, a
+       configuration transfer and a write in flight; the snapshot differed
+       on 1,378 ``pclk`` edges and the core's configuration never.
+
+Scan unload was not simulated with these mutants; in the netlist a scan
+unload would show the differing count register and snapshot.
