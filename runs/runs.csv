@@ -49,3 +49,10 @@ derivative_64_first_pass,rqs_bank_64,final at 1340 sites with 5-bit sets (layout
 derivative_64_first_pass,rqs_bank_64,final at 1340 sites with 4-bit sets (layout extraction),0.0,0.0,9.3,,,
 derivative_64_first_pass,rqs_sorter_64,detailed route with the 1.x M7 offset (failed),,,,8,163,
 derivative_64_first_pass,rqs_sorter_64,detailed route with the M7 offset of 3.656 um,,,,8,0,
+derivative_64_signoff,rqs_bank_64,make signoff at 849952c,0.0,0.0,5.8,,0,2694.4
+derivative_64_signoff,rqs_sorter_64,make signoff at 849952c,0.0,0.0,10.1,,0,4169.1
+derivative_64_signoff,rqs_bank,make signoff at 849952c (byte for byte as 47fc976),0.0,0.0,11.8,,0,3492.4
+derivative_64_signoff,rqs_sorter,make signoff at 849952c (byte for byte as 47fc976),0.0,0.0,8.9,,0,4090.7
+derivative_64_signoff,rqs_sorter-eco,make signoff at 849952c (byte for byte as 47fc976),0.0,0.0,8.9,,0,4091.8
+derivative_64_signoff,rqs_bank_900mhz,make signoff at 849952c (byte for byte as 47fc976),0.0,0.0,11.4,,0,3471.1
+derivative_64_signoff,rqs_sorter_900mhz,make signoff at 849952c (byte for byte as 47fc976),0.0,0.0,7.9,,0,4056.8
