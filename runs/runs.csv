@@ -56,3 +56,5 @@ derivative_64_signoff,rqs_sorter,make signoff at 849952c (byte for byte as 47fc9
 derivative_64_signoff,rqs_sorter-eco,make signoff at 849952c (byte for byte as 47fc976),0.0,0.0,8.9,,0,4091.8
 derivative_64_signoff,rqs_bank_900mhz,make signoff at 849952c (byte for byte as 47fc976),0.0,0.0,11.4,,0,3471.1
 derivative_64_signoff,rqs_sorter_900mhz,make signoff at 849952c (byte for byte as 47fc976),0.0,0.0,7.9,,0,4056.8
+derivative_64_signoff,rqs_bank_64,release run at 95de089,0.0,0.0,5.8,,0,2694.4
+derivative_64_signoff,rqs_sorter_64,release run at 95de089,0.0,0.0,10.1,,0,4169.1

@@ -6,58 +6,62 @@ that want the same node into buckets, and for each bucket sends one node fetch
 to the node cache and then the bucket's ray list to the intersection units.
 It is four copies of one hardened bucket-bank partition (`rqs_bank`) under a
 top (`rqs_sorter`), built in ASAP7 at 800 MHz from SystemVerilog to GDS, and
-from release 2.0 also in a 900 MHz grade.
+from release 2.0 also in a 900 MHz grade. Release 3.0 adds a derivative for
+smaller parts with 64 buckets a bank, at 800 MHz.
 
 ![Routed top: west end, four partitions, east end with the staging SRAMs facing each other](runs/top_routed.png)
 
-**Status: release 2.0.1, the 900 MHz grade, signed off.** Release 2.0.1 runs
-the same design with `clk` at 1.111 ns. It changes only the testbench, whose
-model bounded a list more tightly than the interface note allows under
-threshold changes (release 2.0 left the grade's top open on that). One `make
-signoff` from commit 47fc976 gave SIGNOFF PASS at `rqs_bank`, `rqs_sorter`,
-`rqs_sorter-eco`, `rqs_bank_900mhz` and `rqs_sorter_900mhz`, and every own
-check passed. Releases 1.0, 1.1 and 2.0 are unchanged and rebuilt from the same
-checkout. Each release is described at the end.
+**Status: release 3.0, the 64-bucket derivative, signed off.** Release 3.0
+builds each bank with 64 buckets (16 sets) on 64x64 ray SRAMs, with release
+1.1's function, at 800 MHz and in a shorter outline. One `make signoff` from
+commit 849952c gave SIGNOFF PASS at `rqs_bank`, `rqs_sorter`,
+`rqs_sorter-eco`, `rqs_bank_900mhz`, `rqs_sorter_900mhz`, `rqs_bank_64` and
+`rqs_sorter_64`, and every own check passed. Release 3.0 is commit 95de089,
+where both derivative levels passed again under the release bars. Releases
+1.0, 1.1, 2.0 and 2.0.1 are unchanged and rebuilt from the same checkout. Each
+release is described at the end.
 
 ## Targets and results
 
-Every figure comes from `make signoff` on a clean checkout of commit 47fc976
+Every figure comes from `make signoff` on a clean checkout of commit 849952c
 (the whole sign-off runs of the 1.x partition, the 1.0 top, the 1.1 top, the
-grade's partition and the grade's top, one after the other, and the project's
-checks of every top), whose excerpts are in `runs/release_2_0_1`. Every level
-came out byte for byte as in release 2.0's run at d9e7cd3 and the 1.1 release
-run before it, so the layout figures are unchanged; where 1.0 and 1.1 differ,
-both are given as 1.0 / 1.1. SRAM timing and power rest on the kit's
-typical-only SRAM views, so figures through an SRAM are estimates.
+grade's two levels and the derivative's two levels, one after the other, and
+the project's checks of every top), whose excerpts are in `runs/release_3_0`.
+The 1.x and grade levels came out byte for byte as in release 2.0.1's run at
+47fc976, so their figures are unchanged; where 1.0 and 1.1 differ, both are
+given as 1.0 / 1.1. SRAM timing and power rest on the kit's typical-only SRAM
+views, so figures through an SRAM are estimates, and the derivative's power
+and static drop also rest on the 64x64 macro's assumed 2.5 mW.
 
-| Target | 1.x limit | 1.x measured | 2.0 limit | 2.0 measured | Check |
-|---|---|---|---|---|---|
-| Clock `clk` in `func` | 1.25 ns | met | 1.111 ns | met | sign-off `sdc`, `slack` |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | >= 0 | partition +83.4 ps, top +108.7 / +107.6 ps | >= 0 | partition +34.7 ps, top +65.6 ps | sign-off `slack` |
-| Hold at SS and FF | >= 0 | partition +11.8 ps, top +8.9 / +8.9 ps (all FF) | >= 0 | partition +11.4 ps, top +7.9 ps (both FF) | sign-off `slack` |
-| Flat timing across both levels | >= 0 | setup +83.2 ps at SS; hold +35.8 ps at SS, +8.9 ps at FF | >= 0 | setup +34.5 ps at SS; hold +31.0 ps at SS, +7.9 ps at FF | `make check-flat-timing` |
-| Partition port budgets, one set for four placements | 750 ps max, 0 min | worst share 653.5 ps (issue outputs, `u_bank3`); minimum shares >= +16.3 ps | 666.6 ps max, 0 min | worst share 587.0 ps (reset, `u_bank3`), issue outputs 495.6 ps; minimum shares >= +8.3 ps | `make check-flat-timing` |
-| Partition minimum period in each placement | 1.25 ns | view 1178.8 ps (layout's extraction) | 1.111 ns | 1076.5 ps flat in all four, view 1076.8 ps | flat timing, `make check-bank-views` |
-| Port-register skew | 5% of the period or 30 ps | 15 ps (top), 5 ps (partition) | 5% or 30 ps | 12.6 ps (top), 5 ps (partition) | sign-off `clocks` |
-| Fill to fetch, without contention | <= 12 cycles | 11 | <= 12 | 11 | bench `+test=latency` |
-| Fetch to first dispatch word | <= 4 cycles | 1 to 4 (worst isolated 1) | <= 4 | 1 (isolated) | bench monitors, every run |
-| Sustained throughput | >= 3.99 requests a cycle | 4.000 | >= 3.99 | 4.000 | bench `+test=workload` |
-| Partition size | 9,240 to 9,250 um2 | 9,244.7 um2 | same | 9,244.7 um2 | sign-off `goals` |
-| Die size | 52,090 to 52,100 um2 | 52,094.7 um2 | same | 52,094.7 um2 | sign-off `goals` |
-| Cells, partition | at most 34,600 | 17,250 synthesized, 22,503 final | same | 17,004 synthesized, 21,930 final | sign-off `size` |
-| Cells, whole design | about 109,000 | 82,625 / 82,654 synthesized | about 109,000 | 81,645 synthesized (4 x 17,004 + 13,629) | plan, Levels and names |
-| SLVT share, each level and whole | <= 32% of cells | 0.8% of 115,222 / 115,239 (partition 0.2%, top 2.8%) | <= 32% | 0.9% of 112,477 (partition 0.5%, top 2.4%) | `make check-slvt`, `check-slvt-top`, `check-slvt-all` |
-| Partition utilization | 54% | 54.9% | 54% | 54.6% | sign-off `placement` |
-| Plain channels | <= 10 um | 5.3 um gaps, 8.64 um south channel, 2.3 and 2.2 um strips | same | the same floorplan | `make check-top-floorplan` |
-| Static IR drop, partition | <= 0.5% | 0.31% | <= 0.5% | 0.35% | sign-off `ir` |
-| Static IR drop, top | <= 2.5% | 1.01% / 1.01% | <= 2.5% | 1.14% | sign-off `ir` |
-| DRC | 0 | 0 at every level (on the windows that sign-off draws) | 0 | 0 at both levels | sign-off `drc` |
-| Mutants killed | sign-off bars | top 29 of 30 (control 20 of 20), partition 29 of 30 (19 of 20) | same | top 29 of 30 (20 of 20), partition 29 of 30 (19 of 20) | sign-off `mutants` |
-| Coverage, lines and branches | 90% each | top 100% and 99.3%, partition 100% and 100% | same | the same | sign-off `coverage` |
-| Bench | every run passes | top 11 of 11, partition 4 of 4 | every run passes | top 11 of 11, partition 3 of 3 | sign-off `bench` |
-| ECO: 1.0 cells moved | 0 | 0 (31 added, 14 removed, 102 nets routed again) | | | sign-off `frozen`, `goals`, `rqs_sorter-eco` |
+| Target | 1.x limit | 1.x measured | 2.0 limit | 2.0 measured | 3.0 measured (1.x limits) | Check |
+|---|---|---|---|---|---|---|
+| Clock `clk` in `func` | 1.25 ns | met | 1.111 ns | met | met | sign-off `sdc`, `slack` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | >= 0 | partition +83.4 ps, top +108.7 / +107.6 ps | >= 0 | partition +34.7 ps, top +65.6 ps | partition +83.6 ps, top +124.9 ps | sign-off `slack` |
+| Hold at SS and FF | >= 0 | partition +11.8 ps, top +8.9 / +8.9 ps (all FF) | >= 0 | partition +11.4 ps, top +7.9 ps (both FF) | partition +5.8 ps, top +10.1 ps | sign-off `slack` |
+| Flat timing across both levels | >= 0 | setup +83.2 ps at SS; hold +35.8 ps at SS, +8.9 ps at FF | >= 0 | setup +34.5 ps at SS; hold +31.0 ps at SS, +7.9 ps at FF | setup +77.4 ps at SS; hold +37.0 ps at SS, +10.1 ps at FF | `make check-flat-timing` |
+| Partition port budgets, one set for four placements | 750 ps max, 0 min | worst share 653.5 ps (issue outputs, `u_bank3`); minimum shares >= +16.3 ps | 666.6 ps max, 0 min | worst share 587.0 ps (reset, `u_bank3`), issue outputs 495.6 ps; minimum shares >= +8.3 ps | worst share 661.3 ps (issue outputs, `u_bank3`); minimum shares >= +14.6 ps | `make check-flat-timing` |
+| Partition minimum period in each placement | 1.25 ns | view 1178.8 ps (layout's extraction) | 1.111 ns | 1076.5 ps flat in all four, view 1076.8 ps | 1172.6 ps flat in all four, view 1172.6 ps | flat timing, `make check-bank-views` |
+| Port-register skew | 5% of the period or 30 ps | 15 ps (top), 5 ps (partition) | 5% or 30 ps | 12.6 ps (top), 5 ps (partition) | 22.7 ps (top), 5.7 ps (partition) | sign-off `clocks` |
+| Fill to fetch, without contention | <= 12 cycles | 11 | <= 12 | 11 | 11 | bench `+test=latency` |
+| Fetch to first dispatch word | <= 4 cycles | 1 to 4 (worst isolated 1) | <= 4 | 1 (isolated) | 1 (isolated) | bench monitors, every run |
+| Sustained throughput | >= 3.99 requests a cycle | 4.000 | >= 3.99 | 4.000 | 4.000 | bench `+test=workload` |
+| Partition size | 9,240 to 9,250 um2 | 9,244.7 um2 | same | 9,244.7 um2 | 7,600.0 um2 (72.36 by 105.03 um), no locked bound yet | sign-off `goals` |
+| Die size | 52,090 to 52,100 um2 | 52,094.7 um2 | same | 52,094.7 um2 | 45,011.3 um2 (395.982 by 113.67 um), no locked bound yet | sign-off `goals` |
+| Cells, partition | at most 34,600 | 17,250 synthesized, 22,503 final | same | 17,004 synthesized, 21,930 final | 12,298 synthesized, 17,032 final (limit 28,000) | sign-off `size` |
+| Cells, whole design | about 109,000 | 82,625 / 82,654 synthesized | about 109,000 | 81,645 synthesized (4 x 17,004 + 13,629) | 62,368 synthesized (4 x 12,298 + 13,176) | plan, Levels and names |
+| SLVT share, each level and whole | <= 32% of cells | 0.8% of 115,222 / 115,239 (partition 0.2%, top 2.8%) | <= 32% | 0.9% of 112,477 (partition 0.5%, top 2.4%) | 3.0% of 94,018 (partition 3.2%, top 2.2%) | `make check-slvt`, `check-slvt-top`, `check-slvt-all` |
+| Partition utilization | 54% | 54.9% | 54% | 54.6% | 53.7% | sign-off `placement` |
+| Plain channels | <= 10 um | 5.3 um gaps, 8.64 um south channel, 2.3 and 2.2 um strips | same | the same floorplan | 5.4 um gaps, 8.64 um south channel, 2.4 and 2.1 um strips | `make check-top-floorplan` |
+| Static IR drop, partition | <= 0.5% | 0.31% | <= 0.5% | 0.35% | 0.27% (64x64 macro power assumed) | sign-off `ir` |
+| Static IR drop, top | <= 2.5% | 1.01% / 1.01% | <= 2.5% | 1.14% | 0.97% (the same assumption) | sign-off `ir` |
+| DRC | 0 | 0 at every level (on the windows that sign-off draws) | 0 | 0 at both levels | 0 at both levels | sign-off `drc` |
+| Mutants killed | sign-off bars | top 29 of 30 (control 20 of 20), partition 29 of 30 (19 of 20) | same | top 29 of 30 (20 of 20), partition 29 of 30 (19 of 20) | top 29 of 30 (19 of 20), partition 30 of 30 (19 of 20) | sign-off `mutants` |
+| Coverage, lines and branches | 90% each | top 100% and 99.3%, partition 100% and 100% | same | the same | top 100% and 99.3%, partition 100% and 100% | sign-off `coverage` |
+| Bench | every run passes | top 11 of 11, partition 4 of 4 | every run passes | top 11 of 11, partition 3 of 3 | top 12 of 12, partition 4 of 4 | sign-off `bench` |
+| ECO: 1.0 cells moved | 0 | 0 (31 added, 14 removed, 102 nets routed again) | | |  | sign-off `frozen`, `goals`, `rqs_sorter-eco` |
 
 Random traffic reaches 2.53 requests a cycle and traffic with age-outs 2.96
+(2.41 and 2.97 in the derivative)
 (both limited by crossbar conflicts and lookups, as expected); the workload is
 defined in the interface note.
 
@@ -65,23 +69,24 @@ defined in the interface note.
 
 The test command, which CI runs on every landing:
 
-    make ci
+    make -j3 ci
 
 It runs the bench, its coverage and its mutants on the RTL, the 1.1 ECO's bench
 on its patched copy of the sources, takes the partition through placement with
 its placement check, equivalence proof and floorplan check, shows both checks
 failing on their broken cases in `tests/cases/`, and runs the early sign-off of
-both levels. It then does the same for the 900 MHz grade: the grade's lock,
-design and bench checks of both levels, the grade's partition through
-placement with its checks and equivalence proof, and the early sign-off of
-both grade levels. `.ci/run` took 804 s on a clean clone of commit 267c62c,
-with an empty HOME (1,014 s at 47fc976 with a whole `make signoff` running
-beside it).
+both levels. Beside it, the 900 MHz grade and the 64-bucket derivative each
+run their levels' lock, design and bench checks, their partition through
+placement with its placement and floorplan checks and equivalence proof, and
+the early sign-off of both levels. `.ci/run` took 486 s on a clean clone of
+6f4e004, with an empty HOME, while a release run of the derivative's top ran
+beside it.
 
-    make             # every result: both levels of 1.x and of the grade, the ECO, their whole sign-off, own checks, hand-off views
+    make             # every result: both levels of 1.x, of the grade and of the derivative, the ECO, their whole sign-off, own checks, hand-off views
     make signoff     # the same from a clean checkout
-    make handoff     # the hand-off views of 1.0, 1.1 and 2.0 and the bus tables (needs the sign-off runs)
+    make handoff     # the hand-off views of 1.0, 1.1, 2.0 and 3.0 and the bus tables (needs the sign-off runs)
     make GRADE=900mhz top-final    # any target of the 900 MHz grade alone, in its own build folders
+    make DERIVATIVE=64 top-final   # the same for the 64-bucket derivative
     make bench       # the testbench alone, every run
     make bench-64    # the testbench at 64 buckets a bank
     make check-bench-fill-bad   # the bench must fail on a bank that fills one ray past the threshold
@@ -142,46 +147,84 @@ The run records are `runs/grade_900mhz_trial.rst`,
 `runs/grade_900mhz_east_end.rst` and `runs/grade_900mhz_signoff.rst`; the
 integration notes give the grade's budgets, clocks, Vt share and power.
 
+## The 64-bucket derivative
+
+The derivative is the same design with 64 buckets a bank (16 sets of four) at
+800 MHz, which the specification accepts with the throughput unchanged, and
+with release 1.1's register defaults (`THRESHOLD` 8, `AGE_LIMIT` 16). `make
+DERIVATIVE=64` builds it in `build/rqs_bank_64` and `build/rqs_sorter_64` from
+a patched copy of the sources under `build/derivative_64/src`: release 1.1's
+patches from `eco/` and then `derivative/rtl.patch`, which sets the package to
+64 buckets with 4-bit set and 6-bit bucket indexes and puts the ray store on
+four `fakeregfile_64x64` a bank. The 128-bucket RTL is untouched, so releases
+1.0, 1.1 and 2.0.1 rebuild byte for byte from the same checkout. The settings
+are in `flow/derivative_64.mk` and each level's `derivative_64.mk`, and the
+sign-off configurations `signoff/rqs_bank_64.toml` and
+`signoff/rqs_sorter_64.toml` include the derivative's locked limits; the
+128-bucket levels' supply points and ray macro moved to
+`signoff/rqs_*_128_buckets.toml` so that the rest is shared.
+
+The partition keeps its height of 105.03 um and is 72.36 um wide (1340
+sites), which the cells, taps and macros fill to 53.7% on the final layout
+against the target of 54%; the top keeps its 20 um west
+and 70 um east ends, 5 um gaps and 8.64 um south channel, so the die is
+395.982 by 113.67 um (about 3.5:1). The plan derives both outlines, and the
+floorplan checks hold them. The partition's edge pins give up M4 over every
+macro column at an edge, and the floorplan check holds every pin clear of the
+macro obstructions on its layer. At the top the M5 and M7 strap offsets
+follow the new partition step (`runs/derivative_64_first_pass.rst`). The
+64x64 macro's power is taken as the 128x64 figure, 2.5 mW, an upper bound,
+since the specification gives none; every power and static-drop figure of the
+derivative rests on that assumption.
+
+The bench was sized from the set count for this job and a bench fault after
+both resets was fixed (`runs/bench_16_sets.rst`, design review D1, D6, D7); at
+128 buckets every run of the four design files prints the same lines as
+release 2.0.1's bench.
+
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | RTL, one module per file; SRAMs, clock gates and synchronizers behind `rqs_ram_*`, `rqs_clock_gate` and `rqs_sync` |
-| `models/` | behavioural models of the three SRAM macros |
+| `models/` | behavioural models of the four SRAM macros |
 | `tb/` | testbench and reference model |
 | `constraints/` | SDC of each level, by clock and interface, for the flow and both sign-off modes |
-| `flow/` | floorplan, pin, macro, grid, scan, clock tree and ECO scripts of each level, the 900 MHz grade's settings (`flow/grade_900mhz.mk`, and a `grade_900mhz.mk` a level) and the 1.1 ECO's script (`flow/rqs_sorter_eco`) |
+| `flow/` | floorplan, pin, macro, grid, scan, clock tree and ECO scripts of each level, the settings of the 900 MHz grade and of the 64-bucket derivative (`flow/grade_900mhz.mk`, `flow/derivative_64.mk`, and one of each a level) and the 1.1 ECO's script (`flow/rqs_sorter_eco`) |
 | `eco/` | the 1.1 change as patches, and its make rules |
+| `derivative/` | the 64-bucket derivative's patch and the make rules of its patched sources |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks: placement, floorplan, SLVT share, flat timing and budgets, bus table, scan shift, reset state, hand-off views, the top's views against flat timing and the partition's against its netlist; the ECO's cone finder; the worst paths by cause and the Vt share by unit |
-| `signoff/` | sign-off configurations of the 1.x levels, the ECO and the grade, and the locked limits |
-| `designs/` | design files of the partition and of both grade levels (the 1.x top's is `design.json`) |
+| `signoff/` | sign-off configurations of the 1.x levels, the ECO, the grade and the derivative, and the locked limits |
+| `designs/` | design files of the partition and of both levels of the grade and of the derivative (the 1.x top's is `design.json`) |
 | `doc/` | plan, interface, design review, integration notes and the generated bus tables of every release |
 | `runs/` | run table, run records, layout pictures and sign-off excerpts |
 | `tests/cases/` | bad inputs on which each own check is seen to fail |
 
 ## Notes
 
-- Three mutants survive the draws of release 2.0.1, none of which any port
-  can see in any sequence:
-  - the read enable of a ray SRAM stuck at 1 (the 1.x top's, the ECO's and
-    the grade top's draws): the read data is used only in the cycle after a
-    grant or a displacement, and in both the correct design read the same row
-    at the edge before;
-  - a ray SRAM's write clock inverted (both partition draws): the write's
-    enable, address, data and mask are registered and steady all cycle, so
-    the memory is the same after every cycle, and the one read that could see
-    the early word already takes the same ray from the written-stage
-    forwarding;
-  - the load enable of the issue stage's count register (both partition
-    draws, control): since the closure change the second beat's count is
-    zero, and the first beat's count is loaded at the grant either way.
+- Four kinds of mutant survive the draws of releases 2.0.1 and 3.0, none of
+  which any port can see in any sequence:
+  - the read enable of a ray SRAM stuck at 1 (the 1.x top's, the ECO's, the
+    grade top's and the derivative top's draws): the read data is used only
+    in the cycle after a grant or a displacement, and in both the correct
+    design read the same row at the edge before;
+  - a ray SRAM's write clock inverted (both 128-bucket partition draws): the
+    write's enable, address, data and mask are registered and steady all
+    cycle, so the memory is the same after every cycle, and the one read that
+    could see the early word already takes the same ray from the
+    written-stage forwarding;
+  - the load enable of the issue stage's count register (every partition
+    draw, control): the second beat's count is zero, and the first beat's
+    count is loaded at the grant either way;
+  - the APB side's start allowed during its reset (the derivative top's
+    draw, control): it only reloads the snapshot while no request is up, and
+    the next request loads the same values.
   With each of them applied by hand, in one bank and in all four, every core
-  port of all 11 bench runs at both clocks matched the unchanged design in
-  every cycle. `make bench` also checks,
-  at every partition's issue lanes, that a second beat repeats its node and
-  carries a zero count; the sign-off bench may not look inside the design, so
-  that check runs in `make bench` only.
+  port of every bench run matched the unchanged design in every cycle (design
+  review). `make bench` also checks, at every partition's issue lanes, that a
+  second beat repeats its node and carries a zero count; the sign-off bench
+  may not look inside the design, so that check runs in `make bench` only.
 - The SRAMs have typical-only views and no layout. Sign-off reads copies of the
   kit's SRAM views without their placeholder clock energy, so that the
   specified macro powers are not counted twice (see the integration notes,
@@ -199,6 +242,18 @@ integration notes give the grade's budgets, clocks, Vt share and power.
   Release 2.0.1 fixes the bench (design review, B1). Under held ports the
   fixed bound can only be loose, because the window runs to the list's first
   fetch offer; the held-bank cases therefore also predict their lists exactly.
+- Until release 3.0 the bench began its wait for ready after both resets only
+  after the APB reset and its first access, and traffic could by then keep a
+  port full at every edge, although every port had been ready soon after the
+  core reset. At 128 buckets this failed `+test=resets` with seeds 4 and 5, and
+  seed 7 with the short start, under some simulator seeds, none of them a run
+  of the design files; the design meets the interface note there. The bench of
+  release 3.0 counts the first edge at which every port was ready (design
+  review, D7).
+- Read from the RTL and not simulated: a request that hits an aged-out bucket
+  in the cycle that the scan visits its set can leave the bucket unmarked for
+  another round, so the bound for an eligible bucket (160 cycles at 32 sets, 80
+  at 16) may be exceeded under repeated hits. It stands open (design review).
 - The reset bypass for `scan_mode` is synthesized with a redundant term through
   which `rst_n` reaches the distribution registers; the top's sign-off lists it
   as an `other` crossing with that reason.
@@ -407,4 +462,80 @@ Checks that were not applicable, skipped or partial at the grade:
 - Figures through the SRAMs rest on typical-only views and are estimates.
 - The partition's views check compares no pulse width values and no typical
   corner.
+- Mutant survivors that no port can see remain in the draws (see Notes).
+
+## Release 3.0
+
+Release 3.0 is the 64-bucket derivative at commit 95de089. Its design files
+and checks are those of 849952c, at which `make signoff` on a clean checkout
+rebuilt every level of 1.x, of the grade and of the derivative, ran the seven
+whole sign-off runs one after the other and every own check, and wrote and
+read back the hand-off views of all four earlier releases and of 3.0, in
+78 minutes. 95de089 adds the figures recorded there
+(`runs/signoff.csv`), the derivative's bus table and the run records. In that
+checkout, both derivative configurations' whole sign-off ran again under the
+release bars:
+
+| Run | Verdict | Excerpt |
+|---|---|---|
+| `rqs_bank_64`, `--release` | SIGNOFF PASS, 28 passed | `runs/release_3_0/rqs_bank_64_release.txt` |
+| `rqs_sorter_64`, `--release` | SIGNOFF PASS, 30 passed | `runs/release_3_0/rqs_sorter_64_release.txt` |
+| `make signoff` on a clean checkout of 849952c | SIGNOFF PASS at all seven configurations; every own check passed | `runs/release_3_0/*_signoff.txt`, `runs/derivative_64_signoff.rst` |
+
+The derivative's own checks are those of the grade, on the derivative's
+layouts: flat timing of both levels in both modes at SS and FF with the
+per-instance budget report, the partition's views against its netlist and the
+top's against flat timing, every hand-off view read back, scan shift through
+every chain of the assembled netlist, the four-state reset check with the 1.1
+values, the SLVT share of each level and of the whole, the floorplan checks of
+both levels (outline, utilization, keep-outs, pin sides and clearance, macro
+orientation, chains, routing layers), and the bus table; each is seen failing
+on its broken case in the same run.
+
+The 1.x and grade levels came out byte for byte as in 47fc976's run: of 143
+files of those five configurations (final DEF, netlists, SDC, Liberty and SRAM
+views, sign-off's extraction and every hand-off view) 108 are identical and
+the 35 SPEF files differ only in their date line, and the five GDS are
+identical but for their date records. The bus tables of 1.0, 1.1 and 2.0,
+made again in that run, differ only in the commit and dates that they name.
+The 3.0 table (`doc/bus_table_3_0.rst`) names "849952c with local changes":
+the changes are those tables and the recorded figures, which the run had
+rewritten before it, because the generator's list of files that a run
+rewrites did not hold the 2.0 table; it now lists every release's table.
+Their RTL, constraints, layout scripts and the rules that build their
+databases changed only where the derivative needed a setting (the pin
+keep-out rule, the M5 and M7 strap offsets, the macro names, the bumps of a
+die with an unpaired strap), each written so that the 1.x values stay.
+
+Changes to `tb/` against c3bae2f, each for a cause that the derivative's
+review found (design review, D1, D6, D7):
+
+- `hold_banks` sends one list to each set but the avoided one and one left
+  free, at most 20, so that its draw and `free_set`'s end at 16 sets (D1).
+- `block_banks` never puts a fifth node in a set, because the model frees a
+  bucket later than the bank and a fifth node would wait in the model alone
+  (D6).
+- `wait_ready` counts the first edge since the core reset acted at which every
+  port was ready, which traffic could hide before the wait began (D7). No bound
+  changed.
+
+`eco/tb.patch` was made again against the new bench with the same changed
+lines. At 128 buckets every run of the four design files prints the same
+lines as release 2.0.1's bench (`runs/bench_16_sets.rst`).
+
+Checks that were not applicable, skipped or partial at the derivative:
+
+- `rebuilt`: no view is committed. `antenna`: the kit has no antenna rules.
+  `frozen`: the derivative freezes nothing. `levels` at the partition: it
+  holds no hardened block. `goals`: the derivative's limits hold no outline
+  yet; the floorplan checks hold the outlines that the plan states. `faults`:
+  none listed; every own check is seen failing on its own broken case.
+- `record` was not applicable in the `make signoff` run, which wrote the
+  figures with `--record`; the release runs passed it against them.
+- `drc` reads the windows that sign-off draws, not the whole die.
+- Figures through the SRAMs rest on typical-only views and are estimates, and
+  the 64x64 macro's power is an assumption (2.5 mW, the 128x64 figure).
+- The bench checks the 160-cycle bound for an eligible bucket at 16 sets too,
+  where the interface note gives 80, because the bench was open for D1, D6
+  and D7 alone (design review).
 - Mutant survivors that no port can see remain in the draws (see Notes).
