@@ -15,6 +15,9 @@ rqs_bank_64       SIGNOFF PASS: 27 passed; not applicable: frozen, antenna, rebu
 rqs_sorter_64     SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 ================  ================================================================
 
+In the same checkout, at the release commit 95de089, both levels ran again with ``--release``: ``rqs_bank_64``
+SIGNOFF PASS (28 passed, ``record`` among them) and ``rqs_sorter_64`` SIGNOFF PASS (30 passed).
+
 ``record`` is not applicable in a run that writes the figures (``--record``). ``goals`` has nothing to judge at the
 partition, because the derivative's limits hold no outline yet.
 
