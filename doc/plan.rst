@@ -677,7 +677,8 @@ Cell counts
 
 Counts are standard cells without taps, fillers and macros. They come from
 ``make signoff`` on a clean checkout of commit 849952c, whose whole sign-off
-runs count them (``size`` and ``placement``).
+runs count them (``size`` and ``placement``); the placed counts are those of
+the same run's detailed placement, less its taps.
 
 .. list-table::
    :header-rows: 1
@@ -694,6 +695,10 @@ runs count them (``size`` and ``placement``).
      - 12,298
      - 13,176
      - 62,368
+   * - placed
+     - 15,033
+     - 16,628
+     - 76,760
    * - final
      - 17,032
      - 25,890
