@@ -80,3 +80,8 @@ max = 12
 [[goal]]
 figure = "bench_max_fetch_to_dispatch_cycles"
 max = 4
+
+[[goal]]
+figure = "die_area_um2"
+min = 45005
+max = 45015
