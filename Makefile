@@ -1021,6 +1021,7 @@ signoff: top-signoff top-checks
 include tb/tb.mk
 ifeq ($(VARIANT),)
 include eco/eco.mk
+include eco2/eco2.mk
 else
 TB_BUILD := build/tb$(VARIANT_SUFFIX)
 TB_PERIOD_NS := $(VARIANT_TB_PERIOD_NS)

@@ -5,7 +5,7 @@ import sys
 
 # Sign-off reads the copy's design.json from the project's root, so its paths get the copy's folder.
 source_dir = sys.argv[1]
-path = os.path.join(source_dir, "design.json")
+path = os.path.join(source_dir, sys.argv[2] if len(sys.argv) > 2 else "design.json")
 design = json.load(open(path))
 
 
@@ -19,6 +19,9 @@ def moved(name):
 design["files"] = [moved(name) for name in design["files"]]
 design["bench"]["files"] = [moved(name) for name in design["bench"]["files"]]
 design["model"] = moved(design["model"])
+for macro in design.get("macros", []):
+    if isinstance(macro, dict):
+        macro["model"] = [moved(name) for name in macro["model"]]
 
 with open(path, "w") as out:
     json.dump(design, out, indent=2)
