@@ -63,4 +63,12 @@ close $job
 cd $work
 set status [catch {exec eqcheck --config job.yaml > run.log 2>@1} message]
 puts [exec tail -1 run.log]
-if {$status} { puts stderr "equivalence not proved: $message"; exit 1 }
+if {$status} {
+  set code [expr {[lindex $::errorCode 0] eq "CHILDSTATUS" ? [lindex $::errorCode 2] : -1}]
+  if {$code == 1} {
+    puts stderr "equivalence not proved: the netlist differs from the RTL"
+  } else {
+    puts stderr "equivalence not proved: no answer ($message)"
+  }
+  exit 1
+}
