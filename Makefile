@@ -196,7 +196,7 @@ BANK_VIEWS := $(BANK)/views
 BANK_VIEW_FILES := $(BANK_VIEWS)/rqs_bank.lef $(foreach corner,$(VIEW_CORNERS),$(BANK_VIEWS)/rqs_bank_$(corner).lib) \
                    $(BANK_VIEWS)/rqs_bank.v $(BANK_VIEWS)/rqs_bank.spef $(BANK_VIEWS)/rqs_bank.gds \
                    $(foreach mode,$(VIEW_MODES),$(BANK_VIEWS)/rqs_bank_$(mode).sdc)
-$(BANK)/views.stamp: $(addprefix $(BANK_FINAL)/final.,odb spef v gds) $(BANK_SDC) flow/rqs_bank/views.tcl FORCE
+$(BANK_VIEWS).stamp: $(addprefix $(BANK_FINAL)/final.,odb spef v gds) $(BANK_SDC) flow/rqs_bank/views.tcl FORCE
 	$(call stamp)
 
 # $(call write_views,SCRIPT,DIR,LOG_DIR,FINAL,SDC,EXTRA): each corner, then each mode, in a session of its own
@@ -210,7 +210,7 @@ write_views = for corner in $(VIEW_CORNERS); do \
 	done
 
 # The partition's views are inputs of the top's layout, so they keep the layout's own extraction.
-$(BANK_VIEWS)/rqs_bank.lef: $(BANK)/views.stamp
+$(BANK_VIEWS)/rqs_bank.lef: $(BANK_VIEWS).stamp
 	rm -rf $(BANK_VIEWS) && mkdir -p $(BANK_VIEWS)
 	$(call write_views,flow/rqs_bank/views.tcl,$(BANK_VIEWS),$(BANK_VIEWS),$(BANK_FINAL),$(BANK_SDC), \
 	  VIEW_SPEF=$(BANK_FINAL)/final.spef)
@@ -240,11 +240,11 @@ $(call signoff_outputs,$(TOP_SIGNOFF)): top-signoff
 endif
 
 # PARTITION'S VIEWS ON SIGN-OFF'S EXTRACTION
-$(BANK)/signoff_views.stamp: $(addprefix $(BANK_FINAL)/final.,odb v) $(call signoff_outputs,$(BANK_SIGNOFF)) $(BANK_SDC) \
+$(BANK_SIGNOFF_VIEWS).stamp: $(addprefix $(BANK_FINAL)/final.,odb v) $(call signoff_outputs,$(BANK_SIGNOFF)) $(BANK_SDC) \
                              flow/rqs_bank/views.tcl FORCE
 	$(call stamp)
 
-$(BANK_SIGNOFF_VIEWS)/rqs_bank_slow.lib: $(BANK)/signoff_views.stamp
+$(BANK_SIGNOFF_VIEWS)/rqs_bank_slow.lib: $(BANK_SIGNOFF_VIEWS).stamp
 	rm -rf $(BANK_SIGNOFF_VIEWS) && mkdir -p $(BANK_SIGNOFF_VIEWS)
 	for corner in $(VIEW_CORNERS); do \
 	  $(call pnr_script,flow/rqs_bank/views.tcl,$(BANK_SIGNOFF_VIEWS)/$$corner.log,VIEW_DATABASE=$(BANK_FINAL)/final.odb \
@@ -915,6 +915,8 @@ check-reset-x-bad: $(TOP_SIM)/cells.v $(TOP)/final.v $(SOURCES)scripts/reset_x_t
 # its session passes or not, since the bus table reads it too.
 FLAT_FROM ?= signoff
 FLAT := $(TOP_FINAL)/flat
+# The grade, the derivative and release 1.2 also hold the partition's minimum period to its view.
+FLAT_BANK_VIEWS ?= $(VARIANT)
 ifeq ($(FLAT_FROM),final)
 flat_inputs = FLAT_TOP_NETLIST=$(TOP_FINAL)/final.v FLAT_BANK_NETLIST=$(BANK_FINAL)/final.v \
   FLAT_TOP_SPEF=$(TOP_FINAL)/final.spef FLAT_BANK_SPEF=$(BANK_FINAL)/final.spef
@@ -927,14 +929,13 @@ else
 $(error FLAT_FROM is signoff or final, not $(FLAT_FROM))
 endif
 # $(call flat_timing,CORNER,MODE,LOG,EXTRA)
-# The grade's functional sessions also hold each partition's minimum period to the partition's view.
 flat_timing = $(call pnr_script,scripts/flat_timing.tcl,$(3),FLAT_CORNER=$(1) FLAT_MODE=$(2) \
   $(call flat_inputs,$(if $(filter slow,$(1)),SS,FF)) FLAT_SDC=$(TOP_SDC) FLAT_BANK_SDC=$(BANK_SDC) \
-  $(if $(and $(VARIANT),$(filter func,$(2))),FLAT_BANK_LIBERTY=$(BANK_SIGNOFF_VIEWS)/rqs_bank_$(1).lib) $(4))
+  $(if $(and $(FLAT_BANK_VIEWS),$(filter func,$(2))),FLAT_BANK_LIBERTY=$(BANK_SIGNOFF_VIEWS)/rqs_bank_$(1).lib) $(4))
 FLAT_LOGS := $(foreach corner,slow fast,$(foreach mode,func shift,$(FLAT)/$(corner).$(mode).log))
 
 $(FLAT)/inputs.stamp: $(flat_files) $(TOP_SDC) $(BANK_SDC) scripts/flat_timing.tcl scripts/flat_load.tcl \
-                      scripts/kit_libraries.tcl $(if $(VARIANT),$(BANK_SIGNOFF_LIBS)) FORCE
+                      scripts/kit_libraries.tcl $(if $(FLAT_BANK_VIEWS),$(BANK_SIGNOFF_LIBS)) FORCE
 	$(call stamp,$(FLAT_FROM))
 
 $(FLAT_LOGS): private THREADS := 4
