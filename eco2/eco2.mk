@@ -105,7 +105,7 @@ eco2-final: $(ECO2)/final.odb $(ECO2)/final.def
 # SYNTHESIS OF THE PATCHED RTL
 # The same script, constraints and views as the partition. Sign-off's equivalence reads it as the reference of
 # the edited netlist.
-$(ECO2)/synth.stamp: $(ECO2_SRC)/design.json $(BANK_SDC) $(BANK_MACRO_LIBERTY) $(SYNTH_SCRIPT) FORCE
+$(ECO2)/synth.stamp: $(ECO2_BANK_RTL) $(BANK_SDC) $(BANK_MACRO_LIBERTY) $(SYNTH_SCRIPT) FORCE
 	$(call stamp)
 
 $(ECO2)/synth/rqs_bank.v: private THREADS := 4
@@ -115,18 +115,20 @@ $(ECO2)/synth/rqs_bank.v: $(ECO2)/synth.stamp
 	  || { tail -20 $(ECO2)/synth/synth.log; exit 1; }
 
 # EQUIVALENCE OF THE EDITED NETLIST WITH THE PATCHED RTL
-# The unedited final netlist against the same RTL must fail, so the proof is seen to reach the change.
+# The hints are the patched RTL's synthesis stages: with 1.0's the proof found no relation between the registers
+# and gave no answer after 410 s. The unedited final netlist against the same RTL must fail, so the proof is seen
+# to reach the change.
 .PHONY: eco2-equiv eco2-equiv-bad
-$(ECO2)/equiv.log: $(ECO2)/eco.odb $(ECO2_SRC)/design.json tools/equiv.tcl
-	$(call equiv,rqs_bank,$(ECO2)/eco.odb,$(BANK)/synth/stages,$(ECO2)/equiv,$(ECO2_BANK_RTL)) > $@.new 2>&1 \
+$(ECO2)/equiv.log: $(ECO2)/eco.odb $(ECO2)/synth/rqs_bank.v $(ECO2_BANK_RTL) tools/equiv.tcl
+	$(call equiv,rqs_bank,$(ECO2)/eco.odb,$(ECO2)/synth/stages,$(ECO2)/equiv,$(ECO2_BANK_RTL)) > $@.new 2>&1 \
 	  || { cat $@.new; exit 1; }
 	mv $@.new $@
 
 eco2-equiv: $(ECO2)/equiv.log
 	@cat $<
 
-eco2-equiv-bad: $(BANK)/final.odb $(ECO2_SRC)/design.json tools/equiv.tcl
-	! $(call equiv,rqs_bank,$(BANK)/final.odb,$(BANK)/synth/stages,$(ECO2)/equiv_bad,$(ECO2_BANK_RTL)) \
+eco2-equiv-bad: $(BANK)/final.odb $(ECO2)/synth/rqs_bank.v $(ECO2_BANK_RTL) tools/equiv.tcl
+	! $(call equiv,rqs_bank,$(BANK)/final.odb,$(ECO2)/synth/stages,$(ECO2)/equiv_bad,$(ECO2_BANK_RTL)) \
 	  > $(ECO2)/equiv_bad.log 2>&1
 	@grep -q 'the netlist differs from the RTL' $(ECO2)/equiv_bad.log || { cat $(ECO2)/equiv_bad.log; exit 1; }
 	@echo "the unedited netlist is not equal to the 1.2 RTL, as expected"
@@ -187,7 +189,7 @@ $(ECO2_TOP)/final.stamp: $(ECO)/final.odb $(ECO_RESULTS)/6_final.def $(ECO2_VIEW
 
 $(ECO2_TOP)/final.gds: private THREADS := 4
 $(ECO2_TOP)/final.gds: $(ECO2_TOP)/final.stamp
-	rm -rf $(ECO2_TOP_WORK) && mkdir -p $(ECO2_TOP_RESULTS)
+	rm -rf $(ECO2_TOP_WORK) && mkdir -p $(ECO2_TOP_RESULTS) $(ECO2_TOP_WORK)/logs/asap7/rqs_sorter/base
 	cp $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO2_TOP_RESULTS)/
 	VIEW_DIR=$(abspath $(ECO2_TOP)/views) ADDITIONAL_GDS=$(abspath $(ECO2_VIEWS)/rqs_bank.gds) \
 	  $(call flow,$(TOP_CONFIG),$(ECO2_TOP_WORK),rqs_sorter,do-gds) > $(ECO2_TOP)/gds.log 2>&1 \
@@ -275,3 +277,22 @@ handoff: eco2-handoff
 signoff: eco2-signoff eco2-checks eco2-handoff eco2-signoff-checks
 endif
 endif
+
+# CONTINUOUS INTEGRATION
+# Every landing also runs both 1.2 levels' benches on the patched copy and proves the edited netlist equal to it.
+.PHONY: ci-eco2
+ci-eco2: $(ECO2_SRC)/design.json
+	signoff run signoff/rqs_bank_eco2.toml --only lock,design,bench --out build/ci/rqs_bank_eco2_bench
+	signoff run signoff/rqs_sorter_eco2.toml --only lock,design,bench --out build/ci/rqs_sorter_eco2_bench
+
+ifndef ECO2_INSIDE
+ci: ci-eco2 eco2-equiv eco2-equiv-bad
+endif
+
+# The changed area of the partition: 1.0 cells grey and the new ones red.
+$(ECO2)/eco.png: $(BANK)/final.def $(ECO2)/final.def flow/rqs_sorter_eco/image.py
+	python3 flow/rqs_sorter_eco/image.py $(BANK)/final.def $(ECO2)/final.def $(FLOW_HOME)/platforms/asap7/lef \
+	  $(ECO2)/eco.svg 18 32 40 50
+	convert $(ECO2)/eco.svg -colors 16 PNG8:$@
+
+eco2-final: $(ECO2)/eco.png

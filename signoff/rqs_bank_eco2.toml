@@ -13,6 +13,15 @@ sdc = ["constraints/rqs_bank.sdc"]
 name = "shift"
 sdc = ["constraints/rqs_bank.sdc"]
 
+# Port budgets: 60% of the period outside the partition at every port, one set for all four placements.
+[[timing.port]]
+name = "*"
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+against = "mean"
+
 # RELEASE 1.2
 # The age scan stays on its set after the compare stage writes the bucket that it wants, and while another way
 # is eligible after a mark; the request behind a conflict is compared again. Taken into rqs_bank's final
@@ -31,9 +40,9 @@ start = "build/rqs_bank/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
 # ECO BOUNDS
-# From flow/rqs_bank_eco2/edit.tcl, before the layout run: ten new gates, none removed or resized, and the
-# 23 nets that it names (ten new nets, the eleven old nets that the new gates read and the two that only lose
-# a moved pin).
+# From flow/rqs_bank_eco2/edit.tcl: ten new gates, none removed or resized, and the 23 nets that it names (ten
+# new nets, the eleven old nets that the new gates read and the two that only lose a moved pin), plus one net
+# beside each new gate that the router may take up to clear a spacing fault of the new wires.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -52,4 +61,4 @@ max = 10
 
 [[goal]]
 figure = "nets_rerouted"
-max = 23
+max = 33

@@ -17,17 +17,18 @@ name = "shift"
 sdc = ["constraints/rqs_sorter.sdc"]
 
 # RELEASE 1.2
-# Release 1.1's final top layout with the 1.2 partition in all four placements. Only the merged GDS is built
-# again; the top's netlist is 1.1's.
+# Release 1.1's final top layout with the 1.2 partition in all four placements. The top's DEF and netlist are
+# copies of 1.1's, and only the merged GDS is built again.
 [files]
 synth = "build/rqs_sorter_eco/synth/rqs_sorter.v"
-def = "build/rqs_sorter_eco/final.def"
+def = "build/rqs_sorter_eco2/final.def"
 gds = "build/rqs_sorter_eco2/final.gds"
 
 # FROZEN 1.1 LAYOUT
-# Every top cell, connection and wire stays as in 1.1.
+# Every top cell, connection and wire stays as in 1.1. The start is 1.1's final database as the flow's final stage
+# wrote it; the DEF above is the same database as make writes it for sign-off, which refuses one file as both.
 [frozen]
-start = "build/rqs_sorter_eco/final.def"
+start = "build/rqs_sorter_eco/flow/results/asap7/rqs_sorter/base/6_final.def"
 keep = ["ports", "netlist", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 

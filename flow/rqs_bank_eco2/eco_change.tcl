@@ -35,7 +35,7 @@ change_paths "before the edit" $::env(RESULTS_DIR)/5_4_eco_before.spef
 proc find_net {name} {
   set net [$::block findNet $name]
   if {$net eq "NULL"} {
-    if {![string match eco2_* $name]} { error "eco: net $name is not in the final netlist" }
+    if {![string match eco_1_2_* $name]} { error "eco: net $name is not in the final netlist" }
     set net [odb::dbNet_create $::block $name]
     puts "eco: new net $name"
   }

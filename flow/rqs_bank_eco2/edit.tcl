@@ -14,25 +14,25 @@
 # path runs through _07774_, so the new gates read it through one buffer.
 
 # SET HELD WHILE ANOTHER WAY IS ELIGIBLE, OR AFTER A CONFLICT
-# eco2_move is low when the scan stays on its set.
+# eco_1_2_move is low when the scan stays on its set.
 set eco_gates {
-  {eco2_way0_n     INVx1_ASAP7_75t_R    {A _07765_ Y eco2_way0_n}}
-  {eco2_low_pair   NOR2x1_ASAP7_75t_R   {A eco2_way0_n B _07638_ Y eco2_low_pair}}
-  {eco2_high_pair  NOR2x1_ASAP7_75t_R   {A _07701_ B _07060_ Y eco2_high_pair}}
-  {eco2_more       AO211x2_ASAP7_75t_R  {A1 _07639_ A2 _07786_ B eco2_low_pair C eco2_high_pair Y eco2_more}}
-  {eco2_stay_n     NAND2x1_ASAP7_75t_R  {A _07788_ B eco2_more Y eco2_stay_n}}
-  {eco2_no_conflict BUFx2_ASAP7_75t_R   {A _07774_ Y eco2_no_conflict}}
-  {eco2_move       OA21x2_ASAP7_75t_R   {A1 eco2_no_conflict A2 _07785_ B eco2_stay_n Y eco2_move}}
-  {eco2_hold       INVx1_ASAP7_75t_R    {A eco2_move Y eco2_hold}}
-  {eco2_keep       AND2x2_ASAP7_75t_R   {A net2835 B eco2_hold Y eco2_keep}}
+  {eco_1_2_gate_way0_n     INVx1_ASAP7_75t_R    {A _07765_ Y eco_1_2_way0_n}}
+  {eco_1_2_gate_low_pair   NOR2x1_ASAP7_75t_R   {A eco_1_2_way0_n B _07638_ Y eco_1_2_low_pair}}
+  {eco_1_2_gate_high_pair  NOR2x1_ASAP7_75t_R   {A _07701_ B _07060_ Y eco_1_2_high_pair}}
+  {eco_1_2_gate_more       AO211x2_ASAP7_75t_R  {A1 _07639_ A2 _07786_ B eco_1_2_low_pair C eco_1_2_high_pair Y eco_1_2_more}}
+  {eco_1_2_gate_stay_n     NAND2x1_ASAP7_75t_R  {A _07788_ B eco_1_2_more Y eco_1_2_stay_n}}
+  {eco_1_2_gate_no_conflict BUFx2_ASAP7_75t_R   {A _07774_ Y eco_1_2_no_conflict}}
+  {eco_1_2_gate_move       OA21x2_ASAP7_75t_R   {A1 eco_1_2_no_conflict A2 _07785_ B eco_1_2_stay_n Y eco_1_2_move}}
+  {eco_1_2_gate_hold       INVx1_ASAP7_75t_R    {A eco_1_2_move Y eco_1_2_hold}}
+  {eco_1_2_gate_keep       AND2x2_ASAP7_75t_R   {A net2835 B eco_1_2_hold Y eco_1_2_keep}}
 }
 set eco_moves {
-  {_22912_ B2 eco2_keep}
-  {_22912_ A3 eco2_move}
-  {_22913_ A2 eco2_move}
-  {_22914_ C eco2_move}
+  {_22912_ B2 eco_1_2_keep}
+  {_22912_ A3 eco_1_2_move}
+  {_22913_ A2 eco_1_2_move}
+  {_22914_ C eco_1_2_move}
 }
 
 # REQUEST AFTER A CONFLICT COMPARED AGAIN
-lappend eco_gates {eco2_fresh OA21x2_ASAP7_75t_R {A1 eco2_no_conflict A2 _07785_ B _16819_ Y eco2_fresh}}
-lappend eco_moves {u_compare.compare_fresh_q$_SDFF_PP0_ D eco2_fresh}
+lappend eco_gates {eco_1_2_gate_fresh OA21x2_ASAP7_75t_R {A1 eco_1_2_no_conflict A2 _07785_ B _16819_ Y eco_1_2_fresh}}
+lappend eco_moves {u_compare.compare_fresh_q$_SDFF_PP0_ D eco_1_2_fresh}
