@@ -581,6 +581,9 @@ TOP_TOML := signoff/rqs_sorter$(VARIANT_SUFFIX).toml
 TOP_TOML_FILES := $(wildcard signoff/rqs_sorter*.toml) $(if $(VARIANT),designs/rqs_sorter$(VARIANT_SUFFIX).json,design.json)
 TOP_SDC := constraints/rqs_sorter.sdc
 TOP_VIEWS := $(TOP)/views
+# The partition's views that the top's layout reads. A second make that takes another partition's views
+# (release 1.2) leaves them and the top's layout alone.
+TOP_BANK_VIEWS := $(BANK)/views
 TOP_BANK_INSIDE := $(wildcard rtl/rqs_bank_*.sv) rtl/rqs_ram_tag.sv rtl/rqs_ram_ray.sv
 TOP_RTL := $(addprefix $(SOURCES),rtl/rqs_pkg.sv $(filter-out rtl/rqs_pkg.sv $(TOP_BANK_INSIDE),$(sort $(wildcard rtl/*.sv))))
 TOP_LATER_FILES := flow/rqs_sorter/clock_spine.tcl flow/rqs_sorter/cts.tcl flow/rqs_sorter/final.tcl \
@@ -593,7 +596,7 @@ TOP_CTS_FILES := $(TOP_CONFIG_FILES) flow/rqs_sorter/clock_spine.tcl flow/rqs_so
                  flow/rqs_sorter/outline.tcl
 TOP_ROUTE_FILES := $(TOP_CONFIG_FILES)
 TOP_ECO_FILES := $(TOP_CONFIG_FILES) flow/rqs_sorter/eco.tcl $(TOP_SDC)
-TOP_FINAL_FILES := $(TOP_CONFIG_FILES) flow/rqs_sorter/final.tcl $(BANK_VIEWS)/rqs_bank.gds
+TOP_FINAL_FILES := $(TOP_CONFIG_FILES) flow/rqs_sorter/final.tcl $(TOP_BANK_VIEWS)/rqs_bank.gds
 TOP_VIEW_FILES := $(TOP_VIEWS)/rqs_bank.lef $(foreach corner,slow typical fast,$(TOP_VIEWS)/rqs_bank_$(corner).lib)
 TOP_MACRO_LIBERTY := $(KIT_LIBERTY)/fakeram_256x128.lib $(TOP_VIEWS)/rqs_bank_slow.lib
 TOP_TARGETS := $(TOP)/placed.odb $(TOP)/placed.figures $(TOP)/synth/rqs_sorter.v $(TOP_VIEWS)/rqs_bank.lef \
@@ -610,13 +613,14 @@ $(TOP_TARGETS): private THREADS := 4
 
 # TOP PARTITION VIEWS
 # The partition's hand-off views, with its abstract opened at the south pins, which the abstract covers.
-$(TOP)/views.stamp: $(filter %.lef %.lib,$(BANK_VIEW_FILES)) flow/rqs_sorter/open_pins.tcl FORCE
+$(TOP)/views.stamp: $(filter %.lef %.lib,$(patsubst $(BANK_VIEWS)/%,$(TOP_BANK_VIEWS)/%,$(BANK_VIEW_FILES))) \
+                    flow/rqs_sorter/open_pins.tcl FORCE
 	$(call stamp)
 
 $(TOP_VIEWS)/rqs_bank.lef: $(TOP)/views.stamp
 	rm -rf $(TOP_VIEWS) && mkdir -p $(TOP_VIEWS)
-	tclsh flow/rqs_sorter/open_pins.tcl $(BANK_VIEWS)/rqs_bank.lef $@.new > $(TOP_VIEWS)/open_pins.log 2>&1 || { cat $(TOP_VIEWS)/open_pins.log; exit 1; }
-	for corner in slow typical fast; do cp $(BANK_VIEWS)/rqs_bank_$$corner.lib $(TOP_VIEWS)/; done
+	tclsh flow/rqs_sorter/open_pins.tcl $(TOP_BANK_VIEWS)/rqs_bank.lef $@.new > $(TOP_VIEWS)/open_pins.log 2>&1 || { cat $(TOP_VIEWS)/open_pins.log; exit 1; }
+	for corner in slow typical fast; do cp $(TOP_BANK_VIEWS)/rqs_bank_$$corner.lib $(TOP_VIEWS)/; done
 	mv $@.new $@
 
 $(filter-out %.lef,$(TOP_VIEW_FILES)): $(TOP_VIEWS)/rqs_bank.lef ;
