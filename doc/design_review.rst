@@ -766,3 +766,112 @@ compared with the unchanged derivative.
 
 Scan unload was not simulated with these mutants; in the netlist a scan
 unload would show the differing count register and snapshot.
+
+Review of the release 1.2 ECO
+-----------------------------
+
+The plan of release 1.2 was reviewed by one reviewer with the requirements,
+the plan, the released sources, the interface note and the 1.1 ECO's scripts
+and configuration, hunting faults in ordinary operation, at limits and mode
+changes, and against the budgets. Nothing was run in that review. Its first
+fix, which held the scan on a conflict, was replaced by a fill of the bucket
+that the scan wanted (E1), and E6 was found while checking that. Building the
+fill then gave E7 and E8, and release 1.2 takes neither the held scan nor the
+fill (plan, Age-out mark under a same-cycle hit). The 1.2 bench's cases are
+``+test=age_scan``, run by the partition's design file and at the end of
+``directed_b`` in the top's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1. With the scan held on a conflict, threshold 16 and age limit 2,
+       single-ray buckets X in one set and Y in ten later sets age out at one
+       tick and port 0 then sends 15 rays to each Y in turn. The scan is held
+       15 cycles on each Y's set and reaches X about 171 cycles after it
+       became eligible, against 160 (five held sets exceed 80 at 16 sets).
+     - serious
+     - The scan is held one cycle after a conflict, in which it marks the
+       bucket, and the request behind the conflicting one is compared a cycle
+       later, so no held set costs more than one cycle beyond its marks.
+       After a mark the scan stays only while another way of the set is
+       eligible, so a visit still takes at most one cycle more than its
+       marks and the bound stays 160.
+     - ``age scan held sets`` at 32 and 16 sets; the 1.2 partition's and
+       top's sign-off benches.
+   * - E2. The cone extraction of 1.1 reuses a net only where it proves it on
+       at most 20 inputs, and every net of this change depends on hundreds of
+       flops, so it would copy the scanned set's selection and compares as
+       new gates.
+     - serious
+     - The edit is written by hand, ten gates on nets of the final netlist
+       (``flow/rqs_bank_eco2/edit.tcl``), and proved equal to the patched RTL
+       by the equivalence checker (``make eco2-equiv``), which also shows the
+       unedited netlist different (``make eco2-equiv-bad``).
+     - ``rqs_bank-eco2``'s ``equiv``, ``rtl``, ``frozen`` and ``goals``;
+       the ECO run record.
+   * - E3. The interface note gives neither the scan's phase against the tick
+       nor the take-to-compare latency, so a case that times one hit per
+       visit and is one cycle off passes on the released design.
+     - minor
+     - Every case sends its hits at each offset of a round, one sub-case an
+       offset.
+     - ``age_scan`` on the released 1.1, 2.0.1 and 3.0 sources, where it
+       fails (Run records, Age scan cases on the released sources).
+   * - E4. The plan says the scan moves on every cycle whether it acted or
+       not; the released RTL stays on a set after a mark.
+     - minor
+     - The plan's scan description (Ages and age-out scan) and the interface
+       note (Buckets) are corrected and give 1.2's rule.
+     - The 1.2 documents.
+   * - E5. A lower eligible way hit at each visit hides a higher eligible
+       way, and at the age limit 0 a reopened way 0 does so as long as the
+       traffic lasts.
+     - serious
+     - Covered by the fix of E1: after the conflict the scan marks the lower
+       way and stays, since another way is eligible, and marks the higher
+       one next.
+     - ``age scan lower way hit`` at the age limits 2 and 0 and ``age scan
+       stream below X`` (a port sends one node every cycle while X waits).
+   * - E6. ``proceed`` depends on the fill decision through the node queue's
+       room, so a fill term built from ``compare_conflict`` closes a
+       combinational loop.
+     - serious
+     - No fill term: the compare stage's decision is unchanged. The conflict
+       only enters registers (the scan's set counter and the compare stage's
+       fresh flag), so no loop can form.
+     - Synthesis and sign-off ``structure`` of ``rqs_bank-eco2``; ``age scan
+       full issue queue`` (a conflict with the node queue full).
+   * - E7. Found while building the fill: the scan's way reaches the compare
+       stage at 1132 ps at SS on the final layout, after a 32-to-1 selection,
+       the eligibility compares and a priority, while the compare stage's
+       fill must be known at 873 ps. The fill term built as a netlist edit
+       missed setup by 339 ps.
+     - serious
+     - The fill is dropped for the hold and the deferred request (E1).
+     - The ECO run record (the fill edit's path, and the edit as built:
+       setup +58.3 ps at the layout's extraction, the compare loop +74.1 ps
+       as before).
+   * - E8. Found with E7: a fill alone, with the scan moving on, leaves E5's
+       age limit 0 case open. A node's bucket that is refilled in a lower way
+       and hit at each visit keeps the scan from a higher way indefinitely.
+     - serious
+     - The scan stays on the set after the conflict (E1's fix).
+     - ``age scan stream below X`` at the age limit 0.
+   * - Release 3.0's reset wait ends at once when every ``reqN_ready`` was
+       high at some edge since the core reset acted, and never compares that
+       edge with the interface note's bound counted from ``rst_n``'s rise.
+     - minor
+     - The 1.2 bench checks that edge against the bound. The released benches
+       keep theirs.
+     - Every run of the 1.2 benches that resets the core.
+   * - The derivative's bench checks 160 cycles at 16 sets where the interface
+       note gives 80.
+     - minor
+     - The 1.2 cases take the bound from the set count. The released
+       derivative's bench stays as it is, and the fault stays open for 3.0
+       until its own release takes the fix.
+     - ``age_scan`` on the derivative's sources at 16 sets.

@@ -124,6 +124,27 @@ touch the partitions. The 1.1 top has the same outline, pins, pin order and
 clock tree as 1.0 (sign-off's ``frozen`` check), so the budgets, clocks and
 scan figures below hold for both releases.
 
+Release 1.2 views
+-----------------
+
+Release 1.2 changes the partition's age scan by an ECO on ``rqs_bank``'s final
+database and keeps 1.1's top layout. Its partition has a final folder of its
+own (``build/rqs_bank_eco2``) and whole sign-off runs of its own
+(``build/signoff/rqs_bank_eco2`` and ``build/signoff/rqs_sorter_eco2``).
+``make handoff`` writes both levels' views with the same rules into
+``build/handoff/1.2/``, beside 1.0's and 1.1's, with the partition's Liberty
+views on sign-off's extraction, and ``make signoff`` reads them back, holds the
+top's views to flat timing and the partition's views to its netlist
+(``check-handoff``, ``check-top-views``, ``check-bank-views``).
+
+The 1.2 partition has 1.0's outline, pins, pin order and clock tree, and the
+1.2 top has every cell and wire of 1.1 (sign-off's ``frozen`` check at both
+levels), so the budgets, clocks and scan figures below hold for 1.2. The
+partition's boundary timing does not change, because the edit is inside the
+age scan and the compare stage. Its internal setup slack falls by about 13 ps
+(the figures are in the README's targets table), and the minimum period in its
+Liberty views follows.
+
 900 MHz grade
 -------------
 

@@ -231,6 +231,27 @@ one edge for each other list whose fetch transfers in that time. The window
 is one scan round wide because the scan's position is not visible at the
 ports. It depends on every bucket that the bank has marked since the reset.
 
+A request can reach a bucket in the cycle that the scan wants to mark it. In
+release 1.2 the request is added, the bucket's list ends with that ray, and
+the scan marks the bucket in the next cycle. The bank compares its next
+request one cycle later, so no other ray joins the list, and a later request
+for the node opens a new bucket. The scan's position is not visible at the
+ports, so a request for the node of an eligible bucket may either join that
+bucket's list or open a new bucket, and a checker must accept both. Such a
+meeting costs the scan one cycle, and in release 1.2 the scan stays on a set
+after a mark only while another bucket of the set is eligible, so a visit
+still takes at most one cycle more than the buckets that it marks. The
+window above then gains one edge when a request met a bucket of the list's
+own set in the cycle that the scan reached it there. A checker that cannot
+see this allows one edge for each request that was added to an eligible
+bucket of that set after the tick. The bound of 160 cycles is one scan round
+of 32 cycles and one cycle for each of the bank's 128 buckets.
+
+Releases 1.0 to 3.0 let the scan pass such a bucket by for a whole round,
+once at each visit at which a request met it, so a bucket that traffic keeps
+hitting can wait far beyond the bound. That fault is open in releases 2.0.1
+and 3.0.
+
 Every ray that is taken at a request port leaves exactly once in a dispatch
 list, unless a core reset intervenes. The ray IDs of a list are all from
 requests for the list's node, and all went to the same bank and set.

@@ -264,10 +264,11 @@ bucket enters the node queue the cycle after, with the node read. It only acts
 when the node queue has room for the entry, counting the entries already
 promised to a lookup in flight and a fill decided in the same cycle, and when
 the compare stage is not writing that bucket in the same cycle. The scan
-starts at set 0 after reset and moves on every cycle whether it acted or not.
-Each set is visited every ``BUCKETS_PER_BANK / 4`` cycles, so no bucket waits
-on a tie or a priority. A visit issues at most one bucket of its set, so a set
-with four eligible buckets is emptied within four visits.
+starts at set 0 after reset. In releases 1.0 to 3.0 it stays one more cycle on
+a set where it marks a bucket and otherwise moves on, so the eligible buckets
+of a set are found back to back in one visit. Each set is visited at least
+every ``BUCKETS_PER_BANK / 4`` cycles plus one cycle for each mark. Release
+1.2 changes when the scan stays (see Age-out mark under a same-cycle hit).
 
 A node lookup and a compare stage push never meet at one edge: the cycle after
 a lookup's read has no request in the compare stage, because the tag port
@@ -830,3 +831,67 @@ and access rate and half the bit line. This is an assumption, and every power
 and static drop figure of the derivative rests on it. With it the macros draw
 4 x (4 x 1.2 + 4 x 2.5) + 2 x 5 = 69.2 mW, as in 1.x, and the static drop
 shares stay 0.5% for a partition and 2.5% for the top.
+
+Age-out mark under a same-cycle hit
+-----------------------------------
+
+Release 1.2 fixes a fault of the age scan that releases 1.0 to 3.0 share. The
+scan tries the lowest eligible way of the set that it visits. When the request
+in the compare stage writes that bucket in the same cycle, the compare stage
+has it first, and the released scan moves on to the next set without a mark. A
+hit neither resets a bucket's age nor issues it below the threshold, so an
+aged-out bucket that is hit at each visit waits a whole round for each hit, up
+to 14 rounds at the threshold 16. A lower eligible way that is hit at each
+visit hides the higher ones in the same way, and at the age limit 0 a way
+that reopens is eligible at once, so a set can be held as long as its traffic
+lasts. The 1.2 bench's ``age_scan`` cases show it on the released sources:
+lists offered about 458 edges after their tick at 32 sets, against the bound
+of 160 cycles (Run records, Age scan cases on the released sources).
+
+Fix
+~~~
+
+The plan was to make such a hit a fill, so that the bucket issues in that
+cycle. It cannot close timing. The scan's way comes from a 32-to-1 selection
+of the set's ages and counts, a comparison with the age limit and threshold
+and a priority, and reaches the compare stage at 1132 ps at SS on the final
+layout, where the compare stage's fill must be known at 873 ps for the count
+update, fill and forwarding loop to close in one cycle. Built as a netlist
+edit, the fill term missed setup by 339 ps. Nor is a fill enough alone: a set
+at the age limit 0 whose lower way is refilled and hit at each visit keeps the
+scan from its higher ways as before, because the scan still moves on.
+
+Release 1.2 keeps the compare stage's decision as it is and changes the scan:
+
+- After a conflict the scan stays on its set for the next cycle, and the
+  request behind the conflicting one is compared one cycle later (its tag read
+  is taken again). In that cycle no request can write the set, so the scan
+  marks the bucket that it wanted, now holding the conflicting request's ray,
+  and that ray ends the list.
+- After a mark the scan stays on its set only while another way of the set is
+  eligible. Released scans stayed after every mark, which cost one cycle a
+  visit even when nothing was left, and that cycle now pays for the conflict.
+
+A visit of a set with ``m`` eligible buckets takes ``max(1, m)`` cycles, and
+one more after a conflict, which needs ``m`` of at least 1. At most one
+conflict falls in a visit, in its first cycle, because every mark takes the
+tag read port and leaves the next cycle without a fresh request. A visit
+therefore still takes at most ``1 + m`` cycles, and the interface note's bound
+of one round plus one cycle for each of the bank's buckets (160 cycles at 32
+sets, 80 at 16) holds. The scan's paths from the eligible ways to the set
+counter and to the compare stage's fresh flag are new but end at registers,
+and the compare stage's loop is not touched.
+
+ECO
+~~~
+
+The change goes into ``rqs_bank``'s final database as a netlist edit written
+by hand (``flow/rqs_bank_eco2/edit.tcl``): ten gates on nets of the final
+netlist, which the equivalence proof holds to the patched RTL. It cannot be
+made in metal alone. The partition has no spare cells, every placed cell but
+the taps, fillers and decaps serves the function, and the change needs
+functions (the hold and the second eligible way) that no placed gate has. The
+new gates stand in free sites beside the gates that they drive, no other cell
+moves or changes size, and the 23 nets that the edit names are routed again.
+The top is release 1.1's final layout with the 1.2 partition's views in all
+four placements; only its merged GDS is built again.
