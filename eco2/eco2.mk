@@ -292,7 +292,7 @@ endif
 # The changed area of the partition: 1.0 cells grey and the new ones red.
 $(ECO2)/eco.png: $(BANK)/final.def $(ECO2)/final.def flow/rqs_sorter_eco/image.py
 	python3 flow/rqs_sorter_eco/image.py $(BANK)/final.def $(ECO2)/final.def $(FLOW_HOME)/platforms/asap7/lef \
-	  $(ECO2)/eco.svg 18 32 40 50
+	  $(ECO2)/eco.svg 18 32 40 50 eco_1_2_
 	convert $(ECO2)/eco.svg -colors 16 PNG8:$@
 
 eco2-final: $(ECO2)/eco.png

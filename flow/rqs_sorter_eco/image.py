@@ -2,9 +2,10 @@
 import re
 import sys
 
-# The ECO's area of the top: the 1.0 cells in grey, the cells that the ECO removed in blue, and the
-# new ones in red, drawn from the two final DEF files as an SVG.
+# The ECO's area: the cells before it in grey, the cells that it removed in blue, and the new ones (named
+# with the prefix given, 1.1's by default) in red, drawn from the two final DEF files as an SVG.
 old_def, new_def, lef_dir, svg, x0, y0, x1, y1 = sys.argv[1:9]
+prefix = sys.argv[9] if len(sys.argv) > 9 else "eco_1_1_"
 x0, y0, x1, y1 = (float(value) for value in (x0, y0, x1, y1))
 SCALE = 50.0
 
@@ -41,7 +42,7 @@ def rectangle(x, y, master, style):
 
 shapes = []
 for name, (master, x, y) in new.items():
-    if name.startswith("eco_1_1_"):
+    if name.startswith(prefix):
         continue
     fill = "#f4f4f4" if name.startswith("FILLER") or name.startswith("TAP") else "#9a9a9a"
     shapes.append(rectangle(x, y, master, f'fill="{fill}" stroke="#ffffff" stroke-width="0.5"'))
@@ -49,7 +50,7 @@ for name, (master, x, y) in old.items():
     if name not in new and not name.startswith("FILLER"):
         shapes.append(rectangle(x, y, master, 'fill="#1f4fd0" stroke="#ffffff" stroke-width="0.5"'))
 for name, (master, x, y) in new.items():
-    if name.startswith("eco_1_1_"):
+    if name.startswith(prefix):
         shapes.append(rectangle(x, y, master, 'fill="#d02020" stroke="#ffffff" stroke-width="0.5"'))
 
 with open(svg, "w") as out:
