@@ -59,6 +59,10 @@ ECO2_WORK := $(ECO2)/flow
 ECO2_RESULTS := $(ECO2_WORK)/results/asap7/rqs_bank/base
 ECO2_EDIT := flow/rqs_bank_eco2/edit.tcl
 
+# The final stage writes its constraints and the flow's DEF beside the databases.
+$(BANK)/final.sdc: $(BANK)/final.odb ;
+$(ECO_RESULTS)/6_final.def: $(ECO)/final.odb ;
+
 $(ECO2)/layout.stamp: $(BANK)/final.odb $(BANK)/final.sdc $(ECO2_EDIT) flow/rqs_bank_eco2/eco_change.tcl \
                       $(BANK_CONFIG) $(BANK_ROUTE_FILES) FORCE
 	$(call stamp,$(FLOW_OPTIONS))
