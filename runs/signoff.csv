@@ -18,6 +18,25 @@ rqs_bank,setup_slack_ns,0.083401
 rqs_bank,synth_cells,17250
 rqs_bank,timed_endpoints,23846
 rqs_bank,wire_length_um,195171
+rqs_bank-eco2,bench_ageout_requests_per_cycle,2.876
+rqs_bank-eco2,bench_random_requests_per_cycle,2.5645
+rqs_bank-eco2,bench_requests_per_cycle,4
+rqs_bank-eco2,bench_requests_per_cycle_threshold_12,4
+rqs_bank-eco2,bench_requests_per_cycle_threshold_8,4
+rqs_bank-eco2,bench_workload_end_ns,14824.4
+rqs_bank-eco2,bench_workload_start_ns,1699.4
+rqs_bank-eco2,cell_area_um2,3493.34
+rqs_bank-eco2,core_area_um2,9244.74
+rqs_bank-eco2,die_area_um2,9244.74
+rqs_bank-eco2,excepted_endpoints,0
+rqs_bank-eco2,exceptions,2
+rqs_bank-eco2,hold_slack_ns,0.011807
+rqs_bank-eco2,period_ns,1.25
+rqs_bank-eco2,power_mw,22.372
+rqs_bank-eco2,setup_slack_ns,0.070357
+rqs_bank-eco2,synth_cells,17179
+rqs_bank-eco2,timed_endpoints,23846
+rqs_bank-eco2,wire_length_um,195210
 rqs_bank_64,bench_ageout_requests_per_cycle,2.973
 rqs_bank_64,bench_random_requests_per_cycle,2.4065
 rqs_bank_64,bench_requests_per_cycle,4
@@ -100,6 +119,28 @@ rqs_sorter-eco,setup_slack_ns,0.107633
 rqs_sorter-eco,synth_cells,13654
 rqs_sorter-eco,timed_endpoints,30682
 rqs_sorter-eco,wire_length_um,211247
+rqs_sorter-eco2,bench_ageout_requests_per_cycle,2.876
+rqs_sorter-eco2,bench_fetch_to_dispatch_cycles,1
+rqs_sorter-eco2,bench_fill_to_fetch_cycles,11
+rqs_sorter-eco2,bench_random_requests_per_cycle,2.5645
+rqs_sorter-eco2,bench_requests_per_cycle,4
+rqs_sorter-eco2,bench_requests_per_cycle_threshold_12,4
+rqs_sorter-eco2,bench_requests_per_cycle_threshold_8,4
+rqs_sorter-eco2,bench_workload_end_ns,14824.4
+rqs_sorter-eco2,bench_workload_start_ns,1699.4
+rqs_sorter-eco2,cell_area_um2,4091.83
+rqs_sorter-eco2,core_area_um2,52094.7
+rqs_sorter-eco2,die_area_um2,52094.7
+rqs_sorter-eco2,excepted_endpoints,316
+rqs_sorter-eco2,exceptions,10
+rqs_sorter-eco2,hold_slack_ns,0.008882
+rqs_sorter-eco2,max_delays_ns,8
+rqs_sorter-eco2,period_ns,1.25
+rqs_sorter-eco2,power_mw,108.813
+rqs_sorter-eco2,setup_slack_ns,0.107633
+rqs_sorter-eco2,synth_cells,13654
+rqs_sorter-eco2,timed_endpoints,30682
+rqs_sorter-eco2,wire_length_um,211247
 rqs_sorter_64,bench_ageout_requests_per_cycle,2.973
 rqs_sorter_64,bench_fetch_to_dispatch_cycles,1
 rqs_sorter_64,bench_fill_to_fetch_cycles,11
