@@ -820,7 +820,7 @@ fill (plan, Age-out mark under a same-cycle hit). The 1.2 bench's cases are
      - Every case sends its hits at each offset of a round, one sub-case an
        offset.
      - ``age_scan`` on the released 1.1, 2.0.1 and 3.0 sources, where it
-       fails (Run records, Age scan cases on the released sources).
+       fails (run record "Testbench of release 1.2: age scan cases", Results).
    * - E4. The plan says the scan moves on every cycle whether it acted or
        not; the released RTL stays on a set after a mark.
      - minor

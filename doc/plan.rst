@@ -846,7 +846,7 @@ visit hides the higher ones in the same way, and at the age limit 0 a way
 that reopens is eligible at once, so a set can be held as long as its traffic
 lasts. The 1.2 bench's ``age_scan`` cases show it on the released sources:
 lists offered about 458 edges after their tick at 32 sets, against the bound
-of 160 cycles (Run records, Age scan cases on the released sources).
+of 160 cycles (run record "Testbench of release 1.2: age scan cases", Results).
 
 Fix
 ~~~

@@ -58,3 +58,10 @@ derivative_64_signoff,rqs_bank_900mhz,make signoff at 849952c (byte for byte as 
 derivative_64_signoff,rqs_sorter_900mhz,make signoff at 849952c (byte for byte as 47fc976),0.0,0.0,7.9,,0,4056.8
 derivative_64_signoff,rqs_bank_64,release run at 95de089,0.0,0.0,5.8,,0,2694.4
 derivative_64_signoff,rqs_sorter_64,release run at 95de089,0.0,0.0,10.1,,0,4169.1
+eco_1_2,rqs_bank-eco2,fill edit at layout extraction (compare loop missed),-339.4,,12.5,,,
+eco_1_2,rqs_bank-eco2,stay edit first placement at layout extraction (set counter missed),-28.1,,12.5,,,
+eco_1_2,rqs_bank-eco2,stay edit as built at layout extraction,0.0,0.0,12.5,,0,
+eco_1_2_signoff,rqs_bank-eco2,make signoff at f44f1ec,0.0,0.0,11.8,,0,3493.3
+eco_1_2_signoff,rqs_sorter-eco2,make signoff at f44f1ec,0.0,0.0,8.9,,0,4091.8
+eco_1_2_signoff,rqs_bank-eco2,release run at 3a4b57f,0.0,0.0,11.8,,0,3493.3
+eco_1_2_signoff,rqs_sorter-eco2,release run at 3a4b57f,0.0,0.0,8.9,,0,4091.8

@@ -7,58 +7,62 @@ to the node cache and then the bucket's ray list to the intersection units.
 It is four copies of one hardened bucket-bank partition (`rqs_bank`) under a
 top (`rqs_sorter`), built in ASAP7 at 800 MHz from SystemVerilog to GDS, and
 from release 2.0 also in a 900 MHz grade. Release 3.0 adds a derivative for
-smaller parts with 64 buckets a bank, at 800 MHz.
+smaller parts with 64 buckets a bank, at 800 MHz. Release 1.2 fixes the age
+scan of the 800 MHz partition by an ECO on its signed-off layout.
 
 ![Routed top: west end, four partitions, east end with the staging SRAMs facing each other](runs/top_routed.png)
 
-**Status: release 3.0, the 64-bucket derivative, signed off.** Release 3.0
-builds each bank with 64 buckets (16 sets) on 64x64 ray SRAMs, with release
-1.1's function, at 800 MHz and in a shorter outline. One `make signoff` from
-commit 849952c gave SIGNOFF PASS at `rqs_bank`, `rqs_sorter`,
-`rqs_sorter-eco`, `rqs_bank_900mhz`, `rqs_sorter_900mhz`, `rqs_bank_64` and
-`rqs_sorter_64`, and every own check passed. Release 3.0 is commit 95de089,
-where both derivative levels passed again under the release bars. Releases
-1.0, 1.1, 2.0 and 2.0.1 are unchanged and rebuilt from the same checkout. Each
-release is described at the end.
+**Status: release 1.2, the age scan fixed by an ECO, signed off.** A request
+that hit an aged-out bucket in the cycle that the age scan reached it could
+leave the bucket waiting a round for each such hit, far beyond the interface
+note's bound; release 1.2 takes the fix into `rqs_bank`'s final database as a
+netlist edit and keeps 1.1's top layout. One `make signoff` from commit
+f44f1ec gave SIGNOFF PASS at all nine configurations (`rqs_bank`,
+`rqs_sorter`, `rqs_sorter-eco`, `rqs_bank-eco2`, `rqs_sorter-eco2`,
+`rqs_bank_900mhz`, `rqs_sorter_900mhz`, `rqs_bank_64`, `rqs_sorter_64`), and
+every own check passed. Release 1.2 is commit 3a4b57f, where both 1.2
+levels passed again under the release bars. Releases 1.0, 1.1, 2.0, 2.0.1 and
+3.0 are unchanged and rebuilt from the same checkout; 2.0.1 and 3.0 still
+carry the age scan fault. Each release is described at the end.
 
 ## Targets and results
 
-Every figure comes from `make signoff` on a clean checkout of commit 849952c
-(the whole sign-off runs of the 1.x partition, the 1.0 top, the 1.1 top, the
-grade's two levels and the derivative's two levels, one after the other, and
-the project's checks of every top), whose excerpts are in `runs/release_3_0`.
-The 1.x and grade levels came out byte for byte as in release 2.0.1's run at
-47fc976, so their figures are unchanged; where 1.0 and 1.1 differ, both are
-given as 1.0 / 1.1. SRAM timing and power rest on the kit's typical-only SRAM
+Every figure comes from `make signoff` on a clean checkout of commit f44f1ec
+(the whole sign-off runs of the 1.x partition, the 1.0 top, the 1.1 top, both
+1.2 levels, the grade's two levels and the derivative's two levels, one after
+the other, and the project's checks of every top), whose excerpts are in
+`runs/release_1_2`. The seven earlier configurations came out byte for byte as
+in release 3.0's run at 849952c, so their figures are unchanged; where 1.0 and
+1.1 differ, both are given as 1.0 / 1.1. SRAM timing and power rest on the kit's typical-only SRAM
 views, so figures through an SRAM are estimates, and the derivative's power
 and static drop also rest on the 64x64 macro's assumed 2.5 mW.
 
-| Target | 1.x limit | 1.x measured | 2.0 limit | 2.0 measured | 3.0 measured (1.x limits) | Check |
-|---|---|---|---|---|---|---|
-| Clock `clk` in `func` | 1.25 ns | met | 1.111 ns | met | met | sign-off `sdc`, `slack` |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | >= 0 | partition +83.4 ps, top +108.7 / +107.6 ps | >= 0 | partition +34.7 ps, top +65.6 ps | partition +83.6 ps, top +124.9 ps | sign-off `slack` |
-| Hold at SS and FF | >= 0 | partition +11.8 ps, top +8.9 / +8.9 ps (all FF) | >= 0 | partition +11.4 ps, top +7.9 ps (both FF) | partition +5.8 ps, top +10.1 ps | sign-off `slack` |
-| Flat timing across both levels | >= 0 | setup +83.2 ps at SS; hold +35.8 ps at SS, +8.9 ps at FF | >= 0 | setup +34.5 ps at SS; hold +31.0 ps at SS, +7.9 ps at FF | setup +77.4 ps at SS; hold +37.0 ps at SS, +10.1 ps at FF | `make check-flat-timing` |
-| Partition port budgets, one set for four placements | 750 ps max, 0 min | worst share 653.5 ps (issue outputs, `u_bank3`); minimum shares >= +16.3 ps | 666.6 ps max, 0 min | worst share 587.0 ps (reset, `u_bank3`), issue outputs 495.6 ps; minimum shares >= +8.3 ps | worst share 661.3 ps (issue outputs, `u_bank3`); minimum shares >= +14.6 ps | `make check-flat-timing` |
-| Partition minimum period in each placement | 1.25 ns | view 1178.8 ps (layout's extraction) | 1.111 ns | 1076.5 ps flat in all four, view 1076.8 ps | 1172.6 ps flat in all four, view 1172.6 ps | flat timing, `make check-bank-views` |
-| Port-register skew | 5% of the period or 30 ps | 15 ps (top), 5 ps (partition) | 5% or 30 ps | 12.6 ps (top), 5 ps (partition) | 22.7 ps (top), 5.7 ps (partition) | sign-off `clocks` |
-| Fill to fetch, without contention | <= 12 cycles | 11 | <= 12 | 11 | 11 | bench `+test=latency` |
-| Fetch to first dispatch word | <= 4 cycles | 1 to 4 (worst isolated 1) | <= 4 | 1 (isolated) | 1 (isolated) | bench monitors, every run |
-| Sustained throughput | >= 3.99 requests a cycle | 4.000 | >= 3.99 | 4.000 | 4.000 | bench `+test=workload` |
-| Partition size | 9,240 to 9,250 um2 | 9,244.7 um2 | same | 9,244.7 um2 | 7,600.0 um2 (72.36 by 105.03 um), no locked bound yet | sign-off `goals` |
-| Die size | 52,090 to 52,100 um2 | 52,094.7 um2 | same | 52,094.7 um2 | 45,011.3 um2 (395.982 by 113.67 um), no locked bound yet | sign-off `goals` |
-| Cells, partition | at most 34,600 | 17,250 synthesized, 22,503 final | same | 17,004 synthesized, 21,930 final | 12,298 synthesized, 17,032 final (limit 28,000) | sign-off `size` |
-| Cells, whole design | about 109,000 | 82,625 / 82,654 synthesized | about 109,000 | 81,645 synthesized (4 x 17,004 + 13,629) | 62,368 synthesized (4 x 12,298 + 13,176) | plan, Levels and names |
-| SLVT share, each level and whole | <= 32% of cells | 0.8% of 115,222 / 115,239 (partition 0.2%, top 2.8%) | <= 32% | 0.9% of 112,477 (partition 0.5%, top 2.4%) | 3.0% of 94,018 (partition 3.2%, top 2.2%) | `make check-slvt`, `check-slvt-top`, `check-slvt-all` |
-| Partition utilization | 54% | 54.9% | 54% | 54.6% | 53.7% | sign-off `placement` |
-| Plain channels | <= 10 um | 5.3 um gaps, 8.64 um south channel, 2.3 and 2.2 um strips | same | the same floorplan | 5.4 um gaps, 8.64 um south channel, 2.4 and 2.1 um strips | `make check-top-floorplan` |
-| Static IR drop, partition | <= 0.5% | 0.31% | <= 0.5% | 0.35% | 0.27% (64x64 macro power assumed) | sign-off `ir` |
-| Static IR drop, top | <= 2.5% | 1.01% / 1.01% | <= 2.5% | 1.14% | 0.97% (the same assumption) | sign-off `ir` |
-| DRC | 0 | 0 at every level (on the windows that sign-off draws) | 0 | 0 at both levels | 0 at both levels | sign-off `drc` |
-| Mutants killed | sign-off bars | top 29 of 30 (control 20 of 20), partition 29 of 30 (19 of 20) | same | top 29 of 30 (20 of 20), partition 29 of 30 (19 of 20) | top 29 of 30 (19 of 20), partition 30 of 30 (19 of 20) | sign-off `mutants` |
-| Coverage, lines and branches | 90% each | top 100% and 99.3%, partition 100% and 100% | same | the same | top 100% and 99.3%, partition 100% and 100% | sign-off `coverage` |
-| Bench | every run passes | top 11 of 11, partition 4 of 4 | every run passes | top 11 of 11, partition 3 of 3 | top 12 of 12, partition 4 of 4 | sign-off `bench` |
-| ECO: 1.0 cells moved | 0 | 0 (31 added, 14 removed, 102 nets routed again) | | |  | sign-off `frozen`, `goals`, `rqs_sorter-eco` |
+| Target | 1.x limit | 1.x measured | 2.0 limit | 2.0 measured | 3.0 measured (1.x limits) | 1.2 measured (1.x limits) | Check |
+|---|---|---|---|---|---|---|---|
+| Clock `clk` in `func` | 1.25 ns | met | 1.111 ns | met | met | met | sign-off `sdc`, `slack` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | >= 0 | partition +83.4 ps, top +108.7 / +107.6 ps | >= 0 | partition +34.7 ps, top +65.6 ps | partition +83.6 ps, top +124.9 ps | partition +70.4 ps, top +107.6 ps | sign-off `slack` |
+| Hold at SS and FF | >= 0 | partition +11.8 ps, top +8.9 / +8.9 ps (all FF) | >= 0 | partition +11.4 ps, top +7.9 ps (both FF) | partition +5.8 ps, top +10.1 ps | partition +11.8 ps, top +8.9 ps (both FF) | sign-off `slack` |
+| Flat timing across both levels | >= 0 | setup +83.2 ps at SS; hold +35.8 ps at SS, +8.9 ps at FF | >= 0 | setup +34.5 ps at SS; hold +31.0 ps at SS, +7.9 ps at FF | setup +77.4 ps at SS; hold +37.0 ps at SS, +10.1 ps at FF | setup +70.1 ps at SS; hold +35.8 ps at SS, +8.9 ps at FF | `make check-flat-timing` |
+| Partition port budgets, one set for four placements | 750 ps max, 0 min | worst share 653.5 ps (issue outputs, `u_bank3`); minimum shares >= +16.3 ps | 666.6 ps max, 0 min | worst share 587.0 ps (reset, `u_bank3`), issue outputs 495.6 ps; minimum shares >= +8.3 ps | worst share 661.3 ps (issue outputs, `u_bank3`); minimum shares >= +14.6 ps | worst share 653.5 ps (issue outputs, `u_bank3`); minimum shares >= +16.3 ps | `make check-flat-timing` |
+| Partition minimum period in each placement | 1.25 ns | view 1178.8 ps (layout's extraction) | 1.111 ns | 1076.5 ps flat in all four, view 1076.8 ps | 1172.6 ps flat in all four, view 1172.6 ps | 1179.9 ps flat in all four, view 1179.9 ps | flat timing, `make check-bank-views` |
+| Port-register skew | 5% of the period or 30 ps | 15 ps (top), 5 ps (partition) | 5% or 30 ps | 12.6 ps (top), 5 ps (partition) | 22.7 ps (top), 5.7 ps (partition) | 15.2 ps (top), 5.0 ps (partition) | sign-off `clocks` |
+| Fill to fetch, without contention | <= 12 cycles | 11 | <= 12 | 11 | 11 | 11 | bench `+test=latency` |
+| Fetch to first dispatch word | <= 4 cycles | 1 to 4 (worst isolated 1) | <= 4 | 1 (isolated) | 1 (isolated) | 1 (isolated) | bench monitors, every run |
+| Sustained throughput | >= 3.99 requests a cycle | 4.000 | >= 3.99 | 4.000 | 4.000 | 4.000 | bench `+test=workload` |
+| Partition size | 9,240 to 9,250 um2 | 9,244.7 um2 | same | 9,244.7 um2 | 7,600.0 um2 (72.36 by 105.03 um); locked goal 7,595 to 7,605 um2 met at f44f1ec | 9,244.7 um2 | sign-off `goals` |
+| Die size | 52,090 to 52,100 um2 | 52,094.7 um2 | same | 52,094.7 um2 | 45,011.3 um2 (395.982 by 113.67 um); locked goal 45,005 to 45,015 um2 met at f44f1ec | 52,094.7 um2 | sign-off `goals` |
+| Cells, partition | at most 34,600 | 17,250 synthesized, 22,503 final | same | 17,004 synthesized, 21,930 final | 12,298 synthesized, 17,032 final (limit 28,000) | 22,513 final (1.0's 22,503 and 10 ECO gates) | sign-off `size` |
+| Cells, whole design | about 109,000 | 82,625 / 82,654 synthesized | about 109,000 | 81,645 synthesized (4 x 17,004 + 13,629) | 62,368 synthesized (4 x 12,298 + 13,176) | 82,328 (4 x 17,169 + 13,652, sign-off's count) | plan, Levels and names |
+| SLVT share, each level and whole | <= 32% of cells | 0.8% of 115,222 / 115,239 (partition 0.2%, top 2.8%) | <= 32% | 0.9% of 112,477 (partition 0.5%, top 2.4%) | 3.0% of 94,018 (partition 3.2%, top 2.2%) | 0.8% of 115,279 (partition 0.2%, top 2.8%) | `make check-slvt`, `check-slvt-top`, `check-slvt-all` |
+| Partition utilization | 54% | 54.9% | 54% | 54.6% | 53.7% | 54.9% | sign-off `placement` |
+| Plain channels | <= 10 um | 5.3 um gaps, 8.64 um south channel, 2.3 and 2.2 um strips | same | the same floorplan | 5.4 um gaps, 8.64 um south channel, 2.4 and 2.1 um strips | 1.1's floorplan | `make check-top-floorplan` |
+| Static IR drop, partition | <= 0.5% | 0.31% | <= 0.5% | 0.35% | 0.27% (64x64 macro power assumed) | 0.31% | sign-off `ir` |
+| Static IR drop, top | <= 2.5% | 1.01% / 1.01% | <= 2.5% | 1.14% | 0.97% (the same assumption) | 1.01% | sign-off `ir` |
+| DRC | 0 | 0 at every level (on the windows that sign-off draws) | 0 | 0 at both levels | 0 at both levels | 0 at both levels | sign-off `drc` |
+| Mutants killed | sign-off bars | top 29 of 30 (control 20 of 20), partition 29 of 30 (19 of 20) | same | top 29 of 30 (20 of 20), partition 29 of 30 (19 of 20) | top 29 of 30 (19 of 20), partition 30 of 30 (19 of 20) | top 29 of 30 (20 of 20), partition 29 of 30 (19 of 20) | sign-off `mutants` |
+| Coverage, lines and branches | 90% each | top 100% and 99.3%, partition 100% and 100% | same | the same | top 100% and 99.3%, partition 100% and 100% | top 100% and 99.3%, partition 100% and 100% | sign-off `coverage` |
+| Bench | every run passes | top 11 of 11, partition 4 of 4 | every run passes | top 11 of 11, partition 3 of 3 | top 12 of 12, partition 4 of 4 | top 12 of 12, partition 5 of 5 (with `age_scan`) | sign-off `bench` |
+| ECO: cells moved | 0 | 1.1: 0 (31 added, 14 removed, 102 nets routed again) | | | | partition 0 (10 added, 0 removed, 26 nets routed again); top 0 (nothing added, removed or routed again) | sign-off `frozen`, `goals`, `rqs_sorter-eco`, `rqs_bank-eco2`, `rqs_sorter-eco2` |
 
 Random traffic reaches 2.53 requests a cycle and traffic with age-outs 2.96
 (2.41 and 2.97 in the derivative)
@@ -72,19 +76,21 @@ The test command, which CI runs on every landing:
     make -j3 ci
 
 It runs the bench, its coverage and its mutants on the RTL, the 1.1 ECO's bench
-on its patched copy of the sources, takes the partition through placement with
+on its patched copy of the sources, both 1.2 levels' benches on theirs and the
+1.2 edit's equivalence proof (with the partition's flow to its final database
+and the unedited netlist's failing proof), takes the partition through placement with
 its placement check, equivalence proof and floorplan check, shows both checks
 failing on their broken cases in `tests/cases/`, and runs the early sign-off of
 both levels. Beside it, the 900 MHz grade and the 64-bucket derivative each
 run their levels' lock, design and bench checks, their partition through
 placement with its placement and floorplan checks and equivalence proof, and
-the early sign-off of both levels. `.ci/run` took 486 s on a clean clone of
-6f4e004, with an empty HOME, while a release run of the derivative's top ran
-beside it.
+the early sign-off of both levels. `.ci/run` took 20 minutes (1,208 s) on a
+clean clone of f44f1ec, with an empty HOME, at a lower priority while that
+commit's whole `make signoff` ran beside it.
 
-    make             # every result: both levels of 1.x, of the grade and of the derivative, the ECO, their whole sign-off, own checks, hand-off views
+    make             # every result: both levels of 1.x, of the grade and of the derivative, both ECOs, their whole sign-off, own checks, hand-off views
     make signoff     # the same from a clean checkout
-    make handoff     # the hand-off views of 1.0, 1.1, 2.0 and 3.0 and the bus tables (needs the sign-off runs)
+    make handoff     # the hand-off views of 1.0, 1.1, 1.2, 2.0 and 3.0 and the bus tables (needs the sign-off runs)
     make GRADE=900mhz top-final    # any target of the 900 MHz grade alone, in its own build folders
     make DERIVATIVE=64 top-final   # the same for the 64-bucket derivative
     make bench       # the testbench alone, every run
@@ -92,6 +98,10 @@ beside it.
     make check-bench-fill-bad   # the bench must fail on a bank that fills one ray past the threshold
     make eco-final   # the 1.1 top: patched sources, synthesis, cones, ECO on the 1.0 database, final stage
     make eco-bench   # the testbench of the patched sources, every run
+    make eco2-final  # the 1.2 partition: patched sources, the netlist edit on rqs_bank's final database, final stage
+    make eco2-equiv  # the edited netlist proved equal to the 1.2 RTL (eco2-equiv-bad: the unedited one is not)
+    make eco2-bench  # the testbench of the 1.2 sources, every run of both design files
+    make eco2-top    # the 1.2 top: 1.1's final layout with the 1.2 partition's GDS merged
 
 `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change
 that moves the recorded figures, and `SIGNOFF_ARGS=--release` applies the
@@ -119,6 +129,35 @@ registers, 14 dead gates removed, no 1.0 cell moved, 102 nets routed again.
 a `[frozen]` table on the 1.0 final layout and bounds on what moved. The run
 record is `runs/eco_1_1.rst`, with the reasons why the change could not be
 made in metal alone.
+
+## The 1.2 ECO
+
+Release 1.2 fixes the age scan's loss of a bucket that a request hits in the
+cycle that the scan wants to mark it (plan, Age-out mark under a same-cycle
+hit; interface note, Buckets). After such a meeting the scan stays on its set
+and the next request is compared a cycle later, so the scan marks the bucket
+then, with the hit's ray as its last; after a mark the scan stays only while
+another way of the set is eligible, so the bound of 160 cycles holds. The
+plan's fill of such a bucket missed the compare stage's one-cycle loop by
+339 ps and was not taken (design review, E7 and E8). The change stands in
+`eco2/` as patches applied after 1.1's to a copy of the sources under
+`build/rqs_bank_eco2/src`, and reaches `rqs_bank`'s final database as a
+netlist edit written by hand (`flow/rqs_bank_eco2/edit.tcl`): ten gates on nets
+of the final netlist in free sites beside the gates that they drive, no cell
+moved or resized, the 23 nets that the edit names routed again (26 with three
+neighbours that the router took up). It could not be made in metal alone: the
+partition has no spare cells. `make eco2-equiv` proves the edited netlist equal
+to the patched RTL, and `make eco2-equiv-bad` shows the unedited one
+different. The top is 1.1's final layout, unchanged, with the 1.2 partition in
+all four placements; only its merged GDS is built again.
+`signoff/rqs_bank_eco2.toml` and `signoff/rqs_sorter_eco2.toml` sign off both
+levels with the locked limits of `rqs_bank` and `rqs_sorter`, `[frozen]` tables
+against `rqs_bank`'s and 1.1's final layouts and bounds on what changed. The
+run records are `runs/eco_1_2.rst` (the edit, the metal-only answer, the
+paths before and after, the attempts that failed) and
+`runs/eco_1_2_bench.rst` (the bench cases, failing on the released sources).
+
+![The 1.2 partition around the edit: the ten new gates in red](runs/eco_1_2.png)
 
 ## The 900 MHz grade
 
@@ -190,12 +229,13 @@ release 2.0.1's bench.
 | `models/` | behavioural models of the four SRAM macros |
 | `tb/` | testbench and reference model |
 | `constraints/` | SDC of each level, by clock and interface, for the flow and both sign-off modes |
-| `flow/` | floorplan, pin, macro, grid, scan, clock tree and ECO scripts of each level, the settings of the 900 MHz grade and of the 64-bucket derivative (`flow/grade_900mhz.mk`, `flow/derivative_64.mk`, and one of each a level) and the 1.1 ECO's script (`flow/rqs_sorter_eco`) |
+| `flow/` | floorplan, pin, macro, grid, scan, clock tree and ECO scripts of each level, the settings of the 900 MHz grade and of the 64-bucket derivative (`flow/grade_900mhz.mk`, `flow/derivative_64.mk`, and one of each a level) the 1.1 ECO's script (`flow/rqs_sorter_eco`) and the 1.2 netlist edit and its layout script (`flow/rqs_bank_eco2`) |
 | `eco/` | the 1.1 change as patches, and its make rules |
+| `eco2/` | the 1.2 change as patches (RTL, bench, the partition's design file), and its make rules |
 | `derivative/` | the 64-bucket derivative's patch and the make rules of its patched sources |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks: placement, floorplan, SLVT share, flat timing and budgets, bus table, scan shift, reset state, hand-off views, the top's views against flat timing and the partition's against its netlist; the ECO's cone finder; the worst paths by cause and the Vt share by unit |
-| `signoff/` | sign-off configurations of the 1.x levels, the ECO, the grade and the derivative, and the locked limits |
+| `signoff/` | sign-off configurations of the 1.x levels, both ECOs, the grade and the derivative, and the locked limits |
 | `designs/` | design files of the partition and of both levels of the grade and of the derivative (the 1.x top's is `design.json`) |
 | `doc/` | plan, interface, design review, integration notes and the generated bus tables of every release |
 | `runs/` | run table, run records, layout pictures and sign-off excerpts |
@@ -250,10 +290,17 @@ release 2.0.1's bench.
   of the design files; the design meets the interface note there. The bench of
   release 3.0 counts the first edge at which every port was ready (design
   review, D7).
-- Read from the RTL and not simulated: a request that hits an aged-out bucket
-  in the cycle that the scan visits its set can leave the bucket unmarked for
-  another round, so the bound for an eligible bucket (160 cycles at 32 sets, 80
-  at 16) may be exceeded under repeated hits. It stands open (design review).
+- A request that hits an aged-out bucket in the cycle that the scan visits its
+  set left the bucket unmarked for another round in releases 1.0 to 3.0, so the
+  bound for an eligible bucket (160 cycles at 32 sets, 80 at 16) was exceeded
+  under repeated hits: lists offered up to 491 edges after their tick in the
+  1.2 bench's `age_scan` cases (`runs/eco_1_2_bench.rst`). Release 1.2 fixes
+  it. Releases 2.0.1 and 3.0 carry the fault until their own releases take the
+  fix, and the derivative's released bench still checks 160 cycles at 16 sets.
+- The released benches keep their reset wait, which ends at once when every
+  `reqN_ready` was high at some edge since the core reset acted and does not
+  compare that edge with the bound counted from `rst_n`'s rise; the 1.2 bench
+  does (design review, Review of the release 1.2 ECO).
 - The reset bypass for `scan_mode` is synthesized with a redundant term through
   which `rst_n` reaches the distribution registers; the top's sign-off lists it
   as an `other` crossing with that reason.
@@ -539,3 +586,62 @@ Checks that were not applicable, skipped or partial at the derivative:
   where the interface note gives 80, because the bench was open for D1, D6
   and D7 alone (design review).
 - Mutant survivors that no port can see remain in the draws (see Notes).
+
+## Release 1.2
+
+Release 1.2 is the age scan's fix at commit 3a4b57f. Its design files and
+checks are those of f44f1ec, at which `make signoff` on a clean checkout
+rebuilt every level of 1.x, of both ECOs, of the grade and of the derivative,
+ran the nine whole sign-off runs one after the other and every own check, and
+wrote and read back the hand-off views of 1.0, 1.1, 1.2, 2.0 and 3.0, in
+93 minutes. 3a4b57f adds the figures recorded there
+(`runs/signoff.csv`), the 1.2 bus table and the run records. In that
+checkout, both 1.2 configurations' whole sign-off ran again under the release
+bars:
+
+| Run | Verdict | Excerpt |
+|---|---|---|
+| `rqs_bank-eco2`, `--release` | SIGNOFF PASS, 30 passed | `runs/release_1_2/rqs_bank_eco2_release.txt` |
+| `rqs_sorter-eco2`, `--release` | SIGNOFF PASS, 31 passed | `runs/release_1_2/rqs_sorter_eco2_release.txt` |
+| `make signoff` on a clean checkout of f44f1ec | SIGNOFF PASS at all nine configurations; every own check passed | `runs/release_1_2/*_signoff.txt`, `runs/eco_1_2_signoff.rst` |
+
+The 1.2 levels' own checks: the edited netlist's equivalence proof and its
+failing case on the unedited netlist, flat timing of both levels in both modes
+at SS and FF with the per-instance budget report and one set of 60% budgets,
+the partition's views against its netlist and the top's against flat timing,
+every hand-off view read back, scan shift through every chain of the assembled
+netlist, the four-state reset check with the 1.1 values, the SLVT share of the
+partition and of the whole, the top's floorplan check with the 1.2 abstract
+(outline, gaps and channels, macros, pin sides, routing layers) and the bus
+table; each is seen failing on its broken case in the same run.
+
+The seven earlier configurations came out byte for byte as in 849952c's
+layouts, rebuilt from that commit in this session: of 105 files, 95 are identical and the 10 GDS are identical once their date records are masked. Their RTL, bench,
+constraints and layout scripts did not change; the make rules changed only in
+names (the views' stamps, the top's partition views) that give the same files.
+
+Changes to `tb/`: none. The 1.2 bench is `eco2/tb.patch`, applied to the 1.2
+copy after 1.1's patch: the `age_scan` test (design review, E1, E3, E5, E6),
+its call at the end of `directed_b` (the top's design file holds the 12 runs
+that sign-off takes at most), the reset wait judged from the rise of `rst_n`,
+and every age-out bound taken from the set count (the two findings on 3.0).
+`eco2/design.patch` adds `+test=age_scan` to the partition's design file.
+
+Checks that were not applicable, skipped or partial at 1.2:
+
+- `rebuilt`: no view is committed. `antenna`: the kit has no antenna rules.
+  `levels` at the partition: it holds no hardened block. `faults`: none
+  listed; every own check is seen failing on its own broken case.
+- `record` was not applicable in the `make signoff` run, which wrote the
+  figures with `--record`; the release runs passed it against them.
+- `drc` reads the windows that sign-off draws, not the whole die.
+- Figures through the SRAMs rest on typical-only views and are estimates.
+- The bound on nets routed again (33) was set after the first layout run had
+  shown the router taking up three neighbours of the new wires; the edit names
+  23 nets (runs/eco_1_2.rst).
+- The mutant survivors of the 1.2 draws (partition #13 and #92, top #10) are
+  the 1.x draws' survivors with the same arguments (Notes, design review); the
+  hand traces at the ports were made on the 1.x and derivative sources, not
+  repeated on the 1.2 copy.
+- The 1.2 cases were not run at 16 sets or at 1.111 ns, as neither has a 1.2
+  copy; releases 2.0.1 and 3.0 carry the fault.
