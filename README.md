@@ -616,9 +616,19 @@ partition and of the whole, the top's floorplan check with the 1.2 abstract
 table; each is seen failing on its broken case in the same run.
 
 The seven earlier configurations came out byte for byte as in 849952c's
-layouts, rebuilt from that commit in this session: of 105 files, 95 are identical and the 10 GDS are identical once their date records are masked. Their RTL, bench,
-constraints and layout scripts did not change; the make rules changed only in
-names (the views' stamps, the top's partition views) that give the same files.
+layouts, rebuilt from that commit in this session: of 105 files (synthesis
+netlists, final DEF, netlists, constraints, layout extraction and databases,
+GDS, the partitions' views and the tops' copies of them, SRAM views and 1.1's
+cones), 95 are identical and the 10 GDS are identical once their date records
+are masked. The earlier session's own run of 849952c was not on this machine,
+so its sign-off extraction and hand-off views were not compared. The earlier
+configurations' RTL, bench, constraints and layout scripts did not change. The
+make rules changed only in names (the views' stamps, the top's partition
+views) that give the same files; the equivalence script now tells a refuted
+proof from an undecided one, the design file script also moves a partition
+design file's macro models, and the ECO picture takes the new cells' name
+prefix. The derivative's outline goals, locked since release 3.0, passed at
+both its levels.
 
 Changes to `tb/`: none. The 1.2 bench is `eco2/tb.patch`, applied to the 1.2
 copy after 1.1's patch: the `age_scan` test (design review, E1, E3, E5, E6),
