@@ -218,6 +218,16 @@ request that waits behind no other request of its bank is placed in its
 bucket by the 8th edge after it was taken, and the bucket counts the ticks
 after the edge at which it opened.
 
+The core reset also returns every bank's age scan to set 0, and the scan and
+the age counter start in the same cycle. Until the scan first stays on a set,
+it visits set ``s`` in the cycle that ends at edge ``5 + s``, counted modulo
+one scan round of ``BUCKETS_PER_BANK / 4`` cycles, with the same one-edge shift
+as the ticks. The tick at edge 20 therefore ends the scan's visit to set 15.
+Each cycle that the scan stays on a set delays its later visits by one cycle
+and leaves the ticks where they are. The same traffic after a core reset thus
+meets the scan at the same sets, and the same traffic started one cycle later
+meets it one set later.
+
 A bank finds eligible buckets with an age scan, which visits one set a cycle
 in turn and stays one more cycle on a set where it marks a bucket. The scan
 therefore reaches a bucket within ``BUCKETS_PER_BANK / 4`` cycles of the tick
