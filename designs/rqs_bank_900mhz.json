@@ -1,21 +1,21 @@
 {
   "top": "rqs_bank",
   "files": [
-    "rtl/rqs_pkg.sv",
-    "rtl/rqs_bank.sv",
-    "rtl/rqs_bank_buckets.sv",
-    "rtl/rqs_bank_compare.sv",
-    "rtl/rqs_bank_entry_queue.sv",
-    "rtl/rqs_bank_evict.sv",
-    "rtl/rqs_bank_issue.sv",
-    "rtl/rqs_bank_node_queue.sv",
-    "rtl/rqs_bank_ray_store.sv",
-    "rtl/rqs_bank_scan.sv",
-    "rtl/rqs_bank_stations.sv",
-    "rtl/rqs_bank_victim_buffer.sv",
-    "rtl/rqs_clock_gate.sv",
-    "rtl/rqs_ram_ray.sv",
-    "rtl/rqs_ram_tag.sv"
+    "build/grade_900mhz/src/rtl/rqs_pkg.sv",
+    "build/grade_900mhz/src/rtl/rqs_bank.sv",
+    "build/grade_900mhz/src/rtl/rqs_bank_buckets.sv",
+    "build/grade_900mhz/src/rtl/rqs_bank_compare.sv",
+    "build/grade_900mhz/src/rtl/rqs_bank_entry_queue.sv",
+    "build/grade_900mhz/src/rtl/rqs_bank_evict.sv",
+    "build/grade_900mhz/src/rtl/rqs_bank_issue.sv",
+    "build/grade_900mhz/src/rtl/rqs_bank_node_queue.sv",
+    "build/grade_900mhz/src/rtl/rqs_bank_ray_store.sv",
+    "build/grade_900mhz/src/rtl/rqs_bank_scan.sv",
+    "build/grade_900mhz/src/rtl/rqs_bank_stations.sv",
+    "build/grade_900mhz/src/rtl/rqs_bank_victim_buffer.sv",
+    "build/grade_900mhz/src/rtl/rqs_clock_gate.sv",
+    "build/grade_900mhz/src/rtl/rqs_ram_ray.sv",
+    "build/grade_900mhz/src/rtl/rqs_ram_tag.sv"
   ],
   "inc": [],
   "clocks": [
@@ -33,19 +33,19 @@
   "bench": {
     "top": "rqs_tb",
     "files": [
-      "rtl/rqs_sync.sv",
-      "rtl/rqs_reset.sv",
-      "rtl/rqs_round_robin.sv",
-      "rtl/rqs_apb.sv",
-      "rtl/rqs_west_port.sv",
-      "rtl/rqs_west.sv",
-      "rtl/rqs_east_landing.sv",
-      "rtl/rqs_east_dispatch.sv",
-      "rtl/rqs_east.sv",
-      "rtl/rqs_ram_stage.sv",
-      "rtl/rqs_sorter.sv",
-      "tb/rqs_model.sv",
-      "tb/rqs_tb.sv"
+      "build/grade_900mhz/src/rtl/rqs_sync.sv",
+      "build/grade_900mhz/src/rtl/rqs_reset.sv",
+      "build/grade_900mhz/src/rtl/rqs_round_robin.sv",
+      "build/grade_900mhz/src/rtl/rqs_apb.sv",
+      "build/grade_900mhz/src/rtl/rqs_west_port.sv",
+      "build/grade_900mhz/src/rtl/rqs_west.sv",
+      "build/grade_900mhz/src/rtl/rqs_east_landing.sv",
+      "build/grade_900mhz/src/rtl/rqs_east_dispatch.sv",
+      "build/grade_900mhz/src/rtl/rqs_east.sv",
+      "build/grade_900mhz/src/rtl/rqs_ram_stage.sv",
+      "build/grade_900mhz/src/rtl/rqs_sorter.sv",
+      "build/grade_900mhz/src/tb/rqs_model.sv",
+      "build/grade_900mhz/src/tb/rqs_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -55,11 +55,13 @@
     "plusargs": [
       "+test=workload +period_ns=1.111",
       "+test=directed_a +period_ns=1.111",
-      "+test=directed_b +period_ns=1.111"
+      "+test=directed_b +period_ns=1.111",
+      "+test=random +seed=6 +threshold=8 +changes=1 +period_ns=1.111",
+      "+test=age_scan +period_ns=1.111"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "tb/rqs_model.sv",
+  "model": "build/grade_900mhz/src/tb/rqs_model.sv",
   "macros": [
     {
       "name": "fakeregfile_32x46",

@@ -1,9 +1,13 @@
 # 900 MHZ GRADE
-# The 800 MHz design's RTL, constraints and scripts, with the settings below, in build folders of their own.
+# Release 1.2's function at 900 MHz, with the 800 MHz design's constraints and scripts and the settings below, in
+# build folders of their own. Its sources are a patched copy (flow/grade_sources.mk), so the 1.0 RTL stays as
+# released.
 VARIANT_SUFFIX := _900mhz
-VARIANT_RELEASE := 2.0
+VARIANT_RELEASE := 2.1
 BANK_CONFIG := flow/rqs_bank/grade_900mhz.mk
 TOP_CONFIG := flow/rqs_sorter/grade_900mhz.mk
+SOURCES := build/grade_900mhz/src/
+include flow/grade_sources.mk
 
 # CONSTRAINTS
 # Both levels' constraints read the functional period from the environment, and so does every session that
