@@ -11,7 +11,7 @@ from it.
 Clocks and resets
 -----------------
 
-``clk`` is the core clock (1.25 ns). ``pclk`` is the APB clock (10 ns) and is
+``clk`` is the core clock (1.25 ns, and 1.111 ns in release 2.1). ``pclk`` is the APB clock (10 ns) and is
 asynchronous to ``clk``. In scan shift ``clk`` runs at 10 ns.
 
 Every core output and every core input is sampled or changes at the rising
@@ -242,13 +242,13 @@ is one scan round wide because the scan's position is not visible at the
 ports. It depends on every bucket that the bank has marked since the reset.
 
 A request can reach a bucket in the cycle that the scan wants to mark it. In
-release 1.2 the request is added, the bucket's list ends with that ray, and
-the scan marks the bucket in the next cycle. The bank compares its next
+releases 1.2 and 2.1 the request is added, the bucket's list ends with that
+ray, and the scan marks the bucket in the next cycle. The bank compares its next
 request one cycle later, so no other ray joins the list, and a later request
 for the node opens a new bucket. The scan's position is not visible at the
 ports, so a request for the node of an eligible bucket may either join that
 bucket's list or open a new bucket, and a checker must accept both. Such a
-meeting costs the scan one cycle, and in release 1.2 the scan stays on a set
+meeting costs the scan one cycle, and in releases 1.2 and 2.1 the scan stays on a set
 after a mark only while another bucket of the set is eligible, so a visit
 still takes at most one cycle more than the buckets that it marks. The
 window above then gains one edge when a request met a bucket of the list's
@@ -259,8 +259,8 @@ of 32 cycles and one cycle for each of the bank's 128 buckets.
 
 Releases 1.0 to 3.0 let the scan pass such a bucket by for a whole round,
 once at each visit at which a request met it, so a bucket that traffic keeps
-hitting can wait far beyond the bound. That fault is open in releases 2.0.1
-and 3.0.
+hitting can wait far beyond the bound. That fault is open in release 3.0,
+and release 2.1 replaces 2.0.1 with the fix.
 
 Every ray that is taken at a request port leaves exactly once in a dispatch
 list, unless a core reset intervenes. The ray IDs of a list are all from
@@ -490,6 +490,54 @@ every flop loads its scan input and the clock gates pass every edge. Chains 0
 to 7 are clocked by ``clk`` and chain 8 by ``pclk``. Each scan flop has an
 inverting output, so a chain shifts its input out inverted or not according to
 the number of flops on it; the chain lengths are given with the netlist.
+
+Releases
+--------
+
+Every release has the ports, registers and behaviour of this note, with the
+differences below. Edges and cycles count ``clk``, so at 1.111 ns every bound
+in cycles is the same and only its length in time changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``clk``
+     - Buckets a bank
+     - Reset values (``THRESHOLD``, ``AGE_LIMIT``)
+     - Age scan after a same-cycle hit (Buckets)
+   * - 1.0
+     - 1.25 ns
+     - 128
+     - 16, 63
+     - passes the bucket by for a round
+   * - 1.1
+     - 1.25 ns
+     - 128
+     - 8, 16
+     - passes the bucket by for a round
+   * - 1.2
+     - 1.25 ns
+     - 128
+     - 8, 16
+     - marks the bucket in the next cycle
+   * - 2.0.1 (superseded)
+     - 1.111 ns
+     - 128
+     - 16, 63
+     - passes the bucket by for a round
+   * - 2.1
+     - 1.111 ns
+     - 128
+     - 8, 16
+     - marks the bucket in the next cycle
+   * - 3.0
+     - 1.25 ns
+     - 64
+     - 8, 16
+     - passes the bucket by for a round
+
+Release 2.1 is release 1.2's function at 1.111 ns and replaces 2.0.1.
 
 64-bucket derivative
 --------------------
