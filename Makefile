@@ -417,6 +417,11 @@ ifneq ($(VARIANT),)
 signoff: check-bank-views check-bank-views-bad
 endif
 
+# The grade reports the paths that release 1.2 changed on its own sign-off run.
+ifneq ($(GRADE),)
+signoff: changed-paths
+endif
+
 # ROUTED PICTURE
 # Clock wires only, in 64 colours, to stay small enough to keep with the run records.
 $(BANK)/routed.png: $(BANK)/final.def scripts/layout_image.tcl
@@ -460,6 +465,20 @@ $(BANK)/final.paths: $(BANK)/final.odb $(BANK)/final.spef scripts/worst_paths.tc
 	  REPORT_DB=6_final.odb REPORT_SDC=6_final.sdc REPORT_CONSTRAINTS=$(abspath $(BANK_SDC)) REPORT_TREE=1 \
 	  REPORT_SPEF=$(abspath $(BANK)/final.spef)) || { tail -20 $@.log; exit 1; }
 	sed -n '/^=== worst setup paths/,$$p' $@.log | grep -v '^Elapsed\|^Log \|^[0-9a-z_]* *[0-9]* *[0-9]* [0-9a-f]*$$' > $@
+
+# PATHS THAT RELEASE 1.2 CHANGED
+# The compare loop, the scan set counter, the scan's mark and the compare stage's fresh flag at SS, on the
+# layout's extraction and on sign-off's.
+changed_paths = $(call pnr_script,scripts/changed_paths.tcl,$(3),PATHS_NETLIST=$(1) PATHS_SPEF=$(2) PATHS_SDC=$(BANK_SDC)) \
+  || { tail -5 $(3); exit 1; }
+
+.PHONY: changed-paths
+changed-paths: $(BANK_FINAL)/final.v $(BANK_FINAL)/final.spef $(call signoff_outputs,$(BANK_SIGNOFF)) scripts/changed_paths.tcl
+	$(call changed_paths,$(BANK_FINAL)/final.v,$(BANK_FINAL)/final.spef,$(BANK)/changed_paths.layout.txt)
+	$(call changed_paths,$(BANK_SIGNOFF)/layout/final.v,$(BANK_SIGNOFF)/parasitics/SS.spef,$(BANK)/changed_paths.signoff.txt)
+	@for extraction in layout signoff; do \
+	  echo "$$extraction's extraction:"; sed -n '/^=== changed paths/,/^$$/p' $(BANK)/changed_paths.$$extraction.txt | sed 1d; \
+	done
 
 # FLOORPLAN AND SCAN CHECK
 # The checks read the flow's settings as one text, the level's settings first and the grade's after them, so that
