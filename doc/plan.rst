@@ -618,6 +618,60 @@ reaches them through the scan_mode bypass as well and ``func`` bounds that path
 at 60% of the period. The partition's Liberty views used at sign-off and in the
 hand-off are written on sign-off's extraction.
 
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 gives the grade release 1.2's function and replaces 2.0.1, which
+was built from the 1.0 RTL and carries the age scan fault and 1.0's register
+defaults. The grade is not frozen by an ECO, so it goes through the whole flow
+again from the 1.2 copy of the sources: the 1.0 RTL with 1.1's patches and then
+1.2's, copied and patched as the 1.2 ECO's copy is. The floorplan, grid, pin,
+clock and repair scripts, the settings and the constraints are 2.0.1's, and the
+grade's bench is the 1.2 bench at 1.111 ns.
+
+The 1.2 change adds the conflict and a second eligible way to the scan set
+counter's enable and the conflict to the compare stage's fresh flag, and
+leaves the compare stage's loop alone. All four paths end at registers inside
+the partition. At SS, 2.0.1 against 2.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - 2.0.1, layout's extraction
+     - 2.1, layout's extraction
+     - 2.0.1, sign-off's extraction
+     - 2.1, sign-off's extraction
+   * - compare loop (count update, fill detect, forwarding)
+     - +30.4 ps
+     - +58.2 ps
+     - +42.6 ps
+     - +65.8 ps
+   * - scan set counter
+     - +61.2 ps
+     - +61.8 ps
+     - +69.9 ps
+     - +70.5 ps
+   * - scan mark into the bucket state
+     - +28.0 ps
+     - +52.4 ps
+     - +35.6 ps
+     - +63.6 ps
+   * - compare stage's fresh flag
+     - +185.0 ps
+     - +140.3 ps
+     - +192.0 ps
+     - +149.5 ps
+
+The fresh flag lost 45 ps to the conflict term and kept over 140 ps. The set
+counter's worst path runs through the selection of the set's state and the
+eligibility compares into the counter's enable (26 cells), and kept its slack
+with the new terms. The compare loop and the mark gained, because synthesis of
+the 1.2 RTL at 1.111 ns mapped the scan's selection and the compare stage
+differently (17,720 cells against 17,004 in sign-off's count). The grade
+therefore closed at its first layout with no change to placement, sizing, the
+Vt mix or the RTL.
+
 64-bucket derivative
 --------------------
 

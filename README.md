@@ -8,65 +8,41 @@ It is four copies of one hardened bucket-bank partition (`rqs_bank`) under a
 top (`rqs_sorter`), built in ASAP7 at 800 MHz from SystemVerilog to GDS, and
 from release 2.0 also in a 900 MHz grade. Release 3.0 adds a derivative for
 smaller parts with 64 buckets a bank, at 800 MHz. Release 1.2 fixes the age
-scan of the 800 MHz partition by an ECO on its signed-off layout.
+scan of the 800 MHz partition by an ECO on its signed-off layout, and release
+2.1 rebuilds the 900 MHz grade with that fix.
 
 ![Routed top: west end, four partitions, east end with the staging SRAMs facing each other](runs/top_routed.png)
 
-**Status: release 1.2, the age scan fixed by an ECO, signed off.** A request
-that hit an aged-out bucket in the cycle that the age scan reached it could
-leave the bucket waiting a round for each such hit, far beyond the interface
-note's bound; release 1.2 takes the fix into `rqs_bank`'s final database as a
-netlist edit and keeps 1.1's top layout. One `make signoff` from commit
-f44f1ec gave SIGNOFF PASS at all nine configurations (`rqs_bank`,
-`rqs_sorter`, `rqs_sorter-eco`, `rqs_bank-eco2`, `rqs_sorter-eco2`,
-`rqs_bank_900mhz`, `rqs_sorter_900mhz`, `rqs_bank_64`, `rqs_sorter_64`), and
-every own check passed. Release 1.2 is commit 3a4b57f, where both 1.2
-levels passed again under the release bars. Releases 1.0, 1.1, 2.0, 2.0.1 and
-3.0 are unchanged and rebuilt from the same checkout; 2.0.1 and 3.0 still
-carry the age scan fault. Each release is described at the end.
+**Status: release 2.1, the 900 MHz grade with release 1.2's function, signed
+off.** Release 2.0.1 was built from the 1.0 RTL and carried the age scan fault
+that release 1.2 fixed, with 1.0's register defaults; release 2.1 builds the
+grade's two levels through the whole flow from the 1.2 copy of the sources
+and closes them again at 1.111 ns, with no change to the RTL, the layout
+scripts or the Vt mix. One `make signoff` from commit @MS@ gave SIGNOFF PASS at
+all nine configurations (`rqs_bank`, `rqs_sorter`, `rqs_sorter-eco`,
+`rqs_bank-eco2`, `rqs_sorter-eco2`, `rqs_bank_900mhz` and `rqs_sorter_900mhz`
+as 2.1, `rqs_bank_64`, `rqs_sorter_64`), and every own check passed. Release
+2.1 is commit @REL@, where both grade levels passed again under the release
+bars. The current releases are 1.2 (800 MHz), 2.1 (900 MHz) and 3.0 (64
+buckets); 3.0 still carries the age scan fault. Each release is described at
+the end.
 
 ## Targets and results
 
-Every figure comes from `make signoff` on a clean checkout of commit f44f1ec
+Every figure comes from `make signoff` on a clean checkout of commit @MS@
 (the whole sign-off runs of the 1.x partition, the 1.0 top, the 1.1 top, both
 1.2 levels, the grade's two levels and the derivative's two levels, one after
 the other, and the project's checks of every top), whose excerpts are in
-`runs/release_1_2`. The seven earlier configurations came out byte for byte as
-in release 3.0's run at 849952c, so their figures are unchanged; where 1.0 and
-1.1 differ, both are given as 1.0 / 1.1. SRAM timing and power rest on the kit's typical-only SRAM
-views, so figures through an SRAM are estimates, and the derivative's power
-and static drop also rest on the 64x64 macro's assumed 2.5 mW.
-
-| Target | 1.x limit | 1.x measured | 2.0 limit | 2.0 measured | 3.0 measured (1.x limits) | 1.2 measured (1.x limits) | Check |
-|---|---|---|---|---|---|---|---|
-| Clock `clk` in `func` | 1.25 ns | met | 1.111 ns | met | met | met | sign-off `sdc`, `slack` |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | >= 0 | partition +83.4 ps, top +108.7 / +107.6 ps | >= 0 | partition +34.7 ps, top +65.6 ps | partition +83.6 ps, top +124.9 ps | partition +70.4 ps, top +107.6 ps | sign-off `slack` |
-| Hold at SS and FF | >= 0 | partition +11.8 ps, top +8.9 / +8.9 ps (all FF) | >= 0 | partition +11.4 ps, top +7.9 ps (both FF) | partition +5.8 ps, top +10.1 ps | partition +11.8 ps, top +8.9 ps (both FF) | sign-off `slack` |
-| Flat timing across both levels | >= 0 | setup +83.2 ps at SS; hold +35.8 ps at SS, +8.9 ps at FF | >= 0 | setup +34.5 ps at SS; hold +31.0 ps at SS, +7.9 ps at FF | setup +77.4 ps at SS; hold +37.0 ps at SS, +10.1 ps at FF | setup +70.1 ps at SS; hold +35.8 ps at SS, +8.9 ps at FF | `make check-flat-timing` |
-| Partition port budgets, one set for four placements | 750 ps max, 0 min | worst share 653.5 ps (issue outputs, `u_bank3`); minimum shares >= +16.3 ps | 666.6 ps max, 0 min | worst share 587.0 ps (reset, `u_bank3`), issue outputs 495.6 ps; minimum shares >= +8.3 ps | worst share 661.3 ps (issue outputs, `u_bank3`); minimum shares >= +14.6 ps | worst share 653.5 ps (issue outputs, `u_bank3`); minimum shares >= +16.3 ps | `make check-flat-timing` |
-| Partition minimum period in each placement | 1.25 ns | view 1178.8 ps (layout's extraction) | 1.111 ns | 1076.5 ps flat in all four, view 1076.8 ps | 1172.6 ps flat in all four, view 1172.6 ps | 1179.9 ps flat in all four, view 1179.9 ps | flat timing, `make check-bank-views` |
-| Port-register skew | 5% of the period or 30 ps | 15 ps (top), 5 ps (partition) | 5% or 30 ps | 12.6 ps (top), 5 ps (partition) | 22.7 ps (top), 5.7 ps (partition) | 15.2 ps (top), 5.0 ps (partition) | sign-off `clocks` |
-| Fill to fetch, without contention | <= 12 cycles | 11 | <= 12 | 11 | 11 | 11 | bench `+test=latency` |
-| Fetch to first dispatch word | <= 4 cycles | 1 to 4 (worst isolated 1) | <= 4 | 1 (isolated) | 1 (isolated) | 1 (isolated) | bench monitors, every run |
-| Sustained throughput | >= 3.99 requests a cycle | 4.000 | >= 3.99 | 4.000 | 4.000 | 4.000 | bench `+test=workload` |
-| Partition size | 9,240 to 9,250 um2 | 9,244.7 um2 | same | 9,244.7 um2 | 7,600.0 um2 (72.36 by 105.03 um); locked goal 7,595 to 7,605 um2 met at f44f1ec | 9,244.7 um2 | sign-off `goals` |
-| Die size | 52,090 to 52,100 um2 | 52,094.7 um2 | same | 52,094.7 um2 | 45,011.3 um2 (395.982 by 113.67 um); locked goal 45,005 to 45,015 um2 met at f44f1ec | 52,094.7 um2 | sign-off `goals` |
-| Cells, partition | at most 34,600 | 17,250 synthesized, 22,503 final | same | 17,004 synthesized, 21,930 final | 12,298 synthesized, 17,032 final (limit 28,000) | 22,513 final (1.0's 22,503 and 10 ECO gates) | sign-off `size` |
-| Cells, whole design | about 109,000 | 82,625 / 82,654 synthesized | about 109,000 | 81,645 synthesized (4 x 17,004 + 13,629) | 62,368 synthesized (4 x 12,298 + 13,176) | 82,328 (4 x 17,169 + 13,652, sign-off's count) | plan, Levels and names |
-| SLVT share, each level and whole | <= 32% of cells | 0.8% of 115,222 / 115,239 (partition 0.2%, top 2.8%) | <= 32% | 0.9% of 112,477 (partition 0.5%, top 2.4%) | 3.0% of 94,018 (partition 3.2%, top 2.2%) | 0.8% of 115,279 (partition 0.2%, top 2.8%) | `make check-slvt`, `check-slvt-top`, `check-slvt-all` |
-| Partition utilization | 54% | 54.9% | 54% | 54.6% | 53.7% | 54.9% | sign-off `placement` |
-| Plain channels | <= 10 um | 5.3 um gaps, 8.64 um south channel, 2.3 and 2.2 um strips | same | the same floorplan | 5.4 um gaps, 8.64 um south channel, 2.4 and 2.1 um strips | 1.1's floorplan | `make check-top-floorplan` |
-| Static IR drop, partition | <= 0.5% | 0.31% | <= 0.5% | 0.35% | 0.27% (64x64 macro power assumed) | 0.31% | sign-off `ir` |
-| Static IR drop, top | <= 2.5% | 1.01% / 1.01% | <= 2.5% | 1.14% | 0.97% (the same assumption) | 1.01% | sign-off `ir` |
-| DRC | 0 | 0 at every level (on the windows that sign-off draws) | 0 | 0 at both levels | 0 at both levels | 0 at both levels | sign-off `drc` |
-| Mutants killed | sign-off bars | top 29 of 30 (control 20 of 20), partition 29 of 30 (19 of 20) | same | top 29 of 30 (20 of 20), partition 29 of 30 (19 of 20) | top 29 of 30 (19 of 20), partition 30 of 30 (19 of 20) | top 29 of 30 (20 of 20), partition 29 of 30 (19 of 20) | sign-off `mutants` |
-| Coverage, lines and branches | 90% each | top 100% and 99.3%, partition 100% and 100% | same | the same | top 100% and 99.3%, partition 100% and 100% | top 100% and 99.3%, partition 100% and 100% | sign-off `coverage` |
-| Bench | every run passes | top 11 of 11, partition 4 of 4 | every run passes | top 11 of 11, partition 3 of 3 | top 12 of 12, partition 4 of 4 | top 12 of 12, partition 5 of 5 (with `age_scan`) | sign-off `bench` |
-| ECO: cells moved | 0 | 1.1: 0 (31 added, 14 removed, 102 nets routed again) | | | | partition 0 (10 added, 0 removed, 26 nets routed again); top 0 (nothing added, removed or routed again) | sign-off `frozen`, `goals`, `rqs_sorter-eco`, `rqs_bank-eco2`, `rqs_sorter-eco2` |
+`runs/release_2_1`. The table gives the current releases; the figures of 1.0,
+1.1 and 2.0.1 are in their sections. The seven configurations other than the
+grade came out byte for byte as in release 1.2's run at f44f1ec, so their
+figures are unchanged. SRAM timing and power rest on the kit's typical-only
+SRAM views, so figures through an SRAM are estimates, and the derivative's
+power and static drop also rest on the 64x64 macro's assumed 2.5 mW.
 
 Random traffic reaches 2.53 requests a cycle and traffic with age-outs 2.96
-(2.41 and 2.97 in the derivative)
-(both limited by crossbar conflicts and lookups, as expected); the workload is
+(2.50 and 2.91 in 2.1, 2.41 and 2.97 in the derivative), both limited by
+crossbar conflicts and lookups, as expected; the workload is
 defined in the interface note.
 
 ## Using the repository
@@ -81,17 +57,18 @@ on its patched copy of the sources, both 1.2 levels' benches on theirs and the
 and the unedited netlist's failing proof), takes the partition through placement with
 its placement check, equivalence proof and floorplan check, shows both checks
 failing on their broken cases in `tests/cases/`, and runs the early sign-off of
-both levels. Beside it, the 900 MHz grade and the 64-bucket derivative each
-run their levels' lock, design and bench checks, their partition through
-placement with its placement and floorplan checks and equivalence proof, and
-the early sign-off of both levels. `.ci/run` took 506 s on a clean clone of
+both levels. Beside it, the 900 MHz grade (on its copy of the 1.2 sources)
+and the 64-bucket derivative each run their levels' lock, design and bench
+checks, their partition through placement with its placement and floorplan
+checks and equivalence proof, and the early sign-off of both levels. `.ci/run` took 506 s on a clean clone of
 288c113 with an empty HOME (1,208 s on f44f1ec at a lower priority, while that
 commit's whole `make signoff` ran beside it).
 
     make             # every result: both levels of 1.x, of the grade and of the derivative, both ECOs, their whole sign-off, own checks, hand-off views
     make signoff     # the same from a clean checkout
-    make handoff     # the hand-off views of 1.0, 1.1, 1.2, 2.0 and 3.0 and the bus tables (needs the sign-off runs)
+    make handoff     # the hand-off views of 1.0, 1.1, 1.2, 2.1 and 3.0 and the bus tables (needs the sign-off runs)
     make GRADE=900mhz top-final    # any target of the 900 MHz grade alone, in its own build folders
+    make GRADE=900mhz changed-paths   # the paths that 1.2 changed, at SS on both extractions
     make DERIVATIVE=64 top-final   # the same for the 64-bucket derivative
     make bench       # the testbench alone, every run
     make bench-64    # the testbench at 64 buckets a bank
@@ -161,30 +138,37 @@ paths before and after, the attempts that failed) and
 
 ## The 900 MHz grade
 
-The grade is the same RTL and testbench with `clk` at 1.111 ns; the interface
+The grade is release 1.2's function with `clk` at 1.111 ns; the interface
 delays stay in picoseconds, so the top's port budgets are 500, 600, 550 and
 650 ps as before. `make GRADE=900mhz` builds both levels in
-`build/rqs_bank_900mhz` and `build/rqs_sorter_900mhz` from the 1.x sources and
-scripts with the settings in `flow/grade_900mhz.mk` and each level's
-`grade_900mhz.mk`: the constraints read the period from the grade's settings,
-and the layout settings include the 1.x ones and change only the top's
-placement. The 1.x databases, netlists, GDS and views come out byte for byte as
-before. The sign-off configurations `signoff/rqs_bank_900mhz.toml` and
-`signoff/rqs_sorter_900mhz.toml` include the grade's locked limits and share the
-1.x configurations' common parts; their design files (`designs/`) run the
-1.x bench runs at 1.111 ns, except the partition's `random` run with seed 6,
-which release 2.0.1 added at 1.25 ns only.
+`build/rqs_bank_900mhz` and `build/rqs_sorter_900mhz` from a copy of the
+sources under `build/grade_900mhz/src` (`flow/grade_sources.mk`): the 1.0 RTL
+and bench with release 1.1's patches from `eco/` and then release 1.2's from
+`eco2/`, as the 1.2 ECO's copy is made, so the grade has 1.1's register
+defaults and 1.2's age scan. The scripts are the 1.x ones with the settings in
+`flow/grade_900mhz.mk` and each level's `grade_900mhz.mk`: the constraints
+read the period from the grade's settings, and the layout settings include
+the 1.x ones and change only the top's placement. The sign-off configurations
+`signoff/rqs_bank_900mhz.toml` and `signoff/rqs_sorter_900mhz.toml` include
+the grade's locked limits and share the 1.x configurations' common parts;
+their design files (`designs/`) run every run of the 1.2 design files at
+1.111 ns, `age_scan` and the 1.1 defaults case included.
 
-The grade closed without an RTL change and without leaving the Vt cap: the
-partition met with +34.7 ps at its first layout, and the top after two
-placement changes, one for a reset path that global placement had stretched
-across the die and one that holds the east end's logic in a region during
-global placement instead of moving it back afterwards. The partition's Liberty
-views are written on sign-off's extraction for the top's sign-off and the
-hand-off, and `make check-bank-views` holds them to the partition's netlist.
-The run records are `runs/grade_900mhz_trial.rst`,
-`runs/grade_900mhz_east_end.rst` and `runs/grade_900mhz_signoff.rst`; the
+Release 2.0 closed the grade without an RTL change and without leaving the Vt
+cap, after two placement changes at the top, one for a reset path that global
+placement had stretched across the die and one that holds the east end's
+logic in a region during global placement instead of moving it back
+afterwards. Release 2.1 met at its first layout with the same scripts and
+settings: the four paths that 1.2 changed kept +63 ps or more at SS on
+sign-off's extraction (`make GRADE=900mhz changed-paths`; plan, 900 MHz
+grade). The partition's Liberty views are written on sign-off's extraction
+for the top's sign-off and the hand-off, and `make check-bank-views` holds
+them to the partition's netlist. The run records are
+`runs/grade_900mhz_trial.rst`, `runs/grade_900mhz_east_end.rst` and
+`runs/grade_900mhz_signoff.rst` for 2.0 and `runs/grade_2_1.rst` for 2.1; the
 integration notes give the grade's budgets, clocks, Vt share and power.
+
+![The 2.1 top: clock wires of the west end, the four partitions and the east end](runs/grade_2_1_routed.png)
 
 ## The 64-bucket derivative
 
@@ -229,12 +213,12 @@ release 2.0.1's bench.
 | `models/` | behavioural models of the four SRAM macros |
 | `tb/` | testbench and reference model |
 | `constraints/` | SDC of each level, by clock and interface, for the flow and both sign-off modes |
-| `flow/` | floorplan, pin, macro, grid, scan, clock tree and ECO scripts of each level, the settings of the 900 MHz grade and of the 64-bucket derivative (`flow/grade_900mhz.mk`, `flow/derivative_64.mk`, and one of each a level) the 1.1 ECO's script (`flow/rqs_sorter_eco`) and the 1.2 netlist edit and its layout script (`flow/rqs_bank_eco2`) |
+| `flow/` | floorplan, pin, macro, grid, scan, clock tree and ECO scripts of each level, the settings of the 900 MHz grade and of the 64-bucket derivative (`flow/grade_900mhz.mk`, `flow/derivative_64.mk`, and one of each a level), the make rules of the grade's patched sources (`flow/grade_sources.mk`), the 1.1 ECO's script (`flow/rqs_sorter_eco`) and the 1.2 netlist edit and its layout script (`flow/rqs_bank_eco2`) |
 | `eco/` | the 1.1 change as patches, and its make rules |
 | `eco2/` | the 1.2 change as patches (RTL, bench, the partition's design file), and its make rules |
 | `derivative/` | the 64-bucket derivative's patch and the make rules of its patched sources |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
-| `scripts/` | the project's own checks: placement, floorplan, SLVT share, flat timing and budgets, bus table, scan shift, reset state, hand-off views, the top's views against flat timing and the partition's against its netlist; the ECO's cone finder; the worst paths by cause and the Vt share by unit |
+| `scripts/` | the project's own checks: placement, floorplan, SLVT share, flat timing and budgets, bus table, scan shift, reset state, hand-off views, the top's views against flat timing and the partition's against its netlist; the ECO's cone finder; the worst paths by cause, the paths that 1.2 changed and the Vt share by unit |
 | `signoff/` | sign-off configurations of the 1.x levels, both ECOs, the grade and the derivative, and the locked limits |
 | `designs/` | design files of the partition and of both levels of the grade and of the derivative (the 1.x top's is `design.json`) |
 | `doc/` | plan, interface, design review, integration notes and the generated bus tables of every release |
@@ -295,8 +279,9 @@ release 2.0.1's bench.
   bound for an eligible bucket (160 cycles at 32 sets, 80 at 16) was exceeded
   under repeated hits: lists offered up to 491 edges after their tick in the
   1.2 bench's `age_scan` cases (`runs/eco_1_2_bench.rst`). Release 1.2 fixes
-  it. Releases 2.0.1 and 3.0 carry the fault until their own releases take the
-  fix, and the derivative's released bench still checks 160 cycles at 16 sets.
+  it, and release 2.1 brings the fix to the 900 MHz grade. Release 3.0 still
+  carries the fault until a release of the derivative takes the fix, and the
+  derivative's released bench still checks 160 cycles at 16 sets.
 - The released benches keep their reset wait, which ends at once when every
   `reqN_ready` was high at some edge since the core reset acted and does not
   compare that edge with the bound counted from `rst_n`'s rise; the 1.2 bench
@@ -391,6 +376,38 @@ Checks that were not applicable, skipped or partial in the ECO configuration:
   ports (ready stays low until the APB side has sent the registers' values),
   so its reset value is checked by equivalence with the patched RTL only.
 
+Figures of releases 1.0 and 1.1, from `make signoff` on a clean checkout of
+f44f1ec, whose layouts of both came out byte for byte as in their releases'
+runs (1.0 / 1.1 where they differ):
+
+| Target | Limit | 1.0 / 1.1 measured |
+|---|---|---|
+| Clock `clk` in `func` | 1.25 ns | met |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | >= 0 | partition +83.4 ps, top +108.7 / +107.6 ps |
+| Hold at SS and FF | >= 0 | partition +11.8 ps, top +8.9 / +8.9 ps (all FF) |
+| Flat timing across both levels | >= 0 | setup +83.2 ps at SS; hold +35.8 ps at SS, +8.9 ps at FF |
+| Partition port budgets, one set for four placements | 750 ps max, 0 min | worst share 653.5 ps (issue outputs, `u_bank3`); minimum shares >= +16.3 ps |
+| Partition minimum period in each placement | 1.25 ns | view 1178.8 ps (layout's extraction) |
+| Port-register skew | 5% of the period or 30 ps | 15 ps (top), 5 ps (partition) |
+| Fill to fetch, without contention | <= 12 cycles | 11 |
+| Fetch to first dispatch word | <= 4 cycles | 1 to 4 (worst isolated 1) |
+| Sustained throughput | >= 3.99 requests a cycle | 4.000 |
+| Partition size | 9,240 to 9,250 um2 | 9,244.7 um2 |
+| Die size | 52,090 to 52,100 um2 | 52,094.7 um2 |
+| Cells, partition | at most 34,600 | 17,250 synthesized, 22,503 final |
+| Cells, whole design | about 109,000 | 82,625 / 82,654 synthesized |
+| SLVT share, each level and whole | <= 32% of cells | 0.8% of 115,222 / 115,239 (partition 0.2%, top 2.8%) |
+| Partition utilization | 54% | 54.9% |
+| Plain channels | <= 10 um | 5.3 um gaps, 8.64 um south channel, 2.3 and 2.2 um strips |
+| Static IR drop, partition | <= 0.5% | 0.31% |
+| Static IR drop, top | <= 2.5% | 1.01% / 1.01% |
+| DRC | 0 | 0 at every level (on the windows that sign-off draws) |
+| Mutants killed | sign-off bars | top 29 of 30 (control 20 of 20), partition 29 of 30 (19 of 20) |
+| Coverage, lines and branches | 90% each | top 100% and 99.3%, partition 100% and 100% |
+| Bench | every run passes | top 11 of 11, partition 4 of 4 |
+| ECO: cells moved | 0 | 1.1: 0 (31 added, 14 removed, 102 nets routed again) |
+
+
 ## Release 2.0
 
 Release 2.0 is the 900 MHz grade at commit f30492d. Its design files
@@ -446,6 +463,15 @@ Checks that were not applicable, skipped, partial or unmet at the grade:
   corner.
 
 ## Release 2.0.1
+
+Release 2.0.1 is superseded by release 2.1 and is no longer built at the
+head. It was built from the 1.0 RTL, so it carries the age scan fault that
+release 1.2 fixed (the 1.2 bench's `age_scan` cases fail on its sources with
+32 ERROR lines, `runs/eco_1_2_bench.rst`) and 1.0's register defaults. The
+last `make signoff` that built and signed it off is that of f44f1ec, which gave
+SIGNOFF PASS at both grade levels with the figures below; to rebuild it, check
+out f44f1ec and run `make GRADE=900mhz` (or `make signoff` for every release
+of that commit).
 
 Release 2.0.1 is the 900 MHz grade at commit 24bf300, with the testbench
 fixed. Its design files and checks are those of 47fc976, at which `make
@@ -510,6 +536,34 @@ Checks that were not applicable, skipped or partial at the grade:
 - The partition's views check compares no pulse width values and no typical
   corner.
 - Mutant survivors that no port can see remain in the draws (see Notes).
+
+Figures of release 2.0.1, from `make signoff` on a clean checkout of f44f1ec:
+
+| Target | Limit | 2.0.1 measured |
+|---|---|---|
+| Clock `clk` in `func` | 1.111 ns | met |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | >= 0 | partition +34.7 ps, top +65.6 ps |
+| Hold at SS and FF | >= 0 | partition +11.4 ps, top +7.9 ps (both FF) |
+| Flat timing across both levels | >= 0 | setup +34.5 ps at SS; hold +31.0 ps at SS, +7.9 ps at FF |
+| Partition port budgets, one set for four placements | 666.6 ps max, 0 min | worst share 587.0 ps (reset, `u_bank3`), issue outputs 495.6 ps; minimum shares >= +8.3 ps |
+| Partition minimum period in each placement | 1.111 ns | 1076.5 ps flat in all four, view 1076.8 ps |
+| Port-register skew | 5% or 30 ps | 12.6 ps (top), 5 ps (partition) |
+| Fill to fetch, without contention | <= 12 | 11 |
+| Fetch to first dispatch word | <= 4 | 1 (isolated) |
+| Sustained throughput | >= 3.99 | 4.000 |
+| Partition size | 9,240 to 9,250 um2 | 9,244.7 um2 |
+| Die size | 52,090 to 52,100 um2 | 52,094.7 um2 |
+| Cells, partition | at most 34,600 | 17,004 synthesized, 21,930 final |
+| Cells, whole design | about 109,000 | 81,645 synthesized (4 x 17,004 + 13,629) |
+| SLVT share, each level and whole | <= 32% | 0.9% of 112,477 (partition 0.5%, top 2.4%) |
+| Partition utilization | 54% | 54.6% |
+| Plain channels | <= 10 um | 5.3 um gaps, 8.64 um south channel, 2.3 and 2.2 um strips |
+| Static IR drop, partition | <= 0.5% | 0.35% |
+| Static IR drop, top | <= 2.5% | 1.14% |
+| DRC | 0 | 0 at both levels |
+| Mutants killed | sign-off bars | top 29 of 30 (20 of 20), partition 29 of 30 (19 of 20) |
+| Coverage, lines and branches | 90% each | top 100% and 99.3%, partition 100% and 100% |
+| Bench | every run passes | top 11 of 11, partition 3 of 3 |
 
 ## Release 3.0
 
