@@ -148,33 +148,36 @@ Liberty views follows.
 900 MHz grade
 -------------
 
-Release 2.0 is the same design with ``clk`` at 1.111 ns in functional mode.
-The interface delays stay in picoseconds (500 ps in and 600 ps out at the
-request ports, 550 ps at the fetch port, 650 ps at the dispatch port), and
-APB, scan shift and the outlines, pins and floorplan are as in 1.x. Its
-levels are ``rqs_bank_900mhz`` and ``rqs_sorter_900mhz``; ``make GRADE=900mhz``
-builds them in ``build/rqs_bank_900mhz`` and ``build/rqs_sorter_900mhz``, and
-plain ``make``, ``make signoff`` and ``make handoff`` include them. The views
-are in ``build/handoff/2.0/``, with the same files and checks as 1.0's, and
-the bus table of release 2.0 lists the grade's hops. Every figure in this
-section comes from ``make signoff`` on a clean checkout of commit d9e7cd3.
+Release 2.1 is release 1.2's function with ``clk`` at 1.111 ns in functional
+mode, built through the whole flow from the 1.2 copy of the sources, and
+replaces release 2.0.1, which was built from the 1.0 RTL. The interface
+delays stay in picoseconds (500 ps in and 600 ps out at the request ports,
+550 ps at the fetch port, 650 ps at the dispatch port), and APB, scan shift
+and the outlines, pins and floorplan are as in 1.x. Its levels are
+``rqs_bank_900mhz`` and ``rqs_sorter_900mhz``; ``make GRADE=900mhz`` builds
+them in ``build/rqs_bank_900mhz`` and ``build/rqs_sorter_900mhz``, and plain
+``make``, ``make signoff`` and ``make handoff`` include them. The views are in
+``build/handoff/2.1/``, with the same files and checks as 1.0's, and the bus
+table of release 2.1 lists the grade's hops. The registers reset to 1.1's
+values (``THRESHOLD`` 8, ``AGE_LIMIT`` 16), where 2.0.1 had 1.0's. Every
+figure in this section comes from ``make signoff`` on a clean checkout of
+commit @MS@; 2.0.1's figures are in the README's section of that release.
 
 The partition's Liberty views in the hand-off are written on sign-off's
 extraction of each corner, and the top's sign-off times the partition with
 them. The top's layout read the same views written on the layout tool's
-extraction, which exists before the partition's sign-off; those lie up to
-15 ps from the partition's netlist at SS and are not handed off. ``make
-check-bank-views`` times the partition's netlist with sign-off's extraction
-and the view in a one-cell netlist under the same constraints, with no port
-delay, and compares each port's setup and hold constraints and clock-to-output
-delays and the minimum period at ``clk``. The tolerance is the top's (9 ps at
-SS, 7 ps at FF). In the grade's sign-off every figure lay within 0.7 ps but
-the setup constraint of ``issue_credit_in[0]``, which the view gives 7.5 ps
-(SS) and 4.9 ps (FF) below the netlist's. The minimum period is 1076.8 ps in
-the view at SS against 1076.5 ps in the netlist, and flat timing of both
-levels finds 1076.5 ps inside each of the four partitions, so the top has
-34 ps of minimum-period slack. The views check does not compare the pulse
-width values, only that the view has them.
+extraction, which exists before the partition's sign-off; those are not
+handed off. ``make check-bank-views`` times the partition's netlist with
+sign-off's extraction and the view in a one-cell netlist under the same
+constraints, with no port delay, and compares each port's setup and hold
+constraints and clock-to-output delays and the minimum period at ``clk``. The
+tolerance is the top's (9 ps at SS, 7 ps at FF). In 2.1 every figure lay
+within 6.1 ps (SS) and 2.4 ps (FF), the largest at the setup constraint of
+``issue_credit_in[0]``. The minimum period is 1047.4 ps in the view and in the
+netlist at SS, and flat timing of both levels finds 1047.4 ps inside each of
+the four partitions, so the top has 64 ps of minimum-period slack (2.0.1:
+1076.5 ps). The views check does not compare the pulse width values, only
+that the view has them.
 
 Port budgets at 1.111 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -182,10 +185,8 @@ Port budgets at 1.111 ns
 The partition's budgets stay one set of 60% of the period for every port,
 666.6 ps in ``func``. The plan's derivation holds at the shorter period: a
 station-to-station path keeps 40% (444.4 ps) inside each partition and 20%
-(222.2 ps) for the gap and the skew between the trees. The 1.x top measured
-653.5 ps outside ``u_bank3``'s issue outputs, within 666.6 ps, so per-group
-budgets were not needed; the grade's top must not let that share grow. Worst
-share over the four placements in the grade's flat timing:
+(222.2 ps) for the gap and the skew between the trees. Worst share over the
+four placements in the grade's flat timing:
 
 .. list-table::
    :header-rows: 1
@@ -196,46 +197,52 @@ share over the four placements in the grade's flat timing:
      - Input min, FF (of 0)
      - Output min, FF (of 0)
    * - request
-     - 255.3 (``u_bank0``)
-     - 363.0 (``u_bank1``)
-     - 24.8 (``u_bank0``)
-     - 23.2 (``u_bank2``)
+     - 257.9 (``u_bank2``)
+     - 340.5 (``u_bank1``)
+     - 24.0 (``u_bank0``)
+     - 25.2 (``u_bank2``)
    * - request credit
-     - 262.0 (``u_bank0``)
-     - 372.9 (``u_bank0``)
-     - 45.3 (``u_bank1``)
-     - 22.4 (``u_bank0``)
+     - 238.8 (``u_bank0``)
+     - 520.7 (``u_bank0``)
+     - 49.8 (``u_bank1``)
+     - 28.3 (``u_bank2``)
    * - issue
-     - 275.3 (``u_bank2``)
-     - 495.6 (``u_bank3``)
-     - 40.9 (``u_bank3``)
-     - 15.2 (``u_bank3``)
+     - 294.6 (``u_bank2``)
+     - 501.9 (``u_bank3``)
+     - 39.7 (``u_bank3``)
+     - 15.2 (``u_bank2``)
    * - issue credit
-     - 240.0 (``u_bank0``)
-     - 390.6 (``u_bank1``)
-     - 34.1 (``u_bank3``)
-     - 48.1 (``u_bank2``)
+     - 262.2 (``u_bank0``)
+     - 361.0 (``u_bank1``)
+     - 31.1 (``u_bank3``)
+     - 32.8 (``u_bank2``)
    * - configuration
-     - 303.9 (``u_bank2``)
-     - 227.8 (``u_bank1``)
-     - 27.4 (``u_bank0``)
-     - 28.4 (``u_bank2``)
+     - 338.9 (``u_bank2``)
+     - 214.5 (``u_bank1``)
+     - 31.2 (``u_bank0``)
+     - 25.2 (``u_bank2``)
    * - scan
-     - 279.8 (``u_bank0``)
-     - 203.4 (``u_bank1``)
-     - 26.6 (``u_bank0``)
-     - 8.3 (``u_bank3``)
+     - 242.5 (``u_bank2``)
+     - 194.8 (``u_bank1``)
+     - 26.5 (``u_bank0``)
+     - 18.4 (``u_bank3``)
    * - reset (``rst``)
-     - 587.0 (``u_bank3``)
+     - 484.9 (``u_bank3``)
      -
-     - 83.5 (``u_bank0``)
+     - 46.6 (``u_bank0``)
      -
 
-The reset input's share is the closest to its budget. ``rst`` comes from
-the distribution register ``u_reset.bank_reset[3]`` in the west end, which the
-grade places beside the core reset synchronizer (the reset path from
-``rst_n`` has a bound of 60% of the period in ``func``), so its net crosses
-three partitions' length to ``u_bank3``.
+The request credit outputs of ``u_bank0`` now have the largest share:
+``req_credit_out[1]`` runs from the partition's station register to the west
+end's credit register ``u_west.credit[6]``, and 452.8 ps of its 520.7 ps lie at
+the top level (2.0.1: 327.1 ps of 372.9 ps), because the top's placement of
+the west end's credit registers moved with the new netlists. It keeps
+145.9 ps of its budget. The issue outputs of ``u_bank3`` take 501.9 ps
+(2.0.1: 495.6 ps), and the reset input 484.9 ps (2.0.1: 587.0 ps). ``rst``
+comes from the distribution register ``u_reset.bank_reset[3]`` in the west
+end, which the grade places beside the core reset synchronizer (the reset path
+from ``rst_n`` has a bound of 60% of the period in ``func``), so its net
+crosses three partitions' length to ``u_bank3``.
 
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -252,34 +259,35 @@ mean arrival at each register):
      - Mean insertion, FF
      - Skew to the top's, FF
    * - top (west and east ends)
-     - 326.4 ps
+     - 305.1 ps
      -
-     - 197.1 ps
+     - 186.6 ps
      -
    * - ``u_bank0``
-     - 310.4 ps
-     - -16.0 ps
-     - 192.9 ps
-     - -4.1 ps
+     - 309.3 ps
+     - +4.2 ps
+     - 192.3 ps
+     - +5.7 ps
    * - ``u_bank1``
-     - 327.4 ps
-     - +1.0 ps
-     - 198.4 ps
-     - +1.3 ps
+     - 325.6 ps
+     - +20.6 ps
+     - 197.2 ps
+     - +10.5 ps
    * - ``u_bank2``
-     - 318.5 ps
-     - -7.9 ps
-     - 191.0 ps
-     - -6.1 ps
+     - 316.8 ps
+     - +11.7 ps
+     - 190.0 ps
+     - +3.4 ps
    * - ``u_bank3``
-     - 330.0 ps
-     - +3.6 ps
-     - 200.3 ps
-     - +3.2 ps
+     - 328.7 ps
+     - +23.6 ps
+     - 199.5 ps
+     - +12.9 ps
 
-Sign-off's own figures for the top's registers: insertion 326 ps, skew 31 ps,
-port registers within 12.6 ps of the mean, against the limit of 5% of the
-period (55.6 ps) or 30 ps.
+Sign-off's own figures for the top's registers: insertion 305 ps, skew 34 ps,
+port registers within 16.7 ps of the mean, against the limit of 5% of the
+period (55.6 ps) or 30 ps. In the partition the port registers lie within
+6.2 ps of the mean.
 
 Threshold-voltage plan
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -301,25 +309,25 @@ where the faster cells are:
      - SLVT
      - Where the LVT and SLVT cells are
    * - ``rqs_bank_900mhz``
-     - 21,930
-     - 4.3%
+     - 22,820
+     - 4.2%
      - 0.5%
-     - clock tree (244 LVT), the compare stage's registers and gates (243
-       LVT), synthesis logic (335 LVT, 87 SLVT), repair (84 LVT, 12 SLVT)
+     - synthesis logic (324 LVT, 74 SLVT), the compare stage's registers and
+       gates (269 LVT), clock tree (200 LVT), repair (126 LVT, 34 SLVT)
    * - ``rqs_sorter_900mhz``
-     - 24,757
-     - 10.5%
-     - 2.4%
-     - repair, hold and port buffers (1,363 LVT, 365 SLVT), synthesis logic
-       (905 LVT, 217 SLVT), clock tree (326 LVT)
+     - 24,964
+     - 6.9%
+     - 0.8%
+     - repair, hold and port buffers (968 LVT, 108 SLVT), synthesis logic
+       (451 LVT, 94 SLVT), clock tree (311 LVT)
    * - Whole design
-     - 112,477
-     - 
-     - 0.9%
+     - 116,244
+     - 4.8%
+     - 0.6%
      -
 
-In 1.0 the same figures were 0.2% SLVT in the partition, 2.8% at the top and
-0.8% over the whole design.
+Release 2.0.1 had 0.5% SLVT in the partition, 2.4% at the top and 0.9% over
+the whole design.
 
 Power at 900 MHz
 ~~~~~~~~~~~~~~~~
@@ -332,25 +340,24 @@ activity and the SRAM powers scaled with the clock (1.35, 2.8125 and
    :header-rows: 1
 
    * - Level
-     - 1.1 total
-     - 1.1 leakage
-     - 2.0 total
-     - 2.0 leakage
+     - 2.0.1 total
+     - 2.0.1 leakage
+     - 2.1 total
+     - 2.1 leakage
    * - Partition (each)
-     - 22.39 mW
-     - 1.037 mW
-     - 25.06 mW
+     - 25.12 mW
+     - 1.038 mW
+     - 24.93 mW
      - 1.038 mW
    * - Top, partitions included
-     - 108.89 mW
+     - 121.91 mW
      - 0.277 mW (own cells)
-     - 121.66 mW
-     - 0.277 mW (own cells)
+     - 121.28 mW
+     - 0.268 mW (own cells)
 
-The Vt plan adds 0.001 mW of leakage a partition and none measurable at the
-top; the grade's power rises with the clock, and most of it is the SRAMs'
-(116.6 mW of the top's 121.7 mW). The static drop was 0.35% in the partition
-and 1.14% at the top.
+Most of the power is the SRAMs' (116.1 mW of the top's 121.3 mW). The static
+drop is 0.35% in the partition and 1.14% at the top, against the split of
+0.5% and 2.5%.
 
 64-bucket derivative
 --------------------
