@@ -65,3 +65,6 @@ eco_1_2_signoff,rqs_bank-eco2,make signoff at f44f1ec,0.0,0.0,11.8,,0,3493.3
 eco_1_2_signoff,rqs_sorter-eco2,make signoff at f44f1ec,0.0,0.0,8.9,,0,4091.8
 eco_1_2_signoff,rqs_bank-eco2,release run at 3a4b57f,0.0,0.0,11.8,,0,3493.3
 eco_1_2_signoff,rqs_sorter-eco2,release run at 3a4b57f,0.0,0.0,8.9,,0,4091.8
+grade_2_1,rqs_bank_900mhz,first layout of the 1.2 copy at layout extraction,0.0,0.0,7.3,,,3528.2
+grade_2_1,rqs_bank_900mhz,development sign-off of the 1.2 copy,0.0,0.0,8.5,,0,3528.2
+grade_2_1,rqs_sorter_900mhz,development sign-off of the 1.2 copy,0.0,0.0,8.6,,0,4089.3
