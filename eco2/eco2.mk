@@ -52,6 +52,41 @@ eco2-bench: $(ECO2_BENCH)/obj/Vrqs_tb
 	  grep -h '^FIGURE' $(ECO2_BENCH)/logs/$$name.log | sed 's/^/      /'; \
 	done < $(ECO2_BENCH)/runs.txt; exit $$status
 
+# BROKEN COPIES FOR THE AGE SCAN CASES
+# Each copy is the 1.2 copy with one broken bank, and only the sub-case that must catch it is run. A scan that
+# marks a bucket one tick early must offer X before the window's start in the X hit case at limit 2, and a node
+# queue of 32 lets the full issue queue case's backlog in without a wait. Every line of the copy's expected file
+# must be in its log, and the run must end with BENCH FAIL.
+AGE_BAD := build/tb_age_bad
+AGE_BAD_RUNS := early_mark:x_hit_2 deep_queue:full_queue
+# $(call age_bad_sources,FOLDER): the bench's sources in a copy, in the order of the 1.2 bench
+age_bad_sources = $(1)/rtl/rqs_pkg.sv $$(LC_ALL=C ls $(1)/rtl/*.sv | grep -v '/rqs_pkg\.sv$$') \
+  $$(LC_ALL=C ls $(1)/models/*.sv) $(addprefix $(1)/,$(TB_CELLS) $(TB_SOURCES))
+
+$(AGE_BAD)/%/obj/Vrqs_tb: tests/cases/age_scan_bad/%.patch $(ECO2_SRC)/design.json
+	rm -rf $(AGE_BAD)/$* && mkdir -p $(AGE_BAD)/$*
+	cp -r $(ECO2_SRC) $(AGE_BAD)/$*/src
+	patch -p1 -s -F 0 --no-backup-if-mismatch -d $(AGE_BAD)/$*/src < $<
+	$(TB_VERILATOR) -Mdir $(AGE_BAD)/$*/obj $(call age_bad_sources,$(AGE_BAD)/$*/src) > $(AGE_BAD)/$*/build.log 2>&1 \
+	  || { tail -20 $(AGE_BAD)/$*/build.log; exit 1; }
+
+.PHONY: check-bench-age-scan-bad
+check-bench-age-scan-bad: $(foreach run,$(AGE_BAD_RUNS),$(AGE_BAD)/$(firstword $(subst :, ,$(run)))/obj/Vrqs_tb)
+	@status=0; for run in $(AGE_BAD_RUNS); do \
+	  copy=$${run%%:*}; sub=$${run#*:}; log=$(AGE_BAD)/$$copy/$$sub.log; expected=tests/cases/age_scan_bad/expected_$$copy.txt; \
+	  $(AGE_BAD)/$$copy/obj/Vrqs_tb +test=age_scan +age_case=$$sub +period_ns=$(TB_PERIOD_NS) < /dev/null > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  case "$$last" in \
+	    "BENCH FAIL"*) ;; \
+	    *) echo "FAIL  $$copy, +age_case=$$sub ended with: $$last ($$log)"; status=1; continue ;; \
+	  esac; \
+	  test -s $$expected || { echo "FAIL  no expected lines in $$expected"; status=1; continue; }; \
+	  while read -r line; do \
+	    if grep -qF -- "$$line" $$log; then echo "caught on $$copy: $$line"; \
+	    else echo "FAIL  $$copy, +age_case=$$sub missed: $$line ($$log)"; status=1; fi; \
+	  done < $$expected; \
+	done; exit $$status
+
 # NETLIST EDIT ON THE FINAL DATABASE
 # The edit is flow/rqs_bank_eco2/edit.tcl, a few gates on nets of the final netlist. New gates go in free sites
 # beside the gates that they drive, and only the nets whose pins change are routed again.
