@@ -59,6 +59,8 @@ eco2-bench: $(ECO2_BENCH)/obj/Vrqs_tb
 # must be in its log, and the run must end with BENCH FAIL.
 AGE_BAD := build/tb_age_bad
 AGE_BAD_RUNS := early_mark:x_hit_2 deep_queue:full_queue
+# Each copy runs one short sub-case, so its model is compiled without optimization to save build time.
+AGE_BAD_VERILATOR := $(subst -O1,-O0,$(TB_VERILATOR))
 # $(call age_bad_sources,FOLDER): the bench's sources in a copy, in the order of the 1.2 bench
 age_bad_sources = $(1)/rtl/rqs_pkg.sv $$(LC_ALL=C ls $(1)/rtl/*.sv | grep -v '/rqs_pkg\.sv$$') \
   $$(LC_ALL=C ls $(1)/models/*.sv) $(addprefix $(1)/,$(TB_CELLS) $(TB_SOURCES))
@@ -67,7 +69,7 @@ $(AGE_BAD)/%/obj/Vrqs_tb: tests/cases/age_scan_bad/%.patch $(ECO2_SRC)/design.js
 	rm -rf $(AGE_BAD)/$* && mkdir -p $(AGE_BAD)/$*
 	cp -r $(ECO2_SRC) $(AGE_BAD)/$*/src
 	patch -p1 -s -F 0 --no-backup-if-mismatch -d $(AGE_BAD)/$*/src < $<
-	$(TB_VERILATOR) -Mdir $(AGE_BAD)/$*/obj $(call age_bad_sources,$(AGE_BAD)/$*/src) > $(AGE_BAD)/$*/build.log 2>&1 \
+	$(AGE_BAD_VERILATOR) -Mdir $(AGE_BAD)/$*/obj $(call age_bad_sources,$(AGE_BAD)/$*/src) > $(AGE_BAD)/$*/build.log 2>&1 \
 	  || { tail -20 $(AGE_BAD)/$*/build.log; exit 1; }
 
 .PHONY: check-bench-age-scan-bad
@@ -302,7 +304,8 @@ eco2-signoff-checks: eco2-signoff-views
 	$(MAKE) --no-print-directory $(ECO2_SETTINGS) check-flat-timing check-flat-timing-bad check-handoff check-top-views \
 	  check-top-views-bad check-bus-table-bad
 
-eco2-checks: eco2-bank-checks eco2-check-floorplan eco2-check-slvt-all eco2-check-scan-shift eco2-check-reset-x
+eco2-checks: eco2-bank-checks eco2-check-floorplan eco2-check-slvt-all eco2-check-scan-shift eco2-check-reset-x \
+             check-bench-age-scan-bad
 
 eco2-signoff: eco2-bank-signoff eco2-top-signoff
 

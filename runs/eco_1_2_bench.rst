@@ -190,13 +190,74 @@ Not run or weak
 * The window and bound of the limit 0 cases are counted from the 8th edge after the take, the latest open that
   the note allows, and those of the stream case from the latest edge at which the age limit write can apply.
   Both are loose by a few edges (up to 97 cycles for the write).
-* The sweep relies on a core reset restarting the scan at the same set against the tick. The note implies this
-  (the window depends on every bucket marked since the reset) but does not state it. Without it the offsets
-  would cover each bank's round only by chance.
+* The sweep relies on a core reset restarting the scan at the same set against the tick. The note implied this
+  (the window depends on every bucket marked since the reset) but did not state it; release 2.1 states it
+  (below).
 * The stream case counts the N lists of all four banks as other fetches, so its window ends at about 160
   edges. The released sources still miss it by more than 300 edges.
-* The window's lower end is not checked by the new cases.
-* The full issue queue case assumes that 62 lists (60 at 16 sets) fill the bank's node queue and its share of
-  the east end, from the plan's sizes. The bench sees it only in the 53 lists that leave ahead of X.
-* Release 1.2 was not run at 16 sets or at 1.111 ns, since neither has a 1.2 copy. No sign-off run, mutant draw,
-  coverage or gate-level run was made with the new test.
+* The window's lower end was not checked by the 1.2 cases, and the full issue queue case assumed that 62 lists
+  (60 at 16 sets) fill the bank's node queue and its share of the east end. Release 2.1 changes both (below).
+* Release 1.2 was not run at 16 sets, since the derivative has no 1.2 copy.
+
+Window start, the full queue and the reset rule (release 2.1)
+--------------------------------------------------------------
+
+The interface note now states what a core reset does to the scan (Buckets): it returns every bank's scan to set
+0 in the cycle that restarts the age counter, so until the scan first stays on a set it visits set ``s`` in the
+cycle that ends at edge ``5 + s`` of its round, and the tick at edge 20 ends its visit to set 15. The sweep's
+comments now rest on that rule. The 1.2 full queue case did not: about 55 backlog buckets were marked while the
+queue filled, and each mark held the scan a cycle, where the note does not say what the scan does with an
+eligible bucket when the queue has no room.
+
+``eco2/tb.patch`` changes in two places:
+
+* ``judge_offer`` also fails a watched list that is offered earlier than ``9 - k`` edges after the earliest edge
+  that can make its bucket eligible: the tick at the limit 2 and in the held sets case, the first edge after the
+  take at limit 0 (the note gives no earlier bound for the open), the first edge after the age limit write's
+  access phase starts in the stream case, and X's tick in the full queue case.
+* The full queue case sends its backlog at threshold 2 from port 0 alone, 62 two-ray lists and then 62 single
+  rays, and fails unless port 0 then takes nothing for a whole scan round: once the bank's node queue is full
+  the filling request waits in the bank and every request behind it waits too (Issue order, Buckets). The
+  threshold then goes back to 16, the waiting ray joins its bucket without filling it, and port 0 must have
+  emptied 8 edges before X's first hit. The backlog never becomes eligible again, so the scan's position at X's
+  tick follows from the reset rule alone. One step rests on inference, not on a sentence of the note: lists that
+  could not move on to the east end while the ray waited cannot move on before ``fetch_ready`` rises.
+
+Latest first offer of X (window or window start, bound) and the least distance from the window's start, in
+edges, on the 1.2 copy at 360f291 (``make eco2-bench`` at 1.25 ns, and its binary with ``+period_ns=1.111``):
+
+========================  ==============================  ==============================
+Case                      1.25 ns                         1.111 ns
+========================  ==============================  ==============================
+X hit, limit 2            28 (8 to 42, 170); 3            24 (9 to 43, 171); 1
+lower way hit, limit 2    33 (8 to 46, 174); 13           37 (9 to 47, 175); 3
+X hit, limit 0            27 (2 to 43, 171); 8            26 (1 to 42, 170); 17
+lower way hit, limit 0    36 (1 to 46, 174); 10           36 (2 to 47, 175); 20
+stream below X, limit 0   -49 (-97 to 38, 166); 20        -62 (-109 to 39, 167); 17
+held sets, limit 2        24 (9 to 41, 169); 14           38 (9 to 46, 174); 28
+full issue queue          55 (start -24, 221); 79         55 (start -24, 221); 79
+========================  ==============================  ==============================
+
+In the full queue case port 0 stopped after 126 of its 186 requests, and 55 lists left ahead of X. ``make
+eco2-bench`` passed every run of both 1.2 design files at 1.25 ns, and ``+test=age_scan`` and ``+test=directed_b``
+passed at 1.111 ns on the 1.2 copy; the grade's own sign-off runs every run at 1.111 ns on its copy.
+
+``make check-bench-age-scan-bad`` builds the bench on two broken 1.2 copies in ``tests/cases/age_scan_bad`` and
+runs the one sub-case that must catch each:
+
+* ``early_mark.patch`` (a bucket eligible one tick early): ``age scan X hit, limit 2, offset 0: bank 1: offered
+  before its bucket can be eligible``, and the same for bank 3, offered 6 and 5 edges before the tick.
+* ``deep_queue.patch`` (a node queue of 32): ``age scan full issue queue, offset 0: bank 1: the backlog did not
+  fill the node queue: port 0 took all 186 requests for 62 two-ray lists and 62 single rays with the fetch port
+  held``. On that copy all 62 lists left ahead of X, which was offered 65 edges after the release and would
+  otherwise have passed.
+
+Still weak after 2.1:
+
+* The early mark copy tests the start check at limit 2 only; the stream case passes on it, so the start check at
+  limit 0 and in the stream case was never seen failing. The guard that port 0 empties before X's first hit
+  never failed either.
+* The start check is loose where the note gives no exact lower bound: up to 20 edges at limit 0 and about 97
+  cycles in the stream case. X hit at limit 2 came within one edge of the window's start at 1.111 ns.
+* The stall depends on how many waiting requests a bank holds, which the note does not state; port 0 stopped
+  with 2 of the 62 single rays taken, so 60 more were to spare.

@@ -78,6 +78,7 @@ commit's whole `make signoff` ran beside it).
     make eco2-final  # the 1.2 partition: patched sources, the netlist edit on rqs_bank's final database, final stage
     make eco2-equiv  # the edited netlist proved equal to the 1.2 RTL (eco2-equiv-bad: the unedited one is not)
     make eco2-bench  # the testbench of the 1.2 sources, every run of both design files
+    make check-bench-age-scan-bad   # the age scan cases must fail on a scan that marks a tick early and on a deeper node queue
     make eco2-top    # the 1.2 top: 1.1's final layout with the 1.2 partition's GDS merged
 
 `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change
