@@ -1051,6 +1051,28 @@ TB_BUILD := build/tb$(VARIANT_SUFFIX)
 TB_PERIOD_NS := $(VARIANT_TB_PERIOD_NS)
 endif
 
+# SURVIVOR TRACES
+# The survivors of release 2.1's mutant draws, each a patch on the grade's copy in one bank and in all four
+# (tests/cases/survivors), traced at every sorter port in every run of both grade design files. Two builds of
+# the unchanged copy give the reference, and they must trace alike. Two bench builds run at once. It takes about
+# an hour, so make signoff leaves it out.
+.PHONY: trace-survivors trace-survivors-bad
+TRACE_BUILD := build/trace
+
+trace-survivors:
+	$(MAKE) --no-print-directory GRADE=900mhz grade-sources
+	python3 scripts/trace_survivors.py all --sources build/grade_900mhz/src --out $(TRACE_BUILD) \
+	  --verilator '$(TB_VERILATOR)' --builds 2 --runs 4
+
+# The latency run's traces, copied with six of them broken, must fail the comparison with every reason listed.
+trace-survivors-bad:
+	python3 tests/cases/survivors/break.py $(TRACE_BUILD) $(TRACE_BUILD)/bad
+	python3 scripts/trace_survivors.py compare --out $(TRACE_BUILD)/bad --runs-matching '^test-latency_' \
+	  > $(TRACE_BUILD)/bad/compare.log; test $$? -eq 1 || { echo "the comparison passed the broken traces"; exit 1; }
+	@while read -r line; do grep -qF "$$line" $(TRACE_BUILD)/bad/compare.log || \
+	  { echo "the comparison missed: $$line"; exit 1; }; done < tests/cases/survivors/expected_bad.txt
+	@echo "trace-survivors-bad: every broken trace failed the comparison"
+
 # The bench on a copy of the bank whose insert compare lets a bucket take one ray past the threshold. The held-bank
 # threshold cases of directed_b, run alone, must fail on it with the scoreboard's bound at both grades' periods.
 FILL_BAD := build/tb_fill_bad

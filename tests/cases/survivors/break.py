@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Copies the latency run's traces and logs and breaks six of them, one way each."""
-
 import gzip
 import pathlib
 import shutil

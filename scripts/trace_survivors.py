@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Port traces of the release 2.1 survivors against the unchanged design."""
 
 import argparse
 import concurrent.futures
@@ -15,6 +14,7 @@ import sys
 
 HERE = pathlib.Path(__file__).resolve().parent
 TRACE_MODULE = HERE / "port_trace.sv"
+MUTANTS = HERE.parent / "tests" / "cases" / "survivors"
 DESIGN_FILES = ["designs/rqs_sorter_900mhz.json", "designs/rqs_bank_900mhz.json"]
 REFERENCES = ["reference_a", "reference_b"]
 RUN_SEED = "+verilator+seed+1"
@@ -49,9 +49,9 @@ def bench_runs(root, matching=None):
 
 
 def cases(root):
-    patches = sorted((HERE).glob("*.patch"))
+    patches = sorted(MUTANTS.glob("*.patch"))
     if not patches:
-        raise TraceError(f"no mutant patches in {HERE}")
+        raise TraceError(f"no mutant patches in {MUTANTS}")
     return [(name, None) for name in REFERENCES] + [(patch.stem, patch) for patch in patches]
 
 
