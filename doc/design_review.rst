@@ -875,3 +875,56 @@ fill (plan, Age-out mark under a same-cycle hit). The 1.2 bench's cases are
        derivative's bench stays as it is, and the fault stays open for 3.0
        until its own release takes the fix.
      - ``age_scan`` on the derivative's sources at 16 sets.
+
+Reading of release 1.2 for release 2.1
+--------------------------------------
+
+Release 2.1 gives the 900 MHz grade release 1.2's function (plan, 900 MHz
+grade). Release 1.2 was read again for it, against its RTL patch, its bench
+patch and the interface note, and three findings were made. The grade's
+closure added no finding: it met at its first layout with the same scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1. The mutant survivors of the 1.2 draws (partition #13 and #92, top
+       #10) kept the arguments made on the 1.x and derivative sources and
+       were never traced at the ports on 1.2's.
+     - minor
+     - @F1FIX@
+     - @F1RUN@
+   * - F2. The ``age_scan`` sweep covers every offset of a scan round only
+       because a core reset restarts the scan and the age tick together,
+       which the interface note implied but did not state. A design whose
+       scan kept its set through a reset would meet the bench's hits at
+       other offsets and could pass unswept.
+     - minor
+     - The interface note states it (Buckets): a core reset returns every
+       bank's scan to set 0 in the cycle that restarts the age counter, so
+       until the scan first stays on a set it visits set ``s`` in the cycle
+       that ends at edge ``5 + s`` of its round, and the tick at edge 20
+       ends its visit to set 15. The bench's sweep rests on that sentence;
+       the full queue case no longer lets backlog marks move the scan
+       before X's tick.
+     - ``age_scan`` on the 1.2 copy at 1.25 ns and on the 2.1 copy at
+       1.111 ns (the grade's sign-off bench).
+   * - F3. The ``age_scan`` cases checked only the end of the offer window,
+       so a scan that marks a bucket before it can be eligible passed; and
+       the full queue case assumed that 62 lists fill the node queue, which
+       a deeper queue would not, passing without ever testing a full queue.
+     - serious
+     - Each watched list must also be offered no earlier than ``9 - k``
+       edges after the earliest edge that can make its bucket eligible. The
+       full queue case sends its backlog from port 0 alone and requires
+       port 0 to take nothing for a whole scan round once the queue is
+       full, which the ports show because a filling request that finds the
+       queue full waits in the bank with every request behind it.
+     - ``make check-bench-age-scan-bad`` (part of ``make signoff``): a scan
+       that marks a bucket a tick early fails X hit at limit 2 ("offered
+       before its bucket can be eligible"), and a node queue of 32 fails the
+       full queue case ("the backlog did not fill the node queue"). Both
+       1.2 levels and both 2.1 levels pass with the new checks.

@@ -710,3 +710,74 @@ Checks that were not applicable, skipped or partial at 1.2:
   repeated on the 1.2 copy.
 - The 1.2 cases were not run at 16 sets or at 1.111 ns, as neither has a 1.2
   copy; releases 2.0.1 and 3.0 carry the fault.
+
+## Release 2.1
+
+Release 2.1 is the 900 MHz grade with release 1.2's function, at commit @REL@.
+Its design files and checks are those of @MS@, at which `make signoff` on a
+clean checkout rebuilt every level of 1.x, of both ECOs, of the grade and of
+the derivative, ran the nine whole sign-off runs one after the other and every
+own check, and wrote and read back the hand-off views of 1.0, 1.1, 1.2, 2.1
+and 3.0, in @MIN@ minutes. @REL@ adds the figures recorded there
+(`runs/signoff.csv`), the 2.1 bus table and the run records. In that
+checkout, both grade configurations' whole sign-off ran again under the
+release bars:
+
+| Run | Verdict | Excerpt |
+|---|---|---|
+| `rqs_bank_900mhz`, `--release` | @BANKREL@ | `runs/release_2_1/rqs_bank_900mhz_release.txt` |
+| `rqs_sorter_900mhz`, `--release` | @TOPREL@ | `runs/release_2_1/rqs_sorter_900mhz_release.txt` |
+| `make signoff` on a clean checkout of @MS@ | SIGNOFF PASS at all nine configurations; every own check passed | `runs/release_2_1/*_signoff.txt`, `runs/grade_2_1_signoff.rst` |
+
+The grade's own checks, on the 2.1 layouts: flat timing of both levels in
+both modes at SS and FF with the per-instance budget report and one set of
+60% budgets, the partition's minimum period in every placement against its
+view, the partition's views against its netlist and the top's against flat
+timing, every hand-off view read back, scan shift through every chain of the
+assembled netlist, the four-state reset check with the 1.1 values, the SLVT
+share of each level and of the whole, the floorplan checks of both levels
+(outline, utilization, keep-outs, pin sides, macro orientation, chains,
+routing layers) and the bus table; each is seen failing on its broken case in
+the same run. `make GRADE=900mhz changed-paths` reports the four paths that
+1.2 changed on both extractions (plan, 900 MHz grade).
+
+Views delivered for 2.1, in `build/handoff/2.1/`: for each level the GDS (the
+top's with the partitions merged), LEF abstract, Liberty at the slow, typical
+and fast corners written on sign-off's extraction of the same corner, the
+netlist, sign-off's SPEF of each corner and SDC for `func` and `shift`. The
+bus table is `doc/bus_table_2_1.rst`.
+
+The seven other configurations came out byte for byte as in f44f1ec's run:
+@BYTES@ Their RTL, bench, constraints, layout scripts and the rules that build
+their databases did not change. What changed for them: the 1.2 bench patch
+(window start and full queue checks), which their sign-off benches and the 1.2
+copy run, and `make signoff` now also builds the broken age scan copies.
+
+What changed for the grade against 2.0.1 (`runs/grade_2_1.rst`):
+
+- Sources: the 1.2 copy (1.1's and 1.2's patches) in place of the 1.0 RTL, so
+  the grade has 1.1's register defaults and 1.2's age scan; the design files
+  run the 1.2 design files' runs at 1.111 ns; the four-state reset check
+  expects 8 and 16.
+- Layout: the same scripts and settings; the grade met at its first layout.
+- Bench (`eco2/tb.patch`, for every configuration that runs the 1.2 bench):
+  the window's start is checked and the full queue case shows the queue full
+  at the ports; `make check-bench-age-scan-bad` shows each new check failing
+  (design review, F3). The interface note states what a core reset does to the
+  scan (F2).
+- Mutant survivors: @SURV@
+
+Checks that were not applicable, skipped or partial at 2.1:
+
+- `rebuilt`: no view is committed. `antenna`: the kit has no antenna rules.
+  `frozen`: the grade freezes nothing. `levels` at the partition: it holds no
+  hardened block. `faults`: none listed; every own check is seen failing on
+  its own broken case.
+- `record` was not applicable in the `make signoff` run, which wrote the
+  figures with `--record`; the release runs passed it against them.
+- `drc` reads the windows that sign-off draws, not the whole die.
+- Figures through the SRAMs rest on typical-only views and are estimates.
+- The partition's views check compares no pulse width values and no typical
+  corner.
+- The age scan cases' start check was seen failing at limit 2 only (design
+  review, F3, and the 1.2 bench record).
