@@ -895,8 +895,14 @@ closure added no finding: it met at its first layout with the same scripts.
        #10) kept the arguments made on the 1.x and derivative sources and
        were never traced at the ports on 1.2's.
      - minor
-     - @F1FIX@
-     - @F1RUN@
+     - Each was applied to the 2.1 copy as a patch
+       (``tests/cases/survivors``), in one bank and in all four, and every
+       sorter port was traced at every ``clk`` and ``pclk`` edge of the 14
+       runs of both grade design files at 1.111 ns against two builds of the
+       unchanged copy (``make trace-survivors``). No port differed, so each
+       keeps its argument, re-read on the 2.1 sources in the table below.
+     - ``make trace-survivors`` (TRACE PASS) and ``make
+       trace-survivors-bad``, which fails on six broken traces.
    * - F2. The ``age_scan`` sweep covers every offset of a scan round only
        because a core reset restarts the scan and the age tick together,
        which the interface note implied but did not state. A design whose
@@ -928,3 +934,68 @@ closure added no finding: it met at its first layout with the same scripts.
        before its bucket can be eligible"), and a node queue of 32 fails the
        full queue case ("the backlog did not fill the node queue"). Both
        1.2 levels and both 2.1 levels pass with the new checks.
+
+The survivors of release 2.1's draws, traced as F1 says. The numbers are the
+draws' own; the line numbers are those of the 2.1 copy of the sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What the ports see
+     - Test or argument
+     - Runs
+   * - #13 of the grade's partition: the write clock of ray SRAM 2
+       (``u_ray_store.g_ray[2].u_ray.u_macro``) inverted.
+     - Nothing. The write inputs come from the compare stage's write
+       registers (``rqs_bank_compare`` lines 300 to 330) through
+       ``rqs_bank_ray_store`` lines 40 to 46 and 57 to 60, so they hold all
+       cycle and the same word is written half a cycle early. The macro
+       reads at the rising edge (``rqs_ram_ray`` line 21). A read of the
+       written row at the write's edge differs only in the slot written,
+       and the ray store takes that slot from its forwarding
+       (``rqs_bank_ray_store`` lines 71 to 81, with the written registers
+       one edge behind the write registers, ``rqs_bank_compare`` lines 309
+       and 320 to 324).
+     - Argument; no test can see it.
+     - No port differed at any edge of the 14 runs (the top's 12 and the
+       partition's seed 6 and ``age_scan`` runs), with the mutant in
+       ``u_bank0`` and in all four banks. The word at the write address
+       differed at 11,111 and 31,502 falling edges and the read data in
+       14,173 and 24,956 cycles.
+   * - #92 of the grade's partition (control): ``grant`` stuck at 1 in the
+       load of ``u_issue.read_count_q``, so the count register is loaded in
+       every cycle.
+     - Nothing. The count reaches a valid beat only in the cycle after a
+       grant (``rqs_bank_issue`` lines 91, 124, 132 and 133), when both
+       designs hold the count loaded at the grant, or as the second beat
+       from ``second_slots_q``, loaded in that cycle (lines 125 and 134).
+       Other beats have valid low, and the east end stores a beat only with
+       its valid (``rqs_east_landing`` lines 50, 72 and 78).
+     - Argument; no test can see it.
+     - No port differed in the 14 runs, with the mutant in ``u_bank0`` and
+       in all four banks (the register differed in 170,335 and 422,274
+       cycles).
+   * - #10 of the grade's top: the read enable of ``u_bank1``'s ray SRAM 0
+       stuck at 1.
+     - Nothing. The read data is taken only in the cycle after a real read,
+       whose enable (``rqs_bank_ray_store`` line 54) was high in both
+       designs: by a victim entry after a displacement
+       (``rqs_bank_victim_buffer`` lines 44 and 70) and by the issue stage
+       after a node grant (``rqs_bank_issue`` lines 106 and 133). Other
+       reads reach only ``second_slots_q`` (line 134), which changes only
+       beats whose valid is low.
+     - Argument; no test can see it.
+     - No port differed in the 14 runs, with the mutant in ``u_bank1`` and
+       in all four banks, although the read data differed in 458,139 and
+       533,338 cycles.
+
+The same three survive the 1.2 draws of ``rqs_bank-eco2`` and
+``rqs_sorter-eco2`` (numbered alike), whose RTL and bench are the same; the
+traces were made at 2.1's 1.111 ns only, not at 1.2's 1.25 ns. Not covered by the
+traces: scan unload (a netlist scan unload would show the differing count
+register), changes between edges, and in ``resets`` with seed 2 and the
+short start the one-bank builds began from another random state than the
+reference (no port differed there either, and the activity figures above
+leave that run out). The mutants are hand-written patches that follow the
+draws' descriptions, not the draws' own code.

@@ -79,6 +79,7 @@ commit's whole `make signoff` ran beside it).
     make eco2-equiv  # the edited netlist proved equal to the 1.2 RTL (eco2-equiv-bad: the unedited one is not)
     make eco2-bench  # the testbench of the 1.2 sources, every run of both design files
     make check-bench-age-scan-bad   # the age scan cases must fail on a scan that marks a tick early and on a deeper node queue
+    make trace-survivors   # the 2.1 survivors traced at every sorter port against the unchanged design (about an hour)
     make eco2-top    # the 1.2 top: 1.1's final layout with the 1.2 partition's GDS merged
 
 `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change
@@ -228,8 +229,8 @@ release 2.0.1's bench.
 
 ## Notes
 
-- Four kinds of mutant survive the draws of releases 2.0.1 and 3.0, none of
-  which any port can see in any sequence:
+- Four kinds of mutant survive the draws of releases 2.0.1, 1.2, 2.1 and 3.0,
+  none of which any port can see in any sequence:
   - the read enable of a ray SRAM stuck at 1 (the 1.x top's, the ECO's, the
     grade top's and the derivative top's draws): the read data is used only
     in the cycle after a grant or a displacement, and in both the correct
@@ -247,7 +248,11 @@ release 2.0.1's bench.
     the next request loads the same values.
   With each of them applied by hand, in one bank and in all four, every core
   port of every bench run matched the unchanged design in every cycle (design
-  review). `make bench` also checks, at every partition's issue lanes, that a
+  review). For release 2.1 the three survivors of its draws (the first three
+  kinds) are patches in `tests/cases/survivors`, and `make trace-survivors`
+  traces every sorter port at every edge of both grade design files' runs
+  against the unchanged design; it takes about an hour, so `make signoff`
+  leaves it out. `make bench` also checks, at every partition's issue lanes, that a
   second beat repeats its node and carries a zero count; the sign-off bench
   may not look inside the design, so that check runs in `make bench` only.
 - The SRAMs have typical-only views and no layout. Sign-off reads copies of the
@@ -765,7 +770,9 @@ What changed for the grade against 2.0.1 (`runs/grade_2_1.rst`):
   at the ports; `make check-bench-age-scan-bad` shows each new check failing
   (design review, F3). The interface note states what a core reset does to the
   scan (F2).
-- Mutant survivors: @SURV@
+- Mutant survivors: partition #13 and #92 and top #10, as in 1.2, traced at
+  every sorter port on the 2.1 sources (`make trace-survivors`); no port
+  differed, and each keeps its argument (design review, F1).
 
 Checks that were not applicable, skipped or partial at 2.1:
 
