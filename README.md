@@ -713,8 +713,9 @@ Checks that were not applicable, skipped or partial at 1.2:
   the 1.x draws' survivors with the same arguments (Notes, design review); the
   hand traces at the ports were made on the 1.x and derivative sources, not
   repeated on the 1.2 copy.
-- The 1.2 cases were not run at 16 sets or at 1.111 ns, as neither has a 1.2
-  copy; releases 2.0.1 and 3.0 carry the fault.
+- The 1.2 cases were not run at 16 sets or at 1.111 ns, as neither had a 1.2
+  copy; releases 2.0.1 and 3.0 carry the fault. Release 2.1 runs them at
+  1.111 ns on its own copy.
 
 ## Release 2.1
 
