@@ -935,8 +935,10 @@ closure added no finding: it met at its first layout with the same scripts.
        full queue case ("the backlog did not fill the node queue"). Both
        1.2 levels and both 2.1 levels pass with the new checks.
 
-The survivors of release 2.1's draws, traced as F1 says. The numbers are the
-draws' own; the line numbers are those of the 2.1 copy of the sources.
+The survivors of release 2.1's draws, traced as F1 says (``make
+trace-survivors`` on the working tree of 08789cc, TRACE PASS). The numbers
+are the draws' own; the line numbers are those of the 2.1 copy of the
+sources.
 
 .. list-table::
    :header-rows: 1
@@ -961,7 +963,7 @@ draws' own; the line numbers are those of the 2.1 copy of the sources.
      - No port differed at any edge of the 14 runs (the top's 12 and the
        partition's seed 6 and ``age_scan`` runs), with the mutant in
        ``u_bank0`` and in all four banks. The word at the write address
-       differed at 11,111 and 31,502 falling edges and the read data in
+       differed at 11,111 and 31,512 falling edges and the read data in
        14,173 and 24,956 cycles.
    * - #92 of the grade's partition (control): ``grant`` stuck at 1 in the
        load of ``u_issue.read_count_q``, so the count register is loaded in
@@ -974,7 +976,7 @@ draws' own; the line numbers are those of the 2.1 copy of the sources.
        its valid (``rqs_east_landing`` lines 50, 72 and 78).
      - Argument; no test can see it.
      - No port differed in the 14 runs, with the mutant in ``u_bank0`` and
-       in all four banks (the register differed in 170,335 and 422,274
+       in all four banks (the register differed in 170,335 and 432,067
        cycles).
    * - #10 of the grade's top: the read enable of ``u_bank1``'s ray SRAM 0
        stuck at 1.
@@ -987,8 +989,8 @@ draws' own; the line numbers are those of the 2.1 copy of the sources.
        beats whose valid is low.
      - Argument; no test can see it.
      - No port differed in the 14 runs, with the mutant in ``u_bank1`` and
-       in all four banks, although the read data differed in 458,139 and
-       533,338 cycles.
+       in all four banks, although the read data differed in 462,848 and
+       543,131 cycles.
 
 The same three survive the 1.2 draws of ``rqs_bank-eco2`` and
 ``rqs_sorter-eco2`` (numbered alike), whose RTL and bench are the same; the

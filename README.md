@@ -79,7 +79,7 @@ commit's whole `make signoff` ran beside it).
     make eco2-equiv  # the edited netlist proved equal to the 1.2 RTL (eco2-equiv-bad: the unedited one is not)
     make eco2-bench  # the testbench of the 1.2 sources, every run of both design files
     make check-bench-age-scan-bad   # the age scan cases must fail on a scan that marks a tick early and on a deeper node queue
-    make trace-survivors   # the 2.1 survivors traced at every sorter port against the unchanged design (about an hour)
+    make trace-survivors   # the 2.1 survivors traced at every sorter port against the unchanged design
     make eco2-top    # the 1.2 top: 1.1's final layout with the 1.2 partition's GDS merged
 
 `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change
@@ -251,8 +251,8 @@ release 2.0.1's bench.
   review). For release 2.1 the three survivors of its draws (the first three
   kinds) are patches in `tests/cases/survivors`, and `make trace-survivors`
   traces every sorter port at every edge of both grade design files' runs
-  against the unchanged design; it takes about an hour, so `make signoff`
-  leaves it out. `make bench` also checks, at every partition's issue lanes, that a
+  against the unchanged design; it takes about a quarter of an hour, and
+  `make signoff` leaves it out. `make bench` also checks, at every partition's issue lanes, that a
   second beat repeats its node and carries a zero count; the sign-off bench
   may not look inside the design, so that check runs in `make bench` only.
 - The SRAMs have typical-only views and no layout. Sign-off reads copies of the
