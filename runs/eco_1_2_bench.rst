@@ -155,9 +155,9 @@ runs, all ending BENCH PASS. The 1.2 column above is its ``+test=age_scan`` run 
 fill, which was dropped for timing (design review, E7); they passed there too, with X one edge earlier at the
 meeting offsets.
 
-=================================================  =========  ============================================
+================================================  =========  ============================================
 Run                                               Verdict    Note
-=================================================  =========  ============================================
+================================================  =========  ============================================
 ``+test=age_scan`` (partition's design file)      pass       204 us simulated, 2.7 s, figures as above
 ``+test=directed_b`` (both design files)          pass       244 us simulated, 3.3 s, with the age scan
                                                              cases at its end: 33, 36, 21, 34, -48, 24
@@ -165,7 +165,7 @@ Run                                               Verdict    Note
 the other 12 runs of both design files            pass       4.0000 requests a cycle in the workload,
                                                              ``fill_to_fetch_cycles`` 11, the reset
                                                              waits within their bounds
-=================================================  =========  ============================================
+================================================  =========  ============================================
 
 At the offsets at which 1.1 missed in the X hit case at limit 2 (5, 13, 21 and 22 in banks 2, 0, 1 and 3),
 1.2 offered X one or two edges later than at every other offset (11, 19, 28 and 28 edges against 10, 18, 26

@@ -10,7 +10,8 @@ run of the 1.2 design files at 1.111 ns (12 at the top, ``age_scan`` at the end 
 defaults case among them, and 5 in the partition's, ``age_scan`` among them). The floorplan, grid, pin, clock
 and repair scripts, the layout settings and the constraints are 2.0.1's. Figures in this record come from the
 development run on the working tree of 2b9792c to d7a82f5 (``make GRADE=900mhz top-final``, then ``make
-GRADE=900mhz signoff SIGNOFF_ARGS=--record``), and the clean run's sign-off record repeats them.
+GRADE=900mhz signoff SIGNOFF_ARGS=--record``). The clean ``make signoff`` at 83a68d1 rebuilt both grade levels
+with the same final DEF and gave the same sign-off figures, flat timing results and changed paths.
 
 What changed against 2.0.1
 --------------------------
@@ -42,14 +43,14 @@ group, from the compare stage's registers and tag SRAMs to the bucket state (com
 counter, from the scan's registers to the bucket state (the mark) and into ``compare_fresh_q``. The 2.0.1
 figures come from the same script on f44f1ec's grade layout and sign-off extraction:
 
-======================  =============  =============  =============  =============
-Path at SS              2.0.1 layout   2.1 layout     2.0.1 sign-off 2.1 sign-off
-======================  =============  =============  =============  =============
-compare loop            +30.4 ps       +58.2 ps       +42.6 ps       +65.8 ps
-scan set counter        +61.2 ps       +61.8 ps       +69.9 ps       +70.5 ps
-scan mark               +28.0 ps       +52.4 ps       +35.6 ps       +63.6 ps
-fresh flag              +185.0 ps      +140.3 ps      +192.0 ps      +149.5 ps
-======================  =============  =============  =============  =============
+==================  ============  ============  ==============  ==============
+Path at SS          2.0.1 layout  2.1 layout    2.0.1 sign-off  2.1 sign-off
+==================  ============  ============  ==============  ==============
+compare loop        +30.4 ps      +58.2 ps      +42.6 ps        +65.8 ps
+scan set counter    +61.2 ps      +61.8 ps      +69.9 ps        +70.5 ps
+scan mark           +28.0 ps      +52.4 ps      +35.6 ps        +63.6 ps
+fresh flag          +185.0 ps     +140.3 ps     +192.0 ps       +149.5 ps
+==================  ============  ============  ==============  ==============
 
 The fresh flag lost 45 ps to the conflict term, which reaches it from the scan's set register through the set
 selection, the eligibility compares and the way priority::

@@ -68,3 +68,5 @@ eco_1_2_signoff,rqs_sorter-eco2,release run at 3a4b57f,0.0,0.0,8.9,,0,4091.8
 grade_2_1,rqs_bank_900mhz,first layout of the 1.2 copy at layout extraction,0.0,0.0,7.3,,,3528.2
 grade_2_1,rqs_bank_900mhz,development sign-off of the 1.2 copy,0.0,0.0,8.5,,0,3528.2
 grade_2_1,rqs_sorter_900mhz,development sign-off of the 1.2 copy,0.0,0.0,8.6,,0,4089.3
+grade_2_1_signoff,rqs_bank_900mhz,make signoff at 83a68d1,0.0,0.0,8.5,,0,3528.2
+grade_2_1_signoff,rqs_sorter_900mhz,make signoff at 83a68d1,0.0,0.0,8.6,,0,4089.3

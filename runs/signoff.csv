@@ -56,25 +56,25 @@ rqs_bank_64,setup_slack_ns,0.083595
 rqs_bank_64,synth_cells,12298
 rqs_bank_64,timed_endpoints,19944
 rqs_bank_64,wire_length_um,147880
-rqs_bank_900mhz,bench_ageout_requests_per_cycle,2.972
-rqs_bank_900mhz,bench_random_requests_per_cycle,2.4995
+rqs_bank_900mhz,bench_ageout_requests_per_cycle,2.911
+rqs_bank_900mhz,bench_random_requests_per_cycle,2.5035
 rqs_bank_900mhz,bench_requests_per_cycle,4
 rqs_bank_900mhz,bench_requests_per_cycle_threshold_12,4
 rqs_bank_900mhz,bench_requests_per_cycle_threshold_8,4
-rqs_bank_900mhz,bench_workload_end_ns,12860.4
-rqs_bank_900mhz,bench_workload_start_ns,1194.9
-rqs_bank_900mhz,cell_area_um2,3471.15
+rqs_bank_900mhz,bench_workload_end_ns,13164.8
+rqs_bank_900mhz,bench_workload_start_ns,1499.3
+rqs_bank_900mhz,cell_area_um2,3528.23
 rqs_bank_900mhz,core_area_um2,9244.74
 rqs_bank_900mhz,die_area_um2,9244.74
 rqs_bank_900mhz,excepted_endpoints,0
 rqs_bank_900mhz,exceptions,2
-rqs_bank_900mhz,hold_slack_ns,0.011388
+rqs_bank_900mhz,hold_slack_ns,0.008485
 rqs_bank_900mhz,period_ns,1.111
-rqs_bank_900mhz,power_mw,25.1161
-rqs_bank_900mhz,setup_slack_ns,0.034738
-rqs_bank_900mhz,synth_cells,17004
+rqs_bank_900mhz,power_mw,24.9297
+rqs_bank_900mhz,setup_slack_ns,0.064056
+rqs_bank_900mhz,synth_cells,17720
 rqs_bank_900mhz,timed_endpoints,23846
-rqs_bank_900mhz,wire_length_um,188482
+rqs_bank_900mhz,wire_length_um,194951
 rqs_sorter,bench_ageout_requests_per_cycle,2.957
 rqs_sorter,bench_fetch_to_dispatch_cycles,1
 rqs_sorter,bench_fill_to_fetch_cycles,11
@@ -163,25 +163,25 @@ rqs_sorter_64,setup_slack_ns,0.124916
 rqs_sorter_64,synth_cells,13176
 rqs_sorter_64,timed_endpoints,30600
 rqs_sorter_64,wire_length_um,220642
-rqs_sorter_900mhz,bench_ageout_requests_per_cycle,2.972
+rqs_sorter_900mhz,bench_ageout_requests_per_cycle,2.911
 rqs_sorter_900mhz,bench_fetch_to_dispatch_cycles,1
 rqs_sorter_900mhz,bench_fill_to_fetch_cycles,11
-rqs_sorter_900mhz,bench_random_requests_per_cycle,2.4995
+rqs_sorter_900mhz,bench_random_requests_per_cycle,2.5035
 rqs_sorter_900mhz,bench_requests_per_cycle,4
 rqs_sorter_900mhz,bench_requests_per_cycle_threshold_12,4
 rqs_sorter_900mhz,bench_requests_per_cycle_threshold_8,4
-rqs_sorter_900mhz,bench_workload_end_ns,12860.4
-rqs_sorter_900mhz,bench_workload_start_ns,1194.9
-rqs_sorter_900mhz,cell_area_um2,4056.83
+rqs_sorter_900mhz,bench_workload_end_ns,13164.8
+rqs_sorter_900mhz,bench_workload_start_ns,1499.3
+rqs_sorter_900mhz,cell_area_um2,4089.33
 rqs_sorter_900mhz,core_area_um2,52094.7
 rqs_sorter_900mhz,die_area_um2,52094.7
 rqs_sorter_900mhz,excepted_endpoints,316
 rqs_sorter_900mhz,exceptions,10
-rqs_sorter_900mhz,hold_slack_ns,0.007854
+rqs_sorter_900mhz,hold_slack_ns,0.008585
 rqs_sorter_900mhz,max_delays_ns,7.7776
 rqs_sorter_900mhz,period_ns,1.111
-rqs_sorter_900mhz,power_mw,121.906
-rqs_sorter_900mhz,setup_slack_ns,0.065647
-rqs_sorter_900mhz,synth_cells,13629
+rqs_sorter_900mhz,power_mw,121.275
+rqs_sorter_900mhz,setup_slack_ns,0.051341
+rqs_sorter_900mhz,synth_cells,13643
 rqs_sorter_900mhz,timed_endpoints,30682
-rqs_sorter_900mhz,wire_length_um,181851
+rqs_sorter_900mhz,wire_length_um,182538
