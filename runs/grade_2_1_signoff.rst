@@ -5,7 +5,9 @@ One ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of 83a68d1 rebuil
 ECOs, of the 900 MHz grade (now from the 1.2 copy of the sources) and of the 64-bucket derivative, ran the nine
 whole sign-off runs one after the other and every own check, and wrote and read back the hand-off views of
 every release, in 101 minutes. Its excerpts are in ``runs/release_2_1``. Both grade levels then ran again
-under the release bars in that checkout at @REL@, which holds the recorded figures: @RELRESULT@
+under the release bars in that checkout at df2ebd7, which holds the recorded figures: ``rqs_bank_900mhz``
+SIGNOFF PASS with 29 passed and ``rqs_sorter_900mhz`` SIGNOFF PASS with 30 passed, ``record`` passing at both
+(``runs/release_2_1/rqs_*_900mhz_release.txt``).
 
 ========================  ================================  ===========================================
 Configuration             Verdict                           Figures of note

@@ -70,3 +70,5 @@ grade_2_1,rqs_bank_900mhz,development sign-off of the 1.2 copy,0.0,0.0,8.5,,0,35
 grade_2_1,rqs_sorter_900mhz,development sign-off of the 1.2 copy,0.0,0.0,8.6,,0,4089.3
 grade_2_1_signoff,rqs_bank_900mhz,make signoff at 83a68d1,0.0,0.0,8.5,,0,3528.2
 grade_2_1_signoff,rqs_sorter_900mhz,make signoff at 83a68d1,0.0,0.0,8.6,,0,4089.3
+grade_2_1_signoff,rqs_bank_900mhz,release run at df2ebd7,0.0,0.0,8.5,,0,3528.2
+grade_2_1_signoff,rqs_sorter_900mhz,release run at df2ebd7,0.0,0.0,8.6,,0,4089.3

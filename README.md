@@ -18,18 +18,18 @@ off.** Release 2.0.1 was built from the 1.0 RTL and carried the age scan fault
 that release 1.2 fixed, with 1.0's register defaults; release 2.1 builds the
 grade's two levels through the whole flow from the 1.2 copy of the sources
 and closes them again at 1.111 ns, with no change to the RTL, the layout
-scripts or the Vt mix. One `make signoff` from commit @MS@ gave SIGNOFF PASS at
+scripts or the Vt mix. One `make signoff` from commit 83a68d1 gave SIGNOFF PASS at
 all nine configurations (`rqs_bank`, `rqs_sorter`, `rqs_sorter-eco`,
 `rqs_bank-eco2`, `rqs_sorter-eco2`, `rqs_bank_900mhz` and `rqs_sorter_900mhz`
 as 2.1, `rqs_bank_64`, `rqs_sorter_64`), and every own check passed. Release
-2.1 is commit @REL@, where both grade levels passed again under the release
+2.1 is commit df2ebd7, where both grade levels passed again under the release
 bars. The current releases are 1.2 (800 MHz), 2.1 (900 MHz) and 3.0 (64
 buckets); 3.0 still carries the age scan fault. Each release is described at
 the end.
 
 ## Targets and results
 
-Every figure comes from `make signoff` on a clean checkout of commit @MS@
+Every figure comes from `make signoff` on a clean checkout of commit 83a68d1
 (the whole sign-off runs of the 1.x partition, the 1.0 top, the 1.1 top, both
 1.2 levels, the grade's two levels and the derivative's two levels, one after
 the other, and the project's checks of every top), whose excerpts are in
@@ -719,21 +719,23 @@ Checks that were not applicable, skipped or partial at 1.2:
 
 ## Release 2.1
 
-Release 2.1 is the 900 MHz grade with release 1.2's function, at commit @REL@.
-Its design files and checks are those of @MS@, at which `make signoff` on a
+Release 2.1 is the 900 MHz grade with release 1.2's function, at commit df2ebd7.
+Its design files and checks are those of 83a68d1, at which `make signoff` on a
 clean checkout rebuilt every level of 1.x, of both ECOs, of the grade and of
 the derivative, ran the nine whole sign-off runs one after the other and every
 own check, and wrote and read back the hand-off views of 1.0, 1.1, 1.2, 2.1
-and 3.0, in @MIN@ minutes. @REL@ adds the figures recorded there
-(`runs/signoff.csv`), the 2.1 bus table and the run records. In that
+and 3.0, in 101 minutes. df2ebd7 adds the figures recorded there
+(`runs/signoff.csv`), the 2.1 bus table and the run records; between the two
+commits only documents and the survivor trace rule (`make trace-survivors`,
+which `make signoff` does not run) changed. In that
 checkout, both grade configurations' whole sign-off ran again under the
 release bars:
 
 | Run | Verdict | Excerpt |
 |---|---|---|
-| `rqs_bank_900mhz`, `--release` | @BANKREL@ | `runs/release_2_1/rqs_bank_900mhz_release.txt` |
-| `rqs_sorter_900mhz`, `--release` | @TOPREL@ | `runs/release_2_1/rqs_sorter_900mhz_release.txt` |
-| `make signoff` on a clean checkout of @MS@ | SIGNOFF PASS at all nine configurations; every own check passed | `runs/release_2_1/*_signoff.txt`, `runs/grade_2_1_signoff.rst` |
+| `rqs_bank_900mhz`, `--release` | SIGNOFF PASS, 29 passed | `runs/release_2_1/rqs_bank_900mhz_release.txt` |
+| `rqs_sorter_900mhz`, `--release` | SIGNOFF PASS, 30 passed | `runs/release_2_1/rqs_sorter_900mhz_release.txt` |
+| `make signoff` on a clean checkout of 83a68d1 | SIGNOFF PASS at all nine configurations; every own check passed | `runs/release_2_1/*_signoff.txt`, `runs/grade_2_1_signoff.rst` |
 
 The grade's own checks, on the 2.1 layouts: flat timing of both levels in
 both modes at SS and FF with the per-instance budget report and one set of
@@ -754,10 +756,17 @@ netlist, sign-off's SPEF of each corner and SDC for `func` and `shift`. The
 bus table is `doc/bus_table_2_1.rst`.
 
 The seven other configurations came out byte for byte as in f44f1ec's run:
-@BYTES@ Their RTL, bench, constraints, layout scripts and the rules that build
-their databases did not change. What changed for them: the 1.2 bench patch
-(window start and full queue checks), which their sign-off benches and the 1.2
-copy run, and `make signoff` now also builds the broken age scan copies.
+of 240 files (synthesis netlists, final DEF, netlists, constraints, layout
+extraction and databases, GDS, the partitions' views and the tops' copies of
+them, SRAM views, 1.1's cones, sign-off's netlists and extraction of every
+corner, and every hand-off view of 1.0, 1.1, 1.2 and 3.0), 177 are identical,
+the 45 SPEF files that differ do so only in their date line, and the 18 GDS
+are identical once their date records are masked. The bus tables of 1.0, 1.1,
+1.2 and 3.0, made again in that run, differ only in the commit and dates that
+they name. Their RTL, constraints, layout scripts and the rules that build
+their databases did not change. The 1.2 bench patch gained the window start
+and full queue checks, which the 1.2 levels' sign-off benches run, and `make
+signoff` also builds the two broken age scan copies.
 
 What changed for the grade against 2.0.1 (`runs/grade_2_1.rst`):
 
