@@ -60,9 +60,9 @@ failing on their broken cases in `tests/cases/`, and runs the early sign-off of
 both levels. Beside it, the 900 MHz grade (on its copy of the 1.2 sources)
 and the 64-bucket derivative each run their levels' lock, design and bench
 checks, their partition through placement with its placement and floorplan
-checks and equivalence proof, and the early sign-off of both levels. `.ci/run` took 506 s on a clean clone of
-288c113 with an empty HOME (1,208 s on f44f1ec at a lower priority, while that
-commit's whole `make signoff` ran beside it).
+checks and equivalence proof, and the early sign-off of both levels. `.ci/run`
+took 689 s on a clean clone of 482db73 with an empty HOME (1,130 s on 08789cc
+at a lower priority, while the whole `make signoff` of 83a68d1 ran beside it).
 
     make             # every result: both levels of 1.x, of the grade and of the derivative, both ECOs, their whole sign-off, own checks, hand-off views
     make signoff     # the same from a clean checkout
