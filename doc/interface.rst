@@ -214,9 +214,10 @@ The core reset clears the age counter, so all banks tick at the same edges.
 Counting the first edge at which ``rst_n`` is sampled high after a core reset
 as edge 0, ages advance at edge 20 and at every 16th edge after it, one edge
 later when the first stage of the reset synchronizer goes metastable. A
-request that waits behind no other request of its bank is placed in its
-bucket by the 8th edge after it was taken, and the bucket counts the ticks
-after the edge at which it opened.
+request taken at edge ``A`` for bank ``k`` is placed in its bucket at edge
+``A + 3 + k`` at the earliest. One that waits behind no other request of its
+bank is placed by the 8th edge after it was taken, and the bucket counts the
+ticks after the edge at which it opened.
 
 The core reset also returns every bank's age scan to set 0, and the scan and
 the age counter start in the same cycle. Until the scan first stays on a set,
@@ -238,17 +239,34 @@ offered at the fetch port ``9 - k`` edges after the tick. With ``fetch_ready``
 and ``dispatch_ready`` high and lists of one word, such a list is first offered
 from ``9 - k`` to ``8 - k + BUCKETS_PER_BANK / 4`` edges after the tick, plus
 one edge for each other list whose fetch transfers in that time. The window
-is one scan round wide because the scan's position is not visible at the
-ports. It depends on every bucket that the bank has marked since the reset.
+is one scan round wide because, once the scan has stayed on a set, its position
+is not visible at the ports. It depends on every bucket that the bank has marked since the reset.
+
+The scan sees a bucket from the cycle after the edge at which the bucket
+opened, and from the cycle after a tick it sees the new ages. A list of bank
+``k`` whose bucket the scan marks in the cycle that ends at edge ``e`` is first
+offered at edge ``e + 8 - k`` at the earliest, and at that edge when no other
+list is in the sorter and ``fetch_ready`` and ``dispatch_ready`` are high. With
+the schedule of the scan after a core reset, this gives the earliest first
+offer of a list that became eligible at edge ``E`` (a tick, or with the age
+limit at 0 the edge at which its bucket opened) before the scan first stays on
+a set. It is ``e + 8 - k``, where ``e`` is the first edge after ``E`` at which
+the scan ends a visit to the bucket's set, ``5 + s`` modulo one scan round for
+set ``s``. A stay moves every later visit by a cycle, so after one the
+earliest first offer is only ``9 - k`` edges after ``E``. A list that a write
+of the age limit or the threshold made eligible has no ``E`` that the ports
+see, because the write may apply from the start of its access phase until 12
+``pclk`` cycles after its end (APB registers). Its earliest first
+offer is ``9 - k`` edges after the start of that access phase.
 
 A request can reach a bucket in the cycle that the scan wants to mark it. In
-releases 1.2 and 2.1 the request is added, the bucket's list ends with that
+releases 1.2, 2.1 and 3.1 the request is added, the bucket's list ends with that
 ray, and the scan marks the bucket in the next cycle. The bank compares its next
 request one cycle later, so no other ray joins the list, and a later request
 for the node opens a new bucket. The scan's position is not visible at the
 ports, so a request for the node of an eligible bucket may either join that
 bucket's list or open a new bucket, and a checker must accept both. Such a
-meeting costs the scan one cycle, and in releases 1.2 and 2.1 the scan stays on a set
+meeting costs the scan one cycle, and in releases 1.2, 2.1 and 3.1 the scan stays on a set
 after a mark only while another bucket of the set is eligible, so a visit
 still takes at most one cycle more than the buckets that it marks. The
 window above then gains one edge when a request met a bucket of the list's
@@ -259,8 +277,8 @@ of 32 cycles and one cycle for each of the bank's 128 buckets.
 
 Releases 1.0 to 3.0 let the scan pass such a bucket by for a whole round,
 once at each visit at which a request met it, so a bucket that traffic keeps
-hitting can wait far beyond the bound. That fault is open in release 3.0,
-and release 2.1 replaces 2.0.1 with the fix.
+hitting can wait far beyond the bound. Release 2.1 replaces 2.0.1, and
+release 3.1 replaces 3.0, with the fix.
 
 Every ray that is taken at a request port leaves exactly once in a dispatch
 list, unless a core reset intervenes. The ray IDs of a list are all from
@@ -278,6 +296,18 @@ oldest-first rule of the requirements applies to the choice of the displaced
 bucket (the one opened earliest); lists that are ready to leave go first in,
 first out, so that no list can wait behind a stream of younger ones. When
 either queue is full, the request that would add to it waits in the bank.
+
+A waiting request holds back every request of its bank. The bank then holds
+at most 12 requests behind the waiting one, and the west end sends it no more
+until the waiting request is placed, so a request port whose oldest request
+is for that bank keeps it and, once it holds two requests, holds
+``reqN_ready`` low. Lists leave a bank's issue queue while the east end has
+room for them. With ``fetch_ready`` low the east end holds at most 35 lists
+(32 staged and 3 at the fetch register and behind it), and each bank's lane to
+it at most 4 beats more, one for a list of up to 8 rays and two for a longer
+one. A bank whose lists cannot leave therefore stops taking requests after at
+most 16 lists in its issue queue, 2 displaced buckets and 4 beats in its lane,
+beside the 35 lists of the east end that any bank may have filled.
 
 Each bank sends its lists to the east end on its own issue stream, as one beat
 for up to 8 rays or as two beats on consecutive cycles for more. Both
@@ -536,16 +566,22 @@ in cycles is the same and only its length in time changes.
      - 64
      - 8, 16
      - passes the bucket by for a round
+   * - 3.1
+     - 1.25 ns
+     - 64
+     - 8, 16
+     - marks the bucket in the next cycle
 
 Release 2.1 is release 1.2's function at 1.111 ns and replaces 2.0.1.
 
 64-bucket derivative
 --------------------
 
-Release 3.0 has ``BUCKETS_PER_BANK`` at 64, so each bank holds 16 sets, and the
-set of a request is ``h[6:2] mod 16``, which is ``h[5:2]``. Its ports,
-registers and reset values are those of release 1.1, and the rest of this note
-applies to it with the figures below. The age tick stays at 16 cycles, so ages,
+Releases 3.0 and 3.1 have ``BUCKETS_PER_BANK`` at 64, so each bank holds 16
+sets, and the set of a request is ``h[6:2] mod 16``, which is ``h[5:2]``. Their
+ports, registers and reset values are those of release 1.1. Release 3.1 has
+release 1.2's age scan and replaces 3.0, and the rest of this note applies to
+it with the figures below. The age tick stays at 16 cycles, so ages,
 the age limit and the tick edges do not change. The age scan visits each set
 every 16 cycles instead of 32, so an eligible bucket is found sooner after its
 tick. At 16 sets the figures of Buckets that depend on the number of sets are:
