@@ -417,8 +417,8 @@ ifneq ($(VARIANT),)
 signoff: check-bank-views check-bank-views-bad
 endif
 
-# The grade reports the paths that release 1.2 changed on its own sign-off run.
-ifneq ($(GRADE),)
+# The grade and the derivative report the paths that release 1.2 changed on their own sign-off runs.
+ifneq ($(VARIANT),)
 signoff: changed-paths
 endif
 
