@@ -471,7 +471,7 @@ def clock_rows(design, logs):
 # make signoff --record rewrites the recorded figures before the table is made, and the table rewrites itself, so
 # neither counts as a local change.
 REWRITTEN = ("runs/signoff.csv", "doc/bus_table.rst", "doc/bus_table_1_1.rst", "doc/bus_table_1_2.rst",
-             "doc/bus_table_2_1.rst", "doc/bus_table_3_0.rst")
+             "doc/bus_table_2_1.rst", "doc/bus_table_3_1.rst")
 
 
 def commit(out):
