@@ -886,6 +886,59 @@ and static drop figure of the derivative rests on it. With it the macros draw
 4 x (4 x 1.2 + 4 x 2.5) + 2 x 5 = 69.2 mW, as in 1.x, and the static drop
 shares stay 0.5% for a partition and 2.5% for the top.
 
+Release 3.1
+~~~~~~~~~~~
+
+Release 3.1 gives the derivative release 1.2's function and replaces 3.0,
+which carries the age scan fault. The derivative is not frozen by an ECO, so it
+goes through the whole flow again from the 1.2 copy of the sources with the
+derivative's patch applied last. The patches touch different files, the 1.2
+change is written in the set count, and the bound of the 1.2 section holds at
+16 sets: one round of 16 cycles and a cycle for each of the bank's 64 buckets,
+80 cycles. The floorplan, grid, pin, clock and repair scripts, the settings,
+the constraints and the locked outlines are 3.0's, and the bench is the 1.2
+bench with every bound taken from the set count.
+
+The four paths that 1.2 changed end at registers inside the partition. At SS,
+3.0 against 3.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - 3.0, layout's extraction
+     - 3.1, layout's extraction
+     - 3.0, sign-off's extraction
+     - 3.1, sign-off's extraction
+   * - compare loop (count update, fill detect, forwarding)
+     - +143.5 ps
+     - +70.5 ps
+     - +155.6 ps
+     - +80.3 ps
+   * - scan set counter
+     - +226.4 ps
+     - +56.4 ps
+     - +236.1 ps
+     - +66.2 ps
+   * - scan mark into the bucket state
+     - +146.6 ps
+     - +61.6 ps
+     - +156.6 ps
+     - +73.6 ps
+   * - compare stage's fresh flag
+     - +297.5 ps
+     - +222.4 ps
+     - +304.5 ps
+     - +233.6 ps
+
+The set counter is now the partition's worst path, because its enable takes
+the conflict and a second eligible way, which both depend on the scan's set
+selection and eligibility compares. The mark gains the conflict compare after
+the same selection. All four close at the first layout, and the partition's
+minimum period is 1183.8 ps against 1172.6 ps in 3.0. Synthesis gives 12,281
+cells against 12,298, and the final layout fills 53.8% of the fixed outline
+(3.0: 53.7%), against the 54% target.
+
 Age-out mark under a same-cycle hit
 -----------------------------------
 
