@@ -1052,26 +1052,51 @@ TB_PERIOD_NS := $(VARIANT_TB_PERIOD_NS)
 endif
 
 # SURVIVOR TRACES
-# The survivors of release 2.1's mutant draws, each a patch on the grade's copy in one bank and in all four
-# (tests/cases/survivors), traced at every sorter port in every run of both grade design files. Two builds of
-# the unchanged copy give the reference, and they must trace alike. Two bench builds run at once, compiled without
-# optimization, which builds eight copies far faster than it slows their runs. It takes about a quarter of an
-# hour, and make signoff leaves it out.
+# The survivors of a release's mutant draws, each a patch on the release's copy of the sources in one bank and in
+# all four, traced at every sorter port at every clk and pclk edge of every run of the release's design files.
+# make trace-survivors (GRADE=900mhz alike) traces release 2.1's on the grade's copy at 1.111 ns
+# (tests/cases/survivors). DERIVATIVE=64 traces release 3.1's on the derivative's copy at 1.25 ns
+# (tests/cases/survivors_64, the APB mutant once), with the APB start and snapshot compiled into the trace. Two
+# builds of the unchanged copy give the reference, and they must trace alike at the release's clk period. Two
+# bench builds of two jobs each run at once, compiled without optimization, which builds the copies far faster
+# than it slows their runs. Each form takes about a quarter of an hour, and make signoff leaves both out.
 .PHONY: trace-survivors trace-survivors-bad
+TRACE_VERILATOR := $(subst -j $(TB_THREADS) --build-jobs $(TB_THREADS),-j 2 --build-jobs 2,$(subst -O1,-O0,$(TB_VERILATOR)))
+TRACE_BAD_PERIOD := 1.0
+
+ifeq ($(DERIVATIVE),64)
+TRACE_BUILD := build/trace_64
+TRACE_SOURCES := build/derivative_64/src
+TRACE_MUTANTS := tests/cases/survivors_64
+TRACE_OPTIONS := --designs designs/rqs_sorter_64.json designs/rqs_bank_64.json --period-ns 1.25 \
+  --watch issue_count=read_count_q ray_read_enable=ray0_read_data apb_start=start@pclk,snapshot@pclk
+TRACE_COPY := $(MAKE) --no-print-directory DERIVATIVE=64 derivative-sources
+TRACE_VERILATOR += -DRQS_TRACE_APB
+TRACE_BAD_RUN := test-latency
+else
 TRACE_BUILD := build/trace
+TRACE_SOURCES := build/grade_900mhz/src
+TRACE_MUTANTS := tests/cases/survivors
+TRACE_OPTIONS := --designs designs/rqs_sorter_900mhz.json designs/rqs_bank_900mhz.json --period-ns 1.111 \
+  --watch ray_write_clock=ray2_write_word,ray2_read_data issue_count=read_count_q ray_read_enable=ray0_read_data
+TRACE_COPY := $(MAKE) --no-print-directory GRADE=900mhz grade-sources
+TRACE_BAD_RUN := test-latency_period_ns-1.111
+endif
 
 trace-survivors:
-	$(MAKE) --no-print-directory GRADE=900mhz grade-sources
-	python3 scripts/trace_survivors.py all --sources build/grade_900mhz/src --out $(TRACE_BUILD) \
-	  --verilator '$(subst -O1,-O0,$(TB_VERILATOR))' --builds 2 --runs 3
+	$(TRACE_COPY)
+	python3 scripts/trace_survivors.py all --sources $(TRACE_SOURCES) --mutants $(TRACE_MUTANTS) $(TRACE_OPTIONS) \
+	  --out $(TRACE_BUILD) --verilator '$(TRACE_VERILATOR)' --builds 2 --runs 3
 
-# The latency run's traces, copied with six of them broken, must fail the comparison with every reason listed.
+# The latency run's traces, copied with six of them broken, must fail the comparison with every reason listed,
+# and so must the reference at a clk period that no release uses.
 trace-survivors-bad:
-	python3 tests/cases/survivors/break.py $(TRACE_BUILD) $(TRACE_BUILD)/bad
-	python3 scripts/trace_survivors.py compare --out $(TRACE_BUILD)/bad --runs-matching '^test-latency_' \
+	python3 tests/cases/survivors/break.py $(TRACE_BUILD) $(TRACE_BUILD)/bad $(TRACE_MUTANTS) $(TRACE_BAD_RUN)
+	python3 scripts/trace_survivors.py compare --mutants $(TRACE_MUTANTS) $(TRACE_OPTIONS) --period-ns $(TRACE_BAD_PERIOD) \
+	  --out $(TRACE_BUILD)/bad --runs-matching '^$(TRACE_BAD_RUN)$$' \
 	  > $(TRACE_BUILD)/bad/compare.log; test $$? -eq 1 || { echo "the comparison passed the broken traces"; exit 1; }
 	@while read -r line; do grep -qF "$$line" $(TRACE_BUILD)/bad/compare.log || \
-	  { echo "the comparison missed: $$line"; exit 1; }; done < tests/cases/survivors/expected_bad.txt
+	  { echo "the comparison missed: $$line"; exit 1; }; done < $(TRACE_MUTANTS)/expected_bad.txt
 	@echo "trace-survivors-bad: every broken trace failed the comparison"
 
 # The bench on a copy of the bank whose insert compare lets a bucket take one ray past the threshold. The held-bank

@@ -1,4 +1,4 @@
-// Trace of every sorter port and of the mutated bank signals, one line per time step with a clk or pclk edge.
+// Trace of every sorter port and of the mutated bank and APB signals, one line per time step with a clk or pclk edge.
 module rqs_port_trace (
   input logic         clk,
   input logic         rst_n,
@@ -41,6 +41,15 @@ module rqs_port_trace (
   longint  lines = 0;
   realtime last_edge = -1.0;
 
+  // PORT VALUES
+`define RQS_PORT_VALUES \
+  $realtime, clk, pclk, rst_n, req0_valid, req0_data, req0_ready, \
+  req1_valid, req1_data, req1_ready, req2_valid, req2_data, req2_ready, \
+  req3_valid, req3_data, req3_ready, fetch_valid, fetch_node, fetch_ready, \
+  dispatch_valid, dispatch_last, dispatch_data, dispatch_ready, presetn, apb_psel, \
+  apb_penable, apb_pwrite, apb_paddr, apb_pwdata, apb_prdata, apb_pready, \
+  apb_pslverr, scan_en, scan_mode, scan_in, scan_out
+
   // BANK SIGNALS
   // The write-address word of ray SRAM 2, the read data of ray SRAMs 2 and 0, and the issue count register.
 `define RQS_BANK_STATE(bank) \
@@ -54,7 +63,13 @@ module rqs_port_trace (
     if (!$value$plusargs("trace=%s", path)) $fatal(1, "port trace: no +trace=FILE");
     trace_file = $fopen(path, "w");
     if (trace_file == 0) $fatal(1, "port trace: cannot write %s", path);
+    // The APB start and snapshot columns come only with RQS_TRACE_APB, so that other builds keep their
+    // columns and the start state that the comparison checks.
+`ifdef RQS_TRACE_APB
+    $fdisplay(trace_file, "time clk pclk rst_n req0_valid req0_data req0_ready req1_valid req1_data req1_ready req2_valid req2_data req2_ready req3_valid req3_data req3_ready fetch_valid fetch_node fetch_ready dispatch_valid dispatch_last dispatch_data dispatch_ready presetn apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_prdata apb_pready apb_pslverr scan_en scan_mode scan_in scan_out | u_bank0.ray2_write_word u_bank0.ray2_read_data u_bank0.ray0_read_data u_bank0.read_count_q u_bank1.ray2_write_word u_bank1.ray2_read_data u_bank1.ray0_read_data u_bank1.read_count_q u_bank2.ray2_write_word u_bank2.ray2_read_data u_bank2.ray0_read_data u_bank2.read_count_q u_bank3.ray2_write_word u_bank3.ray2_read_data u_bank3.ray0_read_data u_bank3.read_count_q u_apb.start u_apb.snapshot");
+`else
     $fdisplay(trace_file, "time clk pclk rst_n req0_valid req0_data req0_ready req1_valid req1_data req1_ready req2_valid req2_data req2_ready req3_valid req3_data req3_ready fetch_valid fetch_node fetch_ready dispatch_valid dispatch_last dispatch_data dispatch_ready presetn apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_prdata apb_pready apb_pslverr scan_en scan_mode scan_in scan_out | u_bank0.ray2_write_word u_bank0.ray2_read_data u_bank0.ray0_read_data u_bank0.read_count_q u_bank1.ray2_write_word u_bank1.ray2_read_data u_bank1.ray0_read_data u_bank1.read_count_q u_bank2.ray2_write_word u_bank2.ray2_read_data u_bank2.ray0_read_data u_bank2.read_count_q u_bank3.ray2_write_word u_bank3.ray2_read_data u_bank3.ray0_read_data u_bank3.read_count_q");
+`endif
   end
 
   // Values are taken at the end of the time step, after every update of the edge.
@@ -62,14 +77,16 @@ module rqs_port_trace (
     if ($realtime != last_edge) begin
       last_edge = $realtime;
       lines++;
+`ifdef RQS_TRACE_APB
+      $fstrobe(trace_file, "%0t %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h | %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
+               `RQS_PORT_VALUES,
+               `RQS_BANK_STATE(u_bank0), `RQS_BANK_STATE(u_bank1), `RQS_BANK_STATE(u_bank2), `RQS_BANK_STATE(u_bank3),
+               u_apb.start, {u_apb.snapshot_threshold, u_apb.snapshot_age_limit, u_apb.snapshot_seed_fold});
+`else
       $fstrobe(trace_file, "%0t %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h | %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
-               $realtime, clk, pclk, rst_n, req0_valid, req0_data, req0_ready,
-               req1_valid, req1_data, req1_ready, req2_valid, req2_data, req2_ready,
-               req3_valid, req3_data, req3_ready, fetch_valid, fetch_node, fetch_ready,
-               dispatch_valid, dispatch_last, dispatch_data, dispatch_ready, presetn, apb_psel,
-               apb_penable, apb_pwrite, apb_paddr, apb_pwdata, apb_prdata, apb_pready,
-               apb_pslverr, scan_en, scan_mode, scan_in, scan_out,
+               `RQS_PORT_VALUES,
                `RQS_BANK_STATE(u_bank0), `RQS_BANK_STATE(u_bank1), `RQS_BANK_STATE(u_bank2), `RQS_BANK_STATE(u_bank3));
+`endif
     end
   end
 

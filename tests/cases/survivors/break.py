@@ -4,8 +4,6 @@ import pathlib
 import shutil
 import sys
 
-RUN = "test-latency_period_ns-1.111"
-CASES = ["reference_a", "reference_b"] + sorted(path.stem for path in pathlib.Path(__file__).parent.glob("*.patch"))
 
 
 def lines_of(path):
@@ -20,20 +18,26 @@ def write(path, lines):
 
 
 def main():
-    source, target = pathlib.Path(sys.argv[1]), pathlib.Path(sys.argv[2])
+    source, target, mutants, run = pathlib.Path(sys.argv[1]), pathlib.Path(sys.argv[2]), pathlib.Path(sys.argv[3]), sys.argv[4]
+    patches = sorted(path.stem for path in mutants.glob("*.patch"))
+    if len(patches) < 5:
+        sys.exit(f"{mutants} holds {len(patches)} mutant patches, and five are broken")
     shutil.rmtree(target, ignore_errors=True)
-    for name in CASES:
+    for name in ["reference_a", "reference_b"] + patches:
         folder = source / name
-        trace = folder / "traces" / f"{RUN}.trace.gz"
+        trace = folder / "traces" / f"{run}.trace.gz"
         if not trace.exists():
             sys.exit(f"{trace} is missing: make trace-survivors first")
         (target / folder.name / "traces").mkdir(parents=True)
         (target / folder.name / "logs").mkdir()
         shutil.copy(trace, target / folder.name / "traces")
-        shutil.copy(folder / "logs" / f"{RUN}.log", target / folder.name / "logs")
+        shutil.copy(folder / "logs" / f"{run}.log", target / folder.name / "logs")
+
+    # Mutants by their place in name order, the last one flipped
+    cut, dropped, empty, missing, flipped = patches[0], patches[1], patches[2], patches[3], patches[-1]
 
     # Reference: one port bit of a middle edge changed
-    path = target / "reference_b" / "traces" / f"{RUN}.trace.gz"
+    path = target / "reference_b" / "traces" / f"{run}.trace.gz"
     lines = lines_of(path)
     fields = lines[len(lines) // 2].split()
     column = lines[0].split().index("dispatch_ready")
@@ -42,22 +46,22 @@ def main():
     write(path, lines)
 
     # Cut short: the second half and the closing line gone
-    path = target / "issue_count_all" / "traces" / f"{RUN}.trace.gz"
+    path = target / cut / "traces" / f"{run}.trace.gz"
     lines = lines_of(path)
     write(path, lines[:len(lines) // 2])
 
     # One edge dropped, the closing line kept
-    path = target / "issue_count_bank0" / "traces" / f"{RUN}.trace.gz"
+    path = target / dropped / "traces" / f"{run}.trace.gz"
     lines = lines_of(path)
     write(path, lines[:len(lines) // 2] + lines[len(lines) // 2 + 1:])
 
     # Empty
-    path = target / "ray_read_enable_all" / "traces" / f"{RUN}.trace.gz"
+    path = target / empty / "traces" / f"{run}.trace.gz"
     path.unlink()
     path.touch()
 
     # Mutant: one output port bit of a middle edge changed
-    path = target / "ray_write_clock_bank0" / "traces" / f"{RUN}.trace.gz"
+    path = target / flipped / "traces" / f"{run}.trace.gz"
     lines = lines_of(path)
     fields = lines[len(lines) // 2].split()
     column = lines[0].split().index("fetch_valid")
@@ -66,7 +70,7 @@ def main():
     write(path, lines)
 
     # Missing
-    (target / "ray_read_enable_bank1" / "traces" / f"{RUN}.trace.gz").unlink()
+    (target / missing / "traces" / f"{run}.trace.gz").unlink()
 
 
 if __name__ == "__main__":
