@@ -1054,12 +1054,12 @@ endif
 # SURVIVOR TRACES
 # The survivors of a release's mutant draws, each a patch on the release's copy of the sources in one bank and in
 # all four, traced at every sorter port at every clk and pclk edge of every run of the release's design files.
-# make trace-survivors (GRADE=900mhz alike) traces release 2.1's on the grade's copy at 1.111 ns
-# (tests/cases/survivors). DERIVATIVE=64 traces release 3.1's on the derivative's copy at 1.25 ns
-# (tests/cases/survivors_64, the APB mutant once), with the APB start and snapshot compiled into the trace. Two
-# builds of the unchanged copy give the reference, and they must trace alike at the release's clk period. Two
-# bench builds of two jobs each run at once, compiled without optimization, which builds the copies far faster
-# than it slows their runs. Each form takes about a quarter of an hour, and make signoff leaves both out.
+# make trace-survivors, with or without GRADE=900mhz, traces release 2.1's on the grade's copy at 1.111 ns
+# (tests/cases/survivors). make DERIVATIVE=64 trace-survivors traces release 3.1's on the derivative's copy at
+# 1.25 ns (tests/cases/survivors_64, where the APB mutant exists once), with the APB start and snapshot compiled
+# into the trace. Two builds of the unchanged copy give the reference, and they must trace alike at the release's
+# clk period. Two bench builds of two jobs each run at once, compiled without optimization, which builds the copies
+# far faster than it slows their runs. Each form takes about seven minutes, and make signoff leaves both out.
 .PHONY: trace-survivors trace-survivors-bad
 TRACE_VERILATOR := $(subst -j $(TB_THREADS) --build-jobs $(TB_THREADS),-j 2 --build-jobs 2,$(subst -O1,-O0,$(TB_VERILATOR)))
 TRACE_BAD_PERIOD := 1.0

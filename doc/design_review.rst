@@ -1001,3 +1001,91 @@ short start the one-bank builds began from another random state than the
 reference (no port differed there either, and the activity figures above
 leave that run out). The mutants are hand-written patches that follow the
 draws' descriptions, not the draws' own code.
+
+The survivors of release 3.1's draws
+------------------------------------
+
+Release 3.1's mutant draws (sign-off's mutants check on ``rqs_bank_64`` and
+``rqs_sorter_64``) left the three survivors below, numbered as the
+derivative's earlier draws numbered them. Each was written as a patch on the
+3.1 copy of the sources (``tests/cases/survivors_64``). The bank mutants are
+placed in the bank that the draw names, bank 0 for the partition's, and in all
+four banks. The APB mutant exists once. Every sorter port was traced at every
+``clk`` and ``pclk`` edge of the 14 runs of both derivative design files at
+1.25 ns and compared with two builds of the unchanged copy (``make
+DERIVATIVE=64 trace-survivors`` at 58a04ff, 6.5 minutes). The numbers are the
+draws' own, and the line numbers are those of the 3.1 copy.
+
+No port differed in any run of any mutant. The target still ended TRACE FAIL,
+because the unchanged copy's ``directed_b`` and ``age_scan`` runs end with
+BENCH FAIL. Each has 25 errors, all from the age scan's full issue queue case
+at 16 sets ("the backlog did not fill the node queue: port 0 took all 120
+requests for 60 two-ray lists"), and every mutant build fails the same 25
+checks. Both runs were traced and compared like the others and are counted
+below, but that case of the derivative's bench stands open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What the ports see
+     - Test or argument
+     - Runs
+   * - #92 of ``rqs_bank_64`` (control): ``grant`` stuck at 1 as the
+       condition at ``rqs_bank_issue`` line 96, so ``u_issue.read_count_q``
+       is loaded in every cycle.
+     - Nothing. The count reaches a valid beat only in the cycle after a
+       grant (``rqs_bank_issue`` lines 91, 124, 132 and 133), when both
+       designs hold the count loaded at the grant, or as the second beat
+       from ``second_slots_q``, loaded in that cycle (lines 125 and 134).
+       Other beats have valid low, and the east end stores a beat only with
+       its valid (``rqs_east_landing`` lines 50, 72 and 78).
+     - Argument; no test can see it.
+     - No port differed in the 14 runs, with the mutant in ``u_bank0`` and
+       in all four banks. The register differed in 195,518 and 253,924
+       cycles.
+   * - #11 of ``rqs_sorter_64``: the read enable of ``u_bank1``'s ray SRAM 0
+       (``rqs_bank_ray_store`` line 54) stuck at 1.
+     - Nothing. The read data is taken only in the cycle after a real read,
+       whose enable was high in both designs: by a victim entry after a
+       displacement (``rqs_bank_victim_buffer`` lines 44 and 70) and by the
+       issue stage after a node grant (``rqs_bank_issue`` lines 106 and
+       133). Other reads reach only ``second_slots_q`` (line 134), which
+       changes only beats whose valid is low. The 64-row macro reads as the
+       128-row one does.
+     - Argument; no test can see it.
+     - No port differed in the 14 runs, with the mutant in ``u_bank1`` and
+       in all four banks, although the read data differed in 277,973 and
+       331,961 cycles.
+   * - #109 of ``rqs_sorter_64`` (control): ``~reset`` stuck at 1 in
+       ``~reset & idle``, the start of the APB side (``rqs_apb`` line 126).
+     - Nothing. Out of reset the mutant's start is the design's. In reset
+       the request and the dirty bit are held (lines 129 to 132), so the
+       mutant only loads the snapshot (lines 148 to 154), and only at an
+       edge where ``idle`` holds, which means the request has been low for
+       a whole ``pclk`` cycle. The core captures only while its synchronized
+       request is high (``rqs_west`` lines 153 to 162 and 183 to 195), and
+       the synchronizer follows the request's fall within three ``clk``
+       cycles, so no capture sees a reloaded snapshot. The reset keeps the
+       request low, and the start that raises it again loads the snapshot
+       from the same registers in both designs (lines 96 to 98 and 145 to
+       152).
+     - Argument; no test can see it. It rests on the clock ratio: three
+       ``clk`` cycles (3.75 ns) are shorter than a ``pclk`` cycle (10 ns in
+       the testbench).
+     - No port differed in the 14 runs. ``u_apb.start`` differed at 371
+       rising ``pclk`` edges (6 in the reset at the start of every run, up
+       to 189 in ``sweep``) and the snapshot at 331.
+
+The traces do not cover scan unload, where a netlist would show the differing
+count register and snapshot, nor changes between edges. In ``resets`` with
+seed 2 and the short start, the one-bank builds began from another random
+state than the reference. No port differed there either, and the one-bank
+figures above leave that run out (with it, 205,760 cycles for #92 and 292,383
+for #11). The mutants are hand-written patches that follow the draws'
+descriptions, not the draws' own code. ``make DERIVATIVE=64
+trace-survivors-bad`` fails the comparison on six broken copies of the
+``latency`` traces and on a clk period of 1 ns, with every reason listed.
+The grade's form, run again at 58a04ff (``make trace-survivors``, 6.7
+minutes), gave TRACE PASS with the figures of the 2.1 table above, and its
+``trace-survivors-bad`` passed.
