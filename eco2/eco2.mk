@@ -54,11 +54,13 @@ eco2-bench: $(ECO2_BENCH)/obj/Vrqs_tb
 
 # BROKEN COPIES FOR THE AGE SCAN CASES
 # Each copy is the 1.2 copy with one broken bank, and only the sub-case that must catch it is run. A scan that
-# marks a bucket one tick early must offer X before the window's start in the X hit case at limit 2, and a node
-# queue of 32 lets the full issue queue case's backlog in without a wait. Every line of the copy's expected file
-# must be in its log, and the run must end with BENCH FAIL.
+# marks a bucket one tick early must offer X before the window's start in the X hit case at limit 2, and a scan
+# that starts at set 1 after a reset must do so at limit 0. A node queue of 32 lets the full issue queue case's
+# backlog in without a wait. A compare stage that keeps a waiting fill waiting for queue room after the
+# threshold rises holds port 0 past X's first hit. Every line of the copy's expected file must be in its log,
+# and the run must end with BENCH FAIL.
 AGE_BAD := build/tb_age_bad
-AGE_BAD_RUNS := early_mark:x_hit_2 deep_queue:full_queue
+AGE_BAD_RUNS := early_mark:x_hit_2 scan_start_set:x_hit_0 deep_queue:full_queue held_fill:full_queue
 # Each copy runs one short sub-case, so its model is compiled without optimization to save build time.
 AGE_BAD_VERILATOR := $(subst -O1,-O0,$(TB_VERILATOR))
 # $(call age_bad_sources,FOLDER): the bench's sources in a copy, in the order of the 1.2 bench
