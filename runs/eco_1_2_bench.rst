@@ -261,3 +261,118 @@ Still weak after 2.1:
   cycles in the stream case. X hit at limit 2 came within one edge of the window's start at 1.111 ns.
 * The stall depends on how many waiting requests a bank holds, which the note does not state; port 0 stopped
   with 2 of the 62 single rays taken, so 60 more were to spare.
+
+Earliest first offer and the full queue's backlog (release 3.1)
+---------------------------------------------------------------
+
+The interface note now gives the earliest first offer of an aged-out list from the scan's schedule after a
+core reset (Buckets). A request taken at edge ``A`` for bank ``k`` is placed at edge ``A + 3 + k`` at the
+earliest, the scan sees a bucket from the cycle after the edge at which it opened, and a list whose bucket is
+marked in the cycle that ends at edge ``e`` is first offered at ``e + 8 - k`` at the earliest. The note also
+states what a bank holds behind a waiting request and how many lists the east end holds with ``fetch_ready``
+low (Issue order). The derivative's sign-off bench had failed every full queue offset at 16 sets with ``port 0
+took all 120 requests for 60 two-ray lists and 0 single rays with the fetch port held``, because the backlog
+was sized from the set count and 15 sets of four ways give fewer lists than the sorter holds.
+
+``eco2/tb.patch`` changes in three places:
+
+* The window's start is the earliest first offer. Where the scan cannot have stayed on a set before its first
+  visit to the list's set after the eligible edge ``E``, the start is ``e + 8 - k`` with ``e`` that visit
+  (``5 + s`` modulo the scan round, counted from the first edge that sampled ``rst_n`` high). This covers the
+  X hit and lower way cases at limits 2 and 0 (at limit 0 ``E`` is ``A + 3 + k``), the full queue case from
+  X's tick, and the held sets case when the scan reaches X's set before every held set. Nothing else in those
+  banks is eligible before ``E``, and no hit meets an eligible bucket before that visit. Elsewhere the start
+  stays ``9 - k`` edges after ``E``: in the held sets case when a held set comes first, and in the stream case,
+  where ``E`` is the start of the age limit write's access phase.
+* The full queue case sends 64 two-ray lists at threshold 2 from port 0, each for a new node, going round the
+  sets other than X's. With ``fetch_ready`` low the sorter holds at most 55 such lists of one bank: 16 in its
+  issue queue, 4 one-beat lists in its lane and 35 at the east end. Port 0 may then have taken 126 requests:
+  the 110 rays of those lists, the ray that opens the next list and the one that waits to fill it, the 12
+  requests behind that one and 2 in the port. The case fails when port 0 takes more than 126, which includes
+  taking all 128. The lists still in the bank are its latest 20 at most, and these take at most two ways of a
+  set at 16 sets, so no request waits for a way and none displaces a bucket. The stall therefore shows a full
+  issue queue at any set count.
+* The guard that port 0 empties 8 edges before X's first hit is unchanged.
+
+Each check was seen failing on its own broken copy of the 1.2 sources, run by ``make check-bench-age-scan-bad``
+on one sub-case:
+
+====================  ==========================================  ============  ===================================
+Copy                  Fault                                       Sub-case      Caught line
+====================  ==========================================  ============  ===================================
+``early_mark``        a bucket eligible one tick early            X hit,        ``age scan X hit, limit 2, offset
+                                                                  limit 2       0: bank 1: offered before its
+                                                                                bucket can be eligible``, and
+                                                                                bank 3
+``scan_start_set``    the scan returns to set 1, not 0, at a      X hit,        ``age scan X hit, limit 0, offset
+                      core reset                                  limit 0       0: bank 0: offered before its
+                                                                                bucket can be eligible``, and
+                                                                                banks 1 to 3
+``deep_queue``        a node queue of 32                          full queue    ``age scan full issue queue,
+                                                                                offset 0: bank 1: the backlog did
+                                                                                not fill the node queue: port 0
+                                                                                took all 128 requests for 64
+                                                                                two-ray lists with the fetch port
+                                                                                held``
+``held_fill``         a fill that waited for the node queue       full queue    ``age scan full issue queue,
+                      keeps waiting for room after the                          offset 0: bank 1: port 0 still
+                      threshold rises                                           held 2 backlog requests 8 edges
+                                                                                before the first hit at 1419``
+====================  ==========================================  ============  ===================================
+
+Both new copies stop on the bench's limit of 40 errors. On ``scan_start_set`` all 40 are at the window's start
+at offsets 0 to 10, each list one edge early (bank 0 was offered 7 edges after the open against a start of 8).
+On ``held_fill`` all 40 are the guard, one for each of offsets 0 to 39. On ``early_mark`` the limit 2 lines are
+those of release 2.1, and its limit 0 case passes, as it must, because an age plus one and an age are both at
+least 0.
+
+Latest first offer of X (window or window start), and the least distance from the window's start with the
+rule that set it (S the scan's schedule, T ``9 - k`` after ``E``), in edges, with the patch of 42e8a0d. The
+1.25 ns column is the
+``+test=age_scan`` run of ``make eco2-bench``, the 1.111 ns column that of the grade bank's sign-off bench, and
+the 16 sets column that of the derivative bank's sign-off bench:
+
+========================  =======================  =======================  =======================
+Case                      1.25 ns, 32 sets         1.111 ns, 32 sets        1.25 ns, 16 sets
+========================  =======================  =======================  =======================
+X hit, limit 2            28 (26 to 42); 0 S       24 (23 to 43); 0 S       19 (18 to 27); 0 S
+lower way hit, limit 2    33 (31 to 46); 1 S       37 (35 to 47); 1 S       23 (21 to 30); 1 S
+X hit, limit 0            27 (26 to 43); 0 S       26 (24 to 42); 0 S       19 (18 to 26); 0 S
+lower way hit, limit 0    36 (34 to 46); 1 S       36 (34 to 47); 1 S       22 (5 to 29); 1 S
+stream below X, limit 0   -49 (-97 to 38); 20 T    -62 (-109 to 39); 17 T   -63 (-97 to 22); 23 T
+held sets, limit 2        24 (23 to 41); 0 S       38 (9 to 46); 28 T       18 (18 to 24); 0 S
+full issue queue          55 (start -14); 69 S     55 (start -2); 57 S      55 (start -8); 63 S
+========================  =======================  =======================  =======================
+
+Under the 2.1 rule the least distances at 1.25 ns were 3, 13, 8, 10, 20, 14 and 79 edges. Four cases now meet
+the start exactly in these runs, and none was offered before it. In the held sets case at 1.111 ns
+a held set came before X's set after the tick, so the ``9 - k`` rule applied. The full queue's start cannot be
+reached, because X waits for room that only comes after ``fetch_ready`` rises a round after the tick. Port 0
+stopped after 126 of its 128 backlog requests at every offset of all three runs, exactly the figure from the
+note, and 55 lists left ahead of X.
+
+The stream case keeps a tolerance where the note gives no bound. The age limit write may apply from the start
+of its access phase until 12 ``pclk`` cycles after its end, and the ports do not show when, so the window's start
+is counted from the earliest of these edges. The tolerance is the span of the write, 104 edges at 1.25 ns and
+117 at 1.111 ns, printed by each phase of the case.
+
+The sign-off runs were ``signoff run`` with ``--only lock,design,bench`` on each design's copy of the sources.
+
+=============================================  ==============================================
+Run                                            Result
+=============================================  ==============================================
+``make eco2-bench`` (1.2 copy, 1.25 ns)        14 of 14 runs BENCH PASS
+grade bank and top sign-off (1.111 ns)         PASS lock, design and bench (8 and 16 items)
+derivative bank and top sign-off (16 sets)     PASS lock, design and bench (8 and 16 items)
+``make check-bench-age-scan-bad``              all four copies BENCH FAIL, 8 of 8 lines caught
+=============================================  ==============================================
+
+Still weak after 3.1:
+
+* The window's start in the stream case was never seen failing, and no broken copy was made for it.
+* The held sets case uses the schedule only when X's set comes first after the tick, which depends on the
+  random set of X, so at 1.111 ns it fell back to ``9 - k``.
+* The schedule is counted without the one-edge shift that a metastable reset synchronizer may add. The shift
+  only delays the scan, so the start stays a lower bound.
+* That no backlog request waits for a way rests on the issue queue being first in, first out, which the note
+  states for lists that are ready to leave.
