@@ -1002,6 +1002,92 @@ reference (no port differed there either, and the activity figures above
 leave that run out). The mutants are hand-written patches that follow the
 draws' descriptions, not the draws' own code.
 
+Reading of release 2.1 for release 3.1
+--------------------------------------
+
+Release 3.1 gives the 64-bucket derivative release 1.2's function (plan,
+64-bucket derivative). Release 2.1 was read for it from what had landed, and
+the 3.1 plan combines two changes that were each reviewed before, in
+different files, with the 1.2 bound argument written in the set count (80
+cycles at 16 sets). No separate review was held for the combination. The
+derivative's first sign-off run added G5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1. The derivative's mutant survivors were traced on the 3.0 sources
+       only, so their arguments were never checked at the ports on the
+       sources that 3.1 ships.
+     - minor
+     - The survivors of the 3.1 draws are patches on the 3.1 copy
+       (``tests/cases/survivors_64``), in one bank and in all four, traced
+       at every sorter port by ``make DERIVATIVE=64 trace-survivors``. No
+       port differed, and each keeps an argument re-read on the 3.1 copy
+       (table below).
+     - ``make DERIVATIVE=64 trace-survivors`` and ``make DERIVATIVE=64
+       trace-survivors-bad``.
+   * - G2. The full queue case's guard that port 0 has emptied 8 edges
+       before X's first hit had never been seen failing, so a design whose
+       waiting fill stayed stuck after the threshold rose could pass with
+       the case's premise broken.
+     - minor
+     - A broken copy (``held_fill``) keeps a fill waiting for room in the
+       node queue after the threshold rises.
+     - ``make check-bench-age-scan-bad``: "port 0 still held 2 backlog
+       requests 8 edges before the first hit" at every offset.
+   * - G3. The window start check failed only at limit 2. At limit 0 and in
+       the stream case the note gave no earliest offer, and the check
+       allowed up to 20 edges at limit 0 and about 97 cycles in the stream,
+       so a scan one set out of step passed.
+     - serious
+     - The interface note gives the earliest placement (edge ``A + 3 + k``),
+       that the scan sees a bucket from the cycle after it opened, and the
+       earliest first offer ``e + 8 - k`` from the scan's schedule after a
+       core reset (Buckets). The bench takes the window's start from it
+       wherever the scan cannot have stayed first. After a possible stay and
+       in the stream case, whose eligibility comes from an APB write that
+       the ports do not time, the start stays ``9 - k`` edges after the
+       earliest edge. The stream case's tolerance is the write's span, 104
+       edges at 1.25 ns and 117 at 1.111 ns, because the write may apply
+       from the start of its access phase until 12 ``pclk`` cycles after
+       its end.
+     - ``make check-bench-age-scan-bad``: a scan that returns to set 1 at a
+       core reset (``scan_start_set``) fails X hit at limit 0 in every bank,
+       each list one edge early; ``early_mark`` still fails at limit 2. The
+       stream case's start has no broken copy.
+   * - G4. The full queue case stalled port 0 through a bank's capacity for
+       waiting requests, which the interface note did not give.
+     - minor
+     - The note states it as the ports see it (Issue order): a bank holds at
+       most 12 requests behind a waiting one, the port then keeps
+       ``reqN_ready`` low once it holds two, and with ``fetch_ready`` low the
+       east end holds at most 35 lists and a bank's lane 4 beats beside its
+       16-list issue queue. The case sizes its backlog from these figures and
+       fails when port 0 takes more than the 126 requests that they allow.
+     - The 1.2 bench at 1.25 ns, 1.111 ns and 16 sets (port 0 stopped after
+       126 of 128 at every offset); ``deep_queue`` fails the case.
+   * - G5. Found by 3.1's first sign-off run: at 16 sets the full queue
+       case's backlog, sized from the set count, offered 60 lists, fewer
+       than the sorter holds of one bank with the fetch port held, so port 0
+       never stalled and every offset failed ("the backlog did not fill the
+       node queue: port 0 took all 120 requests").
+     - serious (bench)
+     - G4's fix: 64 two-ray lists going round the sets other than X's,
+       whatever the set count.
+     - The derivative's sign-off bench, ``age_scan`` in the partition's
+       runs and at the end of ``directed_b`` in both levels'.
+   * - G6. The README lost its targets table in the 2.1 documents, and its
+       text still referred to "the table".
+     - minor
+     - The README is short again and opens with the design, the picture and
+       the targets table of 1.2, 2.1 and 3.1 from one ``make signoff`` run.
+       The release sections moved to the release notes.
+     - The README.
+
 The survivors of release 3.1's draws
 ------------------------------------
 
