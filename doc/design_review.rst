@@ -388,7 +388,7 @@ cause and what was done:
      - Final draws: top 29 of 30 (control 20 of 20), partition 29 of 30
        (control 19 of 20). The survivors (a ray SRAM read enable, a ray
        SRAM write clock, the count register's load enable) can't be seen at
-       any port; the README gives why.
+       any port; the Waitsburg-RQS release notes give why (Mutant survivors).
    * - C4. The top's make rules and a second README stood in ``tools/``.
      - The top's rules were written there with its synthesis script.
      - The top's stages, checks and sign-off rules are in the root Makefile,
@@ -661,7 +661,7 @@ which the run record of the bench at 16 sets shows.
        ``derivative/``.
      - ``make signoff`` on a clean checkout: the 1.0, 1.1 and 2.0.1
        netlists, databases and views against those of 47fc976's run (the
-       README's release 3.0 section gives the result).
+       Waitsburg-RQS release notes, Release 3.0, give the result).
    * - D4. The 1.1 defaults case lived only in the ECO's design patch, so a
        run list copied from the 128-bucket design files would ship
        ``THRESHOLD`` 8 and ``AGE_LIMIT`` 16 untested.

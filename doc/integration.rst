@@ -161,7 +161,8 @@ them in ``build/rqs_bank_900mhz`` and ``build/rqs_sorter_900mhz``, and plain
 table of release 2.1 lists the grade's hops. The registers reset to 1.1's
 values (``THRESHOLD`` 8, ``AGE_LIMIT`` 16), where 2.0.1 had 1.0's. Every
 figure in this section comes from ``make signoff`` on a clean checkout of
-commit 83a68d1; 2.0.1's figures are in the README's section of that release.
+commit 83a68d1; 2.0.1's figures are in the Waitsburg-RQS release notes,
+Release 2.0.1.
 
 The partition's Liberty views in the hand-off are written on sign-off's
 extraction of each corner, and the top's sign-off times the partition with

@@ -48,4 +48,5 @@ the issue outputs of ``u_bank3``.
 
 Clock insertion after the fix, at SS: the top's registers 326.8 ps on average (281.4 to 385.3 ps), the
 partitions 314.6, 331.5, 345.2 and 334.9 ps, so the partitions' skew against the top's registers is -12.3,
-+4.6, +18.4 and +8.1 ps. The final run's figures are in the README.
++4.6, +18.4 and +8.1 ps. The final run's figures are in the Waitsburg-RQS release notes (Release 1.1,
+the figures of releases 1.0 and 1.1).
