@@ -1099,16 +1099,15 @@ placed in the bank that the draw names, bank 0 for the partition's, and in all
 four banks. The APB mutant exists once. Every sorter port was traced at every
 ``clk`` and ``pclk`` edge of the 14 runs of both derivative design files at
 1.25 ns and compared with two builds of the unchanged copy (``make
-DERIVATIVE=64 trace-survivors`` at 58a04ff, 6.5 minutes). The numbers are the
-draws' own, and the line numbers are those of the 3.1 copy.
+DERIVATIVE=64 trace-survivors`` on the working tree of 8ab3ed5, with the 1.2
+bench of G3 to G5, 6.9 minutes, TRACE PASS). The numbers are the draws' own,
+and the line numbers are those of the 3.1 copy.
 
-No port differed in any run of any mutant. The target still ended TRACE FAIL,
-because the unchanged copy's ``directed_b`` and ``age_scan`` runs end with
-BENCH FAIL. Each has 25 errors, all from the age scan's full issue queue case
-at 16 sets ("the backlog did not fill the node queue: port 0 took all 120
-requests for 60 two-ray lists"), and every mutant build fails the same 25
-checks. Both runs were traced and compared like the others and are counted
-below, but that case of the derivative's bench stands open.
+No port differed in any run of any mutant, and every run of the unchanged
+copy ended with BENCH PASS. A first trace at 58a04ff, before the bench's fix
+of G5, gave the same result at the ports but ended TRACE FAIL because the
+unchanged copy's ``directed_b`` and ``age_scan`` runs failed the full queue
+case.
 
 .. list-table::
    :header-rows: 1
@@ -1128,7 +1127,7 @@ below, but that case of the derivative's bench stands open.
        its valid (``rqs_east_landing`` lines 50, 72 and 78).
      - Argument; no test can see it.
      - No port differed in the 14 runs, with the mutant in ``u_bank0`` and
-       in all four banks. The register differed in 195,518 and 253,924
+       in all four banks. The register differed in 195,918 and 254,324
        cycles.
    * - #11 of ``rqs_sorter_64``: the read enable of ``u_bank1``'s ray SRAM 0
        (``rqs_bank_ray_store`` line 54) stuck at 1.
@@ -1141,8 +1140,8 @@ below, but that case of the derivative's bench stands open.
        128-row one does.
      - Argument; no test can see it.
      - No port differed in the 14 runs, with the mutant in ``u_bank1`` and
-       in all four banks, although the read data differed in 277,973 and
-       331,961 cycles.
+       in all four banks, although the read data differed in 278,173 and
+       332,361 cycles.
    * - #109 of ``rqs_sorter_64`` (control): ``~reset`` stuck at 1 in
        ``~reset & idle``, the start of the APB side (``rqs_apb`` line 126).
      - Nothing. Out of reset the mutant's start is the design's. In reset
@@ -1167,7 +1166,7 @@ The traces do not cover scan unload, where a netlist would show the differing
 count register and snapshot, nor changes between edges. In ``resets`` with
 seed 2 and the short start, the one-bank builds began from another random
 state than the reference. No port differed there either, and the one-bank
-figures above leave that run out (with it, 205,760 cycles for #92 and 292,383
+figures above leave that run out (with it, 206,160 cycles for #92 and 292,583
 for #11). The mutants are hand-written patches that follow the draws'
 descriptions, not the draws' own code. ``make DERIVATIVE=64
 trace-survivors-bad`` fails the comparison on six broken copies of the

@@ -80,6 +80,7 @@ their own copies. `.ci/run` took 689 s on a clean clone of 482db73.
     make eco2-final eco2-top      # the 1.2 partition's netlist edit and the 1.2 top
     make eco2-equiv               # the edited netlist against the 1.2 RTL
     make trace-survivors          # the 2.1 survivors traced at every sorter port
+    make DERIVATIVE=64 trace-survivors  # the same for the 3.1 survivors
 
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_ARGS=--release`
 applies the release bars. The build writes to `build/`. The project needs the
