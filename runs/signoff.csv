@@ -37,25 +37,25 @@ rqs_bank-eco2,setup_slack_ns,0.070357
 rqs_bank-eco2,synth_cells,17179
 rqs_bank-eco2,timed_endpoints,23846
 rqs_bank-eco2,wire_length_um,195210
-rqs_bank_64,bench_ageout_requests_per_cycle,2.973
+rqs_bank_64,bench_ageout_requests_per_cycle,2.9725
 rqs_bank_64,bench_random_requests_per_cycle,2.4065
 rqs_bank_64,bench_requests_per_cycle,4
 rqs_bank_64,bench_requests_per_cycle_threshold_12,4
 rqs_bank_64,bench_requests_per_cycle_threshold_8,4
 rqs_bank_64,bench_workload_end_ns,14824.4
 rqs_bank_64,bench_workload_start_ns,1699.4
-rqs_bank_64,cell_area_um2,2694.4
+rqs_bank_64,cell_area_um2,2698.04
 rqs_bank_64,core_area_um2,7599.97
 rqs_bank_64,die_area_um2,7599.97
 rqs_bank_64,excepted_endpoints,0
 rqs_bank_64,exceptions,2
-rqs_bank_64,hold_slack_ns,0.005806
+rqs_bank_64,hold_slack_ns,0.005349
 rqs_bank_64,period_ns,1.25
-rqs_bank_64,power_mw,20.9041
-rqs_bank_64,setup_slack_ns,0.083595
-rqs_bank_64,synth_cells,12298
+rqs_bank_64,power_mw,20.8743
+rqs_bank_64,setup_slack_ns,0.067115
+rqs_bank_64,synth_cells,12281
 rqs_bank_64,timed_endpoints,19944
-rqs_bank_64,wire_length_um,147880
+rqs_bank_64,wire_length_um,146923
 rqs_bank_900mhz,bench_ageout_requests_per_cycle,2.911
 rqs_bank_900mhz,bench_random_requests_per_cycle,2.5035
 rqs_bank_900mhz,bench_requests_per_cycle,4
@@ -141,7 +141,7 @@ rqs_sorter-eco2,setup_slack_ns,0.107633
 rqs_sorter-eco2,synth_cells,13654
 rqs_sorter-eco2,timed_endpoints,30682
 rqs_sorter-eco2,wire_length_um,211247
-rqs_sorter_64,bench_ageout_requests_per_cycle,2.973
+rqs_sorter_64,bench_ageout_requests_per_cycle,2.9725
 rqs_sorter_64,bench_fetch_to_dispatch_cycles,1
 rqs_sorter_64,bench_fill_to_fetch_cycles,11
 rqs_sorter_64,bench_random_requests_per_cycle,2.4065
@@ -150,19 +150,19 @@ rqs_sorter_64,bench_requests_per_cycle_threshold_12,4
 rqs_sorter_64,bench_requests_per_cycle_threshold_8,4
 rqs_sorter_64,bench_workload_end_ns,14824.4
 rqs_sorter_64,bench_workload_start_ns,1699.4
-rqs_sorter_64,cell_area_um2,4169.08
+rqs_sorter_64,cell_area_um2,4080.55
 rqs_sorter_64,core_area_um2,45011.3
 rqs_sorter_64,die_area_um2,45011.3
 rqs_sorter_64,excepted_endpoints,310
 rqs_sorter_64,exceptions,10
-rqs_sorter_64,hold_slack_ns,0.010078
+rqs_sorter_64,hold_slack_ns,0.007767
 rqs_sorter_64,max_delays_ns,8
 rqs_sorter_64,period_ns,1.25
-rqs_sorter_64,power_mw,102.803
-rqs_sorter_64,setup_slack_ns,0.124916
-rqs_sorter_64,synth_cells,13176
+rqs_sorter_64,power_mw,102.713
+rqs_sorter_64,setup_slack_ns,0.093862
+rqs_sorter_64,synth_cells,13633
 rqs_sorter_64,timed_endpoints,30600
-rqs_sorter_64,wire_length_um,220642
+rqs_sorter_64,wire_length_um,215649
 rqs_sorter_900mhz,bench_ageout_requests_per_cycle,2.911
 rqs_sorter_900mhz,bench_fetch_to_dispatch_cycles,1
 rqs_sorter_900mhz,bench_fill_to_fetch_cycles,11
