@@ -363,20 +363,22 @@ drop is 0.35% in the partition and 1.14% at the top, against the split of
 64-bucket derivative
 --------------------
 
-Release 3.0 has 64 buckets a bank and runs ``clk`` at 1.25 ns. Its ports,
-protocol and registers are release 1.1's, and the interface note gives the
-figures that change with the number of sets (64-bucket derivative). Its levels
+Release 3.1 has 64 buckets a bank and runs ``clk`` at 1.25 ns. Its ports,
+protocol and registers are release 1.1's and its age scan is release 1.2's,
+and the interface note gives the figures that change with the number of sets
+(64-bucket derivative). It replaces release 3.0, whose views in
+``build/handoff/3.0/`` are no longer made at the head. Its levels
 are ``rqs_bank_64`` and ``rqs_sorter_64``. ``make DERIVATIVE=64`` builds them in
 ``build/rqs_bank_64`` and ``build/rqs_sorter_64``, and plain ``make``, ``make
 signoff`` and ``make handoff`` include them after the grade. The implementation
 plan derives the outlines (64-bucket derivative).
 
-Its figures come from ``make signoff`` on a clean checkout of commit 849952c.
+Its figures come from ``make signoff`` on a clean checkout of commit 7f15867.
 
 Views
 ~~~~~
 
-``make handoff`` writes the derivative's views into ``build/handoff/3.0/``,
+``make handoff`` writes the derivative's views into ``build/handoff/3.1/``,
 with the same files and checks as the grade's. The final databases are in
 ``build/rqs_bank_64`` and ``build/rqs_sorter_64``, and the whole sign-off runs
 in ``build/signoff/rqs_bank_64`` and ``build/signoff/rqs_sorter_64``.
@@ -385,8 +387,8 @@ in ``build/signoff/rqs_bank_64`` and ``build/signoff/rqs_sorter_64``.
    :header-rows: 1
 
    * - View
-     - Partition, in ``build/handoff/3.0/rqs_bank/``
-     - Top, in ``build/handoff/3.0/rqs_sorter/``
+     - Partition, in ``build/handoff/3.1/rqs_bank/``
+     - Top, in ``build/handoff/3.1/rqs_sorter/``
    * - GDS
      - ``rqs_bank.gds``
      - ``rqs_sorter.gds``, the four partitions merged
@@ -413,7 +415,7 @@ The Liberty views of both levels are written on sign-off's extraction.
 ``make signoff`` reads every view back (``check-handoff``), holds the top's
 views to flat timing (``check-top-views``) and the partition's views to its
 netlist (``check-bank-views``). ``make handoff`` also writes the Waitsburg-RQS
-bus table of release 3.0.
+bus table of release 3.1.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -435,7 +437,7 @@ edge (``clk`` at x = 36.204 um).
 The top has the ports of 1.x on the same edges and in the same regions. The
 pin placer chooses each pin's place within its region, so the positions and
 the order along each edge differ from 1.x, and they must be taken from the
-3.0 abstract.
+3.1 abstract.
 
 Budgets and clocks
 ~~~~~~~~~~~~~~~~~~
@@ -448,11 +450,11 @@ since the period and the 5 um gaps are those of 1.x.
 
 Flat timing of both levels holds the budgets in all four placements in both
 modes at SS and FF. The worst share is that of ``u_bank3``'s issue outputs,
-661.3 ps of 750 ps at SS, and every minimum share is at least +14.6 ps at FF.
-Each partition's minimum period is 1172.6 ps in all four placements, as its
-view gives. Flat setup slack is +77.4 ps at SS, hold slack +37.0 ps at SS and
-+10.1 ps at FF. Port-register skew is 5.7 ps in the partition and 22.7 ps at
-the top.
+566.4 ps of 750 ps at SS (3.0: 661.3 ps), and every minimum share is at least
++13.1 ps at FF. Each partition's minimum period is 1183.8 ps in all four
+placements, as its view gives, on the age scan's set counter. Flat setup
+slack is +66.2 ps at SS, hold slack +32.6 ps at SS and +7.7 ps at FF.
+Port-register skew is 9.7 ps in the partition and 9.8 ps at the top.
 
 Power and static drop
 ~~~~~~~~~~~~~~~~~~~~~
@@ -466,10 +468,11 @@ The static drop shares are 0.5% for a partition and 2.5% for the top, as in
 1.x. The bumps keep the pad grid of 1.x over the shorter die, and ``make
 top-bumps`` writes sign-off's feed points from the final layout.
 
-At TT with the sustained workload's activity a partition draws 20.90 mW, of
-which 15.90 mW is its macros, and the whole block 102.80 mW. The static drop
-is 0.27% in the partition and 0.97% at the top. Both rest on the 64x64
-macro's assumed power.
+At TT with the sustained workload's activity a partition draws 20.87 mW and
+the whole block 102.71 mW. The static drop is 0.27% in the partition and
+0.97% at the top. Both rest on the 64x64 macro's assumed power. SLVT cells are
+0.2% of the partition's, 2.8% of the top's and 0.9% of the whole block's
+93,219.
 
 Scan
 ~~~~

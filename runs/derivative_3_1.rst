@@ -13,8 +13,10 @@ outlines are 3.0's. The partition's design file gains ``age_scan``; the top's al
 which calls it at its end in the 1.2 bench, and the 1.1 defaults case.
 
 Figures in this record come from the development run on the working tree of ec1ff9c (``make DERIVATIVE=64
-top-final``, then the sign-off runs of both levels and the project's checks). The 3.0 figures come from
-``make signoff`` on a clean checkout of 83a68d1, whose derivative builds were byte for byte 3.0's release run.
+top-final``, then the sign-off runs of both levels and the project's checks). The clean ``make signoff`` at
+7f15867 rebuilt both derivative levels with the same synthesis netlists and final DEF and gave the same
+sign-off figures, flat timing results and changed paths. The 3.0 figures come from ``make signoff`` on a clean
+checkout of 83a68d1, whose derivative builds were byte for byte 3.0's release run.
 
 What changed against 3.0
 ------------------------
@@ -32,7 +34,7 @@ flat setup at SS / hold at SS and FF          +77.4 / +37.0 /     +66.2 / +32.6 
                                               +10.1 ps            +7.7 ps
 worst partition budget share (60%, 750 ps)    661.3 ps            566.4 ps
 partition minimum period, flat and view       1172.6 / 1172.6 ps  1183.8 / 1183.8 ps
-port-register skew, partition / top           5.7 / 22.7 ps       9.7 / 7.3 ps
+port-register skew, partition / top           5.7 / 22.7 ps       9.7 / 9.8 ps
 partition utilization, final                  53.7%               53.8%
 ============================================  ==================  ==================
 
