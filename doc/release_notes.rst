@@ -9,9 +9,153 @@ derivative with 64 buckets a bank.
 Release 3.1
 -----------
 
-Release 3.1 is release 1.2's function with 64 buckets a bank, at 800 MHz.
+Release 3.1 is release 1.2's function with 64 buckets a bank, at 800 MHz, at
+commit 29ef692. It replaces release 3.0, which carried the age scan fault and
+whose bench checked the 32-set bound of 160 cycles. Its design files and
+checks are those of 7f15867, at which ``make signoff`` on a clean checkout
+rebuilt every level of 1.x, of both ECOs, of the grade and of the derivative,
+ran the nine whole sign-off runs one after the other and every own check, and
+wrote and read back the hand-off views of 1.0, 1.1, 1.2, 2.1 and 3.1, in 116
+minutes. 29ef692 adds the figures recorded there (``runs/signoff.csv``), the
+bus tables made again and the excerpts. In that checkout both derivative
+configurations ran again under the release bars:
 
-TBD
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Excerpt
+   * - ``make signoff`` on a clean checkout of 7f15867
+     - SIGNOFF PASS at all nine configurations (``rqs_bank`` 28 passed,
+       ``rqs_sorter`` 29, ``rqs_sorter-eco`` 30, ``rqs_bank-eco2`` 29,
+       ``rqs_sorter-eco2`` 30, ``rqs_bank_900mhz`` 28, ``rqs_sorter_900mhz``
+       29, ``rqs_bank_64`` 28, ``rqs_sorter_64`` 29); every own check passed
+       and failed on its broken case
+     - ``runs/release_3_1/*_signoff.txt``, run record "Release 3.1
+       sign-off"
+   * - ``rqs_bank_64``, ``--release``
+     - SIGNOFF PASS, 29 passed (``record`` passed)
+     - ``runs/release_3_1/rqs_bank_64_release.txt``
+   * - ``rqs_sorter_64``, ``--release``
+     - SIGNOFF PASS, 30 passed (``record`` passed)
+     - ``runs/release_3_1/rqs_sorter_64_release.txt``
+
+What changed against 3.0:
+
+- The derivative is built from the 1.2 copy of the sources with its own patch
+  applied last (``derivative/derivative.mk``). The layout scripts, settings,
+  constraints and locked outlines are 3.0's. The partition's design file runs
+  ``age_scan``, and the top's ``directed_b`` calls it at its end, with every
+  bound taken from the set count (80 cycles for an eligible bucket).
+- The interface note gives the earliest placement of a request, the earliest
+  first offer of an aged-out list from the scan's schedule after a core reset,
+  and what a bank and the east end hold while a request waits for room in the
+  issue queue (Buckets, Issue order). The 1.2 bench checks the offer window's
+  start from it, sizes the full queue case's backlog from those capacities,
+  and each changed check fails on a broken copy (design review, G2 to G5). The
+  1.2 and 2.1 configurations run the same bench and pass.
+- ``make DERIVATIVE=64 changed-paths`` and ``make DERIVATIVE=64
+  trace-survivors`` are the derivative's forms of the grade's targets, and the
+  derivative's ``make signoff`` runs the first.
+
+Figures, 3.0 (83a68d1's run) against 3.1 (7f15867's run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 3.0
+     - 3.1
+   * - cells synthesized, partition / top
+     - 12,298 / 13,176
+     - 12,281 / 13,633
+   * - cells final, partition / top
+     - 17,032 / 25,890
+     - 16,941 / 25,455
+   * - partition utilization, final
+     - 53.7%
+     - 53.8%
+   * - setup at SS, partition / top
+     - +83.6 / +124.9 ps
+     - +67.1 / +93.9 ps
+   * - hold at FF, partition / top
+     - +5.8 / +10.1 ps
+     - +5.3 / +7.8 ps
+   * - flat setup at SS; hold at SS and FF
+     - +77.4; +37.0, +10.1 ps
+     - +66.2; +32.6, +7.7 ps
+   * - worst budget share (of 750 ps); least minimum share
+     - 661.3 ps; +14.6 ps
+     - 566.4 ps; +13.1 ps
+   * - partition minimum period, flat and view
+     - 1172.6 / 1172.6 ps
+     - 1183.8 / 1183.8 ps
+   * - port-register skew, partition / top
+     - 5.7 / 22.7 ps
+     - 9.7 / 9.8 ps
+   * - static drop, partition / top (64x64 power assumed)
+     - 0.27% / 0.97%
+     - 0.27% / 0.97%
+   * - power at TT, partition / top (64x64 power assumed)
+     - 20.90 / 102.80 mW
+     - 20.87 / 102.71 mW
+   * - SLVT, partition / top / whole
+     - 3.2% / 2.2% / 3.0% of 94,018
+     - 0.2% / 2.8% / 0.9% of 93,219
+   * - mutants killed, partition / top (control)
+     - 30 of 30 (19 of 20) / 29 of 30 (19 of 20)
+     - 30 of 30 (19 of 20) / 29 of 30 (19 of 20)
+   * - bench runs, partition / top
+     - 4 of 4 / 12 of 12
+     - 5 of 5 / 12 of 12
+
+The four paths that release 1.2 changed met at the first layout with no
+change to placement, sizing, the Vt mix or the RTL and no timing exception.
+The scan set counter is now the partition's worst path, +56.4 ps on the
+layout's extraction and +66.2 ps on sign-off's (3.0: +226.4 and +236.1 ps),
+because its enable takes the conflict and a second eligible way (run record
+"Release 3.1: the 64-bucket derivative built from release 1.2's function").
+The bench measured 4.000 requests a cycle on the sustained workload, 11 cycles
+from fill to fetch, 1 from fetch to the first dispatch word, 2.41 requests a
+cycle on random traffic and 2.97 with age-outs. Every age scan case passed at
+16 sets.
+
+The seven other configurations came out byte for byte as in 83a68d1's run: of
+240 files (synthesis netlists, final DEF, netlists, constraints, layout
+extraction and databases, GDS, the partitions' views on both extractions and
+the tops' copies, the SRAM views, 1.1's cones, sign-off's netlists and
+extraction of every corner, and every hand-off view of 1.0, 1.1, 1.2 and
+2.1), 177 are identical, the 45 SPEF files that differ differ only in their
+date line, and the 18 GDS are identical once their date records are masked.
+The bus tables of 1.0, 1.1, 1.2 and 2.1, made again in this run, differ only
+in the commit and dates that they name.
+
+The survivors of the 3.1 draws are ``rqs_bank_64`` #92 (the issue stage's
+count register loaded every cycle) and ``rqs_sorter_64`` #11 (a ray SRAM's
+read enable stuck at 1) and #109 (the APB side's start allowed in reset).
+``make DERIVATIVE=64 trace-survivors`` traced each at every sorter port on the
+3.1 copy, in one bank and in all four, and no port differed (design review,
+G1 and the 3.1 survivor table).
+
+Checks that were not applicable, skipped or partial at 3.1:
+
+- ``rebuilt``: no view is committed. ``antenna``: the kit has no antenna rules.
+  ``frozen``: the derivative freezes nothing. ``levels`` at the partition: it
+  holds no hardened block. ``faults``: none listed; every own check is seen
+  failing on its own broken case.
+- ``record`` was not applicable in the ``make signoff`` run, which wrote the
+  figures with ``--record``; the release runs passed it against them.
+- ``drc`` reads the windows that sign-off draws, not the whole die.
+- Figures through the SRAMs rest on typical-only views and are estimates, and
+  the 64x64 macro's power is an assumption (2.5 mW, the 128x64 figure).
+- The stream case of ``age_scan`` keeps a window start of ``9 - k`` edges after
+  the start of the age limit write's access phase, a tolerance of the write's
+  span (104 edges at 1.25 ns), because the ports do not show when a write
+  applies; that start was never seen failing on a broken copy.
+- The survivor traces do not cover scan unload or changes between edges, and
+  the mutants are hand-written patches that follow the draws' descriptions.
+- ``check-bank-views`` compares no pulse-width values and no typical corner.
 
 Release 3.0
 -----------

@@ -77,3 +77,5 @@ derivative_3_1,rqs_bank_64,development sign-off of the 1.2 copy,0.0,0.0,5.3,,0,2
 derivative_3_1,rqs_sorter_64,development sign-off of the 1.2 copy,0.0,0.0,7.8,,0,4080.5
 derivative_3_1_signoff,rqs_bank_64,make signoff at 7f15867,0.0,0.0,5.3,,0,2698.0
 derivative_3_1_signoff,rqs_sorter_64,make signoff at 7f15867,0.0,0.0,7.8,,0,4080.5
+derivative_3_1_signoff,rqs_bank_64,release run at 29ef692,0.0,0.0,5.3,,0,2698.0
+derivative_3_1_signoff,rqs_sorter_64,release run at 29ef692,0.0,0.0,7.8,,0,4080.5
