@@ -71,7 +71,7 @@ through placement with its placement, equivalence and floorplan checks and
 their broken cases, and the early sign-off of both levels. The grade and the
 derivative each run their lock, design and bench checks, their partition
 through placement with its checks, and the early sign-off of both levels, on
-their own copies. `.ci/run` took 689 s on a clean clone of 482db73.
+their own copies. `.ci/run` took 729 s on a clean clone of 9d04de8.
 
     make                          # every level of every release, the ECOs, whole sign-off, own checks, hand-off views
     make signoff                  # the same from a clean checkout
