@@ -56,7 +56,8 @@
       "+test=workload",
       "+test=directed_a",
       "+test=directed_b",
-      "+test=random +seed=6 +threshold=8 +changes=1"
+      "+test=random +seed=6 +threshold=8 +changes=1",
+      "+test=age_scan"
     ]
   },
   "spec": "doc/interface.rst",

@@ -93,6 +93,7 @@ module rqs_bank
   logic [WAYS-1:0][COUNT_BITS-1:0]       scan_count;
   logic [WAYS-1:0][AGE_BITS-1:0]         scan_age;
   logic                                  scan_act;
+  logic                                  scan_conflict;
   logic [WAYS-1:0]                       scan_way;
   logic                                  lookup_valid;
   logic [BUCKET_BITS-1:0]                lookup_bucket;
@@ -184,6 +185,7 @@ module rqs_bank
     .head_set          (head_set),
     .head_take         (head_take),
     .lookup            (scan_act),
+    .scan_conflict     (scan_conflict),
     .lookup_set        (scan_set),
     .tag_node          (tag_node),
     .compare_set       (compare_set),
@@ -259,6 +261,7 @@ module rqs_bank
     .compare_way   (compare_way),
     .queue_room    (scan_room),
     .scan_act      (scan_act),
+    .scan_conflict (scan_conflict),
     .scan_way      (scan_way),
     .tag_node      (tag_node),
     .lookup_valid  (lookup_valid),

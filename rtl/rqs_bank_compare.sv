@@ -15,6 +15,7 @@ module rqs_bank_compare
 
   // NODE LOOKUP
   input  logic                                lookup,              // the scan takes the tag read port
+  input  logic                                scan_conflict,       // the scan wanted the bucket written here
   input  logic [SET_BITS-1:0]                 lookup_set,
   output logic [WAYS-1:0][NODE_BITS-1:0]      tag_node,            // tags read at the last edge, forwarded
 
@@ -157,13 +158,15 @@ module rqs_bank_compare
     end
   end
 
+  // A request that follows a conflict with the scan is compared again a cycle later, so that
+  // it cannot take the bucket that the scan marks in between.
   always_ff @(posedge clk) begin
     if (rst) begin
       compare_valid_q <= 1'b0;
       compare_fresh_q <= 1'b0;
     end else begin
       compare_valid_q <= replay | head_take;
-      compare_fresh_q <= !lookup & (replay | head_valid);
+      compare_fresh_q <= !lookup & !scan_conflict & (replay | head_valid);
     end
   end
 

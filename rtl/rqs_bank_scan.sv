@@ -22,6 +22,7 @@ module rqs_bank_scan
   // MARK AND LOOKUP
   input  logic                                queue_room,          // node queue can take this entry besides a fill
   output logic                                scan_act,            // marks scan_way issuing and reads the set's tags
+  output logic                                scan_conflict,       // the compare stage writes scan_way in this cycle
   output logic [WAYS-1:0]                     scan_way,
   input  logic [WAYS-1:0][NODE_BITS-1:0]      tag_node,            // tags read at the last edge, forwarded
   output logic                                lookup_valid,
@@ -36,6 +37,7 @@ module rqs_bank_scan
   logic [SET_BITS-1:0]    scan_set_q;
   logic [WAYS-1:0]        eligible;
   logic                   any_eligible;
+  logic                   more_eligible;
   logic                   compare_conflict;
   logic [COUNT_BITS-1:0]  scan_way_count;
   logic [1:0]             scan_way_index;
@@ -56,12 +58,13 @@ module rqs_bank_scan
   assign age_tick = &tick_count_q;
 
   // SET COUNTER
-  // The scan stays on a set in the cycle after it marks a bucket there, so several eligible
-  // ways of one set are found back to back and not one a round.
+  // The scan stays on a set while it marks a way there and another is eligible, so several
+  // eligible ways of one set are found back to back and not one a round. It also stays after a
+  // conflict, so that it marks in the next cycle the bucket that the compare stage took from it.
   always_ff @(posedge clk) begin
     if (rst) begin
       scan_set_q <= '0;
-    end else if (scan_act) begin
+    end else if (compare_conflict | (scan_act & more_eligible)) begin
       scan_set_q <= scan_set_q;
     end else if (scan_set_q == SET_BITS'(SETS - 1)) begin
       scan_set_q <= '0;
@@ -90,11 +93,13 @@ module rqs_bank_scan
   end
 
   assign any_eligible = |eligible;
+  assign more_eligible = |(eligible & ~scan_way);
 
   // The compare stage has the bucket first, so the scan leaves a bucket that the request in
   // the compare stage writes in the same cycle.
   assign compare_conflict = compare_write & (compare_set == scan_set_q) & |(compare_way & scan_way);
   assign scan_act = any_eligible & !compare_conflict & queue_room;
+  assign scan_conflict = compare_conflict;
 
   // LOOKUP
   always_comb begin

@@ -5,9 +5,17 @@ package rqs_model;
   localparam int MODEL_BANKS = 4;
   localparam int MODEL_WAYS = 4;
   localparam int MODEL_SETS = BUCKETS_PER_BANK / 4;
+  // An eligible bucket starts issuing within a scan round and a cycle for
+  // each bucket of its bank: 160 cycles at 32 sets, 80 at 16
+  localparam int ELIGIBLE_CYCLES = MODEL_SETS + BUCKETS_PER_BANK;
   localparam int MODEL_SLOTS = 16;
   localparam int RAY_IDS = 32768;
   localparam longint FOREVER = 64'h7fff_ffff_ffff_ffff;
+
+  // REGISTER RESET VALUES
+  localparam int          RESET_THRESHOLD = 8;
+  localparam int          RESET_AGE_LIMIT = 16;
+  localparam logic [31:0] RESET_SEED = 32'h0;
 
   typedef enum int {LIST_FILL, LIST_DISPLACE, LIST_AGE} list_kind_t;
   typedef enum int {BUCKET_FREE, BUCKET_OPEN, BUCKET_ISSUING} bucket_state_t;
@@ -80,7 +88,7 @@ package rqs_model;
   // which the bench does when it sees the list's fetch.
 
   class rqs_bucket_model;
-    int          threshold = 16;
+    int          threshold = RESET_THRESHOLD;
     rqs_bucket   buckets[MODEL_BANKS * MODEL_SETS * MODEL_WAYS];
     rqs_waiting  waiting[MODEL_BANKS][$];
     rqs_list     issued[$];
@@ -343,9 +351,9 @@ package rqs_model;
     bit          quiet = 0;
 
     function new();
-      seed_value.push_back(32'h0);
+      seed_value.push_back(RESET_SEED);
       seed_until.push_back(FOREVER);
-      threshold_value.push_back(16);
+      threshold_value.push_back(RESET_THRESHOLD);
       threshold_from.push_back(0);
       threshold_until.push_back(FOREVER);
     endfunction

@@ -155,10 +155,14 @@ module rqs_tb;
 
   // REGISTER SHADOWS
 
-  int          shadow_threshold = 16;
-  int          shadow_age_limit = 63;
-  logic [31:0] shadow_seed = 32'h0;
+  int          shadow_threshold = RESET_THRESHOLD;
+  int          shadow_age_limit = RESET_AGE_LIMIT;
+  logic [31:0] shadow_seed = RESET_SEED;
   longint      config_window;                 // clk cycles for a write to reach every bank
+
+  // Cases run at the longest age limit unless they lower it themselves. At
+  // the reset value the workload's buckets would age out before they fill.
+  localparam int CASE_AGE_LIMIT = 63;
 
   // REQUEST PORTS
   // Each port has a queue of requests, each with a number of idle cycles
@@ -263,6 +267,8 @@ module rqs_tb;
   bit     apb_reset_recent = 0;
   longint release_edge = 0;                   // first edge that sampled rst_n high after a core reset
   longint all_ready_edge = 0;                 // first edge with every reqN_ready high after the core reset acted, 0: none
+  bit     ready_seen = 0;                     // every ready high since the core reset acted
+  longint ready_edge = 0;
 
   always @(negedge rst_n) begin
     reset_edges = 0;
@@ -270,6 +276,7 @@ module rqs_tb;
     core_waiting = 1;
     core_reset_done = 0;
     all_ready_edge = 0;
+    ready_seen = 0;
   end
 
   always @(posedge clk) begin
@@ -309,6 +316,10 @@ module rqs_tb;
       core_waiting = 0;
     end
     if (all_ready_edge == 0 && rst_n && reset_edges >= 5 && req_ready == 4'hf) all_ready_edge = cycle;
+    if (!ready_seen && rst_n && reset_edges >= 5 && req_ready == 4'hf) begin
+      ready_seen = 1;
+      ready_edge = cycle;
+    end
 
     // four-state simulators only
     if (checks_on && rst_n && $isunknown({req_ready, fetch_valid, dispatch_valid}))
@@ -345,7 +356,7 @@ module rqs_tb;
         collect_predictions();
         if (age_out_limit >= 0) begin
           model.age_out_node(port_node[p][0], sb.seed_now());
-          collect_aged(age_out_limit);
+          collect_aged(age_out_limit, cycle);
         end
       end
     end
@@ -355,12 +366,14 @@ module rqs_tb;
       fail($sformatf("fetch of node %09h with no ray outstanding", fetch_node));
     sb.list_done = 0;
     sb.dispatch_edge(dispatch_valid, dispatch_ready, dispatch_last, dispatch_data);
+    if (sb.list_done) watch_list();
     if (fetch_valid && fetch_ready) begin
       last_progress = cycle;
       if (record_fetch_banks) fetch_banks.push_back(hash_bank(fetch_node, sb.seed_now()));
       if (model_on)
         model.free_list(fetch_node);
     end
+    watch_offers();
     sb.fetch_edge(fetch_valid, fetch_ready, fetch_node);
     if (dispatch_valid && dispatch_ready) last_progress = cycle;
     if (model_on) collect_predictions();
@@ -368,19 +381,19 @@ module rqs_tb;
   endfunction
 
   // A bucket of age a has been open more than 16(a - 1) cycles, and an
-  // eligible one starts issuing within 160 cycles once its bank has room
+  // eligible one starts issuing within ELIGIBLE_CYCLES once its bank has room
 
-  function automatic void collect_aged(int limit);
+  function automatic void collect_aged(int limit, longint taken);
     rqs_expect item;
     while (model.issued.size() > 0) begin
       rqs_list list;
       list = model.issued.pop_front();
       item = sb.expect_list(list, exact_rays, ordered_lists, expect_window, case_name);
-      item.not_before = cycle + 16 * (limit - 1) + 1;
-      item.deadline = cycle + 16 * (limit + 1) + 160 + age_out_room;
+      item.not_before = taken + 16 * (limit - 1) + 1;
+      item.deadline = taken + 16 * (limit + 1) + ELIGIBLE_CYCLES + age_out_room;
       if (age_ticks) begin
-        if (next_tick(cycle) <= cycle + 8) fail("request taken within 8 edges of an age tick");
-        item.reference = next_tick(cycle) + 16 * (limit - 1);
+        if (next_tick(taken) <= taken + 8) fail("request taken within 8 edges of an age tick");
+        item.reference = next_tick(taken) + 16 * (limit - 1);
         item.not_before = item.reference + 9 - list.bank;
         item.not_after = item.not_before + MODEL_SETS;   // one scan round, and an edge for the synchronizer
         item.deadline = item.not_after + 200;
@@ -483,6 +496,7 @@ module rqs_tb;
 
   // Under traffic the ports can be full again before the wait begins, so an
   // edge since the core reset acted at which every port showed ready counts.
+  // That edge is judged from the release of rst_n, not from the wait.
   task automatic wait_ready(int limit, string what);
     longint start;
     start = cycle;
@@ -496,12 +510,20 @@ module rqs_tb;
         return;
       end
     end
+    check_ready_edge(all_ready_edge != 0 ? all_ready_edge : cycle, limit, what);
   endtask
+
+  function automatic void check_ready_edge(longint ready_at, int limit, string what);
+    if (ready_at - release_edge > limit)
+      fail($sformatf("every reqN_ready first high at cycle %0d, %0d cycles after rst_n rose, over %0d %s",
+                     ready_at, ready_at - release_edge, limit, what));
+  endfunction
 
   // APB
 
   realtime apb_skew = 2.5;
   int      apb_waits;
+  longint  apb_access_cycle;                  // last clk edge before the access phase began
   longint  apb_end_cycle;                     // last clk edge before the access ended
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
@@ -516,6 +538,7 @@ module rqs_tb;
     apb_paddr = address;
     apb_pwdata = data;
     @(posedge pclk);
+    apb_access_cycle = cycle;
     #(apb_skew);
     apb_penable = 1'b1;
     apb_waits = 0;
@@ -657,11 +680,11 @@ module rqs_tb;
     #(pclk_period_ns * (0.05 + 0.9 * real'(random_below(1000)) / 1000.0));
     apb_reset_recent = 1;
     presetn = 1'b0;
-    shadow_threshold = 16;
-    shadow_age_limit = 63;
-    shadow_seed = 32'h0;
-    sb.threshold_begin(16);
-    sb.seed_begin(32'h0);
+    shadow_threshold = RESET_THRESHOLD;
+    shadow_age_limit = RESET_AGE_LIMIT;
+    shadow_seed = RESET_SEED;
+    sb.threshold_begin(RESET_THRESHOLD);
+    sb.seed_begin(RESET_SEED);
     #(pclk_period_ns * low_cycles);
     presetn = 1'b1;
     sb.threshold_end(cycle + config_window + 3 * 8);
@@ -922,6 +945,8 @@ module rqs_tb;
       "resets":     test_resets();
       "sweep":      test_sweep();
       "apb":        test_apb();
+      "defaults":   test_defaults();
+      "age_scan":   test_age_scan();
       default:      fail({"no test named ", test_name});
     endcase
     case_name = "end";
@@ -933,14 +958,15 @@ module rqs_tb;
 
   // TESTS
 
-  // Every case starts from an idle core with the named threshold and
-  // predicted lists, and ends with its open buckets flushed.
+  // Every case starts from an idle core with the named threshold, the case
+  // age limit and predicted lists, and ends with its open buckets flushed.
   task automatic begin_case(string name, int threshold, bit predicted = 1);
     case_name = name;
     note({"case ", name});
     model_on = 0;
     sb.exact_mode = 0;
     if (shadow_threshold != threshold) set_threshold(threshold);
+    if (shadow_age_limit != CASE_AGE_LIMIT) set_age_limit(CASE_AGE_LIMIT);
     model.reset();
     model.threshold = threshold;
     model_on = predicted;
@@ -1630,10 +1656,10 @@ module rqs_tb;
         rays[i] = send(i % 4, targets[i]);
         start = cycle;
         generator = GEN_WORKLOAD;
-        while (sb.reserved[rays[i]] && cycle - start < 16 * 3 + 160 + 16) @(posedge clk);
+        while (sb.reserved[rays[i]] && cycle - start < 16 * 3 + ELIGIBLE_CYCLES + 16) @(posedge clk);
         if (sb.reserved[rays[i]])
           fail($sformatf("aged-out ray %0d of node %09h not dispatched within %0d cycles",
-                         rays[i], targets[i], 16 * 3 + 160 + 16));
+                         rays[i], targets[i], 16 * 3 + ELIGIBLE_CYCLES + 16));
       end
       stop_generator();
       workload_slots = 16;
@@ -1659,7 +1685,7 @@ module rqs_tb;
 
     // every bucket of every bank ages on its own: none leaves early, none
     // stays. The lists leave at one fetch a cycle, so the later ones wait
-    // for room in their bank's queue past the 160-cycle bound.
+    // for room in their bank's queue past the eligible-bucket bound.
     begin
       int limits [2] = '{8, 63};
       longint start;
@@ -1834,7 +1860,7 @@ module rqs_tb;
     begin
       logic [33:0] node;
       begin_case("R8 threshold 16 to 8 on 10 rays", 16);
-      expect_window = config_window + 160 + 48;
+      expect_window = config_window + ELIGIBLE_CYCLES + 48;
       node = random_node();
       for (int i = 0; i < 10; i++) void'(send(0, node));
       wait_sent();
@@ -1873,7 +1899,7 @@ module rqs_tb;
       void'(send(2, node));
       wait_sent();
       wait_cycles(16 * 41);
-      expect_window = config_window + 160 + 48;
+      expect_window = config_window + ELIGIBLE_CYCLES + 48;
       model.age_out_node(node, sb.seed_now());
       collect_predictions();
       apb_write(12'h004, 32'd30);
@@ -1940,6 +1966,10 @@ module rqs_tb;
       end_case();
       set_age_limit(63);
     end
+
+    // The top's sign-off runs the age scan cases here, since its design file
+    // holds the most runs that sign-off takes.
+    test_age_scan();
   endtask
 
   // HELD BANKS
@@ -2101,12 +2131,19 @@ module rqs_tb;
   endtask
 
   // Checks the rise of ready after rst_n rose, and that a request offered
-  // in the first cycle after the reset is taken
+  // in the first cycle after the reset is taken. Ready counts from the first
+  // edge at which every port showed it, because under traffic the ports can
+  // be full again before this task starts to look.
   task automatic after_core_reset(string what, int limit = 200);
     longint start;
     start = cycle;
-    wait_ready(limit, what);
-    note($sformatf("ready %0d cycles after rst_n rose (%s)", cycle - start, what));
+    while (!ready_seen && cycle - start <= limit) @(posedge clk);
+    if (!ready_seen) begin
+      fail($sformatf("reqN_ready not high within %0d cycles %s", limit, what));
+    end else begin
+      note($sformatf("ready %0d cycles after rst_n rose (%s)", ready_edge - release_edge, what));
+      check_ready_edge(ready_edge, limit, what);
+    end
   endtask
 
   task automatic test_resets();
@@ -2151,9 +2188,9 @@ module rqs_tb;
       wait_cycles(200);
       traffic_off();
     end
-    if (shadow_threshold != 16) fail("threshold shadow not at its default");
-    model.threshold = 16;
-    check_threshold(16, "APB resets in traffic");
+    if (shadow_threshold != RESET_THRESHOLD) fail("threshold shadow not at its reset value");
+    model.threshold = RESET_THRESHOLD;
+    check_threshold(RESET_THRESHOLD, "APB resets in traffic");
     check_seed("APB resets in traffic");
 
     // write 4 then an APB reset alone: the defaults must still be sent
@@ -2161,7 +2198,7 @@ module rqs_tb;
     apb_reset(4.0);
     apb_first_access(12'h000);
     settle();
-    check_threshold(16, "a write of 4 and an APB reset");
+    check_threshold(RESET_THRESHOLD, "a write of 4 and an APB reset");
 
     // both resets, rst_n released first and then presetn, and the other way
     for (int round = 0; round < 4; round++) begin
@@ -2176,7 +2213,7 @@ module rqs_tb;
       after_core_reset($sformatf("both resets, round %0d", round), 400);
       wait_cycles(200);
       traffic_off();
-      check_threshold(16, $sformatf("both resets, round %0d", round));
+      check_threshold(RESET_THRESHOLD, $sformatf("both resets, round %0d", round));
     end
     check_seed("both resets");
 
@@ -2207,7 +2244,7 @@ module rqs_tb;
           #(pclk_period_ns * real'(step) / 2.0);
           apb_reset(4.0);
           apb_first_access(12'h000);
-          expected = 16;
+          expected = RESET_THRESHOLD;
           wait_cycles(int'(config_window) + 8);
         end else begin
           #(pclk_period_ns * real'(step) / 2.0);
@@ -2217,7 +2254,7 @@ module rqs_tb;
           join
           after_core_reset(case_name, 400);
           settle();
-          expected = 16;
+          expected = RESET_THRESHOLD;
         end
         check_threshold(expected, case_name);
       end
@@ -2325,7 +2362,7 @@ module rqs_tb;
     apb_reset(6.0);
     apb_first_access(12'h008);
     settle();
-    check_threshold(16, case_name);
+    check_threshold(RESET_THRESHOLD, case_name);
 
     // An access to an unmapped address from the release of the APB reset:
     // its error may only show in the cycle that ends it.
@@ -2335,6 +2372,665 @@ module rqs_tb;
     apb_reset(5.0);
     apb_first_access(12'h010);
     apb_check(12'h000);
+  endtask
+
+  // DEFAULTS
+  // Nothing is written over APB in this run, so the core must work with the
+  // registers' reset values from its first request on.
+
+  task automatic expect_reset_value(logic [11:0] address, string name, logic [31:0] value);
+    logic [31:0] read_data;
+    bit          failed;
+    apb_access(1'b0, address, 32'h0, read_data, failed);
+    if (failed || read_data !== value)
+      fail($sformatf("%s reads %0d (apb_pslverr %b) after the APB reset, expected %0d",
+                     name, read_data, failed, value));
+  endtask
+
+  // The bucket that the ray taken at edge taken opened is expected to age
+  // out at the limit, in the window after the tick that brings it there
+  function automatic void expect_age_out(logic [33:0] node, longint taken, int limit);
+    model.age_out_node(node, sb.seed_now());
+    collect_aged(limit, taken);
+  endfunction
+
+  // Requests sent at an edge are taken one a cycle from the next edge on.
+  // Waits for the edge that puts the take of request number first on the
+  // third edge after an age tick, well clear of the tick that follows.
+  task automatic wait_before_tick(int first);
+    wait_cycles(int'(next_tick(cycle + first) + 2 - first - cycle));
+  endtask
+
+  task automatic test_defaults();
+    logic [33:0] nodes [4];
+    int          rays [4][20];
+    int          lone [4];
+
+    case_name = "register reset values";
+    expect_reset_value(12'h000, "THRESHOLD", RESET_THRESHOLD);
+    expect_reset_value(12'h004, "AGE_LIMIT", RESET_AGE_LIMIT);
+    expect_reset_value(12'h008, "HASH_SEED", RESET_SEED);
+
+    case_name = "first traffic at the reset values";
+    model.reset();
+    model.threshold = RESET_THRESHOLD;
+    model_on = 1;
+    sb.exact_mode = 1;
+    exact_rays = 1;
+    ordered_lists = 1;
+    expect_window = 300;
+    age_ticks = 1;
+
+    // 20 rays of one node on each port and bank: two full lists at the
+    // threshold, then a bucket of the last four that ages out at the limit
+    for (int b = 0; b < 4; b++) nodes[b] = fresh_node(b, random_below(MODEL_SETS));
+    wait_before_tick(2 * RESET_THRESHOLD);
+    for (int i = 0; i < 20; i++)
+      for (int b = 0; b < 4; b++) rays[b][i] = send(b, nodes[b]);
+    wait_sent();
+    for (int b = 0; b < 4; b++)
+      expect_age_out(nodes[b], sb.ray_taken[rays[b][2 * RESET_THRESHOLD]], RESET_AGE_LIMIT);
+    wait_expected(16 * (RESET_AGE_LIMIT + 2) + 300);
+
+    // one ray to a fresh node in each bank, alone in its bucket
+    case_name = "lone bucket at the reset age limit";
+    for (int b = 0; b < 4; b++) nodes[b] = fresh_node(b, random_below(MODEL_SETS));
+    wait_before_tick(0);
+    for (int b = 0; b < 4; b++) lone[b] = send(b, nodes[b]);
+    wait_sent();
+    for (int b = 0; b < 4; b++) expect_age_out(nodes[b], sb.ray_taken[lone[b]], RESET_AGE_LIMIT);
+    wait_expected(16 * (RESET_AGE_LIMIT + 2) + 300);
+
+    for (int b = 0; b < 4; b++)
+      note($sformatf("bank %0d: aged-out fetches %0d to %0d cycles after the tick", b, sb.offset_low[b], sb.offset_high[b]));
+    age_ticks = 0;
+    model_on = 0;
+    sb.exact_mode = 0;
+  endtask
+
+  // AGE SCAN
+  // A request that writes an eligible bucket in the cycle that the age scan
+  // reaches it. The scan's position is not visible at the ports, so every case
+  // repeats with its hits at each offset of a scan round, one sub-case an
+  // offset. A core reset returns the scan to set 0 and restarts the age
+  // counter with it, and until the scan first stays on a set it visits set s
+  // in the cycle that ends at edge 5 + s of a round, counted as the ticks are.
+  // Each sub-case therefore starts with a core reset and a case keeps its
+  // buckets in the same sets, so that the scan meets them at the same edges in
+  // every sub-case and the offsets cover the whole round. Lists are not
+  // predicted, because such a request may join the bucket's list or open a
+  // new bucket. The list of the bucket under test is watched at the fetch port
+  // instead.
+
+  localparam int SCAN_HITS = 14;                   // hits that keep a one-ray bucket below 16
+  localparam int STREAM_REQUESTS = 600;
+  localparam int HELD_SETS = MODEL_SETS * 5 / 16;  // ten at 32 sets, five at 16
+  localparam int QUEUE_BANK = 1;
+  localparam int BACKLOG_PORT = 0;
+  localparam int SCAN_PERIOD = MODEL_SETS % 16 == 0 ? MODEL_SETS : 16 * MODEL_SETS;  // whole ticks and scan rounds
+
+  // Backlog of the full queue case. With fetch_ready low the sorter holds at
+  // most 55 two-ray lists of one bank: 16 in its issue queue, 4 one-beat lists
+  // in its lane and 35 at the east end. The backlog sends nothing that can be
+  // displaced. Port 0 then takes at most 126 requests: the held lists' rays,
+  // the ray that opens the next list and the one that waits to fill it, 12
+  // behind that one and 2 in the port. The backlog is larger, so port 0 must
+  // stop within those 126.
+  localparam int HELD_LISTS = 16 + 4 + 35;
+  localparam int BACKLOG_TAKEN_MAX = 2 * HELD_LISTS + 2 + 12 + 2;
+  localparam int BACKLOG_LISTS = HELD_LISTS + 9;
+
+  logic [33:0] watch_node [4];
+  bit          watch_on [4];
+  int          watch_rays [4][$];                // rays sent for the node, in order
+  int          watch_next [4];                   // index of the first ray of its next list
+  longint      watch_offer [4];                  // first edge of its first fetch offer, -1: none yet
+
+  string       scan_label;
+  int          scan_sets [4];                    // set of the bucket under test in each bank
+  bit          scan_measured;
+  int          scan_latest;
+  string       scan_latest_at;
+  int          scan_margin;                      // least first offer less the window's start
+  string       scan_margin_at;
+
+  function automatic void watch_start(int bank, logic [33:0] node, int ray);
+    watch_node[bank] = node;
+    watch_rays[bank].delete();
+    watch_rays[bank].push_back(ray);
+    watch_next[bank] = 0;
+    watch_offer[bank] = -1;
+    watch_on[bank] = 1;
+  endfunction
+
+  // Called before the scoreboard sees the edge, so that a new offer is known
+  // by the scoreboard's offer start still being clear
+  function automatic void watch_offers();
+    if (!fetch_valid || sb.offer_start >= 0) return;
+    for (int b = 0; b < 4; b++)
+      if (watch_on[b] && watch_offer[b] < 0 && fetch_node == watch_node[b]) watch_offer[b] = cycle;
+  endfunction
+
+  // Each list of a watched node holds the node's next rays in the order sent:
+  // a request either joins the open list or opens a new one.
+  function automatic void watch_list();
+    for (int b = 0; b < 4; b++) begin
+      if (!watch_on[b] || sb.last_list_node != watch_node[b]) continue;
+      foreach (sb.last_list_rays[i]) begin
+        if (watch_next[b] + i >= watch_rays[b].size() ||
+            sb.last_list_rays[i] != watch_rays[b][watch_next[b] + i]) begin
+          fail($sformatf("bank %0d: list of node %09h does not hold the node's next %0d rays in order",
+                         b, watch_node[b], sb.last_list_rays.size()));
+          break;
+        end
+      end
+      watch_next[b] += sb.last_list_rays.size();
+    end
+  endfunction
+
+  function automatic bit watch_waiting();
+    for (int b = 0; b < 4; b++)
+      if (watch_on[b] && watch_offer[b] < 0) return 1;
+    return 0;
+  endfunction
+
+  task automatic wait_offers(longint last);
+    while (watch_waiting() && cycle < last) @(posedge clk);
+  endtask
+
+  // Returns just after the planned edge, before the ports are driven, so
+  // that a request sent then is taken at the next edge
+  task automatic wait_until(longint planned);
+    if (!(cycle == planned && $realtime - clk_edge_time < period_ns * 0.2)) begin
+      do begin
+        @(posedge clk);
+        #(period_ns * 0.1);
+      end while (cycle < planned);
+    end
+    if (cycle != planned) fail($sformatf("stimulus planned for edge %0d came at edge %0d", planned, cycle));
+  endtask
+
+  function automatic int fetches_between(longint first, longint last);
+    int count = 0;
+    foreach (sb.fetch_history[i])
+      if (sb.fetch_history[i] > first && sb.fetch_history[i] < last) count++;
+    return count;
+  endfunction
+
+  // Edge that ends the scan's first visit to set after edge after, on the
+  // schedule that the core reset gives it: set s at edge 5 + s of a round
+  function automatic longint scan_visit(longint after, int set);
+    longint wait_edges;
+    wait_edges = (release_edge + 5 + set - after - 1) % MODEL_SETS;
+    if (wait_edges < 0) wait_edges += MODEL_SETS;
+    return after + 1 + wait_edges;
+  endfunction
+
+  // Earliest first offer of the watched list of bank k, eligible from edge
+  // eligible. While the scan cannot have stayed on a set before its next
+  // visit to the list's set, it keeps its schedule, and the list is offered
+  // 8 - k edges after that visit at the soonest. After a possible stay only
+  // 9 - k edges after the eligible edge hold.
+  string offer_rule;
+
+  function automatic longint earliest_offer(int bank, longint eligible, bit scheduled);
+    longint visit;
+    if (!scheduled) begin
+      offer_rule = $sformatf("9 - %0d edges after edge %0d", bank, eligible);
+      return eligible + 9 - bank;
+    end
+    visit = scan_visit(eligible, scan_sets[bank]);
+    offer_rule = $sformatf("8 - %0d edges after the scan's visit to set %0d at edge %0d, its first after edge %0d",
+                           bank, scan_sets[bank], visit, eligible);
+    return visit + 8 - bank;
+  endfunction
+
+  // The watched list of bank k must be first offered by the window's upper
+  // end, 8 - k + sets edges after the edge that made its bucket eligible, and
+  // within the eligible-bucket bound. A bucket marked c cycles after that
+  // edge is offered 8 - k + c edges after it, so at the fetch port the bound
+  // is ELIGIBLE_CYCLES + 8 - k edges. Each other list whose fetch transfers
+  // in that time adds an edge to both. Without window only the bound applies.
+  // The window's start is the earliest first offer and holds in every case.
+  function automatic void judge_offer(int bank, longint reference, string from, bit window, longint earliest);
+    int    others;
+    int    figure;
+    int    window_start;
+    int    window_end;
+    int    bound_end;
+    string misses;
+    if (!watch_on[bank]) return;
+    window_start = int'(earliest - reference);
+    if (watch_offer[bank] < 0) begin
+      figure = int'(cycle - reference);
+      fail($sformatf("bank %0d: list of node %09h not offered by %0d edges after %s",
+                     bank, watch_node[bank], figure, from));
+      figure++;
+    end else begin
+      others = fetches_between(reference, watch_offer[bank]);
+      figure = int'(watch_offer[bank] - reference);
+      window_end = 8 - bank + MODEL_SETS + others;
+      bound_end = ELIGIBLE_CYCLES + 8 - bank + others;
+      if (figure < window_start)
+        fail($sformatf("bank %0d: offered before its bucket can be eligible: list of node %09h first offered %0d edges after %s, before the window's start at %0d (%s)",
+                       bank, watch_node[bank], figure, from, window_start, offer_rule));
+      misses = "";
+      if (window && figure > window_end)
+        misses = $sformatf("after the window's end at %0d (8 - %0d + %0d sets)", window_end, bank, MODEL_SETS);
+      if (figure > bound_end)
+        misses = {misses, misses == "" ? "" : " and ",
+                  $sformatf("over the bound of %0d (%0d cycles and 8 - %0d)", bound_end, ELIGIBLE_CYCLES, bank)};
+      if (misses != "")
+        fail($sformatf("bank %0d: list of node %09h first offered %0d edges after %s, %s, with %0d other fetches",
+                       bank, watch_node[bank], figure, from, misses, others));
+      if (figure - window_start < scan_margin) begin
+        scan_margin = figure - window_start;
+        scan_margin_at = $sformatf("%s, bank %0d, offer %0d, window start %0d, %s", case_name, bank, figure,
+                                   window_start, offer_rule);
+      end
+    end
+    if (!scan_measured || figure > scan_latest) begin
+      scan_measured = 1;
+      scan_latest = figure;
+      scan_latest_at = $sformatf("%s, bank %0d", case_name, bank);
+      if (watch_offer[bank] < 0) scan_latest_at = {scan_latest_at, ", not offered"};
+      else if (window)
+        scan_latest_at = {scan_latest_at, $sformatf(", window %0d to %0d, bound %0d", window_start, window_end, bound_end)};
+      else scan_latest_at = {scan_latest_at, $sformatf(", window start %0d, bound %0d", window_start, bound_end)};
+    end
+  endfunction
+
+  function automatic string offer_text(longint reference);
+    string text;
+    text = "";
+    for (int b = 0; b < 4; b++) begin
+      if (!watch_on[b]) continue;
+      if (watch_offer[b] < 0) text = {text, $sformatf(" bank %0d none", b)};
+      else text = {text, $sformatf(" bank %0d %0d", b, watch_offer[b] - reference)};
+    end
+    return text;
+  endfunction
+
+  // Every hit must be taken at its planned edge, or its offset was not covered
+  function automatic void check_takes(int rays[$], longint edges_planned[$]);
+    foreach (rays[i])
+      if (sb.ray_taken[rays[i]] != edges_planned[i])
+        fail($sformatf("ray %0d taken at edge %0d, planned for %0d", rays[i], sb.ray_taken[rays[i]], edges_planned[i]));
+  endfunction
+
+  task automatic scan_restart();
+    core_reset(6.0);
+    after_core_reset(case_name);
+    wait_cycles(8);
+  endtask
+
+  // The first tick from after on that is a whole number of scan rounds after
+  // the first tick since the reset. Until the scan first stays, each such
+  // tick ends its visit to set 15, as the first one does.
+  function automatic longint scan_tick(longint after);
+    longint tick;
+    tick = next_tick(after);
+    while ((tick - next_tick(release_edge)) % SCAN_PERIOD != 0) tick += 16;
+    return tick;
+  endfunction
+
+  // Waits for every ray to leave, the open buckets by their own age-out
+  task automatic drain(int limit);
+    longint start;
+    wait_sent();
+    start = cycle;
+    while (sb.outstanding_count != 0 && cycle - start <= limit) @(posedge clk);
+    if (sb.outstanding_count != 0)
+      fail($sformatf("%0d rays still outstanding %0d cycles after the sub-case", sb.outstanding_count, limit));
+    wait_cycles(4);
+    for (int b = 0; b < 4; b++) watch_on[b] = 0;
+  endtask
+
+  function automatic bit scan_selected(string name);
+    string chosen = "all";
+    void'($value$plusargs("age_case=%s", chosen));
+    return chosen == "all" || chosen == name;
+  endfunction
+
+  task automatic scan_case_begin(string label, int limit);
+    begin_case({"age scan ", label}, 16, 0);
+    if (shadow_age_limit != limit) set_age_limit(limit);
+    scan_label = label;
+    scan_measured = 0;
+    scan_margin = 1000000;
+    scan_margin_at = "none offered";
+    for (int b = 0; b < 4; b++) scan_sets[b] = random_below(MODEL_SETS);
+  endtask
+
+  task automatic scan_case_end();
+    case_name = {"age scan ", scan_label};
+    note($sformatf("age scan %s: latest first offer %0d edges (%s)", scan_label, scan_latest, scan_latest_at));
+    note($sformatf("age scan %s: earliest first offer %0d edges after the window's start (%s)", scan_label,
+                   scan_margin, scan_margin_at));
+    end_case();
+  endtask
+
+  // A one-ray bucket in each bank, opened two edges after a tick, or a ray
+  // of a lower way first and the bucket under test next. With own set the
+  // bucket under test is hit, otherwise the lower way is, once a round at one
+  // offset from the tick that makes them eligible. At limit 0 they are
+  // eligible from the open, taken as the 8th edge after the take, the latest
+  // that the note allows, for the window's end, and as edge A + 3 + k, the
+  // earliest placement, for its start. A request reaches its bucket 1 to 8
+  // edges after it is taken, so at a limit above 0 the offsets start 8 edges
+  // before the tick. Hits stop once the watched list is offered. Nothing in a
+  // bank is eligible before the bucket under test or the lower way, and no
+  // hit can meet them before the scan's first visit after that, so the scan
+  // keeps its schedule until then and the window starts from that visit.
+  task automatic scan_hits(bit own, int limit, int offset);
+    logic [33:0] hit_nodes [4];
+    int          rays [$];
+    longint      planned [$];
+    longint      start;
+    longint      target_take;
+    longint      reference;
+    longint      eligible [4];
+    longint      first_hit;
+    string       from;
+    case_name = $sformatf("age scan %s, offset %0d", scan_label, offset);
+    scan_restart();
+
+    start = scan_tick(cycle + 4);
+    wait_until(start + 1);
+    target_take = own ? start + 2 : start + 3;
+    for (int b = 0; b < 4; b++) begin
+      if (!own) begin
+        hit_nodes[b] = fresh_node(b, scan_sets[b]);
+        rays.push_back(send(b, hit_nodes[b]));
+        planned.push_back(start + 2);
+      end
+      watch_start(b, fresh_node(b, scan_sets[b]), 0);
+      watch_rays[b][0] = send(b, watch_node[b]);
+      if (own) hit_nodes[b] = watch_node[b];
+      rays.push_back(watch_rays[b][0]);
+      planned.push_back(target_take);
+    end
+    if (limit > 0) begin
+      reference = next_tick(target_take) + 16 * (limit - 1);
+      for (int b = 0; b < 4; b++) eligible[b] = reference;
+      first_hit = reference - 8 + offset;
+      from = "the tick";
+    end else begin
+      reference = target_take + 8;
+      for (int b = 0; b < 4; b++) eligible[b] = target_take + 3 + b;
+      first_hit = target_take + 1 + offset;
+      from = "the open";
+    end
+
+    for (int k = 0; k < SCAN_HITS; k++) begin
+      wait_until(first_hit + k * MODEL_SETS - 1);
+      for (int b = 0; b < 4; b++) begin
+        int ray;
+        if (watch_offer[b] >= 0) continue;
+        ray = send(b, hit_nodes[b]);
+        rays.push_back(ray);
+        planned.push_back(first_hit + k * MODEL_SETS);
+        if (own) watch_rays[b].push_back(ray);
+      end
+    end
+    wait_offers(reference + ELIGIBLE_CYCLES + (SCAN_HITS + 2) * MODEL_SETS);
+    wait_sent();
+    check_takes(rays, planned);
+    for (int b = 0; b < 4; b++) judge_offer(b, reference, from, 1, earliest_offer(b, eligible[b], 1));
+    note($sformatf("%s: first offers%s edges after %s", case_name, offer_text(reference), from));
+    drain(16 * (limit + 2) + ELIGIBLE_CYCLES + 200);
+  endtask
+
+  // Age limit 0. In each bank a node N opens the lowest way of an empty set,
+  // two fillers the next two ways and the bucket under test the highest, at
+  // the case age limit. The fillers fill and leave. Port k then sends N every
+  // cycle, so N's buckets fill, issue and reopen in the ways below the one
+  // under test, and the age limit is written to 0 under the stream. The scan
+  // can take the bucket under test only in a cycle in which N's bucket is not
+  // written, the cycle of an open, so phase moves the stream's opens against
+  // the scan. The write may apply from the start of its access phase until
+  // 12 pclk cycles after its end, and the ports do not show when, so the
+  // window starts 9 - k edges after the start of the access phase and
+  // its start is that whole span early.
+  task automatic scan_stream(int phase);
+    logic [33:0] streams [4];
+    logic [33:0] fillers [4][2];
+    longint      reference;
+    case_name = $sformatf("age scan %s, phase %0d", scan_label, phase);
+    if (shadow_age_limit != CASE_AGE_LIMIT) set_age_limit(CASE_AGE_LIMIT);
+    scan_restart();
+    for (int b = 0; b < 4; b++) begin
+      streams[b] = fresh_node(b, scan_sets[b]);
+      fillers[b][0] = fresh_node(b, scan_sets[b]);
+      fillers[b][1] = fresh_node(b, scan_sets[b]);
+      void'(send(b, streams[b]));
+      void'(send(b, fillers[b][0]));
+      void'(send(b, fillers[b][1]));
+      watch_start(b, fresh_node(b, scan_sets[b]), 0);
+      watch_rays[b][0] = send(b, watch_node[b]);
+      for (int i = 1; i < 16; i++) begin
+        void'(send(b, fillers[b][0]));
+        void'(send(b, fillers[b][1]));
+      end
+    end
+    wait_sent();
+    wait_cycles(40);
+
+    wait_until(scan_tick(cycle + 2) + phase);
+    for (int b = 0; b < 4; b++)
+      for (int i = 0; i < STREAM_REQUESTS; i++) void'(send(b, streams[b]));
+    wait_cycles(40);
+    apb_write(12'h004, 32'd0);
+    reference = apb_end_cycle + config_window;
+    wait_offers(reference + ELIGIBLE_CYCLES + STREAM_REQUESTS + 2 * MODEL_SETS);
+    for (int b = 0; b < 4; b++)
+      judge_offer(b, reference, "the age limit write", 1, earliest_offer(b, apb_access_cycle + 1, 0));
+    note($sformatf("%s: first offers%s edges after the age limit write, which may apply from edge %0d to %0d, a tolerance of %0d edges on the window's start",
+                   case_name, offer_text(reference), apb_access_cycle + 1, reference, reference - apb_access_cycle - 1));
+    drain(STREAM_REQUESTS + ELIGIBLE_CYCLES + 200);
+  endtask
+
+  // A one-ray bucket X in bank 0 and one in each of the held sets that follow
+  // X's set in scan order, opened X first from two edges after a tick. Port 0
+  // then sends 15 rays to each of the others in turn, from offset edges
+  // after 8 before the tick of X, so that the scan meets them while they are
+  // written. The buckets taken after the eighth edge may open after the next
+  // tick and age out a tick later. The scan can stay on a held set only
+  // after the tick, so it keeps its schedule up to its first visit to X's
+  // set unless it passes a held set first.
+  task automatic scan_held_sets(int offset);
+    logic [33:0] held [HELD_SETS];
+    longint      start;
+    longint      reference;
+    bit          scheduled;
+    case_name = $sformatf("age scan %s, offset %0d", scan_label, offset);
+    scan_restart();
+    start = scan_tick(cycle + 4);
+    wait_until(start + 1);
+    watch_start(0, fresh_node(0, scan_sets[0]), 0);
+    watch_rays[0][0] = send(0, watch_node[0]);
+    for (int i = 0; i < HELD_SETS; i++) begin
+      held[i] = fresh_node(0, (scan_sets[0] + 1 + i) % MODEL_SETS);
+      void'(send(0, held[i]));
+    end
+    reference = next_tick(start + 2) + 16 * (shadow_age_limit - 1);
+
+    wait_until(reference - 8 + offset - 1);
+    for (int i = 0; i < HELD_SETS; i++)
+      for (int k = 0; k < 15; k++) void'(send(0, held[i]));
+    wait_offers(reference + ELIGIBLE_CYCLES + 15 * HELD_SETS + MODEL_SETS);
+    wait_sent();
+    if (sb.ray_taken[watch_rays[0][0]] != start + 2)
+      fail($sformatf("ray %0d taken at edge %0d, planned for %0d", watch_rays[0][0], sb.ray_taken[watch_rays[0][0]],
+                     start + 2));
+    scheduled = 1;
+    for (int i = 0; i < HELD_SETS; i++)
+      if (scan_visit(reference, (scan_sets[0] + 1 + i) % MODEL_SETS) < scan_visit(reference, scan_sets[0]))
+        scheduled = 0;
+    judge_offer(0, reference, "the tick", 1, earliest_offer(0, reference, scheduled));
+    note($sformatf("%s: first offer%s edges after the tick", case_name, offer_text(reference)));
+    drain(16 * (shadow_age_limit + 2) + ELIGIBLE_CYCLES + 200);
+  endtask
+
+  // Fetch port held, age limit 63. X opens in the queue bank, and long after
+  // it, with the threshold at 2, port 0 alone sends two rays to each of
+  // BACKLOG_LISTS new buckets, which go round the sets other than X's. Each
+  // second ray fills its bucket. Once the node queue and the lists beyond it
+  // are full, the ray that would add to the queue waits in the bank with the
+  // requests behind it, and when the bank holds no more of them port 0 stops
+  // taking. The lists still in the bank are the latest 20 at most, and these
+  // take at most two ways of a set even at 16 sets, so no request waits for a
+  // way and none displaces a bucket. A port that takes nothing for a round
+  // while it offers a request therefore shows the queue full, and it must stop
+  // within BACKLOG_TAKEN_MAX requests. The threshold then goes back to 16, so
+  // that the waiting ray joins its bucket without filling it and port 0 drains
+  // before X's first hit. No list leaves before fetch_ready rises, and the
+  // lists that could not move on while the ray waited cannot move on before
+  // then, so the queue is still full when the scan first passes X's set after
+  // the tick. The backlog is never eligible for the scan, which keeps the
+  // phase that the reset gave it. X reaches age 63 alone, and the fetch port
+  // is released a round after X's tick. X is hit once a round at offset edges
+  // from 8 before the tick. The bound is counted from the edge at which
+  // fetch_ready rises, with an edge for each other fetch, because the queue
+  // gains room as the lists ahead of X leave. Nothing in the bank is eligible
+  // before X's tick, so the window's start follows the scan's schedule.
+  task automatic scan_full_queue(int offset);
+    int          rays [$];
+    longint      planned [$];
+    longint      start;
+    longint      reference;
+    longint      ready_rise;
+    longint      first_hit;
+    longint      last_take;
+    longint      backlog_open;
+    int          count;
+    int          requests;
+    int          left;
+    int          held_requests;
+    logic [3:0]  backlog_port;
+    case_name = $sformatf("age scan %s, offset %0d", scan_label, offset);
+    if (shadow_age_limit != 63) set_age_limit(63);
+    scan_restart();
+    fetch_ready_percent = 0;
+    start = scan_tick(cycle + 4);
+    wait_until(start + 1);
+    watch_start(QUEUE_BANK, fresh_node(QUEUE_BANK, scan_sets[QUEUE_BANK]), 0);
+    watch_rays[QUEUE_BANK][0] = send(QUEUE_BANK, watch_node[QUEUE_BANK]);
+    rays.push_back(watch_rays[QUEUE_BANK][0]);
+    planned.push_back(start + 2);
+    reference = start + 16 * 63;
+    ready_rise = reference + MODEL_SETS;
+    first_hit = reference - 8 + offset;
+
+    // the backlog reaches age 63 after X's last hit and the round after it
+    backlog_open = cycle + (SCAN_HITS + 1) * MODEL_SETS + 16;
+    apb_write(12'h000, 32'd2);
+    settle();
+    wait_until(backlog_open);
+
+    count = BACKLOG_LISTS;
+    requests = 2 * count;
+    for (int list = 0; list < count; list++) begin
+      logic [33:0] node;
+      node = fresh_node(QUEUE_BANK, (scan_sets[QUEUE_BANK] + 1 + list % (MODEL_SETS - 1)) % MODEL_SETS);
+      void'(send(BACKLOG_PORT, node));
+      void'(send(BACKLOG_PORT, node));
+    end
+
+    // wait for port 0 to stop taking
+    left = port_ray[BACKLOG_PORT].size();
+    last_take = cycle;
+    while (left != 0 && cycle - last_take < MODEL_SETS) begin
+      @(posedge clk);
+      if (port_ray[BACKLOG_PORT].size() != left) begin
+        left = port_ray[BACKLOG_PORT].size();
+        last_take = cycle;
+      end
+    end
+    held_requests = requests - left;
+    if (held_requests > BACKLOG_TAKEN_MAX)
+      fail($sformatf("bank %0d: the backlog did not fill the node queue: port %0d took %s%0d requests for %0d two-ray lists with the fetch port held, more than the %0d that %0d held lists and the requests waiting for the issue queue account for",
+                     QUEUE_BANK, BACKLOG_PORT, left == 0 ? "all " : "", held_requests, count, BACKLOG_TAKEN_MAX,
+                     HELD_LISTS));
+
+    apb_write(12'h000, 32'd16);
+    if (first_hit <= apb_end_cycle + config_window)
+      fail($sformatf("threshold write ended at edge %0d, too late for the first hit at %0d", apb_end_cycle, first_hit));
+    backlog_port = 4'b1 << BACKLOG_PORT;
+    while (!ports_empty_of(backlog_port) && cycle < first_hit - 8) @(posedge clk);
+    if (!ports_empty_of(backlog_port))
+      fail($sformatf("bank %0d: port %0d still held %0d backlog requests 8 edges before the first hit at %0d",
+                     QUEUE_BANK, BACKLOG_PORT, port_ray[BACKLOG_PORT].size(), first_hit));
+
+    for (int k = 0; k < SCAN_HITS; k++) begin
+      int ray;
+      if (fetch_ready_percent == 0 && first_hit + k * MODEL_SETS >= ready_rise) begin
+        wait_until(ready_rise - 1);
+        fetch_ready_percent = 100;
+      end
+      wait_until(first_hit + k * MODEL_SETS - 1);
+      if (watch_offer[QUEUE_BANK] >= 0) continue;
+      ray = send(QUEUE_BANK, watch_node[QUEUE_BANK]);
+      rays.push_back(ray);
+      planned.push_back(first_hit + k * MODEL_SETS);
+      watch_rays[QUEUE_BANK].push_back(ray);
+    end
+    if (fetch_ready_percent == 0) begin
+      wait_until(ready_rise - 1);
+      fetch_ready_percent = 100;
+    end
+    wait_offers(ready_rise + ELIGIBLE_CYCLES + (SCAN_HITS + 2) * MODEL_SETS + count);
+    wait_sent();
+    check_takes(rays, planned);
+    judge_offer(QUEUE_BANK, ready_rise, "fetch_ready rose", 0, earliest_offer(QUEUE_BANK, reference, 1));
+    note($sformatf("%s: first offer%s edges after fetch_ready rose, %0d other fetches, %0d lists ahead of X, port %0d stopped after %0d of %0d backlog requests",
+                   case_name, offer_text(ready_rise),
+                   watch_offer[QUEUE_BANK] < 0 ? 0 : fetches_between(ready_rise, watch_offer[QUEUE_BANK]),
+                   watch_offer[QUEUE_BANK] < 0 ? 0 : fetches_between(ready_rise - 1, watch_offer[QUEUE_BANK]),
+                   BACKLOG_PORT, held_requests, requests));
+
+    // the backlog left open ages out at once
+    apb_write(12'h004, 32'd0);
+    drain(ELIGIBLE_CYCLES + requests + 300);
+  endtask
+
+  // +age_case=NAME runs one case: x_hit_2, lower_way_2, x_hit_0,
+  // lower_way_0, stream_0, held_sets_2 or full_queue
+  task automatic test_age_scan();
+    int limits [2] = '{2, 0};
+
+    foreach (limits[l]) begin
+      int offsets;
+      offsets = limits[l] > 0 ? MODEL_SETS + 9 : MODEL_SETS + 2;
+      if (scan_selected($sformatf("x_hit_%0d", limits[l]))) begin
+        scan_case_begin($sformatf("X hit, limit %0d", limits[l]), limits[l]);
+        for (int offset = 0; offset < offsets; offset++) scan_hits(1, limits[l], offset);
+        scan_case_end();
+      end
+      if (scan_selected($sformatf("lower_way_%0d", limits[l]))) begin
+        scan_case_begin($sformatf("lower way hit, limit %0d", limits[l]), limits[l]);
+        for (int offset = 0; offset < offsets; offset++) scan_hits(0, limits[l], offset);
+        scan_case_end();
+      end
+    end
+
+    if (scan_selected("stream_0")) begin
+      scan_case_begin("stream below X, limit 0", CASE_AGE_LIMIT);
+      for (int phase = 0; phase < 16; phase += 4) scan_stream(phase);
+      scan_case_end();
+    end
+
+    if (scan_selected("held_sets_2")) begin
+      scan_case_begin("held sets, limit 2", 2);
+      for (int offset = 0; offset < MODEL_SETS; offset++) scan_held_sets(offset);
+      scan_case_end();
+    end
+
+    if (scan_selected("full_queue")) begin
+      scan_case_begin("full issue queue", 63);
+      for (int offset = 0; offset < MODEL_SETS + 9; offset++) scan_full_queue(offset);
+      scan_case_end();
+    end
   endtask
 
 endmodule
