@@ -8,11 +8,13 @@ module rqs_reset (
   output logic       west_reset,            // to the west end's local register
   output logic [3:0] bank_reset,            // to each bank's rst input
   output logic       east_reset,            // to the east end's local register
-  output logic       apb_reset
+  output logic       apb_reset,
+  output logic       apb_reset_core         // presetn in clk, to the configuration capture
 );
 
   logic core_released;
   logic apb_released;
+  logic apb_released_core;
   logic core_reset;
 
   // SYNCHRONIZERS
@@ -28,9 +30,19 @@ module rqs_reset (
     .data_out (apb_released)
   );
 
+  // The APB side acts on presetn only at pclk edges, so until then it can
+  // start a transfer from its power-up state. The core refuses captures
+  // while it sees presetn low.
+  rqs_sync u_apb_core_sync (
+    .clk      (clk),
+    .data_in  (presetn),
+    .data_out (apb_released_core)
+  );
+
   // In test mode the pins reach the flops without the synchronizers.
   assign core_reset = scan_mode ? ~rst_n : ~core_released;
   assign apb_reset = scan_mode ? ~presetn : ~apb_released;
+  assign apb_reset_core = scan_mode ? ~presetn : ~apb_released_core;
 
   // CORE DISTRIBUTION
   // One register per destination, each registered once more at its destination,

@@ -53,6 +53,7 @@ module rqs_sorter (
   logic west_reset;
   logic east_reset;
   logic apb_reset;
+  logic apb_reset_core;
   logic [BANKS-1:0] bank_reset;
 
   // Configuration crossing
@@ -95,15 +96,16 @@ module rqs_sorter (
 
   // RESETS
   rqs_reset u_reset (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .pclk       (pclk),
-    .presetn    (presetn),
-    .scan_mode  (scan_mode),
-    .west_reset (west_reset),
-    .bank_reset (bank_reset),
-    .east_reset (east_reset),
-    .apb_reset  (apb_reset)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .pclk           (pclk),
+    .presetn        (presetn),
+    .scan_mode      (scan_mode),
+    .west_reset     (west_reset),
+    .bank_reset     (bank_reset),
+    .east_reset     (east_reset),
+    .apb_reset      (apb_reset),
+    .apb_reset_core (apb_reset_core)
   );
 
   // APB
@@ -138,6 +140,7 @@ module rqs_sorter (
     .stream_node        (req_in_node[0]),
     .stream_set         (req_in_set[0]),
     .stream_credit      (req_credit_out[0]),
+    .apb_reset          (apb_reset_core),
     .config_request     (config_request),
     .snapshot_threshold (snapshot_threshold),
     .snapshot_age_limit (snapshot_age_limit),

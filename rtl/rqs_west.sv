@@ -18,6 +18,7 @@ module rqs_west
   input  logic [BANKS-1:0]                stream_credit,
 
   // CONFIGURATION
+  input  logic                            apb_reset,           // presetn as seen in clk
   input  logic                            config_request,      // from pclk
   input  logic [THRESHOLD_BITS-1:0]       snapshot_threshold,
   input  logic [AGE_BITS-1:0]             snapshot_age_limit,
@@ -159,7 +160,9 @@ module rqs_west
   // After a reset the request is taken only once it has been seen low. One
   // that is already high may carry a snapshot from before the reset, so it
   // is acknowledged without a capture and need stays up for a fresh one.
-  assign capture = request_synced & ~config_acknowledge & request_seen_low;
+  // A request during the APB reset may carry registers that were never
+  // reset or written, so it is acknowledged without a capture too.
+  assign capture = request_synced & ~config_acknowledge & request_seen_low & ~apb_reset;
 
   always_ff @(posedge clk) begin
     if (reset) begin
