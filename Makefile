@@ -1,9 +1,9 @@
 include tools/flow.mk
 
 # VARIANTS
-# make builds the 800 MHz design of releases 1.0 and 1.1. GRADE=900mhz builds the same design at 900 MHz, and
-# DERIVATIVE=64 the 64-bucket derivative, each in folders of its own, with the settings in flow/grade_900mhz.mk or
-# flow/derivative_64.mk and sign-off configurations of its own.
+# make builds the 800 MHz design of release 1.3. GRADE=900mhz builds the same design at 900 MHz (release 2.2), and
+# DERIVATIVE=64 the 64-bucket derivative (release 3.2), each in folders of its own, with the settings in
+# flow/grade_900mhz.mk or flow/derivative_64.mk and sign-off configurations of its own.
 GRADE ?=
 DERIVATIVE ?=
 VARIANT := $(if $(GRADE),grade_$(GRADE))$(if $(DERIVATIVE),derivative_$(DERIVATIVE))
@@ -11,6 +11,7 @@ ifneq ($(VARIANT),)
 include flow/$(VARIANT).mk
 VARIANT_FILES := flow/$(VARIANT).mk
 endif
+RELEASE := $(or $(VARIANT_RELEASE),1.3)
 
 KIT_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -258,10 +259,10 @@ $(filter-out %_slow.lib,$(BANK_SIGNOFF_LIBS)): $(BANK_SIGNOFF_VIEWS)/rqs_bank_sl
 
 # Both levels' views side by side, each level with sign-off's extraction of every corner. The top's Liberty views
 # are timed on that extraction, with the partition's views of the same corner.
-HANDOFF ?= build/handoff$(if $(VARIANT),/$(VARIANT_RELEASE))
-# The grade hands off the partition's Liberty views on sign-off's extraction; 1.0 kept the layout's.
+HANDOFF ?= build/handoff/$(RELEASE)
+# The partition's Liberty views are handed off on sign-off's extraction.
 BANK_HANDOFF_FILES := $(patsubst $(BANK_VIEWS)/%,$(HANDOFF)/rqs_bank/%,$(BANK_VIEW_FILES))
-BANK_HANDOFF_LIBRARIES := $(if $(VARIANT),$(BANK_SIGNOFF_VIEWS),$(BANK_VIEWS))
+BANK_HANDOFF_LIBRARIES := $(BANK_SIGNOFF_VIEWS)
 $(filter %.lib,$(BANK_HANDOFF_FILES)): $(HANDOFF)/rqs_bank/%: $(BANK_HANDOFF_LIBRARIES)/%
 	@mkdir -p $(dir $@)
 	cp $< $@
@@ -375,8 +376,7 @@ signoff: check-handoff check-handoff-bad check-top-views check-top-views-bad
 # PARTITION'S VIEWS AGAINST ITS NETLIST
 # Each port's boundary paths and the minimum period in the partition's sign-off netlist on sign-off's extraction,
 # at the slow and the fast corner, and the same figures from the Liberty view of that corner. The netlist session
-# also writes the one-cell netlist that the view is timed in. The grade checks its views on sign-off's
-# extraction; 1.0's, on the layout's, are not checked.
+# also writes the one-cell netlist that the view is timed in.
 BANK_VIEWS_CHECK := $(BANK)/signoff_views_check
 # $(call check_bank_view,CORNER,VIEW,LOG)
 check_bank_view = $(call pnr_script,scripts/check_bank_views.tcl,$(3),VIEWS_CORNER=$(1) VIEWS_LIBERTY=$(2) \
@@ -413,14 +413,10 @@ check-bank-views-bad: $(BANK_VIEWS_CHECK)/netlist_fast.figures $(BANK_SIGNOFF_VI
 	  { echo "check_bank_views missed: $$line"; exit 1; }; done < tests/cases/bank_views_bad/expected.txt
 	@echo "check_bank_views fails on the broken fast view as expected"
 
-ifneq ($(VARIANT),)
 signoff: check-bank-views check-bank-views-bad
-endif
 
-# The grade and the derivative report the paths that release 1.2 changed on their own sign-off runs.
-ifneq ($(VARIANT),)
+# Every release reports the paths that the 1.2 age scan changed on its own sign-off runs.
 signoff: changed-paths
-endif
 
 # ROUTED PICTURE
 # Clock wires only, in 64 colours, to stay small enough to keep with the run records.
@@ -600,8 +596,7 @@ TOP_TOML := signoff/rqs_sorter$(VARIANT_SUFFIX).toml
 TOP_TOML_FILES := $(wildcard signoff/rqs_sorter*.toml) $(if $(VARIANT),designs/rqs_sorter$(VARIANT_SUFFIX).json,design.json)
 TOP_SDC := constraints/rqs_sorter.sdc
 TOP_VIEWS := $(TOP)/views
-# The partition's views that the top's layout reads. A second make that takes another partition's views
-# (release 1.2) leaves them and the top's layout alone.
+# The partition's views that the top's layout reads.
 TOP_BANK_VIEWS := $(BANK)/views
 TOP_BANK_INSIDE := $(wildcard rtl/rqs_bank_*.sv) rtl/rqs_ram_tag.sv rtl/rqs_ram_ray.sv
 TOP_RTL := $(addprefix $(SOURCES),rtl/rqs_pkg.sv $(filter-out rtl/rqs_pkg.sv $(TOP_BANK_INSIDE),$(sort $(wildcard rtl/*.sv))))
@@ -938,8 +933,8 @@ check-reset-x-bad: $(TOP_SIM)/cells.v $(TOP)/final.v $(SOURCES)scripts/reset_x_t
 # its session passes or not, since the bus table reads it too.
 FLAT_FROM ?= signoff
 FLAT := $(TOP_FINAL)/flat
-# The grade, the derivative and release 1.2 also hold the partition's minimum period to its view.
-FLAT_BANK_VIEWS ?= $(VARIANT)
+# The partition's minimum period is also held to its view.
+FLAT_BANK_VIEWS ?= 1
 ifeq ($(FLAT_FROM),final)
 flat_inputs = FLAT_TOP_NETLIST=$(TOP_FINAL)/final.v FLAT_BANK_NETLIST=$(BANK_FINAL)/final.v \
   FLAT_TOP_SPEF=$(TOP_FINAL)/final.spef FLAT_BANK_SPEF=$(BANK_FINAL)/final.spef
@@ -992,8 +987,8 @@ check-flat-timing-bad: $(FLAT)/inputs.stamp
 # own logs, passed or failed, so that its slacks rest on the same netlists and extraction. It is committed with
 # its generator; BUS_TABLE names another file to write.
 BUS := $(TOP_FINAL)/bus
-BUS_TABLE ?= doc/bus_table$(if $(VARIANT),_$(subst .,_,$(VARIANT_RELEASE))).rst
-BUS_RELEASE ?= $(or $(VARIANT_RELEASE),1.0)
+BUS_TABLE ?= doc/bus_table_$(subst .,_,$(RELEASE)).rst
+BUS_RELEASE ?= $(RELEASE)
 # $(call bus_trace,DATABASE,TRACE)
 bus_trace = mkdir -p $(dir $(2)) && $(call pnr_script,scripts/bus_table.tcl,$(2).log,BUS_DATABASE=$(1) BUS_DUMP=$(2)) \
   || { tail -5 $(2).log; exit 1; }
@@ -1031,7 +1026,7 @@ check-bus-table-bad: bus-table
 # After the partition's whole run, whose verdict the levels check reads. The command exits 0 for SIGNOFF OPEN,
 # where every failure stands in signoff/pending; the project's own checks follow.
 .PHONY: top-signoff top-checks
-top-signoff: bank-signoff $(TOP)/final.def $(TOP)/final.gds $(TOP)/synth/rqs_sorter.v top-bumps $(if $(VARIANT),$(BANK_SIGNOFF_LIBS))
+top-signoff: bank-signoff $(TOP)/final.def $(TOP)/final.gds $(TOP)/synth/rqs_sorter.v top-bumps $(BANK_SIGNOFF_LIBS)
 	signoff run $(TOP_TOML) $(SIGNOFF_ARGS) --out $(TOP_SIGNOFF) > $(TOP)/signoff.log 2>&1 \
 	  || { tail -60 $(TOP)/signoff.log; exit 1; }
 	@tail -1 $(TOP)/signoff.log
@@ -1043,10 +1038,7 @@ signoff: top-signoff top-checks
 
 # TESTBENCH
 include tb/tb.mk
-ifeq ($(VARIANT),)
-include eco/eco.mk
-include eco2/eco2.mk
-else
+ifneq ($(VARIANT),)
 TB_BUILD := build/tb$(VARIANT_SUFFIX)
 TB_PERIOD_NS := $(VARIANT_TB_PERIOD_NS)
 endif
@@ -1125,7 +1117,7 @@ check-bench-fill-bad:
 	done; exit $$status
 
 ifeq ($(VARIANT),)
-signoff: check-bench-fill-bad
+signoff: check-bench-fill-bad check-bench-age-scan-bad
 endif
 
 # EQUIVALENCE OF THE PLACED NETLIST WITH THE RTL
@@ -1148,16 +1140,15 @@ check-tools:
 	done
 
 # LANDING CHECKS
-# Every landing runs the bench, its coverage and its mutants on the RTL, the ECO's bench on the patched copy, the
+# Every landing runs the bench, its coverage and its mutants on the RTL, the
 # partition's flow through placement with its placement check, equivalence proof and floorplan check, the broken
 # cases of both checks, and the early sign-off of both levels.
 .PHONY: ci ci-bench ci-mutants
 ci: check-tools ci-bench ci-mutants place equiv early check-floorplan check-floorplan-bad check-place-bad top-early
 
-ci-bench: $(ECO_SRC)/design.json
+ci-bench:
 	signoff run signoff/rqs_sorter.toml --only lock,design,bench,coverage --out build/ci/rqs_sorter_bench
 	signoff run signoff/rqs_bank.toml --only lock,design,bench --out build/ci/rqs_bank_bench
-	signoff run signoff/rqs_sorter_eco.toml --only lock,design,bench --out build/ci/rqs_sorter_eco_bench
 
 ci-mutants: ci-bench
 	signoff run signoff/rqs_sorter.toml --only mutants --out build/ci/rqs_sorter_mutants
@@ -1166,7 +1157,7 @@ ci-mutants: ci-bench
 # GRADE AND DERIVATIVE
 # make, make signoff, make handoff and make ci take the 900 MHz grade and the 64-bucket derivative too, each in a
 # make of its own after the 800 MHz design's, the derivative's after the grade's. Plain make runs each variant's
-# whole default goal there, which holds its sign-off. The 1.1 hand-off's own make leaves both alone.
+# whole default goal there, which holds its sign-off.
 ifeq ($(VARIANT),)
 .PHONY: grade grade-signoff grade-handoff grade-ci derivative derivative-signoff derivative-handoff derivative-ci
 grade grade-signoff grade-handoff grade-ci: VARIANT_MAKE = $(MAKE) --no-print-directory GRADE=900mhz
@@ -1189,9 +1180,7 @@ grade-ci derivative-ci:
 
 signoff: grade-signoff derivative-signoff
 ci: grade-ci derivative-ci
-ifndef ECO_INSIDE
 handoff: grade-handoff derivative-handoff
-endif
 else
 .PHONY: ci-variant
 ci-variant: place equiv early check-floorplan check-place top-early

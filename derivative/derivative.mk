@@ -1,11 +1,8 @@
 # PATCHED SOURCES
-# A copy of the sources with release 1.1's reset values, its bench case and reset check (eco/rtl.patch,
-# eco/tb.patch, eco/reset_check.patch), then release 1.2's age scan and bench (eco2/rtl.patch, eco2/tb.patch),
-# then the derivative's own patches. The ECOs' design file patches are left out, because the derivative has
-# design files of its own.
+# A copy of the checkout's sources with the derivative's own patches. The design files are the derivative's own.
 DERIVATIVE_COPIED := $(sort $(wildcard rtl/*.sv tb/*.sv models/*.sv)) scripts/reset_x_tb.sv scripts/scan_shift_tb.sv \
                      scripts/sorter_ports.svh
-DERIVATIVE_PATCHES := eco/rtl.patch eco/tb.patch eco/reset_check.patch eco2/rtl.patch eco2/tb.patch $(sort $(wildcard derivative/*.patch))
+DERIVATIVE_PATCHES := $(sort $(wildcard derivative/*.patch))
 
 $(SOURCES)sources.stamp: $(DERIVATIVE_COPIED) $(DERIVATIVE_PATCHES) FORCE
 	$(call stamp)

@@ -1,9 +1,8 @@
 # 900 MHZ GRADE
-# Release 1.2's function at 900 MHz, with the 800 MHz design's constraints and scripts and the settings below, in
-# build folders of their own. Its sources are a patched copy (flow/grade_sources.mk), so the 1.0 RTL stays as
-# released.
+# The 800 MHz design at 900 MHz, with its constraints and scripts and the settings below, in build folders of
+# their own, from a copy of the sources (flow/grade_sources.mk).
 VARIANT_SUFFIX := _900mhz
-VARIANT_RELEASE := 2.1
+VARIANT_RELEASE := 2.2
 BANK_CONFIG := flow/rqs_bank/grade_900mhz.mk
 TOP_CONFIG := flow/rqs_sorter/grade_900mhz.mk
 SOURCES := build/grade_900mhz/src/

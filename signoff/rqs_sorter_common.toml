@@ -45,7 +45,7 @@ reason = "core reset pin, asserted and released through u_reset.u_core_sync"
 scheme = "reset"
 from = ["presetn"]
 modes = ["func"]
-reason = "APB reset pin, asserted and released through u_reset.u_apb_sync"
+reason = "APB reset pin, asserted and released through u_reset.u_apb_sync, and seen by the core's configuration capture through u_reset.u_apb_core_sync"
 
 # CONFIGURATION HANDSHAKE
 [[crossing]]

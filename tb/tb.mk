@@ -65,3 +65,40 @@ bench-64:
 	@rm -f $(TB_BUILD)/64/rqs_pkg.sv.new
 	$(call tb_build,$(TB_BUILD)/64,$(TB_BUILD)/64/rqs_pkg.sv)
 	$(call tb_run,$(TB_BUILD)/64,$(TB_RUNS_64))
+
+# BROKEN COPIES FOR THE AGE SCAN CASES
+# Each copy is the checkout's sources with one broken bank, and only the sub-case that must catch it is run. A
+# scan that marks a bucket one tick early must offer X before the window's start in the X hit case at limit 2,
+# and a scan that starts at set 1 after a reset must do so at limit 0. A node queue of 32 lets the full issue
+# queue case's backlog in without a wait. A compare stage that keeps a waiting fill waiting for queue room after
+# the threshold rises holds port 0 past X's first hit. Every line of the copy's expected file must be in its log,
+# and the run must end with BENCH FAIL.
+AGE_BAD := build/tb_age_bad
+AGE_BAD_RUNS := early_mark:x_hit_2 scan_start_set:x_hit_0 deep_queue:full_queue held_fill:full_queue
+# Each copy runs one short sub-case, so its model is compiled without optimization to save build time.
+AGE_BAD_VERILATOR := $(subst -O1,-O0,$(TB_VERILATOR))
+AGE_BAD_COPIED = $(TB_RTL) $(TB_MODELS) $(TB_CELLS) $(TB_SOURCES)
+
+$(AGE_BAD)/%/obj/Vrqs_tb: tests/cases/age_scan_bad/%.patch $(AGE_BAD_COPIED)
+	rm -rf $(AGE_BAD)/$* && mkdir -p $(AGE_BAD)/$*/src
+	cp --parents $(AGE_BAD_COPIED) $(AGE_BAD)/$*/src/
+	patch -p1 -s -F 0 --no-backup-if-mismatch -d $(AGE_BAD)/$*/src < $<
+	$(AGE_BAD_VERILATOR) -Mdir $(AGE_BAD)/$*/obj $(addprefix $(AGE_BAD)/$*/src/,$(AGE_BAD_COPIED)) \
+	  > $(AGE_BAD)/$*/build.log 2>&1 || { tail -20 $(AGE_BAD)/$*/build.log; exit 1; }
+
+.PHONY: check-bench-age-scan-bad
+check-bench-age-scan-bad: $(foreach run,$(AGE_BAD_RUNS),$(AGE_BAD)/$(firstword $(subst :, ,$(run)))/obj/Vrqs_tb)
+	@status=0; for run in $(AGE_BAD_RUNS); do \
+	  copy=$${run%%:*}; sub=$${run#*:}; log=$(AGE_BAD)/$$copy/$$sub.log; expected=tests/cases/age_scan_bad/expected_$$copy.txt; \
+	  $(AGE_BAD)/$$copy/obj/Vrqs_tb +test=age_scan +age_case=$$sub +period_ns=$(TB_PERIOD_NS) < /dev/null > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  case "$$last" in \
+	    "BENCH FAIL"*) ;; \
+	    *) echo "FAIL  $$copy, +age_case=$$sub ended with: $$last ($$log)"; status=1; continue ;; \
+	  esac; \
+	  test -s $$expected || { echo "FAIL  no expected lines in $$expected"; status=1; continue; }; \
+	  while read -r line; do \
+	    if grep -qF -- "$$line" $$log; then echo "caught on $$copy: $$line"; \
+	    else echo "FAIL  $$copy, +age_case=$$sub missed: $$line ($$log)"; status=1; fi; \
+	  done < $$expected; \
+	done; exit $$status
