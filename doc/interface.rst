@@ -216,8 +216,9 @@ as edge 0, ages advance at edge 20 and at every 16th edge after it, one edge
 later when the first stage of the reset synchronizer goes metastable. A
 request taken at edge ``A`` for bank ``k`` is placed in its bucket at edge
 ``A + 3 + k`` at the earliest. One that waits behind no other request of its
-bank is placed by the 8th edge after it was taken, and the bucket counts the
-ticks after the edge at which it opened.
+bank or of its port is placed by the 8th edge after it was taken, one edge
+later for each node lookup that its bank makes meanwhile. The bucket counts
+the ticks after the edge at which it opened.
 
 The core reset also returns every bank's age scan to set 0, and the scan and
 the age counter start in the same cycle. Until the scan first stays on a set,
@@ -291,7 +292,8 @@ A bank keeps the lists that are ready to leave in two queues: displaced
 buckets (at most two, held with their rays) and filled or aged-out buckets
 (at most 16). Displaced buckets go first. Within each queue, lists leave in
 the order in which their buckets stopped taking rays, except that an aged-out
-bucket is queued in the order in which the bank's age scan finds it. The
+bucket is queued in the order in which the bank's age scan finds it. A bucket
+that fills before the scan finds it is queued when it fills. The
 oldest-first rule of the requirements applies to the choice of the displaced
 bucket (the one opened earliest); lists that are ready to leave go first in,
 first out, so that no list can wait behind a stream of younger ones. When
@@ -319,12 +321,12 @@ were taken at one edge arrive at one edge.
 The four banks' lists meet at the east end. Lists are appended to one queue in
 a round-robin order among the banks, and every list leaves in the order of
 that queue: first its fetch, then its dispatch words. The turn passes through
-the banks in a fixed cyclic order and starts after the bank whose list was
-appended last, so when every bank has a list waiting, that bank's list goes
-last. This also holds while the fetch port is held and the lists wait at the
-east end. Beyond this turn, which a checker can judge only for lists that it
-knows to wait together, the relative order of lists from different banks is
-free. Lists from one bank keep their bank's order.
+the banks in the fixed cyclic order 3, 2, 1, 0 and starts after the bank whose
+list was appended last, so when every bank has a list waiting, that bank's
+list goes last. This also holds while the fetch port is held and the lists
+wait at the east end. Beyond this turn, which a checker can judge only for
+lists that it knows to wait together, the relative order of lists from
+different banks is free. Lists from one bank keep their bank's order.
 
 Node fetch and dispatch
 -----------------------
@@ -337,24 +339,27 @@ fetch's transfer it sends the list as ``ceil(c / 8)`` dispatch words, where
 follow one another, and words of different lists never mix.
 
 The first dispatch word of a list is never offered before the edge at which
-the list's fetch transfers. The sorter offers a fetch only when at most three
-dispatch words of earlier lists are still to be sent, so that with
-``dispatch_ready`` high the first word's transfer follows the fetch transfer by
-1 to 4 cycles.
+the list's fetch transfers. ``fetch_valid`` rises only at an edge after which
+at most three dispatch words of earlier lists remain to be transferred, so
+that with ``dispatch_ready`` high the first word's transfer follows the fetch
+transfer by 1 to 4 cycles.
 
 Latency
 -------
 
 Without contention, a request that fills its bucket reaches the fetch
-register 11 cycles after it was taken at its request port, and 12 cycles when
-the bank's ray store was read for a displacement in the cycle in which the list
-would have been read. Without contention means that the list is the only one in
-the sorter between its filling request and its fetch transfer, that its bank
-makes no node lookup in that time, and that ``fetch_ready`` and
-``dispatch_ready`` are high. Seen at the ports, ``fetch_valid``
-for the list is first sampled high at edge ``A + L + 1``, where ``A`` is the
-edge at which the filling request was taken and ``L`` (11 or 12) is the latency
-above. The limit on ``L`` is 12 cycles.
+register 11 cycles after it was taken at its request port. Without contention
+means that the list is the only one in the sorter between its filling request
+and its fetch transfer, that its bank makes no node lookup in that time, and
+that ``fetch_ready`` and ``dispatch_ready`` are high. A displaced list of its
+bank is contention, and can delay it. Seen at the ports, ``fetch_valid`` for
+the list is first sampled high at edge ``A + L + 1``, where ``A`` is the edge
+at which the filling request was taken and ``L`` is 11. The limit on ``L`` is
+12 cycles.
+
+A displaced list alone in the sorter reaches the fetch register 12 cycles
+after the request that displaced it was taken, so it is first offered at edge
+``A + 13`` for a displacing request taken at edge ``A``.
 
 The first dispatch word's transfer follows the fetch transfer by at most 4
 cycles while ``dispatch_ready`` is high.
