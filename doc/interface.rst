@@ -490,26 +490,49 @@ Core reset (``rst_n``):
   ``reqN_ready`` stays low until the configuration has been applied in every
   bank. With ``pclk`` running and ``presetn`` high, ``reqN_ready`` rises within
   200 ``clk`` cycles of ``rst_n`` rising.
+- If ``presetn`` is low when ``rst_n`` rises, ``reqN_ready`` stays low until
+  ``presetn`` has risen. Otherwise ``reqN_ready`` can first rise while
+  ``presetn`` is low only if ``presetn`` fell no more than 9 ``clk`` cycles
+  before, because the core then took its configuration before it saw
+  ``presetn`` low.
 - The APB registers keep their values. A first request taken after the reset
   sees the registers' values as they were at some time after the reset
   began, never an older configuration.
 
 APB reset (``presetn``):
 
-- Minimum length: 4 ``pclk`` cycles low.
+- Minimum length: 4 ``pclk`` cycles low, with ``pclk`` running. A shorter
+  pulse may be missed. The APB side acts on ``presetn`` only at ``pclk``
+  edges, and until then it can start a configuration transfer from whatever
+  state it holds, which at power-up is unknown. The core refuses such a
+  transfer only while it sees ``presetn`` low, and the minimum length keeps
+  ``presetn`` low until the APB side's reset has withdrawn that transfer.
 - ``apb_pready`` is sampled low from the third ``pclk`` edge after ``presetn``
   falls, at the latest, until at most the third edge after it rises.
-- The registers return to their reset values, and those values are sent to the
-  core as by a write. The core is not reset. Requests keep flowing, and the
-  restored threshold, age limit and seed take effect as a write's would.
+- The registers return to their reset values. These are sent to the core as
+  by a write and take effect in every bank within 12 ``pclk`` cycles of
+  ``presetn`` rising. The core is not reset. Requests keep flowing, and the
+  restored threshold, age limit and seed apply to buckets and hashing as
+  written values do.
 - A configuration transfer cut by the reset is sent again, so the core always
   ends with the registers' values.
 
-Both resets together: the core ends with the reset values once both are
-released, within 12 ``pclk`` cycles of the later release. When the core reset
-ends well before the APB reset has taken effect, the core may take requests
-with the configuration that the registers held before the APB reset, until
-the reset values arrive.
+Both resets together (both clocks running):
+
+- The core also sees ``presetn``, through a two-stage ``clk`` synchronizer of
+  its own, and takes no configuration while it sees ``presetn`` low. A
+  transfer that reaches it then is acknowledged without being taken. Because
+  of the synchronizer, a configuration can still be taken up to the 3rd
+  ``clk`` edge after ``presetn`` falls.
+- If ``presetn`` is low when ``rst_n`` rises, or falls after that but before
+  the core has taken its configuration, the core takes none until
+  ``presetn`` has risen. The ports then open with the reset values, or with
+  values written after ``presetn`` rose, and ``reqN_ready`` rises within 4
+  ``pclk`` cycles and 10 ``clk`` cycles of ``presetn`` rising.
+- If ``presetn`` falls only after the core has taken its configuration, the
+  APB reset acts as it does alone.
+- If ``presetn`` rises before ``rst_n`` and stays high, the core reset acts as
+  it does alone.
 
 Reset values of the outputs are ``reqN_ready`` 0, ``fetch_valid`` 0,
 ``dispatch_valid`` 0, ``apb_pready`` 0 (while in reset), ``apb_pslverr`` 0 and
