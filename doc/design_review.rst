@@ -21,6 +21,8 @@ within them. The directed cases are split between two runs:
      - R4, R7, R8, S1, S2, S4, T5, ages of every bucket, 1,000-cycle holds
    * - ``resets``
      - R9, R10, S3, T6, T8 (seed 2, from a random start), T12
+   * - ``power_up``
+     - T8 at power-up
    * - ``sweep``
      - T7, a reset in each cycle of a configuration transfer
    * - ``workload``
@@ -289,12 +291,23 @@ and the specification alone.
      - resets run: core reset during each phase of a transfer
    * - T8
      - Both resets together, with the core reset shorter: the core leaves
-       reset first and takes the old values.
-     - minor
-     - The specification states that outcome and bounds the arrival of the
-       reset values; the snapshot has no reset, so it never changes under
-       the core's sampling.
-     - resets run: both resets at minimum length from a random start
+       reset first and takes the old values. At power-up the APB side runs
+       from its power-up state until ``presetn`` has passed its ``pclk``
+       synchronizer, so the old values are registers that nobody reset or
+       wrote, and the ports open with them while ``presetn`` is still low.
+     - serious
+     - ``presetn`` is synchronized into ``clk`` as well, and the core takes
+       no configuration while it sees ``presetn`` low. A transfer that
+       arrives then is acknowledged without being taken, so after a core
+       reset the ports open only with a configuration sent after the APB
+       reset has ended, or taken before the core saw ``presetn`` fall. The
+       snapshot has no reset, so it never changes under the core's
+       sampling.
+     - ``power_up`` run: many random start states, both resets at their
+       minimum lengths, with ``pclk`` running and with ``pclk`` starting
+       after ``rst_n`` has risen; the power-up case of the four-state reset
+       check (``make check-reset-x``); resets run: both resets at minimum
+       length from a random start
    * - T9
      - A request taken before a seed change but hashed after it lands in the
        other mapping.
