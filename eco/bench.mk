@@ -1,4 +1,5 @@
 # TESTBENCH OF THE PATCHED SOURCES
+# Kept as built: the Makefile of commit 8daa8e1 includes this file, and no later one does.
 # Built as make bench builds the sign-off bench, with the issue lane check bound in, and run once for every
 # plusargs entry of the patched design.json. Every run must end with BENCH PASS.
 ECO_BENCH := build/tb_eco

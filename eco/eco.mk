@@ -1,4 +1,5 @@
 # RELEASE 1.1 ECO
+# Kept as built: the Makefile of commit 8daa8e1 includes this file and runs it, and no later one does.
 # The 1.0 sources and rules stay as they are. The patches in eco/ are applied to a copy of the sources under
 # build/, whose RTL is synthesized again, and the changed registers' fan-in cones are taken into the top's 1.0
 # final database. The partitions are not touched.

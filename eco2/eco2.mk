@@ -1,4 +1,5 @@
 # RELEASE 1.2 ECO
+# Kept as built: the Makefile of commit 8daa8e1 includes this file and runs it, and no later one does.
 # The 1.0 sources and the 1.1 patches stay as they are. The patches in eco2/ are applied after those of eco/ to
 # a copy of the sources under build/, whose RTL is the partition's reference. The partition's final database
 # takes the change as a netlist edit written by hand, and the 1.1 top takes the new partition's views.
