@@ -32,9 +32,12 @@ module rqs_tb;
     end
   end
 
+  bit     pclk_held = 0;                     // pclk stays low until this is cleared
+
   initial begin
     #(pclk_phase_ns);
     forever begin
+      wait (!pclk_held);
       pclk = 1'b1;
       #(pclk_period_ns / 2.0) pclk = 1'b0;
       #(pclk_period_ns / 2.0);
@@ -264,11 +267,16 @@ module rqs_tb;
   bit     record_fetch_banks = 0;
   int     fetch_banks [$];
   longint presetn_edges = 0;
+  bit     apb_reset_acted = 0;                // the APB outputs have been reset once
   bit     apb_reset_recent = 0;
   longint release_edge = 0;                   // first edge that sampled rst_n high after a core reset
   longint all_ready_edge = 0;                 // first edge with every reqN_ready high after the core reset acted, 0: none
   bit     ready_seen = 0;                     // every ready high since the core reset acted
   longint ready_edge = 0;
+  bit     apb_reset_over_release = 0;         // presetn was low when rst_n rose, and has not risen since
+
+  always @(posedge rst_n) apb_reset_over_release = !presetn;
+  always @(posedge presetn) apb_reset_over_release = 0;
 
   always @(negedge rst_n) begin
     reset_edges = 0;
@@ -312,6 +320,7 @@ module rqs_tb;
       if (!core_reset_done) clear_core();
     end
     if (core_waiting && req_ready != 4'h0 && rst_n) begin
+      if (apb_reset_over_release) fail("reqN_ready rose while the APB reset was still asserted");
       if (!core_reset_done) clear_core();
       core_waiting = 0;
     end
@@ -437,10 +446,13 @@ module rqs_tb;
     pclk_edge_time = $realtime;
     if (!presetn) begin
       presetn_edges++;
+      if (presetn_edges >= 3) apb_reset_acted = 1;
       if (checks_on && presetn_edges >= 3 && (apb_pready || apb_pslverr))
         fail("apb_pready or apb_pslverr high in the APB reset");
     end
-    if (checks_on && apb_pslverr && !(apb_pready && apb_psel && apb_penable))
+    // With pclk stopped at power-up the core reset can act long before the
+    // APB reset, whose outputs are not judged until it has acted.
+    if (checks_on && apb_reset_acted && apb_pslverr && !(apb_pready && apb_psel && apb_penable))
       fail($sformatf("apb_pslverr high with apb_pready %b, apb_psel %b and apb_penable %b",
                      apb_pready, apb_psel, apb_penable));
   end
@@ -706,15 +718,20 @@ module rqs_tb;
 
   // With +start=short both resets are held for their minimum length only,
   // which from a random start state is the case that the reset must cover.
-  // The design's own assertions judge state that only a reset makes legal, so
-  // they are off until the first reset has reached every register.
+  // +start=power_up also has requests waiting at the ports (POWER-UP below),
+  // and +test=power_up is that start alone. The design's own assertions judge
+  // state that only a reset makes legal, so they are off until the first reset
+  // has reached every register.
   task automatic start_up();
     string start = "long";
     void'($value$plusargs("start=%s", start));
+    if (test_name == "power_up") start = "power_up";
     $assertoff;
     rst_n = 1'b0;
     presetn = 1'b0;
-    if (start == "short") begin
+    if (start == "power_up") begin
+      power_up();
+    end else if (start == "short") begin
       #(period_ns * 4.0 + 0.01);
       rst_n = 1'b1;
       #(pclk_period_ns * 4.0 - period_ns * 4.0);
@@ -732,6 +749,68 @@ module rqs_tb;
     end
     $asserton;
     apb_reset_recent = 0;
+  endtask
+
+  // POWER-UP
+  // Both resets at their minimum length from time 0, and no register write.
+  // Port 0 holds 16 requests for one node from the first edge after the core
+  // reset has acted, so the ports open onto them and the first take sees the
+  // configuration that the core opened with. It must be the reset values, which
+  // give two lists of 8. With +pclk=late, pclk is stopped until a random time
+  // after rst_n has risen, and presetn is held over four of its edges from then.
+
+  longint pclk_start_cycle = 0;
+  longint presetn_rise_cycle = 0;
+
+  task automatic power_up();
+    bit          late_pclk;
+    logic [33:0] node;
+    late_pclk = $test$plusargs("pclk=late");
+    pclk_held = late_pclk;
+    case_name = late_pclk ? "power-up, pclk started late" : "power-up";
+    model.reset();
+    model.threshold = RESET_THRESHOLD;
+    model_on = 1;
+    sb.exact_mode = 1;
+    node = fresh_node(random_below(4), random_below(MODEL_SETS));
+
+    // resets
+    #(period_ns * 4.0 + 0.01);
+    rst_n = 1'b1;
+    for (int i = 0; i < 2 * RESET_THRESHOLD; i++) void'(send(0, node));
+    if (late_pclk) begin
+      wait_cycles(1 + random_below(40));
+      #(period_ns * (0.1 + 0.8 * real'(random_below(1000)) / 1000.0));
+      pclk_held = 0;
+      pclk_start_cycle = cycle;
+      #(pclk_period_ns * 3.5);
+    end else begin
+      #(pclk_period_ns * 4.0 - period_ns * 4.0);
+    end
+    presetn = 1'b1;
+    presetn_rise_cycle = cycle;
+
+    // The core reset's bound of 200 cycles holds from the edge at which pclk
+    // runs and presetn is high, so it is counted here from the rise of presetn.
+    while (!ready_seen && cycle - presetn_rise_cycle <= 200) @(posedge clk);
+    if (!ready_seen)
+      fail("reqN_ready not high within 200 cycles of presetn rising");
+    else
+      note($sformatf("every reqN_ready high %0d cycles after rst_n rose, %0d after presetn rose%s",
+                     ready_edge - release_edge, ready_edge - presetn_rise_cycle,
+                     late_pclk ? $sformatf(", pclk started %0d cycles after rst_n rose",
+                                           pclk_start_cycle - release_edge) : ""));
+    $asserton;
+
+    // lists
+    wait_sent(400, 4'h1);
+    wait_expected(400);
+    if (sb.expected.size() == 0)
+      note($sformatf("power-up lists of node %09h (bank %0d, set %0d) dispatched", node,
+                     hash_bank(node, RESET_SEED), hash_set(node, RESET_SEED)));
+    model_on = 0;
+    sb.exact_mode = 0;
+    case_name = "start";
   endtask
 
   // FLUSH
@@ -947,6 +1026,7 @@ module rqs_tb;
       "apb":        test_apb();
       "defaults":   test_defaults();
       "age_scan":   test_age_scan();
+      "power_up":   ;
       default:      fail({"no test named ", test_name});
     endcase
     case_name = "end";
