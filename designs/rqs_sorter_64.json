@@ -65,17 +65,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=directed_a",
-      "+test=directed_b",
-      "+test=random +seed=1 +threshold=16",
-      "+test=random +seed=2 +threshold=1",
-      "+test=random +seed=3 +threshold=8 +changes=1",
+      "+test=latency +start=power_up +pclk=late +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=directed_a +start=power_up +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=directed_b +start=power_up +pclk=late +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=random +seed=1 +threshold=16 +start=power_up +pclk=late +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=random +seed=2 +threshold=1 +start=power_up +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=random +seed=3 +threshold=8 +changes=1 +start=power_up +pclk=late +verilator+rand+reset+2 +verilator+seed+6",
       "+test=resets +seed=1",
-      "+test=resets +seed=2 +start=short +verilator+rand+reset+2",
-      "+test=sweep +seed=4",
-      "+test=apb +seed=5",
-      "+test=defaults"
+      "+test=resets +seed=2 +start=power_up +pclk=late +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=sweep +seed=4 +start=power_up +pclk=late +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=apb +seed=5 +start=power_up +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=defaults +start=power_up +pclk=late +verilator+rand+reset+2 +verilator+seed+10"
     ]
   },
   "spec": "doc/interface.rst",

@@ -65,17 +65,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +period_ns=1.111",
-      "+test=latency +period_ns=1.111",
-      "+test=directed_a +period_ns=1.111",
-      "+test=directed_b +period_ns=1.111",
-      "+test=random +seed=1 +threshold=16 +period_ns=1.111",
-      "+test=random +seed=2 +threshold=1 +period_ns=1.111",
-      "+test=random +seed=3 +threshold=8 +changes=1 +period_ns=1.111",
+      "+test=latency +start=power_up +pclk=late +verilator+rand+reset+2 +verilator+seed+1 +period_ns=1.111",
+      "+test=directed_a +start=power_up +verilator+rand+reset+2 +verilator+seed+2 +period_ns=1.111",
+      "+test=directed_b +start=power_up +pclk=late +verilator+rand+reset+2 +verilator+seed+3 +period_ns=1.111",
+      "+test=random +seed=1 +threshold=16 +start=power_up +pclk=late +verilator+rand+reset+2 +verilator+seed+4 +period_ns=1.111",
+      "+test=random +seed=2 +threshold=1 +start=power_up +verilator+rand+reset+2 +verilator+seed+5 +period_ns=1.111",
+      "+test=random +seed=3 +threshold=8 +changes=1 +start=power_up +pclk=late +verilator+rand+reset+2 +verilator+seed+6 +period_ns=1.111",
       "+test=resets +seed=1 +period_ns=1.111",
-      "+test=resets +seed=2 +start=short +verilator+rand+reset+2 +period_ns=1.111",
-      "+test=sweep +seed=4 +period_ns=1.111",
-      "+test=apb +seed=5 +period_ns=1.111",
-      "+test=defaults +period_ns=1.111"
+      "+test=resets +seed=2 +start=power_up +pclk=late +verilator+rand+reset+2 +verilator+seed+7 +period_ns=1.111",
+      "+test=sweep +seed=4 +start=power_up +pclk=late +verilator+rand+reset+2 +verilator+seed+8 +period_ns=1.111",
+      "+test=apb +seed=5 +start=power_up +verilator+rand+reset+2 +verilator+seed+9 +period_ns=1.111",
+      "+test=defaults +start=power_up +pclk=late +verilator+rand+reset+2 +verilator+seed+10 +period_ns=1.111"
     ]
   },
   "spec": "doc/interface.rst",
