@@ -1,7 +1,8 @@
 # TESTBENCH
 # The sign-off bench built with Verilator and run once for every plusargs
-# entry of design.json. bench-64 runs it on a copy of the package with 64
-# buckets a bank, which the sign-off bench never does.
+# entry of design.json, then from more random power-up states. bench-64 runs
+# it on a copy of the package with 64 buckets a bank, which the sign-off bench
+# never does.
 
 .PHONY: bench bench-64
 
@@ -52,9 +53,17 @@ endef
 
 TB_RUNS = $(shell python3 -c 'import json; print(" ".join(chr(34) + r + chr(34) for r in json.load(open("design.json"))["bench"]["plusargs"]))')
 
+# A core that takes a configuration from the APB side before the APB reset has
+# acted opens its ports early from about one random start in four with pclk
+# started late, and one in six with pclk running. A 99% catch of such a fault
+# thus takes about 16 starts. The design files hold ten, beside the runs' own
+# tests, because the sign-off bench allows 12 runs, so 32 more are run here.
+TB_RUNS_POWER_UP := $(foreach n,$(shell seq 101 124),"+test=power_up +pclk=late +seed=$(n) +verilator+rand+reset+2 +verilator+seed+$(n)") \
+                    $(foreach n,$(shell seq 125 132),"+test=power_up +seed=$(n) +verilator+rand+reset+2 +verilator+seed+$(n)")
+
 bench:
 	$(call tb_build,$(TB_BUILD),rtl/rqs_pkg.sv)
-	$(call tb_run,$(TB_BUILD),$(TB_RUNS))
+	$(call tb_run,$(TB_BUILD),$(TB_RUNS) $(TB_RUNS_POWER_UP))
 
 # The package copy differs from rtl/rqs_pkg.sv only in BUCKETS_PER_BANK
 bench-64:
