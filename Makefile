@@ -911,11 +911,15 @@ check-scan-shift-bad: $(TOP_SIM)/cells.v $(TOP_SIM)/chains.args
 	  { echo "scan shift missed: $$(cat tests/cases/scan_shift_bad/expected.txt)"; exit 1; }
 	@echo "scan shift fails on the broken netlist as expected"
 
+# The long resets, then the power-up case with both resets at their minimum length and 16 requests waiting.
 check-reset-x: $(TOP_SIM)/cells.v $(TOP)/final.v $(SOURCES)scripts/reset_x_tb.sv
 	$(call assembled,$(TOP_SIM)/reset.f,$(TOP)/final.v,$(SOURCES)scripts/reset_x_tb.sv)
 	$(call simulate_netlist,$(TOP_SIM)/reset.f,reset_x_tb,) > $(TOP_SIM)/reset.log 2>&1 \
 	  || { grep -v 'names an instance' $(TOP_SIM)/reset.log | tail -20; exit 1; }
 	@grep 'RESET PASS' $(TOP_SIM)/reset.log
+	$(call simulate_netlist,$(TOP_SIM)/reset.f,reset_x_tb,+power_up) > $(TOP_SIM)/reset_power_up.log 2>&1 \
+	  || { grep -v 'names an instance' $(TOP_SIM)/reset_power_up.log | tail -20; exit 1; }
+	@grep 'RESET PASS' $(TOP_SIM)/reset_power_up.log
 
 # u_bank0 with its reset cut must leave its outputs unknown.
 check-reset-x-bad: $(TOP_SIM)/cells.v $(TOP)/final.v $(SOURCES)scripts/reset_x_tb.sv

@@ -1,17 +1,21 @@
 // Resets the assembled sorter from an unknown state and checks that no control output of either level is unknown
-// and that the configuration registers read their reset values.
+// and that the configuration registers read their reset values. With +power_up the resets are as short as allowed
+// and the lists of 16 requests that wait on port 0 as the ports open are checked too.
 `timescale 1ns/1ps
 module reset_x_tb;
   localparam int RESET_CYCLES = 64;     // core cycles with both resets low, eight APB cycles
   localparam int SETTLE_CYCLES = 8;     // core cycles for a reset to reach every output
   localparam int RUN_CYCLES = 400;      // core cycles checked after the release
   localparam int READ_DELAY = 8;        // APB cycles from the release to the first register read
+  localparam logic [33:0] POWER_UP_NODE = 34'h2_5a5a_1234;   // bank 3, set 3 at the reset seed
+  localparam int POWER_UP_RAYS = 16;    // two lists at the reset threshold
 
   `include "sorter_ports.svh"
 
   int cycle;
   int errors;
   bit registers_read;
+  bit power_up;
 
   initial begin
     clk = 0;
@@ -23,8 +27,10 @@ module reset_x_tb;
   end
 
   // IDLE PORTS
-  // Every input is known from the start. The resets are low, then rise together.
+  // Every input is known from the start. The resets are low, then rise together, or at power-up each after its
+  // minimum length: 4 clk and 4 pclk cycles.
   initial begin
+    power_up = $test$plusargs("power_up");
     {rst_n, presetn} = 2'b00;
     {req0_valid, req1_valid, req2_valid, req3_valid} = '0;
     {req0_data, req1_data, req2_data, req3_data} = '0;
@@ -34,9 +40,72 @@ module reset_x_tb;
     apb_pwdata = '0;
     {scan_en, scan_mode} = 2'b00;
     scan_in = '0;
-    repeat (RESET_CYCLES) @(posedge clk);
-    @(posedge pclk);
-    #0.1 {rst_n, presetn} = 2'b11;
+    if (power_up) begin
+      fork
+        begin
+          repeat (4) @(posedge clk);
+          #0.3 rst_n = 1'b1;
+        end
+        begin
+          repeat (4) @(posedge pclk);
+          #5 presetn = 1'b1;
+        end
+      join
+    end else begin
+      repeat (RESET_CYCLES) @(posedge clk);
+      @(posedge pclk);
+      #0.1 {rst_n, presetn} = 2'b11;
+    end
+  end
+
+  // POWER-UP REQUESTS
+  // Port 0 offers the requests from the first edge after the core reset has acted, so the ports open onto them.
+  // Ray i of the node has ID i.
+  int requests_taken;
+
+  initial begin
+    wait (power_up && rst_n === 1'b1);
+    @(posedge clk);
+    #0.2 req0_valid = 1'b1;
+    req0_data = {15'h0, POWER_UP_NODE, 15'd0};
+    while (requests_taken < POWER_UP_RAYS) begin
+      @(posedge clk);
+      if (req0_ready === 1'b1) begin
+        requests_taken++;
+        #0.2 req0_data[14:0] = 15'(requests_taken);
+      end
+    end
+    req0_valid = 1'b0;
+  end
+
+  // POWER-UP LISTS
+  // At the reset threshold of 8 the requests leave as two lists, each one dispatch word that holds rays 8k to
+  // 8k + 7 in slot order.
+  int fetches;
+  int lists;
+
+  function automatic logic [127:0] list_word(int list);
+    logic [127:0] word;
+    for (int slot = 0; slot < 8; slot++) word[16 * slot +: 16] = {1'b1, 15'(8 * list + slot)};
+    return word;
+  endfunction
+
+  always @(posedge clk) begin
+    if (power_up && fetch_valid === 1'b1 && fetch_ready) begin
+      fetches++;
+      if (fetch_node !== POWER_UP_NODE) begin
+        errors++;
+        $display("RESET FAIL fetch of node %h at power-up, expected %h", fetch_node, POWER_UP_NODE);
+      end
+    end
+    if (power_up && dispatch_valid === 1'b1 && dispatch_ready) begin
+      if (dispatch_data !== list_word(lists) || dispatch_last !== 1'b1) begin
+        errors++;
+        $display("RESET FAIL dispatch word %0d at power-up is %h (last %b), expected %h (last 1)", lists,
+                 dispatch_data, dispatch_last, list_word(lists));
+      end
+      lists++;
+    end
   end
 
   // CONTROL OUTPUTS
@@ -79,10 +148,22 @@ module reset_x_tb;
         errors++;
         $display("RESET FAIL the register reads did not end within %0d core cycles", RUN_CYCLES);
       end
-      if (errors) $fatal(1, "RESET FAIL %0d unknown control outputs or wrong register values", errors);
-      $display("RESET PASS: every control output known from %0d core cycles into the reset, %0d cycles after it",
-               SETTLE_CYCLES, RUN_CYCLES);
+      if (power_up && (requests_taken != POWER_UP_RAYS || fetches != 2 || lists != 2)) begin
+        errors++;
+        $display("RESET FAIL %0d requests taken at power-up, %0d fetches and %0d dispatch words, %s",
+                 requests_taken, fetches, lists, "expected 16, 2 and 2");
+      end
+      if (errors) $fatal(1, "RESET FAIL %0d unknown control outputs, wrong register values or wrong lists", errors);
+      if (power_up)
+        $display("RESET PASS: every control output known from %0d to %0d core cycles after power-up, %s",
+                 SETTLE_CYCLES, RESET_CYCLES + RUN_CYCLES, "both resets at their minimum length");
+      else
+        $display("RESET PASS: every control output known from %0d core cycles into the reset, %0d cycles after it",
+                 SETTLE_CYCLES, RUN_CYCLES);
       $display("RESET PASS: THRESHOLD, AGE_LIMIT and HASH_SEED read their reset values after both resets");
+      if (power_up)
+        $display("RESET PASS: at power-up the %0d requests of node %h left as two lists of 8 rays", POWER_UP_RAYS,
+                 POWER_UP_NODE);
       $finish;
     end
   end
