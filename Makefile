@@ -602,14 +602,14 @@ TOP_BANK_INSIDE := $(wildcard rtl/rqs_bank_*.sv) rtl/rqs_ram_tag.sv rtl/rqs_ram_
 TOP_RTL := $(addprefix $(SOURCES),rtl/rqs_pkg.sv $(filter-out rtl/rqs_pkg.sv $(TOP_BANK_INSIDE),$(sort $(wildcard rtl/*.sv))))
 TOP_LATER_FILES := flow/rqs_sorter/clock_spine.tcl flow/rqs_sorter/cts.tcl flow/rqs_sorter/final.tcl \
                    flow/rqs_sorter/image.tcl flow/rqs_sorter/eco.tcl flow/rqs_sorter/bumps.tcl flow/rqs_sorter/open_pins.tcl \
-                   flow/rqs_sorter/views.tcl
+                   flow/rqs_sorter/views.tcl flow/rqs_sorter/partition_timing.tcl
 TOP_GRADE_ONLY := flow/rqs_sorter/east_region.tcl flow/rqs_sorter/after_global_place.tcl
 TOP_FLOW_FILES := $(TOP_CONFIG_FILES) $(filter-out $(TOP_LATER_FILES) $(TOP_GRADE_ONLY),$(wildcard flow/rqs_sorter/*.tcl)) \
                   flow/rqs_bank/scan_swap.tcl $(VARIANT_TOP_FLOW_FILES)
-TOP_CTS_FILES := $(TOP_CONFIG_FILES) flow/rqs_sorter/clock_spine.tcl flow/rqs_sorter/cts.tcl flow/rqs_sorter/plan.tcl \
-                 flow/rqs_sorter/outline.tcl
+TOP_CTS_FILES := $(TOP_CONFIG_FILES) flow/rqs_sorter/clock_spine.tcl flow/rqs_sorter/cts.tcl flow/rqs_sorter/partition_timing.tcl \
+                 flow/rqs_sorter/plan.tcl flow/rqs_sorter/outline.tcl
 TOP_ROUTE_FILES := $(TOP_CONFIG_FILES)
-TOP_ECO_FILES := $(TOP_CONFIG_FILES) flow/rqs_sorter/eco.tcl $(TOP_SDC)
+TOP_ECO_FILES := $(TOP_CONFIG_FILES) flow/rqs_sorter/eco.tcl flow/rqs_sorter/partition_timing.tcl $(TOP_SDC)
 TOP_FINAL_FILES := $(TOP_CONFIG_FILES) flow/rqs_sorter/final.tcl $(TOP_BANK_VIEWS)/rqs_bank.gds
 TOP_VIEW_FILES := $(TOP_VIEWS)/rqs_bank.lef $(foreach corner,slow typical fast,$(TOP_VIEWS)/rqs_bank_$(corner).lib)
 TOP_MACRO_LIBERTY := $(KIT_LIBERTY)/fakeram_256x128.lib $(TOP_VIEWS)/rqs_bank_slow.lib

@@ -68,6 +68,9 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock_spine.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_CONSTRAINTS = $(SDC_FILE)
+# Repair holds each partition output that only top cells load to its budget outside the partition
+# (partition_timing.tcl).
+export HOLD_OUTPUT_BUDGETS = 1
 export BANK_VIEW_DIR = $(VIEW_DIR)
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0

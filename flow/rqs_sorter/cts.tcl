@@ -60,20 +60,8 @@ foreach iterm $::spine_sram_pins {
 }
 
 # PARTITION INSERTION
-# The partition's view gives the latency from its clk pin to its registers as max_clock_tree_path, a table
-# over the pin's slew. Its first entry, for the sharpest edge, stands for the spine's tap, which drives that
-# pin alone. The spine is trimmed so that a partition's registers and the ends' registers see the clock
-# together.
-proc view_insertion {corner} {
-  set file [open $::env(BANK_VIEW_DIR)/rqs_bank_$corner.lib]
-  set text [read $file]
-  close $file
-  if {![regexp {pin\("clk"\).*?timing_type : max_clock_tree_path;\s*cell_rise\([a-z_0-9]+\)\s*\{\s*values\("([-0-9.]+)[,"]} \
-        $text -> value]} {
-    error "no max_clock_tree_path on the clk pin of the $corner view"
-  }
-  return $value
-}
+# The spine is trimmed so that a partition's registers and the ends' registers see the clock together.
+source [file join [file dirname [info script]] partition_timing.tcl]
 set ::bank_insertion [view_insertion slow]
 puts [format "clock: partition insertion %.1f ps at the slow corner" $::bank_insertion]
 
@@ -195,6 +183,7 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_CONSTRAINTS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {$::env(HOLD_OUTPUT_BUDGETS)} { hold_output_budgets $::bank_insertion }
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement

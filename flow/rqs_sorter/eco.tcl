@@ -5,6 +5,8 @@ load_design 5_route.odb 5_route.sdc
 set ::clock_tree_built 1
 read_sdc $::env(TOP_CONSTRAINTS)
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] partition_timing.tcl]
+if {$::env(HOLD_OUTPUT_BUDGETS)} { hold_output_budgets [view_insertion slow] }
 
 # TIMING ON EXTRACTED WIRES
 # The routed wires read worse than the global route's estimate: hold between registers on different gated

@@ -14,3 +14,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/after_global_place.tcl
 # Timing-driven placement inserts buffers while it places, and they join no group, so on the east end's nets
 # they were spread outside the region, up to the west end. Timing is repaired after the tree (cts.tcl).
 export GPL_TIMING_DRIVEN = 0
+
+# REPAIR
+# The grade's placement keeps the landing registers beside u_bank3, and its worst output share outside a
+# partition was 548 ps of its 667 without the budget limits. With them the layout's own worst setup slack
+# fell from +25.9 to +16.6 ps and the flat one on its extraction was +6.0 ps, on the west end's input paths,
+# so the grade repairs without them.
+export HOLD_OUTPUT_BUDGETS = 0
