@@ -402,9 +402,23 @@ snapshot taken before the reset, so the core acknowledges it without
 capturing it. Because ``need`` is still up, the APB side then sends a fresh
 snapshot, which the core captures.
 
+The APB side acts on ``presetn`` only at ``pclk`` edges, after its
+synchronizer, so at power-up it runs from an unknown state for two or three
+edges and can start a transfer of registers that were never reset or
+written. The core therefore also sees ``presetn`` through a synchronizer of
+its own in ``clk`` (``u_reset.u_apb_core_sync``) and captures nothing while it
+sees ``presetn`` low. Such a transfer is acknowledged as one from before a
+core reset is, and the APB side sends the reset values once its reset ends,
+because its reset sets the pending flag. After a core reset with ``presetn``
+low the ports therefore stay closed until ``presetn`` has risen. This relies
+on ``presetn`` being held for its minimum of 4 ``pclk`` cycles with ``pclk``
+running, which withdraws the unknown transfer while the core still refuses
+it.
+
 The crossing signals are the request (into ``clk``), the acknowledge and
-``need`` (into ``pclk``), each through ``rqs_sync``, and the snapshot, which is
-held data qualified by the synchronized request.
+``need`` (into ``pclk``), each through ``rqs_sync``, ``presetn`` into both
+clocks, and the snapshot, which is held data qualified by the synchronized
+request.
 
 Clocks, resets and test
 -----------------------
