@@ -35,12 +35,11 @@ Levels and names
      - 13,000 own
      - 2 ``fakeram_256x128``
 
-The requirements estimate 24,000 cells a partition. The partition
-synthesized to 17,301 cells at ``BUCKETS_PER_BANK`` = 128, the largest setting
-allowed, so the estimate can't be reached by the parameter, and the planned
-partition size is corrected to 17,300. After the closure change to the issue
-stream's second beat it synthesizes to 17,250. Nothing was padded or cut to come near
-the estimate. The sign-off ceilings stay at twice the planned sizes.
+The requirements estimate 24,000 cells a partition. At ``BUCKETS_PER_BANK``
+= 128, the largest setting allowed, the partition synthesizes to about 17,200
+cells, so the estimate can't be reached by the parameter, and the planned
+partition size is 17,300. Nothing was padded or cut to come near the
+estimate. The sign-off ceilings stay at twice the planned sizes.
 
 .. list-table:: Whole design against the requirements' 109,000 cells
    :header-rows: 1
@@ -50,17 +49,17 @@ the estimate. The sign-off ceilings stay at twice the planned sizes.
      - Top's own
      - Whole design
    * - synthesized
-     - 17,250
-     - 13,625
-     - 82,625
-   * - placed
-     - 20,244
-     - 17,232
-     - 98,208
+     - 17,179
+     - 13,190
+     - 81,906
+   * - final
+     - 22,073
+     - 25,422
+     - 113,714
 
-Placed counts include taps, tie cells and the placement's repair buffers, and
-come from the placement reports of both levels (``make report`` and ``make
-top-report``) at the commit of the final sign-off run.
+Counts are standard cells without taps, fillers and macros, as sign-off counts
+them (``size`` and ``placement``) on the 1.3 levels in the development run of
+16fb30e. The final counts include the repair, hold and clock tree buffers.
 
 Clocks are ``clk`` (core) and ``pclk`` (APB). Modes are ``func`` and
 ``shift``. Every SRAM, clock gate and synchronizer is instantiated through a
@@ -264,11 +263,12 @@ bucket enters the node queue the cycle after, with the node read. It only acts
 when the node queue has room for the entry, counting the entries already
 promised to a lookup in flight and a fill decided in the same cycle, and when
 the compare stage is not writing that bucket in the same cycle. The scan
-starts at set 0 after reset. In releases 1.0 to 3.0 it stays one more cycle on
-a set where it marks a bucket and otherwise moves on, so the eligible buckets
-of a set are found back to back in one visit. Each set is visited at least
-every ``BUCKETS_PER_BANK / 4`` cycles plus one cycle for each mark. Release
-1.2 changes when the scan stays (see Age-out mark under a same-cycle hit).
+starts at set 0 after reset. It stays on its set for the next cycle after a
+mark while another way of the set is eligible, and after a conflict with the
+compare stage (see Age-out mark under a same-cycle hit). Otherwise it moves
+on, so the eligible buckets of a set are found back to back in one visit.
+Each set is visited at least every ``BUCKETS_PER_BANK / 4`` cycles plus one
+cycle for each mark.
 
 A node lookup and a compare stage push never meet at one edge: the cycle after
 a lookup's read has no request in the compare stage, because the tag port
@@ -470,11 +470,10 @@ freeze.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at the commit that first brought both levels to GDS and a
-whole sign-off run, with ``BUCKETS_PER_BANK`` at 128. The partition then
-synthesizes to 17,301 cells (24,000 estimated: 128 is the largest setting the
-plan allows, so the estimate can't be reached by the parameter, and no cell is
-added to reach it). The frozen outlines are:
+The RTL was frozen at the commit that first brought both levels to GDS and a
+whole sign-off run, with ``BUCKETS_PER_BANK`` at 128, and the outlines were
+fixed there. The utilization is that of the 1.3 final layouts (development
+run of 16fb30e).
 
 .. list-table::
    :header-rows: 1
@@ -488,12 +487,12 @@ added to reach it). The frozen outlines are:
      - 88.02 um
      - 105.03 um
      - 9,244.7 um2
-     - 54.8% (final layout)
+     - 54.8%
    * - top (die)
      - 458.30 um
      - 113.67 um
      - 52,094.7 um2
-     - 85.0% with partitions and SRAMs
+     - 84.4% with partitions and SRAMs
 
 Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -506,14 +505,14 @@ column, so a pin-access channel of at least 5 um stands between them. The tag
 column stands flush with the west edge: with a channel west of it, the entry
 queue and bucket logic filled that channel and its nets crossed the column on
 M6 beside the west streams, which overflowed global routing at the column's
-corners (the first route of the partition). Both columns are 67.2 um tall. The stations of passing
-streams stand near the middle of the width. Edge pins are on M4 and M6, each
-output opposite the input that it continues. A partition has 753 signal pins
-on its west edge and 867 on its east edge. On 105 um that is one pin every
-0.12 um, against track pitches of 0.048 um (M4) and 0.064 um (M6), so one pin
-on every third M4 track and every third M6 track is enough. The ``clk`` pin is
-at the middle of the south edge. Macros are flush with core edges where they
-meet them, because short rows beside a macro get no taps.
+corners (the first route of the partition). Both columns are 67.2 um tall. The
+stations of passing streams stand near the middle of the width. Edge pins are
+on M4 and M6, each output opposite the input that it continues. A partition has
+753 signal pins on its west edge and 867 on its east edge. On 105 um that is
+one pin every 0.12 um, against track pitches of 0.048 um (M4) and 0.064 um
+(M6), so one pin on every third M4 track and every third M6 track is enough.
+The ``clk`` pin is at the middle of the south edge. Macros are flush with core
+edges where they meet them, because short rows beside a macro get no taps.
 
 In the east end the two staging SRAMs stand flush with the north edge with
 their pins facing each other: the first, next to ``u_bank3``, is mirrored so
@@ -526,32 +525,31 @@ and the fetch and dispatch ports cross the second on their way to the east
 edge. The strips beside the SRAMs (2.3 um west of the first, 2.2 um east of
 the second) keep no cells and carry only those wires and the pins' escapes.
 
-Global placement pushes part of the landing queues out of the east end,
-along the south channel and into the empty west end, even at a low density
-(1,559 cells in the final run). After global placement the flow
-moves every such cell back to the mean place of the pins that it meets in
-the east end, and legalizes from there. The netlist is flat, so the cells are
-found by their nets rather than their names.
+Global placement pushes part of the landing queues out of the east end, along
+the south channel and into the empty west end, even at a low density
+(1,873 cells in the 1.3 top, development run of 16fb30e). After global
+placement the flow moves every such cell back to the mean place of the pins
+that it meets in the east end, and legalizes from there. The netlist is flat,
+so the cells are found by their nets rather than their names.
 
-This is the second east end. In the first, a 14 um landing column stood
-against ``u_bank3`` and both SRAMs had their pins east. The landing registers
-then wrote the first SRAM round its 84 um length on M7, and 54 pins missed the
-slew limit at SS in the top's first whole sign-off runs. With the SRAMs against
-``u_bank3`` in the trial before that, the landing logic found no rows beside
-the lanes, spilled into the south channel and overflowed global routing. The
-ends are 20 um (west) and 70 um (east), and the south channel is 8.64 um, the
-step that lines the rows up with the edge-pin tracks.
+The SRAMs face each other to keep the landing wires short. With a 14 um landing
+column against ``u_bank3`` and both SRAMs' pins east, the landing registers
+wrote the first SRAM round its 84 um length on M7, and 54 pins missed the slew
+limit at SS. With the SRAMs against ``u_bank3``, the landing logic found no
+rows beside the lanes, spilled into the south channel and overflowed global
+routing. The ends are 20 um (west) and 70 um (east), and the south channel is
+8.64 um, the step that lines the rows up with the edge-pin tracks.
 
 Routing and power
 -----------------
 
-Partitions route M1 to M6, and their supply stops at M6. Inside a partition
-M5 straps run over every SRAM and every 2.7 um over the rows, which took the
-partition's static drop from 2.1% to 0.3% at the specified macro powers. The top routes M1 to
-M7 and uses only M7 over the partitions. M8 and M9 carry power. The top's grid
-is an M8 and M9 mesh over the whole die, with M7 straps down to the
-partitions' M6 supply pins. Sign-off feeds it at bump points on M9, over each
-pad's footprint, at a pitch that the integration notes state.
+Partitions route M1 to M6, and their supply stops at M6. Inside a partition M5
+straps run over every SRAM and every 2.7 um over the rows, which took the
+partition's static drop from 2.1% to 0.3% at the specified macro powers. The
+top routes M1 to M7 and uses only M7 over the partitions. M8 and M9 carry
+power. The top's grid is an M8 and M9 mesh over the whole die, with M7 straps
+down to the partitions' M6 supply pins. Sign-off feeds it at bump points on M9,
+over each pad's footprint, at a pitch that the integration notes state.
 
 The static drop limit of 3% a rail is shared between the levels, because their
 drops add: 0.5% for a partition and 2.5% for the top. The macros alone draw
@@ -568,18 +566,52 @@ station then has 40% of the period (500 ps) inside the driving partition and
 gap between them and the skew between their trees. The minimum delays are 0,
 so each partition holds its own hold margin at its pins, and the top must
 give every path from a partition's output at least the skew by which its
-receiver is clocked after that partition. The east end's landing registers sit
-behind clock gates and came up to 34 ps after ``u_bank3``'s mean at SS (18 ps
-at FF) in flat timing. Neither trimming the spine to the landing registers'
+receiver is clocked after that partition.
+
+The east end's landing registers sit behind clock gates and came up to 34 ps
+after ``u_bank3``'s mean at SS (18 ps at FF) in flat timing before the hold
+buffers below were added. Neither trimming the spine to the landing registers'
 mean nor holding the partition's outputs 50 ps past its mean served: the trim
 left the skew as it was, and the hold reserve cost 3,233 hold buffers in the
-partition and 1,712 slew misses at the top. The top now puts three BUFx2 on
-each of the 684 nets from ``u_bank3``'s issue and scan outputs, which leaves
-the external hold share of its issue outputs at +75 ps (SS) and +31 ps (FF),
-and their setup share at 654 of 750 ps, in the final sign-off run. The top's port budgets are the locked limits:
-500 ps input on the requests, 600 ps output on ready, 550 ps on the fetch
-port, 650 ps on the dispatch port and 45% of the period on APB, all against
-the mean clock arrival.
+partition and 1,712 slew misses at the top. The top therefore puts three BUFx2
+on each of the 684 nets from ``u_bank3``'s issue and scan outputs. In 1.3 this
+leaves the hold share of the issue outputs at +62.6 ps (SS) and +21.5 ps (FF)
+in flat timing (development run of 16fb30e).
+
+The top's clock check times a partition output against the top's own registers
+and does not see the partition's output budget, so repair can leave a path that
+meets setup at the top and still takes more than 60% of the period outside the
+partition. With the 1.2 scripts the first 1.3 top met setup by 230 ps on
+``u_bank3``'s issue outputs and took 792.6 ps of the 750 ps outside the
+partition (flat, sign-off's extraction). Timing-driven global placement had put
+nine BUFx2 in series on one net, and the landing registers of two lanes were
+legalized at the east end's south edge, 85 um from the issue pins. The top's
+repair therefore gives every partition output that only top cells load a
+maximum delay from its launch that ends where its 60% budget ends
+(``flow/rqs_sorter/partition_timing.tcl``, run by the clock tree and ECO
+scripts when ``HOLD_OUTPUT_BUDGETS`` is set in ``flow/rqs_sorter/config.mk``).
+The launch is read through the partition's view, which came out 43 ps more
+pessimistic than flat timing on sign-off's extraction in the 1.3 top layouts
+that set this up, so repair holds the budget with a margin. The limits are in
+the flow's constraints only, and sign-off reads the top's constraints without
+them.
+
+The 1.3 and 3.2 tops use the limits. The grade's top does not
+(``HOLD_OUTPUT_BUDGETS`` = 0 in ``flow/rqs_sorter/grade_900mhz.mk``): its
+region placement keeps its worst share at 548 ps of 667 ps without them, and
+with them its own worst setup slack fell in a trial layout from +25.9 to
++16.6 ps. Two placement changes were tried first, on the layout's extraction.
+The grade's east-end region for global placement gave a worst issue output
+share of 726.7 ps at 1.3 but 937.4 ps in the derivative. The move-back with
+timing-driven placement off gave 741.4 ps in the derivative but a scan output
+minimum share of -0.6 ps. With the limits, the worst issue output share is
+582.8 ps at 1.3 and 732.2 ps in the derivative on the layout's extraction. In
+flat timing on sign-off's extraction it is 574.0 ps at 1.3 and 718.6 ps in the
+derivative (development run of 16fb30e).
+
+The top's port budgets are the locked limits: 500 ps input on the requests,
+600 ps output on ready, 550 ps on the fetch port, 650 ps on the dispatch port
+and 45% of the period on APB, all against the mean clock arrival.
 
 Latency budget
 --------------
@@ -609,89 +641,75 @@ The victim read priority adds one cycle in the worst case, giving 12.
 900 MHz grade
 -------------
 
-Release 2.0 runs ``clk`` at 1.111 ns in ``func`` with the same RTL, the same
-outlines, pins and floorplan, and the specification's interface delays in
-picoseconds. A neighbour's clock-to-output and the flight to the distant
+The grade runs ``clk`` at 1.111 ns in ``func`` with the RTL, outlines, pins
+and floorplan of the 800 MHz design, and the specification's interface delays
+in picoseconds. A neighbour's clock-to-output and the flight to the distant
 intersection units don't shrink with the clock, so the top's port budgets stay
 500, 600, 550 and 650 ps. The grade's levels are ``rqs_bank_900mhz`` and
 ``rqs_sorter_900mhz``. The constraints of both levels read the period from the
 grade's settings (``flow/grade_900mhz.mk``), and each level's layout settings
-for the grade include its 1.x settings and change only what the grade needs.
+for the grade include its 800 MHz settings and change only what the grade
+needs. The grade is built from a copy of the checkout's sources with no patch
+applied (``flow/grade_sources.mk``, in ``build/grade_900mhz/src``).
 
 The partition's budgets stay 60% of the period for every port, 666.6 ps, which
 leaves 444.4 ps inside each partition and 222.2 ps for a gap and the skew
-between trees. The 1.x top measured 653.5 ps outside ``u_bank3``'s issue
-outputs, so that share must not grow, and the three hold buffers on each of
-those nets stay.
+between trees. The three hold buffers on each of ``u_bank3``'s issue and scan
+output nets stay.
 
-The grade's top differs from 1.x's in placement only. Global placement holds
-the east end's logic east of the row in a region, which is removed before
-detailed placement, instead of moving it back afterwards, and places the reset
-distribution registers beside the core reset synchronizer, since ``rst_n``
-reaches them through the scan_mode bypass as well and ``func`` bounds that path
-at 60% of the period. The partition's Liberty views used at sign-off and in the
-hand-off are written on sign-off's extraction.
+The grade's top differs from the 800 MHz top in placement and repair. Global
+placement holds the east end's logic east of the row in a region, which is
+removed before detailed placement, instead of moving it back afterwards, and
+places the reset distribution registers beside the core reset synchronizer,
+since ``rst_n`` reaches them through the scan_mode bypass as well and ``func``
+bounds that path at 60% of the period. Its repair does not hold the partition
+output budgets (``HOLD_OUTPUT_BUDGETS`` = 0, see Port budgets).
 
-Release 2.1
+Release 2.2
 ~~~~~~~~~~~
 
-Release 2.1 gives the grade release 1.2's function and replaces 2.0.1, which
-was built from the 1.0 RTL and carries the age scan fault and 1.0's register
-defaults. The grade is not frozen by an ECO, so it goes through the whole flow
-again from the 1.2 copy of the sources: the 1.0 RTL with 1.1's patches and then
-1.2's, copied and patched as the 1.2 ECO's copy is. The floorplan, grid, pin,
-clock and repair scripts, the settings and the constraints are 2.0.1's, and the
-grade's bench is the 1.2 bench at 1.111 ns.
+Release 2.2 is the current design at 1.111 ns, laid out through the whole
+flow from the grade's copy of the sources with the scripts, settings and
+constraints above. The grade's bench is the 800 MHz bench at 1.111 ns.
 
-The 1.2 change adds the conflict and a second eligible way to the scan set
-counter's enable and the conflict to the compare stage's fresh flag, and
-leaves the compare stage's loop alone. All four paths end at registers inside
-the partition. At SS, 2.0.1 against 2.1:
+The age scan's stay after a conflict and after a mark with a second eligible
+way feeds the scan set counter's enable, and the conflict also feeds the
+compare stage's fresh flag (see Age-out mark under a same-cycle hit). The
+compare stage's loop is not touched. All four paths end at registers inside
+the partition. At SS on the 2.2 partition's final layout, in the development
+run of 16fb30e:
 
 .. list-table::
    :header-rows: 1
 
    * - Path
-     - 2.0.1, layout's extraction
-     - 2.1, layout's extraction
-     - 2.0.1, sign-off's extraction
-     - 2.1, sign-off's extraction
+     - Layout's extraction
+     - Sign-off's extraction
    * - compare loop (count update, fill detect, forwarding)
-     - +30.4 ps
      - +58.2 ps
-     - +42.6 ps
      - +65.8 ps
    * - scan set counter
-     - +61.2 ps
      - +61.8 ps
-     - +69.9 ps
      - +70.5 ps
    * - scan mark into the bucket state
-     - +28.0 ps
      - +52.4 ps
-     - +35.6 ps
      - +63.6 ps
    * - compare stage's fresh flag
-     - +185.0 ps
      - +140.3 ps
-     - +192.0 ps
      - +149.5 ps
 
-The fresh flag lost 45 ps to the conflict term and kept over 140 ps. The set
-counter's worst path runs through the selection of the set's state and the
-eligibility compares into the counter's enable (26 cells), and kept its slack
-with the new terms. The compare loop and the mark gained, because synthesis of
-the 1.2 RTL at 1.111 ns mapped the scan's selection and the compare stage
-differently (17,720 cells against 17,004 in sign-off's count). The grade
-therefore closed at its first layout with no change to placement, sizing, the
-Vt mix or the RTL.
+The scan mark is the tightest of the four, and its path from the scan's set
+counter into a bucket's state is also the partition's worst setup path in
+sign-off (+64.1 ps). The set counter's worst path runs through the selection of
+the set's state and the eligibility compares into the counter's enable
+(26 cells). The fresh flag keeps over 140 ps with the conflict term.
 
 64-bucket derivative
 --------------------
 
-Release 3.0 builds each bank with ``BUCKETS_PER_BANK`` = 64, which is 16 sets of
-four buckets, at 800 MHz. The specification allows 64 to 128 buckets a bank
-with the throughput unchanged. The function is release 1.1's, with
+The derivative builds each bank with ``BUCKETS_PER_BANK`` = 64, which is 16
+sets of four buckets, at 800 MHz. The specification allows 64 to 128 buckets a
+bank with the throughput unchanged. The function is the 800 MHz design's, with
 ``THRESHOLD`` at 8 and ``AGE_LIMIT`` at 16 out of reset. The levels are
 ``rqs_bank_64`` and ``rqs_sorter_64``, and ``make DERIVATIVE=64`` builds them in
 folders of their own. The pipeline keeps every stage, so a filling request
@@ -699,13 +717,12 @@ still reaches the fetch register 11 cycles after its port register. The age
 scan visits each set every 16 cycles instead of 32, and the interface note
 gives the figures that follow from it (64-bucket derivative).
 
-The derivative is built from a copy of the sources. The copy takes the patches
-of the 1.1 ECO (RTL, bench and reset check) and then the derivative's own
-patch, which sets the package to 64 buckets and puts ``rqs_ram_ray`` on
-``fakeregfile_64x64``. The 128-bucket RTL and the netlists of releases 1.0, 1.1
-and 2.0.1 stay as released. We did not choose the macro in a generate block,
-because the block would rename the ray macro instances of the 128-bucket
-partition.
+The derivative is built from a copy of the checkout's sources
+(``derivative/derivative.mk``, in ``build/derivative_64/src``) with one patch
+applied, ``derivative/rtl.patch``, which sets the package to 64 buckets and
+puts ``rqs_ram_ray`` on ``fakeregfile_64x64``. The checkout's RTL keeps 128
+buckets. We did not choose the macro in a generate block, because the block
+would rename the ray macro instances of the 128-bucket partition.
 
 Memories
 ~~~~~~~~
@@ -726,15 +743,15 @@ Memories
      - 8.36 x 28.0 um
      - 4 a bank
    * - staging
-     - ``fakeram_256x128``, as in 1.x
+     - ``fakeram_256x128``, as at 128 buckets
      - 16.72 x 84.0 um
      - 2 at the top
 
 That makes 34 macros. The 64x64 macro has the 64-bit word, the bit mask and
 the two ports of the 128x64, so slot ``j`` of a bucket stays in lane ``j / 4``
 of ray macro ``j mod 4`` and an insert is still one masked write of a 16-bit
-lane. The bucket index keeps its 7 bits. Its top bit is 0 at 16 sets, and the
-ray wrapper drops it.
+lane. The bucket index and the ray macro's address have 6 bits (see Cell
+counts).
 
 The tags stay in the 32x46 macros with half their rows unused, because the
 kit has no shallower two-port macro. In flops the tags of 16 sets would take
@@ -744,10 +761,9 @@ multiplexer, against 408.6 um2 for the four macros.
 Cell counts
 ~~~~~~~~~~~
 
-Counts are standard cells without taps, fillers and macros. They come from
-``make signoff`` on a clean checkout of commit 849952c, whose whole sign-off
-runs count them (``size`` and ``placement``); the placed counts are those of
-the same run's detailed placement, less its taps.
+Counts are standard cells without taps, fillers and macros, as the 3.2
+sign-off runs count them (``size`` and ``placement``) in the development run
+of 16fb30e.
 
 .. list-table::
    :header-rows: 1
@@ -761,19 +777,15 @@ the same run's detailed placement, less its taps.
      - 13,000
      - 69,000
    * - synthesized
-     - 12,298
-     - 13,176
-     - 62,368
-   * - placed
-     - 15,033
-     - 16,628
-     - 76,760
+     - 12,281
+     - 13,359
+     - 62,483
    * - final
-     - 17,032
-     - 25,890
-     - 94,018
+     - 16,941
+     - 27,325
+     - 95,089
 
-The partition synthesized under the planned 14,000 cells, and nothing was
+The partition synthesizes under the planned 14,000 cells, and nothing was
 padded to reach the plan. The sign-off ceilings are twice the planned sizes,
 28,000 and 26,000. The partition holds 4,175 scan flops. Its set index has 4
 bits and its bucket index 6, where the 128-bucket design keeps 5 and 7: with 5
@@ -795,12 +807,12 @@ Outlines
      - 72.36 um (1340 sites)
      - 105.03 um (389 rows)
      - 7,600.0 um2
-     - 53.7% final
+     - 53.8% final
    * - top (die)
      - 395.982 um
      - 113.67 um
      - 45,011.3 um2
-     - 83.2% final, with partitions and SRAMs
+     - 83.4% final, with partitions and SRAMs
 
 The partition keeps its height of 105.03 um. The die's height is the row's,
 the traversal units and the node cache abut it, and the top's ends, south
@@ -829,23 +841,23 @@ partition on the final layout:
      - 72.41 um, 1,340.9 sites
    * - chosen width
      - 1340 sites, 72.36 um
-   * - cells, taps and macros on the final layout (849952c)
-     - 4,082.9 um2, 53.7%
+   * - cells, taps and macros on the 3.2 final layout
+     - 4,086.6 um2, 53.8%
 
-The macro columns stand as in 1.x. The tag column is flush with the west edge
-with its pins east, 68.64 um tall at a pitch of 17.28 um. The ray SRAMs stand
-in two columns of two, now 56.08 um tall at a pitch of 28.08 um, with their
-pins west, facing the tag column across the bank pipeline. The east ray column
-is flush with the east edge at x = 64.0 um, and the west one stands at
-x = 35.478 um, which leaves the 20.16 um channel of 1.x between them. All three
-columns start at y = 17.28 um.
+The macro columns stand as in the 128-bucket partition. The tag column is flush
+with the west edge with its pins east, 68.64 um tall at a pitch of 17.28 um.
+The ray SRAMs stand in two columns of two, 56.08 um tall at a pitch of
+28.08 um, with their pins west, facing the tag column across the bank pipeline.
+The east ray column is flush with the east edge at x = 64.0 um, and the west
+one stands at x = 35.478 um, which leaves the 20.16 um channel of the
+128-bucket partition between them. All three columns start at y = 17.28 um.
 
-The edge pins' M4 keep-out now covers every macro column that meets an edge.
-In 1.x it was taken from the ray column, which spanned the tag column within
-the keep-out's 0.5 um margin. The new ray column is 12.56 um shorter than the
-tag column, so a keep-out from the ray column alone would have put 125 west M4
-pin slots over the tag macros' M4 obstruction. The floorplan check holds every
-pin clear of the macro obstructions on its layer.
+The edge pins' M4 keep-out covers every macro column that meets an edge. At 128
+buckets it is taken from the ray column, which spans the tag column within the
+keep-out's 0.5 um margin. The 64x64 ray column is 12.56 um shorter than the tag
+column, so a keep-out from the ray column alone would have put 125 west M4 pin
+slots over the tag macros' M4 obstruction. The floorplan check holds every pin
+clear of the macro obstructions on its layer.
 
 The top keeps its west end (20 um), east end (70 um), 5 um gaps and the
 8.64 um south channel, so the partitions move west and the die shortens:
@@ -872,9 +884,9 @@ The top keeps its west end (20 um), east end (70 um), 5 um gaps and the
      - 8.64 + 105.03 um rounded up to a row
      - 113.67 um
 
-The final layouts have this die and the partitions at
-x = 20.304, 98.064, 175.824 and 253.584 um. The die's aspect ratio is about
-3.5:1, against 4.0:1 for 1.x (458.298 um), because the height is kept for the
+The final layouts have this die and the partitions at x = 20.304, 98.064,
+175.824 and 253.584 um. The die's aspect ratio is about 3.5:1, against 4.0:1
+for the 128-bucket die (458.298 um), because the height is kept for the
 neighbours that abut it and the length follows the partitions.
 
 The top's M5 straps start at 4.0 um instead of 4.3 um, and its M7 straps at
@@ -894,72 +906,60 @@ Macro power
 ~~~~~~~~~~~
 
 The specification gives no power for the 64x64 macro. We take the 128x64
-macro's 2.5 mW as an upper bound, because the 64x64 has the same word width
-and access rate and half the bit line. This is an assumption, and every power
-and static drop figure of the derivative rests on it. With it the macros draw
-4 x (4 x 1.2 + 4 x 2.5) + 2 x 5 = 69.2 mW, as in 1.x, and the static drop
-shares stay 0.5% for a partition and 2.5% for the top.
+macro's 2.5 mW as an upper bound, because the 64x64 has the same word width and
+access rate and half the bit line. This is an assumption, and every power and
+static drop figure of the derivative rests on it. With it the macros draw
+4 x (4 x 1.2 + 4 x 2.5) + 2 x 5 = 69.2 mW, as at 128 buckets, and the static
+drop shares stay 0.5% for a partition and 2.5% for the top.
 
-Release 3.1
+Release 3.2
 ~~~~~~~~~~~
 
-Release 3.1 gives the derivative release 1.2's function and replaces 3.0,
-which carries the age scan fault. The derivative is not frozen by an ECO, so it
-goes through the whole flow again from the 1.2 copy of the sources with the
-derivative's patch applied last. The patches touch different files, the 1.2
-change is written in the set count, and the bound of the 1.2 section holds at
-16 sets: one round of 16 cycles and a cycle for each of the bank's 64 buckets,
-80 cycles. The floorplan, grid, pin, clock and repair scripts, the settings,
-the constraints and the locked outlines are 3.0's, and the bench is the 1.2
-bench with every bound taken from the set count.
+Release 3.2 is the current design with 64 buckets a bank, laid out through
+the whole flow from the derivative's copy of the sources. The age scan is
+written in the set count, and the bound of Age-out mark under a same-cycle hit
+holds at 16 sets: one round of 16 cycles and a cycle for each of the bank's 64
+buckets, 80 cycles. The floorplan, grid, pin, clock and repair scripts, the
+settings, the constraints and the locked outlines are those above, and the
+bench is the 800 MHz bench with every bound taken from the set count.
 
-The four paths that 1.2 changed end at registers inside the partition. At SS,
-3.0 against 3.1:
+The four paths of the age scan's stay and conflict end at registers inside
+the partition. At SS on the 3.2 partition's final layout, in the development
+run of 16fb30e:
 
 .. list-table::
    :header-rows: 1
 
    * - Path
-     - 3.0, layout's extraction
-     - 3.1, layout's extraction
-     - 3.0, sign-off's extraction
-     - 3.1, sign-off's extraction
+     - Layout's extraction
+     - Sign-off's extraction
    * - compare loop (count update, fill detect, forwarding)
-     - +143.5 ps
      - +70.5 ps
-     - +155.6 ps
      - +80.3 ps
    * - scan set counter
-     - +226.4 ps
      - +56.4 ps
-     - +236.1 ps
      - +66.2 ps
    * - scan mark into the bucket state
-     - +146.6 ps
      - +61.6 ps
-     - +156.6 ps
      - +73.6 ps
    * - compare stage's fresh flag
-     - +297.5 ps
      - +222.4 ps
-     - +304.5 ps
      - +233.6 ps
 
-The set counter is now the partition's worst path, because its enable takes
-the conflict and a second eligible way, which both depend on the scan's set
-selection and eligibility compares. The mark gains the conflict compare after
-the same selection. All four close at the first layout, and the partition's
-minimum period is 1183.8 ps against 1172.6 ps in 3.0. Synthesis gives 12,281
-cells against 12,298, and the final layout fills 53.8% of the fixed outline
-(3.0: 53.7%), against the 54% target.
+The scan set counter is the partition's worst path (+66.2 ps on sign-off's
+extraction), because its enable takes the conflict and a second eligible way,
+which both depend on the scan's set selection and eligibility compares. The
+mark takes the conflict compare after the same selection. The partition's
+minimum period is 1183.8 ps on the set counter, in its view and in flat timing
+of all four placements.
 
 Age-out mark under a same-cycle hit
 -----------------------------------
 
-Release 1.2 fixes a fault of the age scan that releases 1.0 to 3.0 share. The
+Releases 1.0 to 3.0 share a fault of the age scan, which release 1.2 fixed. The
 scan tries the lowest eligible way of the set that it visits. When the request
 in the compare stage writes that bucket in the same cycle, the compare stage
-has it first, and the released scan moves on to the next set without a mark. A
+has it first, and their scan moves on to the next set without a mark. A
 hit neither resets a bucket's age nor issues it below the threshold, so an
 aged-out bucket that is hit at each visit waits a whole round for each hit, up
 to 14 rounds at the threshold 16. A lower eligible way that is hit at each
@@ -982,7 +982,7 @@ edit, the fill term missed setup by 339 ps. Nor is a fill enough alone: a set
 at the age limit 0 whose lower way is refilled and hit at each visit keeps the
 scan from its higher ways as before, because the scan still moves on.
 
-Release 1.2 keeps the compare stage's decision as it is and changes the scan:
+The compare stage's decision is kept as it is, and the scan is changed:
 
 - After a conflict the scan stays on its set for the next cycle, and the
   request behind the conflicting one is compared one cycle later (its tag read
@@ -990,8 +990,9 @@ Release 1.2 keeps the compare stage's decision as it is and changes the scan:
   marks the bucket that it wanted, now holding the conflicting request's ray,
   and that ray ends the list.
 - After a mark the scan stays on its set only while another way of the set is
-  eligible. Released scans stayed after every mark, which cost one cycle a
-  visit even when nothing was left, and that cycle now pays for the conflict.
+  eligible. The scan of releases 1.0 to 3.0 stayed after every mark, which
+  cost one cycle a visit even when nothing was left, and that cycle now pays
+  for the conflict.
 
 A visit of a set with ``m`` eligible buckets takes ``max(1, m)`` cycles, and
 one more after a conflict, which needs ``m`` of at least 1. At most one
@@ -1006,13 +1007,6 @@ and the compare stage's loop is not touched.
 ECO
 ~~~
 
-The change goes into ``rqs_bank``'s final database as a netlist edit written
-by hand (``flow/rqs_bank_eco2/edit.tcl``): ten gates on nets of the final
-netlist, which the equivalence proof holds to the patched RTL. It cannot be
-made in metal alone. The partition has no spare cells, every placed cell but
-the taps, fillers and decaps serves the function, and the change needs
-functions (the hold and the second eligible way) that no placed gate has. The
-new gates stand in free sites beside the gates that they drive, no other cell
-moves or changes size, and the 23 nets that the edit names are routed again.
-The top is release 1.1's final layout with the 1.2 partition's views in all
-four placements; only its merged GDS is built again.
+Release 1.2 took the change as a netlist edit of the partition's final
+database, which is rebuilt at commit 8daa8e1. The RTL holds the change, and
+both levels of every current release are laid out from it.
