@@ -6,28 +6,39 @@ traversal units and the node cache. The port behaviour is given in the
 Waitsburg-RQS interface note, and the structure in the Waitsburg-RQS
 implementation plan.
 
+The current releases are 1.3 (800 MHz), 2.2 (the 900 MHz grade) and 3.2 (the
+64-bucket derivative). Each is laid out through the whole flow from the
+checkout's sources, and none carries an ECO. Figures without another label come
+from the development run of 16fb30e, which has not yet been repeated on a clean
+checkout.
+
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels from the final routed
-database of the same commit, each level into a folder of its own, and puts
-sign-off's extraction of every corner beside them. The make variables
-``BANK_FINAL`` and ``TOP_FINAL`` name the folders that hold the two final
-databases (``final.odb``, ``final.v``, ``final.spef``, ``final.gds``); by
-default they are the flow's own, ``build/rqs_bank`` and ``build/rqs_sorter``.
+``make handoff`` writes the views of both levels of each release from the
+final routed databases of the same commit, into ``build/handoff/1.3/``,
+``build/handoff/2.2/`` and ``build/handoff/3.2/``, with a folder for each
+level (``rqs_bank/`` and ``rqs_sorter/``). Sign-off's extraction of every
+corner is put beside the views. The make variables ``BANK_FINAL`` and
+``TOP_FINAL`` name the folders that hold the two final databases
+(``final.odb``, ``final.v``, ``final.spef``, ``final.gds``); by default they
+are the flow's own, ``build/rqs_bank`` and ``build/rqs_sorter``, with the
+suffix ``_900mhz`` or ``_64`` for the grade and the derivative.
 ``BANK_SIGNOFF`` and ``TOP_SIGNOFF`` name the folders of the two levels'
 whole sign-off runs, by default ``build/signoff/rqs_bank`` and
-``build/signoff/rqs_sorter``. The hand-off therefore needs both whole runs
-first, and ``make signoff`` makes them before it. ``make check-handoff`` then
-reads every view back, and ``make check-top-views`` compares the top's
-Liberty views with flat timing of both levels.
+``build/signoff/rqs_sorter`` with the same suffixes. The hand-off therefore
+needs both whole runs first, and ``make signoff`` makes them before it. At
+every release ``make signoff`` then reads every view back
+(``check-handoff``), compares the top's Liberty views with flat timing of both
+levels (``check-top-views``) and compares the partition's Liberty views with
+its netlist (``check-bank-views``).
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Partition, in ``build/handoff/rqs_bank/``
-     - Top, in ``build/handoff/rqs_sorter/``
+     - Partition, in ``rqs_bank/``
+     - Top, in ``rqs_sorter/``
      - Read by
    * - GDS
      - ``rqs_bank.gds``
@@ -43,14 +54,16 @@ Liberty views with flat timing of both levels.
        its south pins. ``check-handoff`` reads both. Nothing reads the top's
        abstract yet.
    * - Liberty, slow, typical and fast
-     - ``rqs_bank_{slow,typical,fast}.lib``, written on the layout's
-       extraction
-     - ``rqs_sorter_{slow,typical,fast}.lib``, written on sign-off's
-       extraction of the same corner
-     - The top's synthesis, flow and sign-off read the partition's views.
-       ``check-handoff`` reads all six, and ``check-top-views`` holds the
-       top's slow and fast views to flat timing (see Top's views against
-       flat timing).
+     - ``rqs_bank_{slow,typical,fast}.lib``
+     - ``rqs_sorter_{slow,typical,fast}.lib``
+     - Both levels' views are written on sign-off's extraction of the same
+       corner. The top's sign-off reads the partition's views. The top's
+       synthesis and layout read views of the partition written on the layout
+       tool's extraction, which exist before the partition's sign-off and are
+       not handed off. ``check-handoff`` reads all six, ``check-top-views``
+       holds the top's slow and fast views to flat timing (see Top's views
+       against flat timing), and ``check-bank-views`` holds the partition's
+       to its netlist (see Release 1.3).
    * - Netlist, scan chains stitched
      - ``rqs_bank.v``
      - ``rqs_sorter.v``
@@ -69,9 +82,8 @@ Liberty views with flat timing of both levels.
      - ``rqs_bank.spef``
      -
      - The layout tool's extraction, written by the flow with the final
-       database. The partition's Liberty views are written on it, because
-       they are inputs of the top's layout and stay as the 1.0 layouts were
-       built from them. ``check-handoff`` only.
+       database. The partition's views that the top's layout reads are
+       written on it. ``check-handoff`` only.
    * - SDC, one file a mode
      - ``rqs_bank_{func,shift}.sdc``
      - ``rqs_sorter_{func,shift}.sdc``
@@ -104,81 +116,67 @@ with minimum RC, and also at the typical corner. ASAP7 has one set of RC rules
 (``rcx_patterns.rules``), so sign-off's three extractions of a level have the
 same content, and each is handed off under its own corner's name. The layout
 tool's extraction, which the flow writes with the final database, is another
-one: on the top's layout that the third whole sign-off of the top read, it
-had 9% more total capacitance than sign-off's over the nets that both
-annotate. The top's 1.0 views, written on it, lay up to 18.5 ps (SS) and
-7.8 ps (FF) from flat timing, where the views written on sign-off's
-extraction lie within 3.4 ps (see Top's views against flat timing).
+one. On the release 1.0 top, in its third whole sign-off run, it had 9% more
+total capacitance than sign-off's over the nets that both annotate, and the
+top's views written on it lay up to 18.5 ps (SS) and 7.8 ps (FF) from flat
+timing, against 3.4 ps for views written on sign-off's extraction of the same
+layout. The handed-off views of every release are therefore written on
+sign-off's extraction.
 
-Release 1.1 views
------------------
+Release 1.3
+-----------
 
-Release 1.1 changes only the reset values of two APB registers, by an ECO on
-the 1.0 top's final database. Its top has a final folder of its own
-(``build/rqs_sorter_eco``) and a whole sign-off run of its own
-(``build/signoff/rqs_sorter_eco``). ``make handoff`` writes its views with the
-same rules into ``build/handoff/1.1/``, beside 1.0's, and ``make signoff`` reads
-them back and holds its Liberty views to flat timing as for 1.0. The
-partition's views in that folder are copies of 1.0's, as the ECO does not
-touch the partitions. The 1.1 top has the same outline, pins, pin order and
-clock tree as 1.0 (sign-off's ``frozen`` check), so the budgets, clocks and
-scan figures below hold for both releases.
+The 800 MHz hand-off is release 1.3's, in ``build/handoff/1.3/``. Both levels
+are laid out through the whole flow from the checkout's sources, which hold
+release 1.2's function and the repaired power-up configuration, so each level
+has views, extraction and a bus table of its own (the Waitsburg-RQS bus table
+of release 1.3). The views of releases 1.1 and 1.2, with the 1.1 top ECO and
+the 1.2 partition edit, are made at commit 8daa8e1 (``git checkout 8daa8e1 &&
+make``), which also rebuilds releases 1.0, 2.1 and 3.1. Those releases carry
+the power-up fault of the configuration capture that 1.3, 2.2 and 3.2 repair
+(Waitsburg-RQS implementation plan, APB and configuration).
 
-Release 1.2 views
------------------
+``make check-bank-views`` times the partition's netlist with sign-off's
+extraction, and the view in a one-cell netlist under the same constraints, with
+no port delay. It compares each port's setup and hold constraints and
+clock-to-output delays and the minimum period at ``clk``. The tolerance is the
+top's (9 ps at SS, 7 ps at FF). It does not compare the pulse width values,
+only that the view has them. In 1.3 every figure lay within 0.5 ps (SS) and
+0.3 ps (FF), the largest at clock-to-output delays of the request, issue, issue
+credit and scan outputs. The minimum period is 1149.7 ps in the view and
+1149.7 ps in the netlist at SS, and flat timing of both levels finds 1149.7 ps
+inside each of the four partitions, so the top has 100.3 ps of minimum-period
+slack.
 
-Release 1.2 changes the partition's age scan by an ECO on ``rqs_bank``'s final
-database and keeps 1.1's top layout. Its partition has a final folder of its
-own (``build/rqs_bank_eco2``) and whole sign-off runs of its own
-(``build/signoff/rqs_bank_eco2`` and ``build/signoff/rqs_sorter_eco2``).
-``make handoff`` writes both levels' views with the same rules into
-``build/handoff/1.2/``, beside 1.0's and 1.1's, with the partition's Liberty
-views on sign-off's extraction, and ``make signoff`` reads them back, holds the
-top's views to flat timing and the partition's views to its netlist
-(``check-handoff``, ``check-top-views``, ``check-bank-views``).
-
-The 1.2 partition has 1.0's outline, pins, pin order and clock tree, and the
-1.2 top has every cell and wire of 1.1 (sign-off's ``frozen`` check at both
-levels), so the budgets, clocks and scan figures below hold for 1.2. The
-partition's boundary timing does not change, because the edit is inside the
-age scan and the compare stage. Its internal setup slack falls by about 13 ps
-(the figures are in the README's targets table), and the minimum period in its
-Liberty views follows.
+SLVT cells are 0.6% of the 1.3 partition's 22,073 cells, 1.1% of the top's
+25,422 and 0.7% of the whole block's 113,714 (``make vt-share``,
+``check-slvt-top``, ``check-slvt-all``).
 
 900 MHz grade
 -------------
 
-Release 2.1 is release 1.2's function with ``clk`` at 1.111 ns in functional
-mode, built through the whole flow from the 1.2 copy of the sources, and
-replaces release 2.0.1, which was built from the 1.0 RTL. The interface
-delays stay in picoseconds (500 ps in and 600 ps out at the request ports,
-550 ps at the fetch port, 650 ps at the dispatch port), and APB, scan shift
-and the outlines, pins and floorplan are as in 1.x. Its levels are
-``rqs_bank_900mhz`` and ``rqs_sorter_900mhz``; ``make GRADE=900mhz`` builds
+Release 2.2 is the 800 MHz design with ``clk`` at 1.111 ns in functional mode,
+built through the whole flow from a copy of the checkout's sources. The
+interface delays stay in picoseconds (500 ps in and 600 ps out at the request
+ports, 550 ps at the fetch port, 650 ps at the dispatch port), and APB, scan
+shift and the outlines, pins and floorplan are as at 800 MHz. Its levels are
+``rqs_bank_900mhz`` and ``rqs_sorter_900mhz``. ``make GRADE=900mhz`` builds
 them in ``build/rqs_bank_900mhz`` and ``build/rqs_sorter_900mhz``, and plain
 ``make``, ``make signoff`` and ``make handoff`` include them. The views are in
-``build/handoff/2.1/``, with the same files and checks as 1.0's, and the bus
-table of release 2.1 lists the grade's hops. The registers reset to 1.1's
-values (``THRESHOLD`` 8, ``AGE_LIMIT`` 16), where 2.0.1 had 1.0's. Every
-figure in this section comes from ``make signoff`` on a clean checkout of
-commit 83a68d1; 2.0.1's figures are in the Waitsburg-RQS release notes,
-Release 2.0.1.
+``build/handoff/2.2/``, with the same files and checks as 1.3's, and the
+Waitsburg-RQS bus table of release 2.2 lists the grade's hops. The registers
+reset to ``THRESHOLD`` 8 and ``AGE_LIMIT`` 16. Every figure in this section
+comes from the development run of 16fb30e.
 
-The partition's Liberty views in the hand-off are written on sign-off's
-extraction of each corner, and the top's sign-off times the partition with
-them. The top's layout read the same views written on the layout tool's
-extraction, which exists before the partition's sign-off; those are not
-handed off. ``make check-bank-views`` times the partition's netlist with
-sign-off's extraction and the view in a one-cell netlist under the same
-constraints, with no port delay, and compares each port's setup and hold
-constraints and clock-to-output delays and the minimum period at ``clk``. The
-tolerance is the top's (9 ps at SS, 7 ps at FF). In 2.1 every figure lay
-within 6.1 ps (SS) and 2.4 ps (FF), the largest at the setup constraint of
-``issue_credit_in[0]``. The minimum period is 1047.4 ps in the view and in the
-netlist at SS, and flat timing of both levels finds 1047.4 ps inside each of
-the four partitions, so the top has 64 ps of minimum-period slack (2.0.1:
-1076.5 ps). The views check does not compare the pulse width values, only
-that the view has them.
+The grade's top repairs without the partition output budgets that the 1.3
+and 3.2 tops hold (Waitsburg-RQS implementation plan, Port budgets), because
+its region placement keeps the shares within them.
+
+``check-bank-views`` found every figure of the 2.2 partition within 6.1 ps (SS)
+and 2.4 ps (FF), the largest at the setup constraint of ``issue_credit_in[0]``
+at both corners. The minimum period is 1047.4 ps in the view and 1047.4 ps in
+the netlist at SS, and flat timing of both levels finds 1047.4 ps inside each
+of the four partitions, so the top has 63.6 ps of minimum-period slack.
 
 Port budgets at 1.111 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -198,52 +196,57 @@ four placements in the grade's flat timing:
      - Input min, FF (of 0)
      - Output min, FF (of 0)
    * - request
-     - 257.9 (``u_bank2``)
+     - 270.1 (``u_bank0``)
      - 340.5 (``u_bank1``)
-     - 24.0 (``u_bank0``)
-     - 25.2 (``u_bank2``)
+     - 25.9 (``u_bank0``)
+     - 24.7 (``u_bank2``)
    * - request credit
-     - 238.8 (``u_bank0``)
-     - 520.7 (``u_bank0``)
+     - 237.3 (``u_bank0``)
+     - 547.5 (``u_bank0``)
      - 49.8 (``u_bank1``)
      - 28.3 (``u_bank2``)
    * - issue
      - 294.6 (``u_bank2``)
-     - 501.9 (``u_bank3``)
-     - 39.7 (``u_bank3``)
-     - 15.2 (``u_bank2``)
+     - 491.8 (``u_bank3``)
+     - 39.2 (``u_bank3``)
+     - 14.7 (``u_bank2``)
    * - issue credit
-     - 262.2 (``u_bank0``)
-     - 361.0 (``u_bank1``)
-     - 31.1 (``u_bank3``)
+     - 260.7 (``u_bank0``)
+     - 359.6 (``u_bank1``)
+     - 26.2 (``u_bank3``)
      - 32.8 (``u_bank2``)
    * - configuration
      - 338.9 (``u_bank2``)
      - 214.5 (``u_bank1``)
-     - 31.2 (``u_bank0``)
-     - 25.2 (``u_bank2``)
+     - 28.9 (``u_bank0``)
+     - 24.7 (``u_bank2``)
    * - scan
      - 242.5 (``u_bank2``)
      - 194.8 (``u_bank1``)
-     - 26.5 (``u_bank0``)
-     - 18.4 (``u_bank3``)
+     - 34.5 (``u_bank3``)
+     - 14.2 (``u_bank3``)
    * - reset (``rst``)
-     - 484.9 (``u_bank3``)
+     - 450.7 (``u_bank3``)
      -
-     - 46.6 (``u_bank0``)
+     - 63.9 (``u_bank0``)
+     -
+   * - scan enable (``scan_en``)
+     - constant in both modes
+     -
+     - constant in both modes
      -
 
-The request credit outputs of ``u_bank0`` now have the largest share:
+The request credit outputs of ``u_bank0`` have the largest share.
 ``req_credit_out[1]`` runs from the partition's station register to the west
-end's credit register ``u_west.credit[6]``, and 452.8 ps of its 520.7 ps lie at
-the top level (2.0.1: 327.1 ps of 372.9 ps), because the top's placement of
-the west end's credit registers moved with the new netlists. It keeps
-145.9 ps of its budget. The issue outputs of ``u_bank3`` take 501.9 ps
-(2.0.1: 495.6 ps), and the reset input 484.9 ps (2.0.1: 587.0 ps). ``rst``
-comes from the distribution register ``u_reset.bank_reset[3]`` in the west
-end, which the grade places beside the core reset synchronizer (the reset path
-from ``rst_n`` has a bound of 60% of the period in ``func``), so its net
-crosses three partitions' length to ``u_bank3``.
+end's credit register ``u_west.credit[6]``, and 491.6 ps of its 547.5 ps lie at
+the top level, which leaves 119.1 ps of its budget. The issue outputs of
+``u_bank3`` take 491.8 ps, and the reset input 450.7 ps. ``rst`` comes from the
+distribution register ``u_reset.bank_reset[3]`` in the west end, which the
+grade places beside the core reset synchronizer (the reset path from ``rst_n``
+has a bound of 60% of the period in ``func``), so its net crosses three
+partitions' length to ``u_bank3``. Every minimum share is at least +14.2 ps at
+FF (scan outputs of ``u_bank3``). Flat setup slack is +21.2 ps at SS, and hold
+slack +34.1 ps at SS and +9.0 ps at FF.
 
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -260,35 +263,35 @@ mean arrival at each register):
      - Mean insertion, FF
      - Skew to the top's, FF
    * - top (west and east ends)
-     - 305.1 ps
+     - 313.2 ps
      -
-     - 186.6 ps
+     - 190.0 ps
      -
    * - ``u_bank0``
-     - 309.3 ps
-     - +4.2 ps
-     - 192.3 ps
-     - +5.7 ps
+     - 310.7 ps
+     - -2.5 ps
+     - 193.2 ps
+     - +3.1 ps
    * - ``u_bank1``
      - 325.6 ps
-     - +20.6 ps
-     - 197.2 ps
-     - +10.5 ps
+     - +12.4 ps
+     - 197.1 ps
+     - +7.1 ps
    * - ``u_bank2``
-     - 316.8 ps
-     - +11.7 ps
+     - 316.7 ps
+     - +3.5 ps
      - 190.0 ps
-     - +3.4 ps
+     - 0.0 ps
    * - ``u_bank3``
-     - 328.7 ps
-     - +23.6 ps
-     - 199.5 ps
-     - +12.9 ps
+     - 329.4 ps
+     - +16.2 ps
+     - 200.0 ps
+     - +10.0 ps
 
-Sign-off's own figures for the top's registers: insertion 305 ps, skew 34 ps,
-port registers within 16.7 ps of the mean, against the limit of 5% of the
-period (55.6 ps) or 30 ps. In the partition the port registers lie within
-6.2 ps of the mean.
+Sign-off's own figures for the top's registers are an insertion of 313.2 ps, a
+skew of 26.4 ps and port registers within 8.5 ps of the mean, against the limit
+of 5% of the period (55.6 ps) or 30 ps. In the partition the port registers lie
+within 6.2 ps of the mean.
 
 Threshold-voltage plan
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -297,7 +300,7 @@ Synthesis maps with all three flavours at SS and gives the registers RVT
 (the scan flops ``SDFHx1`` are RVT). The clock trees are LVT
 (``BUFx12f`` in the partition). Repair may take LVT or SLVT cells only where a
 path misses, so most cells stay RVT. The cap is 32% SLVT at each level and
-over the whole design; the own checks (``check-slvt``, ``check-slvt-top``,
+over the whole design. The own checks (``check-slvt``, ``check-slvt-top``,
 ``check-slvt-all``) measure the final netlists, and ``make vt-share`` lists
 where the faster cells are:
 
@@ -314,21 +317,20 @@ where the faster cells are:
      - 4.2%
      - 0.5%
      - synthesis logic (324 LVT, 74 SLVT), the compare stage's registers and
-       gates (269 LVT), clock tree (200 LVT), repair (126 LVT, 34 SLVT)
+       gates (269 LVT, 5 SLVT), clock tree (200 LVT), repair, hold and port
+       buffers (126 LVT, 34 SLVT)
    * - ``rqs_sorter_900mhz``
-     - 24,964
-     - 6.9%
-     - 0.8%
-     - repair, hold and port buffers (968 LVT, 108 SLVT), synthesis logic
-       (451 LVT, 94 SLVT), clock tree (311 LVT)
+     - 25,145
+     - 7.8%
+     - 1.3%
+     - repair, hold and port buffers (1,024 LVT, 205 SLVT), synthesis logic
+       (488 LVT, 124 SLVT), clock tree (430 LVT), the east end's registers and
+       gates (10 LVT)
    * - Whole design
-     - 116,244
-     - 4.8%
-     - 0.6%
+     - 116,425
+     - 4.9%
+     - 0.7%
      -
-
-Release 2.0.1 had 0.5% SLVT in the partition, 2.4% at the top and 0.9% over
-the whole design.
 
 Power at 900 MHz
 ~~~~~~~~~~~~~~~~
@@ -341,103 +343,68 @@ activity and the SRAM powers scaled with the clock (1.35, 2.8125 and
    :header-rows: 1
 
    * - Level
-     - 2.0.1 total
-     - 2.0.1 leakage
-     - 2.1 total
-     - 2.1 leakage
+     - Total
+     - Leakage
    * - Partition (each)
-     - 25.12 mW
-     - 1.038 mW
      - 24.93 mW
      - 1.038 mW
    * - Top, partitions included
-     - 121.91 mW
-     - 0.277 mW (own cells)
-     - 121.28 mW
-     - 0.268 mW (own cells)
+     - 121.37 mW
+     - 0.271 mW (own cells)
 
-Most of the power is the SRAMs' (116.1 mW of the top's 121.3 mW). The static
-drop is 0.35% in the partition and 1.14% at the top, against the split of
-0.5% and 2.5%.
+Most of the power is the SRAMs' (116.1 mW of the top's 121.4 mW). The static
+drop is 0.35% in the partition and 1.15% at the top, against the split of 0.5%
+and 2.5%.
 
 64-bucket derivative
 --------------------
 
-Release 3.1 has 64 buckets a bank and runs ``clk`` at 1.25 ns. Its ports,
-protocol and registers are release 1.1's and its age scan is release 1.2's,
-and the interface note gives the figures that change with the number of sets
-(64-bucket derivative). It replaces release 3.0, whose views in
-``build/handoff/3.0/`` are no longer made at the head. Its levels
-are ``rqs_bank_64`` and ``rqs_sorter_64``. ``make DERIVATIVE=64`` builds them in
-``build/rqs_bank_64`` and ``build/rqs_sorter_64``, and plain ``make``, ``make
-signoff`` and ``make handoff`` include them after the grade. The implementation
-plan derives the outlines (64-bucket derivative).
-
-Its figures come from ``make signoff`` on a clean checkout of commit 7f15867.
+Release 3.2 has 64 buckets a bank and runs ``clk`` at 1.25 ns. It is the
+800 MHz design with the derivative's patch, built through the whole flow from a
+patched copy of the checkout's sources, and the interface note gives the
+figures that change with the number of sets (64-bucket derivative). Its levels
+are ``rqs_bank_64`` and ``rqs_sorter_64``. ``make DERIVATIVE=64`` builds them
+in ``build/rqs_bank_64`` and ``build/rqs_sorter_64``, and plain ``make``,
+``make signoff`` and ``make handoff`` include them after the grade. The
+implementation plan derives the outlines (64-bucket derivative). Every figure
+in this section comes from the development run of 16fb30e.
 
 Views
 ~~~~~
 
-``make handoff`` writes the derivative's views into ``build/handoff/3.1/``,
-with the same files and checks as the grade's. The final databases are in
-``build/rqs_bank_64`` and ``build/rqs_sorter_64``, and the whole sign-off runs
-in ``build/signoff/rqs_bank_64`` and ``build/signoff/rqs_sorter_64``.
+``make handoff`` writes the derivative's views into ``build/handoff/3.2/``,
+with the same files and checks as 1.3's (see Hand-off views). The final
+databases are in ``build/rqs_bank_64`` and ``build/rqs_sorter_64``, and the
+whole sign-off runs in ``build/signoff/rqs_bank_64`` and
+``build/signoff/rqs_sorter_64``. ``make handoff`` also writes the
+Waitsburg-RQS bus table of release 3.2.
 
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Partition, in ``build/handoff/3.1/rqs_bank/``
-     - Top, in ``build/handoff/3.1/rqs_sorter/``
-   * - GDS
-     - ``rqs_bank.gds``
-     - ``rqs_sorter.gds``, the four partitions merged
-   * - LEF abstract
-     - ``rqs_bank.lef``
-     - ``rqs_sorter.lef``
-   * - Liberty, SS, TT and FF
-     - ``rqs_bank_{slow,typical,fast}.lib``
-     - ``rqs_sorter_{slow,typical,fast}.lib``
-   * - Netlist, scan chains stitched
-     - ``rqs_bank.v``
-     - ``rqs_sorter.v``
-   * - SPEF, one file a corner
-     - ``rqs_bank_{slow,typical,fast}.spef``
-     - ``rqs_sorter_{slow,typical,fast}.spef``
-   * - SPEF of the layout
-     - ``rqs_bank.spef``
-     -
-   * - SDC, one file a mode
-     - ``rqs_bank_{func,shift}.sdc``
-     - ``rqs_sorter_{func,shift}.sdc``
-
-The Liberty views of both levels are written on sign-off's extraction.
-``make signoff`` reads every view back (``check-handoff``), holds the top's
-views to flat timing (``check-top-views``) and the partition's views to its
-netlist (``check-bank-views``). ``make handoff`` also writes the Waitsburg-RQS
-bus table of release 3.1.
+``check-bank-views`` found every figure of the 3.2 partition within 7.7 ps (SS)
+and 4.4 ps (FF), the largest at the setup constraint of ``issue_credit_in[0]``
+at both corners. The minimum period is 1183.8 ps in the view and 1183.8 ps in
+the netlist at SS.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-The block is 395.982 by 113.67 um, as tall as 1.x and 62.3 um shorter. The
-partitions are 72.36 by 105.03 um, placed at x = 20.304, 98.064, 175.824 and
-253.584 um and y = 8.64 um.
+The block is 395.982 by 113.67 um, as tall as the 128-bucket block and 62.3 um
+shorter. The partitions are 72.36 by 105.03 um, placed at x = 20.304, 98.064,
+175.824 and 253.584 um and y = 8.64 um.
 
-The partition has the ports of 1.x but for the set fields of the request
-streams, which take 4 bits at 16 sets: 749 pins on the west edge, 864 on the
-east edge and ``clk``, ``rst`` and ``scan_en`` on the south edge, on the same
-layers and in the same order along each edge. The heights of the edge pins
-change, because the M4 keep-out beside the macro columns now spans the tag
-column and the pin script spreads the pins over the slots that remain. A west
-pin and the east pin that it continues keep one height, so abutting
+The partition has the ports of the 128-bucket partition but for the set fields
+of the request streams, which take 4 bits at 16 sets: 749 pins on the west
+edge, 864 on the east edge and ``clk``, ``rst`` and ``scan_en`` on the south
+edge, on the same layers and in the same order along each edge. The heights of
+the edge pins differ, because the M4 keep-out beside the macro columns spans
+the tag column and the pin script spreads the pins over the slots that remain.
+A west pin and the east pin that it continues keep one height, so abutting
 partitions still meet. The south pins stay around the middle of the narrower
 edge (``clk`` at x = 36.204 um).
 
-The top has the ports of 1.x on the same edges and in the same regions. The
-pin placer chooses each pin's place within its region, so the positions and
-the order along each edge differ from 1.x, and they must be taken from the
-3.1 abstract.
+The top has the ports of the 128-bucket top on the same edges and in the same
+regions. The pin placer chooses each pin's place within its region, so the
+positions and the order along each edge differ, and they must be taken from
+the 3.2 abstract.
 
 Budgets and clocks
 ~~~~~~~~~~~~~~~~~~
@@ -446,15 +413,17 @@ The top's port budgets are the specification's, as in Top's port budgets
 below. The partition keeps one set of budgets for all four placements, 60% of
 the period at every port against its mean clock arrival (750 ps in ``func``,
 6 ns in ``shift``), with minimum delays of 0. The plan's derivation holds,
-since the period and the 5 um gaps are those of 1.x.
+since the period and the 5 um gaps are those of 1.3. The top's repair holds
+every partition output that only top cells load to its budget outside the
+partition, as 1.3's does.
 
 Flat timing of both levels holds the budgets in all four placements in both
 modes at SS and FF. The worst share is that of ``u_bank3``'s issue outputs,
-566.4 ps of 750 ps at SS (3.0: 661.3 ps), and every minimum share is at least
-+13.1 ps at FF. Each partition's minimum period is 1183.8 ps in all four
-placements, as its view gives, on the age scan's set counter. Flat setup
-slack is +66.2 ps at SS, hold slack +32.6 ps at SS and +7.7 ps at FF.
-Port-register skew is 9.7 ps in the partition and 9.8 ps at the top.
+718.6 ps of 750 ps at SS, and every minimum share is at least +6.7 ps at FF
+(scan outputs of ``u_bank3``). Each partition's minimum period is 1183.8 ps in
+all four placements, as its view gives, on the age scan's set counter. Flat
+setup slack is +66.2 ps at SS, hold slack +33.3 ps at SS and +10.6 ps at FF.
+Port-register skew is 9.7 ps in the partition and 24.7 ps at the top.
 
 Power and static drop
 ~~~~~~~~~~~~~~~~~~~~~
@@ -464,29 +433,29 @@ specified. The specification gives no power for the 64x64 macro, and sign-off
 takes the 128x64 macro's 2.5 mW for it as an upper bound, because the word
 width and access rate are the same and the bit line is half as long. This is
 an assumption, and the derivative's power and static drop figures rest on it.
-The static drop shares are 0.5% for a partition and 2.5% for the top, as in
-1.x. The bumps keep the pad grid of 1.x over the shorter die, and ``make
-top-bumps`` writes sign-off's feed points from the final layout.
+The static drop shares are 0.5% for a partition and 2.5% for the top, as at
+128 buckets. The bumps keep the pad grid of the 128-bucket block over the
+shorter die, and ``make top-bumps`` writes sign-off's feed points from the
+final layout.
 
-At TT with the sustained workload's activity a partition draws 20.87 mW and
-the whole block 102.71 mW. The static drop is 0.27% in the partition and
-0.97% at the top. Both rest on the 64x64 macro's assumed power. SLVT cells are
-0.2% of the partition's, 2.8% of the top's and 0.9% of the whole block's
-93,219.
+At TT with the sustained workload's activity a partition draws 20.87 mW and the
+whole block 102.84 mW. The static drop is 0.27% in the partition and 0.97% at
+the top. Both rest on the 64x64 macro's assumed power. SLVT cells are 0.2% of
+the partition's, 3.7% of the top's and 1.2% of the whole block's 95,089.
 
 Scan
 ~~~~
 
 Each partition holds 4,175 scan flops on its eight chains. In the assembled
-netlist the eight chains through the four partitions and the top hold 2,847
-to 2,853 flops each, and the top's own chain 101 (``check-scan-shift``).
+netlist the eight chains through the four partitions and the top hold 2,848 to
+2,854 flops each, and the top's own chain 101 (``check-scan-shift``).
 
 Limits
 ~~~~~~
 
 - The 64x64 macro's power is assumed, as above.
 - The SRAM timing rests on the kit's typical-only views with a 10% derate, as
-  in 1.x, so every timing figure through an SRAM is an estimate.
+  at 128 buckets, so every timing figure through an SRAM is an estimate.
 
 Top's views against flat timing
 -------------------------------
@@ -506,10 +475,10 @@ netlist of its own and is derated like every other cell.
 
 The reset pins are bounded by ``set_max_delay -ignore_clock_latency``, which
 an arc of a view can't carry. Both sides therefore time them as other inputs.
-With the bound kept, the views came out optimistic by the block's clock
-insertion: 288.4 ps (SS) and 170.4 ps (FF) at ``rst_n``, 45.5 ps and 27.8 ps at
-``presetn``. A chip that bounds these pins from the pin must count that
-insertion itself.
+With the bound kept, the views of the release 1.0 layouts came out optimistic
+by the block's clock insertion: 288.4 ps (SS) and 170.4 ps (FF) at ``rst_n``,
+45.5 ps and 27.8 ps at ``presetn``. A chip that bounds these pins from the pin
+must count that insertion itself.
 
 .. list-table::
    :header-rows: 1
@@ -622,10 +591,9 @@ derates set to 1 on both sides, the constraints came out up to 51.5 ps (SS) and
 A chip that times the top with other derates must allow for those in the
 views' setup and hold arcs.
 
-``make check-top-views`` on the release 1.0 layouts, with sign-off's
-extraction from a parasitics-only sign-off run of each level, found the views
-written on that extraction this close to flat timing, where ``view - flat`` is
-the range over the group's ports:
+``make check-top-views`` on the 1.3 layouts in the development run of 16fb30e
+found the views this close to flat timing, within 3.4 ps at SS and 3.1 ps at
+FF, where ``view - flat`` is the range over the group's ports:
 
 .. list-table::
    :header-rows: 1
@@ -638,184 +606,184 @@ the range over the group's ports:
      - View - flat, FF (ps)
    * - request
      - setup constraint
-     - -57.2 to 276.0
-     - -0.2 to +0.1
-     - -64.6 to 103.2
-     - -0.1 to +0.2
+     - -84.2 to 267.1
+     - -0.2 to +1.1
+     - -75.7 to 103.4
+     - -0.1 to +0.7
    * - request
      - hold constraint
-     - 158.0 to 203.2
-     - 0.0 to +0.2
-     - 118.8 to 139.7
-     - 0.0 to +0.1
+     - 176.7 to 228.4
+     - -0.3 to +0.2
+     - 128.4 to 151.1
+     - -0.2 to +0.1
    * - ready
      - latest clock-to-output
-     - 670.1 to 733.8
-     - +0.5 to +0.7
-     - 364.5 to 396.5
-     - +0.3 to +0.4
+     - 662.7 to 697.4
+     - +0.4 to +0.7
+     - 368.5 to 385.2
+     - +0.4
    * - ready
      - earliest clock-to-output
-     - 437.6 to 459.3
+     - 457.7 to 482.5
      - 0.0 to +0.1
-     - 242.6 to 251.9
-     - -0.1 to 0.0
+     - 251.4 to 262.3
+     - 0.0
    * - fetch ready
      - setup constraint
-     - 156.0
-     - -0.1
-     - 64.2
-     - -0.1
+     - 158.1
+     - +0.1
+     - 49.3
+     - +0.1
    * - fetch ready
      - hold constraint
-     - 205.2
-     - +0.2
-     - 141.1
-     - +0.1
+     - 221.4
+     - -0.1
+     - 147.9
+     - -0.1
    * - fetch
      - latest clock-to-output
-     - 477.0 to 684.2
-     - +0.5 to +0.6
-     - 269.3 to 379.7
-     - +0.2 to +0.3
+     - 488.1 to 759.6
+     - +0.3 to +0.6
+     - 273.6 to 413.3
+     - +0.1 to +0.4
    * - fetch
      - earliest clock-to-output
-     - 400.5 to 422.6
-     - +0.1
-     - 230.9 to 240.4
+     - 411.4 to 428.9
+     - -0.1 to +0.1
+     - 235.6 to 243.7
      - -0.1 to +0.1
    * - dispatch ready
      - setup constraint
-     - 124.9
+     - 84.8
      - -0.3
-     - 48.2
-     - -0.1
+     - 15.6
+     - -0.2
    * - dispatch ready
      - hold constraint
-     - 216.1
-     - +0.6
-     - 146.2
-     - +0.3
+     - 239.0
+     - +0.4
+     - 154.6
+     - +0.2
    * - dispatch
      - latest clock-to-output
-     - 489.4 to 711.2
-     - +0.2 to +0.7
-     - 275.7 to 394.6
+     - 480.3 to 704.1
+     - +0.3 to +0.7
+     - 274.6 to 387.2
      - +0.1 to +0.4
    * - dispatch
      - earliest clock-to-output
-     - 409.3 to 518.1
-     - -0.4 to +0.1
-     - 237.3 to 287.2
+     - 404.6 to 493.9
+     - -0.3 to +0.1
+     - 237.0 to 274.4
      - -0.2 to +0.1
    * - APB
      - setup constraint
-     - 610.0 to 1023.7
-     - -0.2
-     - 295.5 to 482.1
-     - -0.1 to 0.0
+     - 649.1 to 1060.7
+     - -0.3 to -0.2
+     - 320.5 to 503.6
+     - -0.2 to -0.1
    * - APB
      - hold constraint
-     - -88.2 to -6.3
+     - -86.4 to -5.1
      - +0.3
-     - -36.9 to 4.0
+     - -37.1 to 3.8
      - +0.2
    * - APB
      - latest clock-to-output
-     - 208.0 to 389.8
-     - +0.4 to +0.6
-     - 104.1 to 191.2
+     - 211.0 to 348.9
+     - +0.5
+     - 105.1 to 172.6
      - +0.3 to +0.4
    * - APB
      - earliest clock-to-output
-     - 173.3 to 248.1
+     - 175.9 to 280.6
      - +0.2
-     - 89.0 to 124.7
-     - +0.1 to +0.2
+     - 90.0 to 144.1
+     - +0.2
    * - scan
      - setup constraint
-     - -89.3 to -68.3
-     - +1.0 to +3.4
-     - -75.4 to -66.1
-     - +0.9 to +3.3
+     - -138.0 to -74.7
+     - +1.1 to +3.4
+     - -97.3 to -69.7
+     - +1.1 to +3.1
    * - scan
      - hold constraint
-     - 164.6 to 189.2
-     - -2.7 to -0.8
-     - 120.8 to 131.1
-     - -2.8 to -0.7
+     - 178.4 to 232.7
+     - -2.8 to -0.9
+     - 126.1 to 150.8
+     - -2.7 to -1.0
    * - scan
      - latest clock-to-output
-     - 544.8 to 707.9
-     - +0.2 to +0.5
-     - 303.4 to 384.7
-     - +0.1 to +0.5
+     - 558.6 to 651.6
+     - +0.2 to +0.6
+     - 310.5 to 359.6
+     - +0.1 to +0.3
    * - scan
      - earliest clock-to-output
-     - 466.1 to 610.0
+     - 481.4 to 564.3
      - -0.3 to +0.1
-     - 261.5 to 333.8
+     - 270.0 to 313.6
      - -0.2 to 0.0
    * - APB scan
      - setup constraint
-     - 51.0
+     - 50.2
      - -0.2
-     - 17.7
+     - 17.2
      - -0.1
    * - APB scan
      - hold constraint
-     - -3.5
-     - +0.2
-     - 9.9
+     - -2.4
+     - +0.3
+     - 10.5
      - +0.2
    * - APB scan
      - latest clock-to-output
-     - 197.7
+     - 202.4
      - +0.4
-     - 98.8
+     - 101.4
      - +0.3
    * - APB scan
      - earliest clock-to-output
-     - 164.9
+     - 169.9
      - +0.2
-     - 84.3
-     - +0.1
+     - 87.2
+     - +0.2
    * - scan enable, ``clk``
      - setup constraint
-     - 241.1
-     - +1.6
-     - 120.8
-     - +0.3
+     - 224.4
+     - -1.1
+     - 112.6
+     - -0.5
    * - scan enable, ``clk``
      - hold constraint
-     - 178.4
-     - -0.1
-     - 110.4
-     - 0.0
+     - 192.8
+     - -0.4
+     - 122.9
+     - -0.4
    * - scan enable, ``pclk``
      - setup constraint
-     - 198.4
-     - +0.1
-     - 123.3
-     - +0.2
+     - 223.5
+     - +0.4
+     - 130.9
+     - +0.5
    * - scan enable, ``pclk``
      - hold constraint
-     - -77.4
-     - 0.0
-     - -55.2
-     - -0.1
+     - -77.6
+     - -0.3
+     - -53.5
+     - -0.3
    * - core reset
      - setup constraint
-     - 9.1
+     - 45.2
      - +0.7
-     - -17.5
+     - -2.1
      - +0.6
    * - APB reset
      - setup constraint
-     - 701.4
-     - -0.2
-     - 339.8
+     - 830.2
      - -0.1
+     - 409.6
+     - 0.0
 
 A fast view with the slow corner's clock-to-output delays, one hold arc taken
 out and one table row cut short fails the check on each of the three.
@@ -881,14 +849,17 @@ station in one partition to the next has 40% of the period inside each
 partition and 20% for the gap and the skew between their trees. The top must
 give a path from a partition's output at least the skew by which its receiver
 is clocked after the partition, and does so with three BUFx2 on each of
-``u_bank3``'s issue and scan outputs (see the plan, Port budgets).
+``u_bank3``'s issue and scan outputs. The top's repair also holds every
+partition output that only top cells load to its budget outside the
+partition, at 1.3 and 3.2 (Waitsburg-RQS implementation plan, Port budgets).
 
 The share is the input or output delay that would give the partition's own
 check the flat arrival or required time at the port, counted from the
 partition's mean clock arrival in flat timing. The table gives the worst share
 over the four placements and the partition where it occurs, in ``func`` from
-the flat timing run of the final sign-off (``make check-flat-timing`` at
-commit 632a869). The ``shift`` shares are the same paths against 6 ns.
+the flat timing of the 1.3 levels (``make check-flat-timing``) in the
+development run of 16fb30e. The ``shift`` shares are the same paths against
+6 ns.
 
 .. list-table::
    :header-rows: 1
@@ -899,45 +870,53 @@ commit 632a869). The ``shift`` shares are the same paths against 6 ns.
      - Input min, FF (of 0)
      - Output min, FF (of 0)
    * - request (``req_in_*``, ``req_out_*``)
-     - 262.9 (``u_bank0``)
-     - 357.0 (``u_bank1``)
-     - 25.4 (``u_bank0``)
-     - 23.3 (``u_bank2``)
+     - 331.2 (``u_bank0``)
+     - 353.5 (``u_bank1``)
+     - 36.0 (``u_bank3``)
+     - 24.8 (``u_bank2``)
    * - request credit (``req_credit_*``)
-     - 241.7 (``u_bank0``)
-     - 509.3 (``u_bank0``)
-     - 44.3 (``u_bank1``)
-     - 43.3 (``u_bank2``)
+     - 238.2 (``u_bank0``)
+     - 450.1 (``u_bank0``)
+     - 47.3 (``u_bank1``)
+     - 27.0 (``u_bank2``)
    * - issue (``issue_in_*``, ``issue_out_*``)
-     - 274.0 (``u_bank2``)
-     - 653.5 (``u_bank3``)
-     - 39.9 (``u_bank3``)
-     - 21.6 (``u_bank2``)
+     - 287.1 (``u_bank2``)
+     - 574.0 (``u_bank3``)
+     - 38.0 (``u_bank3``)
+     - 15.4 (``u_bank2``)
    * - issue credit (``issue_credit_*``)
-     - 246.6 (``u_bank0``)
-     - 368.5 (``u_bank1``)
-     - 21.3 (``u_bank3``)
-     - 53.7 (``u_bank2``)
+     - 275.7 (``u_bank0``)
+     - 396.4 (``u_bank1``)
+     - 46.2 (``u_bank1``)
+     - 49.1 (``u_bank2``)
    * - configuration (``cfg_in_*``, ``cfg_out_*``)
-     - 340.4 (``u_bank2``)
-     - 195.1 (``u_bank1``)
-     - 28.4 (``u_bank0``)
-     - 18.0 (``u_bank2``)
+     - 332.0 (``u_bank2``)
+     - 196.4 (``u_bank1``)
+     - 38.7 (``u_bank0``)
+     - 26.4 (``u_bank2``)
    * - scan (``scan_in*``, ``scan_out*``)
-     - 229.3 (``u_bank2``)
-     - 188.5 (``u_bank1``)
-     - 22.7 (``u_bank0``)
-     - 16.3 (``u_bank2``)
+     - 226.6 (``u_bank0``)
+     - 213.1 (``u_bank1``)
+     - 33.6 (``u_bank3``)
+     - 18.2 (``u_bank3``)
    * - reset (``rst``)
-     - 437.2 (``u_bank3``)
+     - 453.1 (``u_bank3``)
      -
-     - 27.6 (``u_bank0``)
+     - 62.2 (``u_bank0``)
      -
    * - scan enable (``scan_en``)
      - constant in both modes
      -
      - constant in both modes
      -
+
+The issue outputs of ``u_bank3`` take the largest share, 574.0 ps, of which
+510.0 ps lie at the top level, and keep 176.0 ps of their budget. The request
+credit outputs of ``u_bank0`` come next at 450.1 ps: ``req_credit_out[1]`` runs
+from the partition's station register to the west end's credit register
+``u_west.credit[6]``, and 423.4 ps of it lie at the top level. Every minimum
+share is at least +15.4 ps at FF (issue outputs of ``u_bank2``). Flat setup
+slack is +100.3 ps at SS, and hold slack +22.4 ps at SS and +8.1 ps at FF.
 
 Clocks and resets
 -----------------
@@ -946,8 +925,8 @@ Clocks and resets
 10 ns and asynchronous to ``clk``. The clock reaches the partitions through a
 spine in the south channel that is trimmed against the partitions' own
 insertion, so the whole core, partitions included, sees one mean arrival.
-Sign-off's own figures count one level's registers; the flat timing run of
-the final sign-off gives both levels together:
+Sign-off's own figures count one level's registers. The flat timing of the 1.3
+levels in the development run of 16fb30e gives both levels together:
 
 .. list-table::
    :header-rows: 1
@@ -958,30 +937,35 @@ the final sign-off gives both levels together:
      - Mean insertion, FF
      - Skew to the top's, FF
    * - top (west and east ends)
-     - 305.4 ps
+     - 311.2 ps
      -
-     - 186.4 ps
+     - 189.9 ps
      -
    * - ``u_bank0``
-     - 314.5 ps
-     - +9.1 ps
-     - 195.0 ps
-     - +8.6 ps
+     - 299.9 ps
+     - -11.3 ps
+     - 185.5 ps
+     - -4.4 ps
    * - ``u_bank1``
-     - 331.8 ps
-     - +26.4 ps
-     - 200.5 ps
-     - +14.1 ps
-   * - ``u_bank2``
-     - 322.3 ps
-     - +16.9 ps
-     - 192.8 ps
+     - 317.6 ps
      - +6.4 ps
+     - 191.1 ps
+     - +1.2 ps
+   * - ``u_bank2``
+     - 308.2 ps
+     - -3.0 ps
+     - 183.6 ps
+     - -6.3 ps
    * - ``u_bank3``
-     - 334.1 ps
-     - +28.7 ps
-     - 202.2 ps
-     - +15.8 ps
+     - 319.7 ps
+     - +8.5 ps
+     - 192.9 ps
+     - +3.0 ps
+
+Sign-off's own figures for the 1.3 top's registers are an insertion of
+311.2 ps, a skew of 35.3 ps and port registers within 20.4 ps of the mean,
+against the limit of 5% of the period (62.5 ps) or 30 ps. In the partition the
+port registers lie within 15.2 ps of the mean.
 
 Each reset is held low for at least 4 cycles of its own clock; the interface
 note gives what each does. The core reset reaches the partitions through a
@@ -991,14 +975,16 @@ Waitsburg-RQS bus table lists with the other long buses.
 Buses
 -----
 
-The Waitsburg-RQS bus table gives, for every long bus and every hop from the
-west end through the partitions to the east end, its width, stations, layers,
-length, repeaters and worst flat slack. ``make bus-table`` (part of ``make
-handoff``) writes it from the final databases and the logs of ``make
-check-flat-timing``, so its slacks rest on sign-off's netlists and extraction
-like the flat timing figures. It names the commit it was made at, marked
-``with local changes`` where the working tree differed from it in anything but
-the recorded figures and the table itself.
+The Waitsburg-RQS bus table of each release (1.3, 2.2 and 3.2) gives, for
+every long bus and every hop from the west end through the partitions to the
+east end, its width, stations, layers, length, repeaters and worst flat slack.
+``make bus-table`` (part of ``make handoff``) writes it from the final
+databases and the logs of ``make check-flat-timing``, so its slacks rest on
+sign-off's netlists and extraction like the flat timing figures. It names the
+commit it was made at, marked ``with local changes`` where the working tree
+differed from it in anything but the recorded figures and the table itself.
+The tables of older releases stay as their releases' records and are no longer
+made.
 
 Power
 -----
@@ -1012,11 +998,28 @@ and 2.5% for the top, against a total of 3% a rail. Sign-off adds the
 specified SRAM powers (1.2 mW per 32x46, 2.5 mW per 128x64 and 5 mW per
 256x128 macro) to each macro. The kit's SRAM views carry a placeholder clock
 energy of their own, which would count the SRAMs twice, so sign-off reads
-copies of those views without it (``scripts/macro_power_view.py``); their
+copies of those views without it (``scripts/macro_power_view.py``). Their
 timing tables are unchanged.
 
-In the final sign-off the static drop was 0.31% of the supply in the
-partition and 1.01% at the top, with the bumps above as the only sources.
+Sign-off's power of release 1.3 at TT, with the sustained workload's activity,
+in the development run of 16fb30e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Total
+     - Leakage
+   * - Partition (each)
+     - 22.27 mW
+     - 1.038 mW
+   * - Top, partitions included
+     - 108.33 mW
+     - 0.269 mW (own cells)
+
+The SRAMs draw 103.6 mW of the top's 108.3 mW. The static drop is 0.31% of the
+supply in the partition and 1.01% at the top, with the bumps above as the only
+sources.
 
 Scan
 ----
@@ -1024,8 +1027,8 @@ Scan
 Chains 0 to 7 run on ``clk`` from the west end through the four partitions to
 the east end. Chain 8 holds the ``pclk`` flops. Scan flops have inverting
 outputs. ``make check-scan-shift`` shifts a pattern through every chain of the
-assembled netlists and gives each chain's length and polarity. In the final
-layouts chains 0 to 7 hold 3,333 to 3,338 flops each and chain 8 holds 102.
+assembled netlists and gives each chain's length and polarity. In the 1.3
+layouts chains 0 to 7 hold 3,333 to 3,339 flops each and chain 8 holds 102.
 
 Known limits
 ------------
@@ -1037,24 +1040,21 @@ Known limits
   extraction.
 - The top's own abstract, SPEF and mode SDC are read back by ``make
   check-handoff`` only, and its Liberty views are also held to flat timing by
-  ``make check-top-views``; no level above reads them here.
-- The 1.x partition's Liberty views are written on the layout's extraction,
-  and no check holds them to its netlist. The grade's hand-off views are
-  written on sign-off's extraction and ``make check-bank-views`` holds them to
-  the partition's netlist, but the grade's top layout read the views on the
-  layout's extraction.
+  ``make check-top-views``. No level above reads them here.
+- The top's layout reads the partition's views on the layout tool's
+  extraction at every release. Its sign-off and the hand-off read the views on
+  sign-off's extraction, which ``make check-bank-views`` holds to the
+  partition's netlist. Read through the layout's view, a partition output's
+  share outside the partition came out 43 ps above the flat figure on
+  sign-off's extraction in the 1.3 top layouts made while the top's repair of
+  the output budgets was set up.
 - ``make check-top-views`` compares the setup, hold and clock-to-output arcs
   only, not the views' minimum period or pulse width. ``make
   check-bank-views`` compares the minimum period too, and only checks that a
-  pulse width constraint is there; neither compares the typical corner.
-- Release 2.0's bench clock ran at 1.112 ns, because the bench's 1 ps time
-  precision rounded each half period of 0.5555 ns up. From release 2.0.1 the
-  two phases are 555 and 556 ps, so the bench runs at 1.111 ns, as the layouts
-  are timed, and every run prints the period that it measured.
-- Sign-off's DRC reads 111 of the top's 552 windows and 36 of the
-  partition's 99. No run checked every window.
-- The 1.1 top differs from 1.0 in 31 added and 14 removed cells in the west
-  end and in the wiring of 102 nets on M1 to M6. Its views, extraction and bus
-  table are its own (``build/handoff/1.1/``, the Waitsburg-RQS bus table of
-  release 1.1); the 1.0 views do not describe it.
-
+  pulse width constraint is there. Neither compares the typical corner.
+- The grade's bench clock has phases of 555 and 556 ps, because the bench's
+  1 ps time precision can't halve 1.111 ns. Every run prints the period that
+  it measured.
+- Sign-off's DRC reads only the windows that it draws: 111 of the top's 552
+  and 36 of the partition's 99 at 1.3 and 2.2, and 96 of the top's 480 and 36
+  of the partition's 88 in 3.2. No run checked every window.
