@@ -10,7 +10,10 @@ The current releases are 1.3 (800 MHz), 2.2 (the 900 MHz grade) and 3.2 (the
 64-bucket derivative). Each is laid out through the whole flow from the
 checkout's sources, and none carries an ECO. Figures without another label come
 from the development run of 16fb30e, which has not yet been repeated on a clean
-checkout.
+checkout. Its whole sign-off runs of the 1.3 and 2.2 partitions were made
+before the bench's power-up cases were added to ``tb/rqs_tb.sv`` and were not
+repeated after, so they read the earlier bench. Every other input of those runs
+is the file of 16fb30e.
 
 Hand-off views
 --------------
