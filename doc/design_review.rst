@@ -1187,3 +1187,20 @@ trace-survivors-bad`` fails the comparison on six broken copies of the
 The grade's form, run again at 58a04ff (``make trace-survivors``, 6.7
 minutes), gave TRACE PASS with the figures of the 2.1 table above, and its
 ``trace-survivors-bad`` passed.
+
+The survivors of releases 1.3, 2.2 and 3.2
+------------------------------------------
+
+The draws of ``rqs_bank`` and ``rqs_sorter`` (1.3) and of the grade (2.2) left
+partition #13 and #92 and top #10, and those of the derivative (3.2) left
+partition #92 and top #11 and #109. Each is the mutant of the same number in
+the tables above, at the same line of the same file (``rqs_ram_ray`` line 13,
+``rqs_bank_issue`` line 96, ``rqs_bank_ray_store`` line 54, ``rqs_apb`` line
+126), and its argument holds on the repaired sources. The argument for #109
+now reads ``rqs_west`` lines 154 to 165 and 186 to 198, and the repair only
+adds a condition under which the core captures nothing. The repair's own
+mutant, ``u_reset.u_apb_core_sync.second_stage`` stuck at 1, survived the
+1.3 and 2.2 top draws with the bench of 1.2 and is killed by the power-up
+starts. The traces were not made again on these sources, because ten of each
+top's runs now start from a random power-up state, which differs between a
+mutant's build and the reference builds.

@@ -11,7 +11,7 @@ from it.
 Clocks and resets
 -----------------
 
-``clk`` is the core clock (1.25 ns, and 1.111 ns in release 2.1). ``pclk`` is the APB clock (10 ns) and is
+``clk`` is the core clock (1.25 ns, and 1.111 ns in releases 2.1 and 2.2). ``pclk`` is the APB clock (10 ns) and is
 asynchronous to ``clk``. In scan shift ``clk`` runs at 10 ns.
 
 Every core output and every core input is sampled or changes at the rising
@@ -261,13 +261,13 @@ see, because the write may apply from the start of its access phase until 12
 offer is ``9 - k`` edges after the start of that access phase.
 
 A request can reach a bucket in the cycle that the scan wants to mark it. In
-releases 1.2, 2.1 and 3.1 the request is added, the bucket's list ends with that
+releases 1.2, 1.3, 2.1, 2.2, 3.1 and 3.2 the request is added, the bucket's list ends with that
 ray, and the scan marks the bucket in the next cycle. The bank compares its next
 request one cycle later, so no other ray joins the list, and a later request
 for the node opens a new bucket. The scan's position is not visible at the
 ports, so a request for the node of an eligible bucket may either join that
 bucket's list or open a new bucket, and a checker must accept both. Such a
-meeting costs the scan one cycle, and in releases 1.2, 2.1 and 3.1 the scan stays on a set
+meeting costs the scan one cycle, and in those releases the scan stays on a set
 after a mark only while another bucket of the set is eligible, so a visit
 still takes at most one cycle more than the buckets that it marks. The
 window above then gains one edge when a request met a bucket of the list's
@@ -564,52 +564,80 @@ in cycles is the same and only its length in time changes.
      - Buckets a bank
      - Reset values (``THRESHOLD``, ``AGE_LIMIT``)
      - Age scan after a same-cycle hit (Buckets)
+     - Configuration sent before the APB reset acts (Resets)
    * - 1.0
      - 1.25 ns
      - 128
      - 16, 63
      - passes the bucket by for a round
+     - taken
    * - 1.1
      - 1.25 ns
      - 128
      - 8, 16
      - passes the bucket by for a round
+     - taken
    * - 1.2
      - 1.25 ns
      - 128
      - 8, 16
      - marks the bucket in the next cycle
+     - taken
    * - 2.0.1 (superseded)
      - 1.111 ns
      - 128
      - 16, 63
      - passes the bucket by for a round
+     - taken
    * - 2.1
      - 1.111 ns
      - 128
      - 8, 16
      - marks the bucket in the next cycle
+     - taken
    * - 3.0
      - 1.25 ns
      - 64
      - 8, 16
      - passes the bucket by for a round
+     - taken
    * - 3.1
      - 1.25 ns
      - 64
      - 8, 16
      - marks the bucket in the next cycle
+     - taken
+   * - 1.3
+     - 1.25 ns
+     - 128
+     - 8, 16
+     - marks the bucket in the next cycle
+     - refused
+   * - 2.2
+     - 1.111 ns
+     - 128
+     - 8, 16
+     - marks the bucket in the next cycle
+     - refused
+   * - 3.2
+     - 1.25 ns
+     - 64
+     - 8, 16
+     - marks the bucket in the next cycle
+     - refused
 
-Release 2.1 is release 1.2's function at 1.111 ns and replaces 2.0.1.
+Release 2.1 is release 1.2's function at 1.111 ns and replaces 2.0.1. Releases
+1.3, 2.2 and 3.2 are 1.2, 2.1 and 3.1 with the power-up configuration repaired,
+and replace them.
 
 64-bucket derivative
 --------------------
 
-Releases 3.0 and 3.1 have ``BUCKETS_PER_BANK`` at 64, so each bank holds 16
+Releases 3.0, 3.1 and 3.2 have ``BUCKETS_PER_BANK`` at 64, so each bank holds 16
 sets, and the set of a request is ``h[6:2] mod 16``, which is ``h[5:2]``. Their
-ports, registers and reset values are those of release 1.1. Release 3.1 has
-release 1.2's age scan and replaces 3.0, and the rest of this note applies to
-it with the figures below. The age tick stays at 16 cycles, so ages,
+ports, registers and reset values are those of release 1.1. Releases 3.1 and
+3.2 have release 1.2's age scan, 3.2 the repaired power-up configuration too,
+and the rest of this note applies to them with the figures below. The age tick stays at 16 cycles, so ages,
 the age limit and the tick edges do not change. The age scan visits each set
 every 16 cycles instead of 32, so an eligible bucket is found sooner after its
 tick. At 16 sets the figures of Buckets that depend on the number of sets are:
