@@ -1201,6 +1201,18 @@ now reads ``rqs_west`` lines 154 to 165 and 186 to 198, and the repair only
 adds a condition under which the core captures nothing. The repair's own
 mutant, ``u_reset.u_apb_core_sync.second_stage`` stuck at 1, survived the
 1.3 and 2.2 top draws with the bench of 1.2 and is killed by the power-up
-starts. The traces were not made again on these sources, because ten of each
-top's runs now start from a random power-up state, which differs between a
-mutant's build and the reference builds.
+starts.
+
+The traces were made again on these sources (``make trace-survivors`` for the
+grade, 16.9 minutes, and ``make DERIVATIVE=64 trace-survivors``, 10.0 minutes,
+on the working tree at c116af3, whose sources are those of 6b8a286), and both
+ended TRACE FAIL. In six of the ten
+runs that start from a random power-up state, the builds with the mutant in
+one bank differed from the reference at a port at 556 to 1,667 ps (625 and
+1,875 ps in the derivative), before the core reset had acted, where the
+outputs still come from the random start: those builds start from another
+random state than the reference. The comparison reports only a run's first
+difference, so it does not show whether those runs differ later. No port
+differed in any run of the builds with the mutant in all four banks, in any
+run that starts from a fixed state, or in any run of the APB mutant. The trace
+comparison does not yet follow random starts.
