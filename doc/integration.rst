@@ -9,11 +9,7 @@ implementation plan.
 The current releases are 1.3 (800 MHz), 2.2 (the 900 MHz grade) and 3.2 (the
 64-bucket derivative). Each is laid out through the whole flow from the
 checkout's sources, and none carries an ECO. Figures without another label come
-from the development run of 16fb30e, which has not yet been repeated on a clean
-checkout. Its whole sign-off runs of the 1.3 and 2.2 partitions were made
-before the bench's power-up cases were added to ``tb/rqs_tb.sv`` and were not
-repeated after, so they read the earlier bench. Every other input of those runs
-is the file of 16fb30e.
+from ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of 6b8a286.
 
 Hand-off views
 --------------
@@ -169,7 +165,7 @@ them in ``build/rqs_bank_900mhz`` and ``build/rqs_sorter_900mhz``, and plain
 ``build/handoff/2.2/``, with the same files and checks as 1.3's, and the
 Waitsburg-RQS bus table of release 2.2 lists the grade's hops. The registers
 reset to ``THRESHOLD`` 8 and ``AGE_LIMIT`` 16. Every figure in this section
-comes from the development run of 16fb30e.
+comes from ``make signoff`` on a clean checkout of 6b8a286.
 
 The grade's top repairs without the partition output budgets that the 1.3
 and 3.2 tops hold (Waitsburg-RQS implementation plan, Port budgets), because
@@ -370,7 +366,7 @@ are ``rqs_bank_64`` and ``rqs_sorter_64``. ``make DERIVATIVE=64`` builds them
 in ``build/rqs_bank_64`` and ``build/rqs_sorter_64``, and plain ``make``,
 ``make signoff`` and ``make handoff`` include them after the grade. The
 implementation plan derives the outlines (64-bucket derivative). Every figure
-in this section comes from the development run of 16fb30e.
+in this section comes from ``make signoff`` on a clean checkout of 6b8a286.
 
 Views
 ~~~~~
@@ -594,7 +590,7 @@ derates set to 1 on both sides, the constraints came out up to 51.5 ps (SS) and
 A chip that times the top with other derates must allow for those in the
 views' setup and hold arcs.
 
-``make check-top-views`` on the 1.3 layouts in the development run of 16fb30e
+``make check-top-views`` on the 1.3 layouts in ``make signoff`` on a clean checkout of 6b8a286
 found the views this close to flat timing, within 3.4 ps at SS and 3.1 ps at
 FF, where ``view - flat`` is the range over the group's ports:
 
@@ -861,7 +857,7 @@ check the flat arrival or required time at the port, counted from the
 partition's mean clock arrival in flat timing. The table gives the worst share
 over the four placements and the partition where it occurs, in ``func`` from
 the flat timing of the 1.3 levels (``make check-flat-timing``) in the
-development run of 16fb30e. The ``shift`` shares are the same paths against
+clean run at 6b8a286. The ``shift`` shares are the same paths against
 6 ns.
 
 .. list-table::
@@ -929,7 +925,7 @@ Clocks and resets
 spine in the south channel that is trimmed against the partitions' own
 insertion, so the whole core, partitions included, sees one mean arrival.
 Sign-off's own figures count one level's registers. The flat timing of the 1.3
-levels in the development run of 16fb30e gives both levels together:
+levels in ``make signoff`` on a clean checkout of 6b8a286 gives both levels together:
 
 .. list-table::
    :header-rows: 1
@@ -1005,7 +1001,7 @@ copies of those views without it (``scripts/macro_power_view.py``). Their
 timing tables are unchanged.
 
 Sign-off's power of release 1.3 at TT, with the sustained workload's activity,
-in the development run of 16fb30e:
+in ``make signoff`` on a clean checkout of 6b8a286:
 
 .. list-table::
    :header-rows: 1

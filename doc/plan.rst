@@ -58,8 +58,8 @@ estimate. The sign-off ceilings stay at twice the planned sizes.
      - 113,714
 
 Counts are standard cells without taps, fillers and macros, as sign-off counts
-them (``size`` and ``placement``) on the 1.3 levels in the development run of
-16fb30e. The final counts include the repair, hold and clock tree buffers.
+them (``size`` and ``placement``) on the 1.3 levels in ``make signoff`` on a clean
+checkout of 6b8a286. The final counts include the repair, hold and clock tree buffers.
 
 Clocks are ``clk`` (core) and ``pclk`` (APB). Modes are ``func`` and
 ``shift``. Every SRAM, clock gate and synchronizer is instantiated through a
@@ -472,8 +472,8 @@ RTL freeze
 
 The RTL was frozen at the commit that first brought both levels to GDS and a
 whole sign-off run, with ``BUCKETS_PER_BANK`` at 128, and the outlines were
-fixed there. The utilization is that of the 1.3 final layouts (development
-run of 16fb30e).
+fixed there. The utilization is that of the 1.3 final layouts (clean run
+at 6b8a286).
 
 .. list-table::
    :header-rows: 1
@@ -527,7 +527,7 @@ the second) keep no cells and carry only those wires and the pins' escapes.
 
 Global placement pushes part of the landing queues out of the east end, along
 the south channel and into the empty west end, even at a low density
-(1,873 cells in the 1.3 top, development run of 16fb30e). After global
+(1,873 cells in the 1.3 top, clean run at 6b8a286). After global
 placement the flow moves every such cell back to the mean place of the pins
 that it meets in the east end, and legalizes from there. The netlist is flat,
 so the cells are found by their nets rather than their names.
@@ -576,7 +576,7 @@ left the skew as it was, and the hold reserve cost 3,233 hold buffers in the
 partition and 1,712 slew misses at the top. The top therefore puts three BUFx2
 on each of the 684 nets from ``u_bank3``'s issue and scan outputs. In 1.3 this
 leaves the hold share of the issue outputs at +62.6 ps (SS) and +21.5 ps (FF)
-in flat timing (development run of 16fb30e).
+in flat timing (clean run at 6b8a286).
 
 The top's clock check times a partition output against the top's own registers
 and does not see the partition's output budget, so repair can leave a path that
@@ -607,7 +607,7 @@ timing-driven placement off gave 741.4 ps in the derivative but a scan output
 minimum share of -0.6 ps. With the limits, the worst issue output share is
 582.8 ps at 1.3 and 732.2 ps in the derivative on the layout's extraction. In
 flat timing on sign-off's extraction it is 574.0 ps at 1.3 and 718.6 ps in the
-derivative (development run of 16fb30e).
+derivative (clean run at 6b8a286).
 
 The top's port budgets are the locked limits: 500 ps input on the requests,
 600 ps output on ready, 550 ps on the fetch port, 650 ps on the dispatch port
@@ -676,8 +676,8 @@ The age scan's stay after a conflict and after a mark with a second eligible
 way feeds the scan set counter's enable, and the conflict also feeds the
 compare stage's fresh flag (see Age-out mark under a same-cycle hit). The
 compare stage's loop is not touched. All four paths end at registers inside
-the partition. At SS on the 2.2 partition's final layout, in the development
-run of 16fb30e:
+the partition. At SS on the 2.2 partition's final layout, in ``make signoff``
+on a clean checkout of 6b8a286:
 
 .. list-table::
    :header-rows: 1
@@ -762,8 +762,8 @@ Cell counts
 ~~~~~~~~~~~
 
 Counts are standard cells without taps, fillers and macros, as the 3.2
-sign-off runs count them (``size`` and ``placement``) in the development run
-of 16fb30e.
+sign-off runs count them (``size`` and ``placement``) in ``make signoff`` on
+a clean checkout of 6b8a286.
 
 .. list-table::
    :header-rows: 1
@@ -924,8 +924,8 @@ settings, the constraints and the locked outlines are those above, and the
 bench is the 800 MHz bench with every bound taken from the set count.
 
 The four paths of the age scan's stay and conflict end at registers inside
-the partition. At SS on the 3.2 partition's final layout, in the development
-run of 16fb30e:
+the partition. At SS on the 3.2 partition's final layout, in ``make signoff``
+on a clean checkout of 6b8a286:
 
 .. list-table::
    :header-rows: 1

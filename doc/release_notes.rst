@@ -6,8 +6,161 @@ copies of the hardened bucket-bank partition ``rqs_bank`` under the top
 ``rqs_sorter``, built in ASAP7 at 800 MHz, in a 900 MHz grade and in a
 derivative with 64 buckets a bank.
 
+Releases 1.3, 2.2 and 3.2
+-------------------------
+
+Releases 1.3 (800 MHz), 2.2 (the 900 MHz grade) and 3.2 (64 buckets a bank)
+are the function of 1.2, 2.1 and 3.1 with one repair, at commit
+6b8a286. After power-up the APB side runs from its power-up state
+until ``presetn`` has passed its ``pclk`` synchronizer, and it could send the
+core a configuration of registers that nobody reset or wrote. The core took
+it and opened the request ports with it while ``presetn`` was still low
+(design review, T8). The core now sees ``presetn`` through a synchronizer of
+its own and takes no configuration while it sees it low (interface note,
+Resets; plan, APB and configuration).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Excerpt
+   * - ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of
+       6b8a286 (122 minutes)
+     - SIGNOFF PASS at all six configurations under the release bars
+       (``rqs_bank`` 29 passed, ``rqs_sorter`` 30, ``rqs_bank_900mhz`` 29, ``rqs_sorter_900mhz`` 30, ``rqs_bank_64`` 29, ``rqs_sorter_64`` 30, ``record`` passed at each); every own check passed and failed on its broken case
+     - ``runs/release_1_3/*_release.txt``, run record "Releases 1.3, 2.2 and
+       3.2: the power-up configuration"
+
+The figures that the release bars' ``record`` check compares
+(``runs/signoff.csv`` at 6b8a286) were recorded by sign-off runs of the same
+layouts in the development build.
+
+What changed against 1.2, 2.1 and 3.1:
+
+- The checkout's sources hold release 1.2's function, because the 1.1 and 1.2
+  patches are applied to ``rtl/``, ``tb/``, the reset check and the design
+  files. Both 800 MHz levels are laid out from them through the whole flow,
+  so no release has an ECO. The ECO files stay in ``eco/`` and ``eco2/``
+  (see The 1.1 ECO). The grade copies the sources without a patch, and the
+  derivative applies only its own.
+- The repair adds ``u_reset.u_apb_core_sync`` (two flops in ``clk``) and one
+  term of the core's capture.
+- The testbench starts ten of each top's twelve runs from a random power-up
+  state with both resets at their minimum lengths, with ``pclk`` running or
+  started after ``rst_n`` has risen, and checks again that ``reqN_ready`` stays
+  low while an APB reset that was asserted when ``rst_n`` rose lasts. ``make
+  bench`` runs 32 more power-up starts, and the four-state reset check has a
+  power-up case. On the unrepaired sources two of the ten starts fail, and 11
+  of the 32.
+- The 1.3 and 3.2 tops' repair holds every partition output that only top
+  cells load to its budget outside the partition
+  (``flow/rqs_sorter/partition_timing.tcl``). Laid out with 1.2's scripts,
+  the 1.3 top took 792.6 ps of the 750 ps budget on ``u_bank3``'s issue
+  outputs, and the derivative's top 761.4 ps. The grade's top repairs
+  without the limits.
+- The interface note corrects the placement bound of a request and the fill
+  latency's definition, and gives the queueing of a bucket that fills before
+  the scan finds it, the banks' cyclic order, the instant of the fetch offer,
+  a displaced list's latency and the APB reset's bound.
+- The hand-off views are written into ``build/handoff/1.3``, ``2.2`` and
+  ``3.2``, and the bus tables are those of 1.3, 2.2 and 3.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3 (1.2)
+     - 2.2 (2.1)
+     - 3.2 (3.1)
+   * - cells synthesized, partition / top
+     - 17,179 / 13,190 (17,179 / 13,654)
+     - 17,720 / 13,171 (17,720 / 13,643)
+     - 12,281 / 13,359 (12,281 / 13,633)
+   * - cells final, partition / top
+     - 22,073 / 25,422 (partition 22,513)
+     - 22,820 / 25,145 (22,820 / 24,964)
+     - 16,941 / 27,325 (16,941 / 25,455)
+   * - setup at SS, partition / top
+     - +100.8 / +110.6 ps (+70.4 / +107.6 ps)
+     - +64.1 / +36.6 ps (+64.1 / +51.3 ps)
+     - +67.1 / +103.8 ps (+67.1 / +93.9 ps)
+   * - hold at FF, partition / top
+     - +6.5 / +8.1 ps (+11.8 / +8.9 ps)
+     - +8.5 / +9.0 ps (+8.5 / +8.6 ps)
+     - +5.3 / +10.6 ps (+5.3 / +7.8 ps)
+   * - flat setup at SS; hold at SS and FF
+     - +100.3; +22.4, +8.1 ps (+70.1; +35.8, +8.9 ps)
+     - +21.2; +34.1, +9.0 ps (+27.9; +33.0, +8.6 ps)
+     - +66.2; +33.3, +10.6 ps (+66.2; +32.6, +7.7 ps)
+   * - worst budget share; least minimum share
+     - 574.0 of 750 ps; +15.4 ps (653.5; +16.3 ps)
+     - 547.5 of 666.6 ps; +14.2 ps (520.7; +15.2 ps)
+     - 718.6 of 750 ps; +6.7 ps (566.4; +13.1 ps)
+   * - partition minimum period, flat and view
+     - 1149.7 ps (1179.9 ps)
+     - 1047.4 ps (1047.4 ps)
+     - 1183.8 ps (1183.8 ps)
+   * - port-register skew, partition / top
+     - 15.2 / 20.4 ps (5.0 / 15.2 ps)
+     - 6.2 / 8.5 ps (6.2 / 16.7 ps)
+     - 9.7 / 24.7 ps (9.7 / 9.8 ps)
+   * - static drop, partition / top
+     - 0.31% / 1.01% (0.31% / 1.01%)
+     - 0.35% / 1.15% (0.35% / 1.14%)
+     - 0.27% / 0.97% (0.27% / 0.97%)
+   * - power at TT, partition / top
+     - 22.27 / 108.33 mW (22.37 / 108.81 mW)
+     - 24.93 / 121.37 mW (24.93 / 121.28 mW)
+     - 20.87 / 102.84 mW (20.87 / 102.71 mW)
+   * - SLVT, whole design
+     - 0.7% of 113,714 (0.8% of 115,279)
+     - 0.7% of 116,425 (0.6% of 116,244)
+     - 1.2% of 95,089 (0.9% of 93,219)
+   * - mutants killed, partition / top (control)
+     - 29 of 30 (19 of 20) / 29 of 30 (20 of 20)
+     - 29 of 30 (19 of 20) / 29 of 30 (20 of 20)
+     - 30 of 30 (19 of 20) / 29 of 30 (19 of 20)
+
+The 1.3 partition is laid out for the first time from 1.2's RTL at 800 MHz
+(1.2 was the 1.0 layout with a netlist edit), and the grade's and the
+derivative's partitions are the same as in 2.1 and 3.1, since their sources
+did not change. The bench measured 4.000 requests a cycle on the sustained
+workload in every release, 11 cycles from fill to fetch and 1 from fetch to
+the first dispatch word.
+
+The survivors of the draws are partition #13 and #92 and top #10 in 1.3 and
+2.2, and partition #92 and top #11 and #109 in 3.2, the mutants that the 2.1
+and 3.1 traces followed (see Mutant survivors); the traces do not pass on the
+new sources. The repair's own mutant
+(``u_reset.u_apb_core_sync.second_stage`` stuck at 1) survived the first
+sign-off of the 1.3 and 2.2 tops, before the bench's power-up starts, and is
+killed with them.
+
+Checks that were not applicable, skipped or partial:
+
+- ``rebuilt``: no view is committed. ``antenna``: the kit has no antenna rules.
+  ``frozen``: no release freezes a layout. ``levels`` at the partition: it
+  holds no hardened block. ``faults``: none listed; every own check is seen
+  failing on its own broken case.
+- ``drc`` reads the windows that sign-off draws, not the whole die.
+- Figures through the SRAMs rest on typical-only views and are estimates, and
+  the 64x64 macro's power is an assumption (2.5 mW, the 128x64 figure).
+- The survivor traces end TRACE FAIL on these releases' sources, because the
+  comparison does not follow the bench's random power-up starts (see Mutant
+  survivors).
+- The stream case of ``age_scan`` keeps its tolerance of the write's span, and
+  that window start was never seen failing on a broken copy.
+- ``check-bank-views`` compares no pulse-width values and no typical corner.
+
+
 Release 3.1
 -----------
+
+Release 3.1 is superseded by 3.2, because it carries the power-up
+configuration fault (see Releases 1.3, 2.2 and 3.2). It was last signed off
+by the runs below, and ``git checkout 8daa8e1 && make DERIVATIVE=64`` rebuilds
+it.
 
 Release 3.1 is release 1.2's function with 64 buckets a bank, at 800 MHz, at
 commit 29ef692. It replaces release 3.0, which carried the age scan fault and
@@ -265,6 +418,11 @@ review, D7).
 
 Release 2.1
 -----------
+
+Release 2.1 is superseded by 2.2, because it carries the power-up
+configuration fault. ``make signoff`` on a clean checkout of 7f15867 signed it
+off last, with every grade file byte for byte as below, and ``git checkout
+8daa8e1 && make GRADE=900mhz`` rebuilds it.
 
 Release 2.1 is the 900 MHz grade with release 1.2's function, at commit df2ebd7.
 Its design files and checks are those of 83a68d1, at which ``make signoff`` on a
@@ -603,6 +761,11 @@ fetch offer; the held-bank cases therefore also predict their lists exactly.
 Release 1.2
 -----------
 
+Release 1.2 is superseded by 1.3, because it carries the power-up
+configuration fault. ``make signoff`` on a clean checkout of 7f15867 signed it
+off last, with every 1.x file byte for byte as below, and ``git checkout
+8daa8e1 && make`` rebuilds it with both ECOs.
+
 Release 1.2 is the age scan's fix at commit 3a4b57f. Its design files and
 checks are those of f44f1ec, at which ``make signoff`` on a clean checkout
 rebuilt every level of 1.x, of both ECOs, of the grade and of the derivative,
@@ -890,23 +1053,25 @@ Checks that were not applicable, skipped or partial:
 The 1.1 ECO
 -----------
 
-The 1.0 RTL, testbench, constraints, layout scripts and the make rules that
-build the 1.0 databases are unchanged, so ``make`` still rebuilds those
-databases and signs off both 1.0 levels; only the hand-off rules and some of
-the own checks changed in 1.1, for the findings on the 1.0 hand-off. The
-change stands in ``eco/`` as patches (the package's two reset constants, the
-bench and its model, the four-state reset check and the bench's run list),
-which make applies to a copy of the sources under
-``build/rqs_sorter_eco/src``. The patched RTL is synthesized with the 1.0
-script, its changed registers' fan-in cones are found against the 1.0 top's
-final netlist (``scripts/eco_cones.py``) and put into the 1.0 top's final
-database by ``flow/rqs_sorter_eco/eco_change.tcl``: 31 new gates in filler
-sites beside their registers, 14 dead gates removed, no 1.0 cell moved, 102
-nets routed again. ``signoff/rqs_sorter_eco.toml`` signs off the result with
-the same locked limits, a ``[frozen]`` table on the 1.0 final layout and
-bounds on what moved. The run record is "Release 1.1 ECO: reset values of
-THRESHOLD and AGE_LIMIT", with the reasons why the change could not be made in
-metal alone.
+Releases 1.1 and 1.2 were made by ECOs on the 1.0 databases, with the 1.0 RTL
+and scripts left as they were, and the Makefile of commit 8daa8e1 is the last
+that builds them. The checkout's sources now hold both changes, and release
+1.3 lays out both levels from them, so the ECO files stay in ``eco/``,
+``eco2/``, ``flow/rqs_sorter_eco`` and ``flow/rqs_bank_eco2``, with their
+sign-off configurations, outside the build and CI.
+
+The 1.1 change stood in ``eco/`` as patches (the package's two reset
+constants, the bench and its model, the four-state reset check and the bench's
+run list), applied to a copy of the sources under ``build/rqs_sorter_eco/src``.
+The patched RTL was synthesized with the 1.0 script, its changed registers'
+fan-in cones were found against the 1.0 top's final netlist
+(``scripts/eco_cones.py``) and put into the 1.0 top's final database by
+``flow/rqs_sorter_eco/eco_change.tcl``: 31 new gates in filler sites beside
+their registers, 14 dead gates removed, no 1.0 cell moved, 102 nets routed
+again. Its sign-off configuration had the same locked limits, a ``[frozen]``
+table on the 1.0 final layout and bounds on what moved. The run record is
+"Release 1.1 ECO: reset values of THRESHOLD and AGE_LIMIT", with the reasons
+why the change could not be made in metal alone.
 
 
 The 1.2 ECO
@@ -919,18 +1084,18 @@ and the next request is compared a cycle later, so the scan marks the bucket
 then, with the hit's ray as its last; after a mark the scan stays only while
 another way of the set is eligible, so the bound of 160 cycles holds. The
 plan's fill of such a bucket missed the compare stage's one-cycle loop by 339
-ps and was not taken (design review, E7 and E8). The change stands in
-``eco2/`` as patches applied after 1.1's to a copy of the sources under
-``build/rqs_bank_eco2/src``, and reaches ``rqs_bank``'s final database as a
+ps and was not taken (design review, E7 and E8). At 8daa8e1 the change stood
+in ``eco2/`` as patches applied after 1.1's to a copy of the sources under
+``build/rqs_bank_eco2/src``, and reached ``rqs_bank``'s final database as a
 netlist edit written by hand (``flow/rqs_bank_eco2/edit.tcl``): ten gates on
 nets of the final netlist in free sites beside the gates that they drive, no
 cell moved or resized, the 23 nets that the edit names routed again (26 with
 three neighbours that the router took up). It could not be made in metal
-alone: the partition has no spare cells. ``make eco2-equiv`` proves the edited
-netlist equal to the patched RTL, and ``make eco2-equiv-bad`` shows the
-unedited one different. The top is 1.1's final layout, unchanged, with the 1.2
-partition in all four placements; only its merged GDS is built again.
-``signoff/rqs_bank_eco2.toml`` and ``signoff/rqs_sorter_eco2.toml`` sign off
+alone: the partition has no spare cells. ``make eco2-equiv`` proved the edited
+netlist equal to the patched RTL, and ``make eco2-equiv-bad`` showed the
+unedited one different. The top was 1.1's final layout, unchanged, with the 1.2
+partition in all four placements; only its merged GDS was built again.
+``rqs_bank_eco2.toml`` and ``rqs_sorter_eco2.toml`` signed off
 both levels with the locked limits of ``rqs_bank`` and ``rqs_sorter``,
 ``[frozen]`` tables against ``rqs_bank``'s and 1.1's final layouts and bounds
 on what changed. The run records are "Release 1.2 ECO: the age scan after a
@@ -946,14 +1111,12 @@ bench cases, failing on the released sources).
 The 900 MHz grade
 -----------------
 
-The grade is release 1.2's function with ``clk`` at 1.111 ns; the interface
+The grade is the 800 MHz design with ``clk`` at 1.111 ns; the interface
 delays stay in picoseconds, so the top's port budgets are 500, 600, 550 and
 650 ps as before. ``make GRADE=900mhz`` builds both levels in
 ``build/rqs_bank_900mhz`` and ``build/rqs_sorter_900mhz`` from a copy of the
-sources under ``build/grade_900mhz/src`` (``flow/grade_sources.mk``): the 1.0 RTL
-and bench with release 1.1's patches from ``eco/`` and then release 1.2's from
-``eco2/``, as the 1.2 ECO's copy is made, so the grade has 1.1's register
-defaults and 1.2's age scan. The scripts are the 1.x ones with the settings in
+checkout's sources under ``build/grade_900mhz/src`` (``flow/grade_sources.mk``),
+with no patch. The scripts are the 1.x ones with the settings in
 ``flow/grade_900mhz.mk`` and each level's ``grade_900mhz.mk``: the constraints
 read the period from the grade's settings, and the layout settings include
 the 1.x ones and change only the top's placement. The sign-off configurations
@@ -969,7 +1132,10 @@ logic in a region during global placement instead of moving it back
 afterwards. Release 2.1 met at its first layout with the same scripts and
 settings: the four paths that 1.2 changed kept +63 ps or more at SS on
 sign-off's extraction (``make GRADE=900mhz changed-paths``; plan, 900 MHz
-grade). The partition's Liberty views are written on sign-off's extraction
+grade). Release 2.2 went through the whole flow again with the repaired
+sources and the same settings; its top repairs without the partition output
+budget limits that the 800 MHz and derivative tops take (see Releases 1.3, 2.2
+and 3.2). The partition's Liberty views are written on sign-off's extraction
 for the top's sign-off and the hand-off, and ``make check-bank-views`` holds
 them to the partition's netlist. The run records are
 "900 MHz grade, trial: synthesis and placement at 1.111 ns", "900 MHz grade:
@@ -990,11 +1156,10 @@ The derivative is the same design with 64 buckets a bank (16 sets of four) at
 800 MHz, which the specification accepts with the throughput unchanged, and
 with release 1.1's register defaults (``THRESHOLD`` 8, ``AGE_LIMIT`` 16). ``make
 DERIVATIVE=64`` builds it in ``build/rqs_bank_64`` and ``build/rqs_sorter_64`` from
-a patched copy of the sources under ``build/derivative_64/src``: release 1.1's
-patches from ``eco/`` and then ``derivative/rtl.patch``, which sets the package to
-64 buckets with 4-bit set and 6-bit bucket indexes and puts the ray store on
-four ``fakeregfile_64x64`` a bank. The 128-bucket RTL is untouched, so releases
-1.0, 1.1 and 2.0.1 rebuild byte for byte from the same checkout. The settings
+a copy of the checkout's sources under ``build/derivative_64/src`` with
+``derivative/rtl.patch`` applied, which sets the package to 64 buckets with
+4-bit set and 6-bit bucket indexes and puts the ray store on four
+``fakeregfile_64x64`` a bank. The 128-bucket RTL is untouched. The settings
 are in ``flow/derivative_64.mk`` and each level's ``derivative_64.mk``, and the
 sign-off configurations ``signoff/rqs_bank_64.toml`` and
 ``signoff/rqs_sorter_64.toml`` include the derivative's locked limits; the
@@ -1023,8 +1188,8 @@ design files prints the same lines as release 2.0.1's bench.
 Mutant survivors
 ----------------
 
-Four kinds of mutant survive the draws of releases 2.0.1, 1.2, 2.1 and 3.0,
-none of which any port can see in any sequence:
+Four kinds of mutant survive the draws of releases 2.0.1 to 3.2, none of which
+any port can see in any sequence:
 
 - the read enable of a ray SRAM stuck at 1 (the 1.x top's, the ECO's, the
   grade top's and the derivative top's draws): the read data is used only in
@@ -1051,3 +1216,12 @@ signoff`` leaves it out. ``make bench`` also checks, at every partition's issue
 lanes, that a second beat repeats its node and carries a zero count; the
 sign-off bench may not look inside the design, so that check runs in ``make
 bench`` only.
+
+The traces passed on the 2.1 and 3.1 copies of the sources. On the sources of
+2.2 and 3.2, whose bench starts ten of each top's runs from a random power-up
+state, both forms end TRACE FAIL: the builds with a mutant in one bank start
+from another random state than the reference and differ at a port before the
+core reset has acted, and the comparison does not follow random starts
+(design review, The survivors of releases 1.3, 2.2 and 3.2). The mutants are
+the same lines of the same files, and the arguments in the design review hold
+for them.

@@ -79,3 +79,20 @@ derivative_3_1_signoff,rqs_bank_64,make signoff at 7f15867,0.0,0.0,5.3,,0,2698.0
 derivative_3_1_signoff,rqs_sorter_64,make signoff at 7f15867,0.0,0.0,7.8,,0,4080.5
 derivative_3_1_signoff,rqs_bank_64,release run at 29ef692,0.0,0.0,5.3,,0,2698.0
 derivative_3_1_signoff,rqs_sorter_64,release run at 29ef692,0.0,0.0,7.8,,0,4080.5
+release_1_3,rqs_bank,development sign-off of the repaired sources,0.0,0.0,6.5,,0,3489.1
+release_1_3,rqs_sorter,first layout: sign-off PASS but flat output budget 792.6 of 750 ps,0.0,0.0,,,0,
+release_1_3,rqs_sorter_64,first layout: flat output budget 761.4 of 750 ps (layout extraction),0.0,0.0,,,,
+release_1_3,rqs_sorter,east end region placement: output share 726.7 ps (layout extraction),0.0,0.0,,,,
+release_1_3,rqs_sorter_64,east end region placement: output share 937.4 ps (layout extraction),0.0,0.0,,,,
+release_1_3,rqs_sorter_64,move-back without timing-driven placement: share 741.4 ps and scan out minimum share -0.6 ps,0.0,0.0,,,,
+release_1_3,rqs_sorter,repair held to output budgets: development sign-off,0.0,0.0,8.1,,0,4112.3
+release_1_3,rqs_sorter_64,repair held to output budgets: development sign-off,0.0,0.0,10.6,,0,4260.6
+release_1_3,rqs_bank_900mhz,development sign-off of the repaired sources,0.0,0.0,8.5,,0,3528.2
+release_1_3,rqs_sorter_900mhz,development sign-off of the repaired sources,0.0,0.0,9.0,,0,4115.8
+release_1_3,rqs_bank_64,development sign-off of the repaired sources,0.0,0.0,5.3,,0,2698.0
+release_1_3,rqs_bank,make signoff --release at 6b8a286,0.0,0.0,6.5,,0,3489.1
+release_1_3,rqs_sorter,make signoff --release at 6b8a286,0.0,0.0,8.1,,0,4112.3
+release_1_3,rqs_bank_900mhz,make signoff --release at 6b8a286,0.0,0.0,8.5,,0,3528.2
+release_1_3,rqs_sorter_900mhz,make signoff --release at 6b8a286,0.0,0.0,9.0,,0,4115.8
+release_1_3,rqs_bank_64,make signoff --release at 6b8a286,0.0,0.0,5.3,,0,2698.0
+release_1_3,rqs_sorter_64,make signoff --release at 6b8a286,0.0,0.0,10.6,,0,4260.6
